@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by working concrete cases through it: pin and area counts against
+the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
+hazards. A second round on the plan and the requirements added cases C1 to C6. The table keeps each fault that held,
+with the fix now in the specification and the test or run that covers it. A finding stays open until that test or
+run exists and passes; the status column gives the state and the run it rests on.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Matching is enabled by RUN over the 10 MHz ring, so frame 0 falls on a different physical frame in every run
+       and on every ASIC, and tracks match the neighbouring frame.
+     - high
+     - ``cell_sync`` with ``cell_first`` restarts the frame count at 0. Both sides number frames from this marker,
+       and RUN only enables matching.
+     - bench run ``test=sync``: ``cell_sync`` at several offsets from RUN, every candidate checked against the model.
+   * - R2
+     - A ``cand_ready`` stall holds ``trk_ready`` low, so a track offered 250 frames late transfers 260 frames late;
+       an 8-bit frame number wraps and the track matches frame F+256.
+     - high
+     - 12-bit frame numbers, age judged at the transfer, 256 frames or more is STALE.
+     - bench run ``test=stall``: long stalls with tracks near 255 frames old.
+   * - R3
+     - A ring reset during an open request clears address and data, and the core writes 0 to register 0; a core
+       reset while the request is high lets the core act after its reset although the ring got an error.
+     - high
+     - Request, address and data are not cleared by a ring reset; the late acknowledge is discarded; the core acts
+       only on a request edge seen after its reset and answers a request already high with RESET.
+     - bench run ``test=resets``: each reset alone at several phases of a handshake, an access in the first usable
+       cycle after each reset.
+   * - R4
+     - A group of one track closes while a group of eight is still reading gains, and a single hand-off register
+       loses candidates of one of them.
+     - high
+     - A record store of 32 tracks ahead of the combiner, counted in the ``trk_ready`` credit.
+     - bench run ``test=mixed``: group sizes 8, 1, 2, 3, 8 back to back, no candidate lost.
+   * - R5
+     - A registered ``cand_ready`` lets a word leave only every other cycle, so eight candidates need 32 cycles.
+     - high
+     - Every input reaches a flip-flop through at most one gate; ``cand_ready`` drives the output register's load
+       enable.
+     - bench runs ``test=workload`` (``FIGURE latency_cycles``) and ``test=toggle`` (``cand_ready`` toggling every
+       cycle).
+   * - R6
+     - From the slow-corner Liberty, a 1 mm trunk and a tree to the far corner give 3.1 to 3.5 ns of insertion
+       against the 3.5 ns limit.
+     - high
+     - Budget from the Liberty and the worst sink distance; trunk buffers branch into the tree; clock gates at the
+       leaves; a trial tree on the first floorplan.
+     - trial clock tree run and ``scripts/clock_report.tcl`` on every routed run.
+   * - R7
+     - Tracks keep arriving after RUN is cleared, and a table write collides with lookups on the same port.
+     - medium
+     - With RUN clear a track reads no table; table writes are accepted only while RUN is clear and no running
+       track is in flight.
+     - bench run ``test=run``: RUN cleared in mid-traffic, both tables written and read back, refusals counted.
+   * - R8
+     - A missing LAST flag merges two frames, and sixteen tracks meet an eight-track group.
+     - medium
+     - A group also closes on a frame change, on its eighth track and after 64 idle cycles, with CLOSE on its
+       candidates and the event counted.
+     - bench run ``test=frames``: a missing LAST, a ninth track, a frame change, a timeout.
+   * - R9
+     - Square and weight are two dependent multiplies of two stages each, but the engine had three stages.
+     - medium
+     - Five engine stages (cycles 6 to 10) and the latency re-derived to 29 of 32 cycles.
+     - ``FIGURE latency_cycles`` of ``test=workload``, and placed timing of the engines at ss.
+   * - R10
+     - The SRAM address and mask pins carry a 0.04 ns slew limit that no driver meets at ss.
+     - medium
+     - The pins are listed as macro pins with the reason, the SDC sets a limit that the drivers meet, and the flow
+       reads a run-time copy of the view without the pin limit.
+     - the electrical check of the full sign-off run.
+   * - R11
+     - The NSLOT rule can leave nine or eight SRAMs while the floorplan was drawn for four plus four.
+     - medium
+     - Row A takes slots 0 to 3 and row B the rest, found by query, and the outline follows the synthesized area.
+     - ``scripts/check_floorplan.py`` in CI (macro count, rows and orientation).
+   * - R12
+     - New thresholds taking effect at row 0 of the next frame apply to row 7 of the current one, whose seed test
+       comes a cycle later.
+     - low
+     - The threshold set is latched at row 0 and travels with its frame.
+     - bench run ``test=thresholds``: writes at every phase of a frame.
+   * - R13
+     - A core with equal ring margins on each side gave a die of 1.482, not 3:2.
+     - low
+     - The die is sized at exactly 3:2 and the core derived from it.
+     - ``scripts/check_floorplan.py`` (die aspect).
+   * - R14
+     - A path at -0.55 ns after placement loses skew, derate and extraction error later and ends near -1.5 ns.
+     - low
+     - -0.6 ns is only where RTL restructuring stops; the stage margins then require placed slack of at least their
+       sum over the later stages.
+     - the stage-margin script, comparing per-path slack between stages.
+   * - C1
+     - A request flip-flop that powers up at 1 is never acknowledged, because the core sees no rising edge, and
+       the ring hangs; a short core reset during an access ends the same way.
+     - high
+     - The core acknowledges a request that is already high when it leaves reset without executing it, status
+       RESET, so every reset leaves a usable ring; its synchronizer has no reset, so no false edge appears.
+     - bench run ``test=resets`` (core reset during an access) and the four-state reset simulation (request
+       flip-flop at X and at 1 at power-up).
+   * - C2
+     - An asynchronous core reset clears the flip-flops that drive an SRAM port between clock edges, so a write in
+       progress can land at a wrong address.
+     - high
+     - The core reset is asserted and released through a two-flop synchronizer on ``clk``, and the flip-flops that
+       drive SRAM pins have no asynchronous reset, so every SRAM pin changes only at an edge and is timed.
+     - the timing checks (recovery and removal from the synchronized reset) and ``test=resets`` with table
+       read-back after a reset during a table write.
+   * - C3
+     - A stall of 4,096 frames makes the 12-bit age of a held track read 100 again, and it matches the wrong frame.
+     - high
+     - A stall in which ``trk_ready`` stays low while 3,840 frames start clears the synchronized state, so every
+       track leaves UNSYNCHRONIZED until the next ``cell_sync``; the interface states the longest total track delay.
+     - bench run ``test=stall`` (long stall, sync loss, resync).
+   * - C4
+     - With RUN clear, tracks that read no table still keep the pipeline busy, so table writes are refused while
+       traffic lasts.
+     - medium
+     - Only tracks accepted with RUN set count as in flight for the refusal rule.
+     - bench run ``test=run``: tables written while the track finder keeps sending.
+   * - C5
+     - After a core reset alone the frame count restarts while the track finder's does not, and a track matches
+       the clusters of another frame.
+     - high
+     - A core reset clears the synchronized state, and only ``cell_sync`` sets it; until then every track leaves
+       UNSYNCHRONIZED.
+     - bench run ``test=resets`` (core reset alone in mid-traffic, then a new ``cell_sync``).
+   * - C6
+     - A reply to a read and the next packet, forwarded one ring cycle later, need ``ring_out_data`` in the same
+       cycles, and the ring has no ready.
+     - medium
+     - The master keeps one packet on the ring and waits for each reply; the node defers its reply while bytes
+       arrive and drops bytes that arrive during its reply, so a violation loses a packet without corrupting one.
+     - bench run ``test=ring``: packets for other nodes forwarded, replies after forwarding.
