@@ -23,10 +23,6 @@ module ctm_sram_1024x8 (
     assign csb1 = ~p1_en | test_mode;
 
     sky130_sram_1kbyte_1rw1r_8x1024_8 u_macro (
-`ifdef USE_POWER_PINS
-        .vccd1  (1'b1),
-        .vssd1  (1'b0),
-`endif
         .clk0   (clk),
         .csb0   (csb0),
         .web0   (~p0_write),
@@ -40,7 +36,7 @@ module ctm_sram_1024x8 (
         .dout1  (dout1)
     );
 
-    // Capture read data half a cycle after the falling edge
+    // Capture read data at the macro pins, half a cycle after it appears
     always_ff @(posedge clk) begin
         p0_rdata <= dout0;
         p1_rdata <= dout1;

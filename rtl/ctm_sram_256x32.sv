@@ -18,20 +18,11 @@ module ctm_sram_256x32 (
     logic        csb0;
     logic        csb1;
 
-`ifdef USE_POWER_PINS
-    wire         vccd1 = 1'b1;
-    wire         vssd1 = 1'b0;
-`endif
-
     // Hold both selects off in scan test
     assign csb0 = ~p0_en | test_mode;
     assign csb1 = ~p1_en | test_mode;
 
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-`ifdef USE_POWER_PINS
-        .vccd1  (vccd1),
-        .vssd1  (vssd1),
-`endif
         .clk0   (clk),
         .csb0   (csb0),
         .web0   (~p0_write),
@@ -45,7 +36,7 @@ module ctm_sram_256x32 (
         .dout1  (dout1)
     );
 
-    // Capture read data half a cycle after the falling edge
+    // Capture read data at the macro pins, half a cycle after it appears
     always_ff @(posedge clk) begin
         p0_rdata <= dout0;
         p1_rdata <= dout1;
