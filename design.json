@@ -21,28 +21,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ctm_tb",
-    "files": ["tb/ctm_tb.sv"],
+    "files": [
+      "tb/ctm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=groups",
+      "+test=sync",
+      "+test=stall",
+      "+test=syncloss",
+      "+test=resets",
+      "+test=ring",
+      "+test=toggle",
+      "+test=run_tables",
+      "+test=thresholds",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ctm_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/ctm/setup.tcl", "sdc": ["constraints/ctm_func.sdc", "constraints/ctm_shift.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Primary trigger of the electromagnetic calorimeter of the COMET experiment (dissertation abstract), chapter 3",
-    "Development of a new neutral trigger algorithm for the CMD-3 detector, clustering algorithm"
-  ]}
+  "flow": {
+    "config": "flow/ctm/setup.tcl",
+    "sdc": [
+      "constraints/ctm_func.sdc",
+      "constraints/ctm_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Primary trigger of the electromagnetic calorimeter of the COMET experiment (dissertation abstract), chapter 3",
+      "Development of a new neutral trigger algorithm for the CMD-3 detector, clustering algorithm"
+    ]
+  }
 }

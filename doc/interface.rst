@@ -364,9 +364,9 @@ A core reset (``rst_n`` low) empties the track pipeline, the candidate queues an
 frame count, D, the synchronized state, RUN and the counters, and sets the other registers to their reset values.
 Table contents and the cluster buffer contents stay. From the second edge after ``rst_n`` is sampled low until the
 core leaves reset, ``trk_ready`` and ``cand_valid`` are low, cell rows are ignored, and ring accesses are answered
-RESET. Tracks transferred on the first two edges are lost with the pipeline. The core leaves reset at the second
-edge after ``rst_n`` is sampled high (edge e2). Cell rows are taken from edge e3 on, ``trk_ready`` can rise after
-e3, so the first track can be transferred at e4. A frame cut by the reset is not written.
+RESET. Tracks transferred on the first two edges are lost with the pipeline. Call e1 the first edge that samples
+``rst_n`` high. The core leaves reset at e2, the next edge. Cell rows are taken from edge e3 on, ``trk_ready`` can
+rise after e3, so the first track can be transferred at e4. A frame cut by the reset is not written.
 
 A ring reset (``ring_rst_n`` low) clears the ring node only. The core keeps running with its settings. An access
 that already reached the core completes there with the address and data that were sent, and its reply is
