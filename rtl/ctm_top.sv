@@ -1,7 +1,7 @@
 // Calorimeter-track matcher
 
 module ctm_top #(
-  parameter int NSLOT = 8
+  parameter int NSLOT = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,27 @@
+# CTM functional mode
+
+set constraints [file dirname [info script]]
+
+# Clocks
+create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Functional mode holds scan shift and the test bypasses off
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds the scan multiplexers and clock-gate overrides off
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/ctm_electrical.sdc
+
+# Port budgets count from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+source $constraints/ctm_core_ports.sdc
+source $constraints/ctm_ring_ports.sdc
+source $constraints/ctm_scan_idle.sdc
+source $constraints/ctm_resets.sdc
+source $constraints/ctm_crossings.sdc

@@ -1,0 +1,27 @@
+# CTM scan shift mode
+
+set constraints [file dirname [info script]]
+
+# Clocks from the tester
+create_clock -name clk -period 50.0 [get_ports clk]
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Shift mode bypasses the reset synchronizers and holds the SRAM selects inactive
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode selects the scan inputs of every flip-flop and opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+
+source $constraints/ctm_electrical.sdc
+
+# Port budgets count from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+source $constraints/ctm_core_ports.sdc
+source $constraints/ctm_ring_ports.sdc
+source $constraints/ctm_scan_ports.sdc
+source $constraints/ctm_resets.sdc
+source $constraints/ctm_crossings.sdc

@@ -1,0 +1,168 @@
+# Scan chain stitching
+
+set stitch_block [ord::get_db_block]
+set stitch_chains 8
+set stitch_core_chains 7
+set stitch_async_ports {rst_n ring_rst_n}
+
+proc stitch_fail {message} {
+  puts "SCAN FAILED: $message"
+  error "scan: $message"
+}
+
+proc stitch_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# Follow a net back through buffers, inverters and clock gates to a port: the clock or the async input it carries
+proc stitch_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver [stitch_driver $net]
+    if {$driver eq "NULL"} { return [list none ""] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {lclkp_} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list cell $inst]
+    }
+    if {$net eq "NULL"} { return [list none ""] }
+  }
+  stitch_fail "no source found within 64 cells of [$net getName]"
+}
+
+proc stitch_clock {inst} {
+  lassign [stitch_source [[$inst findITerm CLK] getNet]] kind source
+  if {$kind ne "port"} { stitch_fail "[$inst getName] has a clock from no port" }
+  return $source
+}
+
+# Collect the scan flip-flops, their clocks, places and synchronizer first stages
+set scan_en_net [[$stitch_block findBTerm scan_en] getNet]
+set flops {}
+foreach iterm [$scan_en_net getITerms] {
+  if {[[$iterm getMTerm] getName] ne "SCE" || [$iterm getInst] eq "NULL"} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} { stitch_fail "[$inst getName] is not placed" }
+  lappend flops $inst
+}
+if {![llength $flops]} { stitch_fail "no scan flip-flop on scan_en; source flow/scan/scan_swap.tcl first" }
+set clock_of {}
+foreach inst $flops { dict set clock_of $inst [stitch_clock $inst] }
+
+set first_stage {}
+foreach inst $flops {
+  lassign [stitch_source [[$inst findITerm D] getNet]] kind source
+  if {$kind eq "port" && $source in $stitch_async_ports} {
+    dict set first_stage $inst 1
+  } elseif {$kind eq "cell" && [dict exists $clock_of $source] && [dict get $clock_of $source] ne [dict get $clock_of $inst]} {
+    dict set first_stage $inst 1
+  } elseif {$kind eq "cell" && [[$source getMaster] findMTerm CLK] ne "NULL" && ![dict exists $clock_of $source]
+            && [stitch_clock $source] ne [dict get $clock_of $inst]} {
+    dict set first_stage $inst 1
+  }
+}
+puts "scan stitch: [llength $flops] scan flip-flops, [dict size $first_stage] synchronizer first stages"
+
+proc stitch_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order a group up its west half and back down its east half, in bands of two rows, so it starts and ends south
+proc stitch_order {insts} {
+  set band [expr {2 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+  set placed {}
+  foreach inst $insts { lappend placed [list $inst {*}[stitch_center $inst]] }
+  set placed [lsort -integer -index 1 $placed]
+  set half [expr {[llength $placed] / 2}]
+  set order {}
+  foreach side {west east} part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] {
+    set rows {}
+    foreach item $part { dict lappend rows [expr {[lindex $item 2] / $band}] $item }
+    set keys [lsort -integer [dict keys $rows]]
+    if {$side eq "east"} { set keys [lreverse $keys] }
+    set forward [expr {$side eq "west"}]
+    foreach key $keys {
+      set row [lsort -integer -index 1 [dict get $rows $key]]
+      if {!$forward} { set row [lreverse $row] }
+      foreach item $row { lappend order [lindex $item 0] }
+      set forward [expr {!$forward}]
+    }
+  }
+  return $order
+}
+
+# Chain 7 takes ring_clk, chains 0 to 6 take clk in strips of equal count from west to east
+set groups {}
+foreach inst $flops {
+  set clock [dict get $clock_of $inst]
+  if {$clock ni {clk ring_clk}} { stitch_fail "[$inst getName] is clocked from port $clock" }
+  dict lappend groups $clock $inst
+}
+if {![dict exists $groups clk] || ![dict exists $groups ring_clk]} { stitch_fail "a clock has no scan flip-flops" }
+set core [list]
+foreach inst [dict get $groups clk] { lappend core [list $inst [lindex [stitch_center $inst] 0]] }
+set core [lmap item [lsort -integer -index 1 $core] {lindex $item 0}]
+set members {}
+set count [llength $core]
+for {set chain 0} {$chain < $stitch_core_chains} {incr chain} {
+  set from [expr {$chain * $count / $stitch_core_chains}]
+  set to [expr {($chain + 1) * $count / $stitch_core_chains - 1}]
+  dict set members $chain [lrange $core $from $to]
+}
+dict set members 7 [dict get $groups ring_clk]
+
+# Give the west strips the westmost scan pins
+set pins {}
+for {set chain 0} {$chain < $stitch_core_chains} {incr chain} {
+  set box [[$stitch_block findBTerm "scan_in\[$chain\]"] getBBox]
+  lappend pins [list $chain [$box xMin]]
+}
+set pin_order [lmap item [lsort -integer -index 1 $pins] {lindex $item 0}]
+
+# Stitch each chain, keeping a synchronizer's first stage off its end
+set rows {}
+for {set strip 0} {$strip < $stitch_chains} {incr strip} {
+  set chain [expr {$strip < $stitch_core_chains ? [lindex $pin_order $strip] : $strip}]
+  set order [stitch_order [dict get $members $strip]]
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0 && [dict exists $first_stage [lindex $order $last]]} {incr last -1} {}
+  if {$last < 0} { stitch_fail "chain $chain holds only synchronizer first stages" }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  set previous [[$stitch_block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $order {
+    set input [$inst findITerm SCD]
+    $input disconnect
+    $input connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+  set gate [$stitch_block findInst scan_out_gate_$chain]
+  if {$gate eq "NULL"} { stitch_fail "no scan_out_gate_$chain; run the scan swap first" }
+  [$gate findITerm A] connect $previous
+  lassign [stitch_center [lindex $order end]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set clock [dict get $clock_of [lindex $order 0]]
+  dict set rows $chain [format "%-6d %-9s %7d  %-40s %s" $chain $clock [llength $order] [[lindex $order 0] getName] \
+    [[lindex $order end] getName]]
+}
+set report [list [format "%-6s %-9s %7s  %-40s %s" chain clock length first last]]
+foreach chain [lsort -integer [dict keys $rows]] { lappend report [dict get $rows $chain] }
+
+set reports [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/ctm"}]/reports
+file mkdir $reports
+set stream [open $reports/scan_chains.txt w]
+puts $stream "# Generated by flow/scan/scan_stitch.tcl"
+puts $stream [join $report \n]
+close $stream
+puts [join $report \n]
