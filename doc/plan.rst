@@ -24,7 +24,33 @@ each matched track's gain and sends two candidates per cycle.
 Units
 -----
 
-{{UNIT_TABLE}}
+The block is flat for implementation, but its RTL keeps one module per unit. The cell counts are from the first
+synthesis (``flow/synth/synth.tcl`` at ss_100C_1v60, tie cells included, macros not counted), for ``NSLOT`` = 8 and
+for the chosen 6.
+
+======================== ======================================================= ========== ==========
+Unit                     Function                                                Cells, 8   Cells, 6
+======================== ======================================================= ========== ==========
+``ctm_cluster_finder``   port flip-flops, framing, 3-row window, seeds, growth,  12,957     11,941
+                         slot assignment, centroid divider
+``ctm_cluster_buffer``   ``NSLOT`` SRAM wrappers, frame write, W and D            729        583
+``ctm_track_input``      track port, credit, age check, grouping, sync state     522        522
+``ctm_extrapolator``     extrapolation table, position at the crystal face       1,405      1,405
+``ctm_match_array``      one engine per slot (residuals, squares, weights, cut)  15,654     11,913
+                         and the argmin over slots
+``ctm_arbiter``          per-slot best claim, group close, 32-track record store 4,385      4,091
+``ctm_combiner``         two lanes, gain table, combined energy, candidates      1,917      1,917
+``ctm_output_queue``     six-word queue and the ``cand_*`` port                  1,369      1,369
+``ctm_config``           registers, counters, table access                       1,048      1,085
+``ctm_ring_node``        ring port, forwarding, handshake to the core            350        350
+total after flattening                                                           40,326     35,174
+======================== ======================================================= ========== ==========
+
+Each slot costs about 2,580 cells, most of it in its match engine (about 1,870) and in the finder's slot
+registers. The requirements plan about 35,000 cells and accept 6 to 8 slots. Six slots give 35,174 cells and
+come nearest, so ``NSLOT`` is 6 and the block has eight SRAMs: six buffer slots and the two tables. Seven slots
+were not synthesized; by the per-slot figure they would give about 37,750. The counts rest on the
+synthesis of the RTL committed with this choice.
 
 Track pipeline
 --------------
@@ -47,7 +73,8 @@ Cycle Step
 
 The last of eight tracks is transferred at cycle 7 of its group and arbitrated at cycle 20. The group closes in that
 cycle, the gains are read in the next two, the combination takes two more, and the four output words leave on
-consecutive cycles. {{LATENCY_SENTENCE}}
+consecutive cycles. The bench measures 30 cycles from a group's first track word to its last candidate
+against the limit of 32 (``FIGURE latency_cycles`` of run ``test=workload``).
 
 A short group that closes while a full one is still in the combiner waits in the record store ahead of the
 combiner. The record store holds 32 tracks, and ``trk_ready`` falls only when 32 tracks are between the port and
@@ -127,4 +154,37 @@ Budgets
 Verification
 ------------
 
-{{VERIFICATION}}
+The reference model (``model/ctm_model.py``) follows the interface document and knows nothing of the RTL.
+``model/gen_cases.py`` writes every run's stimulus and the expected candidate words and ring replies for 6, 7 and
+8 slots into ``tests/cases/``. The testbench (``tb/ctm_tb.sv``) reads ``NSLOT`` over the ring, loads the matching
+files, drives the ports cycle by cycle and checks every candidate word in order, every ring reply, each track's
+transfer edge against the window that the model allows, and the port protocol. Where a result depends on timing
+that the interface leaves to the design (the exact credit, a ring access against a reset), the model computes the
+strictest and the loosest legal case and the generator keeps only stimulus whose result is the same in both.
+
+====================== ========================================================================================
+Run                    Covers
+====================== ========================================================================================
+``test=workload``      200 back-to-back frames with eight tracks each, ``cand_ready`` high; prints
+                       ``FIGURE cycles_per_frame`` and ``FIGURE latency_cycles``; the activity for power
+``test=groups``        group sizes 8, 1, 2, 3, 8 back to back; missing LAST, ninth track, frame change,
+                       64-cycle timeout, extra tracks, CLOSE and the counters
+``test=sync``          ``cell_sync`` at several offsets from RUN and again mid-run; ages 254 to 257 at exact
+                       edges; the write at e7+19 and e7+20; broken frames and stray rows
+``test=stall``         a 200-frame ``cand_ready`` stall with tracks near 255 frames old
+``test=syncloss``      frame numbers wrapping past 4095; a stall over 3,840 frames; resynchronization
+``test=resets``        core resets in mid-traffic and mid-handshake at several phases; a table write cut by a
+                       reset; the first frame, track and ring access after each reset
+``test=ring``          unused bits, read-only and unknown addresses; packets for other nodes and passing
+                       replies; broken packets; ring resets at each phase with an access right after
+``test=toggle``        ``cand_ready`` toggling every cycle, then random, with mixed group sizes
+``test=run_tables``    both tables loaded with RUN clear while tracks keep coming; read-back and wrap; RUN
+                       set and cleared mid-traffic; refusals; extreme cut and lever values
+``test=thresholds``    threshold writes at all eight phases of a frame; more seeds than slots; plateaus of 255;
+                       ties
+``test=random``        two seeds of random traffic with frame gaps, ready patterns, ages and group sizes
+====================== ========================================================================================
+
+The project's own scripts cover what the sign-off command does not measure: a scan shift simulation through every
+chain, a four-state reset simulation in Icarus, the clock insertion and skew script, the floorplan check, the RC
+fit and the stage margins.

@@ -222,7 +222,7 @@ class TrackEntry:
 
 class RingOp:
     def __init__(self, start, addr, data=0, write=False, kind="req", hops=0, reply=False, status=0,
-                 ring_reset=None, sent_bytes=6, note=""):
+                 ring_reset=None, sent_bytes=6, meets_reset=False, note=""):
         self.start = start
         self.addr = addr
         self.data = data
@@ -233,6 +233,7 @@ class RingOp:
         self.status = status
         self.ring_reset = ring_reset
         self.sent_bytes = sent_bytes
+        self.meets_reset = meets_reset
         self.note = note
 
     def header(self):
@@ -559,13 +560,18 @@ class Model:
         self.ring_end = prev[1] + prev[2] if prev else 0
         return out
 
-    def core_reset_effect(self, w):
+    def core_reset_effect(self, w, op):
         for r in self.resets:
             core_lo, core_hi = r.low + 2, r.high + 2
             if w["hi"] < r.low - 1 or w["lo"] > core_hi + 1:
                 continue
             if core_lo <= w["lo"] and core_hi >= w["req_high"]:
                 return r
+            # a read without side effects may be answered OK or RESET, but never late
+            if op.meets_reset:
+                if op.write or op.addr != 0x07:
+                    raise Ambiguous("ring op %s meets a core reset but is not a read of NSLOT" % op.note)
+                return "either"
             raise Ambiguous("ring access [%d, %d] meets the core reset [%d, %d]" % (w["lo"], w["hi"], r.low, r.high))
         return None
 
@@ -592,7 +598,7 @@ class Model:
             w = self.ring_win[k]
             if not self.executes(op):
                 continue
-            self.op_reset[k] = self.core_reset_effect(w)
+            self.op_reset[k] = self.core_reset_effect(w, op)
             if self.op_reset[k] is not None or not op.write:
                 continue
             if op.addr == 0x00:
@@ -877,6 +883,10 @@ class Model:
                 res["data"], res["mask"] = data, mask
             return res
 
+        if self.op_reset.get(k) == "either":
+            reply(STATUS_RESET)
+            res["header_mask"] = STATUS_RESET << 4
+            return res
         if self.op_reset.get(k) is not None:
             return reply(STATUS_RESET)
         addr = op.addr

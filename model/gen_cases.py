@@ -404,11 +404,25 @@ def run_sync():
     number += 1
     targets.append((number, p_b))
     t = settle(t + 8, "after a stray row")
+    # a full frame of eight clusters, then the same frame cut after row 3
+    crowd = sc.pattern(crowded_frame())
+    full_number = number + 1
+    sc.frames.append(m.FrameEntry(t, crowd))
+    sc.frames.append(m.FrameEntry(t + 8, crowd, valid_mask=0x0F))
+    number += 2
+    t = settle(t + 16, "after a cut frame of eight clusters")
     # tracks to those frames: a broken frame has every slot empty
     tt = t
     for num, pat in targets:
         tt = add_group(sc, tt, frame_tracks(sc.patterns[pat], num, rng, 2)) + 3
-    numbers = [num for num, _ in targets]
+    # the cut frame must not show the clusters that the full frame left in the finder
+    crowd_rng = random.Random(13)
+    crowd_clusters = clusters_of(sc.patterns[crowd])[:8]
+    for num in (full_number, full_number + 1):
+        words = [track_to(c, num, crowd_rng, 0, int(i == len(crowd_clusters) - 1), jitter=0)
+                 for i, c in enumerate(crowd_clusters)]
+        tt = add_group(sc, tt, words) + 3
+    numbers = [num for num, _ in targets] + [full_number, full_number + 1]
     # second sync right after a frame, so the earlier frame is still in the finder
     t = tt + 40
     t += (-t) % 8
@@ -534,21 +548,15 @@ def run_syncloss():
     for k in list(range(4085, 4096)) + list(range(4096, 4096 + 12)):
         tt = max(tt, edge_of(k) + 40)
         tt = add_group(sc, tt, frame_tracks(sc.patterns[real[k]], k % 4096, rng, 4))
-    # RUN clear, then a stall long enough to lose synchronization
+    # RUN clear, then a stall one frame short of the limit and one that reaches it
     clear_at = tt + 100
     sc.ring.append(write(clear_at, 0x00, 0, "run clear"))
-    stall_at = clear_at + m.RING_SLOT + 20
-    stall_frames = 3840 + 120
-    sc.ready.append((stall_at, 0))
-    sc.ready.append((stall_at + 8 * stall_frames, 1))
-    tt = stall_at + 10
-    for i in range(130):
-        k = (total - 1) % 4096
-        sc.tracks.append(m.TrackEntry(tt, m.encode_track(k - (i % 30), 1, i & 1, 0x400 + i, i, -i, 0, 0)))
-        tt += 1
-    sc.frames.append(m.FrameEntry(t, empty, repeat=stall_frames + 100))
-    t += 8 * (stall_frames + 100)
-    after = stall_at + 8 * stall_frames + 600
+    stall_at = max(clear_at + m.RING_SLOT + 20, t + 8)
+    after = stall_frames(sc, stall_at, m.SYNC_LOSS_FRAMES - 1, empty, total - 1)
+    sc.ring.append(read(after, 0x01, "STATUS after a stall short of the limit"))
+    sc.ring.append(read(ASAP, 0x16, "SYNC_LOSSES after a stall short of the limit"))
+    after = stall_frames(sc, chain_end(after, 2) + 20, m.SYNC_LOSS_FRAMES, empty, total - 1)
+    t = after
     sc.ring.append(read(after, 0x01, "STATUS after the stall"))
     sc.ring.append(read(ASAP, 0x16, "SYNC_LOSSES"))
     sc.ring.append(write(ASAP, 0x00, 1, "run"))
@@ -568,6 +576,24 @@ def run_syncloss():
     sc.ring.append(read(fin, 0x01, "STATUS after resync"))
     sc.end = chain_end(fin, 1) + 50
     return sc
+
+
+def stall_frames(sc, stall_at, count, pattern, frame):
+    """A trk_ready stall while exactly count frames start
+
+    The frames start only once trk_ready is surely low and end well before cand_ready returns, because the
+    credit that drops trk_ready is known only within bounds. Returns the edge from which the port is idle again.
+    """
+    sc.ready.append((stall_at, 0))
+    tt = stall_at + 10
+    for i in range(130):
+        sc.tracks.append(m.TrackEntry(tt, m.encode_track(frame - (i % 30), 1, i & 1, 0x400 + i, i, -i, 0, 0)))
+        tt += 1
+    first = stall_at + 400
+    sc.frames.append(m.FrameEntry(first, pattern, repeat=count))
+    resume = first + 8 * count + 200
+    sc.ready.append((resume, 1))
+    return resume + 600
 
 
 def run_resets():
@@ -703,7 +729,14 @@ def run_resets():
     seq, edges = traffic(t, 30, t)
     tt = tracks_for(seq, edges, 4, 20)
     sc.ring.append(read(edges[-1] + 300, 0x12, "STALE_TRACKS"))
-    sc.end = chain_end(edges[-1] + 300, 1) + 50
+    # core resets at every phase of an access, each long enough that a reply held for the core shows late
+    t = chain_end(edges[-1] + 300, 1) + 100
+    for i, offset in enumerate(range(24, 100, 4)):
+        sc.ring.append(m.RingOp(t, 0x07, 0, False, meets_reset=True, note="NSLOT cut by a core reset"))
+        sc.resets.append(m.CoreReset(t + offset, 300, (0.2, 0.5, 0.8)[i % 3]))
+        t += offset + 360
+    sc.ring.append(read(t, 0x07, "NSLOT after the resets"))
+    sc.end = chain_end(t, 1) + 50
     sc.tracks.sort(key=lambda tr: tr.offer)
     return sc
 
@@ -943,6 +976,17 @@ def run_run_tables():
     return sc
 
 
+def crowded_frame():
+    """Eight seeds in scan order, one per row, each two or more columns from every other"""
+    grid = blank_rows()
+    for r, c in enumerate((1, 9, 3, 11, 5, 13, 7, 15)):
+        grid[r][c] = 0x70
+        grid[r][c - 1] = 0x18
+        if r + 1 < 8:
+            grid[r + 1][c] = 0x12
+    return pack_rows(grid)
+
+
 def threshold_frames(rng, nslot_seeds=10):
     """Frames whose clusters differ between the two threshold sets, with seeds early and late in the frame"""
     grid = blank_rows()
@@ -1033,6 +1077,22 @@ def run_thresholds():
     num, pat, fs = special[2]
     mid = m.encode_track(num, 0, 0, momentum_for(2, rng), 5 * 16 + 8, 3 * 16 + 8 - 0, 0, 0)
     tt = add_group(sc, tt, [mid, mid, mid | (1 << 51)]) + 2
+    # Y residuals from small to near the clip against every slot of a full frame, one track per group and
+    # the two frames in turn, so no track is an extra track
+    crowd = sc.pattern(crowded_frame())
+    sc.frames.append(m.FrameEntry(t, crowd, repeat=2))
+    number += 2
+    tt = max(tt, t + 48)
+    crowd_clusters = clusters_of(sc.patterns[crowd])
+    sweep_rng = random.Random(82)
+    sweep = [(slot, ay) for slot in range(len(crowd_clusters)) for ay in range(40 + 3 * slot, 193, 8)]
+    for i, (slot, ay) in enumerate(sweep):
+        target = crowd_clusters[slot]
+        xt = target["x"] + sweep_rng.randint(-3, 3)
+        yt = target["y"] - ay if (i // 3) % 2 == 0 else target["y"] + ay
+        y0 = max(-256, min(255, yt))
+        word = m.encode_track(number - i % 2, 1, 0, momentum_for(2, sweep_rng), xt, y0, 0, yt - y0)
+        tt = add_group(sc, tt, [word]) + 2
     sc.ring.append(read(tt + 200, 0x10, "SLOT_OVERFLOWS"))
     sc.end = chain_end(tt + 200, 1) + 50
     return sc
@@ -1204,6 +1264,8 @@ def write_case(name, sc, models):
             aux1 = aux2 = aux3 = 0
             if op.kind == "broken":
                 aux1 = op.sent_bytes
+            if op.kind == "req":
+                aux1 = res.get("header_mask", 0)
             if op.kind == "ringreset":
                 aux1 = {"A": 1, "B": 2, "C": 3}[op.ring_reset[0]]
                 aux2, aux3 = op.ring_reset[1], op.ring_reset[2]

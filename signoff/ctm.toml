@@ -17,14 +17,22 @@ sdc = ["constraints/ctm_func.sdc"]
 name = "shift"
 sdc = ["constraints/ctm_shift.sdc"]
 
+# The flow reads run-time copies of the SRAM LEFs with antenna gate areas on every input pin
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/tech/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/tech/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/tech/sram/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[timing.macro_pin]]
+name = ["*/addr0", "*/addr1", "*/wmask0"]
+reason = "the kit's 0.04 ns transition limit on SRAM address and mask pins is met by no cell at the slow corner; the SDC's limit holds instead"
 
 # Scan ports stand in the RTL with scan_out tied low; the chains are stitched in the layout
 [[inserted]]
@@ -32,3 +40,52 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; functional mode holds scan_en and test_mode low"
+
+# Ports that the specification's limits leave open in a mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 6.25]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "*clk"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "cell_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "trk_*"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cand_*"
+modes = ["shift"]
+input_ns = [0.0, 6.25]
+output_ns = [0.0, 6.25]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 40.0]
+load_ff = 10

@@ -289,8 +289,11 @@ module ctm_tb;
         ring_send(bytes, 6, sent);
         ring_receive(sent[5], reply, ok);
         if (ok) begin
+          logic [7:0] loose;
+          // header bits that may take either value, the status of an access cut by a core reset
+          loose = 8'(ring_aux1[k]);
           got = {reply[2], reply[3], reply[4], reply[5]};
-          if (reply[0] !== ring_exp_header[k] || reply[1] !== ring_addr[k]
+          if ((reply[0] & ~loose) !== (ring_exp_header[k] & ~loose) || reply[1] !== ring_addr[k]
               || ((got ^ ring_exp_data[k]) & ring_exp_mask[k]) != 0)
             fail($sformatf("ring access %0d (addr %02h %s %08h): reply %02h %02h %08h, expected %02h %02h %08h mask %08h",
                            k, ring_addr[k], ring_header[k][6] ? "write" : "read", ring_data[k],
