@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+"""Per-layer RC fit of estimated to extracted path delay"""
+
+import argparse
+import json
+import math
+import re
+import sys
+
+CORNERS = ("slow", "typical", "fast")
+
+
+def fail(message):
+    print(f"rc_fit: FAIL: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def load_paths(path):
+    try:
+        with open(path) as stream:
+            data = json.load(stream)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    except json.JSONDecodeError as error:
+        fail(f"{path} is not JSON: {error}")
+    for key in ("paths", "parameters", "layer_rc", "vias", "step", "estimated", "database"):
+        if key not in data:
+            fail(f"{path}: no '{key}' field, not written by scripts/rc_paths.tcl")
+    if not data["paths"]:
+        fail(f"{path}: empty path set")
+    for index, item in enumerate(data["paths"]):
+        for key in ("endpoint", "estimated_delay_ns", "extracted_delay_ns", "perturbed_delay_ns"):
+            if key not in item:
+                fail(f"{path}: path {index} has no '{key}'")
+        if not item["extracted_delay_ns"] > 0:
+            fail(f"{path}: path to {item['endpoint']} has an extracted delay of {item['extracted_delay_ns']} ns")
+    return data
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, math.ceil(share * len(ordered)) - 1)]
+
+
+def summary(label, errors, tolerance):
+    magnitudes = [abs(error) for error in errors]
+    worst = max(magnitudes)
+    outside = sum(1 for value in magnitudes if value > tolerance)
+    mean = sum(errors) / len(errors)
+    print(f"rc_fit: {label}: {len(errors)} paths, mean {100 * mean:+.2f}%, worst {100 * worst:.2f}%, "
+          f"95th percentile {100 * percentile(magnitudes, 0.95):.2f}%, {outside} beyond {100 * tolerance:.1f}%")
+    return worst <= tolerance
+
+
+def solve(matrix, vector):
+    size = len(vector)
+    rows = [list(matrix[row]) + [vector[row]] for row in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda row: abs(rows[row][column]))
+        if abs(rows[pivot][column]) < 1e-300:
+            fail("singular normal equations")
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for row in range(size):
+            if row != column:
+                factor = rows[row][column] / rows[column][column]
+                rows[row] = [a - factor * b for a, b in zip(rows[row], rows[column])]
+    return [rows[row][size] / rows[row][row] for row in range(size)]
+
+
+# Least squares on the relative error, linear in the multipliers. A small weight pulls each multiplier towards 1,
+# so that one the paths hardly depend on (met1 R on short nets) stays put.
+# Multipliers that leave the bounds are fixed at the bound and the rest are solved again.
+def fit(data, weight, low, high):
+    step = float(data["step"])
+    if step <= 0:
+        fail("the JSON has no sensitivities (STEP was 0): run scripts/rc_paths.tcl with STEP > 0")
+    parameters = data["parameters"]
+    rows, targets = [], []
+    for item in data["paths"]:
+        extracted = item["extracted_delay_ns"]
+        base = item["estimated_delay_ns"]
+        try:
+            rows.append([(item["perturbed_delay_ns"][name] - base) / step / extracted for name in parameters])
+        except KeyError as error:
+            fail(f"path to {item['endpoint']} has no sensitivity to {error}")
+        targets.append((extracted - base) / extracted)
+    fixed = {}
+    while True:
+        free = [index for index in range(len(parameters)) if index not in fixed]
+        normal = [[sum(row[a] * row[b] for row in rows) + (weight * len(rows) if a == b else 0.0) for b in free]
+                  for a in free]
+        right = [sum(row[a] * (target - sum(row[index] * value for index, value in fixed.items()))
+                     for row, target in zip(rows, targets)) for a in free]
+        changes = dict(fixed)
+        changes.update(zip(free, solve(normal, right)) if free else [])
+        outside = {index: min(max(change, low - 1), high - 1) for index, change in changes.items()
+                   if index not in fixed and not low - 1 <= change <= high - 1}
+        if not outside:
+            break
+        fixed.update(outside)
+    multipliers = {parameters[index]: 1 + changes[index] for index in range(len(parameters))}
+    predicted = [(item["estimated_delay_ns"] + sum(row[index] * changes[index] for index in range(len(parameters)))
+                  * item["extracted_delay_ns"] - item["extracted_delay_ns"]) / item["extracted_delay_ns"]
+                 for item, row in zip(data["paths"], rows)]
+    return multipliers, predicted
+
+
+def scaled_rc(data, multipliers):
+    table = {}
+    for corner in CORNERS:
+        if corner not in data["layer_rc"]:
+            fail(f"the JSON has no layer RC for the {corner} corner")
+        for layer, values in data["layer_rc"][corner].items():
+            if layer in data["vias"]:
+                table[corner, layer] = (values[0] * multipliers["via.r"], None)
+            else:
+                table[corner, layer] = (values[0] * multipliers[f"{layer}.r"], values[1] * multipliers[f"{layer}.c"])
+    return table
+
+
+def write_table(path, data, multipliers, run):
+    table = scaled_rc(data, multipliers)
+    layers = [name for name in data["layer_rc"]["slow"] if name not in data["vias"]]
+    lines = [f"# Generated by scripts/rc_fit.py from run {run}; do not edit.",
+             "# Multipliers on the estimate's layer RC: " +
+             ", ".join(f"{name} {value:.4f}" for name, value in multipliers.items()), ""]
+    for corner in CORNERS:
+        lines.append(f"# {corner}")
+        for layer in layers:
+            resistance, capacitance = table[corner, layer]
+            lines.append(f"set_layer_rc -corner {corner} -layer {layer} -resistance {resistance:.4e} "
+                         f"-capacitance {capacitance:.4e}")
+        for via in data["vias"]:
+            lines.append(f"set_layer_rc -corner {corner} -via {via} -resistance {table[corner, via][0]:.4e}")
+        for kind, horizontal, vertical in (("signal", "met1", "met2"), ("clock", "met3", "met4")):
+            if (corner, horizontal) not in table or (corner, vertical) not in table:
+                fail(f"no RC for {horizontal} or {vertical} to set the {kind} wire RC")
+            h_resistance, h_capacitance = table[corner, horizontal]
+            v_resistance, v_capacitance = table[corner, vertical]
+            lines.append(f"set_wire_rc -corner {corner} -{kind} -h_resistance {h_resistance:.4e} "
+                         f"-h_capacitance {h_capacitance:.4e} -v_resistance {v_resistance:.4e} "
+                         f"-v_capacitance {v_capacitance:.4e}")
+        lines.append("")
+    try:
+        with open(path, "w") as stream:
+            stream.write("\n".join(lines))
+    except OSError as error:
+        fail(f"cannot write {path}: {error}")
+    print(f"rc_fit: wrote {path}")
+
+
+# The JSON must have been timed with the table under check, at the table's slow-corner values
+def check_table(path, data):
+    try:
+        with open(path) as stream:
+            text = stream.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    if path not in data["estimated"] and path.split("/")[-1] not in data["estimated"]:
+        fail(f"the JSON was estimated with '{data['estimated']}', not with {path}")
+    pattern = re.compile(r"^set_layer_rc -corner slow -(layer|via) (\S+) -resistance (\S+)(?: -capacitance (\S+))?$")
+    found = 0
+    for line in text.splitlines():
+        if not line.startswith("set_layer_rc -corner slow"):
+            continue
+        match = pattern.match(line)
+        if not match:
+            fail(f"{path}: unparsed line '{line}'")
+        kind, layer, resistance, capacitance = match.groups()
+        values = data["layer_rc"]["slow"].get(layer)
+        if values is None:
+            fail(f"{path} sets {layer}, which the JSON does not list")
+        expected = [float(resistance)] + ([float(capacitance)] if capacitance else [])
+        if any(abs(a - b) > 1e-3 * abs(b) for a, b in zip(values, expected)):
+            fail(f"{path} sets {layer} to {expected}, the JSON was timed with {values}")
+        found += 1
+    if found != len(data["layer_rc"]["slow"]):
+        fail(f"{path} sets {found} slow-corner layers, the JSON has {len(data['layer_rc']['slow'])}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Fit per-layer R and C so that estimated path delay meets extraction")
+    parser.add_argument("paths", help="JSON from scripts/rc_paths.tcl")
+    parser.add_argument("--table", default="flow/tech/rc_fitted.tcl", help="fitted table to write")
+    parser.add_argument("--check", metavar="TABLE", help="only judge the JSON, timed with this table")
+    parser.add_argument("--run", help="run named in the table's header (default: the JSON's database)")
+    parser.add_argument("--tolerance", type=float, default=0.05)
+    parser.add_argument("--weight", type=float, default=1e-4, help="pull of each multiplier towards 1, per path")
+    parser.add_argument("--bounds", type=float, nargs=2, default=(0.5, 2.0))
+    parser.add_argument("--report", help="also write this summary as JSON")
+    args = parser.parse_args()
+
+    data = load_paths(args.paths)
+    print(f"rc_fit: {len(data['paths'])} paths from {args.paths}, estimated by {data['estimated']}")
+    print(f"rc_fit: delay is {data.get('delay', 'the data path delay')}")
+    before = [(item["estimated_delay_ns"] - item["extracted_delay_ns"]) / item["extracted_delay_ns"]
+              for item in data["paths"]]
+    passed = summary("estimate against extraction", before, args.tolerance)
+    result = {"paths": len(before), "tolerance": args.tolerance, "before": before}
+
+    if args.check:
+        check_table(args.check, data)
+        result["table"] = args.check
+    else:
+        multipliers, predicted = fit(data, args.weight, *args.bounds)
+        print("rc_fit: multipliers " + ", ".join(f"{name} {value:.4f}" for name, value in multipliers.items()))
+        passed = summary("after fit, predicted to first order", predicted, args.tolerance)
+        write_table(args.table, data, multipliers, args.run or data["database"])
+        result.update(multipliers=multipliers, predicted=predicted, table=args.table)
+        print("rc_fit: confirm with rc_paths.tcl (RC_TABLE set to the table) and rc_fit.py --check")
+
+    worst = max(range(len(before)), key=lambda index: abs(before[index]))
+    print(f"rc_fit: worst path as timed ends at {data['paths'][worst]['endpoint']}: "
+          f"{data['paths'][worst]['estimated_delay_ns']:.3f} against {data['paths'][worst]['extracted_delay_ns']:.3f} ns")
+    result["passed"] = passed
+    if args.report:
+        with open(args.report, "w") as stream:
+            json.dump(result, stream, indent=1)
+    print(f"rc_fit: {'PASS' if passed else 'FAIL'} at {100 * args.tolerance:.1f}%"
+          + ("" if args.check else " (predicted)"))
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()
