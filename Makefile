@@ -1,0 +1,91 @@
+# CTM implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+THREADS ?= 8
+MODE ?= func
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+BUILD ?= build/ctm
+TECH_SETUP ?= build/tech/setup.tcl
+NETLIST ?= $(BUILD)/synth.v
+SDC_FUNC ?= constraints/ctm_func.sdc
+SDC_SHIFT ?= constraints/ctm_shift.sdc
+SCAN_SWAP ?= flow/scan/scan_swap.tcl
+SCAN_STITCH ?= flow/scan/scan_stitch.tcl
+BLOCK_SETUP ?= flow/ctm/setup.tcl
+BLOCK_FLOORPLAN ?= flow/ctm/floorplan.tcl
+BLOCK_CLOCK ?= flow/ctm/clock.tcl
+BLOCK_ECO ?= flow/ctm/eco.tcl
+SYNTH_MK ?= flow/synth.mk
+
+export THREADS MODE BUILD TECH_SETUP NETLIST SDC_FUNC SDC_SHIFT SCAN_SWAP SCAN_STITCH
+export BLOCK_SETUP BLOCK_FLOORPLAN BLOCK_CLOCK BLOCK_ECO
+
+include $(SYNTH_MK)
+
+# Inputs of each stage, hashed so that a stage reruns only when their content changes
+LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
+CONSTRAINTS := $(sort $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.sdc))
+COMMON := $(TECH_SETUP) $(CONSTRAINTS) $(BLOCK_SETUP) $(LIBRARY)
+INPUTS_floorplan = $(NETLIST) $(COMMON) $(SCAN_SWAP) $(BLOCK_FLOORPLAN) flow/scripts/floorplan.tcl flow/scripts/pdn.tcl
+INPUTS_place = $(BUILD)/1_floorplan.odb $(COMMON) $(SCAN_STITCH) flow/scripts/place.tcl
+INPUTS_cts = $(BUILD)/2_place.odb $(COMMON) $(BLOCK_CLOCK) flow/scripts/cts.tcl
+
+STAMPS := $(BUILD)/stamps
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_$*); echo "MODE=$(MODE) THREADS=$(THREADS) NETLIST=$(NETLIST) TECH_SETUP=$(TECH_SETUP)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $*: inputs changed"; fi
+
+$(STAMPS)/floorplan.sha256: $(NETLIST) $(TECH_SETUP)
+$(STAMPS)/place.sha256: $(BUILD)/1_floorplan.odb
+$(STAMPS)/cts.sha256: $(BUILD)/2_place.odb
+
+define run_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "stage $(1): openroad -threads $(THREADS), log in $(BUILD)/logs/$(1).log"
+	@start=$$(date +%s); \
+	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/scripts/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log; \
+	echo "stage $(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+$(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call run_stage,floorplan)
+
+$(BUILD)/2_place.odb: $(STAMPS)/place.sha256
+	$(call run_stage,place)
+
+$(BUILD)/3_cts.odb: $(STAMPS)/cts.sha256
+	$(call run_stage,cts)
+
+.PHONY: floorplan place cts ci-flow check-floorplan clock-report image congestion FORCE
+FORCE:
+
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/2_place.odb
+cts: $(BUILD)/3_cts.odb
+
+check-floorplan: $(BUILD)/2_place.odb
+	$(PYTHON) scripts/check_floorplan.py --reports $(BUILD)/reports
+
+ci-flow: place check-floorplan
+
+# Insertion delay and skew of the built tree, one corner a session
+clock-report: $(BUILD)/3_cts.odb
+	@failed=""; for corner in slow typical fast; do \
+	  CORNER=$$corner ODB=$< $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_report.tcl || failed="$$failed $$corner"; \
+	done; if [ -n "$$failed" ]; then echo "clock report: outside the limits or not measured at:$$failed"; exit 1; fi
+
+# Small picture of the placed block
+image: $(BUILD)/2_place.odb
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BUILD) ODB=$< IMAGE=$(BUILD)/reports/2_place.png \
+	  $(OPENROAD) -no_init -exit flow/scripts/image.tcl
+
+# Global-route overflow of the placed block
+congestion: $(BUILD)/2_place.odb
+	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/scripts/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log

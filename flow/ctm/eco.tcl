@@ -1,0 +1,1 @@
+# CTM engineering change order, sourced by the ECO stage
