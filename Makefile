@@ -89,3 +89,47 @@ image: $(BUILD)/2_place.odb
 # Global-route overflow of the placed block
 congestion: $(BUILD)/2_place.odb
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/scripts/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log
+
+# Routing, finishing and streaming
+-include flow/route.mk
+
+# Project checks that the sign-off command does not make
+.PHONY: scan-shift-sim reset-xsim rc-paths rc-fit stage-margins function early ci signoff
+
+scan-shift-sim: $(BUILD)/2_place.odb
+	$(PYTHON) scripts/scan_shift_sim.py --build $(BUILD) --threads 4
+
+reset-xsim: $(NETLIST)
+	$(PYTHON) scripts/reset_xsim.py --netlist $(NETLIST)
+
+rc-paths: $(BUILD)/5_route.odb
+	ODB=$< OUT=$(BUILD)/reports/rc_paths.json $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
+
+rc-fit: rc-paths
+	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths.json --table $(BUILD)/rc_fitted.tcl --run $(RUN)
+
+stage-margins:
+	$(PYTHON) scripts/stage_margins.py --reports $(BUILD)/reports --margins flow/margins.json 1_floorplan 2_place 3_cts 4_grt 5_route
+
+# Sign-off groups that need only the sources
+function:
+	signoff run signoff/ctm.toml --only lock,design,bench,mutants -j 4 --out build/ci/function
+
+# Constraints and taps of the placed block, before routing
+early: $(BUILD)/2_place.odb
+	signoff run signoff/ctm.toml --early $< -j 4 --out build/ci/early
+
+# The test command: function checks, the flow through placement with its own checks, the early sign-off
+ci:
+	@passed=0; failed=0; \
+	for step in function ci-flow early; do \
+	  echo "== ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Everything from a clean checkout to GDS, then the whole sign-off and the project's own checks
+signoff: $(BUILD)/final.gds
+	signoff run signoff/ctm.toml -j 8 --out build/signoff/ctm || true
+	$(MAKE) --no-print-directory clock-report scan-shift-sim reset-xsim stage-margins
