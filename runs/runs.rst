@@ -1,0 +1,14 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack figures are at ss_100C_1v60 for setup and
+ff_n40C_1v95 for hold, from the stage's own timer (ideal clocks before the tree), in ns. Area is the standard-cell
+area in um2 without macros. A run's record names the commit of the scripts and RTL it used.
+
+===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
+Run   What                         Stage        WNS      TNS    Hold   Overflow DRC   Cell area   Record
+===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
+r01   first synthesis, NSLOT 8, 6  synthesis    .        .      .      .        .     .           r01_synthesis
+r02   NSLOT 8 outline              clock tree   +0.089   0      +0.050 .        .     .           r03_nslot6
+r03   NSLOT 6 outline              clock tree   +0.069   0      +0.050 0        .     535,341     r03_nslot6
+===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
