@@ -131,12 +131,59 @@ Clock structure
 ``clk`` enters at the southwest corner beside the cell-row pins. A trunk on non-default-rule wire, with placed
 clkbuf_16 repeaters about 1 mm apart, runs to the die's centre, and its last buffers branch into the tree, so the
 trunk forms the tree's first levels. Clock gates sit at the leaves, off the longest branches, and the SRAM clock
-pins are balanced with the flip-flops. {{CLOCK_BUDGET}}
+pins are balanced with the flip-flops. The budget comes from the slow-corner Liberty and the worst sink distance. From the southwest pin the trunk to the
+centre is about 2 mm, four clkbuf_16 repeaters at about 0.35 ns each, about 1.5 ns with its wire. From the centre a
+tree of about 10,000 sinks needs three to four levels of clustering buffers, about 0.35 ns each, and the farthest
+corner lies about 1.3 mm away, so the tree below the trunk should take 1.5 to 2.0 ns. A clock gate adds about
+0.5 ns, so the gated branches must branch off higher in the tree. That gives 3.0 to 3.5 ns of insertion against
+the limit of 3.5 ns at every corner, and a skew target of 0.3 ns against the limit of 0.6 ns. The project's own
+script ``scripts/clock_report.tcl`` measures both over all flip-flops and SRAM clock pins, one corner a session.
+
+``ring_clk`` has its own small tree from its south pin. It reaches only the ring node's flip-flops and the
+synchronizers on the ring side.
 
 Floorplan
 ---------
 
-{{FLOORPLAN}}
+The eight SRAMs fill most of the floor, and an SRAM blocks met1 to met4 over its whole area. Port 0's pins lie on
+its south and west edges and port 1's data and clock on its north edge, so every macro needs a channel on both
+sides. The floorplan stacks bands from south to north:
+
+========== ========= ============================================================================
+Band       Height    Contents
+========== ========= ============================================================================
+C0         83.1 um   south pins, port flip-flops for tracks, ring and scan; write port of row A
+row A      397.5 um  buffer slots 0 to 3, orientation R0 (read data up)
+CA         155.7 um  read capture and match engines of slots 0 to 3; port 0 of both tables
+row T      446.5 um  extrapolation and gain tables (R0) with the central logic: extrapolator,
+                     argmin, arbiter, combiner, and the output queue near the east edge
+CB         155.7 um  read capture and engines of slots 4 and 5; port 1 of both tables
+row B      397.5 um  buffer slots 4 and 5, orientation MX (read data down)
+C3         83.1 um   write port of row B
+========== ========= ============================================================================
+
+A west column holds the cell-row port flip-flops and the cluster finder beside the clock and cell pins, and feeds
+the write channels C0 and C3. Macros in a row stand 60 um apart, with a gap before the east edge, and their edges are
+flush with the core's where no pins face it, because rows under 14 um beside a macro get no tap. The top edge of
+each macro lies 0.8 um above a multiple of 6.9 um, which lets the router reach its pins. Soft blockages keep logic
+out of the gaps' mouths. ``flow/ctm/floorplan.tcl`` finds the macros by instance name: row A takes slots 0 to 3 and
+row B the rest, so 6, 7 or 8 slots need no change to the scripts.
+
+The outline is derived from the synthesized area. Utilization is counted as the flow counts it: all instance area,
+macros included, over the core area, 46% from the scan-inserted netlist. With 1,632,087 um2 of SRAM and 440,543 um2
+of standard cells at ``NSLOT`` = 6, the core needs 4.50 mm2. The die is sized at exactly 3:2, 2679.105 by 1786.070
+um, and the core follows by the ring margins (30.36 um at the sides, 32.64 um at top and bottom): 2618.32 by
+1719.04 um. The bands above fill its height. Row A (four macros of 479.78 um, three gaps of 60 um) needs 2099 um,
+so the west column gets the remaining 459 um.
+
+=========== ======= ===========================================================
+Edge        Pins    Ports
+=========== ======= ===========================================================
+west        133     ``clk`` and ``rst_n`` lowest (southwest corner), ``cell_*``
+south       104     ``trk_*``; ``ring_*`` and ``scan_*`` at the west end
+east        98      ``cand_*``
+north       0
+=========== ======= ===========================================================
 
 Power grid
 ----------
@@ -149,7 +196,28 @@ drop limit is 3% of 1.80 V (54 mV) on each of ``VDD`` and ``VSS``, estimated wit
 Budgets
 -------
 
-{{BUDGETS}}
+=============================================== ================================================================
+Budget                                          Figure
+=============================================== ================================================================
+stage logic at ss                               12.5 ns less 0.4 ns uncertainty, 5% derate, setup and
+                                                clock-to-output: about 10.5 ns, 8 full-adder levels; every
+                                                multiplier takes two stages
+SRAM read to capture flip-flop                  6.25 ns (half a cycle) less 0.53 ns derated access, setup and
+                                                uncertainty: about 5 ns
+placed timing at ss with scan, gates and OCV    no worse than -0.6 ns for the first netlist; the stage margins then
+                                                require placed slack of at least their sum over the later stages
+latency, first track word to last candidate     30 of 32 cycles (bench)
+throughput                                      one frame and eight tracks every 8 cycles; ``trk_ready`` never low
+                                                in the workload
+clock                                           insertion at most 3.5 ns, skew at most 0.6 ns at every corner
+static IR drop                                  3% of 1.80 V (54 mV) on each rail, about 95 mW with eight SRAMs
+                                                at 4 mW each
+=============================================== ================================================================
+
+The SRAM timing rests on the kit's typical-only Liberty with the 10% derate, so the read-path figures are
+estimates. The address and mask pins carry a 0.04 ns transition limit in that Liberty which no driver meets at
+ss. The sign-off configuration lists them as macro pins with that reason, the SDC sets a 0.75 ns limit that the
+drivers meet, and the flow reads a run-time copy of the view without the pin limit.
 
 Verification
 ------------

@@ -1,0 +1,74 @@
+# Calorimeter-track matcher
+
+The calorimeter-track matcher (CTM) is one sector's matching block in the far-backward tagger's trigger ASIC, in
+sky130 at 80 MHz. It finds clusters in a stream of 128 trigger cells without dead time, keeps them for 256 frames in
+a buffer of SRAMs, extrapolates the track finder's tracks to the crystal face, tests each track against every
+cluster of its frame in one cycle, resolves clusters claimed by two tracks, and sends out one combined candidate
+per track, two per cycle. Registers and tables are loaded over a byte-wide register ring on its own 10 MHz clock.
+
+![Placed block, run r03](runs/r03_place.png)
+
+The specification is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`, and the review of the
+plan `doc/design_review.rst`. The runs that decided something are recorded in `runs/`.
+
+## Targets and results
+
+The block is **not signed off**. Figures name the run that made them (see `runs/runs.rst`); the bench figures come
+from `signoff run signoff/ctm.toml --only bench` on the commit that carries this README.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +0.246 ns placed, +0.059 ns after the trial tree | r03 |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.050 ns after the trial tree | r03 |
+| Throughput | 8 cycles per frame, no dead time | 8.00 | bench `test=workload` |
+| Latency, first track to last candidate | at most 32 cycles | 30 | bench `test=workload` |
+| Size | about 35,000 cells, NSLOT 6 to 8 | 35,174 cells at NSLOT 6, 8 SRAMs | r01 |
+| Clock insertion delay | at most 3.5 ns | 4.65 ns at ss (trial tree, missed) | r03 |
+| Clock skew | at most 0.6 ns | 1.02 ns at ss (trial tree, missed) | r03 |
+| Outline | 3:2, 46% starting utilization | 2679.105 x 1786.070 um, 46.05% | r03 |
+| Routing layers | signals met1 to met4, grid met4 and met5 | as set up; not yet routed | . |
+| Static IR drop | at most 3% per rail | not yet run | . |
+| RC fit | estimate within 5% of extraction, 200 worst paths | not yet run | . |
+| Stage margins | no path loses more than its stage's margin | not yet run | . |
+| Sign-off | SIGNOFF PASS | function and early checks only | . |
+
+## Using the repository
+
+You need the installed tools of the flow machine: the `signoff` command (the project's sign-off, required), Yosys
+with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Magic, Netgen and Python 3, and the sky130A kit
+in `$PDK_ROOT`. `.ci/run` checks for them.
+
+The test command, run by CI, is
+
+    make ci
+
+It runs the sign-off checks that need only the sources (lock, design, bench, mutants), the flow from synthesis
+through placement with the floorplan check, and `signoff run --early` on the placed database. It ends with a line
+`ci: N passed, N failed`.
+
+| Command | What it does |
+|---|---|
+| `make synth` | technology set-up from the kit, then synthesis into `build/ctm/synth.v` |
+| `make place` | floorplan, scan swap, power grid, placement and scan stitching |
+| `make cts` | clock tree and post-tree repair |
+| `make route finish gds` | routing, filler and the GDS |
+| `make signoff` | everything to GDS, then the whole sign-off and the project's own checks |
+| `make clock-report` | insertion delay and skew per corner |
+| `make scan-shift-sim` | shifts patterns through all eight chains of the stitched netlist |
+| `make reset-xsim` | four-state reset simulation of the RTL and the netlist in Icarus |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+
+Every stage writes its database and a report of the 200 worst setup paths into `build/ctm/`, and reruns only when
+the content of its inputs changes. `build/` may be a link to a cache folder; nothing in it is committed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `ctm_top` |
+| `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated cases |
+| `constraints/` | SDC for the `func` and `shift` modes, by clock and interface |
+| `flow/` | technology set-up, synthesis, scan, the stage library and per-block files |
+| `scripts/` | the project's own checks and correlation scripts |
+| `signoff/` | sign-off configuration, locked limits and the open items |
+| `doc/`, `runs/` | specification and run records |
