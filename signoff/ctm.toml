@@ -89,3 +89,39 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 40.0]
 load_ff = 10
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first"]
+modes = ["func"]
+reason = "rst_n is sampled by a two-flop synchronizer on clk, which asserts and releases the core reset on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first"]
+modes = ["func"]
+reason = "ring_rst_n is sampled by a two-flop synchronizer on ring_clk, which asserts and releases the ring reset on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_config.ack", "u_config.core_ready"]
+reason = "request and acknowledge of the 4-phase ring handshake and the core's ready level, each through a ctm_sync two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_addr", "u_ring_node.req_wdata", "u_ring_node.req_write"]
+reason = "held from before the request rises until the acknowledge; the core reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.ack_rdata", "u_config.ack_status"]
+reason = "held while the acknowledge is high; the node captures them only after its synchronized acknowledge"
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["trk_data[0]"]
+reason = "bit 0 of the track word is ignored by the interface"
