@@ -10,24 +10,25 @@ proc free_point {x y} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set step [expr {10 * [$block getDbUnitsPerMicron]}]
-  set halo [expr {int(($::settings(macro_halo) + 2.0) * [$block getDbUnitsPerMicron])}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  if {![info exists ::clock_keepouts]} {
+    set halo [expr {int(($::settings(macro_halo) + 2.0) * [$block getDbUnitsPerMicron])}]
+    set ::clock_keepouts {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::clock_keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      }
     }
   }
   for {set radius 0} {$radius < 100} {incr radius} {
-    set best {}
     for {set dx -$radius} {$dx <= $radius} {incr dx} {
       foreach dy [lsort -unique [list [expr {$radius - abs($dx)}] [expr {abs($dx) - $radius}]]] {
         set px [expr {$x + $dx * $step}]
         set py [expr {$y + $dy * $step}]
         if {$px < [$core xMin] || $px > [$core xMax] - $step || $py < [$core yMin] || $py > [$core yMax] - $step} continue
         set clear 1
-        foreach box $boxes {
+        foreach box $::clock_keepouts {
           lassign $box x0 y0 x1 y1
           if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
             set clear 0
@@ -43,7 +44,78 @@ proc free_point {x y} {
   utl::error FLW 40 "no free point within 1 mm of ($x, $y) in database units"
 }
 
-# Lay the trunk from the clock pin north up the west column, then east to the die's centre
+# Split a list of {iterm x y} into parts of at most limit members and at most span in half-perimeter,
+# cutting across the longer side in proportion to the number of parts each side needs
+proc split_cluster {items limit span} {
+  set count [llength $items]
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set parts [expr {($count + $limit - 1) / $limit}]
+  if {$parts <= 1} {
+    if {$count == 1 || $width + $height <= $span} {
+      return [list $items]
+    }
+    set parts 2
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+    [split_cluster [lrange $sorted $cut end] $limit $span]]
+}
+
+# Give each cluster of items a buffer at its centre, or at a given point, move the items onto the buffer's
+# output, and return the buffers' inputs as the items of the next level
+proc buffer_clusters {items master limit span prefix {point {}}} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set inputs {}
+  foreach cluster [split_cluster $items $limit $span] {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / [llength $cluster]}]
+    if {[llength $point] == 2} {
+      lassign $point x y
+    }
+    lassign [free_point $x $y] x y
+    set index [incr ::clock_buffers($prefix)]
+    set buffer [odb::dbInst_create $block $cell ${prefix}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${prefix}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach item $cluster {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend inputs [list [$buffer findITerm A] $x $y]
+  }
+  return $inputs
+}
+
+proc hang_on {items net} {
+  foreach item $items {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  return $sinks
+}
+
+# Lay the trunk from the clock pin north up the west column, then east to the die's centre, with a repeater
+# about every trunk spacing. Its last stage is a set of buffers at the centre, one for each pair of branches.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_spacing 1000.0
 set clock_port [$block findBTerm clk]
@@ -53,16 +125,16 @@ set start [free_point [expr {[$pin_box xMax] + $halo}] [$pin_box yMin]]
 set centre [free_point [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
 set corner [list [lindex $start 0] [lindex $centre 1]]
 set length [expr {abs([lindex $corner 1] - [lindex $start 1]) + abs([lindex $centre 0] - [lindex $corner 0])}]
-set segments [expr {max(1, int(ceil(double($length) / ($trunk_spacing * $dbu))))}]
+set segments [expr {max(1, int(round(double($length) / ($trunk_spacing * $dbu))))}]
 puts [format "clock trunk: %.0f um from (%.1f, %.1f) to (%.1f, %.1f), %d buffers" [expr {double($length) / $dbu}] \
   [expr {[lindex $start 0] / double($dbu)}] [expr {[lindex $start 1] / double($dbu)}] \
-  [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}] [expr {$segments + 1}]]
+  [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}] $segments]
 
-set sinks [lmap iterm [$clock_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+set sinks [clock_sinks $clock_net]
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set driver_net $clock_net
 set trunk_nets [list $clock_net]
-for {set index 0} {$index <= $segments} {incr index} {
+for {set index 0} {$index < $segments} {incr index} {
   set along [expr {$length * $index / $segments}]
   set rise [expr {abs([lindex $corner 1] - [lindex $start 1])}]
   if {$along <= $rise} {
@@ -76,87 +148,172 @@ for {set index 0} {$index <= $segments} {incr index} {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $driver_net
   set driver_net [odb::dbNet_create $block clock_trunk_$index]
+  $driver_net setSigType CLOCK
   [$buffer findITerm X] connect $driver_net
   lappend trunk_nets $driver_net
   puts [format "clock trunk: %s at (%.1f, %.1f)" [$buffer getName] [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
 }
 
-# Take the SRAM clock pins off the tree for now. The tree builder would give them a short tree of their own,
-# 1.5 ns ahead of the registers, so they are hung on the nearest register leaf once the tree is built.
-set macro_clock_pins {}
-foreach iterm $sinks {
-  $iterm disconnect
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_clock_pins $iterm
-  } else {
-    $iterm connect $driver_net
-  }
-}
-set root_nets [list $driver_net]
-global_connect
-
 # Keep the trunk's long wires at double width and spacing
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net [lrange $trunk_nets 0 end-1] {
+foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# List the nets below the trunk, behind every clock gate, and the ring clock
-set tree_nets [lmap net $root_nets {$net getName}]
-foreach inst [$block getInsts] {
-  set gated [$inst findITerm GCLK]
-  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
-    lappend tree_nets [[$gated getNet] getName]
+# Sort the sinks into clock gates and the rest (registers and SRAM clock pins)
+set gates {}
+set free_sinks {}
+foreach sink $sinks {
+  set inst [[lindex $sink 0] getInst]
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    lappend gates $inst
+  } else {
+    lappend free_sinks $sink
   }
 }
-lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
-puts "clock tree: [llength $tree_nets] nets below the trunk"
 
-# Build without dummy loads: the tree builder finds no layout for its dummy cell here (CTS-0118)
-set leaf_fanout 30
-set leaf_diameter 120
-set buffer_distance 400
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $trunk_buffer -buf_list $::tech(clock_buffers) \
-  -apply_ndr none -sink_clustering_enable -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter \
-  -distance_between_buffers $buffer_distance -dont_use_dummy_load
+# Build every level below the trunk from the leaves up, each buffer loaded with about a millimetre of wire or
+# less. Gates hang on the large buffers beside the middle ones. At the slow corner a clkbuf_16 stage costs
+# 0.3 to 0.5 ns, so the depth, not the wire, sets the insertion delay.
+set leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set branch_buffer sky130_fd_sc_hd__clkbuf_16
+set delay_buffer sky130_fd_sc_hd__clkbuf_8
+set levels {
+  leaf        16 200
+  gated_leaf  12 350
+  middle      12 700
+  large        4 900
+}
+foreach {level fanout span} $levels {
+  set fanout_of($level) $fanout
+  set span_of($level) [expr {$span * $dbu}]
+}
 
-# Find the register leaves below the trunk: nets whose loads include a register clock pin
-set leaves {}
-set pending $root_nets
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set leaf 0
+# Move each gate to the middle of its registers, size it up, and give it one buffer beside it that drives
+# leaves of its own. A record-store entry spreads over some 450 by 240 um, too much wire for the gate alone.
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set gate_inputs {}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set gated_sinks [clock_sinks $gated_net]
+  set x [expr {[tcl::mathop::+ {*}[lmap item $gated_sinks {lindex $item 1}]] / [llength $gated_sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $gated_sinks {lindex $item 2}]] / [llength $gated_sinks]}]
+  lassign [free_point $x $y] x y
+  $gate setLocation $x $y
+  $gate swapMaster [[ord::get_db] findMaster $gate_cell]
+  set gated_leaves [buffer_clusters $gated_sinks $branch_buffer $fanout_of(gated_leaf) $span_of(gated_leaf) clock_gated_leaf]
+  hang_on [buffer_clusters $gated_leaves $branch_buffer [llength $gated_leaves] [expr {100000 * $dbu}] clock_gated_driver [list $x $y]] $gated_net
+  $gated_net setSigType CLOCK
+  lappend gate_inputs [list [$gate findITerm CLK] $x $y]
+}
+
+set items [buffer_clusters $free_sinks $leaf_buffer $fanout_of(leaf) $span_of(leaf) clock_leaf]
+set counts [list leaf [llength $items]]
+set items [buffer_clusters $items $branch_buffer $fanout_of(middle) $span_of(middle) clock_middle]
+lappend counts middle [llength $items]
+set items [buffer_clusters [concat $items $gate_inputs] $branch_buffer $fanout_of(large) $span_of(large) clock_large]
+lappend counts large [llength $items]
+set items [buffer_clusters $items $branch_buffer 2 [expr {10000 * $dbu}] clock_centre $centre]
+lappend counts centre [llength $items]
+hang_on $items $driver_net
+puts "clock tree: [llength $sinks] sinks, [llength $gates] gates, $::clock_buffers(clock_gated_leaf) gated leaves, buffers by level: $counts"
+
+# Ring clock: leaves under a few root buffers on its pin
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_sinks [clock_sinks $ring_net]
+set ring_leaves [buffer_clusters $ring_sinks $leaf_buffer $fanout_of(leaf) $span_of(leaf) clock_ring_leaf]
+set ring_root [buffer_clusters $ring_leaves $branch_buffer 16 $span_of(large) clock_ring_root]
+hang_on $ring_root $ring_net
+puts "clock tree: ring_clk, [llength $ring_sinks] sinks, [llength $ring_leaves] leaves, [llength $ring_root] root buffers"
+
+global_connect
+
+# Latest rise arrival of the sinks below each clock net, from the sink arrivals given
+proc latest_below {net arrivals_name} {
+  upvar 1 $arrivals_name arrivals
+  set latest {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set output [lmap candidate [$inst getITerms] {if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {set candidate} else continue}]
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [llength $output] != 1} {
-      set leaf 1
+    if {[info exists arrivals($iterm)]} {
+      set arrival $arrivals($iterm)
     } else {
-      lappend pending [[lindex $output 0] getNet]
+      set output [lmap candidate [[$iterm getInst] getITerms] {if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {set candidate} else continue}]
+      if {[llength $output] != 1} continue
+      set arrival [latest_below [[lindex $output 0] getNet] arrivals]
+    }
+    if {$arrival ne {} && ($latest eq {} || $arrival > $latest)} {
+      set latest $arrival
     }
   }
-  if {$leaf} {
-    lappend leaves $net
-  }
+  return $latest
 }
 
-# Hang each SRAM clock pin on the nearest leaf driver
-foreach iterm $macro_clock_pins {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach net $leaves {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      lassign [[$driver getInst] getLocation] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $net]
-      }
+# Put a buffer in front of a tree pin, beside its cell
+proc delay_stage {iterm master} {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  set index [incr ::clock_buffers(clock_delay)]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_delay_$index]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  set delayed [odb::dbNet_create $block clock_delay_$index]
+  $delayed setSigType CLOCK
+  [$buffer findITerm X] connect $delayed
+  $iterm connect $delayed
+}
+
+# Balance the core clock's branches at the slow corner: from the top level down, put one buffer stage in front
+# of every branch whose latest sink is early by more than a stage
+set_propagated_clock [all_clocks]
+set stage_delay 0.3
+set sink_pins [all_registers -clock_pins]
+set macro_masters [lsort -unique [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {[$inst getMaster] getName} else continue
+}]]
+foreach master $macro_masters {
+  foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == $master"]] {
+    if {[get_property $pin is_clock] && [get_property $pin direction] eq "input"} {
+      lappend sink_pins $pin
     }
   }
-  $iterm connect [lindex $best 1]
-  puts [format "clock tree: %s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
 }
+foreach level {large middle gate leaf} {
+  estimate_parasitics -placement
+  array unset arrivals
+  set target 0.0
+  foreach pin $sink_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set arrivals([sta::sta_to_db_pin $pin]) $arrival
+    if {[get_name [get_property $pin clocks]] eq "clk"} {
+      set target [expr {max($target, $arrival)}]
+    }
+  }
+  set branches {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    switch -glob -- $level {
+      large  {set match [string match clock_large_* $name]}
+      middle {set match [string match clock_middle_* $name]}
+      gate   {set match [expr {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm GCLK] ne "" && [[$inst findITerm GCLK] getNet] ne "NULL"}]}
+      leaf   {set match [expr {[string match clock_leaf_* $name] || [string match clock_gated_leaf_* $name]}]}
+    }
+    if {!$match} continue
+    set output [expr {$level eq "gate" ? "GCLK" : "X"}]
+    set input [expr {$level eq "gate" ? "CLK" : "A"}]
+    lappend branches [list [$inst findITerm $input] [latest_below [[$inst findITerm $output] getNet] arrivals]]
+  }
+  set padded 0
+  foreach branch $branches {
+    lassign $branch iterm latest
+    if {$latest ne {} && $latest < $target - $stage_delay} {
+      delay_stage $iterm $delay_buffer
+      incr padded
+    }
+  }
+  puts [format "clock balance: %s level, latest sink %.3f ns, %d of %d branches delayed" $level $target $padded [llength $branches]]
+}
+global_connect

@@ -7,7 +7,6 @@ open_stage [flow_env BUILD]/2_place.odb 0
 set_routing_layers -signal $::tech(min_signal_layer)-$::tech(max_signal_layer) -clock $::tech(min_clock_layer)-$::tech(max_clock_layer)
 
 # Trunk and tree
-estimate_parasitics -placement
 source [flow_env BLOCK_CLOCK]
 set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
 detailed_placement
