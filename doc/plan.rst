@@ -139,6 +139,15 @@ corner lies about 1.3 mm away, so the tree below the trunk should take 1.5 to 2.
 the limit of 3.5 ns at every corner, and a skew target of 0.3 ns against the limit of 0.6 ns. The project's own
 script ``scripts/clock_report.tcl`` measures both over all flip-flops and SRAM clock pins, one corner a session.
 
+OpenROAD's tree builder split only two ways per level and grouped the clock gates with distant leaves, which put
+ungated flip-flops twelve buffers deep (4.65 ns at ss, run r03). ``flow/ctm/clock.tcl`` therefore builds the tree
+itself. Two clkbuf_16 repeaters about 1 mm apart carry the trunk on double-width wire to 13 clkbuf_16 at the centre.
+Below them come large buffers (up to 4 children, 900 um span), middle buffers (up to 12, 700 um) and leaf
+clkbuf_16 (up to 16 flip-flops within 200 um), so every register sits five stages below the trunk. The SRAM clock
+pins join the leaves of nearby flip-flops. Each clock gate hangs on a large buffer, is moved to the centre of its
+flip-flops and drives its own leaves, so gated registers keep the same depth. Working down from the top, a branch
+that arrives more than 0.3 ns early gets a clkbuf_8 in front.
+
 ``ring_clk`` has its own small tree from its south pin. It reaches only the ring node's flip-flops and the
 synchronizers on the ring side.
 

@@ -18,13 +18,13 @@ from `signoff run signoff/ctm.toml --only bench` on the commit that carries this
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +0.246 ns placed, +0.059 ns after the trial tree | r03 |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.050 ns after the trial tree | r03 |
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +0.246 ns placed, +0.027 ns after the tree | r03, r04 |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.052 ns after the tree | r04 |
 | Throughput | 8 cycles per frame, no dead time | 8.00 | bench `test=workload` |
 | Latency, first track to last candidate | at most 32 cycles | 30 | bench `test=workload` |
 | Size | about 35,000 cells, NSLOT 6 to 8 | 35,174 cells at NSLOT 6, 8 SRAMs | r01 |
-| Clock insertion delay | at most 3.5 ns | 4.65 ns at ss (trial tree, missed) | r03 |
-| Clock skew | at most 0.6 ns | 1.02 ns at ss (trial tree, missed) | r03 |
+| Clock insertion delay | at most 3.5 ns | 3.29 ns at ss, 1.30 ns at ff (placement estimate) | r04 |
+| Clock skew | at most 0.6 ns | 0.43 ns at ss, 0.14 ns at ff (placement estimate) | r04 |
 | Outline | 3:2, 46% starting utilization | 2679.105 x 1786.070 um, 46.05% | r03 |
 | Routing layers | signals met1 to met4, grid met4 and met5 | as set up; not yet routed | . |
 | Static IR drop | at most 3% per rail | not yet run | . |
