@@ -13,7 +13,7 @@ def fail(message):
     sys.exit(2)
 
 
-# Worst slack in ns and its path group by endpoint; an endpoint in several groups keeps its worst
+# Worst slack in ns by path group and endpoint, so that a path is compared with the same kind of check
 def read_report(path):
     try:
         with open(path) as stream:
@@ -33,11 +33,12 @@ def read_report(path):
         except (KeyError, TypeError, ValueError):
             fail(f"{path}: path {index} has no endpoint, path group or slack")
         groups.setdefault(group, []).append(slack)
-        if endpoint in slacks:
+        key = f"{group}:{endpoint}"
+        if key in slacks:
             repeated += 1
-            if slack >= slacks[endpoint][0]:
+            if slack >= slacks[key][0]:
                 continue
-        slacks[endpoint] = (slack, group)
+        slacks[key] = (slack, group)
     return slacks, groups, repeated
 
 
@@ -92,7 +93,7 @@ def main():
     for name, path in zip(names, files):
         slacks, groups, repeated = read_report(path)
         print(f"stage_margins: {name}: {len(slacks)} endpoints in {len(groups)} path groups from {path}"
-              + (f", {repeated} repeated in other groups (worst kept)" if repeated else ""))
+              + (f", {repeated} repeated in a group (worst kept)" if repeated else ""))
         reports.append((slacks, floors(groups, args.group_count)))
 
     # A path that leaves a full group has at least that group's best slack in the next stage, and one that enters
