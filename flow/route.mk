@@ -1,0 +1,49 @@
+# Routing, finishing and streaming stages, included from the Makefile
+
+KLAYOUT ?= klayout
+
+INPUTS_grt = $(BUILD)/3_cts.odb $(COMMON) flow/scripts/route.tcl
+INPUTS_route = $(BUILD)/4_grt.odb $(COMMON) flow/scripts/route.tcl
+INPUTS_finish = $(BUILD)/5_route.odb $(COMMON) flow/scripts/finish.tcl
+INPUTS_gds = $(BUILD)/final.def $(TECH_SETUP) scripts/stream_gds.py
+
+$(STAMPS)/grt.sha256: $(BUILD)/3_cts.odb
+$(STAMPS)/route.sha256: $(BUILD)/4_grt.odb
+$(STAMPS)/finish.sha256: $(BUILD)/5_route.odb
+$(STAMPS)/gds.sha256: $(BUILD)/final.def
+
+# Run one step of a script: name, script, extra environment
+define run_route_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "stage $(1): openroad -threads $(THREADS), log in $(BUILD)/logs/$(1).log"
+	@start=$$(date +%s); \
+	$(3) $(OPENROAD) -no_init -threads $(THREADS) -exit $(2) 2>&1 | tee $(BUILD)/logs/$(1).log; \
+	echo "stage $(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+$(BUILD)/4_grt.odb: $(STAMPS)/grt.sha256
+	$(call run_route_stage,grt,flow/scripts/route.tcl,ROUTE_STEP=global)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route.sha256
+	$(call run_route_stage,route,flow/scripts/route.tcl,ROUTE_STEP=detail)
+
+# The DEF, netlist and database are written together
+$(BUILD)/final.odb: $(STAMPS)/finish.sha256
+	$(call run_route_stage,finish,flow/scripts/finish.tcl,)
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+$(BUILD)/final.gds: $(STAMPS)/gds.sha256
+	@mkdir -p $(BUILD)/logs $(BUILD)/gds
+	@echo "stage gds: klayout, log in $(BUILD)/logs/gds.log"
+	@start=$$(date +%s); \
+	$(KLAYOUT) -b -r scripts/stream_gds.py -rd design_def=$(BUILD)/final.def -rd gds_out=$(BUILD)/final.gds.tmp \
+	  -rd work_dir=$(BUILD)/gds -rd tech_setup=$(TECH_SETUP) 2>&1 | tee $(BUILD)/logs/gds.log; \
+	mv $(BUILD)/final.gds.tmp $(BUILD)/final.gds; \
+	echo "stage gds: done in $$(( $$(date +%s) - start )) s"
+
+.PHONY: grt route finish gds
+grt: $(BUILD)/4_grt.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds

@@ -1,0 +1,69 @@
+# Finishing stage
+
+source flow/lib/stage.tcl
+source flow/lib/checks.tcl
+
+set build [flow_env BUILD]
+set reports $build/reports
+open_stage $build/5_route.odb 1
+
+# Fill the remaining gaps in the rows
+filler_placement $::tech(fill_cells)
+global_connect
+
+# Check placement, macros and supplies
+check_placement -verbose
+check_macros
+check_supply_pins
+
+# Count the markers of the router's last check
+set drc_report $reports/5_route_drc.rpt
+if {![file readable $drc_report]} {
+  flow_fail "missing router DRC report $drc_report"
+}
+set stream [open $drc_report]
+set markers 0
+set unparsed {}
+foreach line [split [read $stream] \n] {
+  if {[regexp {^violation type:} $line]} {
+    incr markers
+  } elseif {[string trim $line] ne "" && ![regexp {^\s+(srcs|bbox|comment):?} $line]} {
+    lappend unparsed $line
+  }
+}
+close $stream
+if {[llength $unparsed] > 0} {
+  flow_fail "$drc_report: [llength $unparsed] unparsed lines, first '[lindex $unparsed 0]'"
+}
+# Leave remaining markers and antenna violations to sign-off, which lists them, so that the GDS is still written
+if {$markers > 0} {
+  puts "check routing: $drc_report holds $markers router DRC markers, left for sign-off"
+} else {
+  puts "check routing: no marker in $drc_report"
+}
+
+# Check antennas on the final wiring
+set antennas [check_antennas -report_file $reports/final_antenna.rpt]
+if {$antennas > 0} {
+  puts "check antennas: $antennas nets violate the antenna rules, left for sign-off, see $reports/final_antenna.rpt"
+} else {
+  puts "check antennas: no violation"
+}
+
+# Rename nets that share an instance's name, because a Verilog netlist holds both in one scope
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "finish: renamed $renamed nets that shared an instance's name"
+
+# Write the database and the DEF first: extraction would drop the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells [concat $::tech(fill_cells) $::tech(decap_cells)] $build/final.v
+puts "finish: wrote $build/final.odb, final.def and final.v"
