@@ -5,7 +5,7 @@ The plan was reviewed before design work began, by working concrete cases throug
 the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards. A second round on the plan and the requirements added cases C1 to C6. The table keeps each fault that held,
 with the fix now in the specification and the test or run that covers it. A finding stays open until that test or
-run exists and passes; the status column gives the state and the run it rests on.
+run exists and passes. The README's table of targets and ``signoff/pending`` give the state of each.
 
 Findings
 --------
