@@ -131,5 +131,10 @@ ci:
 
 # Everything from a clean checkout to GDS, then the whole sign-off and the project's own checks
 signoff: $(BUILD)/final.gds
-	signoff run signoff/ctm.toml -j 8 --out build/signoff/ctm || true
-	$(MAKE) --no-print-directory clock-report scan-shift-sim reset-xsim stage-margins
+	@failed=""; \
+	signoff run signoff/ctm.toml -j 12 --out build/signoff/ctm || failed="$$failed signoff"; \
+	for check in clock-report scan-shift-sim reset-xsim stage-margins check-floorplan; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and the project's checks passed"
