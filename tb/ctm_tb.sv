@@ -824,6 +824,10 @@ module ctm_tb;
     ring_rst_n = 1'b1;
     ring_wait(4);
 
+    // drop what the node sent before its reset acted: flip-flops start at any value
+    rx_data.delete();
+    rx_cycle.delete();
+
     // the slot count selects the expected results
     ring_access(8'h00, 8'h07, 32'h0, reply, ok);
     if (!ok || reply[0] !== 8'h80 || reply[1] !== 8'h07 || reply[2] !== 8'h00 || reply[3] !== 8'h00
