@@ -30,7 +30,7 @@ include $(SYNTH_MK)
 # Inputs of each stage, hashed so that a stage reruns only when their content changes
 LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 CONSTRAINTS := $(sort $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.sdc))
-COMMON := $(TECH_SETUP) $(CONSTRAINTS) $(BLOCK_SETUP) $(LIBRARY)
+COMMON := $(TECH_SETUP) $(CONSTRAINTS) $(BLOCK_SETUP) $(LIBRARY) $(wildcard flow/tech/rc_fitted.tcl)
 INPUTS_floorplan = $(NETLIST) $(COMMON) $(SCAN_SWAP) $(BLOCK_FLOORPLAN) flow/scripts/floorplan.tcl flow/scripts/pdn.tcl
 INPUTS_place = $(BUILD)/1_floorplan.odb $(COMMON) $(SCAN_STITCH) flow/scripts/place.tcl
 INPUTS_cts = $(BUILD)/2_place.odb $(COMMON) $(BLOCK_CLOCK) flow/scripts/cts.tcl
@@ -94,7 +94,7 @@ congestion: $(BUILD)/2_place.odb
 -include flow/route.mk
 
 # Project checks that the sign-off command does not make
-.PHONY: scan-shift-sim reset-xsim rc-paths rc-fit stage-margins function early ci signoff
+.PHONY: scan-shift-sim reset-xsim rc-paths rc-fit rc-check stage-margins function early ci signoff
 
 scan-shift-sim: $(BUILD)/2_place.odb
 	$(PYTHON) scripts/scan_shift_sim.py --build $(BUILD) --threads 4
@@ -106,7 +106,13 @@ rc-paths: $(BUILD)/5_route.odb
 	ODB=$< OUT=$(BUILD)/reports/rc_paths.json $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
 
 rc-fit: rc-paths
-	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths.json --table $(BUILD)/rc_fitted.tcl --run $(RUN)
+	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths.json --table flow/tech/rc_fitted.tcl --run $(RUN)
+
+# Time the routed paths again with the fitted table and hold them to the 5% criterion
+rc-check: $(BUILD)/5_route.odb
+	ODB=$< OUT=$(BUILD)/reports/rc_paths_check.json RC_TABLE=flow/tech/rc_fitted.tcl STEP=0 \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
+	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths_check.json --check flow/tech/rc_fitted.tcl
 
 stage-margins:
 	$(PYTHON) scripts/stage_margins.py --reports $(BUILD)/reports --margins flow/margins.json 1_floorplan 2_place 3_cts 4_grt 5_route
@@ -133,7 +139,7 @@ ci:
 signoff: $(BUILD)/final.gds
 	@failed=""; \
 	signoff run signoff/ctm.toml -j 12 --out build/signoff/ctm || failed="$$failed signoff"; \
-	for check in clock-report scan-shift-sim reset-xsim stage-margins check-floorplan; do \
+	for check in clock-report scan-shift-sim reset-xsim stage-margins rc-check check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

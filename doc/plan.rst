@@ -265,3 +265,12 @@ Run                    Covers
 The project's own scripts cover what the sign-off command does not measure: a scan shift simulation through every
 chain, a four-state reset simulation in Icarus, the clock insertion and skew script, the floorplan check, the RC
 fit and the stage margins.
+
+Status
+------
+
+The RTL is frozen at commit 4bd9883, the change that set ``NSLOT`` to 6. After freeze, an RTL change needs a reason
+from a report, a review or a failing test, written in its commit. The first routed run (r05) and its whole sign-off
+run left setup and hold misses, electrical misses and two antenna nets, which an ECO on the routed database fixes,
+and a register-pairing failure of the RTL comparison that comes from the synthesis naming of unpacked arrays. The
+README keeps the targets against the measured figures, and ``signoff/pending`` the open items.

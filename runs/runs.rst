@@ -12,4 +12,5 @@ r01   first synthesis, NSLOT 8, 6  synthesis    .        .      .      .        
 r02   NSLOT 8 outline              clock tree   +0.089   0      +0.050 .        .     .           r03_nslot6
 r03   NSLOT 6 outline              clock tree   +0.069   0      +0.050 0        .     535,341     r03_nslot6
 r04   own clock tree               clock tree   +0.027   0      +0.052 .        .     561,547     r04_clock_tree
+r05   routed, whole sign-off       GDS          -0.654   -15.87 -0.012 0        0     860,353     r05_route
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============

@@ -37,6 +37,10 @@ proc read_corners {} {
 proc apply_tech_settings {} {
   set_dont_use $::tech(dont_use)
   tech_layer_rc
+  # Scale the estimate's layer RC by the table fitted to extraction on a routed run
+  if {[file exists flow/tech/rc_fitted.tcl]} {
+    source flow/tech/rc_fitted.tcl
+  }
 }
 
 proc read_mode_sdc {tree_built} {

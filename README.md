@@ -6,7 +6,7 @@ a buffer of SRAMs, extrapolates the track finder's tracks to the crystal face, t
 cluster of its frame in one cycle, resolves clusters claimed by two tracks, and sends out one combined candidate
 per track, two per cycle. Registers and tables are loaded over a byte-wide register ring on its own 10 MHz clock.
 
-![Placed block, run r03](runs/r03_place.png)
+![Routed block, run r05](runs/r05_route.png)
 
 The specification is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`, and the review of the
 plan `doc/design_review.rst`. The runs that decided something are recorded in `runs/`.
@@ -18,19 +18,29 @@ from `signoff run signoff/ctm.toml --only bench` on the commit that carries this
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +0.246 ns placed, +0.027 ns after the tree | r03, r04 |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.052 ns after the tree | r04 |
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | -0.654 ns routed and extracted (36 endpoints); +0.246 ns placed | r05, r03 |
+| Hold at ff_n40C_1v95 | slack >= 0 | -0.012 ns routed and extracted (9 endpoints) | r05 |
 | Throughput | 8 cycles per frame, no dead time | 8.00 | bench `test=workload` |
 | Latency, first track to last candidate | at most 32 cycles | 30 | bench `test=workload` |
 | Size | about 35,000 cells, NSLOT 6 to 8 | 35,174 cells at NSLOT 6, 8 SRAMs | r01 |
 | Clock insertion delay | at most 3.5 ns | 3.29 ns at ss, 1.30 ns at ff (placement estimate) | r04 |
 | Clock skew | at most 0.6 ns | 0.43 ns at ss, 0.14 ns at ff (placement estimate) | r04 |
 | Outline | 3:2, 46% starting utilization | 2679.105 x 1786.070 um, 46.05% | r03 |
-| Routing layers | signals met1 to met4, grid met4 and met5 | as set up; not yet routed | . |
-| Static IR drop | at most 3% per rail | not yet run | . |
-| RC fit | estimate within 5% of extraction, 200 worst paths | not yet run | . |
-| Stage margins | no path loses more than its stage's margin | not yet run | . |
-| Sign-off | SIGNOFF PASS | function and early checks only | . |
+| Routing layers | signals met1 to met4, grid met4 and met5 | met1 to met4 routed, no router marker | r05 |
+| Static IR drop | at most 3% per rail | VDD 1.42%, VSS 1.08% (SRAMs at 4 mW, estimate) | r05 |
+| RC fit | estimate within 5% of extraction, 200 worst paths | 3.32% worst with the fitted table (8.16% before) | r05 |
+| Stage margins | no path loses more than its stage's margin | matched paths hold; entering paths exceed (listed) | r05 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, antenna, rtl (listed in `signoff/pending`) | r05 |
+
+The figures of the SRAM read paths rest on the kit's typical-only SRAM views and are estimates.
+
+## Status
+
+RTL is frozen at commit 4bd9883 (the last RTL change, which set NSLOT to 6). After freeze, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit. The open items are in `signoff/pending`:
+the remaining setup and hold misses, the electrical misses on the `scan_en` tree, SRAM read-data pins and the
+`scan_out` gates, two antenna nets, and the register pairing of the `rtl` check. They are fixed by an ECO on the
+routed database and by a change of the synthesis naming, which the next run carries.
 
 ## Using the repository
 
