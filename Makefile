@@ -144,3 +144,11 @@ signoff: $(BUILD)/final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and the project's checks passed"
+
+# Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC, one corner a session
+.PHONY: views
+views: $(BUILD)/final.gds
+	@for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) -no_init -threads $(THREADS) -exit flow/scripts/views.tcl \
+	    2>&1 | tee $(BUILD)/logs/views_$$corner.log || exit 1; \
+	done

@@ -31,9 +31,12 @@ standard-cell area from 561,547 to 860,353 um2 (55% utilization).
 Sign-off
 --------
 
-``signoff run signoff/ctm.toml -j 12``, verdict **SIGNOFF FAIL**. Passed: lock, design, size (34,958 cells),
-bench, coverage, mutants, structure, equiv, crossings, grid, parasitics, corners, placement, macros, exceptions,
-constrained, clocks, sdc, power, routing, ir (VDD 1.42%, VSS 1.08% against 3%), lvs. Failed:
+``signoff run signoff/ctm.toml -j 12`` took 44 minutes, DRC most of it, with the verdict **SIGNOFF FAIL**: 24
+checks passed, 6 failed. Passed: lock, design, size (34,958 cells), bench, coverage, mutants, structure, equiv,
+crossings, grid, parasitics, corners, placement, macros, exceptions, constrained, clocks, sdc, power (105.34 mW),
+routing, ir (VDD 1.42%, VSS 1.08% against 3%), lvs, drc (the kit's KLayout deck, density not checked) and goals.
+Not applicable: frozen, rebuilt, levels, faults. The record check could not run, because ``runs/signoff.csv`` had
+no row yet; a run with ``--record`` wrote it afterwards. Failed:
 
 =========== ==========================================================================================
 Check       Figure and cause
@@ -70,5 +73,8 @@ stage margins         written in ``flow/margins.json`` from the worst loss of ma
                       0.85 ns; paths that enter the list at the next stage exceed them (see ``signoff/pending``)
 ===================== ========================================================================================
 
-Not checked on this run: DRC results are added below when the deck finishes; the clock report on extracted
-parasitics; an ECO for the listed misses.
+The hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist and SDC) were written from this database
+by ``flow/scripts/views.tcl`` into ``build/ctm/views``, one corner a session.
+
+Not checked on this run: the clock report on extracted parasitics, the density rules, and an ECO for the listed
+misses.

@@ -38,8 +38,20 @@ proc apply_tech_settings {} {
   set_dont_use $::tech(dont_use)
   tech_layer_rc
   # Scale the estimate's layer RC by the table fitted to extraction on a routed run
-  if {[file exists flow/tech/rc_fitted.tcl]} {
-    source flow/tech/rc_fitted.tcl
+  set fitted flow/tech/rc_fitted.tcl
+  if {[file exists $fitted]} {
+    if {"slow" in [sta::scenes]} {
+      source $fitted
+    } else {
+      # A session with one corner takes the slow corner's RC on every corner, as tech_layer_rc does
+      set stream [open $fitted]
+      foreach line [split [read $stream] \n] {
+        if {[regsub {^(set_\w+_rc) -corner slow } $line {\1 } command]} {
+          eval $command
+        }
+      }
+      close $stream
+    }
   }
 }
 

@@ -30,7 +30,7 @@ from `signoff run signoff/ctm.toml --only bench` on the commit that carries this
 | Static IR drop | at most 3% per rail | VDD 1.42%, VSS 1.08% (SRAMs at 4 mW, estimate) | r05 |
 | RC fit | estimate within 5% of extraction, 200 worst paths | 3.32% worst with the fitted table (8.16% before) | r05 |
 | Stage margins | no path loses more than its stage's margin | matched paths hold; entering paths exceed (listed) | r05 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, antenna, rtl (listed in `signoff/pending`) | r05 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed (DRC and LVS among them); electrical, slack, antenna and rtl listed in `signoff/pending` | r05 |
 
 The figures of the SRAM read paths rest on the kit's typical-only SRAM views and are estimates.
 
@@ -62,6 +62,7 @@ through placement with the floorplan check, and `signoff run --early` on the pla
 | `make place` | floorplan, scan swap, power grid, placement and scan stitching |
 | `make cts` | clock tree and post-tree repair |
 | `make route finish gds` | routing, filler and the GDS |
+| `make views` | hand-off views into `build/ctm/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
 | `make signoff` | everything to GDS, then the whole sign-off and the project's own checks |
 | `make clock-report` | insertion delay and skew per corner |
 | `make scan-shift-sim` | shifts patterns through all eight chains of the stitched netlist |
