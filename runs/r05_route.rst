@@ -64,8 +64,9 @@ Check                 Result
 ===================== ========================================================================================
 scan shift            8 of 8 chains flush (1304 x 6, 1305, 124 flip-flops) on the global-route database
 reset X simulation    RTL and netlist: no control output unknown after reset
-clock report          3.291 / 0.426 ns at ss, 1.898 / 0.225 ns at tt, 1.303 / 0.144 ns at ff (r04, placement
-                      estimate; not yet repeated on extracted parasitics)
+clock report          on the final database with sign-off's extracted parasitics, insertion and skew of clk are
+                      3.964 / 0.676 ns at ss (both over the limits), 2.243 / 0.407 ns at tt and 1.476 /
+                      0.263 ns at ff; on the placement estimate of r04 they were 3.291 / 0.426 ns at ss
 RC fit                before the fit the estimate of the 200 worst paths was within 8.16% of extraction (4
                       paths beyond 5%); with the fitted table ``flow/tech/rc_fitted.tcl``, timed again, within
                       3.32% (95th percentile 1.99%)
@@ -76,5 +77,8 @@ stage margins         written in ``flow/margins.json`` from the worst loss of ma
 The hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist and SDC) were written from this database
 by ``flow/scripts/views.tcl`` into ``build/ctm/views``, one corner a session.
 
-Not checked on this run: the clock report on extracted parasitics, the density rules, and an ECO for the listed
-misses.
+The tree was balanced on the placement estimate, which the RC fit shows reading met3 capacitance 27% low, so
+the routed tree is 0.67 ns slower at ss and misses both clock limits there. The flow now reads the fitted table,
+so the next tree is built on it.
+
+Not checked on this run: the density rules, and an ECO for the listed misses.

@@ -23,8 +23,8 @@ from `signoff run signoff/ctm.toml --only bench` on the commit that carries this
 | Throughput | 8 cycles per frame, no dead time | 8.00 | bench `test=workload` |
 | Latency, first track to last candidate | at most 32 cycles | 30 | bench `test=workload` |
 | Size | about 35,000 cells, NSLOT 6 to 8 | 35,174 cells at NSLOT 6, 8 SRAMs | r01 |
-| Clock insertion delay | at most 3.5 ns | 3.29 ns at ss, 1.30 ns at ff (placement estimate) | r04 |
-| Clock skew | at most 0.6 ns | 0.43 ns at ss, 0.14 ns at ff (placement estimate) | r04 |
+| Clock insertion delay | at most 3.5 ns | 3.96 ns at ss routed (missed), 2.24 ns at tt, 1.48 ns at ff; 3.29 ns at ss on the placement estimate | r05, r04 |
+| Clock skew | at most 0.6 ns | 0.68 ns at ss routed (missed), 0.41 ns at tt, 0.26 ns at ff; 0.43 ns at ss on the placement estimate | r05, r04 |
 | Outline | 3:2, 46% starting utilization | 2679.105 x 1786.070 um, 46.05% | r03 |
 | Routing layers | signals met1 to met4, grid met4 and met5 | met1 to met4 routed, no router marker | r05 |
 | Static IR drop | at most 3% per rail | VDD 1.42%, VSS 1.08% (SRAMs at 4 mW, estimate) | r05 |
@@ -38,7 +38,7 @@ The figures of the SRAM read paths rest on the kit's typical-only SRAM views and
 
 RTL is frozen at commit 4bd9883 (the last RTL change, which set NSLOT to 6). After freeze, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit. The open items are in `signoff/pending`:
-the remaining setup and hold misses, the electrical misses on the `scan_en` tree, SRAM read-data pins and the
+the remaining setup and hold misses, the clock insertion and skew at ss after routing, the electrical misses on the `scan_en` tree, SRAM read-data pins and the
 `scan_out` gates, two antenna nets, and the register pairing of the `rtl` check. They are fixed by an ECO on the
 routed database and by a change of the synthesis naming, which the next run carries.
 
