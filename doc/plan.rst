@@ -272,5 +272,7 @@ Status
 The RTL is frozen at commit 4bd9883, the change that set ``NSLOT`` to 6. After freeze, an RTL change needs a reason
 from a report, a review or a failing test, written in its commit. The first routed run (r05) and its whole sign-off
 run left setup and hold misses, electrical misses and two antenna nets, which an ECO on the routed database fixes,
+a clock tree that misses its insertion and skew limits at ss once routed (3.96 ns and 0.68 ns, balanced on an
+estimate that read met3 capacitance 27% low, so the next tree is built on the fitted RC table),
 and a register-pairing failure of the RTL comparison that comes from the synthesis naming of unpacked arrays. The
 README keeps the targets against the measured figures, and ``signoff/pending`` the open items.
