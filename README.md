@@ -38,9 +38,21 @@ The figures of the SRAM read paths rest on the kit's typical-only SRAM views and
 
 RTL is frozen at commit 4bd9883 (the last RTL change, which set NSLOT to 6). After freeze, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit. The open items are in `signoff/pending`:
-the remaining setup and hold misses, the clock insertion and skew at ss after routing, the electrical misses on the `scan_en` tree, SRAM read-data pins and the
-`scan_out` gates, two antenna nets, and the register pairing of the `rtl` check. They are fixed by an ECO on the
+the remaining setup and hold misses, the clock insertion and skew at ss after routing, the electrical
+misses on the `scan_en` tree, SRAM read-data pins and the `scan_out` gates, two antenna nets, and the register pairing of the `rtl` check. They are fixed by an ECO on the
 routed database and by a change of the synthesis naming, which the next run carries.
+
+Weaknesses seen and not yet fixed:
+
+- Run r05 did not come from one clean `make signoff`. Its detailed-route stage stopped on two antenna nets and was
+  saved by hand with the commands that the route script now runs when violations remain, and its global route ran
+  before the route script's later timing margins. The finishing, streaming and views stages ran by hand on it.
+- The clock tree names its nets as its buffers; the finishing stage renames the nets so that the netlist is legal.
+- `cand_valid` sits two gates from `cand_ready` after synthesis, against the one-gate input rule.
+- The core ignores ring requests for 14 cycles after its reset, a window chosen between one and two ring cycles, so
+  it depends on the 10 MHz ring clock.
+- The locked limit `cells = 70000` is twice the requirements' 35,000; it is listed as `size_limit` in the pending
+  list.
 
 ## Using the repository
 
