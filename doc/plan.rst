@@ -262,6 +262,15 @@ Run                    Covers
 ``test=random``        two seeds of random traffic with frame gaps, ready patterns, ages and group sizes
 ====================== ========================================================================================
 
+The mutants check catches 47 of its draw, proves 3 equivalent and sets 1 aside. Three survivors change nothing
+that the ports can show, by the following reasoning, and stay listed here:
+
+* a stuck bit 0 of slot 5's empty mask in ``ctm_cluster_buffer`` touches only NCELLS[0] of the stored word, which
+  the match array does not read and no candidate carries;
+* ``word_active`` stuck at 1 in the finder's result registers writes slot ``NSLOT`` (none at 6 slots) or slot 0 at
+  the edge where the buffer already captures the word, and every frame rewrites all its slots before its write;
+* ``queue_left != 0`` stuck at 1 in the finder lets the count wrap, and the extra words land in the same places.
+
 The project's own scripts cover what the sign-off command does not measure: a scan shift simulation through every
 chain, a four-state reset simulation in Icarus, the clock insertion and skew script, the floorplan check, the RC
 fit and the stage margins.
