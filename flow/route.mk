@@ -24,6 +24,8 @@ endef
 $(BUILD)/4_grt.odb: $(STAMPS)/grt.sha256
 	$(call run_route_stage,grt,flow/scripts/route.tcl,ROUTE_STEP=global)
 
+# Detailed route, antenna repair and extracted timing in one session: routing a saved database again can
+# leave the clock trunk's wider wires open
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha256
 	$(call run_route_stage,route,flow/scripts/route.tcl,ROUTE_STEP=detail)
 

@@ -13,4 +13,11 @@ r02   NSLOT 8 outline              clock tree   +0.089   0      +0.050 .        
 r03   NSLOT 6 outline              clock tree   +0.069   0      +0.050 0        .     535,341     r03_nslot6
 r04   own clock tree               clock tree   +0.027   0      +0.052 .        .     561,547     r04_clock_tree
 r05   routed, whole sign-off       GDS          -0.654   -15.87 -0.012 0        0     860,353     r05_route
+r06   route stage in one session   GDS          -0.373   -7.71  +0.038 0        0     .           below
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
+
+r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
+repair and extraction in one session, because routing a saved database again left a clock-trunk net open). It
+ended with no router marker and no antenna violation, and ``signoff run --only routing,antenna,drc,lvs,placement,grid``
+passed all six on its GDS. Setup at ss on extracted parasitics is -0.373 ns (TNS -7.71 ns), from
+``u_config.chi2_cut`` into the match engines with 0.84 ns of adverse clock skew; timing checks were not run on it.

@@ -1,8 +1,4 @@
 # GDS streaming of the routed block
-#
-# Run with KLayout in batch mode:
-#   klayout -b -r scripts/stream_gds.py -rd design_def=DEF -rd gds_out=GDS -rd work_dir=DIR -rd tech_setup=SETUP
-# The layer map and technology file are written to work_dir at run time.
 
 import os
 import shutil
@@ -167,7 +163,9 @@ for index in result.layer_indexes():
         labels += sum(1 for shape in result.top_cell().shapes(index).each() if shape.is_text())
 if labels == 0:
     fail("no port label in the top cell")
-result.write(gds_out)
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+result.write(gds_out, save_options)
 size = os.path.getsize(gds_out)
 print(f"stream_gds: wrote {gds_out} ({size / 1e6:.1f} MB), top {top_name}, "
       f"{len(placed & masters)} masters, {labels} port labels", flush=True)

@@ -6,8 +6,8 @@ source flow/lib/checks.tcl
 set build [flow_env BUILD]
 set reports $build/reports
 set step [flow_env ROUTE_STEP global]
-if {$step ni {global detail resume}} {
-  flow_fail "ROUTE_STEP is '$step', expected global, detail or resume"
+if {$step ni {global detail}} {
+  flow_fail "ROUTE_STEP is '$step', expected global or detail"
 }
 
 # Print and record setup and hold slack at the slow and fast corners
@@ -46,11 +46,86 @@ proc check_overflow {overflow stage} {
   puts "check overflow: $stage has no global-route overflow"
 }
 
-proc read_route_spef {build} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_route_$corner.spef
+# Extract both corners to SPEF. Extraction drops the router's patches from the session, so the database
+# must be written first.
+proc extract_corners {prefix} {
+  set rules_dir [flow_env PDK_ROOT]/sky130A/libs.tech/openlane
+  foreach {corner rules} {slow max fast min} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef ${prefix}_$corner.spef
   }
 }
+
+# Read both SPEFs, and the SDC again in between, since its port budgets follow the clock arrivals
+proc read_corner_spef {prefix} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+  read_mode_sdc 1
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# Give each net of an antenna report a buffer beside its driver for the sinks more than 40 um away. The long
+# wire then hangs on the buffer's output diffusion, which protects it wherever the router takes it.
+proc split_antenna_nets {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend nets $name
+    }
+  }
+  close $stream
+  if {![llength $nets]} {
+    flow_fail "$report names no net"
+  }
+
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      flow_fail "$report: no net $name"
+    }
+    set drivers [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]
+    if {[llength $drivers] != 1} {
+      flow_fail "$name has [llength $drivers] instance drivers"
+    }
+    # Clock nets keep their tree and get diodes only
+    if {[$net getSigType] eq "CLOCK" || [[[[lindex $drivers 0] getInst] getMaster] getName] in $::tech(clock_cells)} {
+      puts "antenna split: $name is a clock net, left to diodes"
+      continue
+    }
+    lassign [[lindex $drivers 0] getAvgXY] found x y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq [lindex $::tech(diode) 0]} continue
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > 40 * $dbu} {
+        lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {![llength $far]} {
+      puts "antenna split: $name has no sink far from its driver, left to diodes"
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set index [incr ::antenna_splits]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net $name -load_pins $far \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name antenna_split_$index -net_name antenna_split_net_$index
+    puts "antenna split: $name, [llength $far] far sinks on antenna_split_$index"
+  }
+  detailed_placement
+  global_route -end_incremental
+}
+set ::antenna_splits 0
 
 proc count_antennas {file} {
   set count [check_antennas -report_file $file]
@@ -76,26 +151,33 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_corners "global route, before repair:"
 
-  # Repair slew, setup and hold on the routed estimates, then legalize and reroute the changed nets
+  # Repair slew and capacitance, then protect gates with jumpers and diodes, with a margin for the SRAM
+  # inputs' assumed gate area
   global_route -start_incremental
   repair_design
-  repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/4_grt_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_corners "global route, after repair:"
-
-  # Protect gates with jumpers and diodes, with a margin for the SRAM inputs' assumed gate area
+  global_route -end_incremental
   repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 30
-  count_antennas $reports/4_grt_antenna.rpt
-  check_placement -verbose
 
-  # Confirm no overflow on the final guides
+  # Route again from scratch: timing repair right after the antenna repair stops with EST-0104
+  set overflow [route_globally -congestion_iterations 100 -congestion_report_file $reports/4_grt_congestion_antenna.rpt -verbose]
+  check_overflow $overflow "global route after antenna repair"
+  estimate_parasitics -global_routing
+  report_corners "global route, after antenna repair:"
+
+  # Repair setup and hold, then legalize and reroute the changed nets. The margins cover what detailed
+  # routing adds: 0.29 ns of setup and 0.13 ns of hold on the first extraction.
+  set setup_margin 0.3
+  set hold_margin 0.2
   global_route -start_incremental
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+  detailed_placement
   set overflow [route_globally -end_incremental -congestion_report_file $reports/4_grt_congestion_final.rpt -verbose]
-  check_overflow $overflow "global route after repair"
+  check_overflow $overflow "global route after timing repair"
+  check_placement -verbose
   estimate_parasitics -global_routing
   report_corners "global route, final:"
+  count_antennas $reports/4_grt_antenna.rpt
 
   global_connect
   check_supply_pins
@@ -107,6 +189,7 @@ if {$step eq "detail"} {
   open_stage $build/4_grt.odb 1
   set_routing_layers -signal $::tech(min_signal_layer)-$::tech(max_signal_layer) \
     -clock $::tech(min_clock_layer)-$::tech(max_clock_layer)
+  set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
 
   # Insert decap where the static drop is worst. Placed before routing, it cannot break spacing to wires.
   # Capacitances in fF are those of the cells' gate oxide, 8.4 fF/um2.
@@ -121,53 +204,38 @@ if {$step eq "detail"} {
 
   set route_args [list -output_drc $reports/5_route_drc.rpt -output_maze $build/logs/5_route_maze.log -verbose 1]
   detailed_route {*}$route_args
-}
 
-# Resume a failed detail run from its database: route again, then repair antennas as below
-if {$step eq "resume"} {
-  open_stage $build/5_route_failed.odb 1
-  set_routing_layers -signal $::tech(min_signal_layer)-$::tech(max_signal_layer) \
-    -clock $::tech(min_clock_layer)-$::tech(max_clock_layer)
-  set route_args [list -output_drc $reports/5_route_drc.rpt -output_maze $build/logs/5_route_maze.log -verbose 1]
-  detailed_route {*}$route_args
-}
-
-if {$step in {detail resume}} {
-  # Repair what antennas the routed wires still break, and route the changes. A diode that the router
-  # joins through a higher layer protects nothing, so a net can need several rounds.
+  # Repair what antennas the routed wires still break. A diode that the router joins through a higher layer
+  # protects nothing, so after two rounds of diodes the remaining signal nets are split by a buffer.
   set antennas [count_antennas $reports/5_route_antenna.rpt]
-  for {set round 1} {$antennas > 0 && $round <= 6} {incr round} {
+  for {set round 1} {$antennas > 0 && $round <= 4} {incr round} {
+    if {$round > 2} {
+      split_antenna_nets $reports/5_route_antenna.rpt
+    }
     repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
     detailed_route {*}$route_args
     set antennas [count_antennas $reports/5_route_antenna.rpt]
   }
 
-  # Count what the router leaves; sign-off lists it
+  # Keep a failed run's database for a look, but save no stage
   set markers [drt::detailed_route_num_drvs]
   puts "check routing: $markers router DRC markers, report in $reports/5_route_drc.rpt"
   if {$markers > 0 || $antennas > 0} {
-    puts "check routing: detailed route leaves $markers DRC markers and $antennas antenna violations, left for sign-off"
+    write_db $build/5_route_failed.odb
+    flow_fail "detailed route leaves $markers DRC markers and $antennas antenna violations"
   }
 
   global_connect
+  check_placement -verbose
   check_supply_pins
-  estimate_parasitics -placement
   save_stage 5_route
 
-  # Time the saved routing on extracted parasitics. Extraction drops the router's patches from the session,
-  # so it runs after the database is written.
+  # Time the saved routing on extracted parasitics; the stage's path report is written again from them.
+  # A later session must not route this database again: the router then reroutes the trunk's wider wires
+  # and can leave them open without a marker.
   if {[catch {
-    set rules_dir [flow_env PDK_ROOT]/sky130A/libs.tech/openlane
-    foreach {corner rules} {slow max fast min} {
-      define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-      write_spef $build/5_route_$corner.spef
-    }
-
-    # Read the SDC again on extracted delays, since its port budgets follow the clock arrivals
-    read_route_spef $build
-    read_mode_sdc 1
-    read_route_spef $build
+    extract_corners $build/5_route
+    read_corner_spef $build/5_route
     report_corners "detailed route, extracted:"
     report_setup_paths $reports/5_route_setup.rpt
     write_stage_metrics 5_route $reports/5_route_metrics.json
