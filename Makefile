@@ -119,7 +119,7 @@ stage-margins:
 
 # Sign-off groups that need only the sources
 function:
-	signoff run signoff/ctm.toml --only lock,design,bench,mutants -j 4 --out build/ci/function
+	signoff run signoff/ctm.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
 
 # Constraints and taps of the placed block, before routing
 early: $(BUILD)/2_place.odb

@@ -106,3 +106,9 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# Outline at RTL freeze: 3:2 at 46% starting utilization of the frozen netlist (2679.105 x 1786.070 um)
+[[goal]]
+figure = "die_area_um2"
+min = 4740000
+max = 4830000

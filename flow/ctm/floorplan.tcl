@@ -15,21 +15,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a 3:2 die whose core, inset by the ring margin rounded up to whole sites and rows, holds that area at
-# the target utilization. The die height is kept to 0.01 um so that its width, 1.5 times as much, stays on
-# the 0.005 um grid.
+# Keep the outline fixed at RTL freeze: a 3:2 die whose core held the frozen netlist at 46% utilization. The
+# core is inset by the ring margin rounded up to whole sites and rows.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set margin_x [expr {ceil($::settings(core_margin) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::settings(core_margin) / $row_height) * $row_height}]
-set core_target [expr {$instance_area / $::settings(utilization)}]
-set linear [expr {3.0 * $margin_y + 2.0 * $margin_x}]
-set height [expr {($linear + sqrt($linear ** 2 - 6.0 * (4.0 * $margin_x * $margin_y - $core_target))) / 3.0}]
-set die_height_dbu [expr {int(round($height * 100.0)) * $dbu / 100}]
-set die_width_dbu [expr {$die_height_dbu * 3 / 2}]
-set die_width [expr {double($die_width_dbu) / $dbu}]
-set die_height [expr {double($die_height_dbu) / $dbu}]
+set die_width $::settings(die_width)
+set die_height $::settings(die_height)
 initialize_floorplan -site $::tech(site) -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 tech_tracks

@@ -18,7 +18,9 @@ if {![info exists ::settings(nslot)]} {
   }
 }
 
-# Outline
+# Outline, fixed at RTL freeze; the utilization is the starting target that the floorplan check reports against
+set ::settings(die_width) 2679.105
+set ::settings(die_height) 1786.070
 set ::settings(utilization) 0.46
 set ::settings(aspect) 1.5
 set ::settings(core_margin) 30.0
