@@ -125,6 +125,12 @@ crosses a clock. Every clock gate is a ``sky130_fd_sc_hd__sdlclkp`` behind ``ctm
 ``scan_en``. The chains are stitched by location after global placement, and no chain ends on a synchronizer's first
 stage.
 
+The chains are not balanced. Chains 0 to 6 hold 1,304 or 1,305 flip-flops and chain 7 holds the 124 ring
+flip-flops (run r05), and the longest chain sets the shift length of every pattern: 1,305 shifts, 65.3 us at the
+tester's 20 MHz. Spread evenly over eight chains, the 9,253 flip-flops would need 1,157 shifts, so the separate ring
+chain costs 148 shifts, 11% of each pattern's shift time. It is kept because a chain that stays on one clock needs
+no lockup latch and no timing between the two asynchronous clocks while shifting.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
