@@ -38,10 +38,25 @@ Port                 Dir   Width  Clock    Function
 ``scan_out``         out   8      .        scan chain outputs, 0 in functional mode
 ==================== ===== ====== ======== ============================================================
 
-Every output is driven by a flip-flop. Every input reaches a flip-flop through at most one gate. Both valid/ready
-links transfer a word at an edge where ``valid`` and ``ready`` were both sampled high. ``trk_ready`` does not wait
-for ``trk_valid``, and ``cand_valid`` does not wait for ``cand_ready``. An offered candidate word stays unchanged
-until it is taken.
+Every output is driven by a flip-flop. Every input reaches a flip-flop through at most one gate, except in the cases
+below, which the synthesized netlist shows. ``cand_ready`` is sampled by one flip-flop directly, but it also forms the
+next value of ``cand_valid`` and the load enable of the 96 ``cand_data`` flip-flops. ``rst_n`` and ``test_mode`` pass
+the reset bypass multiplexer, whose output also feeds the enables of a few core registers:
+
+=================== ================================================= =====
+Input               Reached through more than one gate                Gates
+=================== ================================================= =====
+``cand_ready``      ``cand_valid`` flip-flop                          2
+``cand_ready``      ``cand_data`` flip-flops, all 96 bits             3
+``rst_n``           the two gain table port enable flip-flops         3
+``rst_n``           the gain table write flip-flop, five clock gates  2
+``test_mode``       the same as ``rst_n``                             3
+=================== ================================================= =====
+
+The ``rst_n`` paths carry a change only with ``test_mode`` high. In functional mode ``rst_n`` reaches its synchronizer
+with no gate. Both valid/ready links transfer a word at an edge where ``valid`` and ``ready`` were both sampled high.
+``trk_ready`` does not wait for ``trk_valid``, and ``cand_valid`` does not wait for ``cand_ready``. An offered candidate
+word stays unchanged until it is taken.
 
 Cell rows
 ---------
@@ -374,14 +389,39 @@ discarded. Bytes are taken again from the third rising edge of ``ring_clk`` afte
 
 A RESET reply means that a register write was lost in the reset. A table write answered RESET may or may not have
 taken effect, so software repeats it. The node answers RESET at once, without a request to the core, while it sees
-the core in reset. It sees the core leave reset within three ring cycles, and the core ignores requests for its
-first 14 cycles out of reset (175 ns, more than one and less than two ring cycles), so an access whose last byte
-arrives in the fourth ring cycle after the core leaves reset, or later, is executed.
+the core in reset. It sees the core leave reset within three ring cycles, so an access whose last byte arrives in the
+fourth ring cycle after the core leaves reset, or later, is executed.
 
 The core executes an access only on a request that rises after the core left reset. A request that is already high
 when the core leaves reset, for example after power-up or after a core reset during an access, is acknowledged
 without being executed and answered RESET. So after any reset, or any combination of them, the ring works again
 without help from software.
+
+The core tells the two kinds of request apart by time alone. It ignores requests on its first 14 edges out of reset
+(e3 to e16), and its request synchronizer has two flip-flops. A request first sampled high at e15 or earlier is
+treated as stale and acknowledged at e17, while one first sampled at e16 or later is executed. Edge e15 lies 12
+cycles after e3, where the core's ready level rises.
+
+The node can raise a stale request after the core has left reset. This happens when it loads a packet just before
+its synchronizer shows a short core reset, and such a request rises at most one ring cycle after e3. A request that
+the node loads after it has seen the core leave reset rises at least three ring cycles after e3, because the ready
+level takes two ring edges to pass the synchronizer and the request is loaded and raised on the next two edges. Both
+kinds land on the right side of e15 for every phase between the clocks only if the ring clock period lies between
+4 and 12 cycles of ``clk``:
+
+=================== ============ ============
+Ring clock          Period       Frequency
+=================== ============ ============
+Shortest            above 50 ns  below 20 MHz
+Nominal             100 ns       10 MHz
+Longest             below 150 ns above 6.7 MHz
+=================== ============ ============
+
+Both limits are excluded, because a synchronizer can take a change that meets its edge at that edge or at the next one.
+Outside the range the ring still answers every access, but not always correctly. With a period of 150 ns or more, a
+write answered RESET can be executed once the core leaves reset, so a ``TABLE_DATA`` write that software repeats is
+written to two entries. With a period of 50 ns or less, an access sent after the node has seen the core leave reset can
+be answered RESET and has to be repeated.
 
 Scan
 ----

@@ -120,6 +120,11 @@ Each reset enters through ``ctm_reset_sync``, two flip-flops that sample it, so 
 the clock. ``test_mode`` bypasses them in scan. The interface document gives what each reset alone does and the
 first usable cycle after it.
 
+The core tells a stale ring request from a fresh one by time alone, so the ring clock period must lie above 4 and
+below 12 cycles of ``clk`` (50 ns to 150 ns, both excluded). The nominal 100 ns sits in the middle of that range.
+The interface document derives the limits in its section on resets, and the testbench checks both ends with the
+``settle`` test.
+
 Full scan uses eight chains. Chains 0 to 6 hold the core flip-flops and chain 7 the ring flip-flops, so no chain
 crosses a clock. Every clock gate is a ``sky130_fd_sc_hd__sdlclkp`` behind ``ctm_clock_gate``, whose test enable is
 ``scan_en``. The chains are stitched by location after global placement, and no chain ends on a synchronizer's first

@@ -125,3 +125,10 @@ reason = "held while the acknowledge is high; the node captures them only after 
 what = "unread_input"
 names = ["trk_data[0]"]
 reason = "bit 0 of the track word is ignored by the interface"
+
+# Stale-request rule at both ends of the ring clock range that the interface states
+[[extra_bench]]
+top = "ctm_tb"
+files = ["tb/ctm_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=settle +ring_period_ns=51", "+test=settle +ring_period_ns=149"]

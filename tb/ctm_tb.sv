@@ -6,11 +6,11 @@ module ctm_tb;
 
   localparam int MAX_RECORDS = 16384;
   localparam int REPLY_LIMIT = 16;
-  localparam real RING_HALF_NS = 50.0;
   localparam real RING_PHASE_NS = 37.3;
 
   // plusargs and clocks
   real period_ns;
+  real ring_period_ns;
   string test_name;
   string case_name;
   int seed_arg;
@@ -168,14 +168,25 @@ module ctm_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // ring_shift_ns stretches the next low phase once, to move ring_clk against clk
+  real ring_shift_ns = 0.0;
+
   initial begin
+    real stretch;
+    ring_period_ns = 100.0;
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns)) ring_period_ns = 100.0;
+    if (ring_period_ns < 10.0) begin
+      fatal($sformatf("ring clock period %0.3f ns is too short", ring_period_ns));
+    end
     ring_clk = 1'b0;
     #(RING_PHASE_NS);
     forever begin
       ring_clk = 1'b1;
-      #(RING_HALF_NS);
+      #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
-      #(RING_HALF_NS);
+      stretch = ring_shift_ns;
+      ring_shift_ns = 0.0;
+      #(ring_period_ns / 2.0 + stretch);
     end
   end
 
@@ -183,8 +194,11 @@ module ctm_tb;
   always @(negedge ring_clk) ring_cycle <= ring_cycle + 1;
 
   // watchdog
+  bit directed = 1'b0;
+
   always @(posedge clk) begin
-    if (!finished && ((started && edge_count - base > end_cycle + 20000) || (!started && edge_count > 60000))) begin
+    if (!finished && ((started && edge_count - base > end_cycle + 20000)
+        || (!started && !directed && edge_count > 60000) || (directed && edge_count > 400000))) begin
       fatal($sformatf("watchdog expired at cycle %0d", edge_count - base));
     end
   end
@@ -757,6 +771,121 @@ module ctm_tb;
       fail($sformatf("only %0d of %0d tracks were taken", ti, track_offer.size()));
   endtask
 
+  // settle window of the core after a reset
+  int settle_trials;
+  int settle_ok;
+  int settle_reset;
+  int settle_slow_reset;
+
+  // A SEED write meets a core reset whose e3 falls e3_from_load ns after the node's load edge for the packet. A write
+  // answered RESET must not be executed. After a long reset, a slow RESET reply comes from the core, which then took a
+  // request raised after the node saw it ready for a stale one.
+  task automatic settle_trial(input logic [7:0] value, input real e3_from_load, input bit long_reset);
+    logic [7:0] bytes [6];
+    logic [7:0] reply [6];
+    logic [7:0] back [6];
+    int sent [6];
+    int latency;
+    bit ok;
+    real fall_at;
+    real load_at;
+    real release_at;
+    real shift;
+    bytes[0] = 8'h40;
+    bytes[1] = 8'h02;
+    bytes[2] = 8'h00;
+    bytes[3] = 8'h00;
+    bytes[4] = 8'h00;
+    bytes[5] = value;
+
+    // Stretch one low phase of ring_clk so that e3 lands on a clk edge. The packet starts two falling edges on,
+    // and the node loads it at the seventh rising edge after that.
+    if (long_reset) rst_n = 1'b0;
+    ring_tick();
+    fall_at = $realtime - 1.0;
+    load_at = fall_at + 8.5 * ring_period_ns;
+    shift = period_ns / 2.0 - (load_at + e3_from_load);
+    shift = shift - period_ns * $floor(shift / period_ns);
+    ring_shift_ns = shift;
+    load_at = load_at + shift;
+    release_at = load_at + e3_from_load - 2.5 * period_ns;
+    if (release_at - 4.0 * period_ns < $realtime + 2.0 * ring_period_ns)
+      fatal($sformatf("settle trial %0d: ring clock period %0.3f ns too short to place the reset", settle_trials,
+                      ring_period_ns));
+    ring_wait(2);
+    ring_flush();
+
+    // drive the write and the core reset
+    fork
+      ring_send(bytes, 6, sent);
+      begin
+        if (!long_reset) begin
+          #(release_at - 4.0 * period_ns - $realtime);
+          rst_n = 1'b0;
+        end
+        #(release_at - $realtime);
+        rst_n = 1'b1;
+      end
+    join
+
+    // take the reply and note how long the node took
+    while (rx_data.size() == 0 && ring_cycle <= sent[5] + 1 + REPLY_LIMIT) ring_tick();
+    latency = rx_cycle.size() > 0 ? rx_cycle[0] - sent[5] : -1;
+    ring_receive(sent[5], reply, ok);
+    settle_trials++;
+    if (!ok) return;
+    if (reply[0] == 8'hC0) settle_ok++;
+    else if (reply[0] == 8'hD0) settle_reset++;
+    if ((reply[0] !== 8'hC0 && reply[0] !== 8'hD0) || reply[1] !== 8'h02
+        || {reply[2], reply[3], reply[4], reply[5]} !== {24'd0, value})
+      fail($sformatf("settle trial %0d: reply %02h %02h %02h%02h%02h%02h to SEED write %02h", settle_trials,
+                     reply[0], reply[1], reply[2], reply[3], reply[4], reply[5], value));
+    if (long_reset && reply[0] == 8'hD0 && latency > 3) begin
+      settle_slow_reset++;
+      fail($sformatf("settle trial %0d: RESET from the core %0d ring cycles after the last byte, e3 %0.2f ns %s",
+                     settle_trials, latency, -e3_from_load, "before the load edge"));
+    end
+
+    // read SEED once the core has settled
+    repeat (40) @(posedge clk);
+    ring_wait(1);
+    ring_access(8'h00, 8'h02, 32'h0, back, ok);
+    if (!ok) return;
+    if (back[0] !== 8'h80 || {back[2], back[3], back[4]} !== 24'd0)
+      fail($sformatf("settle trial %0d: SEED read answered %02h %02h %02h%02h%02h%02h", settle_trials, back[0],
+                     back[1], back[2], back[3], back[4], back[5]));
+    else if (reply[0] == 8'hD0 && back[5] !== 8'h20)
+      fail($sformatf("settle trial %0d: SEED write %02h answered RESET but executed, e3 %0.2f ns after the load edge",
+                     settle_trials, value, e3_from_load));
+    else if (back[5] !== 8'h20 && back[5] !== value)
+      fail($sformatf("settle trial %0d: SEED reads %02h after a write of %02h", settle_trials, back[5], value));
+  endtask
+
+  task automatic settle_test();
+    settle_trials = 0;
+    settle_ok = 0;
+    settle_reset = 0;
+    settle_slow_reset = 0;
+
+    // Sweep a short reset from 6 clk cycles before the load edge to 2 after, in steps of 1/16 cycle. A stale
+    // request rises at the edge after the load edge, so e3 just after the load edge is the hard case.
+    for (int m = 0; m < 128; m++) begin
+      settle_trial(8'h40 + 8'(m % 64), (real'(m) + 0.5 - 96.0) * period_ns / 16.0, 1'b0);
+      if (m % 16 == 15)
+        $display("progress: settle short resets, %0d trials, %0d OK, %0d RESET", m + 1, settle_ok, settle_reset);
+    end
+
+    // Sweep a long reset over the ring cycle in which the node first sees the core ready, so that the packet
+    // completes on the first edge that can load it. That request rises earliest after e3.
+    for (int m = 0; m < 32; m++) begin
+      settle_trial(8'h80 + 8'(m), -2.0 * ring_period_ns - (real'(m) + 0.5) * ring_period_ns / 32.0, 1'b1);
+      if (m % 8 == 7)
+        $display("progress: settle long resets, %0d trials, %0d OK, %0d RESET", m + 1, settle_ok, settle_reset);
+    end
+    $display("%0d settle trials, %0d answered OK, %0d answered RESET, %0d RESET from the core after a long reset",
+             settle_trials, settle_ok, settle_reset, settle_slow_reset);
+  endtask
+
   // schedule processes
   bit core_done = 1'b0;
 
@@ -815,7 +944,7 @@ module ctm_tb;
     end
     case_name = test_name;
     if ($value$plusargs("seed=%d", seed_arg)) case_name = $sformatf("%s_%0d", test_name, seed_arg);
-    $display("test %s, clock period %0.3f ns", case_name, period_ns);
+    $display("test %s, clock period %0.3f ns, ring clock period %0.3f ns", case_name, period_ns, ring_period_ns);
 
     // power-up reset of both domains
     repeat (12) @(negedge clk);
@@ -838,42 +967,49 @@ module ctm_tb;
     nslot = reply[5];
     $display("NSLOT %0d", nslot);
     if (scan_out !== 8'h00) fail("scan_out not 0 in functional mode");
-    for (int i = 0; i < MAX_RECORDS; i++) begin
-      stim[i] = '0;
-      expect_rec[i] = '0;
-    end
-    path = $sformatf("tests/cases/%s.hex", case_name);
-    require_file(path);
-    $readmemh(path, stim);
-    path = $sformatf("tests/cases/nslot%0d/%s.hex", nslot, case_name);
-    require_file(path);
-    $readmemh(path, expect_rec);
-    parse_stimulus();
-    words_shared = 1'b0;
-    expected_words = -1;
-    parse_expected();
-    // candidate words that do not depend on NSLOT are kept once for all slot counts
-    if (words_shared) begin
-      for (int i = 0; i < MAX_RECORDS; i++) expect_rec[i] = '0;
-      path = $sformatf("tests/cases/%s_words.hex", case_name);
+
+    // the settle test needs no case file
+    if (test_name == "settle") begin
+      directed = 1'b1;
+      settle_test();
+    end else begin
+      for (int i = 0; i < MAX_RECORDS; i++) begin
+        stim[i] = '0;
+        expect_rec[i] = '0;
+      end
+      path = $sformatf("tests/cases/%s.hex", case_name);
+      require_file(path);
+      $readmemh(path, stim);
+      path = $sformatf("tests/cases/nslot%0d/%s.hex", nslot, case_name);
       require_file(path);
       $readmemh(path, expect_rec);
+      parse_stimulus();
+      words_shared = 1'b0;
+      expected_words = -1;
       parse_expected();
-    end
-    if (expected_words < 0) begin
-      fatal("expected candidate count missing");
-    end
-    track_edge = new[track_offer.size() + 1];
-    foreach (track_edge[i]) track_edge[i] = -1;
-    $display("%0d tracks, %0d frame entries, %0d ring accesses, %0d candidate words expected, %0d cycles",
-             track_offer.size(), frame_start.size(), ring_start.size(), expected_words, end_cycle);
+      // candidate words that do not depend on NSLOT are kept once for all slot counts
+      if (words_shared) begin
+        for (int i = 0; i < MAX_RECORDS; i++) expect_rec[i] = '0;
+        path = $sformatf("tests/cases/%s_words.hex", case_name);
+        require_file(path);
+        $readmemh(path, expect_rec);
+        parse_expected();
+      end
+      if (expected_words < 0) begin
+        fatal("expected candidate count missing");
+      end
+      track_edge = new[track_offer.size() + 1];
+      foreach (track_edge[i]) track_edge[i] = -1;
+      $display("%0d tracks, %0d frame entries, %0d ring accesses, %0d candidate words expected, %0d cycles",
+               track_offer.size(), frame_start.size(), ring_start.size(), expected_words, end_cycle);
 
-    // align the schedule to a multiple of eight core cycles
-    @(negedge clk);
-    while ((edge_count + 2) % 8 != 0) @(negedge clk);
-    base = edge_count + 2;
-    started = 1'b1;
-    while (!core_done || !ring_done) ring_tick();
+      // align the schedule to a multiple of eight core cycles
+      @(negedge clk);
+      while ((edge_count + 2) % 8 != 0) @(negedge clk);
+      base = edge_count + 2;
+      started = 1'b1;
+      while (!core_done || !ring_done) ring_tick();
+    end
 
     // results
     skip_lost_tracks();
