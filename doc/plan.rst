@@ -80,6 +80,14 @@ A short group that closes while a full one is still in the combiner waits in the
 combiner. The record store holds 32 tracks, and ``trk_ready`` falls only when 32 tracks are between the port and
 the combiner, so the match pipeline never stalls and no candidate is lost.
 
+Each slot engine compares its CHI2 with its own copy of ``CHI2_CUT``, loaded from the configuration register at
+every edge. In runs r05 and r06 the worst setup paths at ss_100C_1v60 (-0.654 ns and -0.373 ns) ran from that one
+register, behind a clock gate, across about 1 mm of buffered wire and 0.84 ns of adverse clock skew into the six
+engines' compares. With the copies, the long wire is a register-to-register path with a whole cycle and no logic,
+at a cost of 96 flip-flops. The copies carry a ``keep`` attribute, since synthesis would otherwise merge them back
+into one register. They have no reset and follow a write one cycle late, which no port can show, because
+``CHI2_CUT`` writes are refused while RUN is set or tracks are in flight, and RUN is clear after a core reset.
+
 Cluster finder
 --------------
 
@@ -290,7 +298,8 @@ Status
 ------
 
 The RTL is frozen at commit 4bd9883, the change that set ``NSLOT`` to 6. After freeze, an RTL change needs a reason
-from a report, a review or a failing test, written in its commit. The first routed run (r05) and its whole sign-off
+from a report, a review or a failing test, written in its commit. One such change followed: the engines' copies of
+``CHI2_CUT`` (section Track pipeline), whose reason is the setup report of runs r05 and r06. The first routed run (r05) and its whole sign-off
 run left setup and hold misses, electrical misses and two antenna nets, which an ECO on the routed database fixes,
 a clock tree that misses its insertion and skew limits at ss once routed (3.96 ns and 0.68 ns, balanced on an
 estimate that read met3 capacitance 27% low, so the next tree is built on the fitted RC table),

@@ -284,8 +284,17 @@ module ctm_match_array #(
                 chi2 <= total[24] ? 16'hffff : total[23:8];
             end
 
+            // Copy the cut beside the engine
+            logic [15:0] local_cut;
+
+            // Keep every copy, or synthesis merges them back into one register that drives all engines
+            (* keep *)
+            always_ff @(posedge clk) begin
+                local_cut <= chi2_cut;
+            end
+
             // Cut, cycle 11
-            assign in_cut[s]      = eligible & cluster_valid[11] & (chi2 < chi2_cut);
+            assign in_cut[s]      = eligible & cluster_valid[11] & (chi2 < local_cut);
             assign slot_chi2[s]   = chi2;
             assign slot_energy[s] = energy[11];
         end else begin : g_pad
