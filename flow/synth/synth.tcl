@@ -7,6 +7,20 @@ proc fail {message} {
     exit 1
 }
 
+proc selected {pattern file} {
+    yosys tee -q -o $file select -list {*}$pattern
+    set channel [open $file r]
+    set pairs {}
+    foreach line [split [string trim [read $channel]] \n] {
+        if {$line eq ""} continue
+        set split [string first / $line]
+        if {$split < 1} { fail "unparsed line in $file: $line" }
+        lappend pairs [string range $line 0 [expr {$split - 1}]] [string range $line [expr {$split + 1}] end]
+    }
+    close $channel
+    return $pairs
+}
+
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
@@ -72,7 +86,71 @@ yosys hierarchy -check -top $top
 
 # Keep each unit below the top as its own module until the cells are counted
 yosys setattr -mod -set keep_hierarchy 1 $top/c:* %M A:blackbox %d
-yosys synth -top $top -flatten -booth -noabc
+
+# Record the declared shape of every unpacked array, which the memory passes may later widen.
+# Keep the shapes out of the design, because even an added attribute changes what ABC maps.
+yosys select m:*
+yosys write_rtlil -selected $out/arrays.il
+yosys select -clear
+set declared [dict create]
+set module ""
+set channel [open $out/arrays.il r]
+foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {[regexp {^module (\S+)$} $line -> module]} {
+        set module [string trimleft $module \\]
+    } elseif {[string match "memory *" $line]} {
+        if {![regexp {^memory((?: [a-z]+ -?[0-9]+)*) (\S+)$} $line -> options name]} { fail "unparsed array in $out/arrays.il: $line" }
+        if {![string match {\\*} $name]} continue
+        set shape [dict create width 1 offset 0 size 0]
+        foreach {key value} $options { dict set shape $key $value }
+        dict set declared $module [string range $name 1 end] $shape
+    }
+}
+close $channel
+
+yosys synth -top $top -flatten -booth -noabc -run begin:fine
+
+# Find the arrays whose words the memory passes widened
+set arrays [dict create]
+set widened [dict create]
+set total 0
+set count 0
+foreach {module cell} [selected {t:$mem_v2} $out/memories.txt] {
+    set name [rtlil::get_param -string $module $cell MEMID]
+    if {![string match {\\*} $name]} continue
+    set name [string range $name 1 end]
+    set shape {}
+    if {[dict exists $declared $module $name]} {
+        set shape [dict get $declared $module $name]
+    } else {
+        # Find an array of a submodule flattened into this one, named by its instance path
+        set path [string range $module [expr {[string first \$ $module] + 1}] end].
+        dict for {source names} $declared {
+            set instance [string range $source [expr {[string first \$ $source] + 1}] end]
+            if {[string first $path $instance] != 0} continue
+            set prefix [string range $instance [string length $path] end].
+            if {[string first $prefix $name] == 0 && [dict exists $names [string range $name [string length $prefix] end]]} {
+                set shape [dict get $names [string range $name [string length $prefix] end]]
+            }
+        }
+    }
+    if {$shape eq ""} { fail "no declared shape for array $name in $module" }
+    dict set arrays $module $name $shape
+    incr total
+    set width [rtlil::get_param -int $module $cell WIDTH]
+    set factor [expr {$width / [dict get $shape width]}]
+    if {$factor < 1 || $factor * [dict get $shape width] != $width} {
+        fail "array $name in $module has $width-bit words, not a multiple of its [dict get $shape width]-bit elements"
+    }
+    if {$factor > 1} {
+        dict set widened $module $name [dict replace $shape factor $factor]
+        incr count
+    }
+}
+puts "synth: $total arrays, $count of them widened"
+
+yosys synth -top $top -flatten -booth -noabc -run fine:
 yosys opt_clean -purge
 
 # Name flip-flops after the registers they hold
@@ -111,6 +189,74 @@ yosys hilomap -hicell {*}$::tech(tie_hi) -locell {*}$::tech(tie_lo)
 yosys insbuf -buf $::tech(port_buffer) A X
 yosys opt_clean -purge
 yosys check -assert
+
+# Name the registers of widened arrays by element first and bit second, as the RTL declares them.
+# Rename only after mapping, because any change to the design ahead of ABC can change its result.
+set renames [dict create]
+foreach {module wire} [selected w:* $out/wires.txt] {
+    if {![regexp {^(.+)\[(-?[0-9]+)\]\[([0-9]+)\]$} $wire -> name word bit]} continue
+    if {![dict exists $widened $module $name]} continue
+    set shape [dict get $widened $module $name]
+    set width [dict get $shape width]
+    set offset [dict get $shape offset]
+    set element [expr {$word * [dict get $shape factor] + $bit / $width}]
+    if {$bit >= $width * [dict get $shape factor] || $element < $offset || $element >= $offset + [dict get $shape size]} {
+        fail "register $wire in $module lies outside array $name"
+    }
+    set target $name\[$element\]
+    if {$width > 1} { append target \[[expr {$bit % $width}]\] }
+    dict set renames $module $wire $target
+}
+
+# Find the flip-flop that each of these registers is named after
+set flops [dict create]
+foreach {module cell} [selected c:* $out/cells.txt] {
+    if {[regexp {^(.+)(\$[^$]*)$} $cell -> wire suffix] && [dict exists $renames $module $wire]} {
+        dict set flops $module $wire $suffix
+    }
+}
+
+# Rename through temporary names because a new name can still belong to another word
+set count 0
+dict for {module pairs} $renames {
+    yosys cd $module
+    set index 0
+    dict for {wire target} $pairs {
+        incr index
+        if {![dict exists $flops $module $wire]} { fail "no flip-flop named after register $wire in $module" }
+        set suffix [dict get $flops $module $wire]
+        yosys rename $wire \$array_bit_$index
+        yosys rename $wire$suffix \$array_flop_$index
+    }
+    set index 0
+    dict for {wire target} $pairs {
+        incr index
+        yosys rename \$array_bit_$index $target
+        yosys rename \$array_flop_$index $target[dict get $flops $module $wire]
+    }
+    yosys cd ..
+    incr count $index
+}
+puts "synth: $count registers of widened arrays renamed"
+
+# Check every array register against its declared shape
+set count 0
+foreach {module wire} [selected w:* $out/wires.txt] {
+    if {[regexp {^(.+)\[(-?[0-9]+)\]\[([0-9]+)\]$} $wire -> name element bit] && [dict exists $arrays $module $name]} {
+        set width [dict get $arrays $module $name width]
+    } elseif {[regexp {^(.+)\[(-?[0-9]+)\]$} $wire -> name element] && [dict exists $arrays $module $name]} {
+        set width [dict get $arrays $module $name width]
+        set bit -1
+    } else {
+        continue
+    }
+    set offset [dict get $arrays $module $name offset]
+    if {($width > 1) != ($bit >= 0) || $bit >= $width || $element < $offset || $element >= $offset + [dict get $arrays $module $name size]} {
+        fail "$wire in $module does not fit array $name ([dict get $arrays $module $name size] elements from $offset, $width bits)"
+    }
+    incr count
+}
+puts "synth: $count array registers named by element and bit"
 
 # Count cells per unit
 yosys tee -q -o $out/reports/synth_units.json stat -json -liberty $liberty
