@@ -110,9 +110,10 @@ rc-fit: rc-paths
 
 # Time the routed paths again with the fitted table and hold them to the 5% criterion
 rc-check: $(BUILD)/5_route.odb
-	ODB=$< OUT=$(BUILD)/reports/rc_paths_check.json RC_TABLE=flow/tech/rc_fitted.tcl STEP=0 \
-	  $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
-	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths_check.json --check flow/tech/rc_fitted.tcl
+	ODB=$< OUT=$(BUILD)/reports/rc_paths_check.json RC_TABLE=flow/tech/rc_fitted.tcl STEP=0 ESTIMATE=placement \
+	  SPEF=$(BUILD)/5_route_slow.spef $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
+	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths_check.json --check flow/tech/rc_fitted.tcl \
+	  --stamps $(STAMPS)/place.sha256 $(STAMPS)/cts.sha256 $(STAMPS)/grt.sha256
 
 stage-margins:
 	$(PYTHON) scripts/stage_margins.py --reports $(BUILD)/reports --margins flow/margins.json 1_floorplan 2_place 3_cts 4_grt 5_route

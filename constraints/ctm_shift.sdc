@@ -25,3 +25,13 @@ source $constraints/ctm_ring_ports.sdc
 source $constraints/ctm_scan_ports.sdc
 source $constraints/ctm_resets.sdc
 source $constraints/ctm_crossings.sdc
+
+# Estimated clk insertion, only while the tree is not built. Once it is, rst_n counts from the registers' mean
+# arrival and its bound ignores clock latency, so before the tree rst_n takes the estimate as its input delay.
+if {![info exists ::clock_insertion_estimate]} {
+  set ::clock_insertion_estimate 3.0
+}
+if {[info exists ::clock_tree_built] && !$::clock_tree_built} {
+  set_clock_latency $::clock_insertion_estimate [get_clocks clk]
+  set_input_delay -clock clk $::clock_insertion_estimate [get_ports rst_n]
+}

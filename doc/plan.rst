@@ -247,6 +247,77 @@ estimates. The address and mask pins carry a 0.04 ns transition limit in that Li
 ss. The sign-off configuration lists them as macro pins with that reason, the SDC sets a 0.75 ns limit that the
 drivers meet, and the flow reads a run-time copy of the view without the pin limit.
 
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage times the block with less information than the next one has, so an endpoint that meets timing at one
+stage can lose slack at the next. The flow therefore repairs setup at a stage until every endpoint has at least
+the sum of the margins of the stage pairs still to come. The margin of a stage is the most slack any endpoint may
+lose from that stage's database to the next stage's database. The margins are kept in ``flow/margins.json``, and
+the procedure ``remaining_margin`` in the stage library returns the sum that a repair must keep.
+
+=============  ==============================  ==================================
+Stage script   Repair command                  Setup margin it keeps
+=============  ==============================  ==================================
+place          ``repair_timing``               ``remaining_margin place``, 6.4 ns
+cts            ``repair_timing``               ``remaining_margin cts``, 4.0 ns
+route, global  ``repair_timing``               ``remaining_margin grt``, 1.3 ns
+=============  ==============================  ==================================
+
+Every stage writes the setup slack of every constrained endpoint, worst over the corners, to
+``reports/STAGE_endpoints_MODE.csv``. The session's own mode is written from the stage session in about a second.
+The other mode is timed in a session of its own on the saved database, which takes 15 s to 70 s before routing
+and about 140 s on extracted parasitics. Scan pins (``SCD``, ``SCE``) are judged in the shift mode only, and only
+from placement on, because the chains are stitched there and the paths that reach these pins before stitching
+are not the chain's.
+
+Each margin below was derived from its cause and measured on run r06, which did not set the margins. The loss of
+every endpoint was taken between the saved databases of consecutive stages, in both modes, and the worst loss was
+rounded up by about 10%.
+
+=====================  ==========================================================  ===========  ===========  ======
+Stage pair             Cause of the loss                                           Worst loss   99th pct.    Margin
+=====================  ==========================================================  ===========  ===========  ======
+floorplan to place     Wires and fanout buffers appear, the floorplan has neither  4.515 ns     1.920 ns     5.0 ns
+place to clock tree    Clocks are propagated, a clock gate's clock arrives early   2.162 ns     1.612 ns     2.4 ns
+clock tree to global   The global route replaces the placement estimate, with      2.425 ns     1.187 ns     2.7 ns
+route                  buffering and antenna diodes
+global route to        Extraction replaces the global route estimate               1.145 ns     0.498 ns     1.3 ns
+detailed route
+=====================  ==========================================================  ===========  ===========  ======
+
+The margins hold when no endpoint loses more than its stage's margin on a run that did not set them. You can
+check this with ``make stage-margins``, which fails when an endpoint loses more, when fewer than 95% of the
+endpoints of a stage are found in the next one, or when a report cannot be read. With ``--relevant`` only the
+endpoints that end a stage pair below the margins still to come after it are judged, because only those can end
+the flow with negative slack.
+
+Clock insertion before the tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Before the tree is built, ``clk`` is given the insertion the tree is built for, 3.0 ns at the slow corner, as its
+ideal latency. The figure is the Tcl variable ``clock_insertion_estimate``, which you can set before the SDC is
+read. Register-to-register paths and port paths timed against ``clk`` are not changed by it, since launch and
+capture move together. The paths that are changed are those from ``rst_n``. Once the tree is built, ``rst_n``
+counts from the registers' mean clock arrival, while its ``set_max_delay -ignore_clock_latency`` bound ignores
+the capture clock's latency. Before the tree, ``rst_n`` therefore takes the estimate as its input delay. On run r06
+the reset synchronizer and, in the shift mode, the 519 asynchronous set and reset pins lost up to 3.6 ns at the
+tree without the estimate, and lose up to 1.7 ns with it.
+The SDC applies the estimate only when the flow has set ``clock_tree_built`` to 0, so the sign-off timing and
+every stage after the tree read the constraints unchanged.
+
+Note that a clock gate's enable check still loses up to 2.2 ns at the tree, because the gate sits about 2 ns
+nearer the clock root than the registers that drive its enable. This loss sets the margin of the placement stage.
+
+Parasitic estimate check
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The layer RC table ``flow/tech/rc_fitted.tcl`` scales the estimate's wire and layer RC. ``make rc-check`` takes
+the 200 worst setup paths of a routed run, times them with the placement estimate and the table, and compares
+each path's data delay with the delay on extracted parasitics. It fails when the worst error exceeds 5%, and it
+also fails when the run's stage stamps do not list the table with its present content, because only a run made
+with the table can judge it.
+
 Verification
 ------------
 

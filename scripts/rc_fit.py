@@ -2,6 +2,7 @@
 """Per-layer RC fit of estimated to extracted path delay"""
 
 import argparse
+import hashlib
 import json
 import math
 import re
@@ -177,12 +178,58 @@ def check_table(path, data):
     if found != len(data["layer_rc"]["slow"]):
         fail(f"{path} sets {found} slow-corner layers, the JSON has {len(data['layer_rc']['slow'])}")
 
+    # The placement estimate reads the wire RC, which the table sets as the mean of its two directions
+    if "-placement" not in data["estimated"]:
+        return
+    if "wire_rc" not in data:
+        fail("the JSON has a placement estimate but no 'wire_rc' field")
+    pattern = re.compile(r"^set_wire_rc -corner slow -(signal|clock) -h_resistance (\S+) -h_capacitance (\S+) "
+                         r"-v_resistance (\S+) -v_capacitance (\S+)$")
+    kinds = set()
+    for line in text.splitlines():
+        if not line.startswith("set_wire_rc -corner slow"):
+            continue
+        match = pattern.match(line)
+        if not match:
+            fail(f"{path}: unparsed line '{line}'")
+        kind, *values = match.groups()
+        h_resistance, h_capacitance, v_resistance, v_capacitance = map(float, values)
+        expected = [(h_resistance + v_resistance) / 2, (h_capacitance + v_capacitance) / 2]
+        timed = data["wire_rc"].get(kind)
+        if timed is None or any(abs(a - b) > 1e-3 * abs(b) for a, b in zip(timed, expected)):
+            fail(f"{path} sets the {kind} wire RC to {expected}, the JSON was timed with {timed}")
+        kinds.add(kind)
+    if kinds != {"signal", "clock"}:
+        fail(f"{path} sets the slow-corner wire RC for {sorted(kinds) or 'no kind'}, expected signal and clock")
+
+
+# The run's stage stamps must list the table with its present content, or the run was not made with it
+def check_stamps(table, stamps):
+    try:
+        with open(table, "rb") as stream:
+            digest = hashlib.sha256(stream.read()).hexdigest()
+    except OSError as error:
+        fail(f"cannot read {table}: {error}")
+    for stamp in stamps:
+        try:
+            with open(stamp) as stream:
+                lines = [line.split() for line in stream if line.strip()]
+        except OSError as error:
+            fail(f"cannot read the stage stamp {stamp}: {error}")
+        listed = [fields[0] for fields in lines if len(fields) == 2 and fields[1].endswith(table)]
+        if not listed:
+            fail(f"{stamp} does not list {table}: the stage ran without the table")
+        if listed[0] != digest:
+            fail(f"{stamp} lists {table} with another content: the stage ran with an older table")
+        print(f"rc_fit: {stamp} ran with {table} as it is now")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Fit per-layer R and C so that estimated path delay meets extraction")
     parser.add_argument("paths", help="JSON from scripts/rc_paths.tcl")
     parser.add_argument("--table", default="flow/tech/rc_fitted.tcl", help="fitted table to write")
     parser.add_argument("--check", metavar="TABLE", help="only judge the JSON, timed with this table")
+    parser.add_argument("--stamps", nargs="*", default=[], help="stage stamps of the run, which must list the table")
     parser.add_argument("--run", help="run named in the table's header (default: the JSON's database)")
     parser.add_argument("--tolerance", type=float, default=0.05)
     parser.add_argument("--weight", type=float, default=1e-4, help="pull of each multiplier towards 1, per path")
@@ -200,6 +247,7 @@ def main():
 
     if args.check:
         check_table(args.check, data)
+        check_stamps(args.check, args.stamps)
         result["table"] = args.check
     else:
         multipliers, predicted = fit(data, args.weight, *args.bounds)

@@ -27,6 +27,8 @@ set count [env_or PATHS 200]
 set step [env_or STEP 0.1]
 set rc_table [env_or RC_TABLE ""]
 set spef [env_or SPEF ""]
+set parasitic_estimate [env_or ESTIMATE global_routing]
+if {$parasitic_estimate ni {placement global_routing}} { fail "ESTIMATE is '$parasitic_estimate', expected placement or global_routing" }
 set rules [env_or RCX_RULES [env_or PDK_ROOT /opt/pdk]/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre]
 set work [env_or WORK [file dirname $out]]
 set corner slow
@@ -38,7 +40,7 @@ if {$spef ne ""} { need_file $spef } else { need_file $rules }
 puts "rc_paths: opening $odb"
 open_stage $odb 1
 set scene [sta::find_scene $corner]
-if {![grt::have_routes]} { fail "$odb holds no global route guides, so estimate_parasitics -global_routing cannot run" }
+if {$parasitic_estimate eq "global_routing" && ![grt::have_routes]} { fail "$odb holds no global route guides, so estimate_parasitics -global_routing cannot run" }
 set db_tech [ord::get_db_tech]
 set layers [list]
 set take 0
@@ -153,6 +155,17 @@ proc layer_rc_table {} {
   return $table
 }
 
+# Signal and clock wire RC of the placement estimate at the slow corner
+proc wire_rc_table {} {
+  set scene [sta::find_scene $::corner]
+  set metre [sta::distance_ui_sta 1.0]
+  return [json_object [list \
+    signal [json_list [list [num [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $scene] * $metre}]]] \
+      [num [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * $metre}]]]]] \
+    clock [json_list [list [num [sta::resistance_sta_ui [expr {[est::wire_clk_resistance $scene] * $metre}]]] \
+      [num [sta::capacitance_sta_ui [expr {[est::wire_clk_capacitance $scene] * $metre}]]]]]]]
+}
+
 proc layer_lengths {lengths} {
   set dbu [expr {double([$::db_tech getDbUnitsPerMicron])}]
   set pairs {}
@@ -197,7 +210,7 @@ foreach item $checks {
     extracted [path_delay $check] extracted_arrivals $arrivals extracted_nets $nets]
 }
 
-# Estimate from the global route with the layer table
+# Estimate from the placement or the global route with the layer table
 if {$rc_table ne ""} {
   puts "rc_paths: layer RC from $rc_table"
   source $rc_table
@@ -208,7 +221,7 @@ if {$rc_table ne ""} {
 set base [layer_rc_table]
 
 proc estimate_all {} {
-  estimate_parasitics -global_routing
+  estimate_parasitics -$::parasitic_estimate
   set ::rerouted 0
   set checks [lmap path $::paths { time_same_path $path }]
   puts "rc_paths: $::rerouted of [llength $checks] paths timed by their pins, the others as the worst to their endpoint"
@@ -223,6 +236,9 @@ set parameters {}
 foreach name $layers { lappend parameters $name.r $name.c }
 lappend parameters via.r
 set sensitivity {}
+if {$step > 0 && $parasitic_estimate ne "global_routing"} {
+  fail "sensitivities need the global-route estimate, which reads the layer RC; give STEP=0 with ESTIMATE=$parasitic_estimate"
+}
 if {$step > 0} {
   foreach parameter $parameters {
     lassign [split $parameter .] name kind
@@ -266,8 +282,11 @@ foreach path $paths check $estimated index [lsearch -all $paths *] {
     set pairs [list net [json_string $name] driver [json_string $driver] load [json_string $load] \
       estimated_wire_delay_ns [ns $estimated_delay] extracted_wire_delay_ns [ns $extracted_delay] \
       estimated_load_pf [num [expr {$estimated_load * 1e12}]] extracted_load_pf [num [expr {$extracted_load * 1e12}]] \
-      estimated_wire_cap_pf [num [expr {$estimated_wire * 1e12}]] extracted_wire_cap_pf [num [expr {$extracted_wire * 1e12}]] \
-      global_route_um [layer_lengths [grt::route_layer_lengths $db_net]]]
+      estimated_wire_cap_pf [num [expr {$estimated_wire * 1e12}]] extracted_wire_cap_pf [num [expr {$extracted_wire * 1e12}]]]
+    # Guides are loaded only by the global-route estimate; reading them otherwise crashes the router
+    if {$::parasitic_estimate eq "global_routing"} {
+      lappend pairs global_route_um [layer_lengths [grt::route_layer_lengths $db_net]]
+    }
     if {[$db_net getWire] ne "NULL"} {
       lappend pairs detailed_route_um [layer_lengths [drt::route_layer_lengths [$db_net getWire]]]
     }
@@ -297,13 +316,14 @@ puts $stream "  \"generator\": \"scripts/rc_paths.tcl\","
 puts $stream "  \"database\": [json_string $odb],"
 puts $stream "  \"corner\": \"$corner\","
 puts $stream "  \"extracted\": [json_string $source],"
-puts $stream "  \"estimated\": [json_string "estimate_parasitics -global_routing with $table_name"],"
+puts $stream "  \"estimated\": [json_string "estimate_parasitics -$parasitic_estimate with $table_name"],"
 puts $stream "  \"delay\": \"data path delay in ns: endpoint arrival minus the launching register's clock pin arrival, or minus the input port's arrival\","
 puts $stream "  \"units\": {\"resistance\": \"kohm/um, via kohm\", \"capacitance\": \"pF/um\"},"
 puts $stream "  \"step\": $step,"
 puts $stream "  \"parameters\": [json_list [lmap parameter $parameters { json_string $parameter }]],"
 puts $stream "  \"vias\": [json_list [lmap name $vias { json_string $name }]],"
 puts $stream "  \"layer_rc\": [json_object $rc_items],"
+puts $stream "  \"wire_rc\": [wire_rc_table],"
 puts $stream "  \"paths\": \[\n  [join $items ",\n  "]\n  \]"
 puts $stream "}"
 close $stream

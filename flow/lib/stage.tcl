@@ -1,5 +1,7 @@
 # Stage library
 
+set ::stage_library [file normalize [info script]]
+
 proc flow_env {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -77,16 +79,94 @@ proc save_stage {stage} {
   set reports $build/reports
   file mkdir $reports
   write_db $build/$stage.odb.tmp
+  set ::saving_stage 1
   report_setup_paths $reports/${stage}_setup.rpt
+  unset ::saving_stage
   write_stage_metrics $stage $reports/${stage}_metrics.json
   write_layout_report $reports/${stage}_layout.json
   file rename -force $build/$stage.odb.tmp $build/$stage.odb
+
+  # Time the other modes on the saved database
+  if {[catch {write_other_modes $stage} message]} {
+    file delete $build/$stage.odb
+    flow_fail "endpoint slack of the other modes failed, $stage.odb removed: $message"
+  }
 }
 
-# The path report is OpenSTA's JSON, one object a path, with every pin's arrival, slew and load
+# The path report is OpenSTA's JSON, one object a path, with every pin's arrival, slew and load.
+# Every endpoint's slack goes beside it. Called again on extracted parasitics, the other modes are timed too.
 proc report_setup_paths {file} {
   report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
     -fields {slew capacitance input_pin net fanout} -format json > $file
+  if {![regexp {^(.*)_setup\.rpt$} [file tail $file] -> stage]} {
+    return
+  }
+  set mode [flow_env MODE func]
+  write_endpoint_slacks [file dirname $file]/${stage}_endpoints_$mode.csv
+  if {![info exists ::saving_stage]} {
+    write_other_modes $stage
+  }
+}
+
+# Worst setup slack at every constrained endpoint of the session's mode, over the corners
+proc write_endpoint_slacks {file} {
+  set start [clock milliseconds]
+  set stream [open $file.tmp w]
+  puts $stream "endpoint,slack_ns"
+  set count 0
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+    set name [get_full_name $pin]
+    if {[string match {*[,"]*} $name]} {
+      set name "\"[string map {\" \"\"} $name]\""
+    }
+    puts $stream "$name,[format %.4f $slack]"
+    incr count
+  }
+  close $stream
+  if {$count == 0} {
+    flow_fail "no constrained endpoint to write to $file"
+  }
+  file rename -force $file.tmp $file
+  puts "endpoint slack: $count endpoints in [file tail $file], [expr {[clock milliseconds] - $start}] ms"
+}
+
+# Time each other mode in a session of its own on the saved database, with the stage's parasitics
+proc write_other_modes {stage} {
+  set build [flow_env BUILD]
+  set odb $build/$stage.odb
+  set parasitics [stage_parasitics $stage]
+  file mkdir $build/logs
+  foreach mode {func shift} {
+    if {$mode eq [flow_env MODE func]} continue
+    set start [clock seconds]
+    set log $build/logs/${stage}_endpoints_$mode.log
+    if {[catch {exec env MODE=$mode ENDPOINT_STAGE=$stage ENDPOINT_PARASITICS=$parasitics \
+        [info nameofexecutable] -no_init -threads [flow_env THREADS 2] -exit $::stage_library > $log 2>@1} message]} {
+      flow_fail "timing $stage in mode $mode failed, see $log: [lindex [split $message \n] end]"
+    }
+    puts "endpoint slack: $stage in mode $mode timed in [expr {[clock seconds] - $start}] s, log in $log"
+  }
+}
+
+# SPEF newer than the database, else the estimate the stage times with
+proc stage_parasitics {stage} {
+  set prefix [flow_env BUILD]/$stage
+  set spef 1
+  foreach corner {slow fast} {
+    if {![file exists ${prefix}_$corner.spef] || [file mtime ${prefix}_$corner.spef] < [file mtime $prefix.odb]} {
+      set spef 0
+    }
+  }
+  if {$spef} {
+    return spef
+  }
+  switch -glob $stage {
+    1_* { return none }
+    4_* - 5_* - 6_* { return global_routing }
+    default { return placement }
+  }
 }
 
 proc write_stage_metrics {stage file} {
@@ -218,4 +298,54 @@ proc write_layout_report {file} {
   puts $stream "  \"blockages\": \[\n    [join $blockages ",\n    "]\n  \]"
   puts $stream "}"
   close $stream
+}
+
+# Setup margin a stage's repair keeps: the sum of the margins of the stage pairs still to come
+proc remaining_margin {step} {
+  set stages {floorplan 1_floorplan place 2_place cts 3_cts grt 4_grt route 5_route}
+  if {![dict exists $stages $step]} {
+    flow_fail "remaining_margin: unknown step '$step', expected one of [dict keys $stages]"
+  }
+  set file [file dirname [file dirname $::stage_library]]/margins.json
+  package require json
+  if {[catch {set stream [open $file]} message]} {
+    flow_fail "remaining_margin: $message"
+  }
+  set margins [dict get [json::json2dict [read $stream]] stages]
+  close $stream
+  set total 0.0
+  foreach stage [lrange [dict values $stages] [lsearch [dict values $stages] [dict get $stages $step]] end-1] {
+    if {![dict exists $margins $stage margin_ns]} {
+      flow_fail "remaining_margin: $file has no margin_ns for $stage"
+    }
+    set total [expr {$total + [dict get $margins $stage margin_ns]}]
+  }
+  puts "remaining margin: $step repairs to [format %.3f $total] ns of setup slack"
+  return $total
+}
+
+# Session started by write_other_modes
+if {[info exists ::env(ENDPOINT_STAGE)] && [info exists ::env(ENDPOINT_PARASITICS)]} {
+  source [file dirname $::stage_library]/checks.tcl
+  set stage $::env(ENDPOINT_STAGE)
+  set prefix [flow_env BUILD]/$stage
+  open_stage $prefix.odb [expr {[scan $stage %d] >= 3}]
+  switch $::env(ENDPOINT_PARASITICS) {
+    none {}
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    spef {
+      # Read the SDC again in between, since its port budgets follow the clock arrivals
+      foreach pass {1 2} {
+        foreach corner {slow fast} {
+          read_spef -corner $corner ${prefix}_$corner.spef
+        }
+        if {$pass == 1} {
+          read_mode_sdc 1
+        }
+      }
+    }
+    default { flow_fail "unknown parasitics '$::env(ENDPOINT_PARASITICS)'" }
+  }
+  write_endpoint_slacks [flow_env BUILD]/reports/${stage}_endpoints_[flow_env MODE].csv
 }

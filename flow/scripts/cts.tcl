@@ -15,7 +15,7 @@ detailed_placement
 read_mode_sdc 1
 estimate_parasitics -placement
 report_clock_skew
-repair_timing -setup -hold -hold_margin 0.05
+repair_timing -setup -hold -setup_margin [remaining_margin cts] -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 

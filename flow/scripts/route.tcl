@@ -165,9 +165,9 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_corners "global route, after antenna repair:"
 
-  # Repair setup and hold, then legalize and reroute the changed nets. The margins cover what detailed
-  # routing adds: 0.29 ns of setup and 0.13 ns of hold on the first extraction.
-  set setup_margin 0.3
+  # Repair setup and hold, then legalize and reroute the changed nets. The setup margin is the detailed route's
+  # stage margin; the hold margin covers the 0.13 ns that extraction took from hold in r05.
+  set setup_margin [remaining_margin grt]
   set hold_margin 0.2
   global_route -start_incremental
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
