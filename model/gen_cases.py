@@ -17,6 +17,9 @@ ASAP = None
 EXT_BASE = 0x80
 EXT_ENTRIES = [(37, 40, 40), (-120, 64, 16), (0, 255, 7), (300, 12, 200)]
 GAIN_MOMENTUM = 0x08
+# heavy weights of the cut sweep, chosen so that every CHI2 it needs lies on a track position
+CUT_ENTRY = 4
+CUT_WEIGHTS = (255, 219)
 
 
 def momentum_for(entry, rng):
@@ -875,7 +878,7 @@ def run_toggle():
 
 
 def run_run_tables():
-    """RUN changes in traffic, table loads and read-back, refusals and the REFUSALS counter"""
+    """RUN changes in traffic, table loads and read-back, refusals, the REFUSALS counter and the cut in every engine"""
     rng = random.Random(71)
     sc = m.Scenario("run_tables", 0)
     pool = [sc.pattern(random_frame(rng, showers=(2, 5))) for _ in range(16)]
@@ -971,9 +974,85 @@ def run_run_tables():
         tt = add_group(sc, tt, frame_tracks(sc.patterns[seq[n]], n, rng, 4)) + 4
     if (tt - start) // 8 > nframes:
         raise ValueError("run_tables needs more frames")
+    # end the running stream (the entry after its sync frame) so the cut sweep's frames follow with known numbers
+    stop = (tt - start) // 8 + 1
+    sc.frames[1].repeat = stop - 1
+    tt = cut_sweep(sc, tt + 60, stop, edges[stop - 1] + 8, rng)
     sc.end = tt + 300
     sc.frames = [f for f in sc.frames if f.start < sc.end - 100]
     return sc
+
+
+def far_seed_frame(slot):
+    """Seeds for the lower slots along row 0, and the given slot's seed alone in the far corner"""
+    grid = blank_rows()
+    for k in range(slot):
+        grid[0][2 * k] = 0x60
+    grid[7][15] = 0x50
+    return pack_rows(grid)
+
+
+def placed_track(clusters, target, low, high, wx, wy):
+    """Track position that gives the target cluster a CHI2 from low to high and every other cluster the saturated one"""
+    x, y = clusters[target]["x"], clusters[target]["y"]
+    for ay in range(255 - y, -1, -1):
+        for ax in range(256):
+            if not low <= min((ax * ax * wx + ay * ay * wy) >> 8, 65535) <= high:
+                continue
+            xt, yt = x + ax, y + ay
+            if xt > 511:
+                continue
+            others = [m.chi2_of(c, xt, yt, wx, wy) for i, c in enumerate(clusters) if i != target]
+            if all(v == 65535 for v in others):
+                return xt, yt
+    raise ValueError("no track position gives CHI2 0x%04x to 0x%04x against slot %d" % (low, high, target))
+
+
+def cut_sweep(sc, t, number, frames_from, rng):
+    """CHI2 against a cut near bit 15, on a lone far cluster in each slot in turn"""
+    wx, wy = CUT_WEIGHTS
+    patterns = [sc.pattern(far_seed_frame(slot)) for slot in range(max(NSLOTS))]
+    slot_clusters = []
+    for slot, p in enumerate(patterns):
+        clusters = clusters_of(sc.patterns[p])
+        if len(clusters) != slot + 1 or (clusters[-1]["x"], clusters[-1]["y"]) != (240, 112):
+            raise ValueError("far seed frame %d does not give its lone cluster in slot %d" % (slot, slot))
+        slot_clusters.append(clusters)
+
+    def exact(chi2):
+        return [(chi2, chi2)] * len(patterns)
+
+    spread = [(0x8000 + 0x1200 * slot, 0x8040 + 0x1200 * slot) for slot in range(len(patterns))]
+    phases = [
+        (0xFFFF, "widest cut", [spread, exact(0xFFFE)]),
+        (0x8001, "cut just above bit 15", [exact(0x8000), exact(0x8001)]),
+        (0x7FFF, "cut just below bit 15", [exact(0x7FFE), exact(0x7FFF), exact(0xFFFE)]),
+    ]
+    ops = [write(t, 0x00, 0, "stop"), write(ASAP, 0x08, EXT_BASE + CUT_ENTRY, "addr"),
+           write(ASAP, 0x09, m.encode_ext(0, wx, wy), "heavy weights")]
+    for cut, note, rounds in phases:
+        ops += [write(ASAP, 0x05, cut, note), write(ASAP, 0x00, 1, "run")]
+        sc.ring.extend(ops)
+        tt = chain_end(t, len(ops)) + 10
+
+        # send the frames just before the tracks, one per slot
+        fs = max(frames_from, tt - 8 * len(patterns) - 40)
+        for p in patterns:
+            sc.frames.append(m.FrameEntry(fs, p))
+            fs += 8
+        frames_from = fs
+        tt = max(tt, fs + 40)
+
+        # send one track per group, the slots in turn, so no two neighbours share a frame
+        for ranges in rounds:
+            for slot, (low, high) in enumerate(ranges):
+                xt, yt = placed_track(slot_clusters[slot], slot, low, high, wx, wy)
+                word = m.encode_track(number + slot, 1, slot & 1, momentum_for(CUT_ENTRY, rng), xt, yt, 0, 0)
+                tt = add_group(sc, tt, [word]) + 2
+        number += len(patterns)
+        t = tt + 60
+        ops = [write(t, 0x00, 0, "stop")]
+    return tt
 
 
 def crowded_frame():
