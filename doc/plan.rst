@@ -346,7 +346,10 @@ Run                    Covers
                        replies; broken packets; ring resets at each phase with an access right after
 ``test=toggle``        ``cand_ready`` toggling every cycle, then random, with mixed group sizes
 ``test=run_tables``    both tables loaded with RUN clear while tracks keep coming; read-back and wrap; RUN
-                       set and cleared mid-traffic; refusals; extreme cut and lever values
+                       set and cleared mid-traffic; refusals; extreme cut and lever values; one far cluster
+                       per slot with CHI2 from 0x7FFE to 0xFFFE against cuts of 0xFFFF, 0x8001 and 0x7FFF
+``test=settle``        extra run at ring periods of 51 ns and 149 ns: a short core reset swept around the
+                       node's load edge, checking the stale-request rule at both ends of its range
 ``test=thresholds``    threshold writes at all eight phases of a frame; more seeds than slots; plateaus of 255;
                        ties
 ``test=random``        two seeds of random traffic with frame gaps, ready patterns, ages and group sizes
