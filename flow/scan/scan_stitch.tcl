@@ -110,6 +110,37 @@ foreach inst $flops {
   dict lappend groups $clock $inst
 }
 if {![dict exists $groups clk] || ![dict exists $groups ring_clk]} { stitch_fail "a clock has no scan flip-flops" }
+
+# End each chain on the free flip-flop nearest its scan_out pin, so that the output gate and buffer sit beside the
+# pin and the one long hop of the chain is a flip-flop output that repair_design buffers
+proc stitch_pin_center {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { stitch_fail "no port $name" }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc stitch_nearest {insts excluded x y} {
+  set best {}
+  foreach inst $insts {
+    if {[dict exists $excluded $inst]} continue
+    lassign [stitch_center $inst] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {![llength $best] || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+  }
+  if {![llength $best]} { stitch_fail "no flip-flop can end a chain near ($x, $y)" }
+  return [lindex $best 0]
+}
+
+set tails {}
+for {set chain 0} {$chain < $stitch_chains} {incr chain} {
+  set clock [expr {$chain < $stitch_core_chains ? "clk" : "ring_clk"}]
+  set tail [stitch_nearest [dict get $groups $clock] $first_stage {*}[stitch_pin_center "scan_out\[$chain\]"]]
+  dict set tails $chain $tail
+  set rest [dict get $groups $clock]
+  dict set groups $clock [lreplace $rest [lsearch -exact $rest $tail] [lsearch -exact $rest $tail]]
+}
+
 set core [list]
 foreach inst [dict get $groups clk] { lappend core [list $inst [lindex [stitch_center $inst] 0]] }
 set core [lmap item [lsort -integer -index 1 $core] {lindex $item 0}]
@@ -130,14 +161,13 @@ for {set chain 0} {$chain < $stitch_core_chains} {incr chain} {
 }
 set pin_order [lmap item [lsort -integer -index 1 $pins] {lindex $item 0}]
 
-# Stitch each chain, keeping a synchronizer's first stage off its end
+# Stitch each chain, ending it on its tail beside the scan_out pin
+set port_buffer [[ord::get_db] findMaster $::tech(port_buffer)]
+if {$port_buffer eq "NULL"} { stitch_fail "no master $::tech(port_buffer)" }
 set rows {}
 for {set strip 0} {$strip < $stitch_chains} {incr strip} {
   set chain [expr {$strip < $stitch_core_chains ? [lindex $pin_order $strip] : $strip}]
-  set order [stitch_order [dict get $members $strip]]
-  for {set last [expr {[llength $order] - 1}]} {$last >= 0 && [dict exists $first_stage [lindex $order $last]]} {incr last -1} {}
-  if {$last < 0} { stitch_fail "chain $chain holds only synchronizer first stages" }
-  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  set order [concat [stitch_order [dict get $members $strip]] [list [dict get $tails $chain]]]
 
   set previous [[$stitch_block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $order {
@@ -149,9 +179,26 @@ for {set strip 0} {$strip < $stitch_chains} {incr strip} {
   set gate [$stitch_block findInst scan_out_gate_$chain]
   if {$gate eq "NULL"} { stitch_fail "no scan_out_gate_$chain; run the scan swap first" }
   [$gate findITerm A] connect $previous
-  lassign [stitch_center [lindex $order end]] x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+
+  # Drive the port from its own buffer, with the gate beside the pin
+  set port [$stitch_block findBTerm "scan_out\[$chain\]"]
+  set buffer [$stitch_block findInst scan_out_buffer_$chain]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $stitch_block $port_buffer scan_out_buffer_$chain]
+    set end [odb::dbNet_create $stitch_block scan_out_end_$chain]
+    [$gate findITerm X] disconnect
+    [$gate findITerm X] connect $end
+    [$buffer findITerm A] connect $end
+    [$buffer findITerm X] connect [$port getNet]
+  }
+  set core_box [$stitch_block getCoreArea]
+  lassign [stitch_pin_center "scan_out\[$chain\]"] x y
+  set x [expr {min(max($x, [$core_box xMin]), [$core_box xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max($y, [$core_box yMin]), [$core_box yMax])}]
+  foreach inst [list $buffer $gate] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
   set clock [dict get $clock_of [lindex $order 0]]
   dict set rows $chain [format "%-6d %-9s %7d  %-40s %s" $chain $clock [llength $order] [[lindex $order 0] getName] \
     [[lindex $order end] getName]]

@@ -16,11 +16,25 @@ set_dont_use $sequential
 global_placement -timing_driven -density $::settings(place_density) -pad_left 1 -pad_right 1
 source [flow_env SCAN_STITCH]
 
-# Buffer the ports and the widest nets, then repair slew, capacitance and fanout
-buffer_fanout $::settings(fanout_limit) $::settings(fanout_cluster) $::tech(port_buffer)
+# Build placed trees under the wide nets and the spread input ports, at most 300 um across a net
+set trunk_buffer [regsub {_\d+$} $::tech(port_buffer) _8]
+buffer_fanout $::settings(fanout_limit) $::settings(fanout_cluster) $::tech(port_buffer) $trunk_buffer 300
+
+# Buffer each SRAM output beside its pin unless every load is within 40 um. The estimate saw 11 fF on a read-data
+# net with its load 55 um away, where the routed net had 111 fF against the pin's limit of 27.6 fF.
+buffer_macro_outputs 40 $::tech(port_buffer)
+
+# Buffer the other ports, then repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -buffer_cell $::tech(port_buffer)
+
+# Free the scan enable and test mode during repair, then hold them again. The mode's case analysis makes their
+# nets constant, and repair_design leaves constant nets unrepaired, long tree wires and scan_out ends included.
+set held_ports [get_ports {scan_en test_mode}]
+if {[llength $held_ports] != 2} { flow_fail "place: scan_en or test_mode port missing" }
+unset_case_analysis $held_ports
 repair_design
+set_case_analysis [expr {[flow_env MODE func] eq "shift" ? 1 : 0}] $held_ports
 unset_dont_use $sequential
 set_dont_use $::tech(dont_use)
 
