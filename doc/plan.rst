@@ -144,6 +144,22 @@ tester's 20 MHz. Spread evenly over eight chains, the 9,253 flip-flops would nee
 chain costs 148 shifts, 11% of each pattern's shift time. It is kept because a chain that stays on one clock needs
 no lockup latch and no timing between the two asynchronous clocks while shifting.
 
+Each chain ends on the scan flip-flop nearest its ``scan_out`` pin, which is taken out of the location strips
+before they are cut. The chain's gate (``scan_out_gate_N``, an and2 with ``test_mode``) and an own output buffer
+(``scan_out_buffer_N``) are placed beside the pin, so the port net stays short. The one long hop of each chain is
+then a flip-flop output, which repair_design buffers, because that net is not held constant by either mode.
+
+``scan_en``, ``test_mode`` and every other input port whose loads are more than the cluster size or spread wider
+than 300 um get a placed buffer tree after global placement, with one buffer beside the pin at its top. The
+tree is needed because functional mode holds ``scan_en`` and ``test_mode`` by case analysis, so neither
+buffer_ports nor repair_design touches their nets. Cell outputs with more than the fanout limit get the same tree.
+The placement stage also lifts the case analysis on both ports while repair_design runs and sets it again after,
+so that any long wire left in these trees is repaired.
+
+Every SRAM output (``dout0`` and ``dout1``) whose loads are not all within 40 um gets a buffer just outside the
+macro's halo. The placement estimate cannot see the router's detour around the macro or the antenna diodes, which
+took one read-data net from 11 fF after placement to 111 fF after routing, against the pin's limit of 27.56 fF.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
