@@ -89,6 +89,38 @@ if {[llength $unmeasured] > 0} {
   give_up "[llength $unmeasured] sinks without a single clock arrival: [join [lrange $unmeasured 0 9] {, }]"
 }
 
+# Count the buffers and gates between a sink and its clock port
+proc branch_stages {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    give_up "no pin $pin_name in the database"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set stages {}
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set drivers [lmap candidate [$net getITerms] {if {[$candidate isOutputSignal]} {set candidate} else continue}]
+    if {[llength $drivers] != 1 || [llength $stages] > 40} {
+      give_up "cannot trace the clock of $pin_name back through [$net getName]"
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set output [sta::find_pin "[$inst getName]/[[[lindex $drivers 0] getMTerm] getName]"]
+    if {$output eq "NULL" || $output eq ""} {
+      give_up "no timing pin for the output of [$inst getName]"
+    }
+    lappend stages [format "%s %.3f" [$inst getName] [get_property $output arrival_max_rise]]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      give_up "[$inst getName] on the clock of $pin_name has no clock input"
+    }
+    set net [$input getNet]
+  }
+  return [lreverse $stages]
+}
+
 # Compare against the limits
 set faults 0
 foreach key [lsort [array names arrivals]] {
@@ -99,6 +131,10 @@ foreach key [lsort [array names arrivals]] {
   set skew [expr {$latest - $earliest}]
   puts [format "clock report: %-8s %-4s %-7s sinks %6d  insertion %.3f ns (%s)  earliest %.3f ns (%s)  skew %.3f ns" \
     $clock $edge $corner [llength $sorted] $latest $latest_pin $earliest $earliest_pin $skew]
+  if {$edge eq "rise"} {
+    set stages [branch_stages $latest_pin]
+    puts "clock report: $clock latest branch has [llength $stages] stages (output arrival, ns): [join $stages {, }]"
+  }
   if {$latest > $insertion_limit} {
     puts [format "clock report: FAIL %s %s insertion %.3f ns above %.1f ns" $clock $edge $latest $insertion_limit]
     incr faults
@@ -108,6 +144,71 @@ foreach key [lsort [array names arrivals]] {
     incr faults
   }
 }
+
+# Clock pins of the registers that a pin's net loads, looking through buffers and inverters on the way
+proc capture_clock_pins {pin {depth 0}} {
+  set found {}
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set pins [get_pins -of_objects $cell]
+    set clocks [lmap candidate $pins {
+      if {[get_property $candidate is_clock] && [get_property $candidate direction] eq "input"} {set candidate} else continue
+    }]
+    if {[llength $clocks] > 0} {
+      lappend found {*}$clocks
+      continue
+    }
+    set inputs [lmap candidate $pins {if {[get_property $candidate direction] eq "input"} {set candidate} else continue}]
+    set outputs [lmap candidate $pins {if {[get_property $candidate direction] eq "output"} {set candidate} else continue}]
+    if {[llength $inputs] == 1 && [llength $outputs] == 1 && $depth < 8} {
+      lappend found {*}[capture_clock_pins [lindex $outputs 0] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+# Set each SRAM clock pin against the registers that capture its port's read data. Port N's clock is clkN and
+# its read data doutN; read data is captured half a cycle after the macro's own edge, so an early macro clock
+# or a late capture clock eats into that half cycle.
+set macros {}
+foreach master [lsort -unique $macro_masters] {
+  lappend macros {*}[get_cells * -filter "ref_name == $master"]
+}
+foreach inst $macros {
+  foreach clock_pin [get_pins -of_objects $inst] {
+    if {![get_property $clock_pin is_clock] || [get_property $clock_pin direction] ne "input"} continue
+    set port_name [get_property $clock_pin lib_pin_name]
+    if {![regexp {^clk(\d+)$} $port_name -> port]} {
+      give_up "clock pin [get_full_name $clock_pin] is not named clkN"
+    }
+    set read_pins [lmap pin [get_pins -of_objects $inst] {
+      if {[regexp "^dout${port}\\\[" [get_property $pin lib_pin_name]]} {set pin} else continue
+    }]
+    if {[llength $read_pins] == 0} {
+      give_up "[get_full_name $inst] has no read data pins dout$port"
+    }
+    set used [lmap pin $read_pins {
+      if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]] > 0} {set pin} else continue
+    }]
+    if {[llength $used] == 0} {
+      puts [format "clock report: macro %-40s %-5s arrival %.3f ns, no read data used" [get_full_name $inst] $port_name \
+        [get_property $clock_pin arrival_max_rise]]
+      continue
+    }
+    set captures [lsort -unique [concat {*}[lmap pin $used {capture_clock_pins $pin}]]]
+    if {[llength $captures] == 0} {
+      give_up "no register captures the read data of [get_full_name $clock_pin]"
+    }
+    set macro_arrival [get_property $clock_pin arrival_max_rise]
+    set capture_arrivals [lsort -real [lmap pin $captures {get_property $pin arrival_max_rise}]]
+    set earliest [lindex $capture_arrivals 0]
+    set latest [lindex $capture_arrivals end]
+    puts [format "clock report: macro %-40s %-5s arrival %.3f ns, %3d capture registers %.3f to %.3f ns, difference %+.3f to %+.3f ns" \
+      [get_full_name $inst] $port_name $macro_arrival [llength $captures] $earliest $latest \
+      [expr {$earliest - $macro_arrival}] [expr {$latest - $macro_arrival}]]
+  }
+}
+
 if {$faults > 0} {
   exit 1
 }

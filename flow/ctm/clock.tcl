@@ -82,7 +82,7 @@ proc buffer_clusters {items master limit span prefix {point {}}} {
     set buffer [odb::dbInst_create $block $cell ${prefix}_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${index}_net]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach item $cluster {
@@ -114,50 +114,65 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# Lay the trunk from the clock pin north up the west column, then east to the die's centre, with a repeater
-# about every trunk spacing. Its last stage is a set of buffers at the centre, one for each pair of branches.
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_spacing 1000.0
+# Root the tree at the mean position of the registers and SRAM clock pins it reaches, gated ones included.
+# The mean falls on a macro near the die's centre, so the root moves to the nearest free row site.
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
+set sinks [clock_sinks $clock_net]
+set sum_x 0.0
+set sum_y 0.0
+set reached 0
+foreach sink $sinks {
+  set gclk [[lindex $sink 0] getInst]
+  set gclk [expr {[$gclk findITerm GCLK] eq "NULL" ? "NULL" : [[$gclk findITerm GCLK] getNet]}]
+  set below [expr {$gclk eq "NULL" ? [list $sink] : [clock_sinks $gclk]}]
+  foreach item $below {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+    incr reached
+  }
+}
+set root [free_point [expr {int($sum_x / $reached)}] [expr {int($sum_y / $reached)}]]
+puts [format "clock root: %d registers and SRAM pins, mean at (%.1f, %.1f), root at (%.1f, %.1f)" $reached \
+  [expr {$sum_x / $reached / $dbu}] [expr {$sum_y / $reached / $dbu}] \
+  [expr {[lindex $root 0] / double($dbu)}] [expr {[lindex $root 1] / double($dbu)}]]
+
+# Lay the trunk from the clock pin north up the west column, then east to the root, with a repeater about
+# every trunk spacing. A repeater then drives 0.15 to 0.25 pF of wire, and the last one the root buffers'
+# inputs as well (about 0.13 pF), which keeps its output slew at ss under 0.6 ns.
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_spacing 1000.0
 set pin_box [$clock_port getBBox]
 set start [free_point [expr {[$pin_box xMax] + $halo}] [$pin_box yMin]]
-set centre [free_point [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
-set corner [list [lindex $start 0] [lindex $centre 1]]
-set length [expr {abs([lindex $corner 1] - [lindex $start 1]) + abs([lindex $centre 0] - [lindex $corner 0])}]
-set segments [expr {max(1, int(round(double($length) / ($trunk_spacing * $dbu))))}]
-puts [format "clock trunk: %.0f um from (%.1f, %.1f) to (%.1f, %.1f), %d buffers" [expr {double($length) / $dbu}] \
+set corner [list [lindex $start 0] [lindex $root 1]]
+set length [expr {abs([lindex $corner 1] - [lindex $start 1]) + abs([lindex $root 0] - [lindex $corner 0])}]
+set trunk_um [expr {double($length) / $dbu}]
+set segments [expr {max(1, int(round($trunk_um / $trunk_spacing)))}]
+puts [format "clock trunk: %.0f um from (%.1f, %.1f) to (%.1f, %.1f), %d buffers" $trunk_um \
   [expr {[lindex $start 0] / double($dbu)}] [expr {[lindex $start 1] / double($dbu)}] \
-  [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}] $segments]
+  [expr {[lindex $root 0] / double($dbu)}] [expr {[lindex $root 1] / double($dbu)}] $segments]
 
-set sinks [clock_sinks $clock_net]
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set driver_net $clock_net
-set trunk_nets [list $clock_net]
+set trunk_nets {}
+set rise [expr {abs([lindex $corner 1] - [lindex $start 1])}]
 for {set index 0} {$index < $segments} {incr index} {
   set along [expr {$length * $index / $segments}]
-  set rise [expr {abs([lindex $corner 1] - [lindex $start 1])}]
   if {$along <= $rise} {
     set point [list [lindex $start 0] [expr {[lindex $start 1] + ([lindex $corner 1] > [lindex $start 1] ? $along : -$along)}]]
   } else {
-    set point [list [expr {[lindex $corner 0] + ([lindex $centre 0] > [lindex $corner 0] ? 1 : -1) * ($along - $rise)}] [lindex $corner 1]]
+    set point [list [expr {[lindex $corner 0] + ([lindex $root 0] > [lindex $corner 0] ? 1 : -1) * ($along - $rise)}] [lindex $corner 1]]
   }
   set point [free_point {*}$point]
   set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$index]
   $buffer setLocation {*}$point
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $driver_net
-  set driver_net [odb::dbNet_create $block clock_trunk_$index]
+  set driver_net [odb::dbNet_create $block clock_trunk_${index}_net]
   $driver_net setSigType CLOCK
   [$buffer findITerm X] connect $driver_net
   lappend trunk_nets $driver_net
   puts [format "clock trunk: %s at (%.1f, %.1f)" [$buffer getName] [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
-}
-
-# Keep the trunk's long wires at double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # Sort the sinks into clock gates and the rest (registers and SRAM clock pins)
@@ -172,9 +187,9 @@ foreach sink $sinks {
   }
 }
 
-# Build every level below the trunk from the leaves up, each buffer loaded with about a millimetre of wire or
-# less. Gates hang on the large buffers beside the middle ones. At the slow corner a clkbuf_16 stage costs
-# 0.3 to 0.5 ns, so the depth, not the wire, sets the insertion delay.
+# Build the levels below the root from the leaves up. At the slow corner a clkbuf_16 stage costs 0.3 to
+# 0.5 ns, so the depth, not the wire, sets the insertion delay: ungated registers sit four stages below the
+# trunk (root, large, middle, leaf) and gated ones as deep (root, gate, gate driver, gated leaf).
 set leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set branch_buffer sky130_fd_sc_hd__clkbuf_16
 set delay_buffer sky130_fd_sc_hd__clkbuf_8
@@ -183,6 +198,7 @@ set levels {
   gated_leaf  12 350
   middle      12 700
   large        4 900
+  root         4 900
 }
 foreach {level fanout span} $levels {
   set fanout_of($level) $fanout
@@ -207,16 +223,30 @@ foreach gate $gates {
   lappend gate_inputs [list [$gate findITerm CLK] $x $y]
 }
 
+# Gates hang on the root buffers beside the large ones, a stage higher than the middle buffers, because a
+# gate and its driver take two stages where an ungated branch takes one.
 set items [buffer_clusters $free_sinks $leaf_buffer $fanout_of(leaf) $span_of(leaf) clock_leaf]
 set counts [list leaf [llength $items]]
 set items [buffer_clusters $items $branch_buffer $fanout_of(middle) $span_of(middle) clock_middle]
 lappend counts middle [llength $items]
-set items [buffer_clusters [concat $items $gate_inputs] $branch_buffer $fanout_of(large) $span_of(large) clock_large]
+set items [buffer_clusters $items $branch_buffer $fanout_of(large) $span_of(large) clock_large]
 lappend counts large [llength $items]
-set items [buffer_clusters $items $branch_buffer 2 [expr {10000 * $dbu}] clock_centre $centre]
-lappend counts centre [llength $items]
+set items [buffer_clusters [concat $items $gate_inputs] $branch_buffer $fanout_of(root) $span_of(root) clock_root $root]
+lappend counts root [llength $items]
 hang_on $items $driver_net
 puts "clock tree: [llength $sinks] sinks, [llength $gates] gates, $::clock_buffers(clock_gated_leaf) gated leaves, buffers by level: $counts"
+
+# Keep the trunk's and the root buffers' long wires at double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+set wide_nets $trunk_nets
+foreach inst [$block getInsts] {
+  if {[string match clock_root_* [$inst getName]]} {
+    lappend wide_nets [[$inst findITerm X] getNet]
+  }
+}
+foreach net $wide_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
 
 # Ring clock: leaves under a few root buffers on its pin
 set ring_net [[$block findBTerm ring_clk] getNet]
@@ -260,16 +290,17 @@ proc delay_stage {iterm master} {
   set net [$iterm getNet]
   $iterm disconnect
   [$buffer findITerm A] connect $net
-  set delayed [odb::dbNet_create $block clock_delay_$index]
+  set delayed [odb::dbNet_create $block clock_delay_${index}_net]
   $delayed setSigType CLOCK
   [$buffer findITerm X] connect $delayed
   $iterm connect $delayed
 }
 
 # Balance the core clock's branches at the slow corner: from the top level down, put one buffer stage in front
-# of every branch whose latest sink is early by more than a stage
+# of every branch whose latest sink is early by more than a stage. A clkbuf_8 in front of a clkbuf_16 costs
+# about 0.4 ns at ss, so a smaller threshold pushes the padded branch past the latest one.
 set_propagated_clock [all_clocks]
-set stage_delay 0.3
+set stage_delay 0.42
 set sink_pins [all_registers -clock_pins]
 set macro_masters [lsort -unique [lmap inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {[$inst getMaster] getName} else continue
@@ -281,7 +312,7 @@ foreach master $macro_masters {
     }
   }
 }
-foreach level {large middle gate leaf} {
+foreach level {root large middle gate leaf} {
   estimate_parasitics -placement
   array unset arrivals
   set target 0.0
@@ -296,6 +327,7 @@ foreach level {large middle gate leaf} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     switch -glob -- $level {
+      root   {set match [string match clock_root_* $name]}
       large  {set match [string match clock_large_* $name]}
       middle {set match [string match clock_middle_* $name]}
       gate   {set match [expr {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm GCLK] ne "" && [[$inst findITerm GCLK] getNet] ne "NULL"}]}
