@@ -63,7 +63,7 @@ $(BUILD)/2_place.odb: $(STAMPS)/place.sha256
 $(BUILD)/3_cts.odb: $(STAMPS)/cts.sha256
 	$(call run_stage,cts)
 
-.PHONY: floorplan place cts ci-flow check-floorplan clock-report image congestion FORCE
+.PHONY: floorplan place cts ci-flow check-floorplan clock-report clock-report-tree image congestion FORCE
 FORCE:
 
 floorplan: $(BUILD)/1_floorplan.odb
@@ -75,10 +75,20 @@ check-floorplan: $(BUILD)/2_place.odb
 
 ci-flow: place check-floorplan
 
-# Insertion delay and skew of the built tree, one corner a session
-clock-report: $(BUILD)/3_cts.odb
+# Insertion delay and skew of the built tree on the placement estimate, one corner a session
+clock-report-tree: $(BUILD)/3_cts.odb
 	@failed=""; for corner in slow typical fast; do \
 	  CORNER=$$corner ODB=$< $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_report.tcl || failed="$$failed $$corner"; \
+	done; if [ -n "$$failed" ]; then echo "clock report: outside the limits or not measured at:$$failed"; exit 1; fi
+
+# Insertion delay and skew of the routed block on sign-off's extracted parasitics, one corner a session
+SIGNOFF_OUT ?= build/signoff/ctm
+clock-report: $(BUILD)/final.odb
+	@failed=""; for pair in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do \
+	  corner=$${pair%%:*}; spef=$(SIGNOFF_OUT)/parasitics/$${pair#*:}.spef; \
+	  if [ ! -s $$spef ]; then echo "clock report: no extracted parasitics $$spef"; failed="$$failed $$corner"; continue; fi; \
+	  CORNER=$$corner ODB=$< SPEF=$$spef $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_report.tcl \
+	    2>&1 | tee $(BUILD)/reports/clock_report_$$corner.txt || failed="$$failed $$corner"; \
 	done; if [ -n "$$failed" ]; then echo "clock report: outside the limits or not measured at:$$failed"; exit 1; fi
 
 # Small picture of the placed block
@@ -139,7 +149,7 @@ ci:
 # Everything from a clean checkout to GDS, then the whole sign-off and the project's own checks
 signoff: $(BUILD)/final.gds
 	@failed=""; \
-	signoff run signoff/ctm.toml -j 12 --out build/signoff/ctm || failed="$$failed signoff"; \
+	signoff run signoff/ctm.toml -j 12 --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	for check in clock-report scan-shift-sim reset-xsim stage-margins rc-check check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

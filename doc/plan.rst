@@ -176,12 +176,49 @@ script ``scripts/clock_report.tcl`` measures both over all flip-flops and SRAM c
 
 OpenROAD's tree builder split only two ways per level and grouped the clock gates with distant leaves, which put
 ungated flip-flops twelve buffers deep (4.65 ns at ss, run r03). ``flow/ctm/clock.tcl`` therefore builds the tree
-itself. Two clkbuf_16 repeaters about 1 mm apart carry the trunk on double-width wire to 13 clkbuf_16 at the centre.
-Below them come large buffers (up to 4 children, 900 um span), middle buffers (up to 12, 700 um) and leaf
-clkbuf_16 (up to 16 flip-flops within 200 um), so every register sits five stages below the trunk. The SRAM clock
-pins join the leaves of nearby flip-flops. Each clock gate hangs on a large buffer, is moved to the centre of its
-flip-flops and drives its own leaves, so gated registers keep the same depth. Working down from the top, a branch
-that arrives more than 0.3 ns early gets a clkbuf_8 in front.
+itself. Its root stands at the mean position of the registers and SRAM clock pins, gated ones included, or at the
+nearest free row site. A trunk of two clkinv_16 about 1 mm apart runs from the southwest pin north up the west
+column and east to the root on double-width, double-spaced wire (rule ``clock_trunk``, also on the root nets). An
+inverter is one stage where a clock buffer is two, and the even count keeps the polarity. At the root stand 18
+clkbuf_16, each driving large buffers (up to 4 children, 900 um span) or clock gates. Below come middle buffers
+(up to 12, 700 um) and leaf clkbuf_16 (up to 16 sinks within 200 um), and the SRAM clock pins join the leaves of
+nearby flip-flops. Each clock gate is moved to the centre of its flip-flops, sized to sdlclkp_4 and given one
+clkbuf_16 beside it that drives its own leaves, so gated and ungated registers both sit four stages below the trunk.
+
+The tree is balanced at ss from the top level down. A branch whose latest sink is more than 0.42 ns early gets a
+clkbuf_8 in front, which costs about 0.4 ns, and a last pass gives every leaf more than 0.28 ns early a clkbuf_2
+of about 0.25 ns. Tree nets are named apart from their buffers (``clock_leaf_3`` drives ``clock_leaf_3_net``),
+because a Verilog netlist holds instances and nets in one scope.
+
+Clock insertion budget
+""""""""""""""""""""""
+
+The tree is built and balanced on the placement estimate with the fitted layer RC table. Routing and extraction
+add delay that the estimate does not see. Read on the fitted estimate, the r05 tree gives 3.676 ns of insertion
+and 0.509 ns of skew at ss against 3.964 ns and 0.676 ns extracted, so 0.29 ns and 0.17 ns are kept as margin,
+and the estimate must stay at or below 3.2 ns and 0.43 ns. The budget of the worst branch at ss on the estimate
+is as follows. Each figure includes the wire that the stage drives.
+
+======================================= ================================================================ ===========
+Stage                                   Drives                                                           Budget, ss
+======================================= ================================================================ ===========
+clock pin and first trunk inverter      the port's buf_4 model, then about 1 mm of trunk                 0.45 ns
+second trunk inverter                   about 1 mm of trunk to the root and the 18 root inputs           0.40 ns
+root buffer                             up to four large buffers or clock gates within 900 um            0.65 ns
+large buffer or clock gate              up to 12 middle buffers, or the gate's own driver                0.55 ns
+middle buffer or gate driver            up to 12 leaves within 700 um, or the gate's leaves              0.55 ns
+leaf, with its balancing buffer         up to 16 flip-flops or SRAM clock pins within 200 um             0.45 ns
+total, worst branch                                                                                      3.05 ns
+======================================= ================================================================ ===========
+
+On the r06 placement the tree so built gives 3.052 ns of insertion and 0.317 ns of skew at ss on the estimate,
+with seven stages on the latest branch, where the r06 tree gave 3.676 ns and 0.509 ns. A clkbuf_16 stage costs
+0.29 ns intrinsic at ss and about 1 ns for every picofarad it drives, so the depth sets the insertion, and a level
+can be removed only where the loads of the level below stay under about 0.25 pF.
+
+SRAM read data is captured half a cycle after the macro's clock edge, so ``scripts/clock_report.tcl`` gives for
+each SRAM clock pin its arrival and the arrivals at the registers that capture that port's read data. A capture
+clock that arrives early against the macro's takes time from the half cycle.
 
 ``ring_clk`` has its own small tree from its south pin. It reaches only the ring node's flip-flops and the
 synchronizers on the ring side.

@@ -97,6 +97,7 @@ proc branch_stages {pin_name} {
   }
   set iterm [sta::sta_to_db_pin $pin]
   set stages {}
+  set edge rise
   set net [$iterm getNet]
   while {[llength [$net getBTerms]] == 0} {
     set drivers [lmap candidate [$net getITerms] {if {[$candidate isOutputSignal]} {set candidate} else continue}]
@@ -108,7 +109,12 @@ proc branch_stages {pin_name} {
     if {$output eq "NULL" || $output eq ""} {
       give_up "no timing pin for the output of [$inst getName]"
     }
-    lappend stages [format "%s %.3f" [$inst getName] [get_property $output arrival_max_rise]]
+    lappend stages [format "%s %.3f" [$inst getName] [get_property $output arrival_max_$edge]]
+
+    # Follow the edge back through an inverting stage
+    if {[string match *inv* [[$inst getMaster] getName]]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
       set input [$inst findITerm CLK]

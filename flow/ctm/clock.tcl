@@ -138,16 +138,16 @@ puts [format "clock root: %d registers and SRAM pins, mean at (%.1f, %.1f), root
   [expr {[lindex $root 0] / double($dbu)}] [expr {[lindex $root 1] / double($dbu)}]]
 
 # Lay the trunk from the clock pin north up the west column, then east to the root, with a repeater about
-# every trunk spacing. A repeater then drives 0.15 to 0.25 pF of wire, and the last one the root buffers'
-# inputs as well (about 0.13 pF), which keeps its output slew at ss under 0.6 ns.
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+# every trunk spacing. The repeaters are clkinv_16 in an even number: an inverter is one stage where a clock
+# buffer is two, which took 0.4 ns off the insertion at ss on r06's placement.
+set trunk_buffer sky130_fd_sc_hd__clkinv_16
 set trunk_spacing 1000.0
 set pin_box [$clock_port getBBox]
 set start [free_point [expr {[$pin_box xMax] + $halo}] [$pin_box yMin]]
 set corner [list [lindex $start 0] [lindex $root 1]]
 set length [expr {abs([lindex $corner 1] - [lindex $start 1]) + abs([lindex $root 0] - [lindex $corner 0])}]
 set trunk_um [expr {double($length) / $dbu}]
-set segments [expr {max(1, int(round($trunk_um / $trunk_spacing)))}]
+set segments [expr {2 * max(1, int(round($trunk_um / (2.0 * $trunk_spacing))))}]
 puts [format "clock trunk: %.0f um from (%.1f, %.1f) to (%.1f, %.1f), %d buffers" $trunk_um \
   [expr {[lindex $start 0] / double($dbu)}] [expr {[lindex $start 1] / double($dbu)}] \
   [expr {[lindex $root 0] / double($dbu)}] [expr {[lindex $root 1] / double($dbu)}] $segments]
@@ -170,7 +170,7 @@ for {set index 0} {$index < $segments} {incr index} {
   [$buffer findITerm A] connect $driver_net
   set driver_net [odb::dbNet_create $block clock_trunk_${index}_net]
   $driver_net setSigType CLOCK
-  [$buffer findITerm X] connect $driver_net
+  [$buffer findITerm Y] connect $driver_net
   lappend trunk_nets $driver_net
   puts [format "clock trunk: %s at (%.1f, %.1f)" [$buffer getName] [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
 }
@@ -312,7 +312,11 @@ foreach master $macro_masters {
     }
   }
 }
-foreach level {root large middle gate leaf} {
+# A last pass at the leaves with a clkbuf_2, about 0.25 ns at ss, takes the skew down to a finer step
+set fine_buffer sky130_fd_sc_hd__clkbuf_2
+set fine_delay 0.28
+foreach {level delay_buffer stage_delay} [list root $delay_buffer $stage_delay large $delay_buffer $stage_delay \
+  middle $delay_buffer $stage_delay gate $delay_buffer $stage_delay leaf $delay_buffer $stage_delay leaf $fine_buffer $fine_delay] {
   estimate_parasitics -placement
   array unset arrivals
   set target 0.0
@@ -346,6 +350,6 @@ foreach level {root large middle gate leaf} {
       incr padded
     }
   }
-  puts [format "clock balance: %s level, latest sink %.3f ns, %d of %d branches delayed" $level $target $padded [llength $branches]]
+  puts [format "clock balance: %s level, %s, latest sink %.3f ns, %d of %d branches delayed" $level $delay_buffer $target $padded [llength $branches]]
 }
 global_connect
