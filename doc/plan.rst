@@ -191,7 +191,7 @@ of about 0.25 ns. Tree nets are named apart from their buffers (``clock_leaf_3``
 because a Verilog netlist holds instances and nets in one scope.
 
 Clock insertion budget
-""""""""""""""""""""""
+^^^^^^^^^^^^^^^^^^^^^^
 
 The tree is built and balanced on the placement estimate with the fitted layer RC table. Routing and extraction
 add delay that the estimate does not see. Read on the fitted estimate, the r05 tree gives 3.676 ns of insertion
