@@ -4,12 +4,14 @@ KLAYOUT ?= klayout
 
 INPUTS_grt = $(BUILD)/3_cts.odb $(COMMON) flow/scripts/route.tcl
 INPUTS_route = $(BUILD)/4_grt.odb $(COMMON) flow/scripts/route.tcl
-INPUTS_finish = $(BUILD)/5_route.odb $(COMMON) flow/scripts/finish.tcl
+INPUTS_eco = $(BUILD)/5_route.odb $(COMMON) $(BLOCK_ECO) flow/scripts/eco.tcl
+INPUTS_finish = $(BUILD)/6_eco.odb $(COMMON) flow/scripts/finish.tcl
 INPUTS_gds = $(BUILD)/final.def $(TECH_SETUP) scripts/stream_gds.py
 
 $(STAMPS)/grt.sha256: $(BUILD)/3_cts.odb
 $(STAMPS)/route.sha256: $(BUILD)/4_grt.odb
-$(STAMPS)/finish.sha256: $(BUILD)/5_route.odb
+$(STAMPS)/eco.sha256: $(BUILD)/5_route.odb
+$(STAMPS)/finish.sha256: $(BUILD)/6_eco.odb
 $(STAMPS)/gds.sha256: $(BUILD)/final.def
 
 # Run one step of a script: name, script, extra environment
@@ -29,6 +31,10 @@ $(BUILD)/4_grt.odb: $(STAMPS)/grt.sha256
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha256
 	$(call run_route_stage,route,flow/scripts/route.tcl,ROUTE_STEP=detail)
 
+# Repair on the extracted routing, then route the changed nets only
+$(BUILD)/6_eco.odb: $(STAMPS)/eco.sha256
+	$(call run_route_stage,eco,flow/scripts/eco.tcl,ECO_STEP=repair)
+
 # The DEF, netlist and database are written together
 $(BUILD)/final.odb: $(STAMPS)/finish.sha256
 	$(call run_route_stage,finish,flow/scripts/finish.tcl,)
@@ -44,8 +50,9 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sha256
 	mv $(BUILD)/final.gds.tmp $(BUILD)/final.gds; \
 	echo "stage gds: done in $$(( $$(date +%s) - start )) s"
 
-.PHONY: grt route finish gds
+.PHONY: grt route eco finish gds
 grt: $(BUILD)/4_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/6_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds

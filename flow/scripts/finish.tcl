@@ -5,7 +5,7 @@ source flow/lib/checks.tcl
 
 set build [flow_env BUILD]
 set reports $build/reports
-open_stage $build/5_route.odb 1
+open_stage $build/6_eco.odb 1
 
 # Fill the remaining gaps in the rows
 filler_placement $::tech(fill_cells)
@@ -16,8 +16,8 @@ check_placement -verbose
 check_macros
 check_supply_pins
 
-# Count the markers of the router's last check
-set drc_report $reports/5_route_drc.rpt
+# Count the markers of the ECO route's check
+set drc_report $reports/6_eco_drc.rpt
 if {![file readable $drc_report]} {
   flow_fail "missing router DRC report $drc_report"
 }

@@ -225,6 +225,18 @@ if {$step eq "detail"} {
     flow_fail "detailed route leaves $markers DRC markers and $antennas antenna violations"
   }
 
+  # Rename nets that share an instance's name: SPEF writes their inner nodes as NET:N, which the reader takes
+  # for pins of the instance (STA-1652), so such a net would lose its parasitics
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  puts "route: renamed $renamed nets that shared an instance's name"
+
   global_connect
   check_placement -verbose
   check_supply_pins
