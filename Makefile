@@ -120,7 +120,7 @@ rc-fit: rc-paths
 
 # Time the routed paths again with the fitted table and hold them to the 5% criterion
 rc-check: $(BUILD)/5_route.odb
-	ODB=$< OUT=$(BUILD)/reports/rc_paths_check.json RC_TABLE=flow/tech/rc_fitted.tcl STEP=0 ESTIMATE=placement \
+	ODB=$< OUT=$(BUILD)/reports/rc_paths_check.json RC_TABLE=flow/tech/rc_fitted.tcl STEP=0 ESTIMATE=global_routing \
 	  SPEF=$(BUILD)/5_route_slow.spef $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
 	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths_check.json --check flow/tech/rc_fitted.tcl \
 	  --stamps $(STAMPS)/place.sha256 $(STAMPS)/cts.sha256 $(STAMPS)/grt.sha256
