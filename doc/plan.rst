@@ -309,13 +309,20 @@ the sum of the margins of the stage pairs still to come. The margin of a stage i
 lose from that stage's database to the next stage's database. The margins are kept in ``flow/margins.json``, and
 the procedure ``remaining_margin`` in the stage library returns the sum that a repair must keep.
 
-=============  ==============================  ==================================
+=============  ==============================  ==========================================
 Stage script   Repair command                  Setup margin it keeps
-=============  ==============================  ==================================
-place          ``repair_timing``               ``remaining_margin place``, 6.4 ns
-cts            ``repair_timing``               ``remaining_margin cts``, 4.0 ns
+=============  ==============================  ==========================================
+place          ``repair_design`` only          none (6.4 ns would be the sum)
+cts            ``repair_timing``               ``remaining_margin cts``, 4.0 ns capped at 1.3
 route, global  ``repair_timing``               ``remaining_margin grt``, 1.3 ns
-=============  ==============================  ==================================
+eco            ``repair_timing``               0.05 ns on extracted parasitics
+=============  ==============================  ==========================================
+
+The repair keeps at most 1.3 ns (``repair_margin_cap`` in the block's settings). The full sums, 6.4 ns at
+placement and 4.0 ns at the tree, left 2,534 and 1,161 endpoints below the margin on this block, and repair had not
+finished its first pass over them after five minutes. Most of those endpoints lose far less than the worst one, so
+the cap is a known shortfall of the method rather than a derived figure, and the stage-margin check shows whether
+it held.
 
 Every stage writes the setup slack of every constrained endpoint, worst over the corners, to
 ``reports/STAGE_endpoints_MODE.csv``. The session's own mode is written from the stage session in about a second.
