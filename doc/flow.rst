@@ -7,14 +7,16 @@ OpenROAD session a stage, driven by make. This guide is for you if you start the
 tells you which parts you can take as they are, which files you write for your block, and what went wrong on the
 CTM and how it was fixed.
 
-Figures carry the run that produced them in parentheses (runs r01 to r06, each with its own run record).
+Figures carry the run that produced them in parentheses (runs r01 to r06, each with its own run record). Figures
+that the closure run r07 will give are marked "r07: see runs/runs.rst".
 
 Running the flow
 ----------------
 
 Every stage reads the previous stage's database from ``$(BUILD)`` and writes its own, with a report of the 200
-worst setup paths, the stage figures and a layout summary in ``$(BUILD)/reports``. A stage runs again only when
-the content of its inputs changes, not their dates. Give each block and each experiment a ``BUILD`` of its own.
+worst setup paths, the setup slack of every endpoint in both modes, the stage figures and a layout summary in
+``$(BUILD)/reports``. A stage runs again only when the content of its inputs changes, not their dates. Give each
+block and each experiment a ``BUILD`` of its own.
 
 ======================== =================================================================================
 Target                   What it does
@@ -25,20 +27,63 @@ Target                   What it does
 ``place``                placement, scan stitching, port and fanout buffering, design repair
 ``cts``                  clock tree and timing repair against the built tree
 ``grt``                  global route, design, antenna and timing repair
-``route``                decap, detailed route, antenna repair, extraction at the slow and fast corners
-``finish`` ``gds``       filler, DEF, netlist and database, then the GDS streamed by KLayout
+``route``                decap, detailed route, antenna repair, renaming of nets that share an instance's
+                         name, extraction at the slow and fast corners
+``eco``                  setup, hold and electrical repair on the extracted routing, incremental route of
+                         the changed nets, antenna repair, clock-net checks, extraction again
+``finish`` ``gds``       filler, DEF, netlist and database from ``6_eco.odb``, then the GDS streamed by KLayout
 ``views``                hand-off views, one corner a session
-``clock-report``         insertion delay and skew of each clock, one corner a session
+``clock-report-tree``    insertion delay and skew of each clock on the placement estimate of the built tree
+``clock-report``         insertion delay and skew of the final database on sign-off's SPEF, one corner a session
 ``check-floorplan``      the placed block against the floorplan and scan targets
 ``rc-paths`` ``rc-fit``  estimated against extracted delay of the 200 worst paths, and a new fitted RC table
-``rc-check``             the fitted table held to 5% on the routed database
-``stage-margins``        slack lost from stage to stage against ``flow/margins.json``
+``rc-check``             the fitted table scored with the global-route estimate on the run's own 200 worst
+                         paths and held to 5%
+``stage-margins``        slack lost at every endpoint from stage to stage against ``flow/margins.json``
 ``ci``                   the source-only sign-off checks, the flow to placement and the early sign-off
 ``signoff``              everything to GDS, the whole sign-off and every project check
 ======================== =================================================================================
 
 ``THREADS`` sets the thread count of every stage (8 by default). Pass the same value on every run you compare,
 because results can differ from one thread count to another.
+
+ECO stage
+~~~~~~~~~
+
+The ECO stage (``make eco``) opens ``5_route.odb`` and times it on extracted parasitics at the slow and fast
+corners. It repairs slew and capacitance first, then setup at the slow corner and hold at the fast corner, each to
+the 0.05 ns margins in ``flow/ctm/eco.tcl``. Repaired nets are timed on estimated wires until the stage extracts
+again, and sign-off extracts on its own, so the margins cover that difference. Only new and resized cells are
+legalized, because every other cell is locked for the detailed placement. The stage then removes the wiring of
+each net whose pins changed or moved, routes those nets incrementally, repairs antennas, extracts again and writes
+``6_eco.odb`` with ``6_eco_slow.spef`` and ``6_eco_fast.spef``. ``finish`` reads ``6_eco.odb`` and the ECO
+route's marker report.
+
+The clock nets and their drivers are held out of the repair, and the stage stops if the repair changed a trunk
+net. Before and after the route it checks that every clock net joins all its pins and that each trunk net keeps
+its ``clock_trunk`` rule at double width on met3 and met4. It fails on an open, a lost rule, a router marker, an
+antenna violation or a line of the router's report that it cannot read, and a failed run leaves
+``6_eco_failed.odb`` for inspection.
+
+Like the route stage, the ECO stage renames every net that shares an instance's name before it extracts. SPEF
+writes the inner nodes of such a net as ``NET:N``, which the reader takes for pin ``N`` of the instance
+(STA-1652), so the net loses its parasitics. On r06, 1,014 nets were affected, every clock-tree net among them.
+When nets are renamed, the stage extracts the routed database again in a session of its own instead of reading
+the route stage's SPEF.
+
+To check a database without repairing it, run the stage with ``ECO_STEP=check`` and ``ECO_INPUT`` set to the
+database. ``ECO_TRUNK_NETS`` names further nets that must carry the trunk rule, and ``ECO_DRC_REPORT`` a router
+report to read.
+
+=============================== ========================== ========================== ============================
+Step                            Setup WNS at ss            Hold WNS at ff             Timed on
+=============================== ========================== ========================== ============================
+r06 routing, before the ECO     -0.654 ns                  -0.012 ns                  extracted parasitics
+r06 routing, after the repair   +0.051 ns                  +0.050 ns                  estimate on repaired nets
+after the ECO route             r07: see runs/runs.rst     r07: see runs/runs.rst     extracted parasitics
+=============================== ========================== ========================== ============================
+
+The ECO route on r06's routing reached no router marker, but the stage did not complete in that trial.
 
 What you reuse
 --------------
@@ -47,14 +92,18 @@ What you reuse
 Part                             Contents
 ================================ ================================================================================
 ``flow/lib/stage.tcl``           opening and saving a stage, the three corners, the mode's SDC, the fitted RC,
-                                 the stage figures and the layout summary
+                                 the stage figures, the layout summary, the endpoint slacks of both modes and
+                                 ``remaining_margin``
 ``flow/lib/checks.tcl``          checks that stop a stage: unmatched SDC queries, unconstrained endpoints,
                                  macros, supply pins
-``flow/lib/fanout.tcl``          high-fanout buffering by clusters of nearby loads
-``flow/scripts/*.tcl``           the stage scripts, which read block settings only through ``::settings``
+``flow/lib/fanout.tcl``          placed buffer trees for wide nets and spread input ports, and SRAM output
+                                 buffers
+``flow/synth/synth.tcl``         synthesis, with registers of widened memory arrays named by element and bit
+``flow/scripts/*.tcl``           the stage scripts, which read block settings only through ``::settings``, the
+                                 ECO stage included
 ``flow/tech/make_tech.tcl``      the technology set-up, generated from the kit
 ``flow/tech/rc_fitted.tcl``      per-layer RC fitted to extraction on a routed run
-``flow/margins.json``            the setup slack each stage may lose to the next
+``flow/margins.json``            the setup slack any endpoint may lose from each stage to the next
 ``scripts/``                     the project checks (clock report, RC fit, stage margins, scan shift, reset
                                  simulation). The floorplan check holds the CTM's own pin edges.
 ================================ ================================================================================
@@ -68,7 +117,8 @@ Technology set-up
 
 ``make tech`` runs ``flow/tech/make_tech.tcl``, which reads the kit and writes ``build/tech/setup.tcl``. Every
 setting in it names what the kit installs, or removes from it and tightens it, and none adds to it. The flow
-therefore never uses a cell, layer or spacing that the kit's rules or the sign-off would reject. Regenerate it rather than edit it.
+therefore never uses a cell, layer or spacing that the kit's rules or the sign-off would reject. Regenerate it
+rather than edit it.
 
 ==================== =============================================================================================
 Setting              Value and reason
@@ -78,8 +128,9 @@ site, taps           ``unithd``, ``tapvpwrvgnd_1`` every 14 um
 don't-use            low-power and probe cells, the spare-cell macro and the kit's DRC exclusion list. Synthesis
                      also leaves out clock, delay, scan, latch, tri-state and multi-output cells, which later
                      stages place on purpose.
-clock cells          ``clkbuf`` and ``clkinv`` of sizes 1 to 16. The tree uses ``clkbuf_4``, ``_8`` and ``_16``
-                     with ``clkbuf_16`` at the root, and ``sdlclkp_2`` is the clock gate.
+clock cells          ``clkbuf`` and ``clkinv`` of sizes 1 to 16. The CTM's tree uses ``clkinv_16`` on the trunk,
+                     ``clkbuf_16`` below it, ``clkbuf_8`` and ``clkbuf_2`` to balance it, and ``sdlclkp_4`` as
+                     the clock gate.
 routing layers       signals met1 to met4, clocks met3 to met4, pins met3 (horizontal) and met2 (vertical). met5
                      is kept for the grid and for the chip above the block.
 grid                 met1 rails, met4 and met5 straps and ring
@@ -89,37 +140,123 @@ SRAM views           run-time copies. The Liberty loses the 0.04 ns transition l
                      pins, and the LEF gets ``ANTENNAGATEAREA 0.06`` on every input.
 ==================== =============================================================================================
 
+Synthesis
+~~~~~~~~~
+
+``make synth`` runs ``flow/synth/synth.tcl`` in Yosys with ``read_slang``. The memory passes can widen an
+unpacked array so that one word holds several elements. The flip-flops are then named by word and bit, and a
+register named ``col_count[0][2]`` held the RTL's ``col_count[1][0]``. The rtl check of sign-off paired the wrong
+registers and found 469 of 9,697 differing (r05). The script therefore records the declared shape of every array
+before synthesis, reads each array's widening factor between the coarse and fine steps, and renames each such
+register to ``name[element][bit]`` after mapping. The renaming waits until after ABC, because any change to the
+design ahead of ABC can change its result. Synthesis stops when a register does not fit its array. On a netlist
+so built the rtl check proves 9,788 of 9,793 registers and passes.
+
+Yosys merges registers that always hold the same value. If your RTL keeps copies on purpose, for example to
+drive distant loads from registers of their own, put ``(* keep *)`` on the ``always_ff`` block of each copy. The
+CTM gives each match engine its own copy of the chi-square cut in this way (Calorimeter-track matcher
+specification, section Track pipeline).
+
+Fanout buffering
+~~~~~~~~~~~~~~~~
+
+After global placement and scan stitching, ``buffer_fanout`` in ``flow/lib/fanout.tcl`` gives every input port
+whose loads exceed the cluster size (24) or spread wider than 300 um a placed buffer tree, with one buffer beside
+the pin at its top. Cell outputs with more than the fanout limit (64) get the same tree. The leaves use the
+set-up's port buffer and the upper levels its ``_8`` size. The trees are needed because the case analysis of a
+mode makes ``scan_en`` and ``test_mode`` constant, so neither ``buffer_ports`` nor ``repair_design`` touches
+their nets. For the same reason the placement stage lifts the case analysis on both ports while
+``repair_design`` runs and sets it again after.
+
+``buffer_macro_outputs`` then puts a buffer just outside the halo of every SRAM output whose loads are not all
+within 40 um. The placement estimate saw 11 fF on a read-data net whose routed load was 111 fF, against the pin's
+limit of 27.6 fF. The scan stitching ends each chain on the flip-flop nearest its ``scan_out`` pin, with the
+chain's gate and an output buffer of its own beside the pin.
+
+=================================== ===================== =====================
+Placed block at ss                  Previous flow         With the trees
+=================================== ===================== =====================
+``scan_en`` slew                    33.9 ns (r05)         0.555 ns
+electrical violators                797                   14
+=================================== ===================== =====================
+
+Apart from the r05 slew, both columns were measured on r06's floorplan, where setup WNS after placement was
++0.427 ns with the trees.
+
 Fitted RC table
 ~~~~~~~~~~~~~~~
 
 The per-layer RC that the placer, the tree and the repairs estimate with is scaled by ``flow/tech/rc_fitted.tcl``,
-which ``apply_tech_settings`` reads when it exists. ``scripts/rc_fit.py`` wrote it from the 200 worst setup
-paths of the routed database of r05 at ss, timed once on the estimate and once on extracted parasitics. Before
-the fit the estimate was within 8.16% of extraction, with 4 paths beyond 5%. With the table it was within 3.32%,
-and 1.99% at the 95th percentile (r05). The largest correction is on met3 capacitance (x 1.374), which the plain estimate
+which ``apply_tech_settings`` reads when it exists. ``scripts/rc_fit.py`` wrote it from the 200 worst setup paths
+of the routed database of r05 at ss, timed once on the estimate and once on extracted parasitics. Before the fit
+the estimate was within 8.16% of extraction, with 4 paths beyond 5%. With the table it was within 3.32%, and 1.99%
+at the 95th percentile (r05). The largest correction is on met3 capacitance (x 1.374), which the plain estimate
 read 27% low.
 
 The table comes from sky130hd wiring on met1 to met4 and is a fair start for another block on the same layers.
-After your first routed run, fit your own with ``make rc-fit RUN=rNN`` and hold it with ``make rc-check``.
+After your first routed run, fit your own with ``make rc-fit RUN=rNN``. ``make rc-check`` then scores the table
+on the 200 worst setup paths of the run's own routed database. It times them with the global-route estimate,
+the estimate the table was fitted on, and compares each path's data delay with the delay on the route stage's
+slow SPEF. It fails when a path is off by more than 5%, and also when the stamps of the placement, tree and
+global-route stages do not list the table with its present content, because only a run made with the table
+can judge it. The r07 score: see runs/runs.rst.
 
 Stage margins
 ~~~~~~~~~~~~~
 
-``flow/margins.json`` gives the setup slack a path may lose from each stage to the next at ss. The margins are
-the worst loss over the 200 worst paths of each path group in r05, rounded up by about 10%.
+Every stage writes the setup slack of every constrained endpoint, worst over the corners, in both modes, to
+``reports/STAGE_endpoints_MODE.csv``. The other mode is timed in a session of its own on the saved database.
+``flow/margins.json`` gives the most slack any endpoint may lose from each stage's database to the next. The
+margins below are the worst loss at every endpoint of r06 in func and shift, rounded up by about 10%. Scan pins
+count in the shift mode only, and only from placement on, because the chains are stitched there.
 
-=============================== ======== ===================== ==============
-From stage to the next          Margin   Worst loss (r05)      99th percentile
-=============================== ======== ===================== ==============
-floorplan to placement          2.0 ns   1.770 ns              1.440 ns
-placement to clock tree         0.8 ns   0.712 ns              0.411 ns
-clock tree to global route      1.4 ns   1.230 ns              0.672 ns
-global route to detailed route  0.85 ns  0.745 ns              0.584 ns
-=============================== ======== ===================== ==============
+=============================== ======== ============ ================ ==================================
+From stage to the next          Margin   Worst loss   99th percentile  Worst endpoint (r06)
+=============================== ======== ============ ================ ==================================
+floorplan to placement          5.0 ns   4.515 ns     1.920 ns         ``u_track_input.ev_close_event``
+placement to clock tree         2.4 ns   2.162 ns     1.612 ns         ``u_arbiter`` clock-gate enables
+clock tree to global route      2.7 ns   2.425 ns     1.187 ns         ``u_track_input.ev_close_event``
+global route to detailed route  1.3 ns   1.145 ns     0.498 ns         ``scan_out[6]`` in shift
+=============================== ======== ============ ================ ==================================
 
-Read them as a budget. A stage whose worst slack is below the sum of the margins still ahead will most likely
-end negative, so fix it there. In r05 the paths found in both stages stayed within the margins, but paths that
-entered the worst 200 only at the next stage lost more. ``make stage-margins`` reports both kinds.
+The causes of each loss are given in the Calorimeter-track matcher specification, section Stage margins. The
+floorplan margin is large because the floorplan has neither wires nor fanout buffers. The placement margin is set
+by clock-gate enables, because a gate sits about 2 ns nearer the root than the registers that drive its enable.
+
+Read the margins as a budget. ``remaining_margin`` in the stage library returns the sum of the margins from a
+stage on, and the stage's ``repair_timing`` keeps that much setup slack. The block caps it with
+``repair_margin_cap`` in ``flow/ctm/setup.tcl``, 1.3 ns for the CTM. Repair to the full sums, 6.4 ns at
+placement and 4.0 ns at the tree, left 2,534 and 1,161 endpoints to repair and had not ended its first pass
+after five minutes. Most of those endpoints lose far less than the worst one, so the cap is a known shortfall of
+the method and not a derived figure.
+
+============== ================================== =========================================
+Stage          Repair                             Setup margin kept on the CTM
+============== ================================== =========================================
+place          ``repair_design`` only             none
+cts            ``repair_timing``                  4.0 ns capped at 1.3 ns
+grt            ``repair_timing``                  1.3 ns, the detailed route's own margin
+eco            ``repair_timing``                  0.05 ns on extracted parasitics
+============== ================================== =========================================
+
+``make stage-margins`` compares every endpoint across each stage pair. It fails when an endpoint loses more
+than its margin, when fewer than 95% of a stage's endpoints are found in the next one, or when a report cannot
+be read. With ``--relevant`` it judges only the endpoints that end a pair below the margins still to come. The
+check on a run that did not set the margins is still to come (r07: see runs/runs.rst).
+
+Clock insertion before the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the tree is built, the SDC gives ``clk`` an ideal latency equal to the insertion the tree is built for,
+``::clock_insertion_estimate`` (3.0 ns on the CTM), and ``rst_n`` the same input delay. Once the tree exists,
+``rst_n`` counts from the registers' mean clock arrival while its ``set_max_delay -ignore_clock_latency`` bound
+ignores the capture latency, so without the estimate the reset paths lose that latency at the tree. On r06 the
+loss of the reset synchronizer and the asynchronous set and reset pins fell from 3.6 ns to 1.7 ns with it.
+Register-to-register paths do not change, because launch and capture move together.
+
+The SDC applies the estimate only while ``::clock_tree_built`` is 0, as ``open_stage`` sets it for the stages
+before the tree, so sign-off and every stage after the tree read the constraints unchanged. Set
+``::clock_insertion_estimate`` to your own tree's expected insertion before the SDC is read.
 
 Your block's own files
 ----------------------
@@ -135,22 +272,77 @@ Variable            CTM file                     What it does
                                                  places every signal pin, inserts taps and writes
                                                  ``reports/floorplan.json``
 ``BLOCK_CLOCK``     ``flow/ctm/clock.tcl``       builds the clock tree
-``BLOCK_ECO``       ``flow/ctm/eco.tcl``         repair margins and antenna rounds of an ECO on the routed block
+``BLOCK_ECO``       ``flow/ctm/eco.tcl``         repair margins, buffer limit, antenna rounds and reported modes
+                                                 of the ECO stage
 ``SDC_FUNC``        ``constraints/*.sdc``        the SDC of each mode, arranged by clock and interface, and
                                                  ``SDC_SHIFT`` likewise
 =================== ============================ ================================================================
 
 The floorplan file runs after the scan swap, on a linked design with a provisional outline that it replaces.
 Stop it with ``utl::error`` whenever a macro or a port cannot be placed, as the CTM file does, because a stage
-that goes on with a missing pin costs a whole run. For a small block, ``clock.tcl`` can be a single
-``clock_tree_synthesis`` call with the set-up's clock buffers. Check its result with ``make clock-report`` before
-you go further.
+that goes on with a missing pin costs a whole run.
 
 The stage scripts read these keys of ``::settings``: ``design``, ``netlist``, ``utilization``, ``aspect``,
 ``core_margin``, ``macro_halo``, ``ring_width``, ``ring_spacing``, ``ring_offset``, ``rail_width``,
 ``strap_width``, ``met4_pitch``, ``met5_pitch``, ``place_density``, ``fanout_limit``, ``fanout_cluster``,
-``sequential_cells`` and ``route_adjustments``, and the power grid also the three SRAM names. Everything else
-in ``setup.tcl`` is for your own floorplan and clock files.
+``sequential_cells``, ``repair_margin_cap`` and ``route_adjustments``, and the power grid also the three SRAM
+names. Everything else in ``setup.tcl`` is for your own floorplan and clock files.
+
+Clock tree
+~~~~~~~~~~
+
+For a small block, ``clock.tcl`` can be a single ``clock_tree_synthesis`` call with the set-up's clock buffers.
+The CTM builds its own tree, because OpenROAD's builder put its registers twelve buffers deep. The tree is built
+on the placed database and balanced at ss on the placement estimate with the fitted RC table.
+
+The root stands at the mean position of the registers and SRAM clock pins, gated ones included, moved to the
+nearest free row site. A trunk of ``clkinv_16`` repeaters, about one every 1,000 um and always an even number so
+that the polarity holds, runs from the ``clk`` pin north up the west column and east to the root. An inverter is
+one stage where a clock buffer is two, which took 0.4 ns off the insertion at ss on r06's placement. Below the
+root, ``clkbuf_16`` stages fan out as follows.
+
+============== ============================================ ==========
+Level          Drives                                       Span
+============== ============================================ ==========
+root           up to 4 large buffers or clock gates         900 um
+large          up to 4 middle buffers                       900 um
+middle         up to 12 leaves                              700 um
+leaf           up to 16 registers or SRAM clock pins        200 um
+gated leaf     up to 12 registers below a clock gate        350 um
+============== ============================================ ==========
+
+Each clock gate is moved to the centre of its registers, sized to ``sdlclkp_4`` and given one ``clkbuf_16``
+beside it that drives its own leaves. The gates hang on the root buffers, so gated and ungated registers both sit
+four stages below the trunk. The trunk nets and the root buffers' output nets take the ``clock_trunk`` rule at
+double width and spacing.
+
+Balancing runs from the root level down. A branch whose latest sink is more than 0.42 ns early gets a
+``clkbuf_8`` in front, about 0.4 ns at ss, and a last pass gives every leaf more than 0.28 ns early a
+``clkbuf_2`` of about 0.25 ns. Every tree net is named after the instance that drives it with ``_net`` appended
+(``clock_leaf_3`` drives ``clock_leaf_3_net``), because a Verilog netlist holds instances and nets in one scope
+and SPEF loses the parasitics of a net named like an instance. ``ring_clk`` gets leaves under a few root buffers
+on its own pin.
+
+Check the tree with ``make clock-report-tree`` before you route, and keep the estimate about 0.3 ns of insertion
+and 0.17 ns of skew below the limits, which is what routing and extraction added to the r05 tree.
+
+============================== ======================== ======================== ====================
+Tree at ss                     Insertion                Skew                     Timed on
+============================== ======================== ======================== ====================
+r06 tree, r06 placement        3.676 ns                 0.509 ns                 placement estimate
+new tree, r06 placement        3.052 ns                 0.317 ns                 placement estimate
+budget on the estimate         3.2 ns                   0.43 ns                  placement estimate
+limit                          3.5 ns                   0.6 ns                   sign-off's SPEF
+new tree, routed               r07: see runs/runs.rst   r07: see runs/runs.rst   sign-off's SPEF
+============================== ======================== ======================== ====================
+
+``make clock-report`` measures the final database on sign-off's SPEF, one corner a session, and prints the
+latest branch stage by stage and, for every SRAM clock pin, its arrival against the registers that capture its
+read data. The reasoning behind the tree is in the Calorimeter-track matcher specification, sections Clock
+structure and Clock insertion budget.
+
+Settings
+~~~~~~~~
 
 Set the port budgets in the SDC with ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``. The stages read the SDC
 again once the tree is built (``read_mode_sdc 1``), so the budgets then count from the registers' real arrival.
@@ -168,6 +360,7 @@ Setting                         CTM            When you change it
 ``met4_pitch``, ``met5_pitch``  54.4 um        with the block's current and the chip's grid
 ``place_density``               0.5            if placement overflows
 ``fanout_limit``, cluster       64, 24         rarely
+``repair_margin_cap``           1.3 ns         if the stage repairs finish within the full sums of margins
 ``route_adjustments``           met1 0.45,     with congestion. The CTM routed with no overflow at 19% use (r05).
                                 met2 0.35,
                                 met3 0.1,
@@ -185,7 +378,7 @@ Traps met on the CTM
      - Fix in the flow
      - Run
    * - OpenROAD's tree builder split only two ways a level and grouped the clock gates with distant leaves, so flip-flops sat twelve buffers deep (4.65 ns insertion and 1.02 ns skew at ss)
-     - an own tree in ``flow/ctm/clock.tcl`` (a trunk to 13 centre buffers, then large, middle and leaf buffers, with each gate on a large buffer), 3.29 ns and 0.43 ns at ss on the estimate
+     - a tree of the block's own in ``flow/ctm/clock.tcl`` (see Clock tree)
      - r03, r04
    * - The tree was balanced on an estimate that read met3 capacitance 27% low, and once routed it took 3.96 ns with 0.68 ns skew at ss
      - the fitted RC table, read by every stage
@@ -218,13 +411,31 @@ Traps met on the CTM
      - one site of padding on each side before every legalization
      - .
    * - Clock-tree nets share their buffers' names, which a Verilog netlist cannot hold
-     - the finishing stage renames those nets
+     - tree nets are named ``<instance>_net`` when built, and the finishing stage renames any that remain
+     - r05
+   * - SPEF names a net's inner nodes ``NET:N``, so nets named like an instance lost their parasitics (STA-1652), the clock tree's among them. The route stage read -0.373 ns of setup at ss where the same routing reads -0.654 ns with the nets renamed, as sign-off does.
+     - the route and ECO stages rename those nets before they extract
+     - r06
+   * - An incremental ECO route reroutes the clock trunk as well, and an open or a lost rule leaves no router marker
+     - clock nets held out of the repair, the stage stops if a trunk net changed, and every clock net and the trunk rule are checked after the ECO route
+     - .
+   * - Legalizing after repair on the routed block moved resized cells up to 188 um
+     - every unchanged cell locked for the detailed placement, tie cells left free to keep their padding
+     - r06
+   * - Setup repair to the full sum of the margins still to come did not finish a first pass
+     - ``repair_margin_cap`` in the block settings (see Stage margins)
+     - .
+   * - Yosys merges registers that hold the same value, such as the engines' copies of the chi-square cut
+     - ``(* keep *)`` on the ``always_ff`` block of each copy
+     - .
+   * - The memory passes widen unpacked arrays, so register names mix elements and bits and the rtl check pairs the wrong registers
+     - synthesis renames those registers to ``name[element][bit]`` after mapping (see Synthesis)
      - r05
    * - Decap for the static drop raised the cell area from 561,547 to 860,353 um2 (55% utilization)
      - none, but leave room for it in the outline
      - r05
-   * - ``scan_en`` drives 520 buffers directly, with a 33.93 ns slew at ss
-     - open, to be buffered as a tree
+   * - ``scan_en`` drove 520 buffers straight from its pin, because case analysis keeps ``buffer_ports`` and ``repair_design`` off it
+     - a placed buffer tree from ``buffer_fanout``, and case analysis lifted during ``repair_design`` (see Fanout buffering)
      - r05
    * - A timing model adds the clock pin's driving cell to every arc, and with several corners loaded the fast view gets slow delays. The ``ring_clk`` tree path read 1.53 ns at ss with the driving cell and 0.69 ns without it.
      - ``views.tcl`` writes each corner in its own session, from constraints without a driving cell on the clock pins

@@ -205,7 +205,7 @@ Stage                                   Drives                                  
 clock pin and first trunk inverter      the port's buf_4 model, then about 1 mm of trunk                 0.45 ns
 second trunk inverter                   about 1 mm of trunk to the root and the 18 root inputs           0.40 ns
 root buffer                             up to four large buffers or clock gates within 900 um            0.65 ns
-large buffer or clock gate              up to 12 middle buffers, or the gate's own driver                0.55 ns
+large buffer or clock gate              up to 4 middle buffers, or the gate's own driver                 0.55 ns
 middle buffer or gate driver            up to 12 leaves within 700 um, or the gate's leaves              0.55 ns
 leaf, with its balancing buffer         up to 16 flip-flops or SRAM clock pins within 200 um             0.45 ns
 total, worst branch                                                                                      3.05 ns
@@ -373,10 +373,13 @@ Parasitic estimate check
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The layer RC table ``flow/tech/rc_fitted.tcl`` scales the estimate's wire and layer RC. ``make rc-check`` takes
-the 200 worst setup paths of a routed run, times them with the placement estimate and the table, and compares
-each path's data delay with the delay on extracted parasitics. It fails when the worst error exceeds 5%, and it
-also fails when the run's stage stamps do not list the table with its present content, because only a run made
-with the table can judge it.
+the 200 worst setup paths of a routed run, times them with the global-route estimate and the table, the estimate
+that the table was fitted on and that the global-route stage repairs with, and compares each path's data delay
+with the delay on extracted parasitics. It reports the worst error and the 95th percentile and fails when the
+worst error exceeds 5%. It also fails when the run's stage stamps do not list the table with its present content,
+because only a run made with the table can judge it. The placement estimate is not scored against 5%: on r06's
+paths it reads 24.3% worst (11.3% at the 95th percentile), mostly nets that detour around the SRAMs, and that loss
+is carried by the tree stage's margin.
 
 Verification
 ------------
