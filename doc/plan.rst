@@ -178,8 +178,10 @@ OpenROAD's tree builder split only two ways per level and grouped the clock gate
 ungated flip-flops twelve buffers deep (4.65 ns at ss, run r03). ``flow/ctm/clock.tcl`` therefore builds the tree
 itself. Its root stands at the mean position of the registers and SRAM clock pins, gated ones included, or at the
 nearest free row site. A trunk of two clkinv_16 about 1 mm apart runs from the southwest pin north up the west
-column and east to the root on double-width, double-spaced wire (rule ``clock_trunk``, also on the root nets). An
-inverter is one stage where a clock buffer is two, and the even count keeps the polarity. At the root stand 18
+column and east to the root on double-width, double-spaced wire (rule ``clock_trunk``). An
+inverter is one stage where a clock buffer is two, and the even count keeps the polarity. The root nets keep the
+default rule, because with the wide rule global routing kept overflowing at the root's cluster in the central
+logic and disabled it net by net (GRT-0273). At the root stand 18
 clkbuf_16, each driving large buffers (up to 4 children, 900 um span) or clock gates. Below come middle buffers
 (up to 12, 700 um) and leaf clkbuf_16 (up to 16 sinks within 200 um), and the SRAM clock pins join the leaves of
 nearby flip-flops. Each clock gate is moved to the centre of its flip-flops, sized to sdlclkp_4 and given one

@@ -236,14 +236,10 @@ lappend counts root [llength $items]
 hang_on $items $driver_net
 puts "clock tree: [llength $sinks] sinks, [llength $gates] gates, $::clock_buffers(clock_gated_leaf) gated leaves, buffers by level: $counts"
 
-# Keep the trunk's and the root buffers' long wires at double width and spacing
+# Keep the trunk's long wires at double width and spacing. The root nets stay on the default rule: with it, global
+# routing at the root's cluster in the central logic kept overflowing and disabled it net by net (GRT-0273).
 create_ndr -name clock_trunk -width *2 -spacing *2
 set wide_nets $trunk_nets
-foreach inst [$block getInsts] {
-  if {[string match clock_root_* [$inst getName]]} {
-    lappend wide_nets [[$inst findITerm X] getNet]
-  }
-}
 foreach net $wide_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
