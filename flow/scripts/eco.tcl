@@ -340,6 +340,66 @@ proc count_markers {file {router 1}} {
   return $markers
 }
 
+# The route stage's split, for nets that diodes joined through a higher layer cannot protect
+# Give each net of an antenna report a buffer beside its driver for the sinks more than 40 um away. The long
+# wire then hangs on the buffer's output diffusion, which protects it wherever the router takes it.
+proc split_antenna_nets {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend nets $name
+    }
+  }
+  close $stream
+  if {![llength $nets]} {
+    flow_fail "$report names no net"
+  }
+
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      flow_fail "$report: no net $name"
+    }
+    set drivers [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]
+    if {[llength $drivers] != 1} {
+      flow_fail "$name has [llength $drivers] instance drivers"
+    }
+    # Clock nets keep their tree and get diodes only
+    if {[$net getSigType] eq "CLOCK" || [[[[lindex $drivers 0] getInst] getMaster] getName] in $::tech(clock_cells)} {
+      puts "antenna split: $name is a clock net, left to diodes"
+      continue
+    }
+    lassign [[lindex $drivers 0] getAvgXY] found x y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq [lindex $::tech(diode) 0]} continue
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > 40 * $dbu} {
+        lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {![llength $far]} {
+      puts "antenna split: $name has no sink far from its driver, left to diodes"
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set index [incr ::eco_antenna_splits]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net $name -load_pins $far \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_antenna_split_$index -net_name eco_antenna_split_net_$index
+    puts "antenna split: $name, [llength $far] far sinks on eco_antenna_split_$index"
+  }
+  detailed_placement
+  global_route -end_incremental
+}
+set ::eco_antenna_splits 0
+
 proc count_antennas {file} {
   set count [check_antennas -report_file $file]
   if {![string is integer -strict $count]} {
@@ -559,6 +619,9 @@ if {$step eq "repair"} {
   detailed_route {*}$route_args
   set antennas [count_antennas $reports/6_eco_antenna.rpt]
   for {set round 1} {$antennas > 0 && $round <= $::eco(antenna_rounds)} {incr round} {
+    if {$round > 2} {
+      split_antenna_nets $reports/6_eco_antenna.rpt
+    }
     repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
     detailed_route {*}$route_args
     set antennas [count_antennas $reports/6_eco_antenna.rpt]
