@@ -64,25 +64,34 @@ The test command, run by CI, is
 
     make ci
 
-It runs the sign-off checks that need only the sources (lock, design, bench, mutants), the flow from synthesis
-through placement with the floorplan check, and `signoff run --early` on the placed database. It ends with a line
-`ci: N passed, N failed`.
+It runs the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), the flow from
+synthesis through placement with the floorplan check, and `signoff run --early` on the placed database. It ends
+with a line `ci: N passed, N failed`.
 
 | Command | What it does |
 |---|---|
 | `make synth` | technology set-up from the kit, then synthesis into `build/ctm/synth.v` |
-| `make place` | floorplan, scan swap, power grid, placement and scan stitching |
+| `make place` | floorplan, scan swap, power grid, placement, scan stitching and fanout trees |
 | `make cts` | clock tree and post-tree repair |
-| `make route finish gds` | routing, filler and the GDS |
-| `make views` | hand-off views into `build/ctm/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
-| `make signoff` | everything to GDS, then the whole sign-off and the project's own checks |
-| `make clock-report` | insertion delay and skew per corner |
+| `make grt route eco` | global route with repair, detailed route with antenna repair and extraction, the ECO stage |
+| `make finish gds` | filler, the final database and netlist, and the GDS |
+| `make views` | hand-off views into `build/ctm/views`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode |
+| `make signoff` | everything to GDS, then the whole sign-off with `--record` and the project's own checks |
+| `make clock-report` | insertion delay, skew and SRAM clock arrivals per corner on sign-off's extracted parasitics |
+| `make clock-report-tree` | the same on the tree stage's placement estimate |
 | `make scan-shift-sim` | shifts patterns through all eight chains of the stitched netlist |
 | `make reset-xsim` | four-state reset simulation of the RTL and the netlist in Icarus |
+| `make stage-margins` | every endpoint's setup loss between stages, in both modes, against `flow/margins.json` |
+| `make rc-check` | the fitted RC table scored on the run's own 200 worst setup paths |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
-Every stage writes its database and a report of the 200 worst setup paths into `build/ctm/`, and reruns only when
-the content of its inputs changes. `build/` may be a link to a cache folder; nothing in it is committed.
+Every stage writes its database, a report of the 200 worst setup paths and the slack of every endpoint in both
+modes into `build/ctm/`, and reruns only when the content of its inputs or the thread count changes. `build/` may
+be a link to a cache folder; nothing in it is committed.
+
+The specification is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`, the review of the plan
+`doc/design_review.rst`, the flow guide for the next sky130 blocks `doc/flow.rst` and the chip team's guide
+`doc/integration.rst`. The runs that decided something are recorded in `runs/`.
 
 ## Layout of the repository
 
@@ -91,7 +100,8 @@ the content of its inputs changes. `build/` may be a link to a cache folder; not
 | `rtl/` | SystemVerilog, one module per file, top `ctm_top` |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes, by clock and interface |
-| `flow/` | technology set-up, synthesis, scan, the stage library and per-block files |
+| `flow/lib/`, `flow/tech/`, `flow/scripts/`, `flow/margins.json` | the reusable flow: stage library and checks, technology set-up and fitted RC table, stage scripts, stage margins |
+| `flow/ctm/`, `flow/scan/`, `flow/synth/` | the CTM's own setup, floorplan, clock tree and ECO, scan insertion, synthesis |
 | `scripts/` | the project's own checks and correlation scripts |
 | `signoff/` | sign-off configuration, locked limits and the open items |
-| `doc/`, `runs/` | specification and run records |
+| `doc/`, `runs/` | specification, guides and run records |
