@@ -614,19 +614,27 @@ if {$step eq "repair"} {
   global_route -end_incremental
   check_placement -verbose
 
-  # Route the changed nets, then repair antennas the new wires break
-  set route_args [list -output_drc $reports/6_eco_drc.rpt -output_maze $build/logs/6_eco_maze.log -verbose 1]
-  detailed_route {*}$route_args
-  set antennas [count_antennas $reports/6_eco_antenna.rpt]
-  for {set round 1} {$antennas > 0 && $round <= $::eco(antenna_rounds)} {incr round} {
-    if {$round > 2} {
-      split_antenna_nets $reports/6_eco_antenna.rpt
-    }
-    repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
+  # Keep the route stage's wiring when the repair changed nothing, since routing again reroutes the trunk
+  if {$rerouted == 0 && $added == 0 && ![llength $moved]} {
+    puts "eco: the repair changed no cell, so the route stage's wiring is kept"
+    file copy -force $reports/5_route_drc.rpt $reports/6_eco_drc.rpt
+    set antennas [count_antennas $reports/6_eco_antenna.rpt]
+    set markers [count_markers $reports/6_eco_drc.rpt 0]
+  } else {
+    # Route the changed nets, then repair antennas the new wires break
+    set route_args [list -output_drc $reports/6_eco_drc.rpt -output_maze $build/logs/6_eco_maze.log -verbose 1]
     detailed_route {*}$route_args
     set antennas [count_antennas $reports/6_eco_antenna.rpt]
+    for {set round 1} {$antennas > 0 && $round <= $::eco(antenna_rounds)} {incr round} {
+      if {$round > 2} {
+        split_antenna_nets $reports/6_eco_antenna.rpt
+      }
+      repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
+      detailed_route {*}$route_args
+      set antennas [count_antennas $reports/6_eco_antenna.rpt]
+    }
+    set markers [count_markers $reports/6_eco_drc.rpt]
   }
-  set markers [count_markers $reports/6_eco_drc.rpt]
   puts "check routing: $markers router DRC markers, report in $reports/6_eco_drc.rpt"
 
   # Keep a failed run's database for a look, but save no stage
