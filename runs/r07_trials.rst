@@ -54,6 +54,12 @@ rerouted the trunk. Three rounds of diodes brought them to 2 and then stayed on 
 the net that r05 also left, so the stage stopped on its own check. From the third round on the stage now splits
 such nets as the route stage does (6b8cdf9).
 
+A second ECO trial with that split, on the same copy, gave both remaining nets a buffer (``antenna split:
+u_track_input.busy_count\[0\], 2 far sinks on eco_antenna_split_1``) and routed them, and the router then stopped
+on a net it had rerouted: ``Error: _14716_ 1 pin not visited #guides = 4`` and ``[ERROR DRT-0206] checkConnectivity
+error``. The stage therefore keeps the route stage's wiring when its repair changes no cell (d7c6f33), and the ECO
+route stays a weakness of the flow: on a block that needs hundreds of ECO cells it can reroute the trunk and stop.
+
 Global route with the wide rule on the root nets
 ------------------------------------------------
 
