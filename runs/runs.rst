@@ -14,6 +14,8 @@ r03   NSLOT 6 outline              clock tree   +0.069   0      +0.050 0        
 r04   own clock tree               clock tree   +0.027   0      +0.052 .        .     561,547     r04_clock_tree
 r05   routed, whole sign-off       GDS          -0.654   -15.87 -0.012 0        0     860,353     r05_route
 r06   route stage in one session   GDS          -0.373   -7.71  +0.038 0        0     .           below
+r07   trials on r06 databases      clock tree   .        .      .      .        .     .           r07_trials
+r08   closure run, fresh clone     global route +1.094   0      +0.165 0        .     630,242     r08_closure
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -21,3 +23,11 @@ repair and extraction in one session, because routing a saved database again lef
 ended with no router marker and no antenna violation, and ``signoff run --only routing,antenna,drc,lvs,placement,grid``
 passed all six on its GDS. Setup at ss on extracted parasitics is -0.373 ns (TNS -7.71 ns), from
 ``u_config.chi2_cut`` into the match engines with 0.84 ns of adverse clock skew; timing checks were not run on it.
+
+r06's extracted figure is low: 1,014 nets that shared an instance's name, every clock-tree net among them, lost
+their parasitics in its SPEF (STA-1652). Extracted again with those nets renamed, r06 reads -0.654 ns, sign-off's
+r05 figure (record r07).
+
+r08 stopped in the route stage on DRT-0206 after the antenna split of its third round; its figures are the global
+route's. Its tree reads 3.486 ns insertion and 0.627 ns skew at ss on the global-route estimate.
+
