@@ -7,8 +7,8 @@ OpenROAD session a stage, driven by make. This guide is for you if you start the
 tells you which parts you can take as they are, which files you write for your block, and what went wrong on the
 CTM and how it was fixed.
 
-Figures carry the run that produced them in parentheses (runs r01 to r06, each with its own run record). Figures
-that the closure run r07 will give are marked "r07: see runs/runs.rst".
+Figures carry the run that produced them in parentheses (runs r01 to r08, each with its own run record). The
+closure run r08 stopped in the route stage, so no figure here comes from a routed run of the present flow.
 
 Running the flow
 ----------------
@@ -80,7 +80,7 @@ Step                            Setup WNS at ss            Hold WNS at ff       
 =============================== ========================== ========================== ============================
 r06 routing, before the ECO     -0.654 ns                  -0.012 ns                  extracted parasitics
 r06 routing, after the repair   +0.051 ns                  +0.050 ns                  estimate on repaired nets
-after the ECO route             r07: see runs/runs.rst     r07: see runs/runs.rst     extracted parasitics
+after the ECO route             not reached                not reached                router stop DRT-0206 (r07)
 =============================== ========================== ========================== ============================
 
 The ECO route on r06's routing reached no router marker, but the stage did not complete in that trial.
@@ -199,7 +199,7 @@ on the 200 worst setup paths of the run's own routed database. It times them wit
 the estimate the table was fitted on, and compares each path's data delay with the delay on the route stage's
 slow SPEF. It fails when a path is off by more than 5%, and also when the stamps of the placement, tree and
 global-route stages do not list the table with its present content, because only a run made with the table
-can judge it. The r07 score: see runs/runs.rst.
+can judge it. No run that used the table has reached extraction yet (r08 stopped in the route stage).
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -242,7 +242,8 @@ eco            ``repair_timing``                  0.05 ns on extracted parasitic
 ``make stage-margins`` compares every endpoint across each stage pair. It fails when an endpoint loses more
 than its margin, when fewer than 95% of a stage's endpoints are found in the next one, or when a report cannot
 be read. With ``--relevant`` it judges only the endpoints that end a pair below the margins still to come. The
-check on a run that did not set the margins is still to come (r07: see runs/runs.rst).
+margins held at every endpoint of r08, which did not set them, from floorplan to global route (worst 4.318,
+2.303 and 2.012 ns); the detailed route's margin was not measured there.
 
 Clock insertion before the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,7 +334,7 @@ r06 tree, r06 placement        3.676 ns                 0.509 ns                
 new tree, r06 placement        3.052 ns                 0.317 ns                 placement estimate
 budget on the estimate         3.2 ns                   0.43 ns                  placement estimate
 limit                          3.5 ns                   0.6 ns                   sign-off's SPEF
-new tree, routed               r07: see runs/runs.rst   r07: see runs/runs.rst   sign-off's SPEF
+new tree, global route (r08)   3.486 ns                 0.627 ns                 global-route estimate
 ============================== ======================== ======================== ====================
 
 ``make clock-report`` measures the final database on sign-off's SPEF, one corner a session, and prints the
@@ -419,6 +420,9 @@ Traps met on the CTM
    * - An incremental ECO route reroutes the clock trunk as well, and an open or a lost rule leaves no router marker
      - clock nets held out of the repair, the stage stops if a trunk net changed, and every clock net and the trunk rule are checked after the ECO route
      - .
+   * - An antenna split in the route stage's third round legalized its buffers with every routed cell free to move, and the router stopped with DRT-0206 on a moved cell's net; the ECO route stopped the same way
+     - none yet; lock every cell but the new buffers around that legalization, as the ECO stage does for its repair
+     - r07, r08
    * - Legalizing after repair on the routed block moved resized cells up to 188 um
      - every unchanged cell locked for the detailed placement, tie cells left free to keep their padding
      - r06
