@@ -438,9 +438,13 @@ Status
 
 The RTL is frozen at commit 4bd9883, the change that set ``NSLOT`` to 6. After freeze, an RTL change needs a reason
 from a report, a review or a failing test, written in its commit. One such change followed: the engines' copies of
-``CHI2_CUT`` (section Track pipeline), whose reason is the setup report of runs r05 and r06. The first routed run (r05) and its whole sign-off
-run left setup and hold misses, electrical misses and two antenna nets, which an ECO on the routed database fixes,
-a clock tree that misses its insertion and skew limits at ss once routed (3.96 ns and 0.68 ns, balanced on an
-estimate that read met3 capacitance 27% low, so the next tree is built on the fitted RC table),
-and a register-pairing failure of the RTL comparison that comes from the synthesis naming of unpacked arrays. The
-README keeps the targets against the measured figures, and ``signoff/pending`` the open items.
+``CHI2_CUT`` (section Track pipeline), whose reason is the setup report of runs r05 and r06.
+
+The first routed run (r05) and its whole sign-off run ended SIGNOFF FAIL on setup and hold, electrical misses,
+two antenna nets, a clock tree over its insertion and skew limits once routed, and the register pairing of the RTL
+comparison. The engines' copies of the cut, the placed fanout trees, the synthesis naming, the rebuilt clock tree,
+the ECO stage and the stage margins answer those. The closure run r08 reached global route with +1.094 ns setup and
++0.165 ns hold and with the stage margins held, and stopped in the route stage when the router could not join a net
+after an antenna split (DRT-0206). Its clock tree reads 3.486 ns insertion and 0.627 ns skew at ss on the
+global-route estimate. The README keeps the targets against the measured figures, and ``signoff/pending`` the open
+items.
