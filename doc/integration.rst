@@ -7,8 +7,10 @@ route over it on met5 between its supply straps. Its ports and registers behave 
 Calorimeter-track matcher interface describes. This guide gives what you need to place, power, clock and time
 the block in the chip.
 
-Figures carry the run that produced them in parentheses. They come from the routed runs r05 and r06 and will
-change with the closure run.
+Figures carry the run that produced them in parentheses. They come from the routed runs r05 and r06. The closure
+run r08, with the present clock tree and fanout trees, stopped in its route stage, so no routed figure of the
+present design exists yet. On its global-route estimate the ``clk`` insertion is 3.486 ns at ss, 1.910 ns at tt and
+1.260 ns at ff (r08), and the views below have not been written from it.
 
 Views
 -----
