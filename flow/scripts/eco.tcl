@@ -395,7 +395,20 @@ proc split_antenna_nets {report} {
       -buffer_name eco_antenna_split_$index -net_name eco_antenna_split_net_$index
     puts "antenna split: $name, [llength $far] far sinks on eco_antenna_split_$index"
   }
+  # Legalize only the new buffers: a routed cell that moves keeps its old wires, and the router then stops on
+  # the open pins (DRT-0206). Every other placed cell is locked around the legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_antenna_split_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "antenna split: [llength $locked] cells locked while the new buffers were legalized"
   global_route -end_incremental
 }
 set ::eco_antenna_splits 0
