@@ -2,7 +2,7 @@
 
 KLAYOUT ?= klayout
 
-INPUTS_grt = $(BUILD)/3_cts.odb $(COMMON) flow/scripts/route.tcl
+INPUTS_grt = $(BUILD)/3_cts.odb $(COMMON) $(filter-out none,$(BLOCK_CLOCK_BALANCE)) flow/scripts/route.tcl
 INPUTS_route = $(BUILD)/4_grt.odb $(COMMON) flow/scripts/route.tcl
 INPUTS_eco = $(BUILD)/5_route.odb $(COMMON) $(BLOCK_ECO) flow/scripts/eco.tcl
 INPUTS_finish = $(BUILD)/6_eco.odb $(COMMON) flow/scripts/finish.tcl

@@ -161,6 +161,12 @@ if {$step eq "global"} {
   # Route and judge congestion before any repair
   set overflow [route_globally -congestion_iterations 100 -congestion_report_file $reports/4_grt_congestion.rpt -verbose]
   check_overflow $overflow "global route"
+
+  # The block may balance its clock tree again on the wires as routed
+  set balance [flow_env BLOCK_CLOCK_BALANCE none]
+  if {$balance ne "none"} {
+    source $balance
+  }
   estimate_parasitics -global_routing
   report_corners "global route, before repair:"
 
