@@ -144,7 +144,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr removed
   }
 }
-check_overflow [route_globally -end_incremental] "global route of the clock without padding"
+check_overflow [route_globally -end_incremental -verbose] "global route of the clock without padding"
 estimate_parasitics -global_routing
 balance_measure "without the tree stage's $removed padding buffers" arrivals
 
@@ -172,7 +172,7 @@ foreach {level master step} $passes {
     }
   }
   detailed_placement
-  check_overflow [route_globally -end_incremental] "global route of the clock after the $level pass"
+  check_overflow [route_globally -end_incremental -verbose] "global route of the clock after the $level pass"
   estimate_parasitics -global_routing
   puts "clock balance: $level pass, $master, $padded branches padded"
 }
