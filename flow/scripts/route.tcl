@@ -162,11 +162,6 @@ if {$step eq "global"} {
   set overflow [route_globally -congestion_iterations 100 -congestion_report_file $reports/4_grt_congestion.rpt -verbose]
   check_overflow $overflow "global route"
 
-  # The block may balance its clock tree again on the wires as routed
-  set balance [flow_env BLOCK_CLOCK_BALANCE none]
-  if {$balance ne "none"} {
-    source $balance
-  }
   estimate_parasitics -global_routing
   report_corners "global route, before repair:"
 
@@ -177,6 +172,13 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental
   repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 30
+
+  # The block may balance its clock tree again on the wires as routed. It routes incrementally, and repair after
+  # an incremental route stops with EST-0104, so it comes before the route from scratch.
+  set balance [flow_env BLOCK_CLOCK_BALANCE none]
+  if {$balance ne "none"} {
+    source $balance
+  }
 
   # Route again from scratch: timing repair right after the antenna repair stops with EST-0104
   set overflow [route_globally -congestion_iterations 100 -congestion_report_file $reports/4_grt_congestion_antenna.rpt -verbose]
