@@ -23,7 +23,11 @@ define run_route_stage
 	echo "stage $(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
+# A block's clock balance on the routed wires runs in a session of its own before the global-route step
 $(BUILD)/4_grt.odb: $(STAMPS)/grt.sha256
+ifneq ($(BLOCK_CLOCK_BALANCE),none)
+	$(call run_route_stage,grt_balance,flow/scripts/route.tcl,ROUTE_STEP=balance)
+endif
 	$(call run_route_stage,grt,flow/scripts/route.tcl,ROUTE_STEP=global)
 
 # Detailed route, antenna repair and extracted timing in one session: routing a saved database again can

@@ -2,12 +2,14 @@
 #
 # The tree stage balances its branches on the placement estimate. On r08's global route the root and large
 # stages cost 0.70 ns each where that estimate gave 0.62 and 0.44 ns, and branches that the tree stage had padded
-# became the latest: skew grew from 0.32 to 0.63 ns at ss. Here, after the first global route and its slew and
-# antenna repair, the padding buffers of the tree stage are removed and the branches padded again from the top
-# level down, each pass on the global-route estimate of the wires as routed after the last. On r08's global route this took the insertion at
+# became the latest: skew grew from 0.32 to 0.63 ns at ss. Here, after a global route from scratch, the padding
+# buffers of the tree stage are removed and the branches padded again from the top level down, each pass on the
+# global-route estimate of the wires as routed after the last. On r08's global route this took the insertion at
 # ss from 3.511 to 3.409 ns and the skew from 0.625 to 0.286 ns (trial in runs/r09_closure.rst).
 #
-# Sourced by the global-route stage before its route from scratch, with the tree built and three corners loaded.
+# Sourced by the global-route stage's balance step (ROUTE_STEP=balance) in a session of its own, after a global
+# route from scratch, with the tree built and three corners loaded. A repair in the same session after these odb
+# edits stops with EST-0104, and after an antenna repair the estimate read the unpadded tree 1.2 ns late.
 # Names follow flow/ctm/clock.tcl: clock_root_*, clock_large_*, clock_middle_*, clock_leaf_*, clock_gated_leaf_*,
 # clock_delay_* for the tree stage's padding; the buffers added here are clock_gdelay_*.
 
@@ -133,13 +135,7 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set ::balance_sinks [balance_sink_pins]
 file delete [flow_env BUILD]/reports/4_grt_clock_balance.txt
-# The antenna repair before this routes incrementally; should the estimate then find the routes inconsistent
-# (EST-0104), route from scratch first
-if {[catch {estimate_parasitics -global_routing} message]} {
-  puts "clock balance: estimate after the antenna repair failed ($message), routing from scratch"
-  check_overflow [route_globally -congestion_iterations 100 -verbose] "global route before the clock balance"
-  estimate_parasitics -global_routing
-}
+estimate_parasitics -global_routing
 balance_measure "as built by the tree stage" arrivals
 
 global_route -start_incremental

@@ -6,8 +6,8 @@ source flow/lib/checks.tcl
 set build [flow_env BUILD]
 set reports $build/reports
 set step [flow_env ROUTE_STEP global]
-if {$step ni {global detail}} {
-  flow_fail "ROUTE_STEP is '$step', expected global or detail"
+if {$step ni {balance global detail}} {
+  flow_fail "ROUTE_STEP is '$step', expected balance, global or detail"
 }
 
 # Print and record setup and hold slack at the slow and fast corners
@@ -146,9 +146,32 @@ proc count_antennas {file} {
   return $count
 }
 
+# A block may balance its clock tree again on the wires as routed, in a session of its own that saves the balanced
+# tree for the global-route step. Its odb edits leave the resizer's parasitics inconsistent for the rest of the
+# session: repair_design and repair_timing after it stopped with EST-0104, even after a route from scratch.
+set balance [flow_env BLOCK_CLOCK_BALANCE none]
+if {$step eq "balance"} {
+  if {$balance eq "none"} {
+    flow_fail "ROUTE_STEP is balance, but BLOCK_CLOCK_BALANCE names no script"
+  }
+  open_stage $build/3_cts.odb 1
+  set_routing_layers -signal $::tech(min_signal_layer)-$::tech(max_signal_layer) \
+    -clock $::tech(min_clock_layer)-$::tech(max_clock_layer)
+  foreach {layer adjustment} $::settings(route_adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
+  set overflow [route_globally -congestion_iterations 100 -congestion_report_file $reports/4_grt_congestion_balance.rpt -verbose]
+  check_overflow $overflow "global route for the clock balance"
+  source $balance
+  check_placement -verbose
+  write_db $build/4_grt_balanced.odb.tmp
+  file rename -force $build/4_grt_balanced.odb.tmp $build/4_grt_balanced.odb
+}
+
 if {$step eq "global"} {
   file delete $reports/route_timing.txt
-  open_stage $build/3_cts.odb 1
+  open_stage [expr {$balance eq "none" ? "$build/3_cts.odb" : "$build/4_grt_balanced.odb"}] 1
   set_routing_layers -signal $::tech(min_signal_layer)-$::tech(max_signal_layer) \
     -clock $::tech(min_clock_layer)-$::tech(max_clock_layer)
 
@@ -172,13 +195,6 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental
   repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 30
-
-  # The block may balance its clock tree again on the wires as routed. It routes incrementally, and repair after
-  # an incremental route stops with EST-0104, so it comes before the route from scratch.
-  set balance [flow_env BLOCK_CLOCK_BALANCE none]
-  if {$balance ne "none"} {
-    source $balance
-  }
 
   # Route again from scratch: timing repair right after the antenna repair stops with EST-0104
   set overflow [route_globally -congestion_iterations 100 -congestion_report_file $reports/4_grt_congestion_antenna.rpt -verbose]
