@@ -20,7 +20,9 @@ BLOCK_SETUP ?= flow/ctm/setup.tcl
 BLOCK_FLOORPLAN ?= flow/ctm/floorplan.tcl
 BLOCK_CLOCK ?= flow/ctm/clock.tcl
 BLOCK_ECO ?= flow/ctm/eco.tcl
-BLOCK_CLOCK_BALANCE ?= flow/ctm/clock_balance.tcl
+# The clock balance on the global-route estimate (flow/ctm/clock_balance.tcl) is off: in run r09 the tree that it
+# balanced to 0.321 ns of skew read 0.758 ns after the global-route step had routed it again (runs/r09_closure.rst)
+BLOCK_CLOCK_BALANCE ?= none
 SYNTH_MK ?= flow/synth.mk
 
 export THREADS MODE BUILD TECH_SETUP NETLIST SDC_FUNC SDC_SHIFT SCAN_SWAP SCAN_STITCH

@@ -26,7 +26,8 @@ Target                   What it does
 ``floorplan``            outline, scan swap, macros, pins, taps, power grid
 ``place``                placement, scan stitching, port and fanout buffering, design repair
 ``cts``                  clock tree and timing repair against the built tree
-``grt``                  global route, design, antenna and timing repair
+``grt``                  global route, design, antenna and timing repair; before it, in a session of its own
+                         (``grt_balance``), the block's clock balance on the global-route estimate
 ``route``                decap, detailed route, antenna repair, renaming of nets that share an instance's
                          name, extraction at the slow and fast corners
 ``eco``                  setup, hold and electrical repair on the extracted routing, incremental route of
@@ -324,6 +325,18 @@ Balancing runs from the root level down. A branch whose latest sink is more than
 and SPEF loses the parasitics of a net named like an instance. ``ring_clk`` gets leaves under a few root buffers
 on its own pin.
 
+The global-route stage can balance the tree again before its own work, in a session of its own
+(``ROUTE_STEP=balance``, script ``flow/ctm/clock_balance.tcl``, named by ``BLOCK_CLOCK_BALANCE``). It is off by
+default (``none``). After a global route from scratch it removes the tree stage's padding buffers and pads again
+from the root level down with the same steps, plus a second ``clkbuf_2`` pass at 0.20 ns, each pass on the
+global-route estimate of the clock nets as routed after the last. On r08's global route the balance took insertion
+at ss from 3.511 to 3.409 ns and skew from 0.625 to 0.286 ns (trial of run r09). In r09 itself it balanced to
+0.321 ns, but the global-route step then routed the clock nets again along other paths, and its database read
+3.720 ns and 0.758 ns: a branch's delay moved by up to 0.4 ns from one global route to the next. A balance on the
+routed wires holds only if later routes keep the clock wires. Keep it out of the session that repairs: after its
+odb edits, ``repair_design`` and ``repair_timing`` in the same session stopped with EST-0104, even after a route
+from scratch.
+
 Check the tree with ``make clock-report-tree`` before you route, and keep the estimate about 0.3 ns of insertion
 and 0.17 ns of skew below the limits, which is what routing and extraction added to the r05 tree.
 
@@ -335,6 +348,8 @@ new tree, r06 placement        3.052 ns                 0.317 ns                
 budget on the estimate         3.2 ns                   0.43 ns                  placement estimate
 limit                          3.5 ns                   0.6 ns                   sign-off's SPEF
 new tree, global route (r08)   3.486 ns                 0.627 ns                 global-route estimate
+r08 tree balanced again        3.409 ns                 0.286 ns                 global-route estimate
+same balance, routed again     3.720 ns                 0.758 ns                 global-route estimate (r09)
 ============================== ======================== ======================== ====================
 
 ``make clock-report`` measures the final database on sign-off's SPEF, one corner a session, and prints the
@@ -421,8 +436,17 @@ Traps met on the CTM
      - clock nets held out of the repair, the stage stops if a trunk net changed, and every clock net and the trunk rule are checked after the ECO route
      - .
    * - An antenna split in the route stage's third round legalized its buffers with every routed cell free to move, and the router stopped with DRT-0206 on a moved cell's net; the ECO route stopped the same way
-     - none yet; lock every cell but the new buffers around that legalization, as the ECO stage does for its repair
-     - r07, r08
+     - every placed cell but the new split buffers locked around that legalization, in the route and ECO stages
+     - r07, r08, r09
+   * - The tree stage balanced on the placement estimate, and at global route its padded branches were the latest: 0.627 ns of skew at ss
+     - none yet. A balance on one global route (0.321 ns) did not survive the next route from scratch (0.758 ns); it stays in the flow, off
+     - r08, r09
+   * - After odb edits to the clock tree, ``repair_design`` and ``repair_timing`` in the same session stopped with EST-0104, even after a route from scratch; after an antenna repair the estimate read the unpadded tree 1.2 ns late
+     - the clock balance runs in a session of its own and saves a database for the global-route step
+     - r09
+   * - ``global_route -end_incremental`` prints the congestion table, which the overflow check reads, only with ``-verbose``
+     - every global route of the flow passes ``-verbose``
+     - r09
    * - Legalizing after repair on the routed block moved resized cells up to 188 um
      - every unchanged cell locked for the detailed placement, tie cells left free to keep their padding
      - r06
