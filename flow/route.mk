@@ -5,13 +5,18 @@ KLAYOUT ?= klayout
 INPUTS_grt = $(BUILD)/3_cts.odb $(COMMON) $(filter-out none,$(BLOCK_CLOCK_BALANCE)) flow/scripts/route.tcl
 INPUTS_route = $(BUILD)/4_grt.odb $(COMMON) flow/scripts/route.tcl
 INPUTS_eco = $(BUILD)/5_route.odb $(COMMON) $(BLOCK_ECO) flow/scripts/eco.tcl
-INPUTS_finish = $(BUILD)/6_eco.odb $(COMMON) flow/scripts/finish.tcl
+# The stage that finishing reads: the ECO stage, or with FINISH_FROM = 5_route the route stage. The ECO stage's
+# route left both clock trunk nets open at their drivers in run r10, which its own check caught, so the block
+# finishes from the route stage, whose extracted setup and hold slack were positive.
+FINISH_FROM ?= 5_route
+export FINISH_FROM
+INPUTS_finish = $(BUILD)/$(FINISH_FROM).odb $(COMMON) flow/scripts/finish.tcl
 INPUTS_gds = $(BUILD)/final.def $(TECH_SETUP) scripts/stream_gds.py
 
 $(STAMPS)/grt.sha256: $(BUILD)/3_cts.odb
 $(STAMPS)/route.sha256: $(BUILD)/4_grt.odb
 $(STAMPS)/eco.sha256: $(BUILD)/5_route.odb
-$(STAMPS)/finish.sha256: $(BUILD)/6_eco.odb
+$(STAMPS)/finish.sha256: $(BUILD)/$(FINISH_FROM).odb
 $(STAMPS)/gds.sha256: $(BUILD)/final.def
 
 # Run one step of a script: name, script, extra environment

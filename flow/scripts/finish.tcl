@@ -5,7 +5,12 @@ source flow/lib/checks.tcl
 
 set build [flow_env BUILD]
 set reports $build/reports
-open_stage $build/6_eco.odb 1
+set from [flow_env FINISH_FROM 6_eco]
+if {$from ni {5_route 6_eco}} {
+  flow_fail "FINISH_FROM is '$from', expected 5_route or 6_eco"
+}
+puts "finish: from $from.odb"
+open_stage $build/$from.odb 1
 
 # Fill the remaining gaps in the rows
 filler_placement $::tech(fill_cells)
@@ -16,8 +21,8 @@ check_placement -verbose
 check_macros
 check_supply_pins
 
-# Count the markers of the ECO route's check
-set drc_report $reports/6_eco_drc.rpt
+# Count the markers of the last route's check
+set drc_report $reports/${from}_drc.rpt
 if {![file readable $drc_report]} {
   flow_fail "missing router DRC report $drc_report"
 }
