@@ -7,8 +7,10 @@ OpenROAD session a stage, driven by make. This guide is for you if you start the
 tells you which parts you can take as they are, which files you write for your block, and what went wrong on the
 CTM and how it was fixed.
 
-Figures carry the run that produced them in parentheses (runs r01 to r08, each with its own run record). The
-closure run r08 stopped in the route stage, so no figure here comes from a routed run of the present flow.
+Figures carry the run that produced them in parentheses (runs r01 to r10, each with its own run record). The
+closure run r10 is the routed run of the present flow: it reached a GDS with no router marker, antenna or DRC
+violation, met setup and hold on sign-off's extraction, and ended SIGNOFF FAIL on three open nets, slew and the
+clock tree.
 
 Running the flow
 ----------------
@@ -32,7 +34,8 @@ Target                   What it does
                          name, extraction at the slow and fast corners
 ``eco``                  setup, hold and electrical repair on the extracted routing, incremental route of
                          the changed nets, antenna repair, clock-net checks, extraction again
-``finish`` ``gds``       filler, DEF, netlist and database from ``6_eco.odb``, then the GDS streamed by KLayout
+``finish`` ``gds``       filler, DEF, netlist and database from ``$(FINISH_FROM).odb`` (``5_route`` by default,
+                         since the ECO route left the clock trunk open in r10), then the GDS streamed by KLayout
 ``views``                hand-off views, one corner a session
 ``clock-report-tree``    insertion delay and skew of each clock on the placement estimate of the built tree
 ``clock-report``         insertion delay and skew of the final database on sign-off's SPEF, one corner a session
@@ -82,7 +85,16 @@ Step                            Setup WNS at ss            Hold WNS at ff       
 r06 routing, before the ECO     -0.654 ns                  -0.012 ns                  extracted parasitics
 r06 routing, after the repair   +0.051 ns                  +0.050 ns                  estimate on repaired nets
 after the ECO route             not reached                not reached                router stop DRT-0206 (r07)
+r10 routing, before the ECO     +0.530 ns                  +0.091 ns                  extracted parasitics
+r10 routing, after the repair   +0.626 ns                  +0.070 ns                  estimate on repaired nets
+after the ECO route             not timed                  not timed                  both trunk nets open (r10)
 =============================== ========================== ========================== ============================
+
+On r10 the stage repaired 1,180 slew pins to 268 on its estimate with 8 new and 158 resized or moved cells, and
+routed the 462 unrouted nets to no marker and, after one diode round, no antenna violation. Its check then found
+both trunk nets open at their drivers: the incremental route had rerouted them although no repair touched them.
+``make signoff`` therefore finishes from the route stage (``FINISH_FROM = 5_route``) until the ECO route holds the
+trunk, for example by making it special wiring during the ECO session as ``signoff help closing`` describes.
 
 The ECO route on r06's routing reached no router marker, but the stage did not complete in that trial.
 
@@ -200,7 +212,7 @@ on the 200 worst setup paths of the run's own routed database. It times them wit
 the estimate the table was fitted on, and compares each path's data delay with the delay on the route stage's
 slow SPEF. It fails when a path is off by more than 5%, and also when the stamps of the placement, tree and
 global-route stages do not list the table with its present content, because only a run made with the table
-can judge it. No run that used the table has reached extraction yet (r08 stopped in the route stage).
+can judge it. Its score on r10, the first run that used the table to extraction, is in r10's record.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -243,8 +255,8 @@ eco            ``repair_timing``                  0.05 ns on extracted parasitic
 ``make stage-margins`` compares every endpoint across each stage pair. It fails when an endpoint loses more
 than its margin, when fewer than 95% of a stage's endpoints are found in the next one, or when a report cannot
 be read. With ``--relevant`` it judges only the endpoints that end a pair below the margins still to come. The
-margins held at every endpoint of r08, which did not set them, from floorplan to global route (worst 4.318,
-2.303 and 2.012 ns); the detailed route's margin was not measured there.
+margins held at every endpoint of both modes in r10 (whose stages to the tree are r08's), which did not set them,
+from floorplan to detailed route: worst 4.318, 2.303, 2.012 and 1.142 ns against 5.0, 2.4, 2.7 and 1.3 ns.
 
 Clock insertion before the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,8 +448,17 @@ Traps met on the CTM
      - clock nets held out of the repair, the stage stops if a trunk net changed, and every clock net and the trunk rule are checked after the ECO route
      - .
    * - An antenna split in the route stage's third round legalized its buffers with every routed cell free to move, and the router stopped with DRT-0206 on a moved cell's net; the ECO route stopped the same way
-     - every placed cell but the new split buffers locked around that legalization, in the route and ECO stages
-     - r07, r08, r09
+     - every placed cell but the new split buffers locked around that legalization, in the route and ECO stages; DRT-0206 is gone (r10)
+     - r07, r08, r10
+   * - With the other cells locked, the router joined each split buffer's output and left its input unjoined, without a marker: three nets open in r10's GDS, found only by sign-off's routing, LVS and parasitics checks
+     - none yet; a split before the first detailed route, at the global-route stage, or a diode-only last round would avoid routing new pins in the routed session
+     - r10
+   * - Antenna diodes added after the global route's last ``repair_design`` left 1,180 pins over the slew limit at ss on the long nets of fanout buffers and wire repeaters
+     - none yet; ``repair_design`` after each antenna repair, before the route from scratch
+     - r10
+   * - The ECO stage's incremental route rerouted both clock trunk nets, untouched by the repair, and left them open at their drivers
+     - the stage's own check stops it, and the block finishes from the route stage
+     - r10
    * - The tree stage balanced on the placement estimate, and at global route its padded branches were the latest: 0.627 ns of skew at ss
      - none yet. A balance on one global route (0.321 ns) did not survive the next route from scratch (0.758 ns); it stays in the flow, off
      - r08, r09

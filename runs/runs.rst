@@ -16,6 +16,8 @@ r05   routed, whole sign-off       GDS          -0.654   -15.87 -0.012 0        
 r06   route stage in one session   GDS          -0.373   -7.71  +0.038 0        0     .           below
 r07   trials on r06 databases      clock tree   .        .      .      .        .     .           r07_trials
 r08   closure run, fresh clone     global route +1.094   0      +0.165 0        .     630,242     r08_closure
+r09   clock balance at global rt.  global route +1.145   0      +0.154 0        .     635,932     r09_closure
+r10   closure run, whole sign-off  GDS          +0.530   0      +0.091 0        0     917,360     r10_closure
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -31,3 +33,9 @@ r05 figure (record r07).
 r08 stopped in the route stage on DRT-0206 after the antenna split of its third round; its figures are the global
 route's. Its tree reads 3.486 ns insertion and 0.627 ns skew at ss on the global-route estimate.
 
+r09 balanced the clock tree again on the global-route estimate (0.321 ns of skew there), and the global-route step's
+next route took it to 3.720 ns insertion and 0.758 ns skew at ss; it was stopped in the route stage. r10 is the
+closure run: the route stage routed with no marker and no antenna violation, the ECO stage stopped on its own check
+of the clock trunk, and the block was finished from the route stage. Its cell area counts the 26,598 decap cells;
+sign-off's ``cell_area_um2`` without fill and decap reads 585,912 um2. The whole sign-off gave SIGNOFF FAIL
+before the pending list was brought to it; see the record for the second run.

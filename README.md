@@ -6,60 +6,61 @@ a buffer of SRAMs, extrapolates the track finder's tracks to the crystal face, t
 cluster of its frame in one cycle, resolves clusters claimed by two tracks, and sends out one combined candidate
 per track, two per cycle. Registers and tables are loaded over a byte-wide register ring on its own 10 MHz clock.
 
-![Closure run r08 after global route, placement density](runs/r08_grt.png)
+![Closure run r10, routed, placement density](runs/r10_final.png)
 
-**The block is not signed off.** The last whole sign-off run, r05, ended SIGNOFF FAIL. The closure run r08 was
-made with `make signoff` from a fresh clone and stopped in the route stage on a router error (DRT-0206) after an
-antenna split, so it wrote no GDS and ran no sign-off. No release run was made. The figures below name the run that
-made them (see `runs/runs.rst`); they come from commit 47e7793 and the records it carries.
+**The block is not signed off.** The closure run r10 (`make signoff THREADS=8`, resumed at the global-route
+stage from r08's cache, see `runs/r10_closure.rst`) routed the block to a GDS with no router marker, no antenna
+violation and no DRC violation, and met setup and hold at every corner on sign-off's extraction. Its whole sign-off
+ended SIGNOFF FAIL: three nets are open at the input of the buffers that the route stage's antenna split inserted,
+1,180 pins break the slew limit at ss, 21 clock pins the clock slew limit at tt, and the clock tree misses its
+insertion and skew targets. The pending list holds each with its figure and cause; the second sign-off run on that
+list is in the record. The release run is recorded there too. The figures below come from r10, whose stages ran at
+commit e3026d8 and whose finishing and sign-off ran at b736f8f, unless another run is named.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.094 ns at global route (r08); -0.654 ns routed and extracted before the engines' cut copies (r05) | r08, r05 |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.165 ns at global route (r08); -0.012 ns routed (r05) | r08, r05 |
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +0.530 ns on sign-off's extraction | r10 |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.091 ns | r10 |
 | Throughput | 8 cycles per frame, no dead time | 8.00 | bench `test=workload` |
 | Latency, first track to last candidate | at most 32 cycles | 30 | bench `test=workload` |
-| Size | about 35,000 cells, NSLOT 6 to 8 | 35,555 cells at NSLOT 6, 8 SRAMs | r08 |
-| Clock insertion delay | at most 3.5 ns | 3.486 ns at ss on the global-route estimate, 1.910 ns at tt, 1.260 ns at ff; 3.964 ns routed with the older tree | r08, r05 |
-| Clock skew | at most 0.6 ns | 0.627 ns at ss on the global-route estimate (missed), 0.320 ns at tt, 0.214 ns at ff | r08 |
-| Outline | 3:2, 46% starting utilization | 2679.105 x 1786.070 um, 46.14% | r08 |
-| Routing layers | signals met1 to met4, grid met4 and met5 | global route without overflow; detailed route stopped | r08 |
-| Static IR drop | at most 3% per rail | VDD 1.42%, VSS 1.08% (SRAMs at 4 mW, estimate) | r05 |
-| RC fit | estimate within 5% of extraction, 200 worst paths | 3.32% worst on the paths it was fitted from; not yet scored on a run that used it | r05 |
-| Stage margins | no endpoint loses more than its stage's margin | held at every endpoint from floorplan to global route; detailed route not measured | r08 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in r05 (24 checks passed); no later whole run | r05 |
+| Size | about 35,000 cells, NSLOT 6 to 8 | 35,547 cells at NSLOT 6, 8 SRAMs | r10 |
+| Clock insertion delay | at most 3.5 ns | 3.541 ns at ss (missed), 2.037 ns at tt, 1.358 ns at ff, routed, on sign-off's SPEF | r10 |
+| Clock skew | at most 0.6 ns | 0.773 ns at ss (missed), 0.442 ns at tt, 0.288 ns at ff | r10 |
+| Clock slew | at most 150 ps at tt | 167.74 ps on 21 of 9,593 clock pins (missed) | r10 |
+| Slew and capacitance | 0.75 ns; Liberty capacitance | 1,180 pins over at ss (worst 1.854 ns), one SRAM pin at 41.76 fF against 27.56 fF (missed) | r10 |
+| Outline | 3:2, 46% starting utilization | 2679.105 x 1786.070 um, 46.14% | r08 (r10's stages) |
+| Routing | signals met1 to met4, grid met4 and met5; no opens | 0 router markers, 0 DRC; 3 nets open at the antenna split buffers (missed) | r10 |
+| Static IR drop | at most 3% per rail | VDD 1.741%, VSS 1.133% (SRAMs at 4 mW, estimate) | r10 |
+| Power | reported | 106.6 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) | r10 |
+| RC fit | estimate within 5% of extraction, 200 worst paths | RC_FIT | r10 |
+| Stage margins | no endpoint loses more than its stage's margin | held at every endpoint of both modes from floorplan to detailed route (route stage: 1.142 ns against 1.3 ns) | r10 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | r10 |
 
 The figures of the SRAM read paths rest on the kit's typical-only SRAM views and are estimates.
 
 ## Status
 
-Closed since r05, each by a change whose routed and signed-off result is still to come:
+Closed by r10's sign-off (each group passed):
 
-- The engines keep their own copy of `CHI2_CUT`, which removed r05's worst setup paths (an RTL change after
-  freeze, with its reason in its commit and in the specification). Placement setup slack rose from +0.246 to
-  +0.738 ns.
-- `scan_en` and the other wide inputs get placed buffer trees, every SRAM output a buffer beside its pin, and every
-  scan chain an end and an output buffer beside its `scan_out` pin.
-- Synthesis names the registers of widened memory arrays by element and then bit, and the `rtl` check passes on
-  such a netlist.
-- The clock tree is rooted at the sinks' mean, has a clkinv_16 trunk and a finer balancing pass, and names its nets
-  apart from its buffers.
-- The route and ECO stages rename nets that share an instance's name, which had cost r06's clock nets their
-  parasitics.
-- An ECO stage on the routed database, stage margins measured at every endpoint of both modes, and the RC check on
-  a run's own paths are in the flow.
+- Setup and hold in both modes at every corner. The engines keep their own copy of `CHI2_CUT`, which removed
+  r05's worst setup paths (an RTL change after freeze, with its reason in its commit and in the specification).
+- Antenna: the route stage's diode rounds and split left no violation.
+- The `rtl` check's register pairing: synthesis names the registers of widened memory arrays by element and bit.
+- `scan_en`, `test_mode`, the SRAM read-data pins and the `scan_out` ports, r05's electrical misses.
+- DRC, LVS apart from the three opens, IR drop, power, equivalence, bench, coverage and mutants.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The route stage's third antenna round splits nets with a buffer and lets other routed cells move when it
-  legalizes, and the router then stopped on DRT-0206 (r08). The ECO route has the same weakness and also reroutes
-  the clock trunk.
-- Clock skew at ss is 0.627 ns on the global-route estimate, and insertion 3.486 ns, 14 ps under its limit before
-  extraction, after three attempts on the tree.
+- Three nets open at the input of the antenna split buffers (`routing`, `lvs`, `parasitics`): the router routed
+  the rest of each net and left the new input pin unjoined, without a marker.
+- Slew on 1,180 pins at ss, on long nets of fanout buffers and wire repeaters that carry antenna diodes added after
+  the last design repair, and one SRAM read-data pin over its capacitance limit.
+- Clock slew at tt on 21 clock pins, and clock insertion and skew at ss after four attempts on the tree.
+- The ECO stage repaired the slew to 268 pins on its estimate, but its route left both clock trunk nets open, so
+  the block is finished from the route stage (`FINISH_FROM = 5_route`).
 - Setup repair keeps at most 1.3 ns, not the sum of the margins still to come.
-- r05's electrical, slack, antenna and rtl misses stay listed until a routed run of the fixes is signed off.
 
 Weaknesses seen and not yet fixed:
 
@@ -67,8 +68,10 @@ Weaknesses seen and not yet fixed:
   after synthesis, against the one-gate input rule. The interface document lists the exceptions.
 - The core ignores ring requests for 14 cycles after its reset. The stale-request rule therefore holds only for a
   ring clock period between 50 ns and 150 ns, both excluded, and the `settle` test runs at 51 ns and 149 ns.
-- The ECO trial moved resized cells up to 188 um when it legalized them.
-- The placement estimate with the fitted table reads long nets that detour around the SRAMs up to 24% low.
+- The ECO stage moved resized cells up to 140 um when it legalized them (r10).
+- The clock tree's branch delays move by up to 0.4 ns from one global route to the next (r09), so a balance on one
+  route does not hold.
+- r10 was resumed from r08's databases up to the tree stage rather than built in one pass from an empty folder.
 - `flow/scripts/pdn.tcl`, `flow/scan/scan_stitch.tcl` and `flow/scripts/place.tcl` still name CTM details (SRAM
   masters, the two clocks, `scan_en` and `test_mode`), which a next block must change there.
 
@@ -91,7 +94,7 @@ with a line `ci: N passed, N failed`.
 | `make synth` | technology set-up from the kit, then synthesis into `build/ctm/synth.v` |
 | `make place` | floorplan, scan swap, power grid, placement, scan stitching and fanout trees |
 | `make cts` | clock tree and post-tree repair |
-| `make grt route eco` | global route with repair, detailed route with antenna repair and extraction, the ECO stage |
+| `make grt route eco` | global route with repair, detailed route with antenna repair and extraction, the ECO stage (not part of `make signoff` while `FINISH_FROM = 5_route`) |
 | `make finish gds` | filler, the final database and netlist, and the GDS |
 | `make views` | hand-off views into `build/ctm/views`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode |
 | `make signoff` | everything to GDS, then the whole sign-off with `--record` and the project's own checks |
