@@ -97,3 +97,39 @@ stamp, so make began to rebuild the block from the floorplan at two threads: it 
 database. Those three databases, their reports and their stamps were copied back from r08's cache folder, from which
 r10's had come; ``4_grt.odb``, ``5_route.odb`` and the final files had not been touched. The
 views and the project's checks were then run by their commands, not through make.
+
+Project checks
+--------------
+
+Run by their commands on r10's build (the make targets would have rebuilt after the slip above):
+
+=================== ==========================================================================================
+Check               Result
+=================== ==========================================================================================
+clock report        ss: 3.541 ns insertion, 0.773 ns skew, both over (3.5 and 0.6 ns); tt 2.037 / 0.442 ns and
+                    ff 1.358 / 0.288 ns within; ``ring_clk`` 1.751 / 0.220 ns at ss. Latest branch at ss:
+                    ``clock_trunk_0 0.383, clock_trunk_1 0.696, clock_root_5 1.455, clock_large_2 2.282,
+                    clock_delay_7 2.587, clock_middle_8 2.984, clock_delay_125 3.331, clock_leaf_86 3.541``
+stage margins       pass at every endpoint of both modes: worst loss 4.318, 2.303, 2.012 and 1.142 ns from
+                    floorplan to detailed route, against 5.0, 2.4, 2.7 and 1.3 ns
+rc-check            fail: the fitted table with the global-route estimate against the route stage's extraction,
+                    on r10's 200 worst setup paths: worst 5.97%, 95th percentile 5.69%, mean -0.76%, 17 beyond 5%
+scan shift          pass: 8 of 8 chains flush on ``final.odb`` (1,574 shifts at 50 ns, 232 s)
+reset X simulation  pass (23 s)
+check-floorplan     pass: floorplan, pins, layers and scan chains hold
+=================== ==========================================================================================
+
+Its first run took ``6_eco_failed.odb``, the highest-numbered database in the folder, and was run again with
+``--odb``.
+
+The latest branch at ss is the one that read latest at r08's global route: two padding buffers that the tree
+stage added on the placement estimate make it late once routed. The RC table reads the routed paths 0.76% low on
+average and up to 5.97% low at worst; it was fitted on r05's paths and is not refitted here.
+
+Views
+-----
+
+``flow/scripts/views.tcl`` wrote the hand-off views from ``final.odb`` in ``build/ctm/views``, one corner a
+session: the GDS, the LEF with antenna areas on 335 signal pins and 160 VDD and 160 VSS ports, Liberty and SPEF at
+ss, tt and ff, both netlists and the SDC of each mode. Each session reports 274 drivers without parasitics in its
+SPEF; this was not looked into further.
