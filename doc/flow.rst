@@ -212,7 +212,9 @@ on the 200 worst setup paths of the run's own routed database. It times them wit
 the estimate the table was fitted on, and compares each path's data delay with the delay on the route stage's
 slow SPEF. It fails when a path is off by more than 5%, and also when the stamps of the placement, tree and
 global-route stages do not list the table with its present content, because only a run made with the table
-can judge it. Its score on r10, the first run that used the table to extraction, is in r10's record.
+can judge it. On r10, the first run that used the table to extraction, it read worst 5.97%, 5.69% at the 95th
+percentile and 0.76% low on average, with 17 of 200 paths beyond 5%: the check fails, and the table reads long
+routed paths slightly short. Refit it on your own first routed run.
 
 Stage margins
 ~~~~~~~~~~~~~

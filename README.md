@@ -34,7 +34,7 @@ commit e3026d8 and whose finishing and sign-off ran at b736f8f, unless another r
 | Routing | signals met1 to met4, grid met4 and met5; no opens | 0 router markers, 0 DRC; 3 nets open at the antenna split buffers (missed) | r10 |
 | Static IR drop | at most 3% per rail | VDD 1.741%, VSS 1.133% (SRAMs at 4 mW, estimate) | r10 |
 | Power | reported | 106.6 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) | r10 |
-| RC fit | estimate within 5% of extraction, 200 worst paths | RC_FIT | r10 |
+| RC fit | estimate within 5% of extraction, 200 worst paths | 5.97% worst, 5.69% at the 95th percentile, 17 of 200 paths beyond 5% on r10's own paths (missed; 3.32% on r05's paths it was fitted from) | r10 |
 | Stage margins | no endpoint loses more than its stage's margin | held at every endpoint of both modes from floorplan to detailed route (route stage: 1.142 ns against 1.3 ns) | r10 |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL | r10 |
 
