@@ -48,7 +48,7 @@ Closed by r10's sign-off (each group passed):
   r05's worst setup paths (an RTL change after freeze, with its reason in its commit and in the specification).
 - Antenna: the route stage's diode rounds and split left no violation.
 - The `rtl` check's register pairing: synthesis names the registers of widened memory arrays by element and bit.
-- `scan_en`, `test_mode`, the SRAM read-data pins and the `scan_out` ports, r05's electrical misses.
+- r05's electrical misses on `scan_en`, `test_mode` and the `scan_out` ports; all SRAM read-data pins but one.
 - DRC, LVS apart from the three opens, IR drop, power, equivalence, bench, coverage and mutants.
 
 Open, each in `signoff/pending` with its figure and cause:
