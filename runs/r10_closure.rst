@@ -133,3 +133,24 @@ Views
 session: the GDS, the LEF with antenna areas on 335 signal pins and 160 VDD and 160 VSS ports, Liberty and SPEF at
 ss, tt and ff, both netlists and the SDC of each mode. Each session reports 274 drivers without parasitics in its
 SPEF; this was not looked into further.
+
+Second sign-off and the release run
+-----------------------------------
+
+With the pending list brought to the first run's results (6879e32), ``signoff run signoff/ctm.toml -j 8 --record``
+on the same build printed::
+
+    SIGNOFF OPEN ctm (not signed off): 24 passed; open: routing, lvs, parasitics, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+Every miss is on the pending list, and slack, antenna and rtl pass. ``runs/signoff.csv`` holds its recorded figures.
+
+``signoff run signoff/ctm.toml --release -j 6``, started on the same build at the same time, printed::
+
+    SIGNOFF FAIL ctm (not signed off): 24 passed; failed: routing, lvs, parasitics, clocks, electrical, record;
+    not applicable: frozen, rebuilt, levels, faults
+
+The release bars allow nothing open. Its ``record`` group compared the figures with the ``runs/signoff.csv`` of the
+checkout, which still held r05's figures because the recording run had not yet written them (setup slack
+0.530 ns against -0.654 ns recorded, four figures not listed). The release run was not repeated after the
+record was committed.

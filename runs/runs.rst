@@ -38,4 +38,5 @@ next route took it to 3.720 ns insertion and 0.758 ns skew at ss; it was stopped
 closure run: the route stage routed with no marker and no antenna violation, the ECO stage stopped on its own check
 of the clock trunk, and the block was finished from the route stage. Its cell area counts the 26,598 decap cells;
 sign-off's ``cell_area_um2`` without fill and decap reads 585,912 um2. The whole sign-off gave SIGNOFF FAIL
-before the pending list was brought to it; see the record for the second run.
+before the pending list was brought to it and SIGNOFF OPEN after (open: routing, lvs, parasitics, clocks,
+electrical); the release run gave SIGNOFF FAIL.

@@ -13,8 +13,10 @@ stage from r08's cache, see `runs/r10_closure.rst`) routed the block to a GDS wi
 violation and no DRC violation, and met setup and hold at every corner on sign-off's extraction. Its whole sign-off
 ended SIGNOFF FAIL: three nets are open at the input of the buffers that the route stage's antenna split inserted,
 1,180 pins break the slew limit at ss, 21 clock pins the clock slew limit at tt, and the clock tree misses its
-insertion and skew targets. The pending list holds each with its figure and cause; the second sign-off run on that
-list is in the record. The release run is recorded there too. The figures below come from r10, whose stages ran at
+insertion and skew targets. With the pending list holding each of them with its figure and cause, the whole
+sign-off ends `SIGNOFF OPEN ctm (not signed off): 24 passed; open: routing, lvs, parasitics, clocks, electrical`.
+The release run (`--release`, which allows nothing open) ended `SIGNOFF FAIL` on the same groups and on `record`,
+since it ran before the recorded figures were committed. The figures below come from r10, whose stages ran at
 commit e3026d8 and whose finishing and sign-off ran at b736f8f, unless another run is named.
 
 ## Targets and results
@@ -36,7 +38,7 @@ commit e3026d8 and whose finishing and sign-off ran at b736f8f, unless another r
 | Power | reported | 106.6 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) | r10 |
 | RC fit | estimate within 5% of extraction, 200 worst paths | 5.97% worst, 5.69% at the 95th percentile, 17 of 200 paths beyond 5% on r10's own paths (missed; 3.32% on r05's paths it was fitted from) | r10 |
 | Stage margins | no endpoint loses more than its stage's margin | held at every endpoint of both modes from floorplan to detailed route (route stage: 1.142 ns against 1.3 ns) | r10 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | r10 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (24 passed; open: routing, lvs, parasitics, clocks, electrical); release run SIGNOFF FAIL | r10 |
 
 The figures of the SRAM read paths rest on the kit's typical-only SRAM views and are estimates.
 
