@@ -5,10 +5,11 @@ KLAYOUT ?= klayout
 INPUTS_grt = $(BUILD)/3_cts.odb $(COMMON) $(filter-out none,$(BLOCK_CLOCK_BALANCE)) flow/scripts/route.tcl
 INPUTS_route = $(BUILD)/4_grt.odb $(COMMON) flow/scripts/route.tcl
 INPUTS_eco = $(BUILD)/5_route.odb $(COMMON) $(BLOCK_ECO) flow/scripts/eco.tcl
-# The stage that finishing reads: the ECO stage, or with FINISH_FROM = 5_route the route stage. The ECO stage's
-# route left both clock trunk nets open at their drivers in run r10, which its own check caught, so the block
-# finishes from the route stage, whose extracted setup and hold slack were positive.
-FINISH_FROM ?= 5_route
+# The stage that finishing reads: the ECO stage, or with FINISH_FROM = 5_route the route stage. The ECO stage
+# keeps the route stage's wiring when its repair changes nothing. When it does route, its route left both clock
+# trunk nets open at their drivers in run r10, which its own check caught; the block can then be finished from
+# the route stage with FINISH_FROM = 5_route.
+FINISH_FROM ?= 6_eco
 export FINISH_FROM
 INPUTS_finish = $(BUILD)/$(FINISH_FROM).odb $(COMMON) flow/scripts/finish.tcl
 INPUTS_gds = $(BUILD)/final.def $(TECH_SETUP) scripts/stream_gds.py

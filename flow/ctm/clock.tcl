@@ -195,7 +195,7 @@ set branch_buffer sky130_fd_sc_hd__clkbuf_16
 set delay_buffer sky130_fd_sc_hd__clkbuf_8
 set levels {
   leaf        16 200
-  gated_leaf  12 350
+  gated_leaf  12 250
   middle      12 700
   large        4 900
   root         4 900

@@ -61,3 +61,9 @@ set ::settings(repair_margin_cap) 1.3
 
 # Routing
 set ::settings(route_adjustments) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# Margins of the global-route stage's last repair_design, in percent of the limits. On run r10 the pins over
+# 0.75 ns after extraction read a median 1.18 times, at the 95th percentile 1.49 times, their slew on the
+# global-route estimate, on nets that the route stage's diodes also load: a 35% margin repairs to 0.49 ns.
+set ::settings(grt_slew_margin) 35
+set ::settings(grt_cap_margin) 25

@@ -2,6 +2,7 @@
 
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
+source flow/lib/wiring.tcl
 
 set build [flow_env BUILD]
 set reports $build/reports
@@ -68,84 +69,6 @@ proc read_corner_spef {prefix} {
   }
 }
 
-# Give each net of an antenna report a buffer beside its driver for the sinks more than 40 um away. The long
-# wire then hangs on the buffer's output diffusion, which protects it wherever the router takes it.
-proc split_antenna_nets {report} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set nets {}
-  set stream [open $report]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^Net: (\S+)} $line -> name]} {
-      lappend nets $name
-    }
-  }
-  close $stream
-  if {![llength $nets]} {
-    flow_fail "$report names no net"
-  }
-
-  global_route -start_incremental
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      flow_fail "$report: no net $name"
-    }
-    set drivers [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]
-    if {[llength $drivers] != 1} {
-      flow_fail "$name has [llength $drivers] instance drivers"
-    }
-    # Clock nets keep their tree and get diodes only
-    if {[$net getSigType] eq "CLOCK" || [[[[lindex $drivers 0] getInst] getMaster] getName] in $::tech(clock_cells)} {
-      puts "antenna split: $name is a clock net, left to diodes"
-      continue
-    }
-    lassign [[lindex $drivers 0] getAvgXY] found x y
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq [lindex $::tech(diode) 0]} continue
-      lassign [$iterm getAvgXY] found sink_x sink_y
-      if {abs($sink_x - $x) + abs($sink_y - $y) > 40 * $dbu} {
-        lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-    if {![llength $far]} {
-      puts "antenna split: $name has no sink far from its driver, left to diodes"
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set index [incr ::antenna_splits]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net $name -load_pins $far \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name antenna_split_$index -net_name antenna_split_net_$index
-    puts "antenna split: $name, [llength $far] far sinks on antenna_split_$index"
-  }
-  # Legalize only the new buffers: a routed cell that moves keeps its old wires, and the router then stops on
-  # the open pins (DRT-0206). Every other placed cell is locked around the legalization.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_split_* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  puts "antenna split: [llength $locked] cells locked while the new buffers were legalized"
-  global_route -end_incremental
-}
-set ::antenna_splits 0
-
-proc count_antennas {file} {
-  set count [check_antennas -report_file $file]
-  puts "check antennas: $count nets violate the antenna rules, report in $file"
-  return $count
-}
-
 # A block may balance its clock tree again on the wires as routed, in a session of its own that saves the balanced
 # tree for the global-route step. Its odb edits leave the resizer's parasitics inconsistent for the rest of the
 # session: repair_design and repair_timing after it stopped with EST-0104, even after a route from scratch.
@@ -202,11 +125,15 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_corners "global route, after antenna repair:"
 
-  # Repair setup and hold, then legalize and reroute the changed nets. The setup margin is the detailed route's
-  # stage margin; the hold margin covers the 0.13 ns that extraction took from hold in r05.
+  # Repair slew and capacitance again on the final wires and diodes, with the block's margins for what the
+  # estimate reads low, then setup and hold; legalize and reroute the changed nets. The setup margin is the
+  # detailed route's stage margin; the hold margin covers the 0.13 ns that extraction took from hold in r05.
   set setup_margin [remaining_margin grt]
   set hold_margin 0.2
   global_route -start_incremental
+  repair_design -slew_margin $::settings(grt_slew_margin) -cap_margin $::settings(grt_cap_margin)
+  puts [format "route electrical: after repair_design, %d slew and %d capacitance violations on the estimate" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
   detailed_placement
   set overflow [route_globally -end_incremental -congestion_report_file $reports/4_grt_congestion_final.rpt -verbose]
@@ -214,6 +141,8 @@ if {$step eq "global"} {
   check_placement -verbose
   estimate_parasitics -global_routing
   report_corners "global route, final:"
+  puts [format "route electrical: global route, final: %d slew and %d capacitance violations on the estimate" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   count_antennas $reports/4_grt_antenna.rpt
 
   global_connect
@@ -245,14 +174,32 @@ if {$step eq "detail"} {
   # Repair what antennas the routed wires still break. A diode that the router joins through a higher layer
   # protects nothing, so after two rounds of diodes the remaining signal nets are split by a buffer.
   set antennas [count_antennas $reports/5_route_antenna.rpt]
+  set split_nets {}
   for {set round 1} {$antennas > 0 && $round <= 4} {incr round} {
     if {$round > 2} {
-      split_antenna_nets $reports/5_route_antenna.rpt
+      lappend split_nets {*}[split_antenna_nets $reports/5_route_antenna.rpt antenna_split]
     }
     repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
     detailed_route {*}$route_args
     set antennas [count_antennas $reports/5_route_antenna.rpt]
   }
+
+  # The router left each split buffer's input off its net, without a marker, in run r10: check every signal
+  # net's wiring, and route the split nets again if they are open
+  if {[llength $split_nets] && [join_open_nets $split_nets $route_args "after the antenna split"]} {
+    write_db $build/5_route_failed.odb
+    flow_fail "the nets of the antenna split stay open after routing them again"
+  }
+  if {[llength $split_nets]} {
+    set antennas [count_antennas $reports/5_route_antenna.rpt]
+  }
+  set start [clock seconds]
+  set open [open_nets [signal_net_names]]
+  if {[llength $open]} {
+    write_db $build/5_route_failed.odb
+    flow_fail "[llength $open] signal nets leave pins off their wiring, first [lindex $open 0]"
+  }
+  puts "check nets: every signal net joined to every pin ([expr {[clock seconds] - $start}] s)"
 
   # Keep a failed run's database for a look, but save no stage
   set markers [drt::detailed_route_num_drvs]

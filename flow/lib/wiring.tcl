@@ -1,0 +1,386 @@
+# Routing library: wiring checks and repairs shared by the route and ECO stages
+
+# Wire shapes of a net as {layer x0 y0 x1 y1 group}; a via gives one shape on each of its layers, in one group
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    return {}
+  }
+  set shapes {}
+  set group 0
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      incr group
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || $via eq ""} {
+          set via [$shape getVia]
+        }
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend shapes [list [$layer getName] {*}$box $group]
+        }
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] {*}$box $group]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc boxes_touch {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+# Return the net's pins that its wiring does not join to the first pin, or the word unrouted.
+# Shapes on one layer that touch are joined, and so are a via's two shapes; a pin is reached when a
+# shape on one of its layers touches its box.
+proc open_pins {net} {
+  set shapes [wire_shapes $net]
+  set terms {}
+  foreach iterm [$net getITerms] {
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+    set box [$iterm getBBox]
+    lappend terms [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [lsort -unique $layers] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend terms [list [$bterm getName] [list [[$box getTechLayer] getName]] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      }
+    }
+  }
+  if {[llength $terms] < 2} {
+    return {}
+  }
+  if {![llength $shapes]} {
+    return unrouted
+  }
+
+  # Label the connected pieces of the wiring
+  set count [llength $shapes]
+  set piece [lrepeat $count -1]
+  set pieces 0
+  for {set seed 0} {$seed < $count} {incr seed} {
+    if {[lindex $piece $seed] >= 0} continue
+    lset piece $seed $pieces
+    set queue [list $seed]
+    while {[llength $queue]} {
+      set index [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      lassign [lindex $shapes $index] layer x0 y0 x1 y1 group
+      for {set other 0} {$other < $count} {incr other} {
+        if {[lindex $piece $other] >= 0} continue
+        set candidate [lindex $shapes $other]
+        if {[lindex $candidate 5] == $group || ([lindex $candidate 0] eq $layer
+            && [boxes_touch [list $x0 $y0 $x1 $y1] [lrange $candidate 1 4]])} {
+          lset piece $other $pieces
+          lappend queue $other
+        }
+      }
+    }
+    incr pieces
+  }
+
+  # Find the pieces each pin reaches
+  set reached {}
+  foreach term $terms {
+    lassign $term name layers box
+    set hits {}
+    for {set index 0} {$index < $count} {incr index} {
+      set shape [lindex $shapes $index]
+      if {[lindex $shape 0] in $layers && [boxes_touch $box [lrange $shape 1 4]]} {
+        lappend hits [lindex $piece $index]
+      }
+    }
+    lappend reached [list $name [lsort -unique -integer $hits]]
+  }
+
+  # Join pieces through pins that reach several, then keep the pins outside the first pin's group
+  set parent {}
+  for {set index 0} {$index < $pieces} {incr index} {
+    lappend parent $index
+  }
+  foreach item $reached {
+    set hits [lindex $item 1]
+    if {[llength $hits] < 2} continue
+    set root [piece_root $parent [lindex $hits 0]]
+    foreach hit [lrange $hits 1 end] {
+      lset parent [piece_root $parent $hit] $root
+    }
+  }
+  set open {}
+  set first ""
+  foreach item $reached {
+    lassign $item name hits
+    if {![llength $hits]} {
+      lappend open $name
+      continue
+    }
+    set root [piece_root $parent [lindex $hits 0]]
+    if {$first eq ""} {
+      set first $root
+    } elseif {$root != $first} {
+      lappend open $name
+    }
+  }
+  return $open
+}
+
+proc piece_root {parent index} {
+  while {[lindex $parent $index] != $index} {
+    set index [lindex $parent $index]
+  }
+  return $index
+}
+
+proc clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend nets [list [$net getName] [$rule getName]]
+    }
+  }
+  return $nets
+}
+
+# Fail on any clock net that is unrouted or leaves a pin off its wiring
+proc check_clock_nets {label} {
+  set nets [clock_nets]
+  if {![llength $nets]} {
+    flow_fail "$label: the block holds no clock net"
+  }
+  set faults {}
+  foreach net $nets {
+    set open [open_pins $net]
+    if {[llength $open]} {
+      lappend faults "[$net getName]: [lrange $open 0 4][expr {[llength $open] > 5 ? " and [expr {[llength $open] - 5}] more" : ""}]"
+    }
+  }
+  if {[llength $faults]} {
+    flow_fail "$label: [llength $faults] clock nets open:\n[join [lrange $faults 0 19] \n]"
+  }
+  puts "check clock nets: $label, [llength $nets] clock nets each joined to every pin"
+}
+
+# Fail unless each trunk net still has its rule, and its wires on the clock layers its width. Pin access
+# stubs on the lower layers keep the default width.
+proc check_trunk {label expected} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set lowest [[$tech findLayer $::tech(min_clock_layer)] getRoutingLevel]
+  set highest [[$tech findLayer $::tech(max_clock_layer)] getRoutingLevel]
+  set faults {}
+  foreach item $expected {
+    lassign $item name rule_name
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend faults "$name is gone"
+      continue
+    }
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne $rule_name} {
+      lappend faults "$name lost rule $rule_name"
+      continue
+    }
+    set narrow 0
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer x0 y0 x1 y1 group
+      set tech_layer [$tech findLayer $layer]
+      if {[$tech_layer getRoutingLevel] < $lowest || [$tech_layer getRoutingLevel] > $highest} continue
+      set layer_rule [$rule getLayerRule $tech_layer]
+      if {$layer_rule eq "NULL" || $layer_rule eq ""} continue
+      set width [expr {min($x1 - $x0, $y1 - $y0)}]
+      if {max($x1 - $x0, $y1 - $y0) > 4 * $width && $width < [$layer_rule getWidth]} {
+        incr narrow
+      }
+    }
+    if {$narrow} {
+      lappend faults "$name has $narrow wires narrower than $rule_name"
+    }
+  }
+  if {[llength $faults]} {
+    flow_fail "$label: clock trunk:\n[join $faults \n]"
+  }
+  puts "check trunk: $label, [llength $expected] nets keep their rule and width"
+}
+
+# Give each net of an antenna report a buffer beside its driver for the sinks more than 40 um away. The long
+# wire then hangs on the buffer's output diffusion, which protects it wherever the router takes it.
+proc split_antenna_nets {report prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend nets $name
+    }
+  }
+  close $stream
+  if {![llength $nets]} {
+    flow_fail "$report names no net"
+  }
+
+  set touched {}
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      flow_fail "$report: no net $name"
+    }
+    set drivers [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]
+    if {[llength $drivers] != 1} {
+      flow_fail "$name has [llength $drivers] instance drivers"
+    }
+    # Clock nets keep their tree and get diodes only
+    if {[$net getSigType] eq "CLOCK" || [[[[lindex $drivers 0] getInst] getMaster] getName] in $::tech(clock_cells)} {
+      puts "antenna split: $name is a clock net, left to diodes"
+      continue
+    }
+    lassign [[lindex $drivers 0] getAvgXY] found x y
+    set far {}
+    set far_iterm ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq [lindex $::tech(diode) 0]} continue
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > 40 * $dbu} {
+        lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set far_iterm $iterm
+      }
+    }
+    if {![llength $far]} {
+      puts "antenna split: $name has no sink far from its driver, left to diodes"
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set index [incr ::antenna_split_count($prefix)]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net $name -load_pins $far \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    # insert_buffer appends a number to the names that it is given, so the new net is read from a far sink
+    set new_net [[$far_iterm getNet] getName]
+    puts "antenna split: $name, [llength $far] far sinks on a buffer named ${prefix}_$index and a number, net $new_net"
+    lappend touched $name $new_net
+  }
+  # Legalize only the new buffers: a routed cell that moves keeps its old wires, and the router then stops on
+  # the open pins (DRT-0206). Every other placed cell is locked around the legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${prefix}_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "antenna split: [llength $locked] cells locked while the new buffers were legalized"
+  global_route -end_incremental
+  return $touched
+}
+
+proc count_antennas {file} {
+  set count [check_antennas -report_file $file]
+  if {![string is integer -strict $count]} {
+    flow_fail "check_antennas returned '$count'"
+  }
+  puts "check antennas: $count nets violate the antenna rules, report in $file"
+  return $count
+}
+
+# Nets of a list whose wiring leaves a pin off, as {name pins}
+proc open_nets {names} {
+  set block [ord::get_db_block]
+  set result {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      flow_fail "open_nets: no net $name"
+    }
+    set pins [open_pins $net]
+    if {[llength $pins]} {
+      lappend result [list $name $pins]
+    }
+  }
+  return $result
+}
+
+# Route again each net of a list that its wiring leaves open: unroute it, mark it for the incremental global
+# route by joining one of its sinks again, and run the detailed router, which routes only unrouted nets and
+# repairs markers. Return the number of nets still open after the second try.
+proc join_open_nets {names route_args label} {
+  set block [ord::get_db_block]
+  for {set try 1} {1} {incr try} {
+    set open [open_nets $names]
+    foreach item [lrange $open 0 9] {
+      lassign $item name pins
+      puts "check nets: $label, $name leaves [llength $pins] pins off its wiring: [lrange $pins 0 3]"
+    }
+    if {![llength $open]} {
+      puts "check nets: $label, [llength $names] nets each joined to every pin"
+      return 0
+    }
+    if {$try > 2} {
+      return [llength $open]
+    }
+    global_route -start_incremental
+    foreach item $open {
+      set net [$block findNet [lindex $item 0]]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $net
+          break
+        }
+      }
+    }
+    global_route -end_incremental
+    puts "check nets: $label, [llength $open] open nets unrouted and routed again"
+    detailed_route {*}$route_args
+  }
+}
+
+# Every signal net with two or more pins, by name
+proc signal_net_names {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
