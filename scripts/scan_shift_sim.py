@@ -145,7 +145,12 @@ def run(command, timeout, log_path, env=None):
 
 
 def latest_database(build):
-    stages = sorted(build.glob("[2-9]_*.odb"), key=lambda path: (int(path.name[0]), path.stat().st_mtime))
+    # The finished database when there is one, else the latest stage saved; a failed stage's database for a
+    # look (*_failed.odb) and the clock balance's intermediate database are never taken
+    if (build / "final.odb").is_file():
+        return build / "final.odb"
+    stages = sorted((path for path in build.glob("[2-9]_*.odb") if re.fullmatch(r"\d_[a-z]+\.odb", path.name)),
+                    key=lambda path: (int(path.name[0]), path.stat().st_mtime))
     if not stages:
         raise CheckError(f"no placed database in {build}; give --odb")
     return stages[-1]
@@ -241,7 +246,7 @@ def compare(output, lengths, patterns):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--odb", type=Path, help="stitched database (default: latest stage from 2_place on)")
+    parser.add_argument("--odb", type=Path, help="stitched database (default: final.odb, else the latest stage saved from 2_place on)")
     parser.add_argument("--build", default="build/ctm", type=Path)
     parser.add_argument("--chains", type=Path, help="chain report (default: reports/scan_chains.txt beside the database)")
     parser.add_argument("--work", default="build/dft/scan_shift", type=Path)
