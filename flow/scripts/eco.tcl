@@ -333,6 +333,20 @@ if {$step eq "repair"} {
       detailed_route {*}$route_args
       set antennas [count_antennas $reports/6_eco_antenna.rpt]
     }
+    # A detailed route in a session that did not route the block first left nets open without a marker: both
+    # clock trunk nets, which no repair had touched, in r10's ECO stage, and one trunk net in a trial on r10's
+    # routing that routed only three nets again. Check every signal net, clock nets included, and route the
+    # open ones again in this session, as the route stage does.
+    set open [open_nets [signal_net_names]]
+    if {[llength $open]} {
+      if {[join_open_nets [lmap item $open {lindex $item 0}] $route_args "after ECO route"]} {
+        write_db $build/6_eco_failed.odb
+        flow_fail "nets stay open after the ECO route and a second route of the open nets"
+      }
+      set antennas [count_antennas $reports/6_eco_antenna.rpt]
+    } else {
+      puts "check nets: after ECO route, every signal net joined to every pin"
+    }
     set markers [count_markers $reports/6_eco_drc.rpt]
   }
   puts "check routing: $markers router DRC markers, report in $reports/6_eco_drc.rpt"
