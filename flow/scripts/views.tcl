@@ -109,6 +109,54 @@ if {[llength $driven]} {
 }
 puts "views: no driving cell on the clock ports [lsort -unique $clock_ports]"
 
+# Classify the drivers that report_parasitic_annotation lists: nets with no load, tie cells, the rest
+proc classify_unannotated {report} {
+  set block [ord::get_db_block]
+  set section ""
+  set counts [dict create no_load 0 tie 0 other 0 partial 0]
+  set others {}
+  foreach line [split $report \n] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} { set section full; continue }
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} { set section partial; continue }
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^ (\S.*)$} $line -> name]} {
+      # load pins of a partially annotated driver are indented by two
+      continue
+    }
+    if {$section eq "partial"} {
+      dict incr counts partial
+      lappend others "partial $name"
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set port [get_ports -quiet $name]
+      if {$port eq ""} { flow_fail "views: unannotated driver $name is neither a pin nor a port" }
+      set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+      if {$bterm eq "NULL"} { flow_fail "views: no port [get_full_name $port] in the database" }
+      set net [$bterm getNet]
+    } else {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+    }
+    if {$net eq "NULL"} {
+      dict incr counts no_load
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins < 2} {
+      dict incr counts no_load
+    } elseif {$pin ne "" && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] eq $::tech(tie_cell)} {
+      dict incr counts tie
+      lappend others "tie $name [$net getName] pins $pins wire [expr {[$net getWire] ne "NULL"}]"
+    } else {
+      dict incr counts other
+      lappend others "other $name [$net getName] pins $pins"
+    }
+  }
+  return [list $counts $others]
+}
+
 # Extract with the kit's rules for this corner
 set rules [flow_env PDK_ROOT]/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {slow max typical nom fast min} $corner].calibre
 if {![file readable $rules]} {
@@ -121,12 +169,19 @@ write_spef $spef
 check_written $spef
 read_spef $spef
 
-# Report how many drivers the extraction left without parasitics
-tee -variable annotation report_parasitic_annotation
+# Report how many drivers the extraction left without parasitics. A driver whose net has no load needs none;
+# a driver with loads and no parasitics, or with some loads unreached (an open net), fails the views.
+tee -variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   flow_fail "views: cannot read the parasitic annotation report:\n$annotation"
 }
-puts "views: $unannotated drivers without parasitics at the $corner corner"
+lassign [classify_unannotated $annotation] counts others
+puts "views: $unannotated drivers without parasitics at the $corner corner, [dict get $counts no_load] of them with\
+  no load; [dict get $counts tie] tie cells and [dict get $counts other] other drivers with loads, [dict get $counts partial]\
+  drivers partly annotated"
+if {[dict get $counts tie] + [dict get $counts other] + [dict get $counts partial]} {
+  flow_fail "views: drivers with loads lack parasitics at the $corner corner:\n[join [lrange $others 0 19] \n]"
+}
 
 # Write the timing view and check its corner
 set liberty $views/${design}_$corner.lib
