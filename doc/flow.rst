@@ -7,10 +7,11 @@ OpenROAD session a stage, driven by make. This guide is for you if you start the
 tells you which parts you can take as they are, which files you write for your block, and what went wrong on the
 CTM and how it was fixed.
 
-Figures carry the run that produced them in parentheses (runs r01 to r10, each with its own run record). The
-closure run r10 is the routed run of the present flow: it reached a GDS with no router marker, antenna or DRC
-violation, met setup and hold on sign-off's extraction, and ended SIGNOFF FAIL on three open nets, slew and the
-clock tree.
+Figures carry the run that produced them in parentheses (runs r01 to r11, each with its own run record). The
+closure run r11 is the routed run of the present flow, built in one pass from a fresh clone: it reached a GDS with
+no open net, router marker, antenna or DRC violation, met setup and hold on sign-off's extraction, and ended
+SIGNOFF OPEN with 55 pins over the slew limit at ss as the one open group. The ECO stage's repair margins
+(1e77965) came after it.
 
 Running the flow
 ----------------
@@ -30,12 +31,13 @@ Target                   What it does
 ``cts``                  clock tree and timing repair against the built tree
 ``grt``                  global route, design, antenna and timing repair; before it, in a session of its own
                          (``grt_balance``), the block's clock balance on the global-route estimate
-``route``                decap, detailed route, antenna repair, renaming of nets that share an instance's
-                         name, extraction at the slow and fast corners
+``route``                decap, detailed route, antenna repair, a check of every signal net's wiring,
+                         renaming of nets that share an instance's name, extraction at the slow and fast
+                         corners
 ``eco``                  setup, hold and electrical repair on the extracted routing, incremental route of
-                         the changed nets, antenna repair, clock-net checks, extraction again
-``finish`` ``gds``       filler, DEF, netlist and database from ``$(FINISH_FROM).odb`` (``5_route`` by default,
-                         since the ECO route left the clock trunk open in r10), then the GDS streamed by KLayout
+                         the changed nets, antenna repair, clock-net and signal-net checks, extraction again
+``finish`` ``gds``       filler, DEF, netlist and database from ``$(FINISH_FROM).odb`` (``6_eco`` by default,
+                         ``5_route`` to finish without the ECO stage), then the GDS streamed by KLayout
 ``views``                hand-off views, one corner a session
 ``clock-report-tree``    insertion delay and skew of each clock on the placement estimate of the built tree
 ``clock-report``         insertion delay and skew of the final database on sign-off's SPEF, one corner a session
@@ -51,6 +53,29 @@ Target                   What it does
 ``THREADS`` sets the thread count of every stage (8 by default). Pass the same value on every run you compare,
 because results can differ from one thread count to another.
 
+Global and detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route stage routes, repairs slew and capacitance, adds antenna diodes and routes again from scratch,
+because timing repair right after antenna repair stops with EST-0104. On the final wires and diodes it repairs
+slew and capacitance again, then setup and hold. That last ``repair_design`` keeps the block's margins
+``grt_slew_margin`` and ``grt_cap_margin`` (35% and 25% on the CTM, in ``flow/ctm/setup.tcl``), because the
+global-route estimate reads slew low: on r10, 533 pins broke the slew limit at ss on the estimate and 1,180 once
+extracted, and over the 1,117 pins of both lists the extracted slew was 1.18 times the estimate at the median,
+1.49 times at the 95th percentile and 1.76 at most. r10 repaired before its diodes and read 1,180 pins over the
+limit at sign-off, most of them on nets carrying 4 to 12 diodes. The stage prints the slew and capacitance
+violations on its estimate after each repair (``route electrical:`` lines). On r11 the repair left 4 slew pins on
+the estimate, and the route stage's extraction read 81 pins over the limit at ss where r10's read 1,180.
+
+The route stage places decap, routes in detail and repairs antennas in up to four rounds; from the third round a
+net still in violation is split by a buffer beside its driver. The split buffers' nets are then checked and, if
+open, routed again in the same session. Last, the stage checks the wiring of every signal net and fails, leaving
+``5_route_failed.odb``, if one is open. On r10's routing this check read 48,802 nets in 76 s and found the three
+nets that sign-off had found open. On r11 the fourth antenna round split ``net12348`` a second time, the router
+left the new buffer's input unjoined again, and the stage routed the net again in the same session: it joined,
+its antenna violation went with it, and the check of every net passed in 52 s. Sign-off's routing, LVS and
+parasitics groups passed on r11.
+
 ECO stage
 ~~~~~~~~~
 
@@ -65,9 +90,12 @@ route's marker report.
 
 The clock nets and their drivers are held out of the repair, and the stage stops if the repair changed a trunk
 net. Before and after the route it checks that every clock net joins all its pins and that each trunk net keeps
-its ``clock_trunk`` rule at double width on met3 and met4. It fails on an open, a lost rule, a router marker, an
-antenna violation or a line of the router's report that it cannot read, and a failed run leaves
-``6_eco_failed.odb`` for inspection.
+its ``clock_trunk`` rule at double width on met3 and met4. After the route and its antenna rounds it checks the
+wiring of every signal net, clock nets included: a net is open when its pins and wire shapes fall into more than
+one connected piece (``open_nets`` in ``flow/lib/wiring.tcl``). Open nets lose their wiring and are routed again
+in the same session, inside ``global_route -start_incremental`` and ``-end_incremental``, at most twice
+(``join_open_nets``). The stage fails on a net still open, a lost rule, a router marker, an antenna violation or
+a line of the router's report that it cannot read, and a failed run leaves ``6_eco_failed.odb`` for inspection.
 
 Like the route stage, the ECO stage renames every net that shares an instance's name before it extracts. SPEF
 writes the inner nodes of such a net as ``NET:N``, which the reader takes for pin ``N`` of the instance
@@ -88,13 +116,30 @@ after the ECO route             not reached                not reached          
 r10 routing, before the ECO     +0.530 ns                  +0.091 ns                  extracted parasitics
 r10 routing, after the repair   +0.626 ns                  +0.070 ns                  estimate on repaired nets
 after the ECO route             not timed                  not timed                  both trunk nets open (r10)
+r11 routing, before the ECO     +0.877 ns                  +0.133 ns                  extracted parasitics
+after the ECO route             +0.876 ns                  +0.131 ns                  extracted parasitics (r11)
 =============================== ========================== ========================== ============================
 
 On r10 the stage repaired 1,180 slew pins to 268 on its estimate with 8 new and 158 resized or moved cells, and
 routed the 462 unrouted nets to no marker and, after one diode round, no antenna violation. Its check then found
 both trunk nets open at their drivers: the incremental route had rerouted them although no repair touched them.
-``make signoff`` therefore finishes from the route stage (``FINISH_FROM = 5_route``) until the ECO route holds the
-trunk, for example by making it special wiring during the ECO session as ``signoff help closing`` describes.
+r10 was therefore finished from the route stage (``FINISH_FROM = 5_route``).
+
+On r11 the stage repaired 81 slew pins to 55 with one new buffer and two resized or moved cells, and routed five
+nets. Its route again left ``clock_trunk_1_net`` open at its driver, which no repair had touched; the check found
+it, routed it again in the same session and the net joined, with its rule and width. Sign-off then counted the
+same 55 pins at ss: the two clock nets that the stage holds out of repair, and five signal nets with antenna
+diodes that its ``repair_design`` read within the limit on its own wire estimate. From 1e77965 on, that repair
+keeps the global route's margins (``::eco(slew_margin)`` and ``::eco(cap_margin)``, 35% and 25%).
+
+A trial on r10's databases (recorded with run r11) showed that such opens close when routed again in the session
+that left them. The full check found 3 of 48,802 signal nets open on r10's ``5_route.odb`` in 76 s, the same
+three that sign-off found. Routed again in a new session, the three joined with no marker and no antenna
+violation, but ``clock_trunk_1_net``, which the trial had not touched, was left open at 7 pins without a marker.
+Unrouted and routed again in that same session, it joined as well: 0 of 48,802 nets open, no marker, no antenna
+violation, the trunk rule and width kept. The ECO stage therefore checks every net after its route and routes
+the open ones again before it saves, and ``make signoff`` finishes from the ECO stage again
+(``FINISH_FROM = 6_eco``).
 
 The ECO route on r06's routing reached no router marker, but the stage did not complete in that trial.
 
@@ -214,7 +259,9 @@ slow SPEF. It fails when a path is off by more than 5%, and also when the stamps
 global-route stages do not list the table with its present content, because only a run made with the table
 can judge it. On r10, the first run that used the table to extraction, it read worst 5.97%, 5.69% at the 95th
 percentile and 0.76% low on average, with 17 of 200 paths beyond 5%: the check fails, and the table reads long
-routed paths slightly short. Refit it on your own first routed run.
+routed paths slightly short. On r11 it read worst 8.52%, 4.25% at the 95th percentile and 0.30% low on average,
+with 2 of 200 paths beyond 5%, the worst a path to the output ``trk_ready`` (3.996 ns estimated, 4.368 ns
+extracted). Refit it on your own first routed run.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -258,7 +305,12 @@ eco            ``repair_timing``                  0.05 ns on extracted parasitic
 than its margin, when fewer than 95% of a stage's endpoints are found in the next one, or when a report cannot
 be read. With ``--relevant`` it judges only the endpoints that end a pair below the margins still to come. The
 margins held at every endpoint of both modes in r10 (whose stages to the tree are r08's), which did not set them,
-from floorplan to detailed route: worst 4.318, 2.303, 2.012 and 1.142 ns against 5.0, 2.4, 2.7 and 1.3 ns.
+from floorplan to detailed route: worst 4.318, 2.303, 2.012 and 1.142 ns against 5.0, 2.4, 2.7 and 1.3 ns. In
+r11, also a run that did not set them, one endpoint broke the tree's margin: the capture register
+``u_cluster_buffer.buf_rd_words[49]`` lost 2.805 ns against 2.7 ns from the tree to the global route, because the
+global route's repairs put five wire repeaters between an SRAM read-data pin and the buffer before the register,
+and the pin's load rose from 0.00 to 0.15 pF (0.38 to 1.28 ns at ss). The other pairs held at 4.318, 2.313 and
+1.210 ns. The check fails on r11.
 
 Clock insertion before the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,8 +376,15 @@ root           up to 4 large buffers or clock gates         900 um
 large          up to 4 middle buffers                       900 um
 middle         up to 12 leaves                              700 um
 leaf           up to 16 registers or SRAM clock pins        200 um
-gated leaf     up to 12 registers below a clock gate        350 um
+gated leaf     up to 12 registers below a clock gate        250 um
 ============== ============================================ ==========
+
+The gated leaves spanned 350 um up to r10, where 21 register clock pins read 150 to 168 ps of slew at tt on
+sign-off's extraction against a limit of 150 ps. At 250 um the tree stage builds 340 gated leaves instead of 211
+on the same placement, and its latest sink moves from 3.199 to 3.220 ns at ss on the placement estimate (trial
+recorded with run r11). The placement estimate reads no register clock pin near the limit in either tree, so only
+a routed run judges the change. On r11 the worst register clock pin read 117.8 ps at tt on sign-off's extraction,
+and the clocks group passed.
 
 Each clock gate is moved to the centre of its registers, sized to ``sdlclkp_4`` and given one ``clkbuf_16``
 beside it that drives its own leaves. The gates hang on the root buffers, so gated and ungated registers both sit
@@ -364,6 +423,9 @@ limit                          3.5 ns                   0.6 ns                  
 new tree, global route (r08)   3.486 ns                 0.627 ns                 global-route estimate
 r08 tree balanced again        3.409 ns                 0.286 ns                 global-route estimate
 same balance, routed again     3.720 ns                 0.758 ns                 global-route estimate (r09)
+routed tree (r10)              3.541 ns                 0.773 ns                 sign-off's SPEF
+routed tree, gated leaves      3.499 ns                 0.655 ns                 sign-off's SPEF (r11)
+of 250 um
 ============================== ======================== ======================== ====================
 
 ``make clock-report`` measures the final database on sign-off's SPEF, one corner a session, and prints the
@@ -453,14 +515,26 @@ Traps met on the CTM
      - every placed cell but the new split buffers locked around that legalization, in the route and ECO stages; DRT-0206 is gone (r10)
      - r07, r08, r10
    * - With the other cells locked, the router joined each split buffer's output and left its input unjoined, without a marker: three nets open in r10's GDS, found only by sign-off's routing, LVS and parasitics checks
-     - none yet; a split before the first detailed route, at the global-route stage, or a diode-only last round would avoid routing new pins in the routed session
-     - r10
+     - the route stage checks every signal net's wiring and routes open split nets again in the same session; in r11 one such net joined so, and sign-off's routing, LVS and parasitics passed
+     - r10, r11
    * - Antenna diodes added after the global route's last ``repair_design`` left 1,180 pins over the slew limit at ss on the long nets of fanout buffers and wire repeaters
-     - none yet; ``repair_design`` after each antenna repair, before the route from scratch
-     - r10
+     - the global route's last ``repair_design`` runs after its diodes, with 35% slew and 25% capacitance margins for the estimate's low reading: 81 pins at the route stage and 55 at sign-off in r11, on nets with the route stage's diodes and on two clock nets
+     - r10, r11
    * - The ECO stage's incremental route rerouted both clock trunk nets, untouched by the repair, and left them open at their drivers
-     - the stage's own check stops it, and the block finishes from the route stage
-     - r10
+     - the stage checks every net after its route and routes the open ones again in the same session; in r11 the trunk net joined so, with its rule
+     - r10, r11
+   * - The ECO stage's ``repair_design`` times every net on its own wire estimate, and left five diode-laden nets that its extraction read at up to 0.86 ns
+     - the global route's margins in the ECO repair (1e77965); not yet run in a whole flow
+     - r11
+   * - ``insert_buffer`` appends a number to the buffer and net names that it is given (``antenna_split_220796``)
+     - the antenna split reads the new net back from a far sink instead of by name
+     - r11
+   * - The placement estimate reads no register clock pin near the 150 ps limit at tt, where the routed tree of r10 had 21 over
+     - judge clock slew on a routed run; the gated leaves span at most 250 um
+     - r10, r11
+   * - Views: extraction leaves some drivers without parasitics, which a timing view hides
+     - ``views.tcl`` classifies them and fails on a driver with loads: on r10 it found the three open nets partly annotated; on r11, 274 drivers without parasitics at each corner, none with a load
+     - r10, r11
    * - The tree stage balanced on the placement estimate, and at global route its padded branches were the latest: 0.627 ns of skew at ss
      - none yet. A balance on one global route (0.321 ns) did not survive the next route from scratch (0.758 ns); it stays in the flow, off
      - r08, r09

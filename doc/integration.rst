@@ -8,9 +8,9 @@ Calorimeter-track matcher interface describes. This guide gives what you need to
 the block in the chip.
 
 Figures carry the run that produced them in parentheses. The clock, drop and power figures come from the closure
-run r10, the routed block as finished; the pin and timing-view figures from r05 where so marked. r10 did not sign
-off (three open nets, slew and clock misses; see the README), and its views were written from its final database
-with ``flow/scripts/views.tcl``.
+run r11, the routed block as finished; the pin and timing-view figures from r05 where so marked. r11 did not sign
+off (55 pins over the slew limit at ss, and the clock skew at ss over the block's own limit; see the README), and
+its views were written from its final database with ``flow/scripts/views.tcl``.
 
 Views
 -----
@@ -108,18 +108,20 @@ fast      1.476, 0.263 ns  1.365 ns     1.22 to 1.45 ns  0.589 ns      0.27 to 0
 All figures in this table are from r05: the clock report and sign-off on the routed database, and the Liberty
 views written from it (rising edge, minimum and maximum tree path).
 
-The routed tree of r10, by ``scripts/clock_report.tcl`` on sign-off's parasitics (rising edge):
+The routed tree of r11, by ``scripts/clock_report.tcl`` on sign-off's parasitics (rising edge):
 
 ========= ======================== ======================== ======================
 Corner    clk insertion            clk skew                 ring_clk insertion
 ========= ======================== ======================== ======================
-slow      3.541 ns                 0.773 ns                 1.751 ns
-typical   2.037 ns                 0.442 ns                 0.967 ns
-fast      1.358 ns                 0.288 ns                 0.618 ns
+slow      3.499 ns                 0.655 ns                 1.756 ns
+typical   2.001 ns                 0.365 ns                 0.969 ns
+fast      1.328 ns                 0.233 ns                 0.619 ns
 ========= ======================== ======================== ======================
 
-At ss the routed tree misses the block's own limits of 3.5 ns insertion and 0.6 ns skew (r05 and r10). Sign-off's
-port skew, the spread of the port registers' arrivals about their mean, is 0.243 ns at ss for ``clk`` (r10).
+At ss the routed tree meets the block's own insertion limit of 3.5 ns and misses its skew limit of 0.6 ns (r11).
+Sign-off's mean clock arrival at the registers, which the port budgets count from, is 3.109 ns at ss, 1.785 ns
+at tt and 1.188 ns at ff for ``clk``, and its port skew, the spread of the port registers' arrivals about their
+mean, 0.243 ns at ss (r11).
 
 Port budgets
 ------------
@@ -203,12 +205,12 @@ and met5 between them is free. Bring your grid in on met5, either along the same
 onto the ends of the straps and the ring from outside. The met4 supply pins lie under the met4 obstruction and
 are reached only through the block's own met5.
 
-Sign-off fed each rail only at its two met5 ring sides and found a static drop of 1.741% (31.3 mV) on VDD and
-1.133% (20.4 mV) on VSS, both at ``clock_root_1`` in the block's centre (r10). The limit is 3% of 1.80 V, so your
-grid may drop at most 1.259% (22.7 mV) on VDD and 1.867% (33.6 mV) on VSS up to those ring sides.
+Sign-off fed each rail only at its two met5 ring sides and found a static drop of 1.698% (30.6 mV) on VDD and
+1.131% (20.4 mV) on VSS, both at ``clock_root_1`` in the block's centre (r11). The limit is 3% of 1.80 V, so your
+grid may drop at most 1.302% (23.4 mV) on VDD and 1.869% (33.6 mV) on VSS up to those ring sides.
 
-The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 106.6 mW (r10), of which sign-off counts
-57.9 mW in the eight SRAMs, 20.9 mW in the clock network and 0.08 mW leakage.
+The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 106.7 mW (r11), of which sign-off counts
+57.9 mW in the eight SRAMs, 20.8 mW in the clock network and 0.08 mW leakage.
 
 Estimates
 ---------

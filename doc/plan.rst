@@ -443,10 +443,10 @@ from a report, a review or a failing test, written in its commit. One such chang
 The first routed run (r05) and its whole sign-off run ended SIGNOFF FAIL on setup and hold, electrical misses,
 two antenna nets, a clock tree over its insertion and skew limits once routed, and the register pairing of the RTL
 comparison. The engines' copies of the cut, the placed fanout trees, the synthesis naming, the rebuilt clock tree,
-the ECO stage and the stage margins answer those. The closure run r10 routed the block with no router marker, no
-antenna violation and no DRC violation, and sign-off passed setup (+0.530 ns at ss), hold (+0.091 ns at ff),
-antenna, the RTL comparison, IR drop and DRC. It ended SIGNOFF FAIL on three nets that the route stage's antenna
-split left open, slew on 1,180 pins at ss on nets that carry antenna diodes, clock slew at tt on 21 clock pins, and
-pending rows that no longer named a miss. The routed tree reads 3.541 ns insertion and 0.773 ns skew at ss on
-sign-off's parasitics, over both limits after four attempts (section Clock insertion budget). The README keeps the
+the ECO stage and the stage margins answer those. The closure run r11, built in one pass from a fresh clone,
+routed the block with no open net, router marker, antenna or DRC violation, and sign-off passed setup (+0.876 ns
+at ss), hold (+0.131 ns at ff), routing, LVS, parasitics, clocks, antenna, the RTL comparison, IR drop and DRC. It
+ended SIGNOFF OPEN with one open group: slew on 55 pins at ss, on two clock nets that the ECO stage holds out of
+repair and five signal nets with antenna diodes. The routed tree reads 3.499 ns insertion, within 3.5 ns, and
+0.655 ns skew at ss, over 0.6 ns after four attempts (section Clock insertion budget). The README keeps the
 targets against the measured figures, and ``signoff/pending`` the open items.

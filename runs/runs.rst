@@ -18,6 +18,7 @@ r07   trials on r06 databases      clock tree   .        .      .      .        
 r08   closure run, fresh clone     global route +1.094   0      +0.165 0        .     630,242     r08_closure
 r09   clock balance at global rt.  global route +1.145   0      +0.154 0        .     635,932     r09_closure
 r10   closure run, whole sign-off  GDS          +0.530   0      +0.091 0        0     917,360     r10_closure
+r11   fresh clone, whole sign-off  GDS          +0.876   0      +0.131 0        0     939,201     r11_closure
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -40,3 +41,10 @@ of the clock trunk, and the block was finished from the route stage. Its cell ar
 sign-off's ``cell_area_um2`` without fill and decap reads 585,912 um2. The whole sign-off gave SIGNOFF FAIL
 before the pending list was brought to it and SIGNOFF OPEN after (open: routing, lvs, parasitics, clocks,
 electrical); the release run gave SIGNOFF FAIL.
+
+r11 is the closure run from a fresh clone with an empty ``build/``, one ``make signoff`` from synthesis to the
+project checks. The route stage's check routed the antenna split's open net again, the ECO stage's check routed
+its open clock trunk net again, and the block was finished from the ECO stage. The whole sign-off gave SIGNOFF
+OPEN (28 passed; open: electrical, 55 slew pins at ss); routing, LVS, parasitics and clocks passed. The project
+checks failed on the clock skew at ss (0.655 ns), one endpoint over its stage margin and the RC table's score.
+The release run on its result is recorded in ``r11_closure``.
