@@ -125,6 +125,29 @@ check-floorplan     pass: floorplan, pins, layers and scan chains hold
 =================== ==========================================================================================
 
 Each SRAM read port's clock pin arrives within -0.180 to +0.334 ns of the registers that capture its read data at ss, -0.099 to +0.192 ns at tt and -0.058 to +0.123 ns at ff (positive: the registers clock later).
+Views
+-----
+
+``make views THREADS=8`` wrote the hand-off views from ``final.odb`` into ``build/ctm/views``, one corner a
+session: the GDS, the LEF with antenna areas on 335 signal pins and 160 VDD and 160 VSS ports, Liberty and SPEF at
+ss, tt and ff, both netlists and the SDC of each mode, with no driving cell on the clock ports. At each corner 274
+drivers have no parasitics in the SPEF, every one without a load; no driver with loads and none partly annotated
+(the check that fails on them had found r10's three open nets partly annotated). The port ``trk_data[0]`` reaches
+no cell and carries no antenna area.
+
+Release run
+-----------
+
+With the recorded figures committed (87f7096) and the pending row restated by net (0c0f956), ``signoff run
+signoff/ctm.toml --release -j 8 --out build/signoff/release`` on the same build printed::
+
+    SIGNOFF FAIL ctm (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels,
+    faults
+
+The release allows nothing open, so the one open group fails; ``record`` passed all 17 figures against the
+committed ``runs/signoff.csv``, and DRC took 2,285 s. The block is therefore not released as signed off; the
+views above are its hand-off.
+
 Trials before the run
 ---------------------
 
@@ -158,13 +181,3 @@ The routed clock path at ss on r10 (sign-off's slow SPEF): the ``clkbuf_16`` roo
 0.561 ns, a large stage 198 fF in 0.588 ns, a middle stage 132 fF in 0.479 ns and a leaf 53 fF in 0.291 ns; a
 ``clkbuf_2`` padding stage costs 0.295 ns. ``clock_trunk_1`` drives 18 loads and 369 fF, and the root buffers'
 inputs see 0.444 ns of slew.
-
-Views
------
-
-``make views THREADS=8`` wrote the hand-off views from ``final.odb`` into ``build/ctm/views``, one corner a
-session: the GDS, the LEF with antenna areas on 335 signal pins and 160 VDD and 160 VSS ports, Liberty and SPEF at
-ss, tt and ff, both netlists and the SDC of each mode, with no driving cell on the clock ports. At each corner 274
-drivers have no parasitics in the SPEF, every one without a load; no driver with loads and none partly annotated
-(the check that fails on them had found r10's three open nets partly annotated). The port ``trk_data[0]`` reaches
-no cell and carries no antenna area.
