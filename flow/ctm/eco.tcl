@@ -6,13 +6,6 @@ set ::eco(setup_margin) 0.05
 set ::eco(hold_margin) 0.05
 set ::eco(max_buffer_percent) 2
 
-# Margins of the slew and capacitance repair, in percent of the limits. The repair times every net on its own wire
-# estimate: in run r11 it read within the limit five nets with antenna diodes that the ECO stage's extraction had
-# at 0.76 to 0.86 ns at ss, and left them. The global route's margins serve, since they answer the same ratio of
-# extracted to estimated slew (flow/ctm/setup.tcl).
-set ::eco(slew_margin) 35
-set ::eco(cap_margin) 25
-
 # Rounds of antenna repair after the ECO route; from the third on, the remaining nets are split first
 set ::eco(antenna_rounds) 4
 

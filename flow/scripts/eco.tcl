@@ -234,7 +234,7 @@ if {$step eq "repair"} {
     remove_fillers
   }
   global_route -start_incremental
-  repair_design -slew_margin $::eco(slew_margin) -cap_margin $::eco(cap_margin)
+  repair_design
   repair_timing -setup -setup_margin $::eco(setup_margin) -max_buffer_percent $::eco(max_buffer_percent) \
     -repair_tns 100
   repair_timing -hold -hold_margin $::eco(hold_margin) -max_buffer_percent $::eco(max_buffer_percent)
