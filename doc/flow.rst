@@ -10,8 +10,7 @@ CTM and how it was fixed.
 Figures carry the run that produced them in parentheses (runs r01 to r11, each with its own run record). The
 closure run r11 is the routed run of the present flow, built in one pass from a fresh clone: it reached a GDS with
 no open net, router marker, antenna or DRC violation, met setup and hold on sign-off's extraction, and ended
-SIGNOFF OPEN with 55 pins over the slew limit at ss as the one open group. The ECO stage's repair margins
-(1e77965) came after it.
+SIGNOFF OPEN with 55 pins over the slew limit at ss as the one open group.
 
 Running the flow
 ----------------
@@ -129,8 +128,10 @@ On r11 the stage repaired 81 slew pins to 55 with one new buffer and two resized
 nets. Its route again left ``clock_trunk_1_net`` open at its driver, which no repair had touched; the check found
 it, routed it again in the same session and the net joined, with its rule and width. Sign-off then counted the
 same 55 pins at ss: the two clock nets that the stage holds out of repair, and five signal nets with antenna
-diodes that its ``repair_design`` read within the limit on its own wire estimate. From 1e77965 on, that repair
-keeps the global route's margins (``::eco(slew_margin)`` and ``::eco(cap_margin)``, 35% and 25%).
+diodes that its ``repair_design`` read within the limit on its own wire estimate. With the global route's
+margins in that repair (trial r12), the stage added 44 cells and resized or moved 765, the legalization moved
+resized registers up to 246 um because every other cell was locked, and after the route of 2,033 nets the
+extraction read -4.208 ns of setup at ss and 560 slew pins. The margins were taken out again.
 
 A trial on r10's databases (recorded with run r11) showed that such opens close when routed again in the session
 that left them. The full check found 3 of 48,802 signal nets open on r10's ``5_route.odb`` in 76 s, the same
@@ -524,8 +525,8 @@ Traps met on the CTM
      - the stage checks every net after its route and routes the open ones again in the same session; in r11 the trunk net joined so, with its rule
      - r10, r11
    * - The ECO stage's ``repair_design`` times every net on its own wire estimate, and left five diode-laden nets that its extraction read at up to 0.86 ns
-     - the global route's margins in the ECO repair (1e77965); not yet run in a whole flow
-     - r11
+     - none yet: the global route's margins in the ECO repair moved resized registers up to 246 um and broke setup by 4.2 ns (trial r12), and were taken out again
+     - r11, r12
    * - ``insert_buffer`` appends a number to the buffer and net names that it is given (``antenna_split_220796``)
      - the antenna split reads the new net back from a far sink instead of by name
      - r11

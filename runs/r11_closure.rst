@@ -98,8 +98,9 @@ The 55 slew pins lie on seven nets::
 
 The ECO stage holds the two clock nets out of its repair. The five signal nets carry antenna diodes, 40 of the 55
 pins being the diodes themselves; the ECO stage's ``repair_design``, which keeps no slew margin and times
-repaired nets on its estimate, left them. Giving the ECO's ``repair_design`` the global route's margins, and the
-``ring_clk`` pin a buffer beside it in the tree, are the next steps; neither was run.
+repaired nets on its estimate, left them. Giving the ECO's ``repair_design`` the global route's margins was tried
+on r11's routing and made the block worse (``r12_eco_trial``); a buffer beside the ``ring_clk`` pin in the tree
+was not tried.
 
 Project checks
 --------------

@@ -19,6 +19,7 @@ r08   closure run, fresh clone     global route +1.094   0      +0.165 0        
 r09   clock balance at global rt.  global route +1.145   0      +0.154 0        .     635,932     r09_closure
 r10   closure run, whole sign-off  GDS          +0.530   0      +0.091 0        0     917,360     r10_closure
 r11   fresh clone, whole sign-off  GDS          +0.876   0      +0.131 0        0     939,201     r11_closure
+r12   ECO margins on r11 routing   ECO          -4.208   -121.9 +0.114 .        0     .           r12_eco_trial
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -48,3 +49,7 @@ its open clock trunk net again, and the block was finished from the ECO stage. T
 OPEN (28 passed; open: electrical, 55 slew pins at ss); routing, LVS, parasitics and clocks passed. The project
 checks failed on the clock skew at ss (0.655 ns), one endpoint over its stage margin and the RC table's score.
 The release run on its result is recorded in ``r11_closure``.
+
+r12 ran the ECO stage alone on r11's routing with the global route's slew and capacitance margins in its repair.
+The repair moved resized registers up to 246 um, and the extraction read -4.208 ns of setup at ss and 560 slew
+pins; the margins were taken out again (``r12_eco_trial``).

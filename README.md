@@ -60,8 +60,9 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - Slew on 55 pins at ss, on seven nets: the `ring_clk` port net into its three root buffers and one root stage's
   net, which the ECO stage holds out of repair, and five signal nets with antenna diodes, which the ECO stage's
-  repair read within the limit on its own estimate. The ECO stage now repairs with margins (1e77965), which
-  r11 did not run.
+  repair read within the limit on its own estimate. Giving that repair the global route's margins made the block
+  worse (trial r12: setup -4.208 ns at ss, 560 slew pins, after resized registers moved up to 246 um), and the
+  margins were taken out again.
 - Clock skew at ss, 0.655 ns against 0.6 ns, after four attempts on the tree.
 - One endpoint lost 2.805 ns from the tree to the global route against a 2.7 ns margin, and setup repair keeps at
   most 1.3 ns, not the sum of the margins still to come.
