@@ -45,11 +45,16 @@ proc free_point {x y} {
 }
 
 # Split a list of {iterm x y} into parts of at most limit members and at most span in half-perimeter,
-# cutting across the longer side in proportion to the number of parts each side needs
-proc split_cluster {items limit span} {
+# cutting across the longer side in proportion to the number of parts each side needs. Where the buffers
+# stand at a given point, the span includes that point, since the net runs from there.
+proc split_cluster {items limit span {anchor {}}} {
   set count [llength $items]
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
+  if {[llength $anchor] == 2} {
+    lappend xs [lindex $anchor 0]
+    lappend ys [lindex $anchor 1]
+  }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set parts [expr {($count + $limit - 1) / $limit}]
@@ -59,10 +64,14 @@ proc split_cluster {items limit span} {
     }
     set parts 2
   }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set item_xs [lmap item $items {lindex $item 1}]
+  set item_ys [lmap item $items {lindex $item 2}]
+  set item_width [expr {[tcl::mathfunc::max {*}$item_xs] - [tcl::mathfunc::min {*}$item_xs]}]
+  set item_height [expr {[tcl::mathfunc::max {*}$item_ys] - [tcl::mathfunc::min {*}$item_ys]}]
+  set sorted [lsort -integer -index [expr {$item_width >= $item_height ? 1 : 2}] $items]
   set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
-  return [concat [split_cluster [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
-    [split_cluster [lrange $sorted $cut end] $limit $span]]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$cut - 1}]] $limit $span $anchor] \
+    [split_cluster [lrange $sorted $cut end] $limit $span $anchor]]
 }
 
 # Give each cluster of items a buffer at its centre, or at a given point, move the items onto the buffer's
@@ -71,7 +80,7 @@ proc buffer_clusters {items master limit span prefix {point {}}} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   set inputs {}
-  foreach cluster [split_cluster $items $limit $span] {
+  foreach cluster [split_cluster $items $limit $span $point] {
     set x [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / [llength $cluster]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / [llength $cluster]}]
     if {[llength $point] == 2} {
@@ -187,7 +196,9 @@ foreach sink $sinks {
   }
 }
 
-# Build the levels below the root from the leaves up. At the slow corner a clkbuf_16 stage costs 0.3 to
+# Build the levels below the root from the leaves up. The root buffers all stand at the root, so their span
+# counts from there. At 900 um without the root, r11's root nets ran up to 1,600 um, and the one of 1,474 um
+# read 0.86 ns of slew at ss on sign-off's extraction. At the slow corner a clkbuf_16 stage costs 0.3 to
 # 0.5 ns, so the depth, not the wire, sets the insertion delay: ungated registers sit four stages below the
 # trunk (root, large, middle, leaf) and gated ones as deep (root, gate, gate driver, gated leaf).
 set leaf_buffer sky130_fd_sc_hd__clkbuf_16
@@ -198,7 +209,7 @@ set levels {
   gated_leaf  12 250
   middle      12 700
   large        4 900
-  root         4 900
+  root         4 1200
 }
 foreach {level fanout span} $levels {
   set fanout_of($level) $fanout
@@ -244,13 +255,23 @@ foreach net $wide_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Ring clock: leaves under a few root buffers on its pin
-set ring_net [[$block findBTerm ring_clk] getNet]
+# Ring clock: leaves under a few root buffers, and one buffer beside the pin that drives them. The port's
+# buf_4 model cannot drive the long wire to the ring node itself (0.97 ns of slew at ss in r11).
+set ring_port [$block findBTerm ring_clk]
+set ring_net [$ring_port getNet]
 set ring_sinks [clock_sinks $ring_net]
 set ring_leaves [buffer_clusters $ring_sinks $leaf_buffer $fanout_of(leaf) $span_of(leaf) clock_ring_leaf]
 set ring_root [buffer_clusters $ring_leaves $branch_buffer 16 $span_of(large) clock_ring_root]
-hang_on $ring_root $ring_net
-puts "clock tree: ring_clk, [llength $ring_sinks] sinks, [llength $ring_leaves] leaves, [llength $ring_root] root buffers"
+set pin_box [$ring_port getBBox]
+set ring_start [free_point [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+hang_on [buffer_clusters $ring_root $branch_buffer [llength $ring_root] [expr {100000 * $dbu}] clock_ring_trunk $ring_start] $ring_net
+set ring_xs [concat [lmap item $ring_root {lindex $item 1}] [lindex $ring_start 0]]
+set ring_ys [concat [lmap item $ring_root {lindex $item 2}] [lindex $ring_start 1]]
+set ring_trunk_um [expr {([tcl::mathfunc::max {*}$ring_xs] - [tcl::mathfunc::min {*}$ring_xs] \
+  + [tcl::mathfunc::max {*}$ring_ys] - [tcl::mathfunc::min {*}$ring_ys]) / double($dbu)}]
+puts [format "clock tree: ring_clk, %d sinks, %d leaves, %d root buffers, clock_ring_trunk_1 at (%.1f, %.1f), %.0f um to the root buffers" \
+  [llength $ring_sinks] [llength $ring_leaves] [llength $ring_root] \
+  [expr {[lindex $ring_start 0] / double($dbu)}] [expr {[lindex $ring_start 1] / double($dbu)}] $ring_trunk_um]
 
 global_connect
 
