@@ -213,3 +213,45 @@ proc buffer_macro_outputs {reach_um buffer_cell} {
   if {!$pins} { flow_fail "fanout: no macro output pin found" }
   puts "fanout: $buffers buffers on $pins macro outputs"
 }
+
+# Distance from each macro output pin to its nearest load, {distance pin load} sorted longest first
+proc macro_output_reach {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set sinks [net_sinks $net]
+      if {![llength $sinks]} continue
+      lassign [$iterm getAvgXY] found x y
+      set nearest {}
+      foreach sink $sinks {
+        set distance [expr {(abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)) / double($dbu)}]
+        if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+          set load [lindex $sink 0]
+          set nearest [list $distance [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+      lappend pins [list [lindex $nearest 0] [$inst getName]/[[$iterm getMTerm] getName] [lindex $nearest 1]]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $pins]
+}
+
+# Every macro output with loads must have its first buffer or register within reach of the pin
+proc check_macro_output_reach {reach_um} {
+  set pins [macro_output_reach]
+  if {![llength $pins]} { flow_fail "macro output reach: no macro output pin with loads" }
+  set far [lmap pin $pins {if {[lindex $pin 0] > $reach_um} {set pin} else continue}]
+  foreach pin [lrange $pins 0 4] {
+    puts [format "macro output reach: %6.1f um %s to %s" {*}$pin]
+  }
+  if {[llength $far]} {
+    flow_fail "macro output reach: [llength $far] of [llength $pins] pins have no load within $reach_um um"
+  }
+  puts [format "macro output reach: %d pins, nearest load at most %.1f um, within %s um" [llength $pins] \
+    [lindex $pins 0 0] $reach_um]
+}

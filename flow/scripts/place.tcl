@@ -42,7 +42,13 @@ set_dont_use $::tech(dont_use)
 set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
 detailed_placement
 optimize_mirroring
+
+# Buffer the SRAM outputs whose loads legalization moved out of reach, then legalize the new buffers. In run
+# r11 two read-data registers ended 40.5 and 40.9 um from their pins after passing the 40 um test before repair.
+buffer_macro_outputs 40 $::tech(port_buffer)
+detailed_placement
 check_placement -verbose
+check_macro_output_reach 40
 
 estimate_parasitics -placement
 global_connect
