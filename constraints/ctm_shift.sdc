@@ -34,4 +34,14 @@ if {![info exists ::clock_insertion_estimate]} {
 if {[info exists ::clock_tree_built] && !$::clock_tree_built} {
   set_clock_latency $::clock_insertion_estimate [get_clocks clk]
   set_input_delay -clock clk $::clock_insertion_estimate [get_ports rst_n]
+
+  # Clock gates hang on the root buffers and skip the large, middle and leaf stages, 1.45 ns at ss on run r11's
+  # tree. Give their clock pins that much less latency, so that their enables see the tree's earlier check.
+  # OpenSTA carries a pin's ideal latency on to the pins below it, so the loads of the gated clocks take the
+  # estimate again.
+  set clock_gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *]
+  set_clock_latency -clock clk [expr {$::clock_insertion_estimate - 1.45}] \
+    [get_pins -of_objects $clock_gates -filter "lib_pin_name == CLK"]
+  set gated_clocks [get_nets -of_objects [get_pins -of_objects $clock_gates -filter "lib_pin_name == GCLK"]]
+  set_clock_latency -clock clk $::clock_insertion_estimate [get_pins -of_objects $gated_clocks -filter "direction == input"]
 }
