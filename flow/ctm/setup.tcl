@@ -54,11 +54,6 @@ set ::settings(fanout_limit) 64
 set ::settings(fanout_cluster) 24
 set ::settings(sequential_cells) {sky130_fd_sc_hd__*df* sky130_fd_sc_hd__*dl[rx]* sky130_fd_sc_hd__*lclkp*}
 
-# Setup repair keeps at most this margin. The sums of the stage margins still to come, 6.4 ns at placement and
-# 4.0 ns at the tree, left 2,534 and 1,161 endpoints to repair, and repair had not ended its first pass after
-# five minutes. The global-route stage keeps the detailed route's margin, 1.3 ns, in full.
-set ::settings(repair_margin_cap) 1.3
-
 # Routing
 set ::settings(route_adjustments) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 

@@ -320,10 +320,6 @@ proc remaining_margin {step} {
     }
     set total [expr {$total + [dict get $margins $stage margin_ns]}]
   }
-  if {[info exists ::settings(repair_margin_cap)] && $total > $::settings(repair_margin_cap)} {
-    puts "remaining margin: $step would keep [format %.3f $total] ns, capped at $::settings(repair_margin_cap) ns by the block"
-    set total $::settings(repair_margin_cap)
-  }
   puts "remaining margin: $step repairs to [format %.3f $total] ns of setup slack"
   return $total
 }
