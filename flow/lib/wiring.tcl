@@ -384,3 +384,104 @@ proc signal_net_names {} {
   }
   return $names
 }
+
+# Macros whose pin-edge obstruction reaches a sliver past the gcell edge into the row that holds their pins, as
+# {instance shift} in DBU, the shift that puts the obstruction's edge on the gcell edge. North pins (R0) move
+# down and south pins (MX) up. Slivers of more than a micron are left alone.
+proc pin_edge_slivers {tile} {
+  set block [ord::get_db_block]
+  set limit [expr {[$block getDbUnitsPerMicron]}]
+  set slivers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$inst getOrient] ni {R0 MX}} continue
+    set box [$inst getBBox]
+    set edges {}
+    foreach obstruction [$master getObstructions] {
+      if {[[$obstruction getTechLayer] getDirection] ne "VERTICAL"} continue
+      if {[$inst getOrient] eq "R0"} {
+        lappend edges [expr {[$box yMin] + [$obstruction yMax]}]
+      } else {
+        lappend edges [expr {[$box yMax] - [$obstruction yMax]}]
+      }
+    }
+    if {![llength $edges]} continue
+    if {[$inst getOrient] eq "R0"} {
+      set shift [expr {-([tcl::mathfunc::max {*}$edges] % $tile)}]
+    } else {
+      set shift [expr {(-[tcl::mathfunc::min {*}$edges]) % $tile}]
+    }
+    if {$shift != 0 && abs($shift) <= $limit} {
+      lappend slivers [list $inst $shift]
+    }
+  }
+  return $slivers
+}
+
+# Move each macro of a list {instance shift} by its shift times the sign, keeping it fixed
+proc shift_macros {slivers sign} {
+  foreach item $slivers {
+    lassign $item inst shift
+    lassign [$inst getOrigin] x y
+    $inst setPlacementStatus PLACED
+    $inst setOrigin $x [expr {$y + $sign * $shift}]
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Guide span and placed span, in um, of every macro output net with a load, as {name pin guide placed}. Both are
+# half-perimeters: of the bounding box of the net's guides, and of its pins' centres.
+proc macro_output_spans {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+      set boxes [concat [lmap other [$net getITerms] {$other getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+      if {[llength $boxes] < 2} continue
+      set xs [lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2}}]
+      set ys [lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2}}]
+      set placed [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+      set guides [lmap guide [$net getGuides] {$guide getBox}]
+      if {![llength $guides]} {
+        lappend spans [list [$net getName] [$inst getName]/[[$iterm getMTerm] getName] -1 $placed]
+        continue
+      }
+      set span [expr {([tcl::mathfunc::max {*}[lmap box $guides {$box xMax}]] - [tcl::mathfunc::min {*}[lmap box $guides {$box xMin}]] \
+        + [tcl::mathfunc::max {*}[lmap box $guides {$box yMax}]] - [tcl::mathfunc::min {*}[lmap box $guides {$box yMin}]]) / $dbu}]
+      lappend spans [list [$net getName] [$inst getName]/[[$iterm getMTerm] getName] $span $placed]
+    }
+  }
+  return $spans
+}
+
+# Fail on any macro output net whose guides span more than twice its pins' span plus 40 um. The 40 um cover
+# the guides' reach to gcell edges and a sidestep of two gcells; in run r11 the detours that repair_design
+# later filled with repeaters spanned 80 to 420 um on 11 to 14 um nets.
+proc check_macro_output_guides {label} {
+  set factor 2.0
+  set allowance 40.0
+  set spans [macro_output_spans]
+  if {![llength $spans]} {
+    flow_fail "$label: found no macro output net with a load"
+  }
+  set detours 0
+  foreach item [lsort -real -decreasing -index 2 $spans] {
+    lassign $item net pin span placed
+    if {$span < 0} {
+      flow_fail "$label: macro output net $net has no route guides"
+    }
+    if {$span > $factor * $placed + $allowance} {
+      puts [format "check macro outputs: %s guides span %.1f um, pins %.1f um (%s)" $pin $span $placed $net]
+      incr detours
+    }
+  }
+  puts "check macro outputs: $label, $detours of [llength $spans] macro output nets over [expr {$factor}] x pin span + $allowance um"
+  if {$detours} {
+    flow_fail "$label: $detours macro output nets detour past their pins, see the lines above"
+  }
+}

@@ -40,6 +40,26 @@ proc route_globally {args} {
   return $overflow
 }
 
+# Global route from scratch with the macros moved by their pin-edge slivers, and put them back. The router takes a
+# vertical track as blocked across a whole gcell row if an obstruction touches it, so the SRAM obstruction that
+# ends 0.18 um inside the pin row left about one met4 track a pin to leave it, and in r11 read-data nets of 11 um
+# ran along the row on met3 for up to 420 um to find one.
+proc route_clear_of_slivers {slivers args} {
+  shift_macros $slivers 1
+  set failed [catch {route_globally {*}$args} result options]
+  shift_macros $slivers -1
+  if {$failed} {
+    return -options $options $result
+  }
+
+  # Check that the router's rows are those the slivers were measured on
+  set rows [[[ord::get_db_block] getGCellGrid] getGridY]
+  if {[lindex $rows 0] != 0 || [lindex $rows 1] - [lindex $rows 0] != $::gcell_pitch} {
+    flow_fail "gcell rows start at [lindex $rows 0] with pitch [expr {[lindex $rows 1] - [lindex $rows 0]}], the sliver shifts assume 0 and $::gcell_pitch DBU"
+  }
+  return $result
+}
+
 proc check_overflow {overflow stage} {
   if {$overflow > 0} {
     flow_fail "$stage: global routing leaves $overflow overflowing edges, see the congestion report"
@@ -104,9 +124,20 @@ if {$step eq "global"} {
   }
   set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
 
-  # Route and judge congestion before any repair
-  set overflow [route_globally -congestion_iterations 100 -congestion_report_file $reports/4_grt_congestion.rpt -verbose]
+  # Find the macros whose obstruction reaches a sliver into their pin row. The floorplan puts macro edges on
+  # the gcell pitch of macro_top_pitch.
+  set ::gcell_pitch [expr {round($::settings(macro_top_pitch) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set slivers [pin_edge_slivers $::gcell_pitch]
+  foreach item $slivers {
+    puts [format "route: %s pin-edge sliver %.3f um" [[lindex $item 0] getName] \
+      [expr {abs([lindex $item 1]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+  }
+
+  # Route and judge congestion and the macro outputs' guides before any repair
+  set overflow [route_clear_of_slivers $slivers -congestion_iterations 100 \
+    -congestion_report_file $reports/4_grt_congestion.rpt -verbose]
   check_overflow $overflow "global route"
+  check_macro_output_guides "global route"
 
   estimate_parasitics -global_routing
   report_corners "global route, before repair:"
@@ -120,8 +151,10 @@ if {$step eq "global"} {
   repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 30
 
   # Route again from scratch: timing repair right after the antenna repair stops with EST-0104
-  set overflow [route_globally -congestion_iterations 100 -congestion_report_file $reports/4_grt_congestion_antenna.rpt -verbose]
+  set overflow [route_clear_of_slivers $slivers -congestion_iterations 100 \
+    -congestion_report_file $reports/4_grt_congestion_antenna.rpt -verbose]
   check_overflow $overflow "global route after antenna repair"
+  check_macro_output_guides "global route after antenna repair"
   estimate_parasitics -global_routing
   report_corners "global route, after antenna repair:"
 
