@@ -118,8 +118,11 @@ reset-xsim: $(NETLIST)
 rc-paths: $(BUILD)/5_route.odb
 	ODB=$< OUT=$(BUILD)/reports/rc_paths.json $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
 
+# Wire R comes from the route stage's extraction rules, which the path delays hardly constrain
+RCX_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 rc-fit: rc-paths
-	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths.json --table flow/tech/rc_fitted.tcl --run $(RUN)
+	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths.json --table flow/tech/rc_fitted.tcl --run $(RUN) \
+	  --resistance-rules $(RCX_RULES)
 
 # Time the routed paths again with the fitted table and hold them to the 5% criterion
 rc-check: $(BUILD)/5_route.odb

@@ -215,6 +215,9 @@ if {$rc_table ne ""} {
   puts "rc_paths: layer RC from $rc_table"
   source $rc_table
   set table_name $rc_table
+} elseif {[file exists flow/tech/rc_fitted.tcl]} {
+  # apply_tech_settings has read the committed table
+  set table_name flow/tech/rc_fitted.tcl
 } else {
   set table_name tech_layer_rc
 }
