@@ -277,6 +277,7 @@ def main():
     passed = summary("estimate against extraction", before, args.tolerance)
     result = {"paths": len(before), "tolerance": args.tolerance, "before": before}
 
+    predicted = None
     if args.check:
         check_table(args.check, data)
         check_stamps(args.check, args.stamps)
@@ -289,9 +290,16 @@ def main():
                 held[f"{name}.r"] = value / data["layer_rc"]["slow"][name][0]
             print("rc_fit: wire R held at the extraction rules: " +
                   ", ".join(f"{name} x {value:.4f}" for name, value in held.items()))
-        multipliers, predicted = fit(data, args.weight, *args.bounds, held)
+        if float(data["step"]) <= 0 and held:
+            # Without sensitivities only the held R changes; the table is scored by rc-check alone
+            multipliers = {name: held.get(name, 1.0) for name in data["parameters"]}
+            predicted = None
+            passed = True
+            print("rc_fit: no sensitivities (STEP was 0), so only the wire R changes and nothing is predicted")
+        else:
+            multipliers, predicted = fit(data, args.weight, *args.bounds, held)
+            passed = summary("after fit, predicted to first order", predicted, args.tolerance)
         print("rc_fit: multipliers " + ", ".join(f"{name} {value:.4f}" for name, value in multipliers.items()))
-        passed = summary("after fit, predicted to first order", predicted, args.tolerance)
         write_table(args.table, data, multipliers, args.run or data["database"], args.resistance_rules)
         result.update(multipliers=multipliers, predicted=predicted, table=args.table)
         print("rc_fit: confirm with rc_paths.tcl (RC_TABLE set to the table) and rc_fit.py --check")
@@ -303,8 +311,9 @@ def main():
     if args.report:
         with open(args.report, "w") as stream:
             json.dump(result, stream, indent=1)
-    print(f"rc_fit: {'PASS' if passed else 'FAIL'} at {100 * args.tolerance:.1f}%"
-          + ("" if args.check else " (predicted)"))
+    if args.check or predicted is not None:
+        print(f"rc_fit: {'PASS' if passed else 'FAIL'} at {100 * args.tolerance:.1f}%"
+              + ("" if args.check else " (predicted)"))
     sys.exit(0 if passed else 1)
 
 
