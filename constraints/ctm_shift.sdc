@@ -40,8 +40,15 @@ if {[info exists ::clock_tree_built] && !$::clock_tree_built} {
   # OpenSTA carries a pin's ideal latency on to the pins below it, so the loads of the gated clocks take the
   # estimate again.
   set clock_gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *]
-  set_clock_latency -clock clk [expr {$::clock_insertion_estimate - 1.45}] \
-    [get_pins -of_objects $clock_gates -filter "lib_pin_name == CLK"]
+  set gate_pins [get_pins -of_objects $clock_gates -filter "lib_pin_name == CLK"]
+  set_clock_latency -clock clk [expr {$::clock_insertion_estimate - 1.45}] $gate_pins
   set gated_clocks [get_nets -of_objects [get_pins -of_objects $clock_gates -filter "lib_pin_name == GCLK"]]
-  set_clock_latency -clock clk $::clock_insertion_estimate [get_pins -of_objects $gated_clocks -filter "direction == input"]
+  set gated_pins [get_pins -of_objects $gated_clocks -filter "direction == input"]
+  set_clock_latency -clock clk $::clock_insertion_estimate $gated_pins
+  set ::clock_latency_pins [lmap pin [concat $gate_pins $gated_pins] {get_full_name $pin}]
+} elseif {[info exists ::clock_tree_built] && [info exists ::clock_latency_pins]} {
+  # Clear the pin latencies when the flow reads this file again after the tree in the same session. They would
+  # still hold, and on the propagated clock they left 2,894 false hold misses at ff on trial t-rep2.
+  unset_clock_latency -clock clk [get_pins $::clock_latency_pins]
+  unset ::clock_latency_pins
 }
