@@ -3,12 +3,14 @@
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/wiring.tcl
+source flow/lib/slew_eco.tcl
+source flow/lib/fanout.tcl
 
 set build [flow_env BUILD]
 set reports $build/reports
 set step [flow_env ECO_STEP repair]
-if {$step ni {repair extract report check}} {
-  flow_fail "ECO_STEP is '$step', expected repair, extract, report or check"
+if {$step ni {repair slew extract report check}} {
+  flow_fail "ECO_STEP is '$step', expected repair, slew, extract, report or check"
 }
 
 proc eco_log {line} {
@@ -164,11 +166,109 @@ if {$step eq "check"} {
   puts "eco: every check passed on $input"
 }
 
+# Repair the pins that the stage's own extraction reads over the slew target, on the saved ECO database. Each net
+# gets one buffer halfway between its driver and its late pins, which then drives those pins. The repair
+# in the main session reads these nets within the limit on its own wire estimate.
+if {$step eq "slew"} {
+  set start [clock seconds]
+  set round [flow_env ECO_ROUND 1]
+  set label slew_$round
+  set input $build/6_eco.odb
+  source [flow_env BLOCK_ECO]
+  open_stage $input 1
+  set_route_layers
+  read_corner_spef $build/6_eco
+  set block [ord::get_db_block]
+
+  set trunk [trunk_nets]
+  global_route -start_incremental
+  lassign [repair_slew_locally $label $reports/6_eco_slew_pins_$round.rpt] new_cells touched summary
+
+  # Check the new buffers' sites, with every other cell locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set held [dict create]
+  foreach inst $locked {
+    dict set held [$inst getName] [$inst getLocation]
+  }
+  set placed [dict create]
+  foreach inst $new_cells {
+    dict set placed [$inst getName] [$inst getLocation]
+  }
+  detailed_placement -max_displacement $::eco(max_displacement)
+  set shifted 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] ne [dict get $held [$inst getName]]} {
+      incr shifted
+    }
+  }
+  if {$shifted} {
+    flow_fail "slew repair: legalization moved $shifted locked cells"
+  }
+  set shifted_new 0
+  foreach inst $new_cells {
+    if {[$inst getLocation] ne [dict get $placed [$inst getName]]} {
+      incr shifted_new
+    }
+  }
+  eco_log "slew round $round: $summary, no other cell resized or moved"
+  if {$shifted_new} {
+    flow_fail "slew repair: legalization moved $shifted_new new buffers off their sites"
+  }
+  global_route -end_incremental
+  check_placement -verbose
+  if {![llength $new_cells]} {
+    puts "slew repair: no pin over $::eco(slew_target) ns, the database is kept"
+    slew_result $round 0 [sta::max_slew_violation_count]
+    exit
+  }
+
+  # Route the changed nets, repair the antennas that their new wires break, and check every net
+  set route_args [list -output_drc $reports/6_eco_drc.rpt -output_maze $build/logs/6_eco_slew_maze.log -verbose 1]
+  detailed_route {*}$route_args
+  set antennas [count_antennas $reports/6_eco_antenna.rpt]
+  for {set repair 1} {$antennas > 0 && $repair <= $::eco(antenna_rounds)} {incr repair} {
+    repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
+    detailed_route {*}$route_args
+    set antennas [count_antennas $reports/6_eco_antenna.rpt]
+  }
+  set open [open_nets [signal_net_names]]
+  if {[llength $open] && [join_open_nets [lmap item $open {lindex $item 0}] $route_args "after slew route"]} {
+    flow_fail "nets stay open after the slew route and a second route of the open nets"
+  }
+  set antennas [count_antennas $reports/6_eco_antenna.rpt]
+  set markers [count_markers $reports/6_eco_drc.rpt]
+  if {$markers > 0 || $antennas > 0} {
+    write_db $build/6_eco_failed.odb
+    flow_fail "slew route leaves $markers DRC markers and $antennas antenna violations"
+  }
+  check_trunk "after slew route" $trunk
+  check_clock_nets "after slew route"
+  global_connect
+  check_placement -verbose
+  check_supply_pins
+  save_stage 6_eco
+  extract_corners $build/6_eco
+  read_corner_spef $build/6_eco
+  report_corners "slew round $round, extracted:"
+  report_setup_paths $reports/6_eco_setup.rpt
+  write_stage_metrics 6_eco $reports/6_eco_metrics.json
+  eco_log [format "slew round %d: %d nets routed again, %d pins over the limit after, %d s" $round [llength $touched] \
+    [sta::max_slew_violation_count] [expr {[clock seconds] - $start}]]
+  slew_result $round [llength $new_cells] [sta::max_slew_violation_count]
+}
+
 if {$step eq "repair"} {
   set start [clock seconds]
   set input $build/5_route.odb
   file mkdir $reports
-  file delete $reports/6_eco_timing.txt
+  file delete $reports/6_eco_timing.txt {*}[glob -nocomplain $reports/6_eco_slew_*]
   source [flow_env BLOCK_ECO]
   open_stage $input 1
   set_route_layers
@@ -244,6 +344,23 @@ if {$step eq "repair"} {
   unset_dont_touch $held_nets
   unset_dont_touch $held_cells
 
+  # Buffer the nets whose pins still read over the slew target, most of them on the route stage's extraction,
+  # which repair_design reads within the limit on its own wire estimate
+  lassign [repair_slew_locally eco_slew $reports/6_eco_slew_pins_0.rpt] slew_cells slew_nets slew_summary
+  eco_log "slew repair before the ECO route: $slew_summary"
+
+  # Clear the decap beside each new or resized cell, since the route stage fills the free rows with decap
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$inst ni $slew_cells && (![dict exists $before $name] || [lrange [dict get $before $name] 2 3] ne \
+        [list [[$inst getMaster] getName] [$inst getOrient]])} {
+      lappend changed $inst
+    }
+  }
+  set decaps [clear_decaps $changed [expr {int($::eco(decap_clearance) * [$block getDbUnitsPerMicron])}]]
+  puts "eco: $decaps decap cells removed beside [llength $changed] new or resized cells"
+
   # Legalize only new and resized cells: lock the rest, and free them again after. Tie cells stay free,
   # since the locked ones keep no padding against the cells placed beside them.
   set locked {}
@@ -280,8 +397,12 @@ if {$step eq "repair"} {
     }
   }
   puts "eco: $added cells added, [llength $moved] resized or moved, [llength $locked] held in place"
-  foreach item [lrange [lsort -real -decreasing -index 1 $moves] 0 4] {
+  set moves [lsort -real -decreasing -index 1 $moves]
+  foreach item [lrange $moves 0 4] {
     puts [format "eco: %s moved %.1f um" {*}$item]
+  }
+  if {[llength $moves] && [lindex $moves 0 1] > $::eco(max_displacement)} {
+    flow_fail [format "eco: %s moved %.1f um, over the %.1f um allowed" {*}[lindex $moves 0] $::eco(max_displacement)]
   }
 
   # Unroute each net whose pins changed or whose cells moved; the trunk must not be among them
@@ -380,6 +501,18 @@ if {$step eq "repair"} {
     file delete $build/6_eco.odb
     flow_fail "timing on extracted parasitics failed, 6_eco.odb removed: $message"
   }
+
+  # Repair the last slew misses on the saved routing, a round a session, and stop when a round adds nothing
+  set slew_left [sta::max_slew_violation_count]
+  for {set round 1} {$round <= $::eco(slew_rounds)} {incr round} {
+    if {[catch {run_child slew_$round [list ECO_STEP slew ECO_ROUND $round]} message]} {
+      file delete $build/6_eco.odb
+      flow_fail "slew round $round failed, 6_eco.odb removed: $message"
+    }
+    lassign [read_slew_result $round] added slew_left
+    if {$added == 0 || $slew_left == 0} break
+  }
+  eco_log "slew repair: $slew_left pins over the limit on the stage's extraction after the slew rounds"
 
   # Time the other modes, before and after
   foreach mode $::eco(report_modes) {
