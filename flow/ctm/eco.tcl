@@ -12,6 +12,31 @@ set ::eco(antenna_rounds) 4
 # Modes timed after the repair, each in its own session. Repair follows MODE only.
 set ::eco(report_modes) {func shift}
 
+# Clock balance on the stage's own extraction, ahead of the repair. The targets sit 0.1 ns inside sign-off's
+# limits (skew 0.6 ns, insertion 3.5 ns at ss), since sign-off's extraction read up to 0.1 ns more insertion
+# than the stage's on r11. The edits aim inside the targets again, since a branch rerouted moves by a few tens
+# of ps.
+set ::eco(clock_insertion_target) 3.40
+set ::eco(clock_skew_target) 0.50
+set ::eco(clock_insertion_goal) 3.35
+set ::eco(clock_skew_goal) 0.40
+set ::eco(clock_rounds) 2
+
+# Padding the tree stage and earlier balances left, which the balance may take out again
+set ::eco(clock_padding) {clock_delay_* clock_gdelay_* clock_edelay_*}
+
+# Padding cells and their rise delay at ss (sky130_fd_sc_hd__ss_100C_1v60), input slew 0.30 ns, load 0.006 pF
+# (one tree input and a short wire). The 4s15_1 and 4s18_1 delay cells are on the kit's dont_use list.
+set ::eco(clock_steps) {
+  sky130_fd_sc_hd__clkbuf_2 0.288
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.433
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.584
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.983
+}
+
+# New clock cells go into free sites within this distance of the pin they drive, else the stage fails
+set ::eco(clock_max_move) 25.0
+
 # Slew repair on the stage's extraction, which read the same 55 pins over 0.75 ns as sign-off's on r11. The
 # target keeps some 7% below the limit. A new buffer takes the place of decap cells at most this far, in um,
 # from a point on the line from the driver to the late pins.

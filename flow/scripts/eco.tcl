@@ -291,6 +291,11 @@ if {$step eq "repair"} {
   read_corner_spef $prefix
   report_corners "routed, before ECO:"
 
+  # Balance the clock tree on the extraction, before the repair holds it
+  source flow/lib/clock_eco.tcl
+  clock_eco_balance
+  report_corners "clock balanced:"
+
   # Hold the clock tree out of the repair, and note the trunk and its rule
   set trunk [trunk_nets]
   if {![llength $trunk]} {

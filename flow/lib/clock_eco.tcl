@@ -1,0 +1,542 @@
+# Clock balance on extracted wiring
+
+proc clock_eco_log {line} {
+  puts "clock eco: $line"
+  set stream [open [flow_env BUILD]/reports/6_eco_clock_balance.txt a]
+  puts $stream $line
+  close $stream
+}
+
+# Register clock pins and SRAM clock pins
+proc clock_eco_sinks {} {
+  set pins [all_registers -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_clock] && [get_property $pin direction] eq "input"} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Rise arrival at ss of every clk sink, kept by database pin, and the latency at ff from the timer's own
+# report. Derates are set to 1.0 while measuring, since they are timing margin, and the SDC is read again after.
+proc clock_eco_measure {label arrivals_name} {
+  upvar 1 $arrivals_name arrivals
+  array unset arrivals
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set earliest 1e9
+  set latest -1e9
+  set count 0
+  foreach pin [clock_eco_sinks] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      flow_fail "clock eco: [get_full_name $pin] is reached by [llength $clocks] clocks"
+    }
+    if {[get_name $clocks] ne "clk"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      flow_fail "clock eco: no arrival at [get_full_name $pin]"
+    }
+    set arrivals([sta::sta_to_db_pin $pin]) $arrival
+    incr count
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set early_pin [get_full_name $pin]
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set late_pin [get_full_name $pin]
+    }
+  }
+  if {$count == 0} {
+    flow_fail "clock eco: no clk sink"
+  }
+  set fast [clock_eco_latency fast]
+  read_mode_sdc 1
+  clock_eco_log [format "%-40s ss insertion %.3f ns skew %.3f ns (earliest %.3f ns), %d sinks; ff %s" \
+    "$label:" $latest [expr {$latest - $earliest}] $earliest $count $fast]
+  clock_eco_log "  latest $late_pin, earliest $early_pin"
+  return [list $earliest $latest]
+}
+
+# Latency and skew of clk at one corner, from report_clock_latency
+proc clock_eco_latency {corner} {
+  tee -variable text -quiet {report_clock_latency -clocks clk -scenes $corner -digits 3}
+  set values {}
+  foreach line [split $text \n] {
+    if {[regexp {(\d+\.\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)\s*$} $line -> min_rise max_rise min_fall max_fall]} {
+      set values [list $min_rise $max_rise $min_fall $max_fall]
+    }
+  }
+  if {![llength $values]} {
+    puts $text
+    flow_fail "clock eco: cannot read the latency of clk at $corner"
+  }
+  return [format "latency rise %.3f to %.3f ns" [lindex $values 0] [lindex $values 1]]
+}
+
+# Earliest and latest sink below a clock net, through buffers and gates
+proc clock_eco_span {net arrivals_name} {
+  upvar 1 $arrivals_name arrivals
+  set span {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[info exists arrivals($iterm)]} {
+      set below [list $arrivals($iterm) $arrivals($iterm)]
+    } else {
+      set output [lmap candidate [[$iterm getInst] getITerms] {
+        if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {set candidate} else continue
+      }]
+      if {[llength $output] != 1} continue
+      set below [clock_eco_span [[lindex $output 0] getNet] arrivals]
+    }
+    if {![llength $below]} continue
+    if {![llength $span]} {
+      set span $below
+    } else {
+      set span [list [expr {min([lindex $span 0], [lindex $below 0])}] [expr {max([lindex $span 1], [lindex $below 1])}]]
+    }
+  }
+  return $span
+}
+
+# Move every sink below a net by a delay in the arrival table
+proc clock_eco_shift {net arrivals_name delay} {
+  upvar 1 $arrivals_name arrivals
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[info exists arrivals($iterm)]} {
+      set arrivals($iterm) [expr {$arrivals($iterm) + $delay}]
+      continue
+    }
+    foreach candidate [[$iterm getInst] getITerms] {
+      if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+        clock_eco_shift [$candidate getNet] arrivals $delay
+      }
+    }
+  }
+}
+
+proc clock_eco_is_padding {name} {
+  foreach pattern $::eco(clock_padding) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Take out a padding buffer: its loads go back on its input net
+proc clock_eco_remove {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# What a padding cell's removal needs to be undone: name, master, place, orientation, nets and loads
+proc clock_eco_record {inst} {
+  set output [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  return [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+    [[[$inst findITerm A] getNet] getName] [$output getName] $loads]
+}
+
+# Put a removed padding cell back
+proc clock_eco_restore {record} {
+  lassign $record name master location orient input_name output_name loads
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation {*}$location
+  $cell setOrient $orient
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect [$block findNet $input_name]
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  [$cell findITerm X] connect $output
+  foreach load $loads {
+    set iterm [[$block findInst [lindex $load 0]] findITerm [lindex $load 1]]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $cell
+}
+
+# Put a padding cell in front of a tree pin, at its cell's place, for the legalizer to move into a free site
+proc clock_eco_pad {iterm master} {
+  set block [ord::get_db_block]
+  set index [incr ::clock_eco_count]
+  set name clock_edelay_$index
+  while {[$block findInst $name] ne "NULL"} {
+    set name clock_edelay_[incr ::clock_eco_count]
+  }
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation {*}[[$iterm getInst] getLocation]
+  $cell setPlacementStatus PLACED
+  set net [$iterm getNet]
+  $iterm disconnect
+  [$cell findITerm A] connect $net
+  set padded [odb::dbNet_create $block ${name}_net]
+  $padded setSigType CLOCK
+  [$cell findITerm X] connect $padded
+  $iterm connect $padded
+  return $cell
+}
+set ::clock_eco_count 0
+
+# Delay of a padding cell at ss, and the cell whose step suits a gap best: the longest that keeps the branch's
+# latest sink within the cap
+proc clock_eco_step {gap room} {
+  set best {}
+  foreach {master delay} $::eco(clock_steps) {
+    if {$delay > $room} continue
+    if {![llength $best] || abs($delay - $gap) < abs([lindex $best 1] - $gap)} {
+      set best [list $master $delay]
+    }
+  }
+  return $best
+}
+
+# Tree pins that can be padded, by level from the root down: the input of each buffer or gate
+proc clock_eco_branches {trunk_names} {
+  set branches {}
+  foreach level {large middle gate leaf} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      switch -- $level {
+        large  {set match [string match clock_large_* $name]}
+        middle {set match [string match clock_middle_* $name]}
+        gate   {set match [expr {[$inst findITerm GCLK] ni {NULL {}} && [[$inst findITerm GCLK] getNet] ne "NULL"}]}
+        leaf   {set match [expr {[string match clock_leaf_* $name] || [string match clock_gated_leaf_* $name]}]}
+      }
+      if {!$match} continue
+      set input [$inst findITerm [expr {$level eq "gate" ? "CLK" : "A"}]]
+      set output [$inst findITerm [expr {$level eq "gate" ? "GCLK" : "X"}]]
+      if {[$input getNet] eq "NULL" || [[$input getNet] getName] in $trunk_names} continue
+      lappend branches [list $level $input [$output getNet]]
+    }
+  }
+  return $branches
+}
+
+# One round of edits on the measured tree: take the padding off late branches, deepest first, then pad the
+# early branches from the top level down. Returns the counts and the cells added.
+proc clock_eco_edit {arrivals_name trunk_names} {
+  upvar 1 $arrivals_name arrivals
+  set block [ord::get_db_block]
+  set goal $::eco(clock_insertion_goal)
+
+  # Remove padding on late branches
+  set padding {}
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  foreach inst [$block getInsts] {
+    if {![clock_eco_is_padding [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      flow_fail "clock eco: padding cell [$inst getName] is not connected"
+    }
+    set pin_a [sta::find_pin [$inst getName]/A]
+    set pin_x [sta::find_pin [$inst getName]/X]
+    set delay [expr {[get_property $pin_x arrival_max_rise] - [get_property $pin_a arrival_max_rise]}]
+    lappend padding [list $inst [get_property $pin_a arrival_max_rise] $delay]
+  }
+  read_mode_sdc 1
+  set removed {}
+  foreach item [lsort -real -decreasing -index 1 $padding] {
+    lassign $item inst input_arrival delay
+    set name [$inst getName]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set span [clock_eco_span $output arrivals]
+    if {![llength $span] || [lindex $span 1] <= $goal} continue
+    if {[$input getName] in $trunk_names} {
+      clock_eco_log "  keep $name on trunk net [$input getName], latest sink [format %.3f [lindex $span 1]] ns"
+      continue
+    }
+    clock_eco_shift $output arrivals [expr {-$delay}]
+    clock_eco_log [format "  remove %s (%s, %.3f ns at ss), branch %.3f to %.3f ns before" $name \
+      [[$inst getMaster] getName] $delay {*}$span]
+    lappend removed [clock_eco_record $inst]
+    clock_eco_remove $inst
+  }
+
+  # Predicted span once the late padding is off
+  set values [lmap {pin value} [array get arrivals] {set value}]
+  set latest [tcl::mathfunc::max {*}$values]
+  set earliest [tcl::mathfunc::min {*}$values]
+  set cap [expr {min($latest, $goal)}]
+  set floor [expr {$cap - $::eco(clock_skew_goal)}]
+  clock_eco_log [format "  predicted after removal: latest %.3f ns, earliest %.3f ns, pad branches below %.3f ns up to %.3f ns" \
+    $latest $earliest $floor $cap]
+
+  # Pad early branches from the top level down
+  set added {}
+  foreach branch [clock_eco_branches $trunk_names] {
+    lassign $branch level iterm output
+    set span [clock_eco_span $output arrivals]
+    if {![llength $span]} continue
+    lassign $span low high
+    if {$low >= $floor} continue
+    set step [clock_eco_step [expr {$floor - $low + 0.5 * ($cap - $floor)}] [expr {$cap - $high}]]
+    if {![llength $step]} continue
+    lassign $step master delay
+    set cell [clock_eco_pad $iterm $master]
+    clock_eco_shift [[$cell findITerm X] getNet] arrivals $delay
+    clock_eco_log [format "  pad %s/%s at %s level with %s (%.3f ns), branch %.3f to %.3f ns before" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $level $master $delay $low $high]
+    lappend added $cell
+  }
+  set values [lmap {pin value} [array get arrivals] {set value}]
+  clock_eco_log [format "  predicted after padding: latest %.3f ns, earliest %.3f ns" \
+    [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
+  return [list $removed $added]
+}
+
+# Pins of every routed net, by net name
+proc clock_eco_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+# Legalize the new cells with every other cell locked, except the tie cells as in the repair, and fail on a
+# move beyond the limit. Returns the moved cells.
+proc clock_eco_legalize {added before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {[llength [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::tech(fill_cells)} {set inst} else continue
+  }]]} {
+    remove_fillers
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst in $added || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getName] in $::tech(tie_cell)} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # List the moves: the new cells from their driven pin's cell, the others from their old place
+  set moved {}
+  set furthest {none 0.0}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$inst in $added} {
+      set target [[lindex [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {set iterm} else continue
+      }] 0] getInst] getLocation]
+    } elseif {[dict exists $before $name]} {
+      set target [lrange [dict get $before $name] 0 1]
+      if {$target eq [$inst getLocation]} continue
+      lappend moved $name
+    } else {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])) / double($dbu)}]
+    if {$distance > [lindex $furthest 1]} {
+      set furthest [list $name $distance]
+    }
+  }
+  clock_eco_log [format "  legalized %d new cells with %d cells locked, %d other cells moved, furthest %s %.1f um" \
+    [llength $added] [llength $locked] [llength $moved] {*}$furthest]
+  if {[lindex $furthest 1] > $::eco(clock_max_move)} {
+    flow_fail [format "clock eco: %s moved %.1f um, above the limit of %.1f um" {*}$furthest $::eco(clock_max_move)]
+  }
+  return $moved
+}
+
+# Unroute each net whose pins changed or whose cells moved, never a trunk net, then route them
+proc clock_eco_route {net_pins moved trunk_names} {
+  set block [ord::get_db_block]
+  set build [flow_env BUILD]
+  set reports $build/reports
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+    if {[llength $pins] + [llength [$net getBTerms]] < 2} continue
+    set touched [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins}]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] in $moved} {
+        set touched 1
+      }
+    }
+    if {!$touched} continue
+    if {$name in $trunk_names} {
+      flow_fail "clock eco: the balance changed clock trunk net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  clock_eco_log "  [llength $rerouted] nets routed again: [lrange $rerouted 0 11][expr {[llength $rerouted] > 12 ? " ..." : ""}]"
+  global_route -end_incremental
+
+  # Route, then repair antennas the new wires break
+  set route_args [list -output_drc $reports/6_eco_clock_drc.rpt -output_maze $build/logs/6_eco_clock_maze.log -verbose 1]
+  detailed_route {*}$route_args
+  set antennas [count_antennas $reports/6_eco_clock_antenna.rpt]
+  for {set round 1} {$antennas > 0 && $round <= $::eco(antenna_rounds)} {incr round} {
+    if {$round > 2} {
+      split_antenna_nets $reports/6_eco_clock_antenna.rpt eco_clock_antenna_split
+    }
+    repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
+    detailed_route {*}$route_args
+    set antennas [count_antennas $reports/6_eco_clock_antenna.rpt]
+  }
+
+  # Check every signal net, since a detailed route in a session that did not route the block can leave nets
+  # open without a marker
+  set open [open_nets [signal_net_names]]
+  if {[llength $open]} {
+    if {[join_open_nets [lmap item $open {lindex $item 0}] $route_args "after clock balance route"]} {
+      write_db $build/6_eco_failed.odb
+      flow_fail "clock eco: nets stay open after the balance route and a second route of the open nets"
+    }
+    set antennas [count_antennas $reports/6_eco_clock_antenna.rpt]
+  } else {
+    puts "check nets: after clock balance route, every signal net joined to every pin"
+  }
+  set markers [count_markers $reports/6_eco_clock_drc.rpt]
+  clock_eco_log "  route: $markers DRC markers, $antennas antenna violations, [llength $open] nets open after the first route"
+  if {$markers > 0 || $antennas > 0} {
+    write_db $build/6_eco_failed.odb
+    flow_fail "clock eco: the balance route leaves $markers DRC markers and $antennas antenna violations"
+  }
+  return [llength $rerouted]
+}
+
+# Edit, legalize, route, save and extract one round; returns the new SPEF prefix
+proc clock_eco_round {round arrivals_name trunk} {
+  upvar 1 $arrivals_name arrivals
+  set block [ord::get_db_block]
+  set build [flow_env BUILD]
+  set trunk_names [lmap item $trunk {lindex $item 0}]
+  set start [clock seconds]
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  set net_pins [clock_eco_net_pins]
+  global_route -start_incremental
+  lassign [clock_eco_edit arrivals $trunk_names] removed added
+  set ::clock_eco_edits($round) [list $removed [lmap inst $added {$inst getName}]]
+  set moved [clock_eco_legalize $added $before]
+  set masters [lmap inst $added {[$inst getMaster] getName}]
+  clock_eco_log "  round $round: [llength $removed] padding cells removed, [llength $added] added\
+    ([join [lmap master [lsort -unique $masters] {string cat [llength [lsearch -all $masters $master]] " " [string map {sky130_fd_sc_hd__ {}} $master]}] {, }]),\
+    0 resized, [llength $moved] moved"
+  set rerouted [clock_eco_route $net_pins $moved $trunk_names]
+  check_trunk "after clock balance round $round" $trunk
+  check_clock_nets "after clock balance round $round"
+  check_placement -verbose
+
+  # Save before extracting, since extraction drops the router's patches; extract in a session of its own
+  set prefix $build/6_eco_clock_$round
+  write_db $prefix.odb
+  run_child extract_clock_$round [list ECO_STEP extract ECO_INPUT $prefix.odb ECO_SPEF $prefix]
+  read_corner_spef $prefix
+  clock_eco_log "  round $round took [expr {[clock seconds] - $start}] s"
+  return $prefix
+}
+
+# Undo a round's edits and route the nets again, when the round left the tree worse than the one before. The
+# session cannot read the earlier database back (read_db refuses a second database), so the earlier netlist
+# and placement are rebuilt and the changed nets routed once more.
+proc clock_eco_undo {round trunk} {
+  set block [ord::get_db_block]
+  set trunk_names [lmap item $trunk {lindex $item 0}]
+  lassign $::clock_eco_edits($round) removed added
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  set net_pins [clock_eco_net_pins]
+  global_route -start_incremental
+  foreach name $added {
+    clock_eco_remove [$block findInst $name]
+  }
+  set restored [lmap record [lreverse $removed] {clock_eco_restore $record}]
+  set moved [clock_eco_legalize $restored $before]
+  clock_eco_log "  round $round undone: [llength $added] cells removed, [llength $restored] put back, [llength $moved] moved"
+  clock_eco_route $net_pins $moved $trunk_names
+  check_trunk "after clock balance undo" $trunk
+  check_clock_nets "after clock balance undo"
+  set prefix [flow_env BUILD]/6_eco_clock_undo
+  write_db $prefix.odb
+  run_child extract_clock_undo [list ECO_STEP extract ECO_INPUT $prefix.odb ECO_SPEF $prefix]
+  read_corner_spef $prefix
+}
+
+# Distance of a measurement from the targets, zero when both are met
+proc clock_eco_excess {earliest latest} {
+  return [expr {max(0.0, $latest - $::eco(clock_insertion_target)) + \
+    max(0.0, $latest - $earliest - $::eco(clock_skew_target))}]
+}
+
+# Balance in up to two rounds, each measured on its own extraction, and keep the better tree
+proc clock_eco_balance {} {
+  set build [flow_env BUILD]
+  file delete $build/reports/6_eco_clock_balance.txt
+  set trunk [trunk_nets]
+  if {![llength $trunk]} {
+    flow_fail "clock eco: no net carries a non-default rule, expected the clock trunk"
+  }
+  clock_eco_log [format "targets at ss on the stage's extraction: insertion %.2f ns, skew %.2f ns; edits aim at %.2f ns and %.2f ns" \
+    $::eco(clock_insertion_target) $::eco(clock_skew_target) $::eco(clock_insertion_goal) $::eco(clock_skew_goal)]
+  lassign [clock_eco_measure "routed, before balance" arrivals] earliest latest
+  set results [list [list 0 $earliest $latest]]
+  for {set round 1} {$round <= $::eco(clock_rounds) && [clock_eco_excess $earliest $latest] > 0} {incr round} {
+    clock_eco_round $round arrivals $trunk
+    lassign [clock_eco_measure "after round $round" arrivals] earliest latest
+    lappend results [list $round $earliest $latest]
+  }
+
+  # Keep the better of the last two trees
+  if {[llength $results] > 1} {
+    lassign [lindex $results end-1] previous previous_earliest previous_latest
+    if {[clock_eco_excess $earliest $latest] >= [clock_eco_excess $previous_earliest $previous_latest]} {
+      set round [lindex $results end 0]
+      clock_eco_log "round $round did not improve on [expr {$previous ? "round $previous" : "the routed tree"}], so it is undone"
+      clock_eco_undo $round $trunk
+      lassign [clock_eco_measure "after undo of round $round" arrivals] earliest latest
+    }
+  }
+  set skew [expr {$latest - $earliest}]
+  if {[clock_eco_excess $earliest $latest] > 0} {
+    clock_eco_log [format "TARGET MISSED: insertion %.3f ns (target %.2f), skew %.3f ns (target %.2f) at ss" \
+      $latest $::eco(clock_insertion_target) $skew $::eco(clock_skew_target)]
+  } else {
+    clock_eco_log [format "targets met: insertion %.3f ns, skew %.3f ns at ss" $latest $skew]
+  }
+}
