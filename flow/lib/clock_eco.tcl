@@ -64,20 +64,26 @@ proc clock_eco_measure {label arrivals_name} {
   return [list $earliest $latest]
 }
 
-# Latency and skew of clk at one corner, from report_clock_latency
+# Latency and skew of clk's rising edge at one corner, from the timer's own report
 proc clock_eco_latency {corner} {
-  tee -variable text -quiet {report_clock_latency -clocks clk -scenes $corner -digits 3}
+  tee -variable text -quiet [list report_clock_latency -clocks clk -scenes $corner -digits 3]
+  set edge ""
   set values {}
   foreach line [split $text \n] {
-    if {[regexp {(\d+\.\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)\s*$} $line -> min_rise max_rise min_fall max_fall]} {
-      set values [list $min_rise $max_rise $min_fall $max_fall]
+    if {[regexp {^(rise|fall) -> } $line -> edge]} continue
+    if {$edge ne "rise"} continue
+    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $line -> low high]} {
+      lappend values $low $high
+    } elseif {[regexp {^\s*([-0-9.]+)\s+skew\s*$} $line -> skew]} {
+      lappend values $skew
     }
   }
-  if {![llength $values]} {
+  if {[llength $values] != 3} {
     puts $text
-    flow_fail "clock eco: cannot read the latency of clk at $corner"
+    flow_fail "clock eco: cannot read the rise latency and skew of clk at $corner"
   }
-  return [format "latency rise %.3f to %.3f ns" [lindex $values 0] [lindex $values 1]]
+  lassign $values low high skew
+  return [format "latency %.3f to %.3f ns, skew %.3f ns" $low $high $skew]
 }
 
 # Earliest and latest sink below a clock net, through buffers and gates
