@@ -348,13 +348,14 @@ proc clock_eco_legalize {added before} {
 
   # List the moves: the new cells from their driven pin's cell, the others from their old place
   set moved {}
-  set furthest {none 0.0}
+  set moves {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {$inst in $added} {
-      set target [[lindex [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+      set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
         if {[$iterm getInst] ne $inst} {set iterm} else continue
-      }] 0] getInst] getLocation]
+      }]
+      set target [[[lindex $loads 0] getInst] getLocation]
     } elseif {[dict exists $before $name]} {
       set target [lrange [dict get $before $name] 0 1]
       if {$target eq [$inst getLocation]} continue
@@ -363,13 +364,15 @@ proc clock_eco_legalize {added before} {
       continue
     }
     lassign [$inst getLocation] x y
-    set distance [expr {(abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])) / double($dbu)}]
-    if {$distance > [lindex $furthest 1]} {
-      set furthest [list $name $distance]
-    }
+    lappend moves [list $name [expr {(abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])) / double($dbu)}]]
   }
+  set moves [lsort -real -decreasing -index 1 $moves]
+  set furthest [expr {[llength $moves] ? [lindex $moves 0] : {none 0.0}}]
   clock_eco_log [format "  legalized %d new cells with %d cells locked, %d other cells moved, furthest %s %.1f um" \
     [llength $added] [llength $locked] [llength $moved] {*}$furthest]
+  foreach item [lrange $moves 0 4] {
+    clock_eco_log [format "    %s %.1f um" {*}$item]
+  }
   if {[lindex $furthest 1] > $::eco(clock_max_move)} {
     flow_fail [format "clock eco: %s moved %.1f um, above the limit of %.1f um" {*}$furthest $::eco(clock_max_move)]
   }
