@@ -34,7 +34,9 @@ set ::eco(clock_steps) {
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.983
 }
 
-# New clock cells go into free sites within this distance of the pin they drive, else the stage fails
+# A new clock cell may lie at most this far outside the box spanned by its driver and its load, else the stage
+# fails. On r11 the free sites nearest some leaf buffers lay up to 85 um from them, but inside that box, where the
+# cell lengthens no wire.
 set ::eco(clock_max_move) 25.0
 
 # Slew repair on the stage's extraction, which read the same 55 pins over 0.75 ns as sign-off's on r11. The

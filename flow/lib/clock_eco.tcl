@@ -346,35 +346,54 @@ proc clock_eco_legalize {added before} {
     $inst setPlacementStatus PLACED
   }
 
-  # List the moves: the new cells from their driven pin's cell, the others from their old place
+  # List the moves. A new cell is measured from the box spanned by its driver's cell and its load's cell, since
+  # within that box it lengthens no wire; moved cells are measured from their old place.
   set moved {}
   set moves {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    lassign [$inst getLocation] x y
     if {$inst in $added} {
-      set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+      set load [lindex [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
         if {[$iterm getInst] ne $inst} {set iterm} else continue
-      }]
-      set target [[[lindex $loads 0] getInst] getLocation]
+      }] 0]
+      set driver [lindex [lmap iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {set iterm} else continue
+      }] 0]
+      lassign [[$load getInst] getLocation] load_x load_y
+      if {$driver eq ""} {
+        set driver_x $load_x
+        set driver_y $load_y
+      } else {
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+      }
+      set detour [expr {max(0, min($load_x, $driver_x) - $x, $x - max($load_x, $driver_x)) + \
+        max(0, min($load_y, $driver_y) - $y, $y - max($load_y, $driver_y))}]
+      set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
     } elseif {[dict exists $before $name]} {
-      set target [lrange [dict get $before $name] 0 1]
-      if {$target eq [$inst getLocation]} continue
+      lassign [dict get $before $name] old_x old_y
+      if {$old_x == $x && $old_y == $y} continue
       lappend moved $name
+      set detour [expr {abs($x - $old_x) + abs($y - $old_y)}]
+      set distance $detour
     } else {
       continue
     }
-    lassign [$inst getLocation] x y
-    lappend moves [list $name [expr {(abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])) / double($dbu)}]]
+    lappend moves [list $name [expr {$detour / double($dbu)}] [expr {$distance / double($dbu)}]]
   }
   set moves [lsort -real -decreasing -index 1 $moves]
-  set furthest [expr {[llength $moves] ? [lindex $moves 0] : {none 0.0}}]
-  clock_eco_log [format "  legalized %d new cells with %d cells locked, %d other cells moved, furthest %s %.1f um" \
-    [llength $added] [llength $locked] [llength $moved] {*}$furthest]
-  foreach item [lrange $moves 0 4] {
-    clock_eco_log [format "    %s %.1f um" {*}$item]
+  set furthest [lindex [lsort -real -decreasing -index 2 $moves] 0]
+  if {![llength $moves]} {
+    set moves {{none 0.0 0.0}}
   }
-  if {[lindex $furthest 1] > $::eco(clock_max_move)} {
-    flow_fail [format "clock eco: %s moved %.1f um, above the limit of %.1f um" {*}$furthest $::eco(clock_max_move)]
+  clock_eco_log [format "  legalized %d new cells with %d cells locked, %d other cells moved, furthest from its load %s %.1f um" \
+    [llength $added] [llength $locked] [llength $moved] [lindex $furthest 0] [lindex $furthest 2]]
+  foreach item [lrange $moves 0 4] {
+    clock_eco_log [format "    %s %.1f um off the driver-to-load box, %.1f um from its load" {*}$item]
+  }
+  lassign [lindex $moves 0] name detour
+  if {$detour > $::eco(clock_max_move)} {
+    flow_fail [format "clock eco: %s lies %.1f um off its wire, above the limit of %.1f um" $name $detour $::eco(clock_max_move)]
   }
   return $moved
 }
