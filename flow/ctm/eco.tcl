@@ -35,9 +35,11 @@ set ::eco(clock_steps) {
 }
 
 # A new clock cell may lie at most this far outside the box spanned by its driver and its load, else the stage
-# fails. On r11 the free sites nearest some leaf buffers lay up to 85 um from them, but inside that box, where the
-# cell lengthens no wire.
+# fails.
 set ::eco(clock_max_move) 25.0
+
+# Cells whose sites new clock cells may take
+set ::eco(clock_decaps) {sky130_fd_sc_hd__decap_*}
 
 # Slew repair on the stage's extraction, which read the same 55 pins over 0.75 ns as sign-off's on r11. The
 # target keeps some 7% below the limit. A new buffer takes the place of decap cells at most this far, in um,

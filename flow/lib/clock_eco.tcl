@@ -181,6 +181,47 @@ proc clock_eco_restore {record} {
   return $cell
 }
 
+# Give a new cell the site of the nearest decap cell that is wide enough. The route stage filled the free rows
+# with decap cells, which left the nearest free site up to 85 um from some of r11's leaf buffers.
+proc clock_eco_site {cell} {
+  set block [ord::get_db_block]
+  if {![info exists ::clock_eco_decaps]} {
+    set ::clock_eco_decaps {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      foreach pattern $::eco(clock_decaps) {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+          lappend ::clock_eco_decaps [list [$inst getName] {*}[$inst getLocation] [[$inst getMaster] getWidth]]
+          break
+        }
+      }
+    }
+  }
+  lassign [$cell getLocation] x y
+  set width [[$cell getMaster] getWidth]
+  set limit [expr {$::eco(clock_max_move) * [$block getDbUnitsPerMicron]}]
+  set best {}
+  set best_distance $limit
+  foreach item $::clock_eco_decaps {
+    lassign $item name decap_x decap_y decap_width
+    if {$decap_width < $width} continue
+    set distance [expr {abs($decap_x - $x) + abs($decap_y - $y)}]
+    if {$distance < $best_distance && [$block findInst $name] ne "NULL"} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    return
+  }
+  set decap [$block findInst $best]
+  $cell setOrient [$decap getOrient]
+  $cell setLocation {*}[$decap getLocation]
+  lappend ::clock_eco_removed_decaps "$best [[$decap getMaster] getName]"
+  odb::dbInst_destroy $decap
+}
+set ::clock_eco_removed_decaps {}
+
 # Put a padding cell in front of a tree pin, at its cell's place, for the legalizer to move into a free site
 proc clock_eco_pad {iterm master} {
   set block [ord::get_db_block]
@@ -191,6 +232,7 @@ proc clock_eco_pad {iterm master} {
   }
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $cell setLocation {*}[[$iterm getInst] getLocation]
+  clock_eco_site $cell
   $cell setPlacementStatus PLACED
   set net [$iterm getNet]
   $iterm disconnect
@@ -479,11 +521,12 @@ proc clock_eco_round {round arrivals_name trunk} {
   global_route -start_incremental
   lassign [clock_eco_edit arrivals $trunk_names] removed added
   set ::clock_eco_edits($round) [list $removed [lmap inst $added {$inst getName}]]
+  set decaps [llength $::clock_eco_removed_decaps]
   set moved [clock_eco_legalize $added $before]
   set masters [lmap inst $added {[$inst getMaster] getName}]
   clock_eco_log "  round $round: [llength $removed] padding cells removed, [llength $added] added\
     ([join [lmap master [lsort -unique $masters] {string cat [llength [lsearch -all $masters $master]] " " [string map {sky130_fd_sc_hd__ {}} $master]}] {, }]),\
-    0 resized, [llength $moved] moved"
+    0 resized, [llength $moved] moved; $decaps decap cells removed for their sites so far"
   set rerouted [clock_eco_route $net_pins $moved $trunk_names]
   check_trunk "after clock balance round $round" $trunk
   check_clock_nets "after clock balance round $round"
