@@ -268,7 +268,7 @@ if {$step eq "repair"} {
   set start [clock seconds]
   set input $build/5_route.odb
   file mkdir $reports
-  file delete $reports/6_eco_timing.txt {*}[glob -nocomplain $reports/6_eco_slew_*]
+  file delete $reports/6_eco_timing.txt $reports/6_eco_clock_drc.rpt {*}[glob -nocomplain $reports/6_eco_slew_*]
   source [flow_env BLOCK_ECO]
   open_stage $input 1
   set_route_layers
@@ -443,7 +443,8 @@ if {$step eq "repair"} {
   # Keep the route stage's wiring when the repair changed nothing, since routing again reroutes the trunk
   if {$rerouted == 0 && $added == 0 && ![llength $moved]} {
     puts "eco: the repair changed no cell, so the route stage's wiring is kept"
-    file copy -force $reports/5_route_drc.rpt $reports/6_eco_drc.rpt
+    set last_route [expr {[file exists $reports/6_eco_clock_drc.rpt] ? "6_eco_clock" : "5_route"}]
+    file copy -force $reports/${last_route}_drc.rpt $reports/6_eco_drc.rpt
     set antennas [count_antennas $reports/6_eco_antenna.rpt]
     set markers [count_markers $reports/6_eco_drc.rpt 0]
   } else {
