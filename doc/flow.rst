@@ -87,6 +87,25 @@ each net whose pins changed or moved, routes those nets incrementally, repairs a
 ``6_eco.odb`` with ``6_eco_slow.spef`` and ``6_eco_fast.spef``. ``finish`` reads ``6_eco.odb`` and the ECO
 route's marker report.
 
+The route stage fills the free rows with decap, so a cell that the repair adds or resizes finds no free site
+beside it. The stage therefore removes the decap within ``decap_clearance`` (10 um) of each such cell before the
+legalization, and it fails when a legalization moves a cell further than ``max_displacement`` (50 um). Without
+this, trial r12's legalization moved resized registers up to 246 um.
+
+The stage's ``repair_design`` reads slew on its own wire estimate, which on r11 read five nets with antenna diodes
+within the limit where the extraction read up to 0.86 ns. After the repair, the stage therefore lists the pins that
+the timer reads over ``slew_target`` (0.70 ns, some 7% below the limit), mostly on the route stage's extraction,
+and repairs them locally (``repair_slew_locally`` in ``flow/lib/slew_eco.tcl``). Each net gets one buffer
+(``buf_8``, or ``clkbuf_16`` on a clock net) that drives its late pins. The buffer goes into the free row stretch
+nearest to the middle of the line from the driver to those pins, or to a point further along it, in place of the
+decap cells there, and no other cell moves. It fails when no stretch lies within ``max_displacement``. After the
+ECO route and extraction, the stage lists the pins over the target again on its own extraction, and repairs them
+the same way in a session of its own (``ECO_STEP=slew``), at most ``slew_rounds`` (2) times, until a round adds
+no buffer. Each round routes only the changed nets and checks every net, as below. On r11's ECO database
+(trial t-slew1) one round added 14 buffers on 14 nets, 12.6 um at most from their points, in place of 19 decap
+cells, and the extraction then read no pin over the limit where it had read 55. Setup at ss went from +0.876 to
++0.809 ns and hold at ff from +0.131 to +0.111 ns.
+
 The clock nets and their drivers are held out of the repair, and the stage stops if the repair changed a trunk
 net. Before and after the route it checks that every clock net joins all its pins and that each trunk net keeps
 its ``clock_trunk`` rule at double width on met3 and met4. After the route and its antenna rounds it checks the

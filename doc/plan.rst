@@ -314,17 +314,15 @@ the procedure ``remaining_margin`` in the stage library returns the sum that a r
 =============  ==============================  ==========================================
 Stage script   Repair command                  Setup margin it keeps
 =============  ==============================  ==========================================
-place          ``repair_design`` only          none (6.4 ns would be the sum)
-cts            ``repair_timing``               ``remaining_margin cts``, 4.0 ns capped at 1.3
+place          ``repair_design`` only          none (4.9 ns would be the sum)
+cts            ``repair_timing``               ``remaining_margin cts``, 3.1 ns
 route, global  ``repair_timing``               ``remaining_margin grt``, 1.3 ns
 eco            ``repair_timing``               0.05 ns on extracted parasitics
 =============  ==============================  ==========================================
 
-The repair keeps at most 1.3 ns (``repair_margin_cap`` in the block's settings). The full sums, 6.4 ns at
-placement and 4.0 ns at the tree, left 2,534 and 1,161 endpoints below the margin on this block, and repair had not
-finished its first pass over them after five minutes. Most of those endpoints lose far less than the worst one, so
-the cap is a known shortfall of the method rather than a derived figure, and the stage-margin check shows whether
-it held.
+The tree stage keeps the full sum. On r11's placement (trial t-rep1) it repaired 670 endpoints to 2.870 ns in a
+stage of 333 s, with 114 buffers and 1,009 cells sized up (0.2% of the area). The placement stage has no timing
+repair, so its sum is not kept there, and the floorplan margin is carried by the tree stage's repair.
 
 Every stage writes the setup slack of every constrained endpoint, worst over the corners, to
 ``reports/STAGE_endpoints_MODE.csv``. The session's own mode is written from the stage session in about a second.
@@ -333,26 +331,50 @@ and about 140 s on extracted parasitics. Scan pins (``SCD``, ``SCE``) are judged
 from placement on, because the chains are stitched there and the paths that reach these pins before stitching
 are not the chain's.
 
-Each margin below was derived from its cause and measured on run r06, which did not set the margins. The loss of
-every endpoint was taken between the saved databases of consecutive stages, in both modes, and the worst loss was
-rounded up by about 10%.
+Paths lose slack at each stage for these reasons, measured at every endpoint of both modes on run r11:
 
-=====================  ==========================================================  ===========  ===========  ======
-Stage pair             Cause of the loss                                           Worst loss   99th pct.    Margin
-=====================  ==========================================================  ===========  ===========  ======
-floorplan to place     Wires and fanout buffers appear, the floorplan has neither  4.515 ns     1.920 ns     5.0 ns
-place to clock tree    Clocks are propagated, a clock gate's clock arrives early   2.162 ns     1.612 ns     2.4 ns
-clock tree to global   The global route replaces the placement estimate, with      2.425 ns     1.187 ns     2.7 ns
-route                  buffering and antenna diodes
-global route to        Extraction replaces the global route estimate               1.145 ns     0.498 ns     1.3 ns
+* From the floorplan to placement, nets gain their wires and repeater chains. The cluster buffer's read address
+  reaches six SRAMs across the die and costs up to 4.318 ns (99th percentile 1.956 ns). This loss cannot come
+  down before placement, because the floorplan has no wires.
+* At the tree, clocks are propagated. A clock gate hangs on the root buffers and so skips the large, middle and
+  leaf stages, 1.447 ns at ss on r11's tree, and its enable lost up to 2.313 ns. The gates' clock pins now get the
+  insertion estimate less 1.45 ns before the tree, so that the enables meet the tree's earlier check at placement.
+  With it, the enables lose up to 0.863 ns on r11's placement, mostly because the tree moves each gate to the middle
+  of its registers. The other endpoints lose at most 1.655 ns, mostly to hold delay cells of about 1.2 ns and to
+  skew.
+* At the global route, repeaters on SRAM read-data wires cost up to 2.805 ns (``buf_rd_words[49]``). The
+  placement stage buffers every SRAM output within 40 um of its pin and fails when a pin has no load within that
+  reach. In r11 the global route still took slot 1's ``dout1[17]``, 11 um from its buffer, through guides spanning
+  421 um, and its repair put six repeaters along them. The router takes a vertical track as blocked across a whole
+  gcell row if an obstruction touches it, and the SRAM obstructions on met2 and met4 end 0.18 um inside the pin
+  row, so it saw about one met4 track a pin to leave the row. The global-route stage now routes from scratch with
+  those macros moved by their sliver and puts them back, and it fails on a macro output net whose guides span more
+  than twice its pins plus 40 um (on r11's tree database, trial t-detour5: no net of 244 over, against 5 before).
+  The other endpoints lose at most 1.611 ns (99.9th percentile 1.562 ns), again to hold delay cells and to the
+  global-route estimate.
+* At the detailed route, extraction replaces the estimate and the antenna split buffers are added. They cost up
+  to 1.210 ns (99th percentile 0.374 ns), 0.97 ns of it in two split buffers on one path.
+
+Each margin is set from its cause and covers every endpoint of r11 that the cause leaves. The two causes that are
+removed before their stage, the gates' early clock and the read-data detours, are left out.
+
+=====================  ========  ==================================================  ===========  ===========
+Stage pair             Margin    Covers (r11)                                        Worst loss   99th pct.
+=====================  ========  ==================================================  ===========  ===========
+floorplan to place     5.0 ns    every endpoint                                      4.318 ns     1.956 ns
+place to clock tree    1.8 ns    every endpoint but the gate enables                 2.313 ns     1.361 ns
+clock tree to global   1.8 ns    every endpoint but the read-data repeaters          2.805 ns     1.380 ns
+route
+global route to        1.3 ns    every endpoint                                      1.210 ns     0.374 ns
 detailed route
-=====================  ==========================================================  ===========  ===========  ======
+=====================  ========  ==================================================  ===========  ===========
 
 The margins hold when no endpoint loses more than its stage's margin on a run that did not set them. You can
-check this with ``make stage-margins``, which fails when an endpoint loses more, when fewer than 95% of the
-endpoints of a stage are found in the next one, or when a report cannot be read. With ``--relevant`` only the
-endpoints that end a stage pair below the margins still to come after it are judged, because only those can end
-the flow with negative slack.
+check this with ``make stage-margins``, which fails when an endpoint loses more, or when a report is missing, cut
+short or cannot be read. An endpoint that first appears at a later stage is held to the margins from that stage
+on, and one missing at a stage in between is held to the sum of the margins it spans. The check names the
+endpoints that appear or disappear. On r11 these were the eight ``scan_out`` ports from placement and 37 antenna
+diode pins from the global route, both in the shift mode.
 
 Clock insertion before the tree
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -368,8 +390,10 @@ tree without the estimate, and lose up to 1.7 ns with it.
 The SDC applies the estimate only when the flow has set ``clock_tree_built`` to 0, so the sign-off timing and
 every stage after the tree read the constraints unchanged.
 
-Note that a clock gate's enable check still loses up to 2.2 ns at the tree, because the gate sits about 2 ns
-nearer the clock root than the registers that drive its enable. This loss sets the margin of the placement stage.
+The clock gates hang on the root buffers, so their clock arrives earlier than the registers'. Before the tree,
+their clock pins therefore get the estimate less 1.45 ns, the large, middle and leaf stages that they skip, and
+the pins below the gates get the estimate again, because OpenSTA carries a pin's ideal latency on to the pins it
+drives.
 
 Parasitic estimate check
 ^^^^^^^^^^^^^^^^^^^^^^^^
