@@ -79,7 +79,11 @@ ECO stage
 ~~~~~~~~~
 
 The ECO stage (``make eco``) opens ``5_route.odb`` and times it on extracted parasitics at the slow and fast
-corners. It repairs slew and capacitance first, then setup at the slow corner and hold at the fast corner, each to
+corners. It first balances the core clock on that extraction (``flow/lib/clock_eco.tcl``, described in the
+Calorimeter-track matcher specification, section Balance on the routed tree). Each balance round routes the
+changed clock nets, checks them, saves ``6_eco_clock_N.odb``, extracts it in a session of its own and reads the
+arrivals again, and ``reports/6_eco_clock_balance.txt`` lists every edit. The settings are the ``clock_*`` keys
+of ``flow/ctm/eco.tcl``. The stage then repairs slew and capacitance, then setup at the slow corner and hold at the fast corner, each to
 the 0.05 ns margins in ``flow/ctm/eco.tcl``. Repaired nets are timed on estimated wires until the stage extracts
 again, and sign-off extracts on its own, so the margins cover that difference. Only new and resized cells are
 legalized, because every other cell is locked for the detailed placement. The stage then removes the wiring of
@@ -264,73 +268,81 @@ Apart from the r05 slew, both columns were measured on r06's floorplan, where se
 Fitted RC table
 ~~~~~~~~~~~~~~~
 
-The per-layer RC that the placer, the tree and the repairs estimate with is scaled by ``flow/tech/rc_fitted.tcl``,
-which ``apply_tech_settings`` reads when it exists. ``scripts/rc_fit.py`` wrote it from the 200 worst setup paths
-of the routed database of r05 at ss, timed once on the estimate and once on extracted parasitics. Before the fit
-the estimate was within 8.16% of extraction, with 4 paths beyond 5%. With the table it was within 3.32%, and 1.99%
-at the 95th percentile (r05). The largest correction is on met3 capacitance (x 1.374), which the plain estimate
-read 27% low.
+The per-layer RC that the placer, the tree and the repairs estimate with is set by ``flow/tech/rc_fitted.tcl``,
+which ``apply_tech_settings`` reads when it exists. ``scripts/rc_fit.py`` wrote the present table from run r11's
+200 worst setup paths of the func mode at ss, timed on the routed database with the global-route estimate and on
+the route stage's own slow extraction. The wire R of met1 to met4 is not fitted. It is taken from the extraction
+rules that the route stage uses (``--resistance-rules``), because the path delays hardly depend on it. The
+capacitance and via R are still those fitted on r05.
 
-The table comes from sky130hd wiring on met1 to met4 and is a fair start for another block on the same layers.
-After your first routed run, fit your own with ``make rc-fit RUN=rNN``. ``make rc-check`` then scores the table
-on the 200 worst setup paths of the run's own routed database. It times them with the global-route estimate,
-the estimate the table was fitted on, and compares each path's data delay with the delay on the route stage's
-slow SPEF. It fails when a path is off by more than 5%, and also when the stamps of the placement, tree and
-global-route stages do not list the table with its present content, because only a run made with the table
-can judge it. On r10, the first run that used the table to extraction, it read worst 5.97%, 5.69% at the 95th
-percentile and 0.76% low on average, with 17 of 200 paths beyond 5%: the check fails, and the table reads long
-routed paths slightly short. On r11 it read worst 8.52%, 4.25% at the 95th percentile and 0.30% low on average,
-with 2 of 200 paths beyond 5%, the worst a path to the output ``trk_ready`` (3.996 ns estimated, 4.368 ns
-extracted). Refit it on your own first routed run.
+====== ====================== ====================== =================
+Layer  R before (kohm/um, ss) R now (kohm/um, ss)    C (pF/um, ss)
+====== ====================== ====================== =================
+met1   8.367e-04              1.665e-03              1.442e-04
+met2   8.044e-04              1.665e-03              1.202e-04
+met3   1.135e-04              2.322e-04              2.247e-04
+met4   1.141e-04              2.322e-04              1.450e-04
+====== ====================== ====================== =================
+
+The technology set-up takes each layer's R from the resistance column of the rules' capacitance tables, which is
+half the wire resistance that the extractor applies at every corner. On r11 the estimate therefore read long nets
+short. On the path to the output ``trk_ready``, ``net15863`` (838 um) has 1,390 ohm and 179 fF extracted against
+638 ohm and 124 fF estimated, and its wire delay is 175 ps against 50 ps. Together with the next long net it
+accounts for 0.36 ns of the path's 0.37 ns error. Of its 179 fF, 130 fF is coupling, 94 fF of it to two
+neighbours running alongside on met1, which no per-layer value can carry. The r05 fit had left R near 1 because
+the paths hardly constrain it.
+
+``make rc-check`` scores the table on the 200 worst setup paths of a run's own routed database and fails when a
+path is off by more than 5%, or when the stamps of the placement, tree and global-route stages do not list the
+table with its present content, because only a run made with the table can judge it. A table is never scored on
+the paths it was fitted on. The r05 table read worst 5.97% on r10 and 8.52% on r11 (2 of 200 paths beyond 5%,
+the worst to ``trk_ready``). The present table is scored on run r13. Refit it with ``make rc-fit RUN=rNN``.
 
 Stage margins
 ~~~~~~~~~~~~~
 
 Every stage writes the setup slack of every constrained endpoint, worst over the corners, in both modes, to
 ``reports/STAGE_endpoints_MODE.csv``. The other mode is timed in a session of its own on the saved database.
-``flow/margins.json`` gives the most slack any endpoint may lose from each stage's database to the next. The
-margins below are the worst loss at every endpoint of r06 in func and shift, rounded up by about 10%. Scan pins
-count in the shift mode only, and only from placement on, because the chains are stitched there.
+``flow/margins.json`` gives the most slack any endpoint may lose from each stage's database to the next. Each
+margin is set from the cause of the stage's loss on r11, over every endpoint of both modes, and the causes that are
+removed before their stage are left out. Scan pins count in the shift mode only, and only from placement on,
+because the chains are stitched there.
 
-=============================== ======== ============ ================ ==================================
-From stage to the next          Margin   Worst loss   99th percentile  Worst endpoint (r06)
-=============================== ======== ============ ================ ==================================
-floorplan to placement          5.0 ns   4.515 ns     1.920 ns         ``u_track_input.ev_close_event``
-placement to clock tree         2.4 ns   2.162 ns     1.612 ns         ``u_arbiter`` clock-gate enables
-clock tree to global route      2.7 ns   2.425 ns     1.187 ns         ``u_track_input.ev_close_event``
-global route to detailed route  1.3 ns   1.145 ns     0.498 ns         ``scan_out[6]`` in shift
-=============================== ======== ============ ================ ==================================
+=============================== ======== ============ ================ =====================================
+From stage to the next          Margin   Worst loss   99th percentile  Left out (r11)
+=============================== ======== ============ ================ =====================================
+floorplan to placement          5.0 ns   4.318 ns     1.956 ns         nothing
+placement to clock tree         1.8 ns   2.313 ns     1.361 ns         clock-gate enables, given the gates'
+                                                                       latency before the tree
+clock tree to global route      1.8 ns   2.805 ns     1.380 ns         SRAM read-data repeaters on a global
+                                                                       route detour, now removed
+global route to detailed route  1.3 ns   1.210 ns     0.374 ns         nothing
+=============================== ======== ============ ================ =====================================
 
-The causes of each loss are given in the Calorimeter-track matcher specification, section Stage margins. The
-floorplan margin is large because the floorplan has neither wires nor fanout buffers. The placement margin is set
-by clock-gate enables, because a gate sits about 2 ns nearer the root than the registers that drive its enable.
-
-Read the margins as a budget. ``remaining_margin`` in the stage library returns the sum of the margins from a
-stage on, and the stage's ``repair_timing`` keeps that much setup slack. The block caps it with
-``repair_margin_cap`` in ``flow/ctm/setup.tcl``, 1.3 ns for the CTM. Repair to the full sums, 6.4 ns at
-placement and 4.0 ns at the tree, left 2,534 and 1,161 endpoints to repair and had not ended its first pass
-after five minutes. Most of those endpoints lose far less than the worst one, so the cap is a known shortfall of
-the method and not a derived figure.
+The causes of each loss are given in the Calorimeter-track matcher specification, section Stage margins. Read the
+margins as a budget. ``remaining_margin`` in the stage library returns the sum of the margins from a stage on,
+and the stage's ``repair_timing`` keeps that much setup slack.
 
 ============== ================================== =========================================
 Stage          Repair                             Setup margin kept on the CTM
 ============== ================================== =========================================
 place          ``repair_design`` only             none
-cts            ``repair_timing``                  4.0 ns capped at 1.3 ns
+cts            ``repair_timing``                  3.1 ns, the sum still to come
 grt            ``repair_timing``                  1.3 ns, the detailed route's own margin
 eco            ``repair_timing``                  0.05 ns on extracted parasitics
 ============== ================================== =========================================
 
-``make stage-margins`` compares every endpoint across each stage pair. It fails when an endpoint loses more
-than its margin, when fewer than 95% of a stage's endpoints are found in the next one, or when a report cannot
-be read. With ``--relevant`` it judges only the endpoints that end a pair below the margins still to come. The
-margins held at every endpoint of both modes in r10 (whose stages to the tree are r08's), which did not set them,
-from floorplan to detailed route: worst 4.318, 2.303, 2.012 and 1.142 ns against 5.0, 2.4, 2.7 and 1.3 ns. In
-r11, also a run that did not set them, one endpoint broke the tree's margin: the capture register
-``u_cluster_buffer.buf_rd_words[49]`` lost 2.805 ns against 2.7 ns from the tree to the global route, because the
-global route's repairs put five wire repeaters between an SRAM read-data pin and the buffer before the register,
-and the pin's load rose from 0.00 to 0.15 pF (0.38 to 1.28 ns at ss). The other pairs held at 4.318, 2.313 and
-1.210 ns. The check fails on r11.
+The tree stage's repair to the full 3.1 ns took 333 s on r11's placement (trial t-rep1), for 670 endpoints, 114
+buffers and 1,009 cells sized up. Before, the repair was capped at 1.3 ns, because the old sum of 4.0 ns had left
+1,161 endpoints and the repair had not ended its first pass after five minutes.
+
+``make stage-margins`` compares every endpoint across each stage pair and prints each pair's loss percentiles. It
+fails when an endpoint loses more than its margin, or when a report is missing, cut short or cannot be read. An
+endpoint that first appears at a later stage is held to the margins from that stage on, and one missing at a stage
+in between to the sum of the margins it spans. The check names the endpoints that appear or disappear: on r11 the
+eight ``scan_out`` ports from placement and 37 antenna diode pins from the global route, both in the shift mode. On
+r11, under the margins then in force (5.0, 2.4, 2.7 and 1.3 ns), one endpoint broke the tree's margin:
+``u_cluster_buffer.buf_rd_words[49]`` lost 2.805 ns from the tree to the global route on a read-data detour.
 
 Clock insertion before the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,7 +385,7 @@ that goes on with a missing pin costs a whole run.
 The stage scripts read these keys of ``::settings``: ``design``, ``netlist``, ``utilization``, ``aspect``,
 ``core_margin``, ``macro_halo``, ``ring_width``, ``ring_spacing``, ``ring_offset``, ``rail_width``,
 ``strap_width``, ``met4_pitch``, ``met5_pitch``, ``place_density``, ``fanout_limit``, ``fanout_cluster``,
-``sequential_cells``, ``repair_margin_cap`` and ``route_adjustments``, and the power grid also the three SRAM
+``sequential_cells`` and ``route_adjustments``, and the power grid also the three SRAM
 names. Everything else in ``setup.tcl`` is for your own floorplan and clock files.
 
 Clock tree
@@ -472,7 +484,6 @@ Setting                         CTM            When you change it
 ``met4_pitch``, ``met5_pitch``  54.4 um        with the block's current and the chip's grid
 ``place_density``               0.5            if placement overflows
 ``fanout_limit``, cluster       64, 24         rarely
-``repair_margin_cap``           1.3 ns         if the stage repairs finish within the full sums of margins
 ``route_adjustments``           met1 0.45,     with congestion. The CTM routed with no overflow at 19% use (r05).
                                 met2 0.35,
                                 met3 0.1,
@@ -567,9 +578,21 @@ Traps met on the CTM
    * - Legalizing after repair on the routed block moved resized cells up to 188 um
      - every unchanged cell locked for the detailed placement, tie cells left free to keep their padding
      - r06
+   * - With every other cell locked, legalization on the routed block still moved cells up to 246 um, because the route stage's decap fills the free rows
+     - the ECO stage removes the decap within 10 um of each new or resized cell, puts its own new cells on decap sites, and fails on a move beyond 50 um
+     - r12
    * - Setup repair to the full sum of the margins still to come did not finish a first pass
-     - ``repair_margin_cap`` in the block settings (see Stage margins)
+     - with the margins set from their causes the tree's sum fell to 3.1 ns, and its repair took 333 s (trial t-rep1)
      - .
+   * - A pin latency set before the tree still holds when the SDC is read again in the same session, and on the propagated clock read as 2,894 false hold misses at ff
+     - the SDC clears the clock gates' pre-tree pin latencies when the flow reads it after the tree
+     - t-rep2
+   * - The global router takes a track as blocked across a whole gcell row if an obstruction touches it, and the SRAM obstructions end 0.18 um inside their pin row
+     - the global-route stage routes from scratch with those macros moved by their sliver and checks every macro output net's guides
+     - r11
+   * - The technology set-up's layer R is half the extractor's wire R
+     - the fitted RC table holds met1 to met4 at the extraction rules' R
+     - r11
    * - Yosys merges registers that hold the same value, such as the engines' copies of the chi-square cut
      - ``(* keep *)`` on the ``always_ff`` block of each copy
      - .

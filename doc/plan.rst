@@ -181,8 +181,11 @@ nearest free row site. A trunk of two clkinv_16 about 1 mm apart runs from the s
 column and east to the root on double-width, double-spaced wire (rule ``clock_trunk``). An
 inverter is one stage where a clock buffer is two, and the even count keeps the polarity. The root nets keep the
 default rule, because with the wide rule global routing kept overflowing at the root's cluster in the central
-logic and disabled it net by net (GRT-0273). At the root stand 18
-clkbuf_16, each driving large buffers (up to 4 children, 900 um span) or clock gates. Below come middle buffers
+logic and disabled it net by net (GRT-0273). At the root stand 28
+clkbuf_16 on r11's placement, each driving large buffers or clock gates (up to 4 children within 1,200 um of the
+root). The root buffers all stand at the root, so their span is measured from the root to the farthest load. With
+900 um counted over the loads alone, r11's root nets ran up to 1,601 um, and the one of 1,474 um read 0.857 ns of
+slew at ss on sign-off's extraction. A gate or large buffer beyond the span gets a root buffer of its own. Below come middle buffers
 (up to 12, 700 um) and leaf clkbuf_16 (up to 16 sinks within 200 um), and the SRAM clock pins join the leaves of
 nearby flip-flops. Each clock gate is moved to the centre of its flip-flops, sized to sdlclkp_4 and given one
 clkbuf_16 beside it that drives its own leaves, so gated and ungated registers both sit four stages below the trunk.
@@ -205,8 +208,8 @@ is as follows. Each figure includes the wire that the stage drives.
 Stage                                   Drives                                                           Budget, ss
 ======================================= ================================================================ ===========
 clock pin and first trunk inverter      the port's buf_4 model, then about 1 mm of trunk                 0.45 ns
-second trunk inverter                   about 1 mm of trunk to the root and the 18 root inputs           0.40 ns
-root buffer                             up to four large buffers or clock gates within 900 um            0.65 ns
+second trunk inverter                   about 1 mm of trunk to the root and the root inputs              0.40 ns
+root buffer                             up to four large buffers or clock gates within 1,200 um          0.65 ns
 large buffer or clock gate              up to 4 middle buffers, or the gate's own driver                 0.55 ns
 middle buffer or gate driver            up to 12 leaves within 700 um, or the gate's leaves              0.55 ns
 leaf, with its balancing buffer         up to 16 flip-flops or SRAM clock pins within 200 um             0.45 ns
@@ -222,8 +225,29 @@ SRAM read data is captured half a cycle after the macro's clock edge, so ``scrip
 each SRAM clock pin its arrival and the arrivals at the registers that capture that port's read data. A capture
 clock that arrives early against the macro's takes time from the half cycle.
 
-``ring_clk`` has its own small tree from its south pin. It reaches only the ring node's flip-flops and the
-synchronizers on the ring side.
+``ring_clk`` has its own small tree. It reaches only the ring node's flip-flops and the synchronizers on the ring
+side. The port's buf_4 model cannot drive the 1.2 mm wire to the ring node (0.969 ns of slew at ss in r11), so one
+clkbuf_16 beside the pin (``clock_ring_trunk_1``) drives the three root buffers. That wire reads 0.374 ns on the
+placement estimate (trial on r11's placement).
+
+Balance on the routed tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A branch's delay moves by up to 0.4 ns from one route to the next, so padding chosen on an estimate can land on
+what becomes the latest branch. In r11 the latest branch at ss carried two padding buffers of about 0.65 ns
+together. The ECO stage therefore balances the core clock again on its own extraction, before its repair
+(``flow/lib/clock_eco.tcl``). At ss, with derates at 1.0, it takes padding off the branches whose latest sink is
+late, deepest first, and then pads the early branches from the large level down with clkbuf_2 (0.29 ns at ss) or
+clkdlybuf4s18_2, 4s25_2 or 4s50_2 (0.43, 0.58 and 0.98 ns), each step chosen from its delay at ss. New cells take
+the sites of decap cells beside the pin they drive, and only the changed clock nets are routed again, extracted and
+measured. Up to two rounds run, and a round that does not improve on the one before is undone.
+
+The targets on the stage's extraction at ss are a skew of at most 0.50 ns and an insertion of at most 3.40 ns.
+They sit 0.1 ns inside the limits of 0.6 ns and 3.5 ns, because sign-off's own extraction reads the tree up to
+about 0.1 ns later than the stage's (3.499 against 3.480 ns on r11). A missed target is reported in
+``reports/6_eco_clock_balance.txt`` and does not stop the stage, since the clock report judges the limits. On
+r11's routing (trial t-bal1) one round removed 4 padding buffers and added 29 clkbuf_2, and took the insertion from
+3.480 to 3.352 ns and the skew from 0.650 to 0.471 ns, with setup at +0.943 ns at ss and hold at +0.096 ns at ff.
 
 Floorplan
 ---------
