@@ -238,12 +238,16 @@ set estimated [estimate_all]
 set parameters {}
 foreach name $layers { lappend parameters $name.r $name.c }
 lappend parameters via.r
+set perturbed [env_or PARAMETERS $parameters]
+foreach parameter $perturbed {
+  if {$parameter ni $parameters} { fail "PARAMETERS names '$parameter', expected some of: $parameters" }
+}
 set sensitivity {}
 if {$step > 0 && $parasitic_estimate ne "global_routing"} {
   fail "sensitivities need the global-route estimate, which reads the layer RC; give STEP=0 with ESTIMATE=$parasitic_estimate"
 }
 if {$step > 0} {
-  foreach parameter $parameters {
+  foreach parameter $perturbed {
     lassign [split $parameter .] name kind
     set group [expr {$name eq "via" ? $vias : [list $name]}]
     foreach layer $group {
