@@ -57,6 +57,15 @@ foreach layer [$db_tech getLayers] {
 }
 puts "rc_paths: signal layers $layers, vias $vias"
 
+# Check the parameters to perturb before any timing
+set parameters {}
+foreach name $layers { lappend parameters $name.r $name.c }
+lappend parameters via.r
+set perturbed [env_or PARAMETERS $parameters]
+foreach parameter $perturbed {
+  if {$parameter ni $parameters} { fail "PARAMETERS names '$parameter', expected some of: $parameters" }
+}
+
 # Format helpers
 proc num {value} { return [format %.6g $value] }
 proc ns {seconds} { return [format %.6f [expr {$seconds * 1e9}]] }
@@ -235,13 +244,6 @@ puts "rc_paths: timing [llength $paths] paths on estimated parasitics"
 set estimated [estimate_all]
 
 # Sensitivity of each path to each layer's R and C, and to the vias' R
-set parameters {}
-foreach name $layers { lappend parameters $name.r $name.c }
-lappend parameters via.r
-set perturbed [env_or PARAMETERS $parameters]
-foreach parameter $perturbed {
-  if {$parameter ni $parameters} { fail "PARAMETERS names '$parameter', expected some of: $parameters" }
-}
 set sensitivity {}
 if {$step > 0 && $parasitic_estimate ne "global_routing"} {
   fail "sensitivities need the global-route estimate, which reads the layer RC; give STEP=0 with ESTIMATE=$parasitic_estimate"
