@@ -106,7 +106,7 @@ congestion iterations           22              14
 
 The whole global-route stage was not run in this trial.
 
-RC table (t-rc1 to t-rc3)
+RC table (t-rc1 to t-rc4)
 -------------------------
 
 On r11's two paths beyond 5%, the error sat on a few long nets whose extracted wire R was twice the estimate's,
@@ -114,7 +114,16 @@ because the technology set-up takes R from the capacitance tables' resistance co
 extractor applies. t-rc3 scored the table with R at the extraction rules on r11's own paths, which it was made
 from, so it is an indication only: worst 7.23%, 95th percentile 3.88%, 1 path beyond 5%, against 8.52%, 4.25% and
 2 with the r05 table. The fit of C and via R (t-rc2) stopped after 40 minutes, because a script was edited while it
-ran, so C and via R stay at r05's fit. A table with all C halved made ``make rc-check`` fail on 20 of 20 paths.
+ran, so C and via R stay at r05's fit in the table that r13 reads. A table with all C halved made
+``make rc-check`` fail on 20 of 20 paths.
+
+t-rc4 fitted C and via R again with R held at the rules, after r13 had started, and is not in r13. It multiplied
+met1 C by 0.795, met2 C by 1.170, met3 C by 1.292, met4 C by 1.425 and via R by 1.013. On r11's own paths it read
+worst 4.40%, 3.27% at the 95th percentile and no path beyond 5%, but the values are not physical: extraction reads
+long met3 nets at about 0.95 times the old C, and the fit lowers met1 C to offset the global route's extra length on
+short nets and raises met3 and met4 C to offset the coupling of long nets. Fitted on one half of the paths and
+scored on the other, it raised the 95th percentile in both halves (3.92% to 4.56%, 2.40% to 3.87%), and the two
+halves disagreed on met3 and met4 C (1.08 and 1.04 against 1.36 and 1.35). It was not taken.
 
 Stage-margin check
 ------------------
