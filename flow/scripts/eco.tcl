@@ -72,15 +72,15 @@ proc rename_shared_nets {} {
 }
 
 # Run this script again in a session of its own, with some environment changed
+# Pass the settings on env's command line: after an array unset of ::env, Tcl handed a later child the
+# settings of the one before (trial t-eco1).
 proc run_child {label settings} {
-  set saved [array get ::env]
-  array set ::env $settings
   set threads [flow_env THREADS 4]
   set log [flow_env BUILD]/logs/eco_$label.log
   puts "eco: $label in its own session, log in $log"
-  set failed [catch {exec openroad -no_init -threads $threads -exit [info script] >& $log} message]
-  array unset ::env
-  array set ::env $saved
+  set assignments [lmap {name value} $settings {string cat $name = $value}]
+  set failed [catch {exec env {*}$assignments openroad -no_init -threads $threads -exit [info script] >& $log} \
+    message]
   if {$failed} {
     flow_fail "$label failed, see $log: [lindex [split $message \n] 0]"
   }
