@@ -69,6 +69,30 @@ again. Setup at ss went from +0.877 to +0.943 ns and hold at ff from +0.133 to +
 at 4 threads on a loaded machine. The second round and the undo of a round that does not improve were not
 exercised.
 
+The whole ECO stage (t-eco1)
+----------------------------
+
+t-eco1 ran the ECO stage as committed for r13 on r11's ``5_route.odb`` (4 threads): the clock balance, the
+repair, the slew repair before the ECO route, the route and extraction, then the slew rounds. The balance
+repeated t-bal1. The stage's first slew round then failed: its session ran the balance's extraction again instead
+of the slew round, because ``run_child`` had restored ``::env`` with ``array unset`` and ``array set``, after which
+Tcl handed each later child the settings of the one before. The same fault had made r11's shift-mode report after
+the ECO a copy of the one before it. ``run_child`` now passes the settings on ``env``'s command line (78007f8), and
+the round was run again on the saved database:
+
+=================================== ============ ============ ======= ==========================================
+Step (stage's extraction)           Setup ss     Hold ff      Slew    Cells
+=================================== ============ ============ ======= ==========================================
+r11 routing                         +0.877       +0.133       81      .
+after the clock balance             +0.943       +0.096       81      4 padding removed, 29 clkbuf_2 added
+after repair, slew repair, route    +0.939       +0.097       2       1 repair cell, 14 slew buffers, 19 decaps
+after slew round 1                  +0.926       +0.097       0       2 slew buffers, 2 decaps
+=================================== ============ ============ ======= ==========================================
+
+The two pins left after the ECO route were on the output nets of two of the 14 new buffers, which still ran long,
+and round 1 gave each a second buffer. Every route left both clock trunk nets open at their drivers without a
+marker, and the open-net check routed them again in the same session each time.
+
 Placement and the tree's repair (t-place1, t-rep1 to t-rep3, t-pre1)
 --------------------------------------------------------------------
 
