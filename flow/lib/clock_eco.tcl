@@ -479,6 +479,7 @@ proc clock_eco_route {net_pins moved trunk_names} {
     if {$round > 2} {
       split_antenna_nets $reports/6_eco_clock_antenna.rpt eco_clock_antenna_split
     }
+    clear_decaps_at_antenna_pins $reports/6_eco_clock_antenna.rpt 5
     repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
     detailed_route {*}$route_args
     set antennas [count_antennas $reports/6_eco_clock_antenna.rpt]

@@ -244,28 +244,3 @@ proc place_in_row {inst rows_name from_x from_y to_x to_y keepouts limit} {
   $inst setPlacementStatus PLACED
   return [list $distance $removed]
 }
-
-# Remove the decap cells within a margin of each given cell, so that the legalizer finds free sites beside it.
-# Returns the number removed.
-proc clear_decaps {insts margin} {
-  set boxes {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  set removed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $::tech(decap_cells)} continue
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        odb::dbInst_destroy $inst
-        incr removed
-        break
-      }
-    }
-  }
-  return $removed
-}

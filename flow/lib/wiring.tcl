@@ -260,6 +260,12 @@ proc split_antenna_nets {report prefix} {
     if {[llength $drivers] != 1} {
       flow_fail "$name has [llength $drivers] instance drivers"
     }
+    # A net that a split already made keeps its buffer and gets diodes only: splitting it again stopped the
+    # router on r13 (DRT-0206)
+    if {[string match ${prefix}_* [[[lindex $drivers 0] getInst] getName]]} {
+      puts "antenna split: $name is driven by a split buffer, left to diodes"
+      continue
+    }
     # Clock nets keep their tree and get diodes only
     if {[$net getSigType] eq "CLOCK" || [[[[lindex $drivers 0] getInst] getMaster] getName] in $::tech(clock_cells)} {
       puts "antenna split: $name is a clock net, left to diodes"
@@ -484,4 +490,51 @@ proc check_macro_output_guides {label} {
   if {$detours} {
     flow_fail "$label: $detours macro output nets detour past their pins, see the lines above"
   }
+}
+
+# Remove the decap cells within a margin of each given cell, so that the legalizer finds free sites beside it.
+# Returns the number removed.
+proc clear_decaps {insts margin} {
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::tech(decap_cells)} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
+}
+
+# Remove the decap cells beside the pins of an antenna report, so that the diodes of the next repair find sites
+# at those pins. The route stage fills the free rows with decap before routing, and on r13's first route a net that
+# two diode rounds had left was split twice and stopped the router (DRT-0206).
+proc clear_decaps_at_antenna_pins {report margin} {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set insts {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s+Pin:\s+(\S+)/[^/\s]+\s} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        flow_fail "$report: no instance $name"
+      }
+      lappend insts $inst
+    }
+  }
+  close $stream
+  set removed [clear_decaps [lsort -unique $insts] [expr {int($margin * [$block getDbUnitsPerMicron])}]]
+  puts "antenna pins: $removed decap cells removed beside [llength [lsort -unique $insts]] cells of $report"
+  return $removed
 }

@@ -234,6 +234,7 @@ if {$step eq "slew"} {
   detailed_route {*}$route_args
   set antennas [count_antennas $reports/6_eco_antenna.rpt]
   for {set repair 1} {$antennas > 0 && $repair <= $::eco(antenna_rounds)} {incr repair} {
+    clear_decaps_at_antenna_pins $reports/6_eco_antenna.rpt 5
     repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
     detailed_route {*}$route_args
     set antennas [count_antennas $reports/6_eco_antenna.rpt]
@@ -456,6 +457,7 @@ if {$step eq "repair"} {
       if {$round > 2} {
         split_antenna_nets $reports/6_eco_antenna.rpt eco_antenna_split
       }
+      clear_decaps_at_antenna_pins $reports/6_eco_antenna.rpt 5
       repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
       detailed_route {*}$route_args
       set antennas [count_antennas $reports/6_eco_antenna.rpt]

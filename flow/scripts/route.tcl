@@ -212,6 +212,7 @@ if {$step eq "detail"} {
     if {$round > 2} {
       lappend split_nets {*}[split_antenna_nets $reports/5_route_antenna.rpt antenna_split]
     }
+    clear_decaps_at_antenna_pins $reports/5_route_antenna.rpt 5
     repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
     detailed_route {*}$route_args
     set antennas [count_antennas $reports/5_route_antenna.rpt]
