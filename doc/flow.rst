@@ -66,8 +66,20 @@ limit at sign-off, most of them on nets carrying 4 to 12 diodes. The stage print
 violations on its estimate after each repair (``route electrical:`` lines). On r11 the repair left 4 slew pins on
 the estimate, and the route stage's extraction read 81 pins over the limit at ss where r10's read 1,180.
 
+The SRAM obstructions on met2 and met4 end 0.62 um inside the macro's pin edge, and the floorplan puts that edge
+0.8 um past a gcell edge. The global router takes a track as blocked across a whole gcell row if an obstruction
+touches it, so it saw about one met4 track a pin leaving the pin row. On r11, read-data nets of 11 um then ran
+along the row on met3 for up to 420 um, and ``repair_design`` filled those detours with wire repeaters. The stage
+therefore routes from scratch with each such macro moved by its sliver (0.18 um on the CTM), so that the
+obstruction ends on the gcell edge, and then puts it back. After each route from scratch it fails if a macro
+output net's guides span more than twice its pins' span plus 40 um. On r11's tree database (trial t-detour5) the
+worst read-data guide span fell from 248 to 28 um, and no net of 244 was over the limit, against 5 before.
+
 The route stage places decap, routes in detail and repairs antennas in up to four rounds; from the third round a
-net still in violation is split by a buffer beside its driver. The split buffers' nets are then checked and, if
+net still in violation is split by a buffer beside its driver. The decap fills the free rows, so before each
+diode round the stage removes the decap within 5 um of every violating pin, and the diodes find sites there. A
+net that a split buffer drives is never split again: on r13 the fourth round split one such net a second time,
+and the router stopped on its own connectivity check (DRT-0206). The split buffers' nets are then checked and, if
 open, routed again in the same session. Last, the stage checks the wiring of every signal net and fails, leaving
 ``5_route_failed.odb``, if one is open. On r10's routing this check read 48,802 nets in 76 s and found the three
 nets that sign-off had found open. On r11 the fourth antenna round split ``net12348`` a second time, the router
