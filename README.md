@@ -8,15 +8,21 @@ per track, two per cycle. Registers and tables are loaded over a byte-wide regis
 
 ![Closure run r11, routed, placement density](runs/r11_final.png)
 
-**The block is not signed off.** The closure run r11 (`make signoff THREADS=8` from a fresh clone with an empty
-`build/`, see `runs/r11_closure.rst`) built every stage from synthesis to the GDS in one pass and routed the block
-with no open net, no router marker, no antenna violation and no DRC violation. Its whole sign-off ended
-`SIGNOFF OPEN ctm (not signed off): 28 passed; open: electrical`: routing, LVS, parasitics, clocks, slack, IR drop
-and DRC passed, and 55 pins break the 0.75 ns slew limit at ss. The release run on the same result (`--release`,
-which allows nothing open) ended `SIGNOFF FAIL` on electrical. The project's own checks fail on the clock skew at
-ss, one endpoint over its stage margin and the RC table's score. The stages of r11 ran at commit e1b14cb and its
-sign-off at 056a489 (the pending list brought to the run); the figures below come from r11 unless another run is
-named.
+**The block is not signed off.** Release 1.0 is the closure run r11 (`make signoff THREADS=8` from a fresh clone
+with an empty `build/`, see `runs/r11_closure.rst`). It routed the block with no open net, no router marker, no
+antenna violation and no DRC violation, and its whole sign-off ended
+`SIGNOFF OPEN ctm (not signed off): 28 passed; open: electrical`, with 55 pins over the 0.75 ns slew limit at ss.
+The release run on the same result ended `SIGNOFF FAIL` on electrical, and the project's own checks failed on the
+clock skew at ss, one endpoint over its stage margin and the RC table's score. The stages of r11 ran at commit
+e1b14cb and its sign-off at 056a489. The table below gives r11's figures unless another run is named.
+
+Release 1.1 is not finished. Its changes are in the repository, each judged first on r11's databases
+(`runs/r13_trials.rst`). On r11's routing the ECO stage's new clock balance took the skew at ss from 0.650 to
+0.471 ns and the insertion from 3.480 to 3.352 ns on the stage's own extraction, and its local slew repair took
+the pins over the limit from 55 to none, which sign-off's `electrical` group confirmed on that result (trials
+t-bal1, t-slew1, t-eco1). The first closure run, r13, stopped in the route stage on a router error (DRT-0206)
+after its fourth antenna round split a net a second time. The second, r14, runs from a fresh clone at the commit
+that fixed that, and its sign-off and release run have not been made. See "Release 1.1" below.
 
 ## Targets and results
 
@@ -41,7 +47,31 @@ named.
 
 The figures of the SRAM read paths rest on the kit's typical-only SRAM views and are estimates.
 
-## Status
+## Release 1.1
+
+The changes of release 1.1, each with the trial that judged it on r11's databases (`runs/r13_trials.rst`):
+
+| Change | Where | Trial figure |
+|---|---|---|
+| Root span counted from the root, 1,200 um; one clkbuf_16 beside the `ring_clk` pin | `flow/ctm/clock.tcl` | worst root net 0.492 ns on the estimate (r11 0.545), ring port net 0.081 ns (0.809) |
+| Clock gates' clock pins get the estimate less 1.45 ns before the tree | `constraints/ctm_*.sdc` | gate enables lose at most 0.912 ns from placement to the tree (r11 2.313) |
+| SRAM outputs buffered again after legalization, reach checked | `flow/scripts/place.tcl` | 244 pins, worst 38.0 um (r11 40.9) |
+| Stage margins set from their causes, 5.0, 1.8, 1.8 and 1.3 ns; the tree repairs to the full 3.1 ns | `flow/margins.json` | tree stage 333 s, +2.870 ns (t-rep1) |
+| Global route from scratch with the SRAMs' pin-row slivers cleared, guides checked | `flow/scripts/route.tcl` | 0 of 244 nets over the guide limit (5 before) |
+| RC table with the extraction rules' wire R | `flow/tech/rc_fitted.tcl` | 7.23% worst on r11's own paths (indication only) |
+| Clock balance on the ECO stage's extraction | `flow/lib/clock_eco.tcl` | 3.352 ns, 0.471 ns at ss (r11 3.480, 0.650) |
+| Local slew repair on extraction, decap cleared for new cells | `flow/lib/slew_eco.tcl`, `flow/scripts/eco.tcl` | 0 pins over the limit (r11 55), sign-off electrical clean |
+| Antenna rounds clear the decap at violating pins and split a net once | `flow/lib/wiring.tcl` | r13's router stop (DRT-0206) |
+
+The closure runs so far (`runs/r14_closure.rst`):
+
+- r13 (`make signoff THREADS=10`, fresh clone at fbf10fe) built every stage to the global route: setup +2.873 ns at
+  ss after the tree, +1.354 ns after the global route, no overflow and no detoured read-data net. The route stage
+  split one net a second time in its fourth antenna round, and the router stopped on DRT-0206.
+- r14 (`make signoff THREADS=14`, fresh clone at 95545c2) repeats r13 exactly to the global route. Its state when
+  this release was written is in its record.
+
+## Status of release 1.0
 
 Closed by r11's sign-off (each group passed):
 
@@ -56,17 +86,18 @@ Closed by r11's sign-off (each group passed):
   routed it again in the same session.
 - Clock insertion at ss: 3.499 ns against 3.5 ns, on sign-off's parasitics.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, each in `signoff/pending` with its figure, cause and attempts, until a closure run of release 1.1 is signed
+off:
 
-- Slew on 55 pins at ss, on seven nets: the `ring_clk` port net into its three root buffers and one root stage's
-  net, which the ECO stage holds out of repair, and five signal nets with antenna diodes, which the ECO stage's
-  repair read within the limit on its own estimate. Giving that repair the global route's margins made the block
-  worse (trial r12: setup -4.208 ns at ss, 560 slew pins, after resized registers moved up to 246 um), and the
-  margins were taken out again.
-- Clock skew at ss, 0.655 ns against 0.6 ns, after four attempts on the tree.
-- One endpoint lost 2.805 ns from the tree to the global route against a 2.7 ns margin, and setup repair keeps at
-  most 1.3 ns, not the sum of the margins still to come.
-- The RC table reads r11's paths within 8.52% (2 of 200 beyond 5%).
+- Slew on 55 pins at ss, on seven nets: the `ring_clk` port net, one root net, and five long signal nets with
+  antenna diodes, which the ECO stage's repair read within the limit on its own estimate. The 1.1 fixes (tree
+  stage, and local repair on the ECO stage's extraction) cleared every pin on r11's routing (trial t-slew1).
+- Clock skew at ss, 0.655 ns against 0.6 ns. The ECO stage's balance on its extraction reads 0.471 ns on r11's
+  routing (trial t-bal1).
+- One endpoint lost 2.805 ns from the tree to the global route against a 2.7 ns margin, on a global-route detour
+  that release 1.1 removes.
+- The RC table reads r11's paths within 8.52% (2 of 200 beyond 5%). The 1.1 table is scored on the next closure
+  run.
 
 Weaknesses seen and not yet fixed:
 
@@ -74,11 +105,15 @@ Weaknesses seen and not yet fixed:
   after synthesis, against the one-gate input rule. The interface document lists the exceptions.
 - The core ignores ring requests for 14 cycles after its reset. The stale-request rule therefore holds only for a
   ring clock period between 50 ns and 150 ns, both excluded, and the `settle` test runs at 51 ns and 149 ns.
-- The router leaves the input of a buffer that the antenna split adds unjoined, and the ECO route leaves a clock
-  trunk net open, each without a marker (r10, r11). The stages' own checks find and route them again; the cause in
-  the router was not found.
-- The clock tree's branch delays move by up to 0.4 ns from one global route to the next (r09), so a balance on one
-  route does not hold.
+- The router leaves the input of a buffer that the antenna split adds unjoined, and every ECO route leaves the
+  clock trunk nets open at their drivers, each without a marker (r10, r11, trials t-slew1 and t-eco1). The stages'
+  own checks find and route them again; the cause in the router was not found.
+- The clock tree's branch delays move by up to 0.4 ns from one global route to the next (r09), so the tree stage's
+  balance on the estimate does not hold; release 1.1 balances again on the ECO stage's extraction.
+- The RC table's C and via R are still r05's fit. A refit with the rules' R (trial t-rc4) read better on r11's own
+  paths but worse at the 95th percentile on held-out halves, and was not taken.
+- The ECO stage's clock balance can undo a round that does not improve the tree, and can run a second round.
+  Neither path has run yet.
 - `flow/scripts/pdn.tcl`, `flow/scan/scan_stitch.tcl` and `flow/scripts/place.tcl` still name CTM details (SRAM
   masters, the two clocks, `scan_en` and `test_mode`), which a next block must change there.
 
