@@ -20,6 +20,9 @@ r09   clock balance at global rt.  global route +1.145   0      +0.154 0        
 r10   closure run, whole sign-off  GDS          +0.530   0      +0.091 0        0     917,360     r10_closure
 r11   fresh clone, whole sign-off  GDS          +0.876   0      +0.131 0        0     939,201     r11_closure
 r12   ECO margins on r11 routing   ECO          -4.208   -121.9 +0.114 .        0     .           r12_eco_trial
+t-*   trials on r11 databases      ECO          +0.926   0      +0.097 .        0     .           r13_trials
+r13   closure run, release 1.1     global route +1.354   0      +0.103 0        .     655,056     r14_closure
+r14   closure run, release 1.1     route        +1.416   0      +0.086 0        0     913,937     r14_closure
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -53,3 +56,9 @@ The release run on its result is recorded in ``r11_closure``.
 r12 ran the ECO stage alone on r11's routing with the global route's slew and capacitance margins in its repair.
 The repair moved resized registers up to 246 um, and the extraction read -4.208 ns of setup at ss and 560 slew
 pins; the margins were taken out again (``r12_eco_trial``).
+
+The trials judged release 1.1's changes on r11's databases; the row gives t-eco1, the whole new ECO stage on r11's
+routing, on its own extraction (``r13_trials``). r13 stopped in the route stage when its fourth antenna round split
+a net a second time (DRT-0206); its figures are the global route's. r14 repeated r13 to the global route with the
+fix and routed with no marker and no antenna violation; its row gives the route stage's extraction, and its cell
+area counts the decap cells. Its ECO stage, finish and sign-off are in its record (``r14_closure``).
