@@ -20,7 +20,9 @@ set ::eco(clock_insertion_target) 3.40
 set ::eco(clock_skew_target) 0.50
 set ::eco(clock_insertion_goal) 3.35
 set ::eco(clock_skew_goal) 0.40
-set ::eco(clock_rounds) 2
+# One round: on r14 the second round found no padding to move, and its legalization of no cell stopped the
+# stage on an empty move list
+set ::eco(clock_rounds) 1
 
 # Padding the tree stage and earlier balances left, which the balance may take out again
 set ::eco(clock_padding) {clock_delay_* clock_gdelay_* clock_edelay_*}
