@@ -240,7 +240,9 @@ together. The ECO stage therefore balances the core clock again on its own extra
 late, deepest first, and then pads the early branches from the large level down with clkbuf_2 (0.29 ns at ss) or
 clkdlybuf4s18_2, 4s25_2 or 4s50_2 (0.43, 0.58 and 0.98 ns), each step chosen from its delay at ss. New cells take
 the sites of decap cells beside the pin they drive, and only the changed clock nets are routed again, extracted and
-measured. Up to two rounds run, and a round that does not improve on the one before is undone.
+measured. The CTM runs one round (``clock_rounds`` in ``flow/ctm/eco.tcl``): on r14 a second round found nothing
+to change and stopped the stage on its empty legalization. A round that does not improve on the one before is
+undone.
 
 The targets on the stage's extraction at ss are a skew of at most 0.50 ns and an insertion of at most 3.40 ns.
 They sit 0.1 ns inside the limits of 0.6 ns and 3.5 ns, because sign-off's own extraction reads the tree up to
@@ -248,6 +250,8 @@ about 0.1 ns later than the stage's (3.499 against 3.480 ns on r11). A missed ta
 ``reports/6_eco_clock_balance.txt`` and does not stop the stage, since the clock report judges the limits. On
 r11's routing (trial t-bal1) one round removed 4 padding buffers and added 29 clkbuf_2, and took the insertion from
 3.480 to 3.352 ns and the skew from 0.650 to 0.471 ns, with setup at +0.943 ns at ss and hold at +0.096 ns at ff.
+On r14's routing one round took the skew from 0.610 to 0.432 ns and the insertion from 3.455 to 3.416 ns, 0.016 ns
+over its target.
 
 Floorplan
 ---------

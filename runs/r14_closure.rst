@@ -72,7 +72,8 @@ placement                       +0.891       +0.052   343 s        79,446 instan
 clock tree                      +2.873       +0.051   270 s        81,029 instances
 global route, final             +1.354       +0.103   2,035 s      no overflow, no read-data detour
 detailed route, extracted       +1.416       +0.086   2,900 s      0 markers, 0 antenna violations
-ECO                             ECO_RESULT
+ECO, clock balance round 1      .            .        1,055 s      skew 0.610 to 0.432 ns, insertion 3.455
+                                                                       to 3.416 ns at ss (stage's extraction)
 =============================== ============ ======== ============ =========================================
 
 Project checks on r14
@@ -109,13 +110,29 @@ after r05's, and it misses the criterion again.
 while the ECO stage ran, and passed: the floorplan, pins, layers and scan chains hold, the netlist's reset
 simulation matches the RTL's, and all eight chains flush (139 s).
 
+ECO stage
+---------
+
+r14's ECO stage balanced the clock in one round: 10 padding cells removed and 9 clkbuf_2 added, the changed clock
+nets routed with no marker and no antenna violation after the open trunk net was routed again, and the
+extraction read::
+
+    clock eco: routed, before balance:  ss insertion 3.455 ns skew 0.610 ns (earliest 2.845 ns); ff skew 0.179 ns
+    clock eco: after round 1:           ss insertion 3.416 ns skew 0.432 ns (earliest 2.984 ns); ff skew 0.156 ns
+
+The skew met its 0.50 ns target and the insertion missed its 3.40 ns target by 0.016 ns, so a second round ran. It
+found no padding to remove from the latest branch and no branch to pad, and the legalization of no new cell
+stopped the stage on an empty move list (``expected floating-point number but got ""``). b895738 limits the CTM to
+one round, and ``make signoff`` ran again in the same clone: only the ECO stage's inputs had changed, so it started
+from the route stage's saved database. That run was in progress when this record was written.
+
 What was not run
 ----------------
 
-ECO_STATE The finish and GDS stages, the whole ``signoff run`` with ``--record``, the clock report on sign-off's
-parasitics and the release run had not been run on r14 when this record was written, so release 1.1 is neither
-signed off nor released, and its figures on sign-off's own extraction are unknown.
-
+The ECO stage's repair and slew repair, the finish and GDS stages, the whole ``signoff run`` with ``--record``,
+the clock report on sign-off's parasitics and the release run had not finished on r14 when this record was
+written, so release 1.1 is neither signed off nor released, and its figures on sign-off's own extraction are
+unknown.
 
 .. image:: r14_route.png
    :alt: r14 after the route stage, placement density

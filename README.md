@@ -68,8 +68,15 @@ The closure runs so far (`runs/r14_closure.rst`):
 - r13 (`make signoff THREADS=10`, fresh clone at fbf10fe) built every stage to the global route: setup +2.873 ns at
   ss after the tree, +1.354 ns after the global route, no overflow and no detoured read-data net. The route stage
   split one net a second time in its fourth antenna round, and the router stopped on DRT-0206.
-- r14 (`make signoff THREADS=14`, fresh clone at 95545c2) repeats r13 exactly to the global route. Its state when
-  this release was written is in its record.
+- r14 (`make signoff THREADS=14`, fresh clone at 95545c2) repeated r13 exactly to the global route, then routed
+  with no router marker, no antenna violation and every net joined: setup +1.416 ns at ss and hold +0.086 ns at
+  ff on the route stage's extraction. The stage-margin check passed at every endpoint of both modes (worst 4.878,
+  1.626, 1.718 and 0.871 ns against 5.0, 1.8, 1.8 and 1.3 ns), and the floorplan check, the reset simulation and
+  the scan shift passed. The RC table read worst 8.19% on r14's own paths (1 of 200 beyond 5%).
+- r14's ECO stage balanced the clock in one round from 0.610 to 0.432 ns of skew and from 3.455 to 3.416 ns of
+  insertion at ss on its extraction. Its second round had nothing to change and stopped the stage, so the CTM now
+  runs one round (b895738), and `make signoff` was started again in the same clone from the ECO stage. Its
+  sign-off and release run are still to come.
 
 ## Status of release 1.0
 
@@ -112,8 +119,8 @@ Weaknesses seen and not yet fixed:
   balance on the estimate does not hold; release 1.1 balances again on the ECO stage's extraction.
 - The RC table's C and via R are still r05's fit. A refit with the rules' R (trial t-rc4) read better on r11's own
   paths but worse at the 95th percentile on held-out halves, and was not taken.
-- The ECO stage's clock balance can undo a round that does not improve the tree, and can run a second round.
-  Neither path has run yet.
+- The ECO stage's clock balance stops the stage when a round has nothing to change (r14's second round), so the
+  CTM runs one round. The undo of a round that does not improve the tree has not run.
 - `flow/scripts/pdn.tcl`, `flow/scan/scan_stitch.tcl` and `flow/scripts/place.tcl` still name CTM details (SRAM
   masters, the two clocks, `scan_en` and `test_mode`), which a next block must change there.
 
