@@ -308,7 +308,14 @@ the paths hardly constrain it.
 path is off by more than 5%, or when the stamps of the placement, tree and global-route stages do not list the
 table with its present content, because only a run made with the table can judge it. A table is never scored on
 the paths it was fitted on. The r05 table read worst 5.97% on r10 and 8.52% on r11 (2 of 200 paths beyond 5%,
-the worst to ``trk_ready``). The present table is scored on run r13. Refit it with ``make rc-fit RUN=rNN``.
+the worst to ``trk_ready``). The present table read worst 8.19% on r14, 3.68% at the 95th percentile and +0.24%
+on average, with 1 of 200 paths beyond 5% (to ``u_track_input.track_close_after``, 8.636 against 9.406 ns), so
+the criterion is still missed. That path runs 46% on met1, and its met1 nets read 1.13 to 1.56 times the
+estimate's wire C once extracted: coupling in dense met1, whose spread from net to net (0.87 to 1.49 times between
+the 5th and 95th percentile on r14's paths) a per-layer value cannot carry. A per-layer C fitted to r11's nets
+(trial t-rc5) read worse on r14 (12.99%, 7 paths beyond), because the global route puts 1.5 times the detailed
+route's length on met1 and the fit lowers met1 C to make up for it. The record of r14 gives the figures. Refit the
+table with ``make rc-fit RUN=rNN``, and score it on a later run.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -564,11 +571,11 @@ Traps met on the CTM
      - the global route's last ``repair_design`` runs after its diodes, with 35% slew and 25% capacitance margins for the estimate's low reading: 81 pins at the route stage and 55 at sign-off in r11, on nets with the route stage's diodes and on two clock nets
      - r10, r11
    * - The ECO stage's incremental route rerouted both clock trunk nets, untouched by the repair, and left them open at their drivers
-     - the stage checks every net after its route and routes the open ones again in the same session; in r11 the trunk net joined so, with its rule
-     - r10, r11
+     - the stage checks every net after its route and routes the open ones again in the same session; in r11 and r14 the trunk net joined so, with its rule
+     - r10, r11, r14
    * - The ECO stage's ``repair_design`` times every net on its own wire estimate, and left five diode-laden nets that its extraction read at up to 0.86 ns
-     - none yet: the global route's margins in the ECO repair moved resized registers up to 246 um and broke setup by 4.2 ns (trial r12), and were taken out again
-     - r11, r12
+     - the global route's margins in the ECO repair moved resized registers up to 246 um and broke setup by 4.2 ns (trial r12), and were taken out again; the ECO stage now repairs the pins over 0.70 ns on its own extraction, one buffer a net on decap sites with no other cell moved: 10 buffers on r14, furthest 10.4 um, and no pin over the limit at sign-off
+     - r11, r12, r14
    * - ``insert_buffer`` appends a number to the buffer and net names that it is given (``antenna_split_220796``)
      - the antenna split reads the new net back from a far sink instead of by name
      - r11
@@ -579,8 +586,8 @@ Traps met on the CTM
      - ``views.tcl`` classifies them and fails on a driver with loads: on r10 it found the three open nets partly annotated; on r11, 274 drivers without parasitics at each corner, none with a load
      - r10, r11
    * - The tree stage balanced on the placement estimate, and at global route its padded branches were the latest: 0.627 ns of skew at ss
-     - none yet. A balance on one global route (0.321 ns) did not survive the next route from scratch (0.758 ns); it stays in the flow, off
-     - r08, r09
+     - a balance on one global route (0.321 ns) did not survive the next route from scratch (0.758 ns); it stays in the flow, off. The ECO stage balances on its own extraction instead: 0.432 ns of skew and 3.415 ns of insertion at ss on sign-off's parasitics of r14
+     - r08, r09, r14
    * - After odb edits to the clock tree, ``repair_design`` and ``repair_timing`` in the same session stopped with EST-0104, even after a route from scratch; after an antenna repair the estimate read the unpadded tree 1.2 ns late
      - the clock balance runs in a session of its own and saves a database for the global-route step
      - r09

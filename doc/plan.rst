@@ -240,9 +240,9 @@ together. The ECO stage therefore balances the core clock again on its own extra
 late, deepest first, and then pads the early branches from the large level down with clkbuf_2 (0.29 ns at ss) or
 clkdlybuf4s18_2, 4s25_2 or 4s50_2 (0.43, 0.58 and 0.98 ns), each step chosen from its delay at ss. New cells take
 the sites of decap cells beside the pin they drive, and only the changed clock nets are routed again, extracted and
-measured. The CTM runs one round (``clock_rounds`` in ``flow/ctm/eco.tcl``): on r14 a second round found nothing
-to change and stopped the stage on its empty legalization. A round that does not improve on the one before is
-undone.
+measured. The CTM runs one round (``clock_rounds`` in ``flow/ctm/eco.tcl``): on r14 a second round removed one
+padding cell from a branch that was not the latest, predicted no change to the latest or earliest sink, and stopped
+the stage on its legalization of no new cell. A round that does not improve on the one before is undone.
 
 The targets on the stage's extraction at ss are a skew of at most 0.50 ns and an insertion of at most 3.40 ns.
 They sit 0.1 ns inside the limits of 0.6 ns and 3.5 ns, because sign-off's own extraction reads the tree up to
@@ -251,7 +251,8 @@ about 0.1 ns later than the stage's (3.499 against 3.480 ns on r11). A missed ta
 r11's routing (trial t-bal1) one round removed 4 padding buffers and added 29 clkbuf_2, and took the insertion from
 3.480 to 3.352 ns and the skew from 0.650 to 0.471 ns, with setup at +0.943 ns at ss and hold at +0.096 ns at ff.
 On r14's routing one round took the skew from 0.610 to 0.432 ns and the insertion from 3.455 to 3.416 ns, 0.016 ns
-over its target.
+over its target. Sign-off's parasitics of r14's final database read the same at ss (3.415 ns and 0.432 ns), 1.936
+and 0.239 ns at tt and 1.287 and 0.156 ns at ff, so the margin that the targets keep was not needed on r14.
 
 Floorplan
 ---------
@@ -500,5 +501,12 @@ routed the block with no open net, router marker, antenna or DRC violation, and 
 at ss), hold (+0.131 ns at ff), routing, LVS, parasitics, clocks, antenna, the RTL comparison, IR drop and DRC. It
 ended SIGNOFF OPEN with one open group: slew on 55 pins at ss, on two clock nets that the ECO stage holds out of
 repair and five signal nets with antenna diodes. The routed tree reads 3.499 ns insertion, within 3.5 ns, and
-0.655 ns skew at ss, over 0.6 ns after four attempts (section Clock insertion budget). The README keeps the
-targets against the measured figures, and ``signoff/pending`` the open items.
+0.655 ns skew at ss, over 0.6 ns after four attempts (section Clock insertion budget).
+
+Release 1.1, the closure run r14, fixed those at their causes: a buffer beside the ``ring_clk`` pin and the root
+span counted from the root in the tree stage, a local slew repair and a clock balance on the ECO stage's own
+extraction (section Balance on the routed tree), and stage margins set from their causes (section Stage margins).
+Its release run ended SIGNOFF PASS, with setup at +1.397 ns at ss, hold at +0.086 ns at ff, no slew pin over the
+limit, and 3.415 ns of insertion and 0.432 ns of skew at ss on sign-off's parasitics. One project check is open:
+the fitted RC table reads r14's worst path 8.19% short, against 5%. The README keeps the targets against the
+measured figures, and ``signoff/pending`` the open item.

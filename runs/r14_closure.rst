@@ -113,26 +113,145 @@ simulation matches the RTL's, and all eight chains flush (139 s).
 ECO stage
 ---------
 
-r14's ECO stage balanced the clock in one round: 10 padding cells removed and 9 clkbuf_2 added, the changed clock
-nets routed with no marker and no antenna violation after the open trunk net was routed again, and the
-extraction read::
+r14's ECO stage ran twice. The first time (at 95545c2) it balanced the clock in one round: 10 padding cells
+removed and 9 clkbuf_2 added, the changed clock nets routed with no marker and no antenna violation after the open
+trunk net was routed again, and the extraction read::
 
     clock eco: routed, before balance:  ss insertion 3.455 ns skew 0.610 ns (earliest 2.845 ns); ff skew 0.179 ns
     clock eco: after round 1:           ss insertion 3.416 ns skew 0.432 ns (earliest 2.984 ns); ff skew 0.156 ns
 
-The skew met its 0.50 ns target and the insertion missed its 3.40 ns target by 0.016 ns, so a second round ran. It
-found no padding to remove from the latest branch and no branch to pad, and the legalization of no new cell
-stopped the stage on an empty move list (``expected floating-point number but got ""``). b895738 limits the CTM to
-one round, and ``make signoff`` ran again in the same clone: only the ECO stage's inputs had changed, so it started
-from the route stage's saved database. That run was in progress when this record was written.
+The skew met its 0.50 ns target and the insertion missed its 3.40 ns target by 0.016 ns, so a second round ran.
+It removed one padding cell, ``clock_delay_36`` (0.359 ns at ss), from a branch at 3.397 to 3.399 ns that was not
+the latest, found no early branch to pad, and predicted no change to the latest or the earliest sink. Its
+legalization of no new cell then stopped the stage on an empty move list (``expected floating-point number but got
+""``). b895738 limits the CTM to one round, and ``make signoff`` ran again in the same clone: only the ECO stage's
+inputs had changed, so it started from the route stage's saved database.
+
+The second time (at b895738, with acd6563's records pulled; the session of that run was stopped after its first
+balance round, and ``make signoff`` was started once more in the same clone, which again reran only the ECO stage
+and what follows it) the stage repeated the first round's figures exactly, then:
+
+=========================================== ============================================================
+Step                                        Result
+=========================================== ============================================================
+clock balance, round 1                      3.416 ns insertion, 0.432 ns skew at ss (targets 3.40, 0.50)
+repair on the estimate                      setup +1.400 ns ss, hold +0.086 ns ff; no cell changed
+slew repair before the ECO route            29 pins over 0.700 ns on 10 nets: 10 buffers, furthest
+                                            10.4 um from its spot (limit 50 um), 8 decap cells removed
+decap cleared for new and resized cells     73 decap cells beside 6 cells
+legalization                                11 cells added, 5 resized or moved, furthest move 8.2 um
+ECO route                                   6 nets routed again, 0 markers, 0 antenna violations,
+                                            every net joined
+extraction, func                            setup +1.404 ns ss, hold +0.086 ns ff, 0 slew or
+                                            capacitance pins over
+extraction, shift                           setup +2.348 ns ss, hold +0.086 ns ff
+slew round 1 on the extraction              0 pins over 0.700 ns, nothing added
+=========================================== ============================================================
+
+The stage took 2,272 s. Its last summary line reads ``0 cells added``, because the slew rounds reuse the variable
+that held the repair's count; the 11 cells are in the stage's log above it.
+
+Sign-off
+--------
+
+``make signoff`` then built the finish and GDS stages and ran ``signoff run signoff/ctm.toml -j 12 --record``::
+
+    SIGNOFF FAIL ctm (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The only failing item was the pending row of the slew miss, which no longer named one
+(``nothing fails under the pending row ctm:electrical: remove the row``): every slew, capacitance and fanout item
+passed in both modes at every corner, worst 0.674 ns at ss on an SRAM address pin against 0.75 ns. The figures:
+
+================================== ===================================================================
+Figure                             r14
+================================== ===================================================================
+setup at ss                        +1.397 ns (``cand_ready`` to ``u_output_queue.cand_data[1]``)
+hold at ff                         +0.086 ns
+clock insertion, skew at ss        3.415 ns, 0.432 ns (``scripts/clock_report.tcl`` on sign-off's SPEF)
+at tt                              1.936 ns, 0.239 ns (rise; fall 1.872 ns, 0.245 ns)
+at ff                              1.287 ns, 0.156 ns (rise; fall 1.270 ns, 0.152 ns)
+clock slew at tt                   115.1 ps worst register clock pin
+port skew at ss                    0.209 ns (``clk``), 0.067 ns (``ring_clk``)
+slew at ss                         0 pins over 0.75 ns, worst 0.674 ns
+static IR drop                     VDD 2.11%, VSS 1.15% (at most 3%)
+power                              107.4 mW on the workload at tt, 57.9 mW of it in the SRAMs
+cells                              35,547 after synthesis; 54,260 placed, 115,326 with fill and decap
+wire                               2.821 m
+================================== ===================================================================
+
+The VDD drop rose from r11's 1.698% to 2.11%, worst at ``clock_root_1`` in the core's middle, where release 1.1
+puts ten more root buffers and where the antenna rounds cleared decap beside the violating pins (2,730 cells in the
+route stage). The static analysis does not count decap; the rise is the root buffers' current.
+
+The project checks ran in the same ``make signoff``:
+
+=================== ======= ==============================================================================
+Check               Result  Figure
+=================== ======= ==============================================================================
+clock-report        pass    every corner within 3.5 ns insertion and 0.6 ns skew (above)
+scan-shift-sim      pass    8 of 8 chains flush on the final database (150 s)
+reset-xsim          pass    the netlist's reset simulation matches the RTL's
+stage-margins       pass    worst 4.878, 1.626, 1.718, 0.871 ns against 5.0, 1.8, 1.8, 1.3 ns
+rc-check            FAIL    worst 8.19%, 95th percentile 3.68%, 1 of 200 paths beyond 5%
+check-floorplan     pass    outline, pins, layers and scan chains hold
+=================== ======= ==============================================================================
+
+``make signoff`` therefore ended ``signoff: failed: signoff rc-check``. ``signoff/pending`` was then brought to
+the result (8a439f9): the slew and clock skew rows went, and the RC row gives r14's figures and cause.
+
+RC table
+--------
+
+The one path beyond 5% runs from ``u_track_input.buf_rd_addr[5]`` to ``u_track_input.track_close_after``, 2.9 mm
+of wire through 21 nets, 46% of it on met1; the estimate reads it 0.770 ns (8.2%) short. Net by net, no stage
+carries the error alone: the estimate is short on almost every stage, most on the long met1 nets. Its seven
+met1-dominated nets read 1.13 to 1.56 times the estimate's wire C on extraction (``net10206``, 455 um of met1: 81
+fF estimated against 113 fF extracted, 0.130 ns of the error in its driver and 0.020 ns in its wire). Over the
+200 paths, nets of more than 50 um with at least 80% of their length on one layer read, extracted against
+estimated wire C:
+
+====== ===== ======= =========== ============
+Layer  Nets  Median  5th pct.    95th pct.
+====== ===== ======= =========== ============
+met1   29    1.159   0.870       1.491
+met2   12    1.195   0.753       1.447
+met3   25    0.998   0.780       1.116
+met4   5     1.161   1.085       1.230
+====== ===== ======= =========== ============
+
+A per-layer table can only carry the average of that spread, and the path error correlates with the share of met1
+on the path (-0.36). Trial t-rc5 fitted a per-layer wire C to r11's 1,022 nets on their global-route lengths
+(factors 0.691, 1.239, 1.064 and 1.271 on met1 to met4; r14's own nets give 0.719, 1.284, 1.016 and 1.258, so the
+fit holds from run to run) and scored it on r14's 200 paths with the same commands as ``make rc-check``::
+
+    rc_fit: estimate against extraction: 200 paths, mean -0.55%, worst 12.99%, 95th percentile 4.70%, 7 beyond 5.0%
+
+On the paths' nets the global route has 1.5 times the met1 length that the detailed route keeps (1.545 on r11,
+1.494 on r14; met2 to met4 within 3.5%), so the net fit lowers met1 C to make up the length, and the met1-heavy
+paths, whose long met1 nets keep their length and gain coupling, read shorter still, the worst one first. It was not taken. This is the third table scored on
+paths it was not fitted on, after r05's (8.52% on r11) and release 1.1's (8.19% on r14), besides t-rc4's path fit,
+which read worse on held-out halves. The criterion stays open in ``signoff/pending`` with release 1.1's figure.
+
+Release run
+-----------
+
+``signoff run signoff/ctm.toml --release -j 8`` ran in r14's clone at 8a439f9, on the same build, after the
+pending list and ``runs/signoff.csv`` had been brought to the result::
+
+    PASS  electrical   19 of 19 items passed, 180 s
+    PASS  drc          3 of 3 items passed, 2293 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ctm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1 is therefore signed off by the command. The RC table's criterion, a project check that the command does
+not make, stays open in ``signoff/pending``.
 
 What was not run
 ----------------
 
-The ECO stage's repair and slew repair, the finish and GDS stages, the whole ``signoff run`` with ``--record``,
-the clock report on sign-off's parasitics and the release run had not finished on r14 when this record was
-written, so release 1.1 is neither signed off nor released, and its figures on sign-off's own extraction are
-unknown.
+The whole ``signoff run`` without ``--release`` was not repeated after the pending list was brought to r14; the
+release run on the same result stands in its place. The ECO stage's undo of a round that does not improve the tree
+has still not run on the CTM.
 
-.. image:: r14_route.png
-   :alt: r14 after the route stage, placement density
+.. image:: r14_final.png
+   :alt: r14 final, placement density

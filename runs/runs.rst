@@ -22,7 +22,7 @@ r11   fresh clone, whole sign-off  GDS          +0.876   0      +0.131 0        
 r12   ECO margins on r11 routing   ECO          -4.208   -121.9 +0.114 .        0     .           r12_eco_trial
 t-*   trials on r11 databases      ECO          +0.926   0      +0.097 .        0     .           r13_trials
 r13   closure run, release 1.1     global route +1.354   0      +0.103 0        .     655,056     r14_closure
-r14   closure run, release 1.1     route        +1.416   0      +0.086 0        0     913,937     r14_closure
+r14   release 1.1, signed off      GDS          +1.397   0      +0.086 0        0     913,230     r14_closure
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -60,5 +60,9 @@ pins; the margins were taken out again (``r12_eco_trial``).
 The trials judged release 1.1's changes on r11's databases; the row gives t-eco1, the whole new ECO stage on r11's
 routing, on its own extraction (``r13_trials``). r13 stopped in the route stage when its fourth antenna round split
 a net a second time (DRT-0206); its figures are the global route's. r14 repeated r13 to the global route with the
-fix and routed with no marker and no antenna violation; its row gives the route stage's extraction, and its cell
-area counts the decap cells. Its ECO stage, finish and sign-off are in its record (``r14_closure``).
+fix and routed with no marker and no antenna violation (setup +1.416 ns, hold +0.086 ns on the route stage's
+extraction). Its ECO stage balanced the clock and repaired the last slew pins on its own extraction; its row gives
+sign-off's figures, and its cell area, from the ECO stage, counts the decap cells. The whole sign-off with
+``--record`` failed only on the pending row of the slew miss that no longer named one, and the release run, after
+the pending list was brought to the result, gave SIGNOFF PASS. The RC table's check failed (8.19%, 1 path beyond
+5%); the other project checks passed (``r14_closure``).
