@@ -314,7 +314,8 @@ the criterion is still missed. That path runs 46% on met1, and its met1 nets rea
 estimate's wire C once extracted: coupling in dense met1, whose spread from net to net (0.87 to 1.49 times between
 the 5th and 95th percentile on r14's paths) a per-layer value cannot carry. A per-layer C fitted to r11's nets
 (trial t-rc5) read worse on r14 (12.99%, 7 paths beyond), because the global route puts 1.5 times the detailed
-route's length on met1 and the fit lowers met1 C to make up for it. The record of r14 gives the figures. Refit the
+route's length on met1 and the fit lowers met1 C to make up for it (``scripts/rc_net_fit.py`` writes that table
+and prints the spread by layer). The record of r14 gives the figures. Refit the
 table with ``make rc-fit RUN=rNN``, and score it on a later run.
 
 Stage margins

@@ -226,6 +226,12 @@ fit holds from run to run) and scored it on r14's 200 paths with the same comman
 
     rc_fit: estimate against extraction: 200 paths, mean -0.55%, worst 12.99%, 95th percentile 4.70%, 7 beyond 5.0%
 
+``scripts/rc_net_fit.py`` writes that table from r11's ``reports/rc_paths_check.json`` and the present table, and
+prints the per-layer spread above when given r14's; it fails on a JSON without the paths' nets (seen on an empty
+object). The table was scored by ``scripts/rc_paths.tcl`` with ``RC_TABLE`` set to it, ``STEP=0``,
+``ESTIMATE=global_routing`` and ``SPEF`` the route stage's slow extraction, on r14's route database, then
+``scripts/rc_fit.py --check``.
+
 On the paths' nets the global route has 1.5 times the met1 length that the detailed route keeps (1.545 on r11,
 1.494 on r14; met2 to met4 within 3.5%), so the net fit lowers met1 C to make up the length, and the met1-heavy
 paths, whose long met1 nets keep their length and gain coupling, read shorter still, the worst one first. It was not taken. This is the third table scored on
