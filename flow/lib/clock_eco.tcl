@@ -423,11 +423,12 @@ proc clock_eco_legalize {added before} {
     }
     lappend moves [list $name [expr {$detour / double($dbu)}] [expr {$distance / double($dbu)}]]
   }
-  set moves [lsort -real -decreasing -index 1 $moves]
-  set furthest [lindex [lsort -real -decreasing -index 2 $moves] 0]
+  # A round may add no cell (one that only removes padding): report no move then, rather than an empty one
   if {![llength $moves]} {
     set moves {{none 0.0 0.0}}
   }
+  set moves [lsort -real -decreasing -index 1 $moves]
+  set furthest [lindex [lsort -real -decreasing -index 2 $moves] 0]
   clock_eco_log [format "  legalized %d new cells with %d cells locked, %d other cells moved, furthest from its load %s %.1f um" \
     [llength $added] [llength $locked] [llength $moved] [lindex $furthest 0] [lindex $furthest 2]]
   foreach item [lrange $moves 0 4] {

@@ -517,8 +517,8 @@ if {$step eq "repair"} {
       file delete $build/6_eco.odb
       flow_fail "slew round $round failed, 6_eco.odb removed: $message"
     }
-    lassign [read_slew_result $round] added slew_left
-    if {$added == 0 || $slew_left == 0} break
+    lassign [read_slew_result $round] slew_added slew_left
+    if {$slew_added == 0 || $slew_left == 0} break
   }
   eco_log "slew repair: $slew_left pins over the limit on the stage's extraction after the slew rounds"
 
