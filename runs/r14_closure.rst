@@ -252,6 +252,18 @@ pending list and ``runs/signoff.csv`` had been brought to the result::
 Release 1.1 is therefore signed off by the command. The RC table's criterion, a project check that the command does
 not make, stays open in ``signoff/pending``.
 
+After r14
+---------
+
+Trial t-leg1 ran ``tests/flow/clock_eco_legalize_none.tcl`` on r14's route database: the clock balance's
+legalization with no new cell, as r14's second round called it. At b895738 it stopped as the stage had::
+
+    Error: legalize_none.tcl, 10 expected floating-point number but got ""
+
+With b992896 it legalized nothing and reported no move (``legalized 0 new cells with 78424 cells locked, 0 other
+cells moved, furthest from its load none 0.0 um``). b992896 also makes the stage's last line count the repair's
+cells. Neither fix was in r14's flow, and no whole ECO stage has run with them.
+
 What was not run
 ----------------
 

@@ -104,10 +104,13 @@ Weaknesses seen and not yet fixed:
   t-slew1 and t-eco1; in r14, `clock_trunk_1_net` with 16 pins off its wiring after the clock balance's route, and
   none after the repair's route). The stages' own checks find and route them again; the cause in the router was not
   found.
-- The ECO stage's undo of a round that does not improve the tree has not run on the CTM, and release 1.1's flow
-  stops on a clock round that adds no cell; the CTM therefore runs one round.
-- The ECO stage's last summary line counts the slew rounds' cells, not the repair's (r14 printed `0 cells added`
-  after adding 11).
+- The ECO stage's undo of a round that does not improve the tree has not run on the CTM. Release 1.1's flow stopped
+  on a clock round that adds no cell, so the CTM runs one round; b992896, after r14, fixes the stop, and
+  `tests/flow/clock_eco_legalize_none.tcl` stops on the old code and passes on the new on r14's route database
+  (trial t-leg1). No whole ECO stage has run with the fix.
+- The ECO stage's last summary line counted the slew rounds' cells, not the repair's (r14 printed `0 cells added`
+  after adding 11); fixed in b992896, after r14. Both fixes change the ECO stage's inputs, so a `make signoff` at
+  a later commit runs that stage again where r14 did not.
 - The antenna rounds cleared 2,730 decap cells beside violating pins in r14's route stage; the static IR analysis
   does not count decap, and the dynamic drop was not analysed. VDD's static drop rose from 1.698% (r11) to 2.11%
   at the root buffers in the core's middle.
