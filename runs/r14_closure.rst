@@ -264,11 +264,22 @@ With b992896 it legalized nothing and reported no move (``legalized 0 new cells 
 cells moved, furthest from its load none 0.0 um``). b992896 also makes the stage's last line count the repair's
 cells. Neither fix was in r14's flow, and no whole ECO stage has run with them.
 
+Whole sign-off, again
+---------------------
+
+After the release run, ``signoff run signoff/ctm.toml -j 12 --record`` ran once more in r14's clone at 8a439f9, on
+the same build, with the pending list brought to the result::
+
+    SIGNOFF PASS ctm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv`` with the same figures as the committed file.
+
 What was not run
 ----------------
 
-The whole ``signoff run`` without ``--release`` was not repeated after the pending list was brought to r14; the
-release run on the same result stands in its place. The ECO stage's undo of a round that does not improve the tree
+``make signoff`` was restarted twice in r14's clone (after the ECO stage's stop in its second clock round, and
+after the session that ran it ended), so the release is not one uninterrupted run; each restart reran only the ECO
+stage and what follows it, from the saved route stage. The ECO stage's undo of a round that does not improve the tree
 has still not run on the CTM.
 
 .. image:: r14_final.png

@@ -64,5 +64,5 @@ fix and routed with no marker and no antenna violation (setup +1.416 ns, hold +0
 extraction). Its ECO stage balanced the clock and repaired the last slew pins on its own extraction; its row gives
 sign-off's figures, and its cell area, from the ECO stage, counts the decap cells. The whole sign-off with
 ``--record`` failed only on the pending row of the slew miss that no longer named one, and the release run, after
-the pending list was brought to the result, gave SIGNOFF PASS. The RC table's check failed (8.19%, 1 path beyond
+the pending list was brought to the result, gave SIGNOFF PASS, as did the whole sign-off run again. The RC table's check failed (8.19%, 1 path beyond
 5%); the other project checks passed (``r14_closure``).

@@ -18,8 +18,10 @@ The release run, `signoff run signoff/ctm.toml --release` on r14's result, ended
 `SIGNOFF PASS ctm: 30 passed; not applicable: frozen, rebuilt, levels, faults`, its `record` group matching the
 committed `runs/signoff.csv`. The whole sign-off with `--record` inside `make signoff`, run before the pending list
 was brought to the result, ended `SIGNOFF FAIL` on one item only: the pending row of release 1.0's slew miss, which
-no longer named a miss. The project's own checks passed, except the RC table's score (8.19% worst against 5%),
-which stays open in `signoff/pending` after three tables.
+no longer named a miss. Run again at 8a439f9 on the same result (`signoff run signoff/ctm.toml -j 12 --record`),
+it ended `SIGNOFF PASS ctm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and wrote
+`runs/signoff.csv` unchanged. The project's own checks passed, except the RC table's score (8.19% worst against
+5%), which stays open in `signoff/pending` after three tables.
 
 ## Targets and results
 
@@ -40,7 +42,7 @@ which stays open in `signoff/pending` after three tables.
 | Power | reported | 107.4 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) | r14 |
 | RC fit | estimate within 5% of extraction, 200 worst paths | 8.19% worst, 3.68% at the 95th percentile, 1 of 200 paths beyond 5% (missed after three tables) | r14 |
 | Stage margins | no endpoint loses more than its stage's margin | worst 4.878, 1.626, 1.718 and 0.871 ns against 5.0, 1.8, 1.8 and 1.3 ns, both modes | r14 |
-| Sign-off | SIGNOFF PASS | release run SIGNOFF PASS (30 passed); the `--record` run failed only on the stale pending row | r14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off (29 passed) and the release run (30 passed) | r14 |
 
 The figures of the SRAM read paths rest on the kit's typical-only SRAM views and are estimates. The clock skew at tt
 is the larger of the rising and falling edges' (0.239 and 0.245 ns).
