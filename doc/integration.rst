@@ -7,10 +7,10 @@ route over it on met5 between its supply straps. Its ports and registers behave 
 Calorimeter-track matcher interface describes. This guide gives what you need to place, power, clock and time
 the block in the chip.
 
-Figures carry the run that produced them in parentheses. The clock, drop and power figures come from the closure
-run r11, the routed block as finished; the pin and timing-view figures from r05 where so marked. r11 did not sign
-off (55 pins over the slew limit at ss, and the clock skew at ss over the block's own limit; see the README), and
-its views were written from its final database with ``flow/scripts/views.tcl``.
+Figures carry the run that produced them in parentheses. They come from release 1.1: the closure run r15, one
+``make signoff`` from a fresh clone that repeated the decisive run r14 figure for figure and signed off (SIGNOFF
+PASS from the whole sign-off and the release run; see the README). r15's views were written from its final
+database with ``flow/scripts/views.tcl``, one corner a session. Earlier runs' figures are marked as such.
 
 Views
 -----
@@ -41,16 +41,18 @@ block's clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` o
 ``write_abstract_lef`` writes neither antenna data nor the inner supply straps, so ``views.tcl`` adds both.
 Each signal pin carries ``ANTENNAGATEAREA``, the sum of the gate areas of the cells on its net inside the block,
 and ``ANTENNADIFFAREA``, the sum of their drain and diode diffusion, as the cell LEFs give them. In the views of
-r05, most inputs reach one buffer (0.126 or 0.248 um2 of gate), and 121 of them also a diode, which the kit's
-LEF gives 0.435 um2 of both gate and diffusion. ``scan_en`` reaches 130.2 um2 of gate, ``test_mode`` 15.8 um2
-and ``ring_clk`` 3.9 um2. Outputs have 0.891 um2 of diffusion from their ``buf_4`` drivers, and the ``scan_out``
-pins 0.644 um2. ``trk_data[0]`` reaches no cell and has neither. The abstract
+r15, 215 of the 220 inputs reach one buffer (0.126 or 0.248 um2 of gate), and 129 of them also a diode, which
+the kit's LEF gives 0.435 um2 of both gate and diffusion (0.561 um2 of gate and 0.435 um2 of diffusion on the
+pin). ``clk`` reaches 4.608 um2 of gate (the trunk's first clkbuf_16), ``ring_clk`` 0.852 um2, ``scan_in[6]``
+0.990 um2 and ``test_mode`` 0.426 um2; ``scan_en`` reaches one buffer (0.248 um2; 130.2 um2 in the views of r05).
+``trk_data[0]`` reaches no cell and has neither. All 115 outputs, ``scan_out`` among them, have 0.891 um2 of
+diffusion from their ``buf_4`` drivers. The abstract
 gives no partial metal areas, because the block's own wiring is checked for antennas inside the block.
 
 Pins
 ----
 
-The pins were placed by the floorplan script and are the same in r05 and r06. West and east pins are met3
+The pins were placed by the floorplan script and are the same in r05, r06 and r15. West and east pins are met3
 rectangles 1.0 um deep and 0.3 um wide, south pins met2 rectangles 0.28 um wide and 1.0 um deep, all at the die
 edge. Positions are pin centres in um from the block's lower left corner. Bus bits run in index order, bit 0 at
 the lower or western end. Take exact coordinates from the LEF.
@@ -87,41 +89,35 @@ Clocks
 ``clk`` enters at the southwest corner, on the west edge 37.7 um above the bottom. A trunk of clkbuf_16 repeaters
 on double-width wire runs from there to the die's centre, and a tree of five buffer stages below it reaches
 every register and SRAM clock pin. ``ring_clk`` enters on the south edge at x 40.25 um and drives a small tree
-for the ring node. Drive both pins from a strong buffer near them. The ``ring_clk`` pin loads its driver with
-0.20 pF at ss (the ``clk`` pin 0.013 pF).
+for the ring node. Drive both pins from a strong buffer near them. The ``clk`` pin loads its driver with
+0.046 pF at ss and the ``ring_clk`` pin, which release 1.1 drives inside through one clkbuf_16 beside it,
+0.013 pF (r15, Liberty views; r05's ``ring_clk`` pin read 0.20 pF).
 
 The block's tree is not balanced against anything outside it. Annotate its insertion delay on the clock pins
-when you build the chip's tree, or read it from the Liberty views, which give it from the pin with no driver.
-The clock report measures insertion and skew over every register and SRAM clock pin. Sign-off's mean arrival
-at the registers is the point from which the port budgets below count, and it includes the ``buf_4`` that the
-SDC puts on each clock pin (about 0.09 ns on ``clk`` and 0.84 ns on ``ring_clk`` at ss).
+when you build the chip's tree, or read it from the Liberty views, which give it from the pin with an ideal edge
+and no driver. The clock report measures insertion and skew over every register and SRAM clock pin, with the
+``buf_4`` that the SDC puts on each clock pin as its driver, which is why it reads later than the Liberty views
+(about 0.25 ns on ``clk`` at ss, where that ``buf_4`` drives the pin's 0.046 pF). Sign-off's mean arrival at the
+port registers is the point from which the port budgets below count.
+
+The routed tree of r15, by ``scripts/clock_report.tcl`` on sign-off's parasitics, rising edge, the block's
+limits being 3.5 ns of insertion and 0.6 ns of skew:
 
 ========= ================ ============ ================ ============= ================
 Corner    clk insertion,   clk mean     clk tree path,   ring_clk      ring_clk tree
           skew             arrival      Liberty          mean arrival  path, Liberty
 ========= ================ ============ ================ ============= ================
-slow      3.964, 0.676 ns  3.642 ns     3.20 to 3.87 ns  1.673 ns      0.69 to 0.87 ns
-typical   2.243, 0.407 ns  2.057 ns     1.82 to 2.20 ns  0.919 ns      0.40 to 0.51 ns
-fast      1.476, 0.263 ns  1.365 ns     1.22 to 1.45 ns  0.589 ns      0.27 to 0.35 ns
+slow      3.415, 0.432 ns  3.149 ns     2.73 to 3.16 ns  1.347 ns      1.19 to 1.28 ns
+typical   1.936, 0.239 ns  1.803 ns     1.56 to 1.80 ns  0.769 ns      0.68 to 0.73 ns
+fast      1.287, 0.156 ns  1.203 ns     1.03 to 1.19 ns  0.514 ns      0.45 to 0.49 ns
 ========= ================ ============ ================ ============= ================
 
-All figures in this table are from r05: the clock report and sign-off on the routed database, and the Liberty
-views written from it (rising edge, minimum and maximum tree path).
-
-The routed tree of r11, by ``scripts/clock_report.tcl`` on sign-off's parasitics (rising edge):
-
-========= ======================== ======================== ======================
-Corner    clk insertion            clk skew                 ring_clk insertion
-========= ======================== ======================== ======================
-slow      3.499 ns                 0.655 ns                 1.756 ns
-typical   2.001 ns                 0.365 ns                 0.969 ns
-fast      1.328 ns                 0.233 ns                 0.619 ns
-========= ======================== ======================== ======================
-
-At ss the routed tree meets the block's own insertion limit of 3.5 ns and misses its skew limit of 0.6 ns (r11).
-Sign-off's mean clock arrival at the registers, which the port budgets count from, is 3.109 ns at ss, 1.785 ns
-at tt and 1.188 ns at ff for ``clk``, and its port skew, the spread of the port registers' arrivals about their
-mean, 0.243 ns at ss (r11).
+The mean arrivals are sign-off's, over the port registers (300 on ``clk``, 19 on ``ring_clk``), and the tree
+paths are the minimum and maximum of the Liberty views. The falling edge reads 3.195 ns and 0.395 ns at ss,
+1.872 ns and 0.245 ns at tt and 1.270 ns and 0.152 ns at ff. ``ring_clk``'s insertion is 1.366 ns at ss with
+0.087 ns of skew. Sign-off's port skew, the spread of the port registers' arrivals about their mean, is 0.209 ns
+at ss on ``clk`` and 0.067 ns on ``ring_clk`` (r15). Release 1.0 (r11) read 3.499 ns of insertion and 0.655 ns
+of skew at ss.
 
 Port budgets
 ------------
@@ -205,12 +201,14 @@ and met5 between them is free. Bring your grid in on met5, either along the same
 onto the ends of the straps and the ring from outside. The met4 supply pins lie under the met4 obstruction and
 are reached only through the block's own met5.
 
-Sign-off fed each rail only at its two met5 ring sides and found a static drop of 1.698% (30.6 mV) on VDD and
-1.131% (20.4 mV) on VSS, both at ``clock_root_1`` in the block's centre (r11). The limit is 3% of 1.80 V, so your
-grid may drop at most 1.302% (23.4 mV) on VDD and 1.869% (33.6 mV) on VSS up to those ring sides.
+Sign-off fed each rail only at its two met5 ring sides and found a static drop of 2.111% (38.0 mV) on VDD at
+``clock_root_1`` and 1.152% (20.7 mV) on VSS at ``clock_root_13``, both in the block's centre (r15; r11 read
+1.698% on VDD). The limit is 3% of 1.80 V, so your grid may drop at most 0.889% (16.0 mV) on VDD and 1.848%
+(33.3 mV) on VSS up to those ring sides. The analysis is static and does not count the block's decap cells;
+the dynamic drop was not analysed.
 
-The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 106.7 mW (r11), of which sign-off counts
-57.9 mW in the eight SRAMs, 20.8 mW in the clock network and 0.08 mW leakage.
+The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 107.4 mW (r15), of which sign-off
+counts 57.9 mW in the eight SRAMs, 21.5 mW in the clock network and 0.08 mW leakage.
 
 Estimates
 ---------

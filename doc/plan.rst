@@ -252,7 +252,10 @@ r11's routing (trial t-bal1) one round removed 4 padding buffers and added 29 cl
 3.480 to 3.352 ns and the skew from 0.650 to 0.471 ns, with setup at +0.943 ns at ss and hold at +0.096 ns at ff.
 On r14's routing one round took the skew from 0.610 to 0.432 ns and the insertion from 3.455 to 3.416 ns, 0.016 ns
 over its target. Sign-off's parasitics of r14's final database read the same at ss (3.415 ns and 0.432 ns), 1.936
-and 0.239 ns at tt and 1.287 and 0.156 ns at ff, so the margin that the targets keep was not needed on r14.
+and 0.239 ns at tt and 1.287 and 0.156 ns at ff, so the margin that the targets keep was not needed on r14. r15,
+one uninterrupted run from a fresh clone at a later commit, repeated r14's figures exactly. The latest branch
+(trunk, root, clock gate, gated driver, gated leaf) carries no padding, so the balance cannot take the last
+0.016 ns off it; only a faster gated branch, built in the tree stage, could.
 
 Floorplan
 ---------

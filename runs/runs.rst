@@ -23,6 +23,7 @@ r12   ECO margins on r11 routing   ECO          -4.208   -121.9 +0.114 .        
 t-*   trials on r11 databases      ECO          +0.926   0      +0.097 .        0     .           r13_trials
 r13   closure run, release 1.1     global route +1.354   0      +0.103 0        .     655,056     r14_closure
 r14   release 1.1, signed off      GDS          +1.397   0      +0.086 0        0     913,230     r14_closure
+r15   release 1.1 repeated         GDS          +1.397   0      +0.086 0        0     913,230     r15_repeat
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -66,3 +67,8 @@ sign-off's figures, and its cell area, from the ECO stage, counts the decap cell
 ``--record`` failed only on the pending row of the slew miss that no longer named one, and the release run, after
 the pending list was brought to the result, gave SIGNOFF PASS, as did the whole sign-off run again. The RC table's check failed (8.19%, 1 path beyond
 5%); the other project checks passed (``r14_closure``).
+
+r15 was one uninterrupted ``make signoff THREADS=14`` in a fresh clone of 7635606 on a newly installed flow
+machine. Every stage's figures, sign-off's figures and the project checks' figures equal r14's; the whole sign-off
+passed on its first run (29 passed) and the release run on its result passed (30 passed). Its ECO stage ran
+b992896's code as a whole, with one clock round (``r15_repeat``).

@@ -6,43 +6,43 @@ a buffer of SRAMs, extrapolates the track finder's tracks to the crystal face, t
 cluster of its frame in one cycle, resolves clusters claimed by two tracks, and sends out one combined candidate
 per track, two per cycle. Registers and tables are loaded over a byte-wide register ring on its own 10 MHz clock.
 
-![Closure run r14, final database, placement density](runs/r14_final.png)
+![Closure run r14, final database, placement density (r15 is the same layout)](runs/r14_final.png)
 
-**Release 1.1** is the closure run r14 (`make signoff THREADS=14` in a fresh clone with an empty `build/`, see
-`runs/r14_closure.rst`). Its stages to the route stage ran at commit 95545c2; its ECO stage, finish, GDS, sign-off
-and project checks ran with the flow of b895738 (from acd6563, which changed only records); the release run ran at
-8a439f9, which brought `signoff/pending` and `runs/signoff.csv` to the result. `make signoff` was restarted twice in
-the same clone, and each time only the ECO stage and what follows it ran again (record of r14).
+**Release 1.1** is the result of the closure run r14, repeated exactly by r15. r15 was one uninterrupted
+`make signoff THREADS=14` in a fresh clone of 7635606 with `build/` a link to an empty cache folder, on a newly
+installed flow machine (`runs/r15_repeat.rst`): every stage, every sign-off figure and every project check's
+figure equal r14's. Its whole sign-off with `--record` ended
+`SIGNOFF PASS ctm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` on its first run, writing
+`runs/signoff.csv` unchanged, and the release run on its result, `signoff run signoff/ctm.toml --release`, ended
+`SIGNOFF PASS ctm: 30 passed; not applicable: frozen, rebuilt, levels, faults`. The project's own checks passed,
+except the RC table's score (8.19% worst against 5%), which stays open in `signoff/pending` after three tables.
 
-The release run, `signoff run signoff/ctm.toml --release` on r14's result, ended
-`SIGNOFF PASS ctm: 30 passed; not applicable: frozen, rebuilt, levels, faults`, its `record` group matching the
-committed `runs/signoff.csv`. The whole sign-off with `--record` inside `make signoff`, run before the pending list
-was brought to the result, ended `SIGNOFF FAIL` on one item only: the pending row of release 1.0's slew miss, which
-no longer named a miss. Run again at 8a439f9 on the same result (`signoff run signoff/ctm.toml -j 12 --record`),
-it ended `SIGNOFF PASS ctm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and wrote
-`runs/signoff.csv` unchanged. The project's own checks passed, except the RC table's score (8.19% worst against
-5%), which stays open in `signoff/pending` after three tables.
+r14 (`runs/r14_closure.rst`) is the run that decided release 1.1: its stages to the route stage ran at commit
+95545c2, its ECO stage and what follows with the flow of b895738, after two restarts of `make signoff` in the same
+clone that each reran only the ECO stage onward, and its release run at 8a439f9. Its release run ended
+`SIGNOFF PASS ctm: 30 passed`, and its whole sign-off, run again once the pending list had been brought to the
+result, `SIGNOFF PASS ctm: 29 passed`.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.397 ns on sign-off's extraction | r14 |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.086 ns | r14 |
-| Throughput | 8 cycles per frame, no dead time | 8.00 | bench `test=workload`, r14 sign-off |
-| Latency, first track to last candidate | at most 32 cycles | 30 | bench `test=workload`, r14 sign-off |
-| Size | about 35,000 cells, NSLOT 6 to 8 | 35,547 cells at NSLOT 6, 8 SRAMs | r14 |
-| Clock insertion delay | at most 3.5 ns | 3.415 ns at ss, 1.936 ns at tt, 1.287 ns at ff, routed, on sign-off's SPEF | r14 |
-| Clock skew | at most 0.6 ns | 0.432 ns at ss, 0.245 ns at tt, 0.156 ns at ff | r14 |
-| Clock slew | at most 150 ps at tt | 115.1 ps worst register clock pin | r14 |
-| Slew and capacitance | 0.75 ns; Liberty capacitance | 0 pins over at any corner (worst 0.674 ns at ss); no capacitance miss | r14 |
-| Outline | 3:2, 46% starting utilization | 2679.105 x 1786.070 um, 46.14% | r14 |
-| Routing | signals met1 to met4, grid met4 and met5; no opens | 0 router markers, 0 DRC, 0 antenna, no open net | r14 |
-| Static IR drop | at most 3% per rail | VDD 2.11%, VSS 1.15% (SRAMs at 4 mW, estimate) | r14 |
-| Power | reported | 107.4 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) | r14 |
-| RC fit | estimate within 5% of extraction, 200 worst paths | 8.19% worst, 3.68% at the 95th percentile, 1 of 200 paths beyond 5% (missed after three tables) | r14 |
-| Stage margins | no endpoint loses more than its stage's margin | worst 4.878, 1.626, 1.718 and 0.871 ns against 5.0, 1.8, 1.8 and 1.3 ns, both modes | r14 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off (29 passed) and the release run (30 passed) | r14 |
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.397 ns on sign-off's extraction | r14, r15 |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.086 ns | r14, r15 |
+| Throughput | 8 cycles per frame, no dead time | 8.00 | bench `test=workload`, r14 and r15 sign-offs |
+| Latency, first track to last candidate | at most 32 cycles | 30 | bench `test=workload`, r14 and r15 sign-offs |
+| Size | about 35,000 cells, NSLOT 6 to 8 | 35,547 cells at NSLOT 6, 8 SRAMs | r14, r15 |
+| Clock insertion delay | at most 3.5 ns | 3.415 ns at ss, 1.936 ns at tt, 1.287 ns at ff, routed, on sign-off's SPEF | r14, r15 |
+| Clock skew | at most 0.6 ns | 0.432 ns at ss, 0.245 ns at tt, 0.156 ns at ff | r14, r15 |
+| Clock slew | at most 150 ps at tt | 115.1 ps worst register clock pin | r14, r15 |
+| Slew and capacitance | 0.75 ns; Liberty capacitance | 0 pins over at any corner (worst 0.674 ns at ss); no capacitance miss | r14, r15 |
+| Outline | 3:2, 46% starting utilization | 2679.105 x 1786.070 um, 46.14% | r14, r15 |
+| Routing | signals met1 to met4, grid met4 and met5; no opens | 0 router markers, 0 DRC, 0 antenna, no open net | r14, r15 |
+| Static IR drop | at most 3% per rail | VDD 2.11%, VSS 1.15% (SRAMs at 4 mW, estimate) | r14, r15 |
+| Power | reported | 107.4 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) | r14, r15 |
+| RC fit | estimate within 5% of extraction, 200 worst paths | 8.19% worst, 3.68% at the 95th percentile, 1 of 200 paths beyond 5% (missed after three tables) | r14, r15 |
+| Stage margins | no endpoint loses more than its stage's margin | worst 4.878, 1.626, 1.718 and 0.871 ns against 5.0, 1.8, 1.8 and 1.3 ns, both modes | r14, r15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off (29 passed) and the release run (30 passed) | r14, r15 |
 
 The figures of the SRAM read paths rest on the kit's typical-only SRAM views and are estimates. The clock skew at tt
 is the larger of the rising and falling edges' (0.239 and 0.245 ns).
@@ -75,10 +75,13 @@ The closure runs (`runs/r14_closure.rst`):
   the CTM runs one round (b895738).
 - r14's whole sign-off (`--record`) passed every group but `electrical`, whose only failing item was the pending
   row of the slew miss that no longer named one. The project checks passed except `rc-check`.
+- r15 (fresh clone at 7635606, one uninterrupted `make signoff THREADS=14` on a newly installed machine) repeated
+  r14's every figure, ran b992896's ECO stage as a whole, and passed the whole sign-off on its first run and the
+  release run (`runs/r15_repeat.rst`). The flow to the GDS took 54 minutes there.
 
 ## Status of release 1.1
 
-Closed by r14's sign-off and project checks:
+Closed by r14's and r15's sign-offs and project checks:
 
 - Every sign-off group: setup and hold in both modes at every corner, electrical (release 1.0's 55 slew pins at ss
   are gone), clocks, routing, LVS, parasitics, antenna, DRC, IR drop, power, equivalence, the RTL comparison,
@@ -106,13 +109,14 @@ Weaknesses seen and not yet fixed:
   t-slew1 and t-eco1; in r14, `clock_trunk_1_net` with 16 pins off its wiring after the clock balance's route, and
   none after the repair's route). The stages' own checks find and route them again; the cause in the router was not
   found.
-- The ECO stage's undo of a round that does not improve the tree has not run on the CTM. Release 1.1's flow stopped
-  on a clock round that adds no cell, so the CTM runs one round; b992896, after r14, fixes the stop, and
+- The ECO stage's undo of a round that does not improve the tree has not run on the CTM. r14's first ECO run
+  stopped on a second clock round that added no cell, so the CTM runs one round; b992896 fixes the stop, and
   `tests/flow/clock_eco_legalize_none.tcl` stops on the old code and passes on the new on r14's route database
-  (trial t-leg1). No whole ECO stage has run with the fix.
-- The ECO stage's last summary line counted the slew rounds' cells, not the repair's (r14 printed `0 cells added`
-  after adding 11); fixed in b992896, after r14. Both fixes change the ECO stage's inputs, so a `make signoff` at
-  a later commit runs that stage again where r14 did not.
+  (trial t-leg1). r15 ran b992896's ECO stage as a whole, but with one round, so the fixed path was not taken.
+- The clock balance missed its own insertion target of 3.40 ns on the stage's extraction by 0.016 ns in r14 and
+  r15 (3.416 ns at ss; sign-off reads 3.415 ns against the 3.5 ns limit). The latest branch (trunk, root, clock
+  gate, gated driver, gated leaf) carries no padding, so the balance, which removes padding and pads early
+  branches, cannot bring it in; a faster gated branch would need a change to the tree stage.
 - The antenna rounds cleared 2,730 decap cells beside violating pins in r14's route stage; the static IR analysis
   does not count decap, and the dynamic drop was not analysed. VDD's static drop rose from 1.698% (r11) to 2.11%
   at the root buffers in the core's middle.
@@ -157,7 +161,9 @@ with a line `ci: N passed, N failed`.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 Every stage writes its database, a report of the 200 worst setup paths and the slack of every endpoint in both
-modes into `build/ctm/`, and reruns only when the content of its inputs or the thread count changes. `build/` may
+modes into `build/ctm/`, and reruns only when the content of its inputs or the thread count changes. Give every
+`make` target on one build the `THREADS` that built it: `make views` with its default of 8 after
+`make signoff THREADS=14` builds every stage again. `build/` may
 be a link to a cache folder; nothing in it is committed.
 
 The specification is `doc/plan.rst`, the port and register behaviour `doc/interface.rst`, the review of the plan
