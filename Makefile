@@ -9,23 +9,35 @@ MODE ?= func
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-BUILD ?= build/ctm
+# The block: ctm (six slots, release 1.1) or ctm8 (eight slots). Each has its design description, sign-off
+# configuration, per-block flow files in flow/BLOCK/ and build folder build/BLOCK/; the flow library is shared.
+BLOCKS := ctm ctm8
+BLOCK ?= ctm
+ifeq ($(filter $(BLOCK),$(BLOCKS)),)
+$(error BLOCK=$(BLOCK) is not one of: $(BLOCKS))
+endif
+BLOCK_DIR := flow/$(BLOCK)
+DESIGN ?= $(if $(filter ctm,$(BLOCK)),design.json,designs/$(BLOCK).json)
+SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
+BUILD ?= build/$(BLOCK)
 TECH_SETUP ?= build/tech/setup.tcl
 NETLIST ?= $(BUILD)/synth.v
 SDC_FUNC ?= constraints/ctm_func.sdc
 SDC_SHIFT ?= constraints/ctm_shift.sdc
 SCAN_SWAP ?= flow/scan/scan_swap.tcl
 SCAN_STITCH ?= flow/scan/scan_stitch.tcl
-BLOCK_SETUP ?= flow/ctm/setup.tcl
-BLOCK_FLOORPLAN ?= flow/ctm/floorplan.tcl
-BLOCK_CLOCK ?= flow/ctm/clock.tcl
-BLOCK_ECO ?= flow/ctm/eco.tcl
+BLOCK_SETUP ?= $(BLOCK_DIR)/setup.tcl
+BLOCK_FLOORPLAN ?= $(BLOCK_DIR)/floorplan.tcl
+BLOCK_CLOCK ?= $(BLOCK_DIR)/clock.tcl
+BLOCK_ECO ?= $(BLOCK_DIR)/eco.tcl
+# Setup margins of the stages, kept per block
+MARGINS ?= $(BLOCK_DIR)/margins.json
 # The clock balance on the global-route estimate (flow/ctm/clock_balance.tcl) is off: in run r09 the tree that it
 # balanced to 0.321 ns of skew read 0.758 ns after the global-route step had routed it again (runs/r09_closure.rst)
 BLOCK_CLOCK_BALANCE ?= none
 SYNTH_MK ?= flow/synth.mk
 
-export THREADS MODE BUILD TECH_SETUP NETLIST SDC_FUNC SDC_SHIFT SCAN_SWAP SCAN_STITCH
+export THREADS MODE BUILD TECH_SETUP NETLIST SDC_FUNC SDC_SHIFT SCAN_SWAP SCAN_STITCH DESIGN MARGINS
 export BLOCK_SETUP BLOCK_FLOORPLAN BLOCK_CLOCK BLOCK_ECO BLOCK_CLOCK_BALANCE
 
 include $(SYNTH_MK)
@@ -33,7 +45,7 @@ include $(SYNTH_MK)
 # Inputs of each stage, hashed so that a stage reruns only when their content changes
 LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
 CONSTRAINTS := $(sort $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.sdc))
-COMMON := $(TECH_SETUP) $(CONSTRAINTS) $(BLOCK_SETUP) $(LIBRARY) $(wildcard flow/tech/rc_fitted.tcl)
+COMMON := $(TECH_SETUP) $(CONSTRAINTS) $(BLOCK_SETUP) $(LIBRARY) $(MARGINS) $(wildcard flow/tech/rc_fitted.tcl)
 INPUTS_floorplan = $(NETLIST) $(COMMON) $(SCAN_SWAP) $(BLOCK_FLOORPLAN) flow/scripts/floorplan.tcl flow/scripts/pdn.tcl
 INPUTS_place = $(BUILD)/1_floorplan.odb $(COMMON) $(SCAN_STITCH) flow/scripts/place.tcl
 INPUTS_cts = $(BUILD)/2_place.odb $(COMMON) $(BLOCK_CLOCK) flow/scripts/cts.tcl
@@ -85,7 +97,7 @@ clock-report-tree: $(BUILD)/3_cts.odb
 	done; if [ -n "$$failed" ]; then echo "clock report: outside the limits or not measured at:$$failed"; exit 1; fi
 
 # Insertion delay and skew of the routed block on sign-off's extracted parasitics, one corner a session
-SIGNOFF_OUT ?= build/signoff/ctm
+SIGNOFF_OUT ?= build/signoff/$(BLOCK)
 clock-report: $(BUILD)/final.odb
 	@failed=""; for pair in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do \
 	  corner=$${pair%%:*}; spef=$(SIGNOFF_OUT)/parasitics/$${pair#*:}.spef; \
@@ -110,10 +122,10 @@ congestion: $(BUILD)/2_place.odb
 .PHONY: scan-shift-sim reset-xsim rc-paths rc-fit rc-check stage-margins function early ci signoff
 
 scan-shift-sim: $(BUILD)/2_place.odb
-	$(PYTHON) scripts/scan_shift_sim.py --build $(BUILD) --threads 4
+	$(PYTHON) scripts/scan_shift_sim.py --build $(BUILD) --design $(DESIGN) --threads 4
 
 reset-xsim: $(NETLIST)
-	$(PYTHON) scripts/reset_xsim.py --netlist $(NETLIST)
+	$(PYTHON) scripts/reset_xsim.py --netlist $(NETLIST) --design $(DESIGN) --work $(BUILD)/reset_xsim
 
 rc-paths: $(BUILD)/5_route.odb
 	ODB=$< OUT=$(BUILD)/reports/rc_paths.json $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
@@ -132,15 +144,16 @@ rc-check: $(BUILD)/5_route.odb
 	  --stamps $(STAMPS)/place.sha256 $(STAMPS)/cts.sha256 $(STAMPS)/grt.sha256
 
 stage-margins:
-	$(PYTHON) scripts/stage_margins.py --reports $(BUILD)/reports --margins flow/margins.json 1_floorplan 2_place 3_cts 4_grt 5_route
+	$(PYTHON) scripts/stage_margins.py --reports $(BUILD)/reports --margins $(MARGINS) 1_floorplan 2_place 3_cts 4_grt 5_route
 
 # Sign-off groups that need only the sources
+FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
 function:
-	signoff run signoff/ctm.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_GROUPS) -j 4 --out build/ci/$(BLOCK)/function
 
 # Constraints and taps of the placed block, before routing
 early: $(BUILD)/2_place.odb
-	signoff run signoff/ctm.toml --early $< -j 4 --out build/ci/early
+	signoff run $(SIGNOFF_CONFIG) --early $< -j 4 --out build/ci/$(BLOCK)/early
 
 # The test command: function checks, the flow through placement with its own checks, the early sign-off
 ci:
@@ -152,15 +165,32 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Everything from a clean checkout to GDS, then the whole sign-off and the project's own checks
+# Everything from a clean checkout to GDS, then the whole sign-off and the project's own checks. With BLOCK given,
+# that block; without it, both blocks side by side, each with THREADS threads, and each log in build/BLOCK.log.
+SIGNOFF_JOBS ?= 12
+ifeq ($(origin BLOCK),file)
+signoff:
+	@failed=""; pids=""; \
+	for block in $(BLOCKS); do \
+	  mkdir -p build; \
+	  $(MAKE) --no-print-directory BLOCK=$$block signoff > build/$$block.log 2>&1 & pids="$$pids $$!:$$block"; \
+	done; \
+	for pair in $$pids; do \
+	  wait $${pair%%:*} || failed="$$failed $${pair#*:}"; \
+	done; \
+	for block in $(BLOCKS); do tail -n 3 build/$$block.log; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed for:$$failed"; exit 1; fi; \
+	echo "signoff: both blocks passed"
+else
 signoff: $(BUILD)/final.gds
 	@failed=""; \
-	signoff run signoff/ctm.toml -j 12 --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	for check in clock-report scan-shift-sim reset-xsim stage-margins rc-check check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command and the project's checks passed"
+	if [ -n "$$failed" ]; then echo "signoff $(BLOCK): failed:$$failed"; exit 1; fi; \
+	echo "signoff $(BLOCK): the command and the project's checks passed"
+endif
 
 # Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC, one corner a session
 .PHONY: views

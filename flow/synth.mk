@@ -15,11 +15,13 @@ TECH_INPUTS := flow/tech/make_tech.tcl \
   $(wildcard $(KIT)/libs.ref/sky130_sram_macros/lef/sky130_sram_*.lef) \
   $(wildcard $(KIT)/libs.ref/sky130_sram_macros/lib/sky130_sram_*_TT_1p8V_25C.lib)
 
-# The RTL list comes from design.json, else every rtl/*.sv
-SYNTH_RTL := $(shell if [ -f design.json ]; then \
-  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+DESIGN ?= design.json
+
+# The RTL list comes from the block's design description, else every rtl/*.sv
+SYNTH_RTL := $(shell if [ -f $(DESIGN) ]; then \
+  python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN); \
   else ls rtl/*.sv 2>/dev/null; fi)
-SYNTH_INPUTS := flow/synth/synth.tcl $(SYNTH_RTL)
+SYNTH_INPUTS := flow/synth/synth.tcl $(DESIGN) $(SYNTH_RTL)
 
 # Each stamp holds a hash of its inputs and is rewritten only when that changes, so dates alone rebuild nothing
 .PHONY: tech synth FORCE
@@ -47,5 +49,5 @@ $(BUILD)/synth.sha256: $(TECH_SETUP)
 
 $(BUILD)/synth.v: $(BUILD)/synth.sha256
 	@mkdir -p $(BUILD)/logs
-	SYNTH_OUT=$(BUILD) TECH_SETUP=$(TECH_SETUP) NSLOT=$(NSLOT) \
+	SYNTH_OUT=$(BUILD) TECH_SETUP=$(TECH_SETUP) NSLOT=$(NSLOT) DESIGN=$(DESIGN) \
 	  $(YOSYS) -q -l $(BUILD)/logs/synth.log -c flow/synth/synth.tcl

@@ -2,6 +2,13 @@
 
 `timescale 1ns/1ps
 
+// The block under test: ctm_top (six slots), or another top of the same ports that the design description
+// names through the bench define CTM_DUT, such as ctm8_top (eight slots). The cases follow the slot count
+// that the block reports over the ring.
+`ifndef CTM_DUT
+`define CTM_DUT ctm_top
+`endif
+
 module ctm_tb;
 
   localparam int MAX_RECORDS = 16384;
@@ -39,7 +46,7 @@ module ctm_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  ctm_top dut (
+  `CTM_DUT dut (
     .clk(clk),
     .rst_n(rst_n),
     .cell_valid(cell_valid),

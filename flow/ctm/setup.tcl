@@ -7,6 +7,19 @@ set ::settings(netlist) [flow_env NETLIST]
 set ::settings(buffer_macro) sky130_sram_1kbyte_1rw1r_32x256_8
 set ::settings(extrapolation_macro) sky130_sram_2kbyte_1rw1r_32x512_8
 set ::settings(gain_macro) sky130_sram_1kbyte_1rw1r_8x1024_8
+set ::settings(macro_masters) [list $::settings(buffer_macro) $::settings(extrapolation_macro) $::settings(gain_macro)]
+
+# Scan and test ports: eight chains, seven on clk in strips from west to east and one on ring_clk; the first
+# flip-flops of the asynchronous inputs are synchronizer stages
+set ::settings(scan_enable_port) scan_en
+set ::settings(test_mode_port) test_mode
+set ::settings(scan_in_port) scan_in
+set ::settings(scan_out_port) scan_out
+set ::settings(scan_chains) {clk 7 ring_clk 1}
+set ::settings(async_input_ports) {rst_n ring_rst_n}
+
+# The clock whose tree the ECO stage balances (flow/lib/clock_eco.tcl)
+set ::settings(balanced_clock) clk
 
 # Count the cluster-buffer macros, one a slot
 if {![info exists ::settings(nslot)]} {

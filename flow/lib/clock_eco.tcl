@@ -37,7 +37,7 @@ proc clock_eco_measure {label arrivals_name} {
     if {[llength $clocks] != 1} {
       flow_fail "clock eco: [get_full_name $pin] is reached by [llength $clocks] clocks"
     }
-    if {[get_name $clocks] ne "clk"} continue
+    if {[get_name $clocks] ne $::settings(balanced_clock)} continue
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       flow_fail "clock eco: no arrival at [get_full_name $pin]"
@@ -54,7 +54,7 @@ proc clock_eco_measure {label arrivals_name} {
     }
   }
   if {$count == 0} {
-    flow_fail "clock eco: no clk sink"
+    flow_fail "clock eco: no $::settings(balanced_clock) sink"
   }
   set fast [clock_eco_latency fast]
   read_mode_sdc 1
@@ -64,9 +64,9 @@ proc clock_eco_measure {label arrivals_name} {
   return [list $earliest $latest]
 }
 
-# Latency and skew of clk's rising edge at one corner, from the timer's own report
+# Latency and skew of the balanced clock's rising edge at one corner, from the timer's own report
 proc clock_eco_latency {corner} {
-  tee -variable text -quiet [list report_clock_latency -clocks clk -scenes $corner -digits 3]
+  tee -variable text -quiet [list report_clock_latency -clocks $::settings(balanced_clock) -scenes $corner -digits 3]
   set edge ""
   set values {}
   foreach line [split $text \n] {
@@ -80,7 +80,7 @@ proc clock_eco_latency {corner} {
   }
   if {[llength $values] != 3} {
     puts $text
-    flow_fail "clock eco: cannot read the rise latency and skew of clk at $corner"
+    flow_fail "clock eco: cannot read the rise latency and skew of $::settings(balanced_clock) at $corner"
   }
   lassign $values low high skew
   return [format "latency %.3f to %.3f ns, skew %.3f ns" $low $high $skew]

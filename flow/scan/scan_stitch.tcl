@@ -1,9 +1,30 @@
 # Scan chain stitching
 
 set stitch_block [ord::get_db_block]
-set stitch_chains 8
-set stitch_core_chains 7
-set stitch_async_ports {rst_n ring_rst_n}
+
+# The block names its scan ports, its chains per clock port and its asynchronous inputs in its setup file:
+# scan_enable_port, scan_in_port and scan_out_port (buses of one bit a chain), scan_chains (clock port and
+# number of chains, in chain order; a clock with several chains takes them in strips of equal count from west to
+# east) and async_input_ports (inputs whose first flip-flops are synchronizer first stages).
+foreach key {scan_enable_port scan_in_port scan_out_port scan_chains async_input_ports} {
+  if {![info exists ::settings($key)]} { error "scan: the block setup has no setting $key" }
+}
+set stitch_async_ports $::settings(async_input_ports)
+set stitch_in $::settings(scan_in_port)
+set stitch_out $::settings(scan_out_port)
+set stitch_clocks {}
+set stitch_chains 0
+foreach {clock count} $::settings(scan_chains) {
+  lappend stitch_clocks [list $clock $stitch_chains $count]
+  incr stitch_chains $count
+}
+proc stitch_chain_clock {chain} {
+  foreach item $::stitch_clocks {
+    lassign $item clock first count
+    if {$chain >= $first && $chain < $first + $count} { return [list $clock $first $count] }
+  }
+  error "scan: chain $chain has no clock"
+}
 
 proc stitch_fail {message} {
   puts "SCAN FAILED: $message"
@@ -46,7 +67,9 @@ proc stitch_clock {inst} {
 }
 
 # Collect the scan flip-flops, their clocks, places and synchronizer first stages
-set scan_en_net [[$stitch_block findBTerm scan_en] getNet]
+set scan_en_bterm [$stitch_block findBTerm $::settings(scan_enable_port)]
+if {$scan_en_bterm eq "NULL"} { stitch_fail "no port $::settings(scan_enable_port)" }
+set scan_en_net [$scan_en_bterm getNet]
 set flops {}
 foreach iterm [$scan_en_net getITerms] {
   if {[[$iterm getMTerm] getName] ne "SCE" || [$iterm getInst] eq "NULL"} continue
@@ -55,7 +78,7 @@ foreach iterm [$scan_en_net getITerms] {
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} { stitch_fail "[$inst getName] is not placed" }
   lappend flops $inst
 }
-if {![llength $flops]} { stitch_fail "no scan flip-flop on scan_en; source flow/scan/scan_swap.tcl first" }
+if {![llength $flops]} { stitch_fail "no scan flip-flop on $::settings(scan_enable_port); source flow/scan/scan_swap.tcl first" }
 set clock_of {}
 foreach inst $flops { dict set clock_of $inst [stitch_clock $inst] }
 
@@ -102,14 +125,17 @@ proc stitch_order {insts} {
   return $order
 }
 
-# Chain 7 takes ring_clk, chains 0 to 6 take clk in strips of equal count from west to east
+# Group the flip-flops by clock port; a clock with several chains fills them in strips from west to east
 set groups {}
+set chain_clock_ports [lmap item $stitch_clocks {lindex $item 0}]
 foreach inst $flops {
   set clock [dict get $clock_of $inst]
-  if {$clock ni {clk ring_clk}} { stitch_fail "[$inst getName] is clocked from port $clock" }
+  if {$clock ni $chain_clock_ports} { stitch_fail "[$inst getName] is clocked from port $clock" }
   dict lappend groups $clock $inst
 }
-if {![dict exists $groups clk] || ![dict exists $groups ring_clk]} { stitch_fail "a clock has no scan flip-flops" }
+foreach clock $chain_clock_ports {
+  if {![dict exists $groups $clock]} { stitch_fail "clock $clock has no scan flip-flops" }
+}
 
 # End each chain on the free flip-flop nearest its scan_out pin, so that the output gate and buffer sit beside the
 # pin and the one long hop of the chain is a flip-flop output that repair_design buffers
@@ -134,42 +160,51 @@ proc stitch_nearest {insts excluded x y} {
 
 set tails {}
 for {set chain 0} {$chain < $stitch_chains} {incr chain} {
-  set clock [expr {$chain < $stitch_core_chains ? "clk" : "ring_clk"}]
-  set tail [stitch_nearest [dict get $groups $clock] $first_stage {*}[stitch_pin_center "scan_out\[$chain\]"]]
+  set clock [lindex [stitch_chain_clock $chain] 0]
+  set tail [stitch_nearest [dict get $groups $clock] $first_stage {*}[stitch_pin_center "$stitch_out\[$chain\]"]]
   dict set tails $chain $tail
   set rest [dict get $groups $clock]
   dict set groups $clock [lreplace $rest [lsearch -exact $rest $tail] [lsearch -exact $rest $tail]]
 }
 
-set core [list]
-foreach inst [dict get $groups clk] { lappend core [list $inst [lindex [stitch_center $inst] 0]] }
-set core [lmap item [lsort -integer -index 1 $core] {lindex $item 0}]
+# Cut each clock's group into strips of equal count from west to east, and give the west strips the westmost
+# scan pins of that clock's chains
 set members {}
-set count [llength $core]
-for {set chain 0} {$chain < $stitch_core_chains} {incr chain} {
-  set from [expr {$chain * $count / $stitch_core_chains}]
-  set to [expr {($chain + 1) * $count / $stitch_core_chains - 1}]
-  dict set members $chain [lrange $core $from $to]
+set strip_chain {}
+foreach item $stitch_clocks {
+  lassign $item clock first count
+  if {$count == 1} {
+    dict set members $first [dict get $groups $clock]
+    dict set strip_chain $first $first
+    continue
+  }
+  set placed [list]
+  foreach inst [dict get $groups $clock] { lappend placed [list $inst [lindex [stitch_center $inst] 0]] }
+  set placed [lmap item [lsort -integer -index 1 $placed] {lindex $item 0}]
+  set total [llength $placed]
+  set pins {}
+  for {set index 0} {$index < $count} {incr index} {
+    set from [expr {$index * $total / $count}]
+    set to [expr {($index + 1) * $total / $count - 1}]
+    dict set members [expr {$first + $index}] [lrange $placed $from $to]
+    set box [[$stitch_block findBTerm "$stitch_in\[[expr {$first + $index}]\]"] getBBox]
+    lappend pins [list [expr {$first + $index}] [$box xMin]]
+  }
+  set pin_order [lmap item [lsort -integer -index 1 $pins] {lindex $item 0}]
+  for {set index 0} {$index < $count} {incr index} {
+    dict set strip_chain [expr {$first + $index}] [lindex $pin_order $index]
+  }
 }
-dict set members 7 [dict get $groups ring_clk]
-
-# Give the west strips the westmost scan pins
-set pins {}
-for {set chain 0} {$chain < $stitch_core_chains} {incr chain} {
-  set box [[$stitch_block findBTerm "scan_in\[$chain\]"] getBBox]
-  lappend pins [list $chain [$box xMin]]
-}
-set pin_order [lmap item [lsort -integer -index 1 $pins] {lindex $item 0}]
 
 # Stitch each chain, ending it on its tail beside the scan_out pin
 set port_buffer [[ord::get_db] findMaster $::tech(port_buffer)]
 if {$port_buffer eq "NULL"} { stitch_fail "no master $::tech(port_buffer)" }
 set rows {}
 for {set strip 0} {$strip < $stitch_chains} {incr strip} {
-  set chain [expr {$strip < $stitch_core_chains ? [lindex $pin_order $strip] : $strip}]
+  set chain [dict get $strip_chain $strip]
   set order [concat [stitch_order [dict get $members $strip]] [list [dict get $tails $chain]]]
 
-  set previous [[$stitch_block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [[$stitch_block findBTerm "$stitch_in\[$chain\]"] getNet]
   foreach inst $order {
     set input [$inst findITerm SCD]
     $input disconnect
@@ -181,7 +216,7 @@ for {set strip 0} {$strip < $stitch_chains} {incr strip} {
   [$gate findITerm A] connect $previous
 
   # Drive the port from its own buffer, with the gate beside the pin
-  set port [$stitch_block findBTerm "scan_out\[$chain\]"]
+  set port [$stitch_block findBTerm "$stitch_out\[$chain\]"]
   set buffer [$stitch_block findInst scan_out_buffer_$chain]
   if {$buffer eq "NULL"} {
     set buffer [odb::dbInst_create $stitch_block $port_buffer scan_out_buffer_$chain]
@@ -192,7 +227,7 @@ for {set strip 0} {$strip < $stitch_chains} {incr strip} {
     [$buffer findITerm X] connect [$port getNet]
   }
   set core_box [$stitch_block getCoreArea]
-  lassign [stitch_pin_center "scan_out\[$chain\]"] x y
+  lassign [stitch_pin_center "$stitch_out\[$chain\]"] x y
   set x [expr {min(max($x, [$core_box xMin]), [$core_box xMax] - [$port_buffer getWidth])}]
   set y [expr {min(max($y, [$core_box yMin]), [$core_box yMax])}]
   foreach inst [list $buffer $gate] {
@@ -206,7 +241,7 @@ for {set strip 0} {$strip < $stitch_chains} {incr strip} {
 set report [list [format "%-6s %-9s %7s  %-40s %s" chain clock length first last]]
 foreach chain [lsort -integer [dict keys $rows]] { lappend report [dict get $rows $chain] }
 
-set reports [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/ctm"}]/reports
+set reports [flow_env BUILD]/reports
 file mkdir $reports
 set stream [open $reports/scan_chains.txt w]
 puts $stream "# Generated by flow/scan/scan_stitch.tcl"

@@ -56,8 +56,13 @@ proc scan_remove_dead {inst} {
   }
 }
 
-set scan_en_net [scan_port_net scan_en]
-set test_mode_net [scan_port_net test_mode]
+# The block names the ports in its setup file (see flow/scan/scan_stitch.tcl)
+foreach key {scan_enable_port test_mode_port scan_out_port scan_chains} {
+  if {![info exists ::settings($key)]} { scan_fail "the block setup has no setting $key" }
+}
+set scan_en_net [scan_port_net $::settings(scan_enable_port)]
+set test_mode_net [scan_port_net $::settings(test_mode_port)]
+set scan_chain_count [tcl::mathop::+ {*}[dict values $::settings(scan_chains)]]
 
 # Swap every flip-flop for its scan twin, except those that capture SRAM read data, which must stay plain
 set swapped {}
@@ -115,8 +120,8 @@ puts "scan swap: $kept SRAM capture flip-flops kept plain"
 
 # Replace the RTL's constant on each scan output by a gate that passes the chain's end in test mode only
 set gate_master [$::scan_db findMaster ${scan_prefix}and2_2]
-for {set chain 0} {$chain < 8} {incr chain} {
-  set net [scan_port_net "scan_out\[$chain\]"]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set net [scan_port_net "$::settings(scan_out_port)\[$chain\]"]
   foreach driver [scan_net_drivers $net] {
     set inst [$driver getInst]
     $driver disconnect
@@ -126,4 +131,4 @@ for {set chain 0} {$chain < 8} {incr chain} {
   [$gate findITerm B] connect $test_mode_net
   [$gate findITerm X] connect $net
 }
-puts "scan swap: scan outputs gated by test_mode, chains to be stitched after placement"
+puts "scan swap: scan outputs gated by $::settings(test_mode_port), chains to be stitched after placement"

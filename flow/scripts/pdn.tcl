@@ -17,9 +17,9 @@ add_pdn_stripe -grid core -layer met5 -width $::settings(strap_width) -pitch $::
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# SRAM rings reached from the met5 straps
+# Rings of the block's macros (setting macro_masters) reached from the met5 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -grid_over_boundary \
-  -cells [list $::settings(buffer_macro) $::settings(extrapolation_macro) $::settings(gain_macro)] \
+  -cells $::settings(macro_masters) \
   -halo [lrepeat 4 $::settings(macro_halo)]
 add_pdn_connect -grid sram -layers {met4 met5}
 

@@ -30,8 +30,9 @@ buffer_ports -buffer_cell $::tech(port_buffer)
 
 # Free the scan enable and test mode during repair, then hold them again. The mode's case analysis makes their
 # nets constant, and repair_design leaves constant nets unrepaired, long tree wires and scan_out ends included.
-set held_ports [get_ports {scan_en test_mode}]
-if {[llength $held_ports] != 2} { flow_fail "place: scan_en or test_mode port missing" }
+set held_names [list $::settings(scan_enable_port) $::settings(test_mode_port)]
+set held_ports [get_ports $held_names]
+if {[llength $held_ports] != 2} { flow_fail "place: port $held_names missing" }
 unset_case_analysis $held_ports
 repair_design
 set_case_analysis [expr {[flow_env MODE func] eq "shift" ? 1 : 0}] $held_ports

@@ -33,19 +33,22 @@ set delay [setting SYNTH_DELAY_PS 7500]
 if {![file readable $setup]} { fail "no technology set-up at $setup (make build/tech/setup.tcl)" }
 source $setup
 file mkdir $out/reports
-set top ctm_top
 
-# RTL file list, from SYNTH_FILES, design.json or rtl/*.sv in that order
+# RTL file list and top, from SYNTH_FILES and SYNTH_TOP, the block's design description (DESIGN, by default
+# design.json) or rtl/*.sv in that order
 set includes {}
 set defines {}
+set top [setting SYNTH_TOP ctm_top]
+set description [file join $root [setting DESIGN design.json]]
 if {[info exists env(SYNTH_FILES)]} {
     set files $env(SYNTH_FILES)
-} elseif {[file exists $root/design.json]} {
-    set channel [open $root/design.json r]
+} elseif {[file exists $description]} {
+    set channel [open $description r]
     set design [json::json2dict [read $channel]]
     close $channel
-    if {![dict exists $design files] || ![llength [dict get $design files]]} { fail "design.json lists no files" }
-    if {[dict exists $design top] && [dict get $design top] ne $top} { fail "design.json names top [dict get $design top]" }
+    if {![dict exists $design files] || ![llength [dict get $design files]]} { fail "$description lists no files" }
+    if {![dict exists $design top] || [dict get $design top] eq "null"} { fail "$description names no top" }
+    set top [dict get $design top]
     set files {}
     foreach file [dict get $design files] { lappend files [file join $root $file] }
     if {[dict exists $design inc] && [dict get $design inc] ne "null"} {
@@ -84,8 +87,22 @@ if {[info exists env(NSLOT)] && $env(NSLOT) ne ""} { lappend slang -G NSLOT=$env
 yosys read_slang {*}$slang {*}$files
 yosys hierarchy -check -top $top
 
-# Keep each unit below the top as its own module until the cells are counted
-yosys setattr -mod -set keep_hierarchy 1 $top/c:* %M A:blackbox %d
+# Keep each unit below the top as its own module until the cells are counted. A top that only wraps one
+# instance (ctm8_top sets the core's slot count) is passed through: the units are the ones below the core.
+set units_of $top
+while 1 {
+    set children [selected $units_of/c:* $out/children.txt]
+    if {[llength $children] != 2} break
+    set instance [lindex $children 1]
+    yosys tee -q -o $out/children_type.txt select -list-mod $units_of/c:$instance %M
+    set channel [open $out/children_type.txt r]
+    set type [string trim [read $channel]]
+    close $channel
+    if {$type eq "" || [llength [split $type \n]] != 1} { fail "unparsed module of $units_of/$instance: $type" }
+    puts "synth: $units_of wraps $instance of $type; units are counted below it"
+    set units_of $type
+}
+yosys setattr -mod -set keep_hierarchy 1 $units_of/c:* %M A:blackbox %d
 
 # Record the declared shape of every unpacked array, which the memory passes may later widen.
 # Keep the shapes out of the design, because even an added attribute changes what ABC maps.
