@@ -306,7 +306,7 @@ proc remaining_margin {step} {
   if {![dict exists $stages $step]} {
     flow_fail "remaining_margin: unknown step '$step', expected one of [dict keys $stages]"
   }
-  set file [file dirname [file dirname $::stage_library]]/margins.json
+  set file [flow_env MARGINS]
   package require json
   if {[catch {set stream [open $file]} message]} {
     flow_fail "remaining_margin: $message"
