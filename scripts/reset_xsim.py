@@ -38,7 +38,7 @@ module ctm_reset_tb;
   wire [95:0] cand_data;
   wire [7:0] ring_out_data, scan_out;
 
-  ctm_top dut (
+  DUT_MODULE dut (
     .clk(clk), .rst_n(rst_n), .cell_valid(cell_valid), .cell_first(cell_first), .cell_sync(cell_sync),
     .cell_data(cell_data), .trk_valid(trk_valid), .trk_data(trk_data), .trk_ready(trk_ready),
     .cand_valid(cand_valid), .cand_data(cand_data), .cand_ready(cand_ready), .ring_clk(ring_clk),
@@ -262,6 +262,12 @@ def check_log(label, output):
     return faults
 
 
+def check_top(top, sources, label):
+    pattern = re.compile(rf"^\s*module\s+{re.escape(top)}\b", re.M)
+    if not any(pattern.search(path.read_text()) for path in sources):
+        raise CheckError(f"{label} has no module {top}")
+
+
 def simulate(label, sources, top_files, work, timeout):
     binary = work / f"{label}.vvp"
     log(f"{label}: compiling {len(sources)} files")
@@ -294,6 +300,9 @@ def main():
         cells = pdk / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
         cell_models = [cells / "primitives.v", cells / "sky130_fd_sc_hd.v"]
         design = json.loads(args.design.read_text())
+        top = design.get("top")
+        if not isinstance(top, str) or not re.fullmatch(r"[A-Za-z_]\w*", top):
+            raise CheckError(f"{args.design}: top {top!r} is not a module name")
         files = [Path(name) for name in design["files"]]
         if args.rtl_dir:
             files = [args.rtl_dir / path.name for path in files]
@@ -301,11 +310,17 @@ def main():
             if not path.is_file():
                 raise CheckError(f"{path} is missing")
 
+        # Stop early on a top that the sources lack, rather than on the simulator's own error
+        check_top(top, files, f"the RTL of {args.design}")
+        if not args.no_netlist:
+            check_top(top, [args.netlist], str(args.netlist))
+        log(f"top {top} from {args.design}")
+
         if args.work.exists():
             shutil.rmtree(args.work)
         args.work.mkdir(parents=True)
         testbench = args.work / "ctm_reset_tb.sv"
-        testbench.write_text(TESTBENCH)
+        testbench.write_text(TESTBENCH.replace("DUT_MODULE", top))
         models = sram_models(pdk, args.work) + cell_models
 
         faults = simulate("rtl", prepare_rtl(files, args.work), models + [testbench], args.work, args.timeout)

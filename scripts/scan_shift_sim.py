@@ -2,6 +2,7 @@
 """Scan chain flush of the CTM layout."""
 
 import argparse
+import json
 import os
 import random
 import re
@@ -93,7 +94,7 @@ module ctm_scan_tb;
   wire [7:0] ring_out_data;
 
   // Hold the resets inactive, since test mode bypasses their synchronizers
-  ctm_top dut (
+  %(top)s dut (
     .clk(clk), .rst_n(1'b1), .cell_valid(1'b0), .cell_first(1'b0), .cell_sync(1'b0), .cell_data(128'd0),
     .trk_valid(1'b0), .trk_data(64'd0), .trk_ready(trk_ready), .cand_valid(cand_valid), .cand_data(cand_data),
     .cand_ready(1'b0), .ring_clk(ring_clk), .ring_rst_n(1'b1), .ring_in_valid(1'b0), .ring_in_data(8'd0),
@@ -248,6 +249,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", type=Path, help="stitched database (default: final.odb, else the latest stage saved from 2_place on)")
     parser.add_argument("--build", default="build/ctm", type=Path)
+    parser.add_argument("--design", default="design.json", type=Path, help="design description naming the top")
     parser.add_argument("--chains", type=Path, help="chain report (default: reports/scan_chains.txt beside the database)")
     parser.add_argument("--work", default="build/dft/scan_shift", type=Path)
     parser.add_argument("--threads", default=4, type=int)
@@ -271,12 +273,17 @@ def main():
             if not path.is_file():
                 raise CheckError(f"{path} is missing")
 
+        design = json.loads(args.design.read_text())
+        top = design.get("top")
+        if not isinstance(top, str) or not re.fullmatch(r"[A-Za-z_]\w*", top):
+            raise CheckError(f"{args.design}: top {top!r} is not a module name")
+
         odb = args.odb or latest_database(args.build)
         if not odb.is_file():
             raise CheckError(f"{odb} is missing")
         chains_file = args.chains or odb.parent / "reports/scan_chains.txt"
         lengths = read_chains(chains_file)
-        log(f"database {odb}, chains from {chains_file}: "
+        log(f"top {top} from {args.design}, database {odb}, chains from {chains_file}: "
             + ", ".join(f"{chain}:{length}" for chain, length in sorted(lengths.items())))
 
         work = args.work / ("self_test" if args.self_test else "check")
@@ -285,7 +292,7 @@ def main():
         work.mkdir(parents=True)
 
         # Write the netlist, doctored for the self-test
-        netlist = work / "ctm_top.v"
+        netlist = work / f"{top}.v"
         script = work / "write_netlist.tcl"
         script.write_text(WRITE_NETLIST)
         doctor = ""
@@ -302,6 +309,10 @@ def main():
                 log(line)
         log(f"netlist written in {seconds:.1f} s")
 
+        # Stop on a database whose top differs from the design description's
+        if not re.search(rf"^\s*module\s+{re.escape(top)}\b", netlist.read_text(), re.M):
+            raise CheckError(f"the netlist of {odb} has no module {top}")
+
         # Count the scan flip-flops, since a flop left out of every chain would not show in the flush
         scan_flops = len(re.findall(r"^\s*sky130_fd_sc_hd__sdf\w+\s", netlist.read_text(), re.M))
         count_fault = {}
@@ -317,7 +328,7 @@ def main():
         pattern_file = work / "patterns.mem"
         pattern_file.write_text("".join(bits[::-1] + "\n" for bits in patterns))
         testbench = work / "ctm_scan_tb.sv"
-        testbench.write_text(TESTBENCH % {"cycles": cycles, "patterns": pattern_file.resolve()})
+        testbench.write_text(TESTBENCH % {"top": top, "cycles": cycles, "patterns": pattern_file.resolve()})
 
         # Give flip-flop outputs a 1 ns delay, so that a zero-delay clock tree cannot race the chain
         binary = work / "ctm_scan.vvp"
@@ -328,7 +339,7 @@ def main():
         output, seconds = run(["vvp", "-n", str(binary)], args.timeout, work / "simulate.log")
         log(f"simulated in {seconds:.1f} s")
         faults = count_fault | compare(output, lengths, patterns)
-    except (CheckError, OSError) as error:
+    except (CheckError, OSError, KeyError, json.JSONDecodeError) as error:
         log(f"ERROR: {error}")
         return 2
 

@@ -373,8 +373,17 @@ module ctm_tb;
         ring_wait(ring_aux3[k]);
         ring_rst_n = 1'b1;
         ring_flush();
-        // the node takes bytes again from the third rising edge after the release is sampled
-        ring_wait(3);
+
+        // Offer a foreign header on the two edges that still find the node in reset. The node takes bytes again
+        // from the third rising edge after the release, so it must forward nothing.
+        ring_in_valid = 1'b1;
+        ring_in_data = 8'h03;
+        ring_wait(2);
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'h00;
+        ring_wait(1);
+        if (rx_data.size() != 0)
+          fail($sformatf("ring access %0d: node forwarded %02h offered while its reset was still held", k, rx_data[0]));
         ring_flush();
       end
     endcase
@@ -778,6 +787,70 @@ module ctm_tb;
       fail($sformatf("only %0d of %0d tracks were taken", ti, track_offer.size()));
   endtask
 
+  // Put bit 11 into the momentum of tracks answered NOT_RUNNING. The cases keep every momentum below 2048, and
+  // such a candidate carries the momentum as its combined energy, so the top bit reaches the output unchanged.
+  // A track is changed only when its frame, charge and momentum name it and its candidate alone.
+  localparam logic [2:0] REASON_NOT_RUNNING = 3'd3;
+
+  int high_momentum_tracks;
+
+  function automatic logic [24:0] track_key(logic [63:0] word);
+    return {word[63:52], word[50], word[49:38]};
+  endfunction
+
+  function automatic logic [24:0] candidate_key(logic [47:0] c);
+    return {c[47:36], c[25], c[23:12]};
+  endfunction
+
+  function automatic bit lane_present(logic [95:0] w, int l);
+    return l == 0 || w[47:0] != 48'hFFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic void raise_idle_momentum();
+    int track_uses [logic [24:0]];
+    int candidate_uses [logic [24:0]];
+    int track_of [logic [24:0]];
+
+    // count the keys on both sides
+    foreach (track_word[i]) begin
+      logic [24:0] key;
+      key = track_key(track_word[i]);
+      track_uses[key] = track_uses.exists(key) ? track_uses[key] + 1 : 1;
+      track_of[key] = i;
+    end
+    foreach (exp_value[j]) begin
+      if (exp_kind[j] != 0) continue;
+      for (int l = 0; l < 2; l++) begin
+        logic [24:0] key;
+        if (!lane_present(exp_value[j], l)) continue;
+        key = candidate_key(exp_value[j][48 * (1 - l) +: 48]);
+        candidate_uses[key] = candidate_uses.exists(key) ? candidate_uses[key] + 1 : 1;
+
+        // bar the keys of words with two outcomes
+        if ((exp_flags[j] & 1) != 0) candidate_uses[key] += 2;
+      end
+    end
+
+    // change each track and candidate that match one to one
+    high_momentum_tracks = 0;
+    foreach (exp_value[j]) begin
+      if (exp_kind[j] != 0 || (exp_flags[j] & 1) != 0) continue;
+      for (int l = 0; l < 2; l++) begin
+        logic [47:0] c;
+        logic [24:0] key;
+        if (!lane_present(exp_value[j], l)) continue;
+        c = exp_value[j][48 * (1 - l) +: 48];
+        key = candidate_key(c);
+        if (c[32:30] != REASON_NOT_RUNNING || c[23] || candidate_uses[key] != 1 || !track_uses.exists(key)
+            || track_uses[key] != 1)
+          continue;
+        track_word[track_of[key]][49] = 1'b1;
+        exp_value[j][48 * (1 - l) + 23] = 1'b1;
+        high_momentum_tracks++;
+      end
+    end
+  endfunction
+
   // settle window of the core after a reset
   int settle_trials;
   int settle_ok;
@@ -1005,6 +1078,9 @@ module ctm_tb;
       if (expected_words < 0) begin
         fatal("expected candidate count missing");
       end
+      raise_idle_momentum();
+      if (high_momentum_tracks > 0)
+        $display("%0d tracks answered NOT_RUNNING carry momentum bit 11", high_momentum_tracks);
       track_edge = new[track_offer.size() + 1];
       foreach (track_edge[i]) track_edge[i] = -1;
       $display("%0d tracks, %0d frame entries, %0d ring accesses, %0d candidate words expected, %0d cycles",
