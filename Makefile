@@ -155,10 +155,12 @@ function:
 early: $(BUILD)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< -j 4 --out build/ci/$(BLOCK)/early
 
-# The test command: function checks, the flow through placement with its own checks, the early sign-off
+# The test command: function checks of both blocks, then for ctm the flow through placement with its own checks
+# and the early sign-off
+CI_CTM8_GROUPS ?= lock,design,bench,coverage,mutants
 ci:
 	@passed=0; failed=0; \
-	for step in function ci-flow early; do \
+	for step in "function BLOCK=ctm" "function BLOCK=ctm8 FUNCTION_GROUPS=$(CI_CTM8_GROUPS)" "ci-flow BLOCK=ctm" "early BLOCK=ctm"; do \
 	  echo "== ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== ci: $$step FAILED"; fi; \
 	done; \

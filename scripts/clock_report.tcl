@@ -151,6 +151,52 @@ foreach key [lsort [array names arrivals]] {
   }
 }
 
+# Time each clock gate's branch, from its clock pin to its latest sink, and the worst sink slew
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set outputs [lmap candidate [$inst getITerms] {if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {set candidate} else continue}]
+    if {[string match clock_* [$inst getName]] && [llength $outputs] == 1} {
+      lappend found {*}[sinks_below [[lindex $outputs 0] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+set gated {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || $output eq "" || [$output getNet] eq "NULL"} continue
+  set input [sta::find_pin "[$inst getName]/CLK"]
+  set start [get_property $input arrival_max_rise]
+  set latest -1e9
+  foreach iterm [sinks_below [$output getNet]] {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  lappend gated [list [expr {$latest - $start}] $latest [$inst getName]]
+}
+if {[llength $gated] > 0} {
+  set gated [lsort -real -index 0 $gated]
+  lassign [lindex $gated end] span latest name
+  lassign [lindex [lsort -real -index 1 $gated] end] last_span last_latest last_name
+  puts [format "clock report: %d gated branches, gate clock pin to latest sink at most %.3f ns (%s), latest gated sink %.3f ns (%s)" \
+    [llength $gated] $span $name $last_latest $last_name]
+}
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach pin $sinks {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+}
+puts [format "clock report: worst sink slew %.3f ns (%s)" $worst_slew $worst_slew_pin]
+
 # Clock pins of the registers that a pin's net loads, looking through buffers and inverters on the way
 proc capture_clock_pins {pin {depth 0}} {
   set found {}

@@ -7,6 +7,11 @@ set ::clock(ring_port) ring_clk
 # Trunk of clkinv_16 in an even number, a repeater about every 1,000 um
 set ::clock(trunk_cell) sky130_fd_sc_hd__clkinv_16
 set ::clock(trunk_spacing) 1000.0
+set ::clock(trunk_shift) 0.0
+set ::clock(trunk_ends) 1
+
+# Root at the registers' mean position
+set ::clock(root_offset) {0.0 0.0}
 
 # Levels from the leaves up: fanout and span in um
 set ::clock(leaf_cell) sky130_fd_sc_hd__clkbuf_16

@@ -4,24 +4,31 @@
 set ::clock(port) clk
 set ::clock(ring_port) ring_clk
 
-# Trunk of clkinv_16 in an even number, a repeater about every 1,000 um
+# Trunk of two clkinv_16 about 1,100 um apart, the last one doubled
 set ::clock(trunk_cell) sky130_fd_sc_hd__clkinv_16
 set ::clock(trunk_spacing) 1000.0
+set ::clock(trunk_shift) 0.0
+set ::clock(root_offset) {0.0 0.0}
 
-# Levels from the leaves up: fanout and span in um
+# Split the last trunk inverter in two, each driving half of the 66 root buffers. With one inverter driving all of
+# them and 1,125 um of trunk (0.5 pF of inputs alone), that stage took 0.62 ns at ss and its slow edge slowed every
+# root buffer; two take 0.29 ns off the insertion on the estimate (trials c18 and c22).
+set ::clock(trunk_ends) 2
+
+# Levels from the leaves up: fanout and span in um. There is no large level: gated and ungated registers both sit
+# three stages below the trunk (root, middle, leaf and root, gate, gate driver or gated leaf).
 set ::clock(leaf_cell) sky130_fd_sc_hd__clkbuf_16
 set ::clock(branch_cell) sky130_fd_sc_hd__clkbuf_16
 set ::clock(gate_cell) sky130_fd_sc_hd__sdlclkp_4
-
-# Every gate drives its leaves through a clkbuf_16 beside it
-set ::clock(gate_direct_leaves) 0
 set ::clock(levels) {
   leaf        16 200
-  gated_leaf  12 250
+  gated_leaf  32 400
   middle      12 700
-  large        4 900
-  root         4 1200
+  root         8 1200
 }
+
+# Gated leaves take up to 32 registers, so a gate with one leaf drives it without a driver of its own
+set ::clock(gate_direct_leaves) 1
 
 # Balance steps: clkbuf_8 about 0.42 ns at ss, then clkbuf_2 about 0.28 ns at the leaves
 set ::clock(delay_cell) sky130_fd_sc_hd__clkbuf_8

@@ -144,7 +144,8 @@ foreach sink $sinks {
     incr reached
   }
 }
-set root [free_point [expr {int($sum_x / $reached)}] [expr {int($sum_y / $reached)}]]
+lassign $::clock(root_offset) offset_x offset_y
+set root [free_point [expr {int($sum_x / $reached + $offset_x * $dbu)}] [expr {int($sum_y / $reached + $offset_y * $dbu)}]]
 puts [format "clock root: %d registers and SRAM pins, mean at (%.1f, %.1f), root at (%.1f, %.1f)" $reached \
   [expr {$sum_x / $reached / $dbu}] [expr {$sum_y / $reached / $dbu}] \
   [expr {[lindex $root 0] / double($dbu)}] [expr {[lindex $root 1] / double($dbu)}]]
@@ -170,6 +171,9 @@ set trunk_nets {}
 set rise [expr {abs([lindex $corner 1] - [lindex $start 1])}]
 for {set index 0} {$index < $segments} {incr index} {
   set along [expr {$length * $index / $segments}]
+  if {$index > 0} {
+    set along [expr {min($length, $along + int($::clock(trunk_shift) * $dbu))}]
+  }
   if {$along <= $rise} {
     set point [list [lindex $start 0] [expr {[lindex $start 1] + ([lindex $corner 1] > [lindex $start 1] ? $along : -$along)}]]
   } else {
@@ -185,6 +189,22 @@ for {set index 0} {$index < $segments} {incr index} {
   [$buffer findITerm Y] connect $driver_net
   lappend trunk_nets $driver_net
   puts [format "clock trunk: %s at (%.1f, %.1f)" [$buffer getName] [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+}
+
+# Share the root buffers among parallel last trunk inverters beside the last one. Each root buffer input is
+# 7.5 fF, so some sixty of them load one inverter more than its wire does.
+set end_nets [list $driver_net]
+set last_input [[$buffer findITerm A] getNet]
+for {set end 1} {$end < $::clock(trunk_ends)} {incr end} {
+  set parallel [odb::dbInst_create $block $trunk_master clock_trunk_end_$end]
+  $parallel setLocation {*}$point
+  $parallel setPlacementStatus PLACED
+  [$parallel findITerm A] connect $last_input
+  set end_net [odb::dbNet_create $block clock_trunk_end_${end}_net]
+  $end_net setSigType CLOCK
+  [$parallel findITerm Y] connect $end_net
+  lappend trunk_nets $end_net
+  lappend end_nets $end_net
 }
 
 # Sort the sinks into clock gates and the rest (registers and SRAM clock pins)
@@ -241,13 +261,18 @@ foreach gate $gates {
 # gate and its driver take two stages where an ungated branch takes one.
 set items [buffer_clusters $free_sinks $leaf_buffer $fanout_of(leaf) $span_of(leaf) clock_leaf]
 set counts [list leaf [llength $items]]
-set items [buffer_clusters $items $branch_buffer $fanout_of(middle) $span_of(middle) clock_middle]
-lappend counts middle [llength $items]
-set items [buffer_clusters $items $branch_buffer $fanout_of(large) $span_of(large) clock_large]
-lappend counts large [llength $items]
+set branch_levels [lmap {level fanout span} $levels {if {$level in {leaf gated_leaf root}} continue; set level}]
+foreach level $branch_levels {
+  set items [buffer_clusters $items $branch_buffer $fanout_of($level) $span_of($level) clock_$level]
+  lappend counts $level [llength $items]
+}
 set items [buffer_clusters [concat $items $gate_inputs] $branch_buffer $fanout_of(root) $span_of(root) clock_root $root]
 lappend counts root [llength $items]
-hang_on $items $driver_net
+set index 0
+foreach item $items {
+  hang_on [list $item] [lindex $end_nets [expr {$index % [llength $end_nets]}]]
+  incr index
+}
 puts "clock tree: [llength $sinks] sinks, [llength $gates] gates ($direct_gates driving their leaves), $::clock_buffers(clock_gated_leaf) gated leaves, buffers by level: $counts"
 
 # Keep the trunk's long wires at double width and spacing. The root nets stay on the default rule: with it, global
@@ -264,7 +289,7 @@ set ring_port [$block findBTerm $::clock(ring_port)]
 set ring_net [$ring_port getNet]
 set ring_sinks [clock_sinks $ring_net]
 set ring_leaves [buffer_clusters $ring_sinks $leaf_buffer $fanout_of(leaf) $span_of(leaf) clock_ring_leaf]
-set ring_root [buffer_clusters $ring_leaves $branch_buffer 16 $span_of(large) clock_ring_root]
+set ring_root [buffer_clusters $ring_leaves $branch_buffer 16 $span_of([lindex $branch_levels end]) clock_ring_root]
 set pin_box [$ring_port getBBox]
 set ring_start [free_point [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 hang_on [buffer_clusters $ring_root $branch_buffer [llength $ring_root] [expr {100000 * $dbu}] clock_ring_trunk $ring_start] $ring_net
@@ -335,8 +360,10 @@ foreach master $macro_masters {
 # A last pass at the leaves with a clkbuf_2, about 0.25 ns at ss, takes the skew down to a finer step
 set fine_buffer $::clock(fine_cell)
 set fine_delay $::clock(fine_delay)
-foreach {level delay_buffer stage_delay} [list root $delay_buffer $stage_delay large $delay_buffer $stage_delay \
-  middle $delay_buffer $stage_delay gate $delay_buffer $stage_delay leaf $delay_buffer $stage_delay leaf $fine_buffer $fine_delay] {
+set passes [list root $delay_buffer $stage_delay]
+foreach level [lreverse $branch_levels] { lappend passes $level $delay_buffer $stage_delay }
+lappend passes gate $delay_buffer $stage_delay leaf $delay_buffer $stage_delay leaf $fine_buffer $fine_delay
+foreach {level delay_buffer stage_delay} $passes {
   estimate_parasitics -placement
   array unset arrivals
   set target 0.0
@@ -351,11 +378,9 @@ foreach {level delay_buffer stage_delay} [list root $delay_buffer $stage_delay l
   foreach inst [$block getInsts] {
     set name [$inst getName]
     switch -glob -- $level {
-      root   {set match [string match clock_root_* $name]}
-      large  {set match [string match clock_large_* $name]}
-      middle {set match [string match clock_middle_* $name]}
-      gate   {set match [expr {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm GCLK] ne "" && [[$inst findITerm GCLK] getNet] ne "NULL"}]}
-      leaf   {set match [expr {[string match clock_leaf_* $name] || [string match clock_gated_leaf_* $name]}]}
+      gate    {set match [expr {[$inst findITerm GCLK] ne "NULL" && [$inst findITerm GCLK] ne "" && [[$inst findITerm GCLK] getNet] ne "NULL"}]}
+      leaf    {set match [expr {[string match clock_leaf_* $name] || [string match clock_gated_leaf_* $name]}]}
+      default {set match [string match clock_${level}_* $name]}
     }
     if {!$match} continue
     set output [expr {$level eq "gate" ? "GCLK" : "X"}]
