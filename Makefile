@@ -78,7 +78,7 @@ $(BUILD)/2_place.odb: $(STAMPS)/place.sha256
 $(BUILD)/3_cts.odb: $(STAMPS)/cts.sha256
 	$(call run_stage,cts)
 
-.PHONY: floorplan place cts ci-flow check-floorplan clock-report clock-report-tree image congestion FORCE
+.PHONY: floorplan place cts ci-flow check-floorplan clock-report clock-report-tree sram-paths image congestion FORCE
 FORCE:
 
 floorplan: $(BUILD)/1_floorplan.odb
@@ -106,14 +106,23 @@ clock-report: $(BUILD)/final.odb
 	    2>&1 | tee $(BUILD)/reports/clock_report_$$corner.txt || failed="$$failed $$corner"; \
 	done; if [ -n "$$failed" ]; then echo "clock report: outside the limits or not measured at:$$failed"; exit 1; fi
 
+# Setup slack of the SRAM read-capture paths at ss on sign-off's parasitics, and how far the access may grow
+sram-paths: $(BUILD)/final.odb
+	@spef=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef; \
+	if [ ! -s $$spef ]; then echo "sram paths: no extracted parasitics $$spef"; exit 1; fi; \
+	CORNER=slow ODB=$< SPEF=$$spef $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/sram_read_paths.tcl \
+	  2>&1 | tee $(BUILD)/reports/sram_read_paths.txt
+
 # Small picture of the placed block
 image: $(BUILD)/2_place.odb
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BUILD) ODB=$< IMAGE=$(BUILD)/reports/2_place.png \
 	  $(OPENROAD) -no_init -exit flow/scripts/image.tcl
 
-# Global-route overflow of the placed block
+# Global-route congestion of the placed block, by band
 congestion: $(BUILD)/2_place.odb
-	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/scripts/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BUILD) ODB=$< \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/scripts/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log
+	$(PYTHON) scripts/congestion_bands.py --reports $(BUILD)/reports --map $(BUILD)/reports/congestion_map.csv
 
 # Routing, finishing and streaming
 -include flow/route.mk
@@ -187,7 +196,7 @@ else
 signoff: $(BUILD)/final.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	for check in clock-report scan-shift-sim reset-xsim stage-margins rc-check check-floorplan; do \
+	for check in clock-report sram-paths scan-shift-sim reset-xsim stage-margins rc-check check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff $(BLOCK): failed:$$failed"; exit 1; fi; \
