@@ -180,11 +180,15 @@ ci:
 # that block; without it, both blocks side by side, each with THREADS threads, and each log in build/BLOCK.log.
 SIGNOFF_JOBS ?= 12
 ifeq ($(origin BLOCK),file)
-signoff:
+# The technology set-up is shared, so it is built first. The block's own paths are taken out of the environment,
+# where this make exported the defaults of ctm, so that each block's make derives them from BLOCK again.
+BLOCK_PATHS := BUILD NETLIST DESIGN MARGINS BLOCK_SETUP BLOCK_FLOORPLAN BLOCK_CLOCK BLOCK_ECO
+signoff: $(TECH_SETUP)
 	@failed=""; pids=""; \
 	for block in $(BLOCKS); do \
 	  mkdir -p build; \
-	  $(MAKE) --no-print-directory BLOCK=$$block signoff > build/$$block.log 2>&1 & pids="$$pids $$!:$$block"; \
+	  env $(addprefix -u ,$(BLOCK_PATHS)) $(MAKE) --no-print-directory BLOCK=$$block signoff > build/$$block.log 2>&1 & \
+	  pids="$$pids $$!:$$block"; \
 	done; \
 	for pair in $$pids; do \
 	  wait $${pair%%:*} || failed="$$failed $${pair#*:}"; \
