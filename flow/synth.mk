@@ -33,8 +33,8 @@ synth: $(BUILD)/synth.v
 $(TECH_DIR)/inputs.sha256: FORCE
 	@test -n "$(PDK_ROOT)" || { echo "tech: PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(@D)
-	@{ sha256sum $(TECH_INPUTS); echo "PDK_ROOT=$(PDK_ROOT)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "tech: inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(TECH_INPUTS); echo "PDK_ROOT=$(PDK_ROOT)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "tech: inputs changed"; fi
 
 $(TECH_SETUP): $(TECH_DIR)/inputs.sha256
 	$(TCLSH) flow/tech/make_tech.tcl $(TECH_DIR)
