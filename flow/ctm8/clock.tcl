@@ -15,19 +15,20 @@ set ::clock(root_offset) {0.0 0.0}
 # root buffer; two take 0.29 ns off the insertion on the estimate (trials c18 and c22).
 set ::clock(trunk_ends) 2
 
-# Levels from the leaves up: fanout and span in um. There is no large level: gated and ungated registers both sit
-# three stages below the trunk (root, middle, leaf and root, gate, gate driver or gated leaf).
+# Levels from the leaves up: fanout and span in um. There is no large level, so ungated registers sit below a root,
+# a middle and a leaf buffer. Gated leaves keep the CTM's 12 registers within 250 um: with 32 within 400 um (trial
+# t-c27) the placement estimate read 0.207 ns of clock slew at tt against the 150 ps limit.
 set ::clock(leaf_cell) sky130_fd_sc_hd__clkbuf_16
 set ::clock(branch_cell) sky130_fd_sc_hd__clkbuf_16
 set ::clock(gate_cell) sky130_fd_sc_hd__sdlclkp_4
 set ::clock(levels) {
   leaf        16 200
-  gated_leaf  32 400
+  gated_leaf  12 250
   middle      12 700
   root         8 1200
 }
 
-# Gated leaves take up to 32 registers, so a gate with one leaf drives it without a driver of its own
+# A gate whose registers fit one leaf drives it without a driver of its own
 set ::clock(gate_direct_leaves) 1
 
 # Balance steps: clkbuf_8 about 0.42 ns at ss, then clkbuf_2 about 0.28 ns at the leaves
