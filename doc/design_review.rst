@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work began, by working concrete cases through it: pin and area counts against
 the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
-hazards. A second round on the plan and the requirements added cases C1 to C6. The table keeps each fault that held,
+hazards. A second round on the plan and the requirements added cases C1 to C6, and a review of the eight-slot
+derivative ``ctm8`` added D1 to D3. The table keeps each fault that held,
 with the fix now in the specification and the test or run that covers it. A finding stays open until that test or
 run exists and passes. The README's table of targets and ``signoff/pending`` give the state of each.
 
@@ -147,3 +148,27 @@ Findings
      - The master keeps one packet on the ring and waits for each reply; the node defers its reply while bytes
        arrive and drops bytes that arrive during its reply, so a violation loses a packet without corrupting one.
      - bench run ``test=ring``: packets for other nodes forwarded, replies after forwarding.
+   * - D1
+     - ``ctm8``'s trunk is about 220 um longer and its root nets about 10%, which adds 0.1 to 0.15 ns at ss to the
+       CTM's 3.415 ns on a latest branch that carries no padding, so the clock insertion at ss passes 3.5 ns.
+     - high
+     - ``ctm8``'s tree drops the large level and doubles the last trunk inverter, each half driving half of the
+       root buffers. Faster gated branches (1.307 ns from gate to latest register against the CTM's 1.527 ns)
+       broke the 150 ps clock slew limit at tt, so the gated leaves stayed the CTM's (1.497 ns). The tree must read
+       at most 3.20 ns and 0.43 ns at ss on the tree stage's estimate before routing: r17 read 3.188 ns and
+       0.414 ns on the rising edge, 0.456 ns of skew on the falling edge.
+     - the tree trials t-c0 to t-c30 (``runs/r16_trials.rst``), and the clock report on sign-off's parasitics of
+       ``ctm8``'s closure run r17 at every corner.
+   * - D2
+     - At eight slots the buffer read address reaches eight SRAMs over both rows, about 4.9 mm against 3.7 mm, so
+       the floorplan-to-placement loss passes the CTM's 5.0 ns margin.
+     - high
+     - Margins are kept per block; ``ctm8``'s margin for that pair is 5.6 ns, set from the cause before its first
+       run (the first placement then lost 5.048 ns).
+     - ``make stage-margins`` on r17, both modes, every endpoint.
+   * - D3
+     - The RC table already misses 5% on the CTM, and its error grows with path length and met1 share, so its
+       score on ``ctm8`` was wrongly called its first out-of-sample score.
+     - medium
+     - ``ctm8`` is the table's first score on another block; a table for ``ctm8`` would be a fourth attempt.
+     - ``make rc-check`` on r17, with ``ctm8``'s pending row giving figure and cause if it misses.

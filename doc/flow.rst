@@ -44,7 +44,7 @@ Target                   What it does
 ``rc-paths`` ``rc-fit``  estimated against extracted delay of the 200 worst paths, and a new fitted RC table
 ``rc-check``             the fitted table scored with the global-route estimate on the run's own 200 worst
                          paths and held to 5%
-``stage-margins``        slack lost at every endpoint from stage to stage against ``flow/margins.json``
+``stage-margins``        slack lost at every endpoint from stage to stage against the block's ``margins.json``
 ``ci``                   the source-only sign-off checks, the flow to placement and the early sign-off
 ``signoff``              everything to GDS, the whole sign-off and every project check
 ======================== =================================================================================
@@ -197,14 +197,19 @@ Part                             Contents
                                  ECO stage included
 ``flow/tech/make_tech.tcl``      the technology set-up, generated from the kit
 ``flow/tech/rc_fitted.tcl``      per-layer RC fitted to extraction on a routed run
-``flow/margins.json``            the setup slack any endpoint may lose from each stage to the next
-``scripts/``                     the project checks (clock report, RC fit, stage margins, scan shift, reset
-                                 simulation). The floorplan check holds the CTM's own pin edges.
+``flow/lib/floorplan_bands.tcl`` the banded floorplan of macro rows and channels, with ``place_pin_group``
+``flow/lib/clock_tree.tcl``      the clock tree: trunk, root, branch levels, gates and the balance at ss, set by
+                                 the block's ``::clock`` array
+``scripts/``                     the project checks (clock report, SRAM read paths, RC fit, stage margins, scan
+                                 shift, reset simulation, congestion by band). The floorplan check holds the
+                                 CTM's own pin edges.
 ================================ ================================================================================
 
-Two stage parts still name CTM details and need a look before you reuse them. ``flow/scripts/pdn.tcl`` builds
-the SRAM grid from the three macro settings of the CTM, and ``flow/scan/scan_stitch.tcl`` expects exactly the
-clocks ``clk`` and ``ring_clk``, with chain 7 on ``ring_clk``.
+No shared script names a block. The grid takes the macro masters, scan stitching the scan ports and chains per
+clock, placement the held test ports and the ECO balance its clock from the block's setup. ``make`` takes the block
+as ``BLOCK`` (``ctm`` or ``ctm8``), which selects the design description, the sign-off configuration,
+``flow/BLOCK/`` and ``build/BLOCK/``. ``make signoff`` without ``BLOCK`` builds both blocks side by side, each with
+``THREADS`` threads and its log in ``build/BLOCK.log``, after the shared technology set-up.
 
 Technology set-up
 ~~~~~~~~~~~~~~~~~
@@ -323,7 +328,7 @@ Stage margins
 
 Every stage writes the setup slack of every constrained endpoint, worst over the corners, in both modes, to
 ``reports/STAGE_endpoints_MODE.csv``. The other mode is timed in a session of its own on the saved database.
-``flow/margins.json`` gives the most slack any endpoint may lose from each stage's database to the next. Each
+``flow/BLOCK/margins.json`` gives the most slack any endpoint may lose from each stage's database to the next. Each
 margin is set from the cause of the stage's loss on r11, over every endpoint of both modes, and the causes that are
 removed before their stage are left out. Scan pins count in the shift mode only, and only from placement on,
 because the chains are stitched there.
@@ -386,8 +391,11 @@ The stages source four files of your own, named by make variables, and your SDC.
 =================== ============================ ================================================================
 Variable            CTM file                     What it does
 =================== ============================ ================================================================
+``DESIGN``          ``design.json``              the design description: top and RTL files for synthesis
 ``BLOCK_SETUP``     ``flow/ctm/setup.tcl``       sets ``::settings``: top name, netlist, macros, outline, bands,
-                                                 grid, placement and routing settings. It only sets values.
+                                                 grid, scan and test ports, placement and routing settings. It only
+                                                 sets values.
+``MARGINS``         ``flow/ctm/margins.json``    the block's stage margins
 ``BLOCK_FLOORPLAN`` ``flow/ctm/floorplan.tcl``   sizes the die, places the macros (FIRM), adds soft blockages,
                                                  places every signal pin, inserts taps and writes
                                                  ``reports/floorplan.json``
@@ -405,8 +413,11 @@ that goes on with a missing pin costs a whole run.
 The stage scripts read these keys of ``::settings``: ``design``, ``netlist``, ``utilization``, ``aspect``,
 ``core_margin``, ``macro_halo``, ``ring_width``, ``ring_spacing``, ``ring_offset``, ``rail_width``,
 ``strap_width``, ``met4_pitch``, ``met5_pitch``, ``place_density``, ``fanout_limit``, ``fanout_cluster``,
-``sequential_cells`` and ``route_adjustments``, and the power grid also the three SRAM
-names. Everything else in ``setup.tcl`` is for your own floorplan and clock files.
+``sequential_cells``, ``route_adjustments``, ``macro_masters`` (the grid's macro rings), ``scan_enable_port``,
+``test_mode_port``, ``scan_in_port``, ``scan_out_port``, ``scan_chains`` (clock port and chain count, in chain
+order), ``async_input_ports`` and ``balanced_clock``. Everything else in ``setup.tcl`` is for your own floorplan
+and clock files. A top that only wraps one instance, as ``ctm8_top`` does, is passed through by synthesis, which
+then counts the units below it.
 
 Clock tree
 ~~~~~~~~~~

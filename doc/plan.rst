@@ -175,7 +175,7 @@ the limit of 3.5 ns at every corner, and a skew target of 0.3 ns against the lim
 script ``scripts/clock_report.tcl`` measures both over all flip-flops and SRAM clock pins, one corner a session.
 
 OpenROAD's tree builder split only two ways per level and grouped the clock gates with distant leaves, which put
-ungated flip-flops twelve buffers deep (4.65 ns at ss, run r03). ``flow/ctm/clock.tcl`` therefore builds the tree
+ungated flip-flops twelve buffers deep (4.65 ns at ss, run r03). ``flow/lib/clock_tree.tcl``, set by ``flow/ctm/clock.tcl``, therefore builds the tree
 itself. Its root stands at the mean position of the registers and SRAM clock pins, gated ones included, or at the
 nearest free row site. A trunk of two clkinv_16 about 1 mm apart runs from the southwest pin north up the west
 column and east to the root on double-width, double-spaced wire (rule ``clock_trunk``). An
@@ -281,7 +281,7 @@ A west column holds the cell-row port flip-flops and the cluster finder beside t
 the write channels C0 and C3. Macros in a row stand 60 um apart, with a gap before the east edge, and their edges are
 flush with the core's where no pins face it, because rows under 14 um beside a macro get no tap. The top edge of
 each macro lies 0.8 um above a multiple of 6.9 um, which lets the router reach its pins. Soft blockages keep logic
-out of the gaps' mouths. ``flow/ctm/floorplan.tcl`` finds the macros by instance name: row A takes slots 0 to 3 and
+out of the gaps' mouths. ``flow/lib/floorplan_bands.tcl`` finds the macros by instance name: row A takes slots 0 to 3 and
 row B the rest, so 6, 7 or 8 slots need no change to the scripts.
 
 The outline is derived from the synthesized area. Utilization is counted as the flow counts it: all instance area,
@@ -340,7 +340,7 @@ Stage margins
 Each stage times the block with less information than the next one has, so an endpoint that meets timing at one
 stage can lose slack at the next. The flow therefore repairs setup at a stage until every endpoint has at least
 the sum of the margins of the stage pairs still to come. The margin of a stage is the most slack any endpoint may
-lose from that stage's database to the next stage's database. The margins are kept in ``flow/margins.json``, and
+lose from that stage's database to the next stage's database. The margins are kept per block in ``flow/ctm/margins.json``, and
 the procedure ``remaining_margin`` in the stage library returns the sum that a repair must keep.
 
 =============  ==============================  ==========================================
@@ -438,6 +438,100 @@ worst error exceeds 5%. It also fails when the run's stage stamps do not list th
 because only a run made with the table can judge it. The placement estimate is not scored against 5%: on r06's
 paths it reads 24.3% worst (11.3% at the 95th percentile), mostly nets that detour around the SRAMs, and that loss
 is carried by the tree stage's margin.
+
+Eight-slot derivative ``ctm8``
+------------------------------
+
+``ctm8`` is a second hard block built from the same frozen RTL at the planned ``NSLOT`` = 8: eight buffer slots
+and the two tables, ten SRAMs. Its top, ``ctm8_top`` (``rtl/ctm8_top.sv``), holds one instance ``u_ctm`` of
+``ctm_top`` with ``NSLOT`` set to 8 and passes every port straight through, so its ports, clocks, modes and
+constraints are the CTM's. The slot count reaches the core only through that parameter, and the bench reads it
+back over the ring as for ``ctm``. Synthesis counts the units below the wrapper and flattens the wrapper with the
+rest, so every register name in ``ctm8``'s netlist carries the prefix ``u_ctm.``. Its design description is
+``designs/ctm8.json``, its sign-off configuration ``signoff/ctm8.toml`` and its flow files ``flow/ctm8/``. The
+bench selects the top with the define ``CTM_DUT`` and runs the eight-slot cases of ``tests/cases/nslot8``.
+
+``ctm8_top`` synthesizes to 40,343 cells (40,375 counted by unit), 10,721 of them flip-flops.
+
+Floorplan of ``ctm8``
+~~~~~~~~~~~~~~~~~~~~~
+
+The bands are the CTM's, with four slots in each of rows A and B. The outline follows the same rule, a 3:2 die
+whose core holds the scan-inserted netlist at 46%, which the floorplan stage prints as ``outline rule``: 2,942.280
+by 1,961.520 um (5.771 mm2), core 2,881.44 by 1,895.84 um, 46.01% at floorplan. The bands are C0 113.8 um, row A
+397.5 um, CA 213.4 um, row T 446.5 um, CB 213.4 um, row B 397.5 um and C3 113.8 um, with a west column of 650 um,
+and rows A and B end 131 um from the east edge.
+
+Channel CA carries the read data of four slots and port 0 of both tables, and is the fullest channel on the
+global route: 77% mean use and about 2,200 grid cells above 90% on trial t-grt1's tree database, none above
+100%. The east end of row T reads 68% (``runs/r16_trials.rst``).
+
+Clock tree of ``ctm8``
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk to the root is 2,250 um against 2,014 um in the CTM, and the root needs more buffers because the die is
+larger. Built like the CTM's, the tree read 3.362 ns of insertion at ss on the estimate (trial t-c0), where the CTM's
+own tree reads 3.141 ns on r15's tree stage. ``flow/ctm8/clock.tcl`` therefore changes three things. The large
+level is dropped, so ungated registers sit below a root, a middle and a leaf buffer. The last trunk inverter is
+doubled: two clkinv_16 stand side by side, each driving half of the 66 root buffers, because their inputs alone
+(7.5 fF each) loaded one inverter with 0.5 pF and its slow edge slowed every root buffer. A gate whose registers
+fit one gated leaf drives it without a driver of its own. Gated leaves keep the CTM's 12 registers within 250 um:
+larger ones (32 within 400 um, trial t-c27) made the gated branches 0.22 ns faster but read 0.207 ns of clock
+slew at tt on the estimate, against the 150 ps limit at register clock pins. With the CTM's gated leaves the gated
+branches take at most 1.497 ns from the gate's clock pin to the latest register at ss, against 1.527 ns in the
+CTM, so the time comes from the trunk's last stage rather than from the gated branches.
+
+The budget of the worst branch at ss on the estimate, beside the CTM's, is as follows. The ``ctm8`` figures are
+the tree stage of the closure run r17, whose latest branch is a gated one.
+
+=============================== ====================================== ============ ====================================== ============
+Stage                           ``ctm`` drives                         ``ctm``      ``ctm8`` drives                        ``ctm8``
+=============================== ====================================== ============ ====================================== ============
+first trunk inverter            about 1 mm of trunk                    0.45 ns      1,125 um of trunk, two inverters       0.48 ns
+second trunk inverter           trunk to the root, 30 root buffers     0.40 ns      trunk to the root, 33 root buffers     0.49 ns
+root buffer                     large buffers or gates, 1,200 um       0.65 ns      middle buffers or gates, 1,200 um      0.68 ns
+large buffer or clock gate      middle buffers or the gate's driver    0.55 ns      (gate) the gate's driver               0.49 ns
+middle buffer or gate driver    leaves within 700 um                   0.55 ns      (gate driver) the gate's leaves         0.57 ns
+leaf                            16 registers within 200 um             0.45 ns      12 registers within 250 um             0.47 ns
+total, worst branch                                                    3.05 ns                                             3.19 ns
+=============================== ====================================== ============ ====================================== ============
+
+r17's tree stage read 3.188 ns of insertion and 0.414 ns of skew at ss on its estimate for the rising edge, inside
+the 3.20 ns and 0.43 ns that routing must start from, and 3.028 ns and 0.456 ns for the falling edge, whose skew
+is 0.026 ns over. The tree stage balances the rising edge only. At tt the estimate reads 1.856 ns and 0.221 ns,
+and no register clock pin above 0.124 ns of slew. The ECO stage balances on its own extraction with the CTM's
+targets, 3.40 ns and 0.50 ns at ss.
+
+The clock gates' ideal latency before the tree is the CTM's (the estimate less 1.45 ns), since the constraints
+are shared. In ``ctm8`` the gates skip the middle and leaf stages only, about 1.3 ns, so their enables meet a
+slightly earlier check at placement than after the tree. The loss from placement to the tree stayed within its
+margin on t-grt1 (1.519 ns against 1.8 ns).
+
+Stage margins of ``ctm8``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Margins are kept per block (``flow/ctm8/margins.json``). The floorplan-to-placement margin was set from its cause
+before the first ``ctm8`` run: the buffer read address reaches eight SRAMs over both rows, about 4.9 mm of wire
+against 3.7 mm for six in the CTM, whose loss was 4.878 ns, so about 5.6 ns. Trial t-p1 then read 5.048 ns. The
+placement-to-tree and global-to-detailed-route margins are the CTM's. The tree-to-global-route margin is 2.3 ns,
+set from t-grt1, where five endpoints lost more than the CTM's 1.8 ns on nets that cross the die to the east end of
+row B or back to the configuration block (worst 2.093 ns); it is scored on the closure run.
+
+=====================  ==========  ==========
+Stage pair             ``ctm``     ``ctm8``
+=====================  ==========  ==========
+floorplan to place     5.0 ns      5.6 ns
+place to clock tree    1.8 ns      1.8 ns
+clock tree to global   1.8 ns      2.3 ns
+route
+global route to        1.3 ns      1.3 ns
+detailed route
+=====================  ==========  ==========
+
+SRAM read capture
+~~~~~~~~~~~~~~~~~
+
+@@SRAM@@
 
 Verification
 ------------

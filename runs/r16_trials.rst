@@ -61,6 +61,8 @@ t-c10, c12   root buffers beside distant loads instead of at the root           
 t-c19, c20   root moved 250 and 500 um east along channel CA                          3.29-3.45  0.37-0.44
 t-c22        t-c18 with the last trunk inverter doubled                               3.040 ns   0.371 ns
 t-c27        t-c22 with gated leaves of 32 within 400 um                              3.036 ns   0.395 ns
+t-c28        t-c22 with gated leaves of 12 within 250 um, as in the CTM               3.182 ns   0.461 ns
+t-c30        t-c22 with gated leaves of 20 within 300 um                              3.145 ns   0.463 ns
 ============ ======================================================================== ========== ==========
 
 The trials found the cause in the last trunk stage. Without the large level the root needs some 66 clkbuf_16,
@@ -70,9 +72,15 @@ Two inverters side by side, each driving half of the root buffers, took the inse
 Gates cannot drive several leaves themselves (sdlclkp_4 took 0.85 to 1.4 ns for that), moving the root east only
 lengthened the trunk, and root buffers away from the root loaded the trunk with long default-rule wire.
 
-t-c22's gated leaves of up to 96 registers read 0.644 ns of sink slew on the estimate, too near the 0.75 ns limit
-for routing, so t-c27 (32 registers, 0.302 ns) was taken. Its gated branches take at most 1.307 ns from the gate's
-clock pin to the latest register, 0.22 ns less than ctm's 1.527 ns.
+t-c22's gated leaves of up to 96 registers read 0.644 ns of sink slew at ss on the estimate, too near the 0.75 ns
+limit for routing, so t-c27 (32 registers, 0.302 ns) was taken first. Its gated branches take at most 1.307 ns
+from the gate's clock pin to the latest register, 0.22 ns less than ctm's 1.527 ns. The clock slew limit at tt,
+150 ps at register clock pins, was not measured on the trials at first: on the closure run's tree-stage database,
+t-c27's tree read 0.207 ns there, where ctm's reads 0.114 ns on r15's. The closure run was stopped in its route
+stage and restarted from the tree stage with the CTM's gated leaves of 12 within 250 um (t-c28), whose worst sink
+reads 0.124 ns at tt, an SRAM clock pin. That tree reads 3.182 ns at ss, within the 3.20 ns, and 0.416 ns of skew
+on the rising edge, but 0.461 ns on the falling edge, over the 0.43 ns. t-c30's gated leaves of 20 within 300 um
+give the same falling-edge skew. The tree stage balances the rising edge only.
 
 t-grt1: ctm8 to the global route
 --------------------------------
