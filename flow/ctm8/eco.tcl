@@ -1,9 +1,11 @@
 # CTM8 engineering change order, sourced by the ECO stage
 
 # Repair margins on extracted parasitics. Repaired nets are timed on estimated wires until the stage extracts
-# again, and sign-off extracts on its own, so both margins cover that difference (up to 50 ps seen on sky130hd).
+# again, and sign-off extracts on its own, so both margins cover that difference. ctm8's first ECO stage (r17)
+# repaired hold to +0.057 ns at ff and read -0.001 ns after its route (fill[3][15] to queue[3][15]), so its hold
+# margin is 0.10 ns.
 set ::eco(setup_margin) 0.05
-set ::eco(hold_margin) 0.05
+set ::eco(hold_margin) 0.10
 set ::eco(max_buffer_percent) 2
 
 # Rounds of antenna repair after the ECO route; from the third on, the remaining nets are split first
