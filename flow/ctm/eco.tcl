@@ -6,6 +6,9 @@ set ::eco(setup_margin) 0.05
 set ::eco(hold_margin) 0.05
 set ::eco(max_buffer_percent) 2
 
+# Hold is repaired once, before the slew buffers; on r14 they moved no hold path below zero
+set ::eco(hold_after_slew) 0
+
 # Rounds of antenna repair after the ECO route; from the third on, the remaining nets are split first
 set ::eco(antenna_rounds) 4
 

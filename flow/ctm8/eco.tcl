@@ -8,6 +8,11 @@ set ::eco(setup_margin) 0.05
 set ::eco(hold_margin) 0.10
 set ::eco(max_buffer_percent) 2
 
+# Repair hold again after the slew buffers: in r17 one went on a clock root net and took the capture clock of
+# u_ctm.u_cluster_finder.queue[3][15] 0.1 ns later, after hold had been repaired to +0.057 ns (to +0.101 ns with
+# the 0.10 ns margin), and the path read -0.001 ns once routed
+set ::eco(hold_after_slew) 1
+
 # Rounds of antenna repair after the ECO route; from the third on, the remaining nets are split first
 set ::eco(antenna_rounds) 4
 

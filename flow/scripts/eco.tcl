@@ -355,6 +355,13 @@ if {$step eq "repair"} {
   lassign [repair_slew_locally eco_slew $reports/6_eco_slew_pins_0.rpt] slew_cells slew_nets slew_summary
   eco_log "slew repair before the ECO route: $slew_summary"
 
+  # Repair hold again where the block asks for it, since a slew buffer on a clock net delays the capture clock of
+  # every register below it
+  if {$::eco(hold_after_slew)} {
+    repair_timing -hold -hold_margin $::eco(hold_margin) -max_buffer_percent $::eco(max_buffer_percent)
+    report_corners "hold repaired after the slew buffers, estimated:"
+  }
+
   # Clear the decap beside each new or resized cell, since the route stage fills the free rows with decap
   set changed {}
   foreach inst [$block getInsts] {
