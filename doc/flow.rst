@@ -454,6 +454,13 @@ beside it that drives its own leaves. The gates hang on the root buffers, so gat
 four stages below the trunk. The trunk nets and the root buffers' output nets take the ``clock_trunk`` rule at
 double width and spacing.
 
+These are the CTM's settings in ``flow/ctm/clock.tcl``. The library takes the levels, cells, spans, the number
+of parallel last trunk inverters (``trunk_ends``), a root offset and the largest number of leaves a gate drives
+without a driver of its own from the block's ``::clock`` array. ``ctm8`` drops the large level and doubles the last
+trunk inverter, because its 66 root buffers loaded one inverter with 0.5 pF of inputs (the specification's
+section on ``ctm8`` gives the trials). Check a new tree's register clock slew at tt on the estimate before
+routing: at 0.207 ns there, ``ctm8``'s first closure tree would have failed the 150 ps limit.
+
 Balancing runs from the root level down. A branch whose latest sink is more than 0.42 ns early gets a
 ``clkbuf_8`` in front, about 0.4 ns at ss, and a last pass gives every leaf more than 0.28 ns early a
 ``clkbuf_2`` of about 0.25 ns. Every tree net is named after the instance that drives it with ``_net`` appended

@@ -210,6 +210,57 @@ the dynamic drop was not analysed.
 The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 107.4 mW (r15), of which sign-off
 counts 57.9 mW in the eight SRAMs, 21.5 mW in the clock network and 0.08 mW leakage.
 
+The eight-slot block ``ctm8``
+----------------------------
+
+``ctm8_top`` is the same matcher with eight buffer slots and ten SRAMs, a hardened block of 2942.280 by
+1961.520 um (5.771 mm2) from the closure run r17. Its ports, their behaviour, the clocks, modes, port budgets,
+resets and the register ring are those of ``ctm_top`` above; only the slot count read back over the ring (8)
+differs. ``make views BLOCK=ctm8`` writes its views into ``build/ctm8/views`` under the cell name ``ctm8_top``
+(``ctm8_top.gds``, ``ctm8_top.lef``, ``ctm8_top_<corner>.lib`` and ``.spef``, ``ctm8_top.v``,
+``ctm8_top_pg.v``, ``ctm8_top_func.sdc`` and ``ctm8_top_shift.sdc``), so both blocks can sit in one library.
+
+The pins follow the same rules, on the larger outline:
+
+===== ====== ======================================== ================
+Edge  Layer  Ports                                    Position (um)
+===== ====== ======================================== ================
+west  met3   ``clk``, ``rst_n``                       y 37.74, 47.94
+west  met3   ``cell_data[127:0]``                     y 650.42 to 1295.06
+west  met3   ``cell_first``, ``cell_sync``,           y 1300.50, 1305.26, 1310.70
+             ``cell_valid``
+south met2   ``ring_*``, ``scan_*``, ``test_mode``    x 40.25 to 200.33, as in ``ctm_top``
+south met2   ``trk_data[63:0]``                       x 220.57 to 666.31
+south met2   ``trk_ready``, ``trk_valid``             x 673.21, 680.57
+east  met3   ``cand_data[95:0]``                      y 650.42 to 1297.10
+east  met3   ``cand_ready``, ``cand_valid``           y 1303.90, 1310.70
+===== ====== ======================================== ================
+
+The clock enters as in ``ctm_top``, and the tree below it is ``ctm8``'s own (specification, section on
+``ctm8``): two trunk inverters, the second doubled, then root, middle and leaf buffers, with the clock gates on the
+root buffers. The ``clk`` pin loads its driver with 0.046 pF at ss and ``ring_clk`` with 0.013 pF
+(Liberty views). The routed tree, by ``scripts/clock_report.tcl`` on sign-off's parasitics:
+
+========= ========================== ========================== ============= ================
+Corner    clk insertion, skew        clk insertion, skew        clk mean      ring_clk
+          (rising edge)              (falling edge)             arrival       insertion, skew
+========= ========================== ========================== ============= ================
+slow      3.440 ns, 0.559 ns         3.436 ns, 0.732 ns         3.109 ns      1.387, 0.286 ns
+typical   1.989 ns, 0.336 ns         2.011 ns, 0.433 ns         1.779 ns      0.797, 0.178 ns
+fast      1.325 ns, 0.224 ns         1.368 ns, 0.294 ns         1.185 ns      0.533, 0.122 ns
+========= ========================== ========================== ============= ================
+
+The falling edge's skew at ss exceeds the block's 0.6 ns limit, an open item of release 1.2: a chip that times
+both edges of ``clk`` inside the block, such as a falling-edge interface, should not rely on ``ctm8`` there. The
+block's own paths use the rising edge except the SRAM read data, which the macros launch on the falling edge and
+which keeps over 4 ns of setup slack at ss.
+
+Power and ground follow the same grid rules as ``ctm_top``: a met4 and met5 core ring 5 um wide and 1.6 um straps
+on a 54.4 um pitch, met5 over the whole core; take the coordinates from the LEF. Sign-off read a static drop of
+1.60% (28.7 mV) on the worst rail, and the workload run draws 133.5 mW at tt, of which 72.1 mW in the ten SRAMs and
+29.2 mW in the clock network (r17).
+
+
 Estimates
 ---------
 

@@ -531,7 +531,23 @@ detailed route
 SRAM read capture
 ~~~~~~~~~~~~~~~~~
 
-@@SRAM@@
+SRAM read data leaves a macro on the falling edge of its port's clock, half a cycle after the rising edge, and is
+captured at the next rising edge. The kit gives the macros a typical view only, which every corner reads with
+the SDC's derate. ``make sram-paths`` (``scripts/sram_read_paths.tcl``) takes, on sign-off's parasitics at ss,
+the worst setup slack through every used read-data pin and the macro's access from the clock pin's falling edge
+to that pin, and reports how many times the access may grow before the path fails.
+
+======== ========================== ================================ ============================== ===========
+Block    Read-data pins used        Worst setup slack at ss          Access at ss, derated typical  May grow
+======== ========================== ================================ ============================== ===========
+``ctm``  244                        +4.308 ns, gain table ``dout1``  0.418 to 0.445 ns              10.9 times
+``ctm8`` 300                        +4.105 ns, gain table ``dout1``  0.415 to 0.439 ns              10.3 times
+======== ========================== ================================ ============================== ===========
+
+The ``ctm`` figures are r17's (equal to r15's), the ``ctm8`` figures r17's final database. The allowance is the
+ratio of access plus slack to access on the path with the least ratio, so an SRAM whose slow-corner access were
+ten times its derated typical one would still be captured in time. The write paths and the SRAM hold checks rest
+on the same typical view and are estimates too.
 
 Verification
 ------------
@@ -570,14 +586,29 @@ Run                    Covers
 ``test=random``        two seeds of random traffic with frame gaps, ready patterns, ages and group sizes
 ====================== ========================================================================================
 
-The mutants check catches 47 of its draw, proves 3 equivalent and sets 1 aside. Three survivors change nothing
-that the ports can show, by the following reasoning, and stay listed here:
+The mutants check runs on both blocks, each with its own draw. ``ctm`` catches 29 of the 30 general mutants (3
+proved equivalent and replaced) and 19 of the 20 in control logic; ``ctm8`` catches 28 and 19. Two checks were
+added for release 1.2: a ring access offered while the node's reset is still held must not be forwarded, and
+tracks answered NOT_RUNNING carry momentum bit 11 to the output, which the cases never set. The survivors, with
+the reasoning or the test they would need:
 
-* a stuck bit 0 of slot 5's empty mask in ``ctm_cluster_buffer`` touches only NCELLS[0] of the stored word, which
-  the match array does not read and no candidate carries;
-* ``word_active`` stuck at 1 in the finder's result registers writes slot ``NSLOT`` (none at 6 slots) or slot 0 at
-  the edge where the buffer already captures the word, and every frame rewrites all its slots before its write;
-* ``queue_left != 0`` stuck at 1 in the finder lets the count wrap, and the extra words land in the same places.
+* ``ctm``, ``write_empty`` stuck at 0 for slot 5 in ``ctm_cluster_buffer``: a broken frame would keep the previous
+  frame's slot-5 word. It needs a six-cluster frame, then a broken frame, then a track that reads slot 5 of the
+  broken frame, which the cases do not hold.
+* ``ctm``, ``queue_left != 0`` stuck at 1 in the finder: the wrapped count reaches an existing slot 8 cycles after
+  the last real one, and with frames back to back the stale words never reach the RAM. It needs a frame whose
+  buffer write comes after that late overwrite.
+* ``ctm8``, bit 22 of slot 5's weight tree stuck at 1 in ``ctm_match_array``: it adds 0x8000 to that engine's
+  internal CHI2, which the candidate shows only through the cut. It needs a track matched to slot 5 with a large
+  weighted residual and a cut within 0x8000 above its CHI2.
+* ``ctm8``, bit 24 of the finder's word for slot 5 stuck at 1 (bit 2 of the x moment): it needs a frame with at
+  least six seeds whose sixth cluster is off centre with low energy, matched by a track.
+* ``ctm8``, ``node_ready`` inverted in ``ctm_ring_node``: a request pending while the core is in reset is dropped
+  instead of held, so the next access is answered a few ring cycles sooner. The ``ring``, ``resets`` and both
+  ``settle`` runs give the same port results with it; only a lower bound on the reply time would show it, and the
+  interface sets none.
+
+The first four need new cases from ``model/gen_cases.py``; the last is reasoning, not a proof.
 
 The project's own scripts cover what the sign-off command does not measure: a scan shift simulation through every
 chain, a four-state reset simulation in Icarus, the clock insertion and skew script, the floorplan check, the RC

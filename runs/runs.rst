@@ -24,6 +24,10 @@ t-*   trials on r11 databases      ECO          +0.926   0      +0.097 .        
 r13   closure run, release 1.1     global route +1.354   0      +0.103 0        .     655,056     r14_closure
 r14   release 1.1, signed off      GDS          +1.397   0      +0.086 0        0     913,230     r14_closure
 r15   release 1.1 repeated         GDS          +1.397   0      +0.086 0        0     913,230     r15_repeat
+r16   ctm, two-block flow library  GDS          +1.397   0      +0.086 0        0     913,230     r16_trials
+t-*   ctm8 placement, trees, grt   global route +1.581   0      +0.145 0        .     .           r16_trials
+r17   release 1.2, ctm             GDS          +1.397   0      +0.086 0        0     913,230     r17_release
+r17   release 1.2, ctm8            GDS          +1.644   0      +0.101 0        0     695,769     r17_release
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
