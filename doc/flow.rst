@@ -401,7 +401,9 @@ Variable            CTM file                     What it does
                                                  ``reports/floorplan.json``
 ``BLOCK_CLOCK``     ``flow/ctm/clock.tcl``       builds the clock tree
 ``BLOCK_ECO``       ``flow/ctm/eco.tcl``         repair margins, buffer limit, antenna rounds and reported modes
-                                                 of the ECO stage
+                                                 of the ECO stage, and ``hold_after_slew``: repair hold again
+                                                 after the slew buffers, which ``ctm8`` needs because one went on
+                                                 a clock net and delayed a capture clock (r17)
 ``SDC_FUNC``        ``constraints/*.sdc``        the SDC of each mode, arranged by clock and interface, and
                                                  ``SDC_SHIFT`` likewise
 =================== ============================ ================================================================

@@ -28,7 +28,9 @@ Every stage repeated r15's and r16's figures (setup +1.397 ns at ss and hold +0.
 extraction). The whole sign-off ended ``SIGNOFF PASS ctm: 29 passed`` and left ``runs/signoff.csv``'s ``ctm`` rows
 unchanged, and the release run ended ``SIGNOFF PASS ctm: 30 passed; not applicable: frozen, rebuilt, levels,
 faults``. The project checks passed (clock report 3.415 and 0.432 ns at ss, SRAM read paths +4.308 ns, scan shift
-8 of 8 chains, reset simulation, stage margins, floorplan), except the RC check, 8.19% as before.
+8 of 8 chains, reset simulation, stage margins, floorplan), except the RC check, 8.19% as before. ``ctm``
+ran the flow of 2b15ec8; the later ECO change of 67a8eb3 is off for ``ctm`` (``hold_after_slew`` 0) and leaves its
+code path as it ran, but ``ctm`` was not built again at that commit.
 
 ctm8
 ----

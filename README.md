@@ -17,10 +17,14 @@ The same frozen RTL is built as two hard blocks by one flow library:
 
 **Release 1.2** adds `ctm8`, the planned eight-slot build, beside `ctm` as released in 1.1. Both come from the
 closure run r17, a fresh clone with `build/` a link to an empty cache folder and `make signoff THREADS=7`, which
-builds both blocks side by side (`runs/r17_release.rst`). For `ctm8` the whole sign-off ended `SIGNOFF PASS ctm8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and the release run is recorded in `runs/r17_release.rst`. Of its project
-checks, the clock report fails on the falling edge's skew at ss (0.732 ns against 0.6 ns) and the
-stage margins on one endpoint (2.487 ns against 2.3 ns); both stay open in `signoff/pending` with cause and
-attempts. The RC table passed on `ctm8` (4.61% worst), its first score on another block.
+builds both blocks side by side. r17 was restarted in its clone after two faults of the both-block target at its
+start, `ctm8` once more from its tree stage, and `ctm8`'s ECO stage onward ran again at 67a8eb3 on a copy of its
+build after a hold miss of 1.3 ps; `runs/r17_release.rst` gives each restart and its commit. For `ctm8` the whole
+sign-off then ended `SIGNOFF PASS ctm8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and
+the release run is recorded in `runs/r17_release.rst`. Of its project checks, the clock report fails on the
+falling edge's skew at ss (0.732 ns against 0.6 ns) and the stage margins on one endpoint (2.487 ns against
+2.3 ns); both stay open in `signoff/pending` with cause and attempts. The RC table passed on `ctm8` (4.61%
+worst), its first score on another block.
 
 `ctm` is unchanged: r17 repeated release 1.1 on the two-block flow library figure for figure (as r16 had, at
 c12cfbd), with `SIGNOFF PASS ctm: 29 passed`, `runs/signoff.csv` unchanged for `ctm`, and the release run
