@@ -88,7 +88,9 @@ with setup +1.644 ns at ss, hold +0.101 ns at ff, 133.5 mW (72.1 mW in the ten S
 network), a static drop of 1.60% (28.7 mV) and 118.9 ps of register clock slew at tt. It added ``ctm8``'s rows to
 ``runs/signoff.csv``. The release run on the same result::
 
-    (running when this record was written)
+    SIGNOFF PASS ctm8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``record`` group compared the run's 17 figures with the ``ctm8`` rows just recorded and passed.
 
 The project checks of the final database:
 

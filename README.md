@@ -21,7 +21,7 @@ builds both blocks side by side. r17 was restarted in its clone after two faults
 start, `ctm8` once more from its tree stage, and `ctm8`'s ECO stage onward ran again at 67a8eb3 on a copy of its
 build after a hold miss of 1.3 ps; `runs/r17_release.rst` gives each restart and its commit. For `ctm8` the whole
 sign-off then ended `SIGNOFF PASS ctm8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and
-the release run is recorded in `runs/r17_release.rst`. Of its project checks, the clock report fails on the
+the release run on the same result `SIGNOFF PASS ctm8: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Of its project checks, the clock report fails on the
 falling edge's skew at ss (0.732 ns against 0.6 ns) and the stage margins on one endpoint (2.487 ns against
 2.3 ns); both stay open in `signoff/pending` with cause and attempts. The RC table passed on `ctm8` (4.61%
 worst), its first score on another block.
@@ -76,7 +76,7 @@ is the larger of the rising and falling edges' (0.239 and 0.245 ns).
 | RC fit | within 5%, 200 worst paths | 4.61% worst, 2.59% at the 95th percentile, none beyond 5% | r17 |
 | Stage margins | no endpoint over its stage's margin | 5.048, 1.655, 2.487 and 0.798 ns against 5.6, 1.8, 2.3 and 1.3 ns: one endpoint over (listed) | r17 |
 | Clock tree before routing | at most 3.20 ns and 0.43 ns at ss on the estimate | 3.188 ns and 0.414 ns rising, 0.456 ns falling (listed in the record) | r17 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off (29 passed) and the release run (see `runs/r17_release.rst`) | r17 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off (29 passed) and the release run (30 passed) | r17 |
 
 ## Release 1.2
 
