@@ -78,7 +78,7 @@ $(BUILD)/2_place.odb: $(STAMPS)/place.sha256
 $(BUILD)/3_cts.odb: $(STAMPS)/cts.sha256
 	$(call run_stage,cts)
 
-.PHONY: floorplan place cts ci-flow check-floorplan clock-report clock-report-tree sram-paths image congestion FORCE
+.PHONY: floorplan place cts ci-flow check-floorplan clock-report clock-report-tree clock-edges sram-paths image congestion FORCE
 FORCE:
 
 floorplan: $(BUILD)/1_floorplan.odb
@@ -105,6 +105,13 @@ clock-report: $(BUILD)/final.odb
 	  CORNER=$$corner ODB=$< SPEF=$$spef $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_report.tcl \
 	    2>&1 | tee $(BUILD)/reports/clock_report_$$corner.txt || failed="$$failed $$corner"; \
 	done; if [ -n "$$failed" ]; then echo "clock report: outside the limits or not measured at:$$failed"; exit 1; fi
+
+# Each clock cell's rise and fall delay at ss on sign-off's parasitics, and the sinks' fall/rise offsets
+clock-edges: $(BUILD)/final.odb
+	@spef=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef; \
+	if [ ! -s $$spef ]; then echo "clock edges: no extracted parasitics $$spef"; exit 1; fi; \
+	CORNER=slow ODB=$< SPEF=$$spef REPORT=$(BUILD)/reports/clock_edges_slow.txt \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_edges.tcl
 
 # Setup slack of the SRAM read-capture paths at ss on sign-off's parasitics, and how far the access may grow
 sram-paths: $(BUILD)/final.odb

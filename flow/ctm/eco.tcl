@@ -6,8 +6,10 @@ set ::eco(setup_margin) 0.05
 set ::eco(hold_margin) 0.05
 set ::eco(max_buffer_percent) 2
 
-# Hold is repaired once, before the slew buffers; on r14 they moved no hold path below zero
-set ::eco(hold_after_slew) 0
+# Hold is repaired here only, so the cap allows for every endpoint that the earlier stages left to it. r17's
+# global-route stage, with its 0.2 ns hold margin, put about 5,300 delay cells on ctm8.
+set ::eco(hold_buffer_percent) 8
+
 
 # Rounds of antenna repair after the ECO route; from the third on, the remaining nets are split first
 set ::eco(antenna_rounds) 4
@@ -30,13 +32,13 @@ set ::eco(clock_rounds) 1
 # Padding the tree stage and earlier balances left, which the balance may take out again
 set ::eco(clock_padding) {clock_delay_* clock_gdelay_* clock_edelay_*}
 
-# Padding cells and their rise delay at ss (sky130_fd_sc_hd__ss_100C_1v60), input slew 0.30 ns, load 0.006 pF
+# Padding cells and their rise and fall delay at ss (sky130_fd_sc_hd__ss_100C_1v60), input slew 0.30 ns, load 0.006 pF
 # (one tree input and a short wire). The 4s15_1 and 4s18_1 delay cells are on the kit's dont_use list.
 set ::eco(clock_steps) {
-  sky130_fd_sc_hd__clkbuf_2 0.288
-  sky130_fd_sc_hd__clkdlybuf4s18_2 0.433
-  sky130_fd_sc_hd__clkdlybuf4s25_2 0.584
-  sky130_fd_sc_hd__clkdlybuf4s50_2 0.983
+  sky130_fd_sc_hd__clkbuf_2        0.288 0.296
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.433 0.453
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.584 0.617
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.983 0.992
 }
 
 # A new clock cell may lie at most this far outside the box spanned by its driver and its load, else the stage

@@ -31,10 +31,22 @@ set ::clock(levels) {
 # A gate whose registers fit one leaf drives it without a driver of its own
 set ::clock(gate_direct_leaves) 1
 
-# Balance steps: clkbuf_8 about 0.42 ns at ss, then clkbuf_2 about 0.28 ns at the leaves
-set ::clock(delay_cell) sky130_fd_sc_hd__clkbuf_8
-set ::clock(stage_delay) 0.42
+# Balance steps of clkbuf_2: about 0.37 ns at ss behind the slow trunk and root edges, 0.28 ns at the leaves. A
+# lightly loaded clkbuf_8 falls 0.05 ns later than it rises behind a 0.55 ns input edge, a clkbuf_2 0.01 ns, so
+# padded branches keep the fall/rise offset of the others (r17's latest falling sink had three clkbuf_8 steps).
+set ::clock(delay_cell) sky130_fd_sc_hd__clkbuf_2
+set ::clock(stage_delay) 0.37
 set ::clock(fine_cell) sky130_fd_sc_hd__clkbuf_2
 set ::clock(fine_delay) 0.28
+
+# Buffers under 25 fF of estimated load become clkbuf_4: a clkbuf_16 there falls up to 0.07 ns later than it
+# rises at ss, a clkbuf_4 about 0.02 ns (trial t-f1: offsets -0.279 to -0.122 ns against -0.258 to -0.016 ns)
+set ::clock(light_cell) sky130_fd_sc_hd__clkbuf_4
+set ::clock(light_load) 0.025
+set ::clock(pin_load) 0.0025
+set ::clock(wire_load) 0.00015
+
+# A branch is padded only where it is early by a step on both edges
+set ::clock(balance_edges) {rise fall}
 
 source flow/lib/clock_tree.tcl

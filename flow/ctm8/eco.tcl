@@ -2,16 +2,17 @@
 
 # Repair margins on extracted parasitics. Repaired nets are timed on estimated wires until the stage extracts
 # again, and sign-off extracts on its own, so both margins cover that difference. ctm8's first ECO stage (r17)
-# repaired hold to +0.057 ns at ff and read -0.001 ns after its route (fill[3][15] to queue[3][15]), so its hold
-# margin is 0.10 ns.
+# repaired hold to +0.057 ns at ff and read -0.001 ns after its route, because a slew buffer went on a clock root
+# net after the hold repair. Clock nets are now out of the data repairs and hold is repaired once, last, on
+# the balanced clock, so the hold margin is ctm's 0.05 ns.
 set ::eco(setup_margin) 0.05
-set ::eco(hold_margin) 0.10
+set ::eco(hold_margin) 0.05
 set ::eco(max_buffer_percent) 2
 
-# Repair hold again after the slew buffers: in r17 one went on a clock root net and took the capture clock of
-# u_ctm.u_cluster_finder.queue[3][15] 0.1 ns later, after hold had been repaired to +0.057 ns (to +0.101 ns with
-# the 0.10 ns margin), and the path read -0.001 ns once routed
-set ::eco(hold_after_slew) 1
+# Hold is repaired here only, so the cap allows for every endpoint that the earlier stages left to it. r17's
+# global-route stage, with its 0.2 ns hold margin, put about 5,300 delay cells on ctm8.
+set ::eco(hold_buffer_percent) 8
+
 
 # Rounds of antenna repair after the ECO route; from the third on, the remaining nets are split first
 set ::eco(antenna_rounds) 4
@@ -34,13 +35,13 @@ set ::eco(clock_rounds) 1
 # Padding the tree stage and earlier balances left, which the balance may take out again
 set ::eco(clock_padding) {clock_delay_* clock_gdelay_* clock_edelay_*}
 
-# Padding cells and their rise delay at ss (sky130_fd_sc_hd__ss_100C_1v60), input slew 0.30 ns, load 0.006 pF
+# Padding cells and their rise and fall delay at ss (sky130_fd_sc_hd__ss_100C_1v60), input slew 0.30 ns, load 0.006 pF
 # (one tree input and a short wire). The 4s15_1 and 4s18_1 delay cells are on the kit's dont_use list.
 set ::eco(clock_steps) {
-  sky130_fd_sc_hd__clkbuf_2 0.288
-  sky130_fd_sc_hd__clkdlybuf4s18_2 0.433
-  sky130_fd_sc_hd__clkdlybuf4s25_2 0.584
-  sky130_fd_sc_hd__clkdlybuf4s50_2 0.983
+  sky130_fd_sc_hd__clkbuf_2        0.288 0.296
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.433 0.453
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.584 0.617
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.983 0.992
 }
 
 # A new clock cell may lie at most this far outside the box spanned by its driver and its load, else the stage

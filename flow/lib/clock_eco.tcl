@@ -22,35 +22,45 @@ proc clock_eco_sinks {} {
   return $pins
 }
 
-# Rise arrival at ss of every clk sink, kept by database pin, and the latency at ff from the timer's own
-# report. Derates are set to 1.0 while measuring, since they are timing margin, and the SDC is read again after.
+# Rise and fall arrival at ss of every clk sink, kept by database pin as {rise fall}, the fall counted from the
+# clock's falling edge, and the latency at ff from the timer's own report. Derates are set to 1.0 while
+# measuring, since they are timing margin, and the SDC is read again after.
 proc clock_eco_measure {label arrivals_name} {
   upvar 1 $arrivals_name arrivals
   array unset arrivals
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
-  set earliest 1e9
-  set latest -1e9
+  set clock [get_clocks $::settings(balanced_clock)]
+  set fall_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
   set count 0
+  foreach edge {rise fall} {
+    set earliest($edge) 1e9
+    set latest($edge) -1e9
+  }
   foreach pin [clock_eco_sinks] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
       flow_fail "clock eco: [get_full_name $pin] is reached by [llength $clocks] clocks"
     }
     if {[get_name $clocks] ne $::settings(balanced_clock)} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {![string is double -strict $rise] || abs($rise) > 1e6 || ![string is double -strict $fall] || abs($fall) > 1e6} {
       flow_fail "clock eco: no arrival at [get_full_name $pin]"
     }
-    set arrivals([sta::sta_to_db_pin $pin]) $arrival
+    set fall [expr {$fall - $fall_edge}]
+    set arrivals([sta::sta_to_db_pin $pin]) [list $rise $fall]
     incr count
-    if {$arrival < $earliest} {
-      set earliest $arrival
-      set early_pin [get_full_name $pin]
-    }
-    if {$arrival > $latest} {
-      set latest $arrival
-      set late_pin [get_full_name $pin]
+    foreach edge {rise fall} {
+      set arrival [set $edge]
+      if {$arrival < $earliest($edge)} {
+        set earliest($edge) $arrival
+        set early_pin($edge) [get_full_name $pin]
+      }
+      if {$arrival > $latest($edge)} {
+        set latest($edge) $arrival
+        set late_pin($edge) [get_full_name $pin]
+      }
     }
   }
   if {$count == 0} {
@@ -58,10 +68,13 @@ proc clock_eco_measure {label arrivals_name} {
   }
   set fast [clock_eco_latency fast]
   read_mode_sdc 1
-  clock_eco_log [format "%-40s ss insertion %.3f ns skew %.3f ns (earliest %.3f ns), %d sinks; ff %s" \
-    "$label:" $latest [expr {$latest - $earliest}] $earliest $count $fast]
-  clock_eco_log "  latest $late_pin, earliest $early_pin"
-  return [list $earliest $latest]
+  clock_eco_log [format "%-40s ss rise insertion %.3f ns skew %.3f ns, fall insertion %.3f ns skew %.3f ns, %d sinks; ff %s" \
+    "$label:" $latest(rise) [expr {$latest(rise) - $earliest(rise)}] $latest(fall) [expr {$latest(fall) - $earliest(fall)}] \
+    $count $fast]
+  foreach edge {rise fall} {
+    clock_eco_log "  $edge latest $late_pin($edge), earliest $early_pin($edge)"
+  }
+  return [list $earliest(rise) $latest(rise) $earliest(fall) $latest(fall)]
 }
 
 # Latency and skew of the balanced clock's rising edge at one corner, from the timer's own report
@@ -86,14 +99,16 @@ proc clock_eco_latency {corner} {
   return [format "latency %.3f to %.3f ns, skew %.3f ns" $low $high $skew]
 }
 
-# Earliest and latest sink below a clock net, through buffers and gates
+# Earliest and latest sink below a clock net on each edge, {rise_low rise_high fall_low fall_high}, through
+# buffers and gates
 proc clock_eco_span {net arrivals_name} {
   upvar 1 $arrivals_name arrivals
   set span {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[info exists arrivals($iterm)]} {
-      set below [list $arrivals($iterm) $arrivals($iterm)]
+      lassign $arrivals($iterm) rise fall
+      set below [list $rise $rise $fall $fall]
     } else {
       set output [lmap candidate [[$iterm getInst] getITerms] {
         if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {set candidate} else continue
@@ -105,27 +120,40 @@ proc clock_eco_span {net arrivals_name} {
     if {![llength $span]} {
       set span $below
     } else {
-      set span [list [expr {min([lindex $span 0], [lindex $below 0])}] [expr {max([lindex $span 1], [lindex $below 1])}]]
+      lassign $span rise_low rise_high fall_low fall_high
+      lassign $below below_rise_low below_rise_high below_fall_low below_fall_high
+      set span [list [expr {min($rise_low, $below_rise_low)}] [expr {max($rise_high, $below_rise_high)}] \
+        [expr {min($fall_low, $below_fall_low)}] [expr {max($fall_high, $below_fall_high)}]]
     }
   }
   return $span
 }
 
-# Move every sink below a net by a delay in the arrival table
-proc clock_eco_shift {net arrivals_name delay} {
+# Move every sink below a net by a rise and a fall delay in the arrival table
+proc clock_eco_shift {net arrivals_name rise_delay fall_delay} {
   upvar 1 $arrivals_name arrivals
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[info exists arrivals($iterm)]} {
-      set arrivals($iterm) [expr {$arrivals($iterm) + $delay}]
+      lassign $arrivals($iterm) rise fall
+      set arrivals($iterm) [list [expr {$rise + $rise_delay}] [expr {$fall + $fall_delay}]]
       continue
     }
     foreach candidate [[$iterm getInst] getITerms] {
       if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
-        clock_eco_shift [$candidate getNet] arrivals $delay
+        clock_eco_shift [$candidate getNet] arrivals $rise_delay $fall_delay
       }
     }
   }
+}
+
+# Earliest and latest arrival of the table on each edge
+proc clock_eco_extremes {arrivals_name} {
+  upvar 1 $arrivals_name arrivals
+  set rises [lmap {pin value} [array get arrivals] {lindex $value 0}]
+  set falls [lmap {pin value} [array get arrivals] {lindex $value 1}]
+  return [list [tcl::mathfunc::min {*}$rises] [tcl::mathfunc::max {*}$rises] [tcl::mathfunc::min {*}$falls] \
+    [tcl::mathfunc::max {*}$falls]]
 }
 
 proc clock_eco_is_padding {name} {
@@ -245,14 +273,17 @@ proc clock_eco_pad {iterm master} {
 }
 set ::clock_eco_count 0
 
-# Delay of a padding cell at ss, and the cell whose step suits a gap best: the longest that keeps the branch's
-# latest sink within the cap
-proc clock_eco_step {gap room} {
+# The padding cell that brings a branch nearest the middle of the window on both edges, keeping its latest
+# sinks within the cap on both; none when no cell improves on leaving the branch alone
+proc clock_eco_step {rise_gap fall_gap rise_room fall_room} {
   set best {}
-  foreach {master delay} $::eco(clock_steps) {
-    if {$delay > $room} continue
-    if {![llength $best] || abs($delay - $gap) < abs([lindex $best 1] - $gap)} {
-      set best [list $master $delay]
+  set best_score [expr {max(abs($rise_gap), abs($fall_gap))}]
+  foreach {master rise_delay fall_delay} $::eco(clock_steps) {
+    if {$rise_delay > $rise_room || $fall_delay > $fall_room} continue
+    set score [expr {max(abs($rise_delay - $rise_gap), abs($fall_delay - $fall_gap))}]
+    if {$score < $best_score} {
+      set best [list $master $rise_delay $fall_delay]
+      set best_score $score
     }
   }
   return $best
@@ -280,8 +311,8 @@ proc clock_eco_branches {trunk_names} {
   return $branches
 }
 
-# One round of edits on the measured tree: take the padding off late branches, deepest first, then pad the
-# early branches from the top level down. Returns the counts and the cells added.
+# One round of edits on the measured tree: take the padding off branches late on either edge, deepest first,
+# then pad the branches early on either edge from the top level down. Returns the counts and the cells added.
 proc clock_eco_edit {arrivals_name trunk_names} {
   upvar 1 $arrivals_name arrivals
   set block [ord::get_db_block]
@@ -300,37 +331,41 @@ proc clock_eco_edit {arrivals_name trunk_names} {
     }
     set pin_a [sta::find_pin [$inst getName]/A]
     set pin_x [sta::find_pin [$inst getName]/X]
-    set delay [expr {[get_property $pin_x arrival_max_rise] - [get_property $pin_a arrival_max_rise]}]
-    lappend padding [list $inst [get_property $pin_a arrival_max_rise] $delay]
+    set rise_delay [expr {[get_property $pin_x arrival_max_rise] - [get_property $pin_a arrival_max_rise]}]
+    set fall_delay [expr {[get_property $pin_x arrival_max_fall] - [get_property $pin_a arrival_max_fall]}]
+    lappend padding [list $inst [get_property $pin_a arrival_max_rise] $rise_delay $fall_delay]
   }
   read_mode_sdc 1
   set removed {}
   foreach item [lsort -real -decreasing -index 1 $padding] {
-    lassign $item inst input_arrival delay
+    lassign $item inst input_arrival rise_delay fall_delay
     set name [$inst getName]
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
     set span [clock_eco_span $output arrivals]
-    if {![llength $span] || [lindex $span 1] <= $goal} continue
+    if {![llength $span]} continue
+    lassign $span rise_low rise_high fall_low fall_high
+    if {$rise_high <= $goal && $fall_high <= $goal} continue
     if {[$input getName] in $trunk_names} {
-      clock_eco_log "  keep $name on trunk net [$input getName], latest sink [format %.3f [lindex $span 1]] ns"
+      clock_eco_log [format "  keep %s on trunk net %s, latest sink %.3f ns rise, %.3f ns fall" $name [$input getName] \
+        $rise_high $fall_high]
       continue
     }
-    clock_eco_shift $output arrivals [expr {-$delay}]
-    clock_eco_log [format "  remove %s (%s, %.3f ns at ss), branch %.3f to %.3f ns before" $name \
-      [[$inst getMaster] getName] $delay {*}$span]
+    clock_eco_shift $output arrivals [expr {-$rise_delay}] [expr {-$fall_delay}]
+    clock_eco_log [format "  remove %s (%s, %.3f/%.3f ns at ss), branch rise %.3f to %.3f, fall %.3f to %.3f ns before" $name \
+      [[$inst getMaster] getName] $rise_delay $fall_delay {*}$span]
     lappend removed [clock_eco_record $inst]
     clock_eco_remove $inst
   }
 
-  # Predicted span once the late padding is off
-  set values [lmap {pin value} [array get arrivals] {set value}]
-  set latest [tcl::mathfunc::max {*}$values]
-  set earliest [tcl::mathfunc::min {*}$values]
-  set cap [expr {min($latest, $goal)}]
-  set floor [expr {$cap - $::eco(clock_skew_goal)}]
-  clock_eco_log [format "  predicted after removal: latest %.3f ns, earliest %.3f ns, pad branches below %.3f ns up to %.3f ns" \
-    $latest $earliest $floor $cap]
+  # Window on each edge once the late padding is off
+  lassign [clock_eco_extremes arrivals] rise_earliest rise_latest fall_earliest fall_latest
+  foreach edge {rise fall} {
+    set cap($edge) [expr {min([set ${edge}_latest], $goal)}]
+    set floor($edge) [expr {$cap($edge) - $::eco(clock_skew_goal)}]
+  }
+  clock_eco_log [format "  predicted after removal: rise %.3f to %.3f ns, fall %.3f to %.3f ns; pad branches below %.3f/%.3f ns up to %.3f/%.3f ns" \
+    $rise_earliest $rise_latest $fall_earliest $fall_latest $floor(rise) $floor(fall) $cap(rise) $cap(fall)]
 
   # Pad early branches from the top level down
   set added {}
@@ -338,20 +373,21 @@ proc clock_eco_edit {arrivals_name trunk_names} {
     lassign $branch level iterm output
     set span [clock_eco_span $output arrivals]
     if {![llength $span]} continue
-    lassign $span low high
-    if {$low >= $floor} continue
-    set step [clock_eco_step [expr {$floor - $low + 0.5 * ($cap - $floor)}] [expr {$cap - $high}]]
+    lassign $span rise_low rise_high fall_low fall_high
+    if {$rise_low >= $floor(rise) && $fall_low >= $floor(fall)} continue
+    set step [clock_eco_step \
+      [expr {$floor(rise) - $rise_low + 0.5 * ($cap(rise) - $floor(rise))}] \
+      [expr {$floor(fall) - $fall_low + 0.5 * ($cap(fall) - $floor(fall))}] \
+      [expr {$cap(rise) - $rise_high}] [expr {$cap(fall) - $fall_high}]]
     if {![llength $step]} continue
-    lassign $step master delay
+    lassign $step master rise_delay fall_delay
     set cell [clock_eco_pad $iterm $master]
-    clock_eco_shift [[$cell findITerm X] getNet] arrivals $delay
-    clock_eco_log [format "  pad %s/%s at %s level with %s (%.3f ns), branch %.3f to %.3f ns before" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $level $master $delay $low $high]
+    clock_eco_shift [[$cell findITerm X] getNet] arrivals $rise_delay $fall_delay
+    clock_eco_log [format "  pad %s/%s at %s level with %s (%.3f/%.3f ns), branch rise %.3f to %.3f, fall %.3f to %.3f ns before" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $level $master $rise_delay $fall_delay {*}$span]
     lappend added $cell
   }
-  set values [lmap {pin value} [array get arrivals] {set value}]
-  clock_eco_log [format "  predicted after padding: latest %.3f ns, earliest %.3f ns" \
-    [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
+  clock_eco_log [format "  predicted after padding: rise %.3f to %.3f ns, fall %.3f to %.3f ns" {*}[clock_eco_extremes arrivals]]
   return [list $removed $added]
 }
 
@@ -571,45 +607,102 @@ proc clock_eco_undo {round trunk} {
   read_corner_spef $prefix
 }
 
-# Distance of a measurement from the targets, zero when both are met
-proc clock_eco_excess {earliest latest} {
-  return [expr {max(0.0, $latest - $::eco(clock_insertion_target)) + \
-    max(0.0, $latest - $earliest - $::eco(clock_skew_target))}]
+# Buffer the clock nets whose pins read over the slew target on the extraction, route and extract, ahead of the
+# balance, so that no data repair reaches a clock net later. Every other cell stays locked in place.
+proc clock_eco_slew {} {
+  set block [ord::get_db_block]
+  set build [flow_env BUILD]
+  set trunk [trunk_nets]
+  set trunk_names [lmap item $trunk {lindex $item 0}]
+  set start [clock seconds]
+  set net_pins [clock_eco_net_pins]
+  global_route -start_incremental
+  lassign [repair_slew_locally clock_eslew $build/reports/6_eco_clock_slew_pins.rpt clock] added touched summary
+  clock_eco_log "clock slew: $summary"
+  if {![llength $added]} {
+    global_route -end_incremental
+    return
+  }
+
+  # Legalize the new buffers with every other cell locked, and fail if one moves off its site
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set placed [dict create]
+  foreach inst $added {
+    dict set placed [$inst getName] [$inst getLocation]
+  }
+  detailed_placement -max_displacement $::eco(max_displacement)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $added {
+    if {[$inst getLocation] ne [dict get $placed [$inst getName]]} {
+      flow_fail "clock slew: legalization moved [$inst getName] off its site"
+    }
+  }
+  clock_eco_route $net_pins {} $trunk_names
+  check_trunk "after clock slew route" $trunk
+  check_clock_nets "after clock slew route"
+  check_placement -verbose
+
+  # Save before extracting, since extraction drops the router's patches
+  set prefix $build/6_eco_clock_slew
+  write_db $prefix.odb
+  run_child extract_clock_slew [list ECO_STEP extract ECO_INPUT $prefix.odb ECO_SPEF $prefix]
+  read_corner_spef $prefix
+  clock_eco_log "  clock slew round took [expr {[clock seconds] - $start}] s"
 }
 
-# Balance in up to two rounds, each measured on its own extraction, and keep the better tree
+# Distance of a measurement from the targets on the worse edge, zero when both edges meet them
+proc clock_eco_excess {measure} {
+  lassign $measure rise_earliest rise_latest fall_earliest fall_latest
+  set excess 0.0
+  foreach {earliest latest} [list $rise_earliest $rise_latest $fall_earliest $fall_latest] {
+    set excess [expr {max($excess, max(0.0, $latest - $::eco(clock_insertion_target)) + \
+      max(0.0, $latest - $earliest - $::eco(clock_skew_target)))}]
+  }
+  return $excess
+}
+
+# Balance in up to the block's rounds, each measured on its own extraction, and keep the better tree
 proc clock_eco_balance {} {
   set build [flow_env BUILD]
-  file delete $build/reports/6_eco_clock_balance.txt
   set trunk [trunk_nets]
   if {![llength $trunk]} {
     flow_fail "clock eco: no net carries a non-default rule, expected the clock trunk"
   }
-  clock_eco_log [format "targets at ss on the stage's extraction: insertion %.2f ns, skew %.2f ns; edits aim at %.2f ns and %.2f ns" \
+  clock_eco_log [format "targets at ss on the stage's extraction, each edge: insertion %.2f ns, skew %.2f ns; edits aim at %.2f ns and %.2f ns" \
     $::eco(clock_insertion_target) $::eco(clock_skew_target) $::eco(clock_insertion_goal) $::eco(clock_skew_goal)]
-  lassign [clock_eco_measure "routed, before balance" arrivals] earliest latest
-  set results [list [list 0 $earliest $latest]]
-  for {set round 1} {$round <= $::eco(clock_rounds) && [clock_eco_excess $earliest $latest] > 0} {incr round} {
+  set measure [clock_eco_measure "routed, before balance" arrivals]
+  set results [list [list 0 $measure]]
+  for {set round 1} {$round <= $::eco(clock_rounds) && [clock_eco_excess $measure] > 0} {incr round} {
     clock_eco_round $round arrivals $trunk
-    lassign [clock_eco_measure "after round $round" arrivals] earliest latest
-    lappend results [list $round $earliest $latest]
+    set measure [clock_eco_measure "after round $round" arrivals]
+    lappend results [list $round $measure]
   }
 
   # Keep the better of the last two trees
   if {[llength $results] > 1} {
-    lassign [lindex $results end-1] previous previous_earliest previous_latest
-    if {[clock_eco_excess $earliest $latest] >= [clock_eco_excess $previous_earliest $previous_latest]} {
+    lassign [lindex $results end-1] previous previous_measure
+    if {[clock_eco_excess $measure] >= [clock_eco_excess $previous_measure]} {
       set round [lindex $results end 0]
       clock_eco_log "round $round did not improve on [expr {$previous ? "round $previous" : "the routed tree"}], so it is undone"
       clock_eco_undo $round $trunk
-      lassign [clock_eco_measure "after undo of round $round" arrivals] earliest latest
+      set measure [clock_eco_measure "after undo of round $round" arrivals]
     }
   }
-  set skew [expr {$latest - $earliest}]
-  if {[clock_eco_excess $earliest $latest] > 0} {
-    clock_eco_log [format "TARGET MISSED: insertion %.3f ns (target %.2f), skew %.3f ns (target %.2f) at ss" \
-      $latest $::eco(clock_insertion_target) $skew $::eco(clock_skew_target)]
+  lassign $measure rise_earliest rise_latest fall_earliest fall_latest
+  set figures [format "rise insertion %.3f ns skew %.3f ns, fall insertion %.3f ns skew %.3f ns at ss" $rise_latest \
+    [expr {$rise_latest - $rise_earliest}] $fall_latest [expr {$fall_latest - $fall_earliest}]]
+  if {[clock_eco_excess $measure] > 0} {
+    clock_eco_log [format "TARGET MISSED: %s (targets %.2f and %.2f ns)" $figures $::eco(clock_insertion_target) \
+      $::eco(clock_skew_target)]
   } else {
-    clock_eco_log [format "targets met: insertion %.3f ns, skew %.3f ns at ss" $latest $skew]
+    clock_eco_log "targets met: $figures"
   }
 }

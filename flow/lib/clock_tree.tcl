@@ -303,7 +303,7 @@ puts [format "clock tree: %s, %d sinks, %d leaves, %d root buffers, clock_ring_t
 
 global_connect
 
-# Latest rise arrival of the sinks below each clock net, from the sink arrivals given
+# Latest arrival of the sinks below each clock net on each edge, {rise fall}, from the sink arrivals given
 proc latest_below {net arrivals_name} {
   upvar 1 $arrivals_name arrivals
   set latest {}
@@ -316,8 +316,11 @@ proc latest_below {net arrivals_name} {
       if {[llength $output] != 1} continue
       set arrival [latest_below [[lindex $output 0] getNet] arrivals]
     }
-    if {$arrival ne {} && ($latest eq {} || $arrival > $latest)} {
+    if {$arrival eq {}} continue
+    if {$latest eq {}} {
       set latest $arrival
+    } else {
+      set latest [list [expr {max([lindex $latest 0], [lindex $arrival 0])}] [expr {max([lindex $latest 1], [lindex $arrival 1])}]]
     }
   }
   return $latest
@@ -339,6 +342,36 @@ proc delay_stage {iterm master} {
   $delayed setSigType CLOCK
   [$buffer findITerm X] connect $delayed
   $iterm connect $delayed
+}
+
+# Size down the tree buffers that drive a light load. A clkbuf_16 with a few pins on a short net falls up to
+# 0.07 ns later than it rises at ss, against about none under a full load, so its branch ends with a fall/rise
+# offset unlike the others; a smaller buffer keeps the offset near that of a loaded one.
+if {[info exists ::clock(light_cell)]} {
+  set light_master [[ord::get_db] findMaster $::clock(light_cell)]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clock_(root|large|middle|leaf|gated_driver|gated_leaf)_} [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set xs {}
+    set ys {}
+    set pins 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isInputSignal]} {
+        incr pins
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set load [expr {$pins * $::clock(pin_load) + $span * $::clock(wire_load)}]
+    if {$load < $::clock(light_load)} {
+      $inst swapMaster $light_master
+      incr sized
+    }
+  }
+  puts [format "clock tree: %d buffers below %.0f fF of load sized to %s" $sized [expr {$::clock(light_load) * 1000}] $::clock(light_cell)]
 }
 
 # Balance the core clock's branches at the slow corner: from the top level down, put one buffer stage in front
@@ -363,15 +396,17 @@ set fine_delay $::clock(fine_delay)
 set passes [list root $delay_buffer $stage_delay]
 foreach level [lreverse $branch_levels] { lappend passes $level $delay_buffer $stage_delay }
 lappend passes gate $delay_buffer $stage_delay leaf $delay_buffer $stage_delay leaf $fine_buffer $fine_delay
+set edges [expr {[info exists ::clock(balance_edges)] ? $::clock(balance_edges) : "rise"}]
+set fall_edge [sta::time_sta_ui [lindex [[get_clocks $::clock(port)] waveform] 1]]
 foreach {level delay_buffer stage_delay} $passes {
   estimate_parasitics -placement
   array unset arrivals
-  set target 0.0
+  set target {0.0 0.0}
   foreach pin $sink_pins {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [list [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_fall] - $fall_edge}]]
     set arrivals([sta::sta_to_db_pin $pin]) $arrival
     if {[get_name [get_property $pin clocks]] eq $::clock(port)} {
-      set target [expr {max($target, $arrival)}]
+      set target [list [expr {max([lindex $target 0], [lindex $arrival 0])}] [expr {max([lindex $target 1], [lindex $arrival 1])}]]
     }
   }
   set branches {}
@@ -387,14 +422,25 @@ foreach {level delay_buffer stage_delay} $passes {
     set input [expr {$level eq "gate" ? "CLK" : "A"}]
     lappend branches [list [$inst findITerm $input] [latest_below [[$inst findITerm $output] getNet] arrivals]]
   }
+
+  # Pad a branch that is early by more than a stage on every balanced edge
   set padded 0
   foreach branch $branches {
     lassign $branch iterm latest
-    if {$latest ne {} && $latest < $target - $stage_delay} {
+    if {$latest eq {}} continue
+    set early 1
+    foreach edge $edges {
+      set index [lsearch {rise fall} $edge]
+      if {[lindex $latest $index] >= [lindex $target $index] - $stage_delay} {
+        set early 0
+      }
+    }
+    if {$early} {
       delay_stage $iterm $delay_buffer
       incr padded
     }
   }
-  puts [format "clock balance: %s level, %s, latest sink %.3f ns, %d of %d branches delayed" $level $delay_buffer $target $padded [llength $branches]]
+  puts [format "clock balance: %s level, %s, latest sink %.3f ns rise, %.3f ns fall, %d of %d branches delayed (%s)" $level \
+    $delay_buffer {*}$target $padded [llength $branches] [join $edges " and "]]
 }
 global_connect

@@ -21,9 +21,14 @@ proc slew_pins {target report} {
 
 # Give each net with pins over the slew target on the session's parasitics one buffer halfway between its driver and
 # its late pins, which then drives those pins. The buffer goes into a free row stretch near that point, in place of
-# decap cells, and no other cell moves. Call inside global_route -start_incremental; returns the new cells, the
-# nets whose wiring must be routed again and a summary.
-proc repair_slew_locally {label report} {
+# decap cells, and no other cell moves. Kind data repairs the data nets only, kind clock the clock network's nets
+# only. Call inside global_route -start_incremental; returns the new cells, the nets whose wiring must be routed
+# again and a summary.
+proc repair_slew_locally {label report kind} {
+  if {$kind ni {data clock}} {
+    flow_fail "slew repair: kind '$kind', expected data or clock"
+  }
+  set clock_net_names [clock_network_nets]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -65,10 +70,16 @@ proc repair_slew_locally {label report} {
   set new_cells {}
   set decaps 0
   set furthest 0.0
+  set skipped 0
   dict for {name items} $late {
     set net [$block findNet $name]
     if {$name in $trunk_names} {
       puts "slew repair: $name is a clock trunk net and keeps its wiring"
+      continue
+    }
+    set clock [expr {$name in $clock_net_names}]
+    if {$clock != ($kind eq "clock")} {
+      incr skipped
       continue
     }
     lassign [driver_point $net] driver_x driver_y driver
@@ -84,7 +95,6 @@ proc repair_slew_locally {label report} {
     }
     set far_x [expr {$sum_x / [llength $items]}]
     set far_y [expr {$sum_y / [llength $items]}]
-    set clock [expr {[$net getSigType] eq "CLOCK"}]
     set master [expr {$clock ? $::eco(slew_clock_buffer) : $::eco(slew_buffer)}]
     set index [incr ::slew_buffers]
     if {[$net getWire] ne "NULL"} {
@@ -110,8 +120,9 @@ proc repair_slew_locally {label report} {
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$distance / double($dbu)}] [$new_net getName]]
   }
 
-  set summary [format "%d pins over %.3f ns on %d nets, %d buffers added, %d decap cells removed, furthest from its spot %.1f um (limit %.1f um)" \
-    [llength $pins] $::eco(slew_target) [dict size $late] [llength $new_cells] $decaps $furthest $::eco(max_displacement)]
+  set summary [format "%d pins over %.3f ns on %d nets, %d %s nets repaired with %d buffers, %d nets of the other kind left, %d decap cells removed, furthest from its spot %.1f um (limit %.1f um)" \
+    [llength $pins] $::eco(slew_target) [dict size $late] [expr {[dict size $late] - $skipped}] $kind [llength $new_cells] $skipped \
+    $decaps $furthest $::eco(max_displacement)]
   return [list $new_cells $touched $summary]
 }
 

@@ -5,6 +5,7 @@ source flow/lib/checks.tcl
 source flow/lib/wiring.tcl
 source flow/lib/slew_eco.tcl
 source flow/lib/fanout.tcl
+source flow/lib/clock_guard.tcl
 
 set build [flow_env BUILD]
 set reports $build/reports
@@ -179,10 +180,11 @@ if {$step eq "slew"} {
   set_route_layers
   read_corner_spef $build/6_eco
   set block [ord::get_db_block]
+  clock_guard_note "slew round $round, before repair"
 
   set trunk [trunk_nets]
   global_route -start_incremental
-  lassign [repair_slew_locally $label $reports/6_eco_slew_pins_$round.rpt] new_cells touched summary
+  lassign [repair_slew_locally $label $reports/6_eco_slew_pins_$round.rpt data] new_cells touched summary
 
   # Check the new buffers' sites, with every other cell locked
   set locked {}
@@ -251,6 +253,7 @@ if {$step eq "slew"} {
   }
   check_trunk "after slew route" $trunk
   check_clock_nets "after slew route"
+  clock_guard_check "slew round $round, after route"
   global_connect
   check_placement -verbose
   check_supply_pins
@@ -292,10 +295,13 @@ if {$step eq "repair"} {
   read_corner_spef $prefix
   report_corners "routed, before ECO:"
 
-  # Balance the clock tree on the extraction, before the repair holds it
+  # Buffer the clock nets over the slew target, then balance the tree on the extraction, before the repair holds it
   source flow/lib/clock_eco.tcl
+  file delete $reports/6_eco_clock_balance.txt
+  clock_eco_slew
   clock_eco_balance
   report_corners "clock balanced:"
+  clock_guard_note "ECO, after the clock stages"
 
   # Hold the clock tree out of the repair, and note the trunk and its rule
   set trunk [trunk_nets]
@@ -332,7 +338,9 @@ if {$step eq "repair"} {
     }]]
   }
 
-  # Repair electrical misses, then setup at slow and hold at fast
+  # Repair electrical misses and setup at slow, then the slew of data nets over the target, most of them on the
+  # route stage's extraction, which repair_design reads within the limit on its own wire estimate. Hold at fast
+  # comes last, once, with every delay in place.
   set fillers [llength [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $::tech(fill_cells)} {set inst} else continue
   }]]
@@ -343,24 +351,14 @@ if {$step eq "repair"} {
   repair_design
   repair_timing -setup -setup_margin $::eco(setup_margin) -max_buffer_percent $::eco(max_buffer_percent) \
     -repair_tns 100
-  repair_timing -hold -hold_margin $::eco(hold_margin) -max_buffer_percent $::eco(max_buffer_percent)
+  lassign [repair_slew_locally eco_slew $reports/6_eco_slew_pins_0.rpt data] slew_cells slew_nets slew_summary
+  eco_log "slew repair before the ECO route: $slew_summary"
+  repair_timing -hold -hold_margin $::eco(hold_margin) -max_buffer_percent $::eco(hold_buffer_percent)
   report_corners "repaired, estimated:"
 
   # Free the clock tree again, since antenna repair must reach it
   unset_dont_touch $held_nets
   unset_dont_touch $held_cells
-
-  # Buffer the nets whose pins still read over the slew target, most of them on the route stage's extraction,
-  # which repair_design reads within the limit on its own wire estimate
-  lassign [repair_slew_locally eco_slew $reports/6_eco_slew_pins_0.rpt] slew_cells slew_nets slew_summary
-  eco_log "slew repair before the ECO route: $slew_summary"
-
-  # Repair hold again where the block asks for it, since a slew buffer on a clock net delays the capture clock of
-  # every register below it
-  if {$::eco(hold_after_slew)} {
-    repair_timing -hold -hold_margin $::eco(hold_margin) -max_buffer_percent $::eco(max_buffer_percent)
-    report_corners "hold repaired after the slew buffers, estimated:"
-  }
 
   # Clear the decap beside each new or resized cell, since the route stage fills the free rows with decap
   set changed {}
@@ -495,6 +493,7 @@ if {$step eq "repair"} {
   if {[catch {
     check_trunk "after ECO route" $trunk
     check_clock_nets "after ECO route"
+    clock_guard_check "ECO, after repair and route"
   } message]} {
     write_db $build/6_eco_failed.odb
     flow_fail $message

@@ -3,6 +3,7 @@
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/wiring.tcl
+source flow/lib/clock_guard.tcl
 
 set build [flow_env BUILD]
 set reports $build/reports
@@ -115,6 +116,7 @@ if {$step eq "balance"} {
 if {$step eq "global"} {
   file delete $reports/route_timing.txt
   open_stage [expr {$balance eq "none" ? "$build/3_cts.odb" : "$build/4_grt_balanced.odb"}] 1
+  clock_guard_note "global route, before repair"
   set_routing_layers -signal $::tech(min_signal_layer)-$::tech(max_signal_layer) \
     -clock $::tech(min_clock_layer)-$::tech(max_clock_layer)
 
@@ -159,15 +161,14 @@ if {$step eq "global"} {
   report_corners "global route, after antenna repair:"
 
   # Repair slew and capacitance again on the final wires and diodes, with the block's margins for what the
-  # estimate reads low, then setup and hold; legalize and reroute the changed nets. The setup margin is the
-  # detailed route's stage margin; the hold margin covers the 0.13 ns that extraction took from hold in r05.
+  # estimate reads low, then setup; legalize and reroute the changed nets. The setup margin is the detailed
+  # route's stage margin. Hold waits for the ECO stage.
   set setup_margin [remaining_margin grt]
-  set hold_margin 0.2
   global_route -start_incremental
   repair_design -slew_margin $::settings(grt_slew_margin) -cap_margin $::settings(grt_cap_margin)
   puts [format "route electrical: after repair_design, %d slew and %d capacitance violations on the estimate" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   detailed_placement
   set overflow [route_globally -end_incremental -congestion_report_file $reports/4_grt_congestion_final.rpt -verbose]
   check_overflow $overflow "global route after timing repair"
@@ -177,6 +178,7 @@ if {$step eq "global"} {
   puts [format "route electrical: global route, final: %d slew and %d capacitance violations on the estimate" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   count_antennas $reports/4_grt_antenna.rpt
+  clock_guard_check "global route, after repair"
 
   global_connect
   check_supply_pins
@@ -186,6 +188,7 @@ if {$step eq "global"} {
 # Detailed route from the global route's guides, which the database keeps
 if {$step eq "detail"} {
   open_stage $build/4_grt.odb 1
+  clock_guard_note "detailed route, before antenna repair"
   set_routing_layers -signal $::tech(min_signal_layer)-$::tech(max_signal_layer) \
     -clock $::tech(min_clock_layer)-$::tech(max_clock_layer)
   set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
@@ -254,6 +257,7 @@ if {$step eq "detail"} {
     }
   }
   puts "route: renamed $renamed nets that shared an instance's name"
+  clock_guard_check "detailed route, after antenna repair"
 
   global_connect
   check_placement -verbose
