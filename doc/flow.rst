@@ -57,7 +57,8 @@ Global and detailed route
 
 The global-route stage routes, repairs slew and capacitance, adds antenna diodes and routes again from scratch,
 because timing repair right after antenna repair stops with EST-0104. On the final wires and diodes it repairs
-slew and capacitance again, then setup and hold. That last ``repair_design`` keeps the block's margins
+slew and capacitance again, then setup. It repairs no hold, since hold is repaired once, in the ECO stage (see
+Clock nets and hold below). That last ``repair_design`` keeps the block's margins
 ``grt_slew_margin`` and ``grt_cap_margin`` (35% and 25% on the CTM, in ``flow/ctm/setup.tcl``), because the
 global-route estimate reads slew low: on r10, 533 pins broke the slew limit at ss on the estimate and 1,180 once
 extracted, and over the 1,117 pins of both lists the extracted slew was 1.18 times the estimate at the median,
@@ -91,12 +92,15 @@ ECO stage
 ~~~~~~~~~
 
 The ECO stage (``make eco``) opens ``5_route.odb`` and times it on extracted parasitics at the slow and fast
-corners. It first balances the core clock on that extraction (``flow/lib/clock_eco.tcl``, described in the
-Calorimeter-track matcher specification, section Balance on the routed tree). Each balance round routes the
-changed clock nets, checks them, saves ``6_eco_clock_N.odb``, extracts it in a session of its own and reads the
-arrivals again, and ``reports/6_eco_clock_balance.txt`` lists every edit. The settings are the ``clock_*`` keys
-of ``flow/ctm/eco.tcl``. The stage then repairs slew and capacitance, then setup at the slow corner and hold at the fast corner, each to
-the 0.05 ns margins in ``flow/ctm/eco.tcl``. Repaired nets are timed on estimated wires until the stage extracts
+corners. Its clock steps come first. It buffers every clock net whose pins read over ``slew_target`` on that
+extraction with a ``clkbuf_16`` (``clock_eslew_*``), routes and extracts, and then balances the core clock on the
+new extraction (``flow/lib/clock_eco.tcl``, described in the Calorimeter-track matcher specification, section
+Balance on the routed tree). The balance judges every sink on both edges. Each balance round routes the changed
+clock nets, checks them, saves ``6_eco_clock_N.odb``, extracts it in a session of its own and reads the arrivals
+again, and ``reports/6_eco_clock_balance.txt`` lists every edit with both edges. The settings are the ``clock_*``
+keys of ``flow/ctm/eco.tcl``. The stage then repairs slew and capacitance and setup at the slow corner, then the
+slew of data nets on the extraction (below), and last hold at the fast corner, each to the 0.05 ns margins in
+``flow/ctm/eco.tcl``. Repaired nets are timed on estimated wires until the stage extracts
 again, and sign-off extracts on its own, so the margins cover that difference. Only new and resized cells are
 legalized, because every other cell is locked for the detailed placement. The stage then removes the wiring of
 each net whose pins changed or moved, routes those nets incrementally, repairs antennas, extracts again and writes
@@ -111,8 +115,9 @@ this, trial r12's legalization moved resized registers up to 246 um.
 The stage's ``repair_design`` reads slew on its own wire estimate, which on r11 read five nets with antenna diodes
 within the limit where the extraction read up to 0.86 ns. After the repair, the stage therefore lists the pins that
 the timer reads over ``slew_target`` (0.70 ns, some 7% below the limit), mostly on the route stage's extraction,
-and repairs them locally (``repair_slew_locally`` in ``flow/lib/slew_eco.tcl``). Each net gets one buffer
-(``buf_8``, or ``clkbuf_16`` on a clock net) that drives its late pins. The buffer goes into the free row stretch
+and repairs them locally (``repair_slew_locally`` in ``flow/lib/slew_eco.tcl``). Each data net gets one ``buf_8``
+that drives its late pins; a clock net is left to the clock step, which repairs it the same way with a
+``clkbuf_16`` before the balance. The buffer goes into the free row stretch
 nearest to the middle of the line from the driver to those pins, or to a point further along it, in place of the
 decap cells there, and no other cell moves. It fails when no stretch lies within ``max_displacement``. After the
 ECO route and extraction, the stage lists the pins over the target again on its own extraction, and repairs them
@@ -167,6 +172,27 @@ diodes that its ``repair_design`` read within the limit on its own wire estimate
 margins in that repair (trial r12), the stage added 44 cells and resized or moved 765, the legalization moved
 resized registers up to 246 um because every other cell was locked, and after the route of 2,033 nets the
 extraction read -4.208 ns of setup at ss and 560 slew pins. The margins were taken out again.
+
+Clock nets and hold
+~~~~~~~~~~~~~~~~~~~
+
+After the tree stage, no data repair (slew, capacitance, setup or hold) puts a cell on a clock net or sizes a
+clock cell, in any block. A clock net's slew is repaired by the ECO stage's clock step before the balance, and
+hold is repaired once, last, in the ECO stage on the balanced clock. In r17 the ECO stage's slew repair put a
+``clkbuf_16`` on ``clock_root_9_net`` after the hold repair; it moved the capture clock of
+``u_ctm.u_cluster_finder.queue[3][15]`` by 0.1 ns and sign-off read -1.3 ps of hold. Hold repair in the earlier
+stages was given up too: r17's global-route stage repaired hold on its estimate to a 0.2 ns margin and added about
+5,300 ``dlygate4sd3_1`` cells to ``ctm8``, two of them on ``u_ctm.u_cluster_finder.div_x_rem[4][11]``, whose hold
+slack at ff was +0.196 ns before the repair. Each costs 1.2 ns of setup at ss for 0.34 ns of hold at ff, and that
+endpoint lost 2.487 ns of setup between the tree and the global route.
+
+Every stage after the tree notes the clock network once its own clock edits are done, and checks it again before
+it saves: each cell reached from a clock port through ``A`` or ``CLK`` inputs that drives on (``X``, ``Y`` or
+``GCLK``) must be one it noted, with the same master (``flow/lib/clock_guard.tcl``). The stage stops on a new or
+resized cell and prints it with its net. To compare two saved databases, run ``flow/scripts/clock_guard.tcl``
+with ``GUARD_STEP=note`` on the earlier one and ``GUARD_STEP=check`` on the later one, with ``GUARD_ODB`` and
+``GUARD_LIST`` set. On r17's ``ctm8`` it read 1,786 clock cells on the balanced database and failed on
+``6_eco.odb`` with the 8 slew buffers that the data repair had put on root nets.
 
 A trial on r10's databases (recorded with run r11) showed that such opens close when routed again in the session
 that left them. The full check found 3 of 48,802 signal nets open on r10's ``5_route.odb`` in 76 s, the same
@@ -465,7 +491,12 @@ routing: at 0.207 ns there, ``ctm8``'s first closure tree would have failed the 
 
 Balancing runs from the root level down. A branch whose latest sink is more than 0.42 ns early gets a
 ``clkbuf_8`` in front, about 0.4 ns at ss, and a last pass gives every leaf more than 0.28 ns early a
-``clkbuf_2`` of about 0.25 ns. Every tree net is named after the instance that drives it with ``_net`` appended
+``clkbuf_2`` of about 0.25 ns. ``balance_edges`` names the edges that the balance judges; with both, a branch is
+padded only where it is early by a step on both edges. ``ctm8`` balances on both edges with ``clkbuf_2`` steps
+throughout and gives every tree buffer under 25 fF of estimated load a ``clkbuf_4`` (``light_cell``). A lightly
+loaded ``clkbuf_8`` or ``clkbuf_16`` falls 0.05 to 0.07 ns later than it rises at ss behind a slow input edge,
+and a loaded one about as fast as it rises, so branches of lightly loaded cells end with a fall/rise offset of
+their own (the specification's section on ``ctm8`` gives the cell-by-cell trace). Every tree net is named after the instance that drives it with ``_net`` appended
 (``clock_leaf_3`` drives ``clock_leaf_3_net``), because a Verilog netlist holds instances and nets in one scope
 and SPEF loses the parasitics of a net named like an instance. ``ring_clk`` gets leaves under a few root buffers
 on its own pin.

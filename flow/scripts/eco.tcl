@@ -351,8 +351,17 @@ if {$step eq "repair"} {
   repair_design
   repair_timing -setup -setup_margin $::eco(setup_margin) -max_buffer_percent $::eco(max_buffer_percent) \
     -repair_tns 100
+
+  # Free the clock cells for the slew repair, which cannot buffer a data net that loads a held clock gate. It
+  # leaves clock nets alone by itself.
+  unset_dont_touch $held_nets
+  unset_dont_touch $held_cells
   lassign [repair_slew_locally eco_slew $reports/6_eco_slew_pins_0.rpt data] slew_cells slew_nets slew_summary
   eco_log "slew repair before the ECO route: $slew_summary"
+
+  # Repair hold last, with the clock held again
+  set_dont_touch $held_nets
+  set_dont_touch $held_cells
   repair_timing -hold -hold_margin $::eco(hold_margin) -max_buffer_percent $::eco(hold_buffer_percent)
   report_corners "repaired, estimated:"
 
