@@ -300,6 +300,16 @@ if {$step eq "repair"} {
   file delete $reports/6_eco_clock_balance.txt
   clock_eco_slew
   clock_eco_balance
+
+  # Buffer and balance once more when the balance's own route left a clock net over the slew target: on r17's
+  # routing (trial t-eco3) the padded root nets came back partly on met1 and one read 0.994 ns
+  if {[info exists ::clock_eco_edits]} {
+    set buffers [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clock_eslew_*]]
+    clock_eco_slew
+    if {[llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clock_eslew_*]] > $buffers} {
+      clock_eco_balance
+    }
+  }
   report_corners "clock balanced:"
   clock_guard_note "ECO, after the clock stages"
 
