@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work began, by working concrete cases through it: pin and area counts against
 the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards. A second round on the plan and the requirements added cases C1 to C6, and a review of the eight-slot
-derivative ``ctm8`` added D1 to D3. The table keeps each fault that held,
+derivative ``ctm8`` added D1 to D3. Release 1.3's traces of ``ctm8``'s clock and hold repair added E1 to E4. The
+table keeps each fault that held,
 with the fix now in the specification and the test or run that covers it. A finding stays open until that test or
 run exists and passes. The README's table of targets and ``signoff/pending`` give the state of each.
 
@@ -172,3 +173,36 @@ Findings
      - medium
      - ``ctm8`` is the table's first score on another block; a table for ``ctm8`` would be a fourth attempt.
      - ``make rc-check`` on r17, with ``ctm8``'s pending row giving figure and cause if it misses.
+   * - E1
+     - The SRAMs launch read data on the falling edge, but the tree stage and the ECO balance judged only the rising
+       one. Branches of long, loaded nets and branches of lightly loaded buffers end with fall/rise offsets 0.28 ns
+       apart, so the falling edge's skew passes 0.6 ns while the rising edge's stays within it (r17: 0.732 ns).
+     - high
+     - ``ctm8``'s tree pads with ``clkbuf_2``, gives its lightly loaded buffers ``clkbuf_4`` and balances on both
+       edges; the ECO balance judges every sink on both edges in both blocks.
+     - ``make clock-edges`` on r17 and r18, the tree trials t-e0 to t-f3 (``runs/r18_trials.rst``) and the clock
+       report on sign-off's parasitics of r18 at every corner on both edges.
+   * - E2
+     - The ECO stage's slew repair runs after its hold repair and may buffer a clock net, which moves capture clocks
+       after hold was repaired (r17: -1.3 ps on ``queue[3][15]``).
+     - high
+     - No data repair touches a clock net after the tree stage: clock nets get their slew buffers in the ECO stage's
+       clock step before the balance, and hold is repaired once, last. Every stage after the tree stops on a repair
+       cell on a clock net.
+     - the clock guard, failing on r17's ``ctm8`` ECO database and passing every stage of r18 in both blocks; hold
+       at ff in r18's sign-off.
+   * - E3
+     - The global-route stage repairs hold on its estimate to a 0.2 ns margin with 1.2 ns delay cells, so endpoints
+       with positive hold slack lose over 2 ns of setup between the tree and the global route (r17:
+       ``div_x_rem[4][11]``, +0.196 ns of hold before the repair, 2.487 ns lost).
+     - high
+     - Hold is repaired in the ECO stage only, on the balanced clock and extracted wires, to 0.05 ns.
+     - ``make stage-margins`` on r18, both blocks, both modes (``ctm8``: 1.586 ns against 2.3 ns).
+   * - E4
+     - A balance round routes the padded clock nets again, and the router can put a root net partly on met1, so a
+       clock net ends over the slew target after the balance, where no data repair may touch it.
+     - medium
+     - The ECO stage checks the clock nets' slew again after a balance round, buffers those over the target and
+       balances once more.
+     - trial t-eco3 and r18's ECO stage of ``ctm8`` (3 root nets buffered after its first round); the electrical
+       group of r18's sign-off.

@@ -27,14 +27,15 @@ Target                   What it does
 ``synth``                synthesis into ``$(BUILD)/synth.v``, RTL list from ``design.json``
 ``floorplan``            outline, scan swap, macros, pins, taps, power grid
 ``place``                placement, scan stitching, port and fanout buffering, design repair
-``cts``                  clock tree and timing repair against the built tree
-``grt``                  global route, design, antenna and timing repair; before it, in a session of its own
+``cts``                  clock tree and setup repair against the built tree
+``grt``                  global route, design, antenna and setup repair; before it, in a session of its own
                          (``grt_balance``), the block's clock balance on the global-route estimate
 ``route``                decap, detailed route, antenna repair, a check of every signal net's wiring,
                          renaming of nets that share an instance's name, extraction at the slow and fast
                          corners
-``eco``                  setup, hold and electrical repair on the extracted routing, incremental route of
-                         the changed nets, antenna repair, clock-net and signal-net checks, extraction again
+``eco``                  clock slew step and clock balance, then electrical, setup and, last, hold repair on
+                         the extracted routing, incremental route of the changed nets, antenna repair,
+                         clock-net and signal-net checks, extraction again
 ``finish`` ``gds``       filler, DEF, netlist and database from ``$(FINISH_FROM).odb`` (``6_eco`` by default,
                          ``5_route`` to finish without the ECO stage), then the GDS streamed by KLayout
 ``views``                hand-off views, one corner a session
@@ -346,8 +347,11 @@ estimate's wire C once extracted: coupling in dense met1, whose spread from net 
 the 5th and 95th percentile on r14's paths) a per-layer value cannot carry. A per-layer C fitted to r11's nets
 (trial t-rc5) read worse on r14 (12.99%, 7 paths beyond), because the global route puts 1.5 times the detailed
 route's length on met1 and the fit lowers met1 C to make up for it (``scripts/rc_net_fit.py`` writes that table
-and prints the spread by layer). The record of r14 gives the figures. Refit the
-table with ``make rc-fit RUN=rNN``, and score it on a later run.
+and prints the spread by layer). The record of r14 gives the figures. On r18 the same table read 4.44% worst on
+``ctm``'s paths (none beyond 5%) and 9.20% on ``ctm8``'s, where seven 2.3 ns paths from the ``cand_ready`` input
+read up to 0.21 ns long on the estimate: a score on 200 paths moves with which paths the run's slack puts in the
+sample, and a short path turns a small absolute error into a large relative one. Refit the table with
+``make rc-fit RUN=rNN``, and score it on a later run.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -426,10 +430,9 @@ Variable            CTM file                     What it does
                                                  places every signal pin, inserts taps and writes
                                                  ``reports/floorplan.json``
 ``BLOCK_CLOCK``     ``flow/ctm/clock.tcl``       builds the clock tree
-``BLOCK_ECO``       ``flow/ctm/eco.tcl``         repair margins, buffer limit, antenna rounds and reported modes
-                                                 of the ECO stage, and ``hold_after_slew``: repair hold again
-                                                 after the slew buffers, which ``ctm8`` needs because one went on
-                                                 a clock net and delayed a capture clock (r17)
+``BLOCK_ECO``       ``flow/ctm/eco.tcl``         repair margins, buffer limits (``hold_buffer_percent`` for the
+                                                 one hold repair), antenna rounds, reported modes and the clock
+                                                 balance's targets and steps of the ECO stage
 ``SDC_FUNC``        ``constraints/*.sdc``        the SDC of each mode, arranged by clock and interface, and
                                                  ``SDC_SHIFT`` likewise
 =================== ============================ ================================================================

@@ -7,10 +7,11 @@ route over it on met5 between its supply straps. Its ports and registers behave 
 Calorimeter-track matcher interface describes. This guide gives what you need to place, power, clock and time
 the block in the chip.
 
-Figures carry the run that produced them in parentheses. They come from release 1.1: the closure run r15, one
-``make signoff`` from a fresh clone that repeated the decisive run r14 figure for figure and signed off (SIGNOFF
-PASS from the whole sign-off and the release run; see the README). r15's views were written from its final
-database with ``flow/scripts/views.tcl``, one corner a session. Earlier runs' figures are marked as such.
+Figures carry the run that produced them in parentheses. The clock, drop and power figures come from release
+1.3, the closure run r18, one ``make signoff`` from a fresh clone that signed off both blocks (SIGNOFF PASS from
+the whole sign-off and the release run; see the README), and its views were written from its final databases with
+``flow/scripts/views.tcl``, one corner a session. Figures marked r15 are release 1.1's, whose pins, outline and
+grid r18 keeps; earlier runs' figures are marked as such.
 
 Views
 -----
@@ -100,24 +101,25 @@ and no driver. The clock report measures insertion and skew over every register 
 (about 0.25 ns on ``clk`` at ss, where that ``buf_4`` drives the pin's 0.046 pF). Sign-off's mean arrival at the
 port registers is the point from which the port budgets below count.
 
-The routed tree of r15, by ``scripts/clock_report.tcl`` on sign-off's parasitics, rising edge, the block's
-limits being 3.5 ns of insertion and 0.6 ns of skew:
+The routed tree of r18 (release 1.3), by ``scripts/clock_report.tcl`` on sign-off's parasitics, on both edges,
+the block's limits being 3.5 ns of insertion and 0.6 ns of skew on each edge. The falling edge counts from the
+clock's falling edge at the pin.
 
-========= ================ ============ ================ ============= ================
-Corner    clk insertion,   clk mean     clk tree path,   ring_clk      ring_clk tree
-          skew             arrival      Liberty          mean arrival  path, Liberty
-========= ================ ============ ================ ============= ================
-slow      3.415, 0.432 ns  3.149 ns     2.73 to 3.16 ns  1.347 ns      1.19 to 1.28 ns
-typical   1.936, 0.239 ns  1.803 ns     1.56 to 1.80 ns  0.769 ns      0.68 to 0.73 ns
-fast      1.287, 0.156 ns  1.203 ns     1.03 to 1.19 ns  0.514 ns      0.45 to 0.49 ns
-========= ================ ============ ================ ============= ================
+========= ================== ================== ============ ================= ============= =================
+Corner    clk rising edge:   clk falling edge:  clk mean     clk tree path,    ring_clk      ring_clk tree
+          insertion, skew    insertion, skew    arrival      Liberty, rise     mean arrival  path, Liberty
+========= ================== ================== ============ ================= ============= =================
+slow      3.375, 0.440 ns    3.191, 0.409 ns    3.143 ns     2.68 to 3.12 ns   1.363 ns      1.19 to 1.29 ns
+typical   1.902, 0.215 ns    1.855, 0.231 ns    1.797 ns     1.55 to 1.76 ns   0.782 ns      0.68 to 0.75 ns
+fast      1.269, 0.143 ns    1.270, 0.157 ns    1.201 ns     1.03 to 1.17 ns   0.523 ns      0.45 to 0.50 ns
+========= ================== ================== ============ ================= ============= =================
 
 The mean arrivals are sign-off's, over the port registers (300 on ``clk``, 19 on ``ring_clk``), and the tree
-paths are the minimum and maximum of the Liberty views. The falling edge reads 3.195 ns and 0.395 ns at ss,
-1.872 ns and 0.245 ns at tt and 1.270 ns and 0.152 ns at ff. ``ring_clk``'s insertion is 1.366 ns at ss with
-0.087 ns of skew. Sign-off's port skew, the spread of the port registers' arrivals about their mean, is 0.209 ns
-at ss on ``clk`` and 0.067 ns on ``ring_clk`` (r15). Release 1.0 (r11) read 3.499 ns of insertion and 0.655 ns
-of skew at ss.
+paths are the minimum and maximum of the Liberty views on the rising edge (falling: 2.63 to 3.04 ns at ss).
+``ring_clk``'s insertion is 1.384 ns at ss rising with 0.104 ns of skew, 1.285 ns falling with 0.085 ns. Sign-off's
+port skew, the spread of the port registers' arrivals about their mean, is 0.197 ns at ss on ``clk`` and
+0.083 ns on ``ring_clk``. Release 1.1 (r15) read 3.415 ns and 0.432 ns rising and 3.195 ns and 0.395 ns falling at
+ss, and release 1.0 (r11) 3.499 ns and 0.655 ns rising.
 
 Port budgets
 ------------
@@ -201,20 +203,20 @@ and met5 between them is free. Bring your grid in on met5, either along the same
 onto the ends of the straps and the ring from outside. The met4 supply pins lie under the met4 obstruction and
 are reached only through the block's own met5.
 
-Sign-off fed each rail only at its two met5 ring sides and found a static drop of 2.111% (38.0 mV) on VDD at
-``clock_root_1`` and 1.152% (20.7 mV) on VSS at ``clock_root_13``, both in the block's centre (r15; r11 read
-1.698% on VDD). The limit is 3% of 1.80 V, so your grid may drop at most 0.889% (16.0 mV) on VDD and 1.848%
-(33.3 mV) on VSS up to those ring sides. The analysis is static and does not count the block's decap cells;
+Sign-off fed each rail only at its two met5 ring sides and found a static drop of 2.120% (38.2 mV) on VDD and
+1.148% (20.7 mV) on VSS, both at ``clock_root_1`` in the block's centre (r18; r15 read 2.111% and 1.152%). The
+limit is 3% of 1.80 V, so your grid may drop at most 0.880% (15.8 mV) on VDD and 1.852% (33.3 mV) on VSS up to
+those ring sides. The analysis is static and does not count the block's decap cells;
 the dynamic drop was not analysed.
 
-The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 107.4 mW (r15), of which sign-off
-counts 57.9 mW in the eight SRAMs, 21.5 mW in the clock network and 0.08 mW leakage.
+The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 107.2 mW (r18), of which sign-off
+counts 57.9 mW in the eight SRAMs and 21.6 mW in the clock tree's buffers, inverters and gates.
 
 The eight-slot block ``ctm8``
-----------------------------
+-----------------------------
 
 ``ctm8_top`` is the same matcher with eight buffer slots and ten SRAMs, a hardened block of 2942.280 by
-1961.520 um (5.771 mm2) from the closure run r17. Its ports, their behaviour, the clocks, modes, port budgets,
+1961.520 um (5.771 mm2), whose figures here come from the closure run r18. Its ports, their behaviour, the clocks, modes, port budgets,
 resets and the register ring are those of ``ctm_top`` above; only the slot count read back over the ring (8)
 differs. ``make views BLOCK=ctm8`` writes its views into ``build/ctm8/views`` under the cell name ``ctm8_top``
 (``ctm8_top.gds``, ``ctm8_top.lef``, ``ctm8_top_<corner>.lib`` and ``.spef``, ``ctm8_top.v``,
@@ -238,27 +240,28 @@ east  met3   ``cand_ready``, ``cand_valid``           y 1303.90, 1310.70
 
 The clock enters as in ``ctm_top``, and the tree below it is ``ctm8``'s own (specification, section on
 ``ctm8``): two trunk inverters, the second doubled, then root, middle and leaf buffers, with the clock gates on the
-root buffers. The ``clk`` pin loads its driver with 0.046 pF at ss and ``ring_clk`` with 0.013 pF
-(Liberty views). The routed tree, by ``scripts/clock_report.tcl`` on sign-off's parasitics:
+root buffers, balanced on both edges. The ``clk`` pin loads its driver with 0.046 pF at ss and ``ring_clk`` with
+0.013 pF (Liberty views). The routed tree, by ``scripts/clock_report.tcl`` on sign-off's parasitics, on both
+edges, with the limits of 3.5 ns and 0.6 ns on each:
 
-========= ========================== ========================== ============= ================
-Corner    clk insertion, skew        clk insertion, skew        clk mean      ring_clk
-          (rising edge)              (falling edge)             arrival       insertion, skew
-========= ========================== ========================== ============= ================
-slow      3.440 ns, 0.559 ns         3.436 ns, 0.732 ns         3.109 ns      1.387, 0.286 ns
-typical   1.989 ns, 0.336 ns         2.011 ns, 0.433 ns         1.779 ns      0.797, 0.178 ns
-fast      1.325 ns, 0.224 ns         1.368 ns, 0.294 ns         1.185 ns      0.533, 0.122 ns
-========= ========================== ========================== ============= ================
+========= ================== ================== ============ ================= ================== ==================
+Corner    clk rising edge:   clk falling edge:  clk mean     clk tree path,    ring_clk rising:   ring_clk falling:
+          insertion, skew    insertion, skew    arrival      Liberty, rise     insertion, skew    insertion, skew
+========= ================== ================== ============ ================= ================== ==================
+slow      3.393, 0.430 ns    3.195, 0.411 ns    3.148 ns     2.71 to 3.14 ns   1.399, 0.279 ns    1.301, 0.222 ns
+typical   1.956, 0.277 ns    1.884, 0.271 ns    1.806 ns     1.54 to 1.82 ns   0.805, 0.173 ns    0.751, 0.140 ns
+fast      1.304, 0.190 ns    1.296, 0.201 ns    1.203 ns     1.02 to 1.21 ns   0.538, 0.119 ns    0.512, 0.097 ns
+========= ================== ================== ============ ================= ================== ==================
 
-The falling edge's skew at ss exceeds the block's 0.6 ns limit, an open item of release 1.2: a chip that times
-both edges of ``clk`` inside the block, such as a falling-edge interface, should not rely on ``ctm8`` there. The
-block's own paths use the rising edge except the SRAM read data, which the macros launch on the falling edge and
-which keeps over 4 ns of setup slack at ss.
+The mean arrivals are sign-off's over the 299 ``clk`` port registers, and sign-off's port skew is 0.187 ns at ss
+on ``clk`` and 0.228 ns on ``ring_clk``. Release 1.2 (r17) read 0.732 ns of falling-edge skew at ss, over the
+limit; both edges are now within it at every corner, so the SRAMs' falling-edge launch and any use of ``clk``'s
+falling edge see the same tree as the rising edge does.
 
 Power and ground follow the same grid rules as ``ctm_top``: a met4 and met5 core ring 5 um wide and 1.6 um straps
 on a 54.4 um pitch, met5 over the whole core; take the coordinates from the LEF. Sign-off read a static drop of
-1.60% (28.7 mV) on the worst rail, and the workload run draws 133.5 mW at tt, of which 72.1 mW in the ten SRAMs and
-29.2 mW in the clock network (r17).
+1.557% (28.0 mV) on VDD and 1.540% (27.7 mV) on VSS, and the workload run draws 131.2 mW at tt, of which 72.1 mW
+in the ten SRAMs and 27.1 mW in the clock tree's buffers, inverters and gates (r18).
 
 
 Estimates

@@ -257,6 +257,16 @@ one uninterrupted run from a fresh clone at a later commit, repeated r14's figur
 (trunk, root, clock gate, gated driver, gated leaf) carries no padding, so the balance cannot take the last
 0.016 ns off it; only a faster gated branch, built in the tree stage, could.
 
+Since release 1.3 the balance judges every sink on both edges. The falling arrival counts from the clock's falling
+edge, a branch is padded when its earliest sink lies below the window on either edge, and the step is the one
+that brings it nearest the middle of the window on both, within the room left on both. Ahead of the balance the
+stage buffers every clock net that reads over 0.70 ns of slew on its extraction, routes and extracts, so that the
+balance sees the tree as it stays. A balance round routes the padded nets again, and on ``ctm8`` (r18) three root
+nets came back partly on met1 and over the slew target; the stage then buffers them and balances once more. On
+r18 ``ctm`` met both targets after the slew step without a round (3.374/0.437 ns rising, 3.191/0.408 ns falling),
+and ``ctm8`` after two rounds (3.385/0.422 and 3.188/0.404 ns). Sign-off's parasitics read ``ctm``'s tree at
+3.375/0.440 and 3.191/0.409 ns at ss.
+
 Floorplan
 ---------
 
@@ -496,11 +506,46 @@ leaf                            16 registers within 200 um             0.45 ns  
 total, worst branch                                                    3.05 ns                                             3.19 ns
 =============================== ====================================== ============ ====================================== ============
 
-r17's tree stage read 3.188 ns of insertion and 0.414 ns of skew at ss on its estimate for the rising edge, inside
-the 3.20 ns and 0.43 ns that routing must start from, and 3.028 ns and 0.456 ns for the falling edge, whose skew
-is 0.026 ns over. The tree stage balances the rising edge only. At tt the estimate reads 1.856 ns and 0.221 ns,
-and no register clock pin above 0.124 ns of slew. The ECO stage balances on its own extraction with the CTM's
-targets, 3.40 ns and 0.50 ns at ss.
+Release 1.2's tree (r17) balanced the rising edge only. Its tree stage read 3.188 ns and 0.414 ns at ss for the
+rising edge and 0.456 ns of skew for the falling one, and sign-off's parasitics of its final database 0.559 ns
+rising and 0.732 ns falling, over the 0.6 ns limit.
+
+Fall and rise of the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register and SRAM input register uses the rising edge, and every SRAM launches its read data on the falling
+edge at its clock pin, so both edges are held to the clock limits at every sink. A sink's falling arrival, counted
+from the clock's falling edge, less its rising arrival is its fall/rise offset. ``make clock-edges``
+(``scripts/clock_edges.tcl``) times each tree cell on both edges and sums the offsets along each branch. On r17
+the offsets spread from -0.262 to +0.015 ns, and the spread is made in the cells. A buffer that drives a long,
+heavily loaded net gives it a rising edge slower than its falling one (0.48 against 0.32 ns at a root buffer), so
+the next cell's rising delay grows, which takes 0.03 to 0.08 ns off the offset at each such stage. A lightly loaded
+``clkbuf_16`` or ``clkbuf_8``, with one or two pins on a short net, falls 0.02 to 0.07 ns later than it rises, more
+behind a slow input edge. The latest falling sink of r17 hung below three ``clkbuf_8`` padding steps, a middle
+buffer with one load and a leaf with two, and gave back 0.16 ns of the offset that the others keep. The clock gates
+(-0.017 ns on average) and the two last trunk inverters, which split the root buffers by index (-0.089 and
+-0.090 ns at their outputs), are not causes. ``runs/r18_trials.rst`` gives the cell-by-cell table.
+
+``ctm8``'s tree therefore pads with ``clkbuf_2`` at every level (0.37 ns behind the slow trunk and root edges,
+0.28 ns at the leaves), whose fall and rise differ by 0.01 ns where a ``clkbuf_8``'s differ by 0.05 ns, gives each
+of the 95 tree buffers under 25 fF of estimated load a ``clkbuf_4``, and pads a branch only where it is early by a
+step on both edges. On r17's placement that narrowed the offsets from -0.258..-0.016 to -0.279..-0.107 ns on the
+estimate (trials t-e0 to t-f3). r18's tree stage read 3.094 ns and 0.407 ns rising and 2.884 ns and 0.381 ns
+falling at ss on its estimate, inside 3.20 and 0.43 ns on both edges, and 1.815/0.241 and 1.705/0.219 ns at tt.
+The ECO stage balances on both edges (section Balance on the routed tree). Sign-off's parasitics of r18's final
+database read the offsets from -0.289 to -0.093 ns, and the tree as follows.
+
+======== ========================== ==========================
+Corner   Rising edge                Falling edge
+======== ========================== ==========================
+ss       3.393 ns, skew 0.430 ns    3.195 ns, skew 0.411 ns
+tt       1.956 ns, skew 0.277 ns    1.884 ns, skew 0.271 ns
+ff       1.304 ns, skew 0.190 ns    1.296 ns, skew 0.201 ns
+======== ========================== ==========================
+
+The root nets remain the tree's weak part. The global router puts parts of some of them on met1 and met2 although
+the clock layers are met3 and met4, more often when it routes them again incrementally, so they need the ECO
+stage's clock slew buffers (11 on r18's ``ctm8``) and a balance round may miss its prediction by 0.09 ns.
 
 The clock gates' ideal latency before the tree is the CTM's (the estimate less 1.45 ns), since the constraints
 are shared. In ``ctm8`` the gates skip the middle and leaf stages only, about 1.3 ns, so their enables meet a
@@ -515,7 +560,12 @@ before the first ``ctm8`` run: the buffer read address reaches eight SRAMs over 
 against 3.7 mm for six in the CTM, whose loss was 4.878 ns, so about 5.6 ns. Trial t-p1 then read 5.048 ns. The
 placement-to-tree and global-to-detailed-route margins are the CTM's. The tree-to-global-route margin is 2.3 ns,
 set from t-grt1, where five endpoints lost more than the CTM's 1.8 ns on nets that cross the die to the east end of
-row B or back to the configuration block (worst 2.093 ns); it is scored on the closure run.
+row B or back to the configuration block (worst 2.093 ns). On r17 one endpoint lost 2.487 ns there, because the
+global-route stage repaired hold to a 0.2 ns margin on its estimate: it put about 5,300 ``dlygate4sd3_1`` cells on
+the block, each 1.2 ns at ss for 0.34 ns at ff, two of them on the worst path of
+``u_ctm.u_cluster_finder.div_x_rem[4][11]``, whose hold slack at ff was +0.196 ns before the repair and +0.088 ns
+on the final clock without the cells. Hold is now repaired once, in the ECO stage on the balanced clock, and the
+earlier stages repair setup only. r18 scored the margins unchanged: 5.048, 1.519, 1.586 and 0.772 ns.
 
 =====================  ==========  ==========
 Stage pair             ``ctm``     ``ctm8``
@@ -540,14 +590,15 @@ to that pin, and reports how many times the access may grow before the path fail
 ======== ========================== ================================ ============================== ===========
 Block    Read-data pins used        Worst setup slack at ss          Access at ss, derated typical  May grow
 ======== ========================== ================================ ============================== ===========
-``ctm``  244                        +4.308 ns, gain table ``dout1``  0.418 to 0.445 ns              10.9 times
-``ctm8`` 300                        +4.105 ns, gain table ``dout1``  0.415 to 0.439 ns              10.3 times
+``ctm``  244                        +4.368 ns, gain table ``dout1``  0.419 to 0.443 ns              11.0 times
+``ctm8`` 300                        +3.917 ns, ``u_table``           0.451 to 0.452 ns              9.7 times
+                                    ``dout1``
 ======== ========================== ================================ ============================== ===========
 
-The ``ctm`` figures are r17's (equal to r15's), the ``ctm8`` figures r17's final database. The allowance is the
-ratio of access plus slack to access on the path with the least ratio, so an SRAM whose slow-corner access were
-ten times its derated typical one would still be captured in time. The write paths and the SRAM hold checks rest
-on the same typical view and are estimates too.
+The figures are r18's final databases (r17 read +4.308 and +4.105 ns), the access range over the paths that the
+report lists. The allowance is the ratio of access plus slack to access on the path with the least ratio, so an
+SRAM whose slow-corner access were nine times its derated typical one would still be captured in time. The write
+paths and the SRAM hold checks rest on the same typical view and are estimates too.
 
 Verification
 ------------
@@ -638,3 +689,10 @@ Its release run ended SIGNOFF PASS, with setup at +1.397 ns at ss, hold at +0.08
 limit, and 3.415 ns of insertion and 0.432 ns of skew at ss on sign-off's parasitics. One project check is open:
 the fitted RC table reads r14's worst path 8.19% short, against 5%. The README keeps the targets against the
 measured figures, and ``signoff/pending`` the open item.
+
+Release 1.2 (r17) added ``ctm8`` at SIGNOFF PASS with two project checks open: the falling edge's skew at ss
+(0.732 ns) and one stage-margin endpoint (2.487 ns against 2.3 ns). Release 1.3 (r18) closed both at their causes
+(sections Fall and rise of the clock and Stage margins of ``ctm8``), kept every clock net out of the data repairs
+and moved all hold repair into the ECO stage, for both blocks. Both blocks ended SIGNOFF PASS in the whole
+sign-off and the release run. ``ctm``'s RC table now passes on its own paths (4.44%), and ``ctm8``'s misses on
+seven short paths from the ``cand_ready`` input (9.20%), which ``signoff/pending`` keeps with its cause.

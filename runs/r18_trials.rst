@@ -27,28 +27,28 @@ The earliest sink on both edges is ``u_ctm.u_cluster_finder.lane[5][19]``. Its F
 latest falling sink, ``u_ctm.u_cluster_finder.buf_wr_words[161]``, is the outlier at +0.015 ns. The two paths,
 cell by cell (delays and slews in ns, each cell's F - R added to the running sum):
 
-================== ============ ======= ======= ======= ============== ============== =========================
-Cell               Master       Cell R  Cell F  F - R   Input slew R/F Output slew    Output net, length
-                                                        (ns)           R/F (ns)
-================== ============ ======= ======= ======= ============== ============== =========================
+====================== ============ ======= ======= ======= ============== ============== =========================
+Cell                   Master       Cell R  Cell F  F - R   Input slew R/F Output slew    Output net, length
+                                                            (ns)           R/F (ns)
+====================== ============ ======= ======= ======= ============== ============== =========================
 **lane[5][19]**
-clock_trunk_0      clkinv_16    0.234   0.178   -0.111  0.213/0.115    0.221/0.203    1,160 um
-clock_trunk_end_1  clkinv_16    0.369   0.385   -0.090  0.265/0.259    0.431/0.454    1,593 um, 33 root buffers
-clock_root_14      clkbuf_16    0.637   0.618   -0.116  0.494/0.506    0.480/0.320    1,468 um
-clock_middle_20    clkbuf_16    0.586   0.542   -0.162  0.541/0.406    0.271/0.190    689 um, 15 loads
-clock_delay_249    clkbuf_2     0.290   0.258   -0.194  0.271/0.191    0.088/0.068    2 um
-clock_leaf_197     clkbuf_16    0.271   0.288   -0.177  0.088/0.068    0.109/0.084    162 um, 16 loads
+clock_trunk_0          clkinv_16    0.234   0.178   -0.111  0.213/0.115    0.221/0.203    1,160 um
+clock_trunk_end_1      clkinv_16    0.369   0.385   -0.090  0.265/0.259    0.431/0.454    1,593 um, 33 root buffers
+clock_root_14          clkbuf_16    0.637   0.618   -0.116  0.494/0.506    0.480/0.320    1,468 um
+clock_middle_20        clkbuf_16    0.586   0.542   -0.162  0.541/0.406    0.271/0.190    689 um, 15 loads
+clock_delay_249        clkbuf_2     0.290   0.258   -0.194  0.271/0.191    0.088/0.068    2 um
+clock_leaf_197         clkbuf_16    0.271   0.288   -0.177  0.088/0.068    0.109/0.084    162 um, 16 loads
 **buf_wr_words[161]**
-clock_trunk_0      clkinv_16    0.234   0.178   -0.111  0.213/0.115    0.221/0.203    1,160 um
-clock_trunk_1      clkinv_16    0.373   0.390   -0.089  0.266/0.259    0.470/0.494    1,568 um, 34 loads
-clock_delay_20     clkbuf_8     0.435   0.483   -0.048  0.550/0.563    0.083/0.065    46 um, 1 load
-clock_root_33      clkbuf_16    0.337   0.324   -0.061  0.083/0.065    0.287/0.182    1,019 um
-eco_slew_624913    clkbuf_16    0.453   0.443   -0.076  0.408/0.338    0.235/0.162    965 um, 12 loads
-clock_delay_47     clkbuf_8     0.336   0.346   -0.070  0.339/0.289    0.069/0.055    22 um, 1 load
-clock_middle_33    clkbuf_16    0.198   0.230   -0.038  0.069/0.055    0.048/0.043    10 um, 1 load
-clock_delay_91     clkbuf_8     0.203   0.224   -0.017  0.048/0.043    0.062/0.051    17 um, 1 load
-clock_leaf_302     clkbuf_16    0.197   0.231   +0.015  0.062/0.051    0.050/0.044    21 um, 2 loads
-================== ============ ======= ======= ======= ============== ============== =========================
+clock_trunk_0          clkinv_16    0.234   0.178   -0.111  0.213/0.115    0.221/0.203    1,160 um
+clock_trunk_1          clkinv_16    0.373   0.390   -0.089  0.266/0.259    0.470/0.494    1,568 um, 34 loads
+clock_delay_20         clkbuf_8     0.435   0.483   -0.048  0.550/0.563    0.083/0.065    46 um, 1 load
+clock_root_33          clkbuf_16    0.337   0.324   -0.061  0.083/0.065    0.287/0.182    1,019 um
+eco_slew_624913        clkbuf_16    0.453   0.443   -0.076  0.408/0.338    0.235/0.162    965 um, 12 loads
+clock_delay_47         clkbuf_8     0.336   0.346   -0.070  0.339/0.289    0.069/0.055    22 um, 1 load
+clock_middle_33        clkbuf_16    0.198   0.230   -0.038  0.069/0.055    0.048/0.043    10 um, 1 load
+clock_delay_91         clkbuf_8     0.203   0.224   -0.017  0.048/0.043    0.062/0.051    17 um, 1 load
+clock_leaf_302         clkbuf_16    0.197   0.231   +0.015  0.062/0.051    0.050/0.044    21 um, 2 loads
+====================== ============ ======= ======= ======= ============== ============== =========================
 
 The wires add the input-wire column's difference, under 0.01 ns after the trunk. The offset is made in the
 cells, two ways. A buffer that drives a long net (root, middle, gate driver) gives it a slower rising than falling

@@ -28,6 +28,9 @@ r16   ctm, two-block flow library  GDS          +1.397   0      +0.086 0        
 t-*   ctm8 placement, trees, grt   global route +1.581   0      +0.145 0        .     .           r16_trials
 r17   release 1.2, ctm             GDS          +1.397   0      +0.086 0        0     913,230     r17_release
 r17   release 1.2, ctm8            GDS          +1.644   0      +0.101 0        0     695,769     r17_release
+t-*   clock edges, trees, ECO      ECO          +1.678   0      +0.052 .        0     .           r18_trials
+r18   release 1.3, ctm             GDS          +1.967   0      +0.050 0        0     859,084     r18_release
+r18   release 1.3, ctm8            GDS          +1.249   0      +0.048 0        0     942,697     r18_release
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -76,3 +79,10 @@ r15 was one uninterrupted ``make signoff THREADS=14`` in a fresh clone of 763560
 machine. Every stage's figures, sign-off's figures and the project checks' figures equal r14's; the whole sign-off
 passed on its first run (29 passed) and the release run on its result passed (30 passed). Its ECO stage ran
 b992896's code as a whole, with one clock round (``r15_repeat``).
+
+The trials of release 1.3 ran on r17's ``ctm8`` databases: the walk of both clock edges cell by cell, tree-only
+trials on its placement, the hold need of one endpoint, the clock guard on its databases and the new ECO stage on
+its routing; the row gives t-eco3, the ECO stage's repair and route after t-eco2's balance, on its own extraction
+(``r18_trials``). r18 is the closure run of release 1.3, both blocks from a fresh clone, with both ECO stages
+started again partway in the clone at a later commit; both whole sign-offs passed (29 passed) and both
+release runs (30 passed). Its cell area is the ECO stage's and counts the decap cells (``r18_release``).

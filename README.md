@@ -13,112 +13,132 @@ The same frozen RTL is built as two hard blocks by one flow library:
 | `ctm` | `ctm_top` | 6 | 8 | 35,547 | 2679.105 x 1786.070 um |
 | `ctm8` | `ctm8_top` | 8 | 10 | 40,343 | 2942.280 x 1961.520 um |
 
-![ctm8, closure run r17, final database, placement density](runs/r17_ctm8_final.png)
+![ctm8, closure run r18, final database, placement density](runs/r18_ctm8_final.png)
 
-**Release 1.2** adds `ctm8`, the planned eight-slot build, beside `ctm` as released in 1.1. Both come from the
-closure run r17, a fresh clone with `build/` a link to an empty cache folder and `make signoff THREADS=7`, which
-builds both blocks side by side. r17 was restarted in its clone after two faults of the both-block target at its
-start, `ctm8` once more from its tree stage, and `ctm8`'s ECO stage onward ran again at 67a8eb3 on a copy of its
-build after a hold miss of 1.3 ps; `runs/r17_release.rst` gives each restart and its commit. For `ctm8` the whole
-sign-off then ended `SIGNOFF PASS ctm8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and
-the release run on the same result `SIGNOFF PASS ctm8: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Of its project checks, the clock report fails on the
-falling edge's skew at ss (0.732 ns against 0.6 ns) and the stage margins on one endpoint (2.487 ns against
-2.3 ns); both stay open in `signoff/pending` with cause and attempts. The RC table passed on `ctm8` (4.61%
-worst), its first score on another block.
+**Release 1.3** closes the two project checks of `ctm8` that release 1.2 left open, the falling edge's clock skew
+and one stage margin, and keeps both blocks at SIGNOFF PASS. `ctm8`'s RC check, which passed in 1.2, now misses
+on seven short port paths and is listed. Both come from the closure run r18 (`runs/r18_release.rst`): a fresh clone of 225697d with `build/`
+a link to an empty cache folder and `make signoff THREADS=7`, both blocks side by side. Both ECO stages were
+stopped partway (`ctm`'s in its repair, `ctm8`'s in its first clock step) and run again in that clone at 4e7623e, after two ECO trials found a stop in the data
+slew repair and clock nets over the slew target after the balance; every earlier stage ran once. For each block
+the whole sign-off ended `SIGNOFF PASS BLOCK: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
+and the release run on the same result `SIGNOFF PASS BLOCK: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`. Figures come from that run, and the documents from the commit that records it.
 
-`ctm` is unchanged: r17 repeated release 1.1 on the two-block flow library figure for figure (as r16 had, at
-c12cfbd), with `SIGNOFF PASS ctm: 29 passed`, `runs/signoff.csv` unchanged for `ctm`, and the release run
-`SIGNOFF PASS ctm: 30 passed`. `ctm`'s picture is `runs/r14_final.png`.
+What changed, at the causes found in `runs/r18_trials.rst`:
+
+- The falling edge ran early on branches of long, heavily loaded nets and late on branches of lightly loaded
+  buffers, because a loaded clock buffer's rising edge is slower than its falling one and a lightly loaded one
+  falls late. `ctm8`'s tree now pads with `clkbuf_2`, sizes its 95 lightly loaded buffers to `clkbuf_4` and
+  balances on both edges, and the ECO stage's balance judges every sink on both edges in both blocks.
+- No data repair touches a clock net after the tree stage. The ECO stage buffers clock nets over the slew
+  target as a clock step before its balance, and again after a balance round, and every stage after the tree
+  stops when a repair put or sized a cell on a clock net. `hold_after_slew` is gone.
+- Hold is repaired once, last, in the ECO stage. The global-route stage's hold repair to a 0.2 ns margin had put
+  some 5,300 delay cells on `ctm8` (4,700 on `ctm`) and cost one endpoint 2.487 ns of setup.
+
+`ctm` is rebuilt, since the library's changes reach its stages. Its tree is its own and unchanged; without the
+global-route hold cells its setup slack at ss grew from +1.397 to +1.967 ns and its hold slack at ff is +0.050 ns
+(r14: +0.086 ns), and the RC table now passes on its paths. `runs/signoff.csv`'s `ctm` rows are renewed with the
+cause of each change (the file had held only `ctm`'s bench rows since f2225b4).
 
 ## Targets and results
 
-### ctm (release 1.1, r14 and r15; repeated by r16 and r17)
+Clock figures are on sign-off's extracted parasitics, per edge, insertion and skew in ns.
+
+### ctm (release 1.3, r18)
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.397 ns on sign-off's extraction | r14, r15 |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.086 ns | r14, r15 |
-| Throughput | 8 cycles per frame, no dead time | 8.00 | bench `test=workload`, r14 and r15 sign-offs |
-| Latency, first track to last candidate | at most 32 cycles | 30 | bench `test=workload`, r14 and r15 sign-offs |
-| Size | about 35,000 cells, NSLOT 6 to 8 | 35,547 cells at NSLOT 6, 8 SRAMs | r14, r15 |
-| Clock insertion delay | at most 3.5 ns | 3.415 ns at ss, 1.936 ns at tt, 1.287 ns at ff, routed, on sign-off's SPEF | r14, r15 |
-| Clock skew | at most 0.6 ns | 0.432 ns at ss, 0.245 ns at tt, 0.156 ns at ff | r14, r15 |
-| Clock slew | at most 150 ps at tt | 115.1 ps worst register clock pin | r14, r15 |
-| Slew and capacitance | 0.75 ns; Liberty capacitance | 0 pins over at any corner (worst 0.674 ns at ss); no capacitance miss | r14, r15 |
-| Outline | 3:2, 46% starting utilization | 2679.105 x 1786.070 um, 46.14% | r14, r15 |
-| Routing | signals met1 to met4, grid met4 and met5; no opens | 0 router markers, 0 DRC, 0 antenna, no open net | r14, r15 |
-| Static IR drop | at most 3% per rail | VDD 2.11%, VSS 1.15% (SRAMs at 4 mW, estimate) | r14, r15 |
-| Power | reported | 107.4 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) | r14, r15 |
-| RC fit | estimate within 5% of extraction, 200 worst paths | 8.19% worst, 3.68% at the 95th percentile, 1 of 200 paths beyond 5% (missed after three tables) | r14, r15 |
-| Stage margins | no endpoint loses more than its stage's margin | worst 4.878, 1.626, 1.718 and 0.871 ns against 5.0, 1.8, 1.8 and 1.3 ns, both modes | r14, r15 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off (29 passed) and the release run (30 passed) | r14, r15 |
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.967 ns on sign-off's extraction | r18 |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.050 ns | r18 |
+| Throughput | 8 cycles per frame, no dead time | 8.00 | bench `test=workload`, r18 sign-off |
+| Latency, first track to last candidate | at most 32 cycles | 30 | bench `test=workload`, r18 sign-off |
+| Size | about 35,000 cells, NSLOT 6 to 8 | 35,547 cells at NSLOT 6, 8 SRAMs | r18 |
+| Clock insertion delay | at most 3.5 ns | rising 3.375 (ss), 1.902 (tt), 1.269 (ff); falling 3.191, 1.855, 1.270 | r18 |
+| Clock skew | at most 0.6 ns | rising 0.440 (ss), 0.215 (tt), 0.143 (ff); falling 0.409, 0.231, 0.157 | r18 |
+| Clock slew | at most 150 ps at tt | 109.4 ps worst register clock pin | r18 |
+| Slew and capacitance | 0.75 ns; Liberty capacitance | 0 pins over at any corner (worst 0.667 ns at ss); no capacitance miss | r18 |
+| Outline | 3:2, 46% starting utilization | 2679.105 x 1786.070 um, 46.14% | r18 |
+| Routing | signals met1 to met4, grid met4 and met5; no opens | 0 router markers, 0 DRC, 0 antenna, no open net | r18 |
+| Static IR drop | at most 3% per rail | VDD 2.12%, VSS 1.15% (SRAMs at 4 mW, estimate) | r18 |
+| Power | reported | 107.2 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) | r18 |
+| RC fit | estimate within 5% of extraction, 200 worst paths | 4.44% worst, 3.36% at the 95th percentile, none beyond 5% | r18 |
+| Stage margins | no endpoint loses more than its stage's margin | worst 4.878, 1.475, 1.296 and 0.791 ns against 5.0, 1.8, 1.8 and 1.3 ns, both modes | r18 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off (29 passed) and the release run (30 passed) | r18 |
 
-The figures of the SRAM read paths rest on the kit's typical-only SRAM views and are estimates. The clock skew at tt
-is the larger of the rising and falling edges' (0.239 and 0.245 ns).
-
-### ctm8 (release 1.2, r17)
+### ctm8 (release 1.3, r18)
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.644 ns on sign-off's extraction | r17 |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.101 ns | r17 |
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.249 ns on sign-off's extraction | r18 |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.048 ns | r18 |
 | Throughput | 8 cycles per frame, no dead time | 8.00 | bench `test=workload` on `ctm8_top` |
 | Latency, first track to last candidate | at most 32 cycles | 30 | bench `test=workload` on `ctm8_top` |
-| Size | 10 SRAMs, NSLOT 8; at most 80,000 cells | 40,343 cells, 10 SRAMs | r17 |
-| Clock insertion delay | at most 3.5 ns | 3.440 ns at ss, 2.011 ns at tt, 1.368 ns at ff, routed, on sign-off's SPEF | r17 |
-| Clock skew | at most 0.6 ns | 0.559 ns at ss rising, **0.732 ns falling (over)**; 0.336 and 0.433 ns at tt, 0.224 and 0.294 ns at ff | r17 |
-| Clock slew | at most 150 ps at tt | 118.9 ps worst register clock pin | r17 |
-| Slew and capacitance | 0.75 ns; Liberty capacitance | electrical group passed | r17 |
-| Outline | 3:2, 46% starting utilization, 5.70 to 5.83 mm2 | 2942.280 x 1961.520 um, 5.771 mm2, 46.01% | r17 |
-| Routing | met1 to met4 signals; no opens | 0 router markers, 0 DRC, 0 antenna | r17 |
-| Static IR drop | at most 3% per rail | 1.60% worst rail (SRAMs at 4 mW, estimate) | r17 |
-| Power | reported | 133.5 mW on the workload at tt (estimate) | r17 |
-| RC fit | within 5%, 200 worst paths | 4.61% worst, 2.59% at the 95th percentile, none beyond 5% | r17 |
-| Stage margins | no endpoint over its stage's margin | 5.048, 1.655, 2.487 and 0.798 ns against 5.6, 1.8, 2.3 and 1.3 ns: one endpoint over (listed) | r17 |
-| Clock tree before routing | at most 3.20 ns and 0.43 ns at ss on the estimate | 3.188 ns and 0.414 ns rising, 0.456 ns falling (listed in the record) | r17 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off (29 passed) and the release run (30 passed) | r17 |
+| Size | 10 SRAMs, NSLOT 8; at most 80,000 cells | 40,343 cells, 10 SRAMs | r18 |
+| Clock insertion delay | at most 3.5 ns | rising 3.393 (ss), 1.956 (tt), 1.304 (ff); falling 3.195, 1.884, 1.296 | r18 |
+| Clock skew | at most 0.6 ns | rising 0.430 (ss), 0.277 (tt), 0.190 (ff); falling 0.411, 0.271, 0.201 | r18 |
+| Clock slew | at most 150 ps at tt | 117.8 ps worst register clock pin | r18 |
+| Slew and capacitance | 0.75 ns; Liberty capacitance | 0 pins over at any corner (worst 0.677 ns at ss); no capacitance miss | r18 |
+| Outline | 3:2, 46% starting utilization, 5.70 to 5.83 mm2 | 2942.280 x 1961.520 um, 5.771 mm2, 46.01% | r18 |
+| Routing | met1 to met4 signals; no opens | 0 router markers, 0 DRC, 0 antenna | r18 |
+| Static IR drop | at most 3% per rail | VDD 1.56%, VSS 1.54% (SRAMs at 4 mW, estimate) | r18 |
+| Power | reported | 131.2 mW on the workload at tt, 72.1 mW of it in the SRAMs (estimate) | r18 |
+| RC fit | within 5%, 200 worst paths | **9.20% worst (over)**, 4.32% at the 95th percentile, 7 of 200 beyond 5% (listed) | r18 |
+| Stage margins | no endpoint over its stage's margin | 5.048, 1.519, 1.586 and 0.772 ns against 5.6, 1.8, 2.3 and 1.3 ns, both modes | r18 |
+| Clock tree before routing | at most 3.20 ns and 0.43 ns at ss on the estimate, each edge | rising 3.094 and 0.407 ns, falling 2.884 and 0.381 ns | r18 |
+| Clock after the ECO balance | at most 3.40 ns and 0.50 ns at ss on its extraction, each edge | rising 3.385 and 0.422 ns, falling 3.188 and 0.404 ns | r18 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off (29 passed) and the release run (30 passed) | r18 |
 
-## Release 1.2
+The figures of the SRAM read paths and the SRAM share of power rest on the kit's typical-only SRAM views and are
+estimates. SRAM read capture at ss: `ctm` +4.368 ns, `ctm8` +3.917 ns of slack.
+
+## Release 1.3
 
 | Change | Where | Figure |
 |---|---|---|
-| Two blocks from one flow library: `make BLOCK=ctm8`, `make signoff` builds both | `Makefile`, `flow/lib/`, `flow/BLOCK/` | no shared script names a block; `ctm` repeats r15 exactly (r16, r17) |
-| `ctm8_top`: the frozen core at `NSLOT` = 8, its design description, sign-off configuration and bench cases | `rtl/ctm8_top.sv`, `designs/ctm8.json`, `signoff/ctm8.toml` | bench 8 cycles per frame, latency 30; mutants 28/30 and 19/20 |
-| Bench: two added checks kill two survivors | `tb/ctm_tb.sv` | ctm8 survivors 3, ctm 2 (within the bars) |
-| Banded floorplan with four slots in rows A and B, outline by the rule | `flow/lib/floorplan_bands.tcl`, `flow/ctm8/setup.tcl` | 5.771 mm2, 46.01% at floorplan |
-| ctm8 tree: no large level, last trunk inverter doubled | `flow/ctm8/clock.tcl`, `flow/lib/clock_tree.tcl` | tree stage 3.188 ns, 0.414 ns at ss (t-c0 with ctm's tree: 3.362 ns) |
-| Stage margins per block, ctm8's from their causes | `flow/ctm8/margins.json` | 5.6, 1.8, 2.3, 1.3 ns |
-| SRAM read-capture slack and access allowance, congestion by band | `scripts/sram_read_paths.tcl`, `scripts/congestion_bands.py` | see the specification |
+| Clock trace on both edges, cell by cell | `scripts/clock_edges.tcl`, `make clock-edges` | r17's falling-edge outlier traced to lightly loaded buffers and steps |
+| `ctm8` tree: `clkbuf_2` steps, light buffers `clkbuf_4`, balance on both edges | `flow/ctm8/clock.tcl`, `flow/lib/clock_tree.tcl` | F - R spread 0.196 ns against 0.277 ns; tree stage within 3.20/0.43 ns on both edges |
+| ECO balance on both edges, clock slew step before and after it | `flow/lib/clock_eco.tcl`, `flow/scripts/eco.tcl` | `ctm8` 3.385/0.422 and 3.188/0.404 ns at ss after the balance |
+| Clock guard in every stage after the tree | `flow/lib/clock_guard.tcl`, `flow/scripts/clock_guard.tcl` | fails on r17's `ctm8` ECO database (8 repair cells on root nets) |
+| Hold repaired once, last, in the ECO stage | `flow/scripts/cts.tcl`, `flow/scripts/route.tcl`, `flow/scripts/eco.tcl` | `ctm8` 326 delay cells against 5,666; worst tree-to-global-route loss 1.586 ns |
+| Hold need of one endpoint, traced | `scripts/hold_need.tcl` | `div_x_rem[4][11]` +0.196 ns at ff before r17's repair |
 
-## Status of release 1.2
+## Status of release 1.3
 
-`ctm` is closed as in release 1.1, with the RC table's score (8.19%) open; r16 and r17 repeated it on the
-two-block library.
+Both blocks are closed by r18's sign-off and their project checks (clock report on both edges at every corner,
+SRAM read paths, scan shift through all eight chains, the reset simulation, the stage margins, the floorplan
+check), except one.
 
-`ctm8`, closed by r17's sign-off and project checks: every sign-off group (setup +1.644 ns at ss and hold +0.101 ns at ff on sign-off's extraction, electrical, clocks, routing, DRC, LVS, antenna, IR, power, equivalence, RTL comparison, bench, coverage, mutants); clock insertion at every corner and skew on the rising edge at every corner and on the falling edge at tt and ff; the RC table (4.61%); the SRAM read paths (+4.105 ns at ss); scan shift through all eight chains; the reset simulation; the floorplan check.
+Open, in `signoff/pending` with figure, cause and attempts:
 
-`ctm8`, open, each in `signoff/pending` with figure, cause and attempts:
-
-- Clock skew on the falling edge at ss, 0.732 ns against 0.6 ns on sign-off's parasitics (rising edge
-  0.559 ns). The tree stage and the ECO stage's balance act on the rising edge only, and a sink's falling
-  arrival runs up to 0.18 ns earlier than its rising one on some branches and not on others. The tree stage
-  already read 0.456 ns falling against 0.414 ns rising.
-- One endpoint over its stage margin: `u_ctm.u_cluster_finder.div_x_rem[4][11]` lost 2.487 ns from the tree to the
-  global route against 2.3 ns, to two 1.2 ns hold delay cells of the global-route stage, and ended at +1.462 ns.
+- `ctm8`'s RC check: 9.20% worst, 7 of 200 paths beyond 5%. The seven are 2.3 ns paths from the `cand_ready`
+  input that entered the sample once the register paths lost their global-route hold cells; the estimate reads two
+  weak complex gates on them 0.08 ns slow each. The table's three attempts were all made on `ctm`, and `ctm`'s own
+  r18 paths now read 4.44%.
 
 Weaknesses seen and not yet fixed:
 
-- `ctm8`'s gated branches are 1.497 ns from gate to latest register at ss, only 0.03 ns faster than `ctm`'s: gated
-  leaves of 32 registers made them 0.22 ns faster but broke the 150 ps clock slew limit at tt, so the insertion
-  came from doubling the last trunk inverter instead.
-- The ECO stage's slew repair can put a buffer on a clock net after hold repair; `ctm8` repairs hold again after
-  it (`hold_after_slew`), `ctm` does not and met hold in r14 to r17.
-- Mutant survivors: `ctm` 2, `ctm8` 3, within the bars; four need new generated cases, one is reasoned
-  unobservable (specification, Verification).
+- The global router puts parts of some clock root nets on met1 and met2 although the clock layers are met3 and met4
+  (`clock_root_12_net` 966 um of met1 guides on an incremental route). That is why root nets need the ECO stage's
+  clock slew buffers and why a balance round can miss its prediction (`ctm8`'s first round read 3.446 ns where it
+  predicted 3.357 ns); the cause inside the router was not traced.
+- `ctm8`'s hold slack at ff is +0.048 ns against 0.05 ns of repair margin, and the ECO stage's hold repair is the
+  only one now, so a later change in the ECO stage's route can reach hold directly.
+- `ctm8`'s setup slack at ss fell from +1.644 to +1.249 ns on the same worst path, whose data path reads about
+  0.45 ns longer on r18's routing; not traced.
+- The ECO stage of `ctm8` takes 63 minutes, 24 of them in its two clock slew steps and their routes.
+- Mutant survivors: `ctm` 1 of 30 and 1 of 20, `ctm8` 2 of 30 and 1 of 20, within the bars (specification,
+  Verification).
 - From release 1.1: `cand_ready` reaches flip-flops through two and three gates against the one-gate input rule;
   the router leaves an antenna split's input and a clock net open without a marker, which the stages' checks route
   again; the antenna rounds clear decap cells and the dynamic drop was not analysed; `make views` with another
   `THREADS` than the build's rebuilds every stage.
+
+## Release 1.2
+
+Release 1.2 added `ctm8` beside `ctm` from the closure run r17 (`runs/r17_release.rst`), with `ctm8`'s falling-edge
+clock skew (0.732 ns at ss) and one stage-margin endpoint (2.487 ns against 2.3 ns) open.
 
 ## Release 1.1
 
@@ -148,13 +168,14 @@ Every target takes the block as `BLOCK=ctm` (the default) or `BLOCK=ctm8`; the b
 |---|---|
 | `make synth` | technology set-up from the kit, then synthesis into `build/BLOCK/synth.v` |
 | `make place` | floorplan, scan swap, power grid, placement, scan stitching and fanout trees |
-| `make cts` | clock tree and post-tree repair |
+| `make cts` | clock tree and setup repair (hold is repaired in the ECO stage only) |
 | `make grt route eco` | global route with repair, detailed route with antenna repair, a check of every net and extraction, the ECO stage (`make signoff` finishes from it; `FINISH_FROM = 5_route` skips it) |
 | `make finish gds` | filler, the final database and netlist, and the GDS |
 | `make views` | hand-off views into `build/BLOCK/views`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode |
 | `make signoff` | everything to GDS, then the whole sign-off with `--record` and the project's own checks; without `BLOCK`, both blocks side by side, logs in `build/BLOCK.log` |
 | `make clock-report` | insertion delay, skew and SRAM clock arrivals per corner on sign-off's extracted parasitics |
 | `make clock-report-tree` | the same on the tree stage's placement estimate |
+| `make clock-edges` | every clock cell's rise and fall delay at ss on sign-off's parasitics, and each sink's fall/rise offset |
 | `make sram-paths` | setup slack of the SRAM read-capture paths at ss on sign-off's parasitics, and how far the access may grow |
 | `make congestion` | global route of the placed block, its congestion map and a summary by floorplan band |
 | `make scan-shift-sim` | shifts patterns through all eight chains of the stitched netlist |
