@@ -78,7 +78,7 @@ $(BUILD)/2_place.odb: $(STAMPS)/place.sha256
 $(BUILD)/3_cts.odb: $(STAMPS)/cts.sha256
 	$(call run_stage,cts)
 
-.PHONY: floorplan place cts ci-flow check-floorplan clock-report clock-report-tree clock-edges sram-paths image congestion FORCE
+.PHONY: floorplan place cts ci-flow check-floorplan clock-report clock-report-tree clock-layers clock-edges sram-paths image congestion FORCE
 FORCE:
 
 floorplan: $(BUILD)/1_floorplan.odb
@@ -106,6 +106,14 @@ clock-report: $(BUILD)/final.odb
 	    2>&1 | tee $(BUILD)/reports/clock_report_$$corner.txt || failed="$$failed $$corner"; \
 	done; if [ -n "$$failed" ]; then echo "clock report: outside the limits or not measured at:$$failed"; exit 1; fi
 
+# Clock nets of the routed block before the ECO stage: met1 and met2 wire per pin and clock slew on the route
+# stage's own extraction at ss, then insertion and skew on each edge there
+clock-layers: $(BUILD)/5_route.odb
+	ODB=$< SPEF=$(BUILD)/5_route_slow.spef $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_layers.tcl \
+	  2>&1 | tee $(BUILD)/reports/clock_layers.txt
+	CORNER=slow ODB=$< SPEF=$(BUILD)/5_route_slow.spef $(OPENROAD) -no_init -threads $(THREADS) \
+	  -exit scripts/clock_report.tcl 2>&1 | tee $(BUILD)/reports/clock_report_route_slow.txt
+
 # Each clock cell's rise and fall delay at ss on sign-off's parasitics, and the sinks' fall/rise offsets
 clock-edges: $(BUILD)/final.odb
 	@spef=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef; \
@@ -119,6 +127,13 @@ sram-paths: $(BUILD)/final.odb
 	if [ ! -s $$spef ]; then echo "sram paths: no extracted parasitics $$spef"; exit 1; fi; \
 	CORNER=slow ODB=$< SPEF=$$spef $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/sram_read_paths.tcl \
 	  2>&1 | tee $(BUILD)/reports/sram_read_paths.txt
+
+# Decap count and capacitance by floorplan band at the route stage's fill, after its antenna rounds, and before
+# and after the finishing stage's refill
+decap-bands: $(BUILD)/final.odb
+	$(PYTHON) scripts/decap_bands.py --reports $(BUILD)/reports "route fill=$(BUILD)/reports/5_route_decap_fill.csv" \
+	  "antenna rounds=$(BUILD)/reports/5_route_decap_antenna.csv" "before refill=$(BUILD)/reports/final_decap_before.csv" \
+	  "final=$(BUILD)/reports/final_decap.csv" | tee $(BUILD)/reports/decap_bands.txt
 
 # Small picture of the placed block
 image: $(BUILD)/2_place.odb
@@ -135,7 +150,7 @@ congestion: $(BUILD)/2_place.odb
 -include flow/route.mk
 
 # Project checks that the sign-off command does not make
-.PHONY: scan-shift-sim reset-xsim rc-paths rc-fit rc-check stage-margins function early ci signoff
+.PHONY: scan-shift-sim reset-xsim rc-paths rc-fit rc-check stage-margins decap-bands function early ci signoff
 
 scan-shift-sim: $(BUILD)/2_place.odb
 	$(PYTHON) scripts/scan_shift_sim.py --build $(BUILD) --design $(DESIGN) --threads 4
@@ -207,7 +222,7 @@ else
 signoff: $(BUILD)/final.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	for check in clock-report sram-paths scan-shift-sim reset-xsim stage-margins rc-check check-floorplan; do \
+	for check in clock-report clock-layers sram-paths scan-shift-sim reset-xsim stage-margins rc-check check-floorplan decap-bands; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff $(BLOCK): failed:$$failed"; exit 1; fi; \

@@ -14,14 +14,10 @@ def load(path):
     return path
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Summarize a global-route congestion map by floorplan band")
-    parser.add_argument("--reports", type=Path, required=True, help="folder with floorplan.json and 2_place_layout.json")
-    parser.add_argument("--map", type=Path, required=True, help="congestion map CSV from flow/scripts/congestion.tcl")
-    args = parser.parse_args()
-
-    floorplan = json.loads(load(args.reports / "floorplan.json").read_text())
-    layout = json.loads(load(args.reports / "2_place_layout.json").read_text())
+def band_regions(reports):
+    """Return the core box, the macro boxes and the floorplan regions by name, each a test on a point."""
+    floorplan = json.loads(load(reports / "floorplan.json").read_text())
+    layout = json.loads(load(reports / "2_place_layout.json").read_text())
     macros = {macro["name"]: macro["box"] for macro in layout["macros"]}
     x0, y0, x1, y1 = floorplan["core"]
     west = x0 + floorplan["west_column_um"]
@@ -38,10 +34,21 @@ def main():
         "row A gaps and east": lambda x, y: x >= west and row_a[1] <= y < row_a[3],
         "CA": lambda x, y: x >= west and row_a[3] <= y < row_t[1],
         "row T east of the tables": lambda x, y: x >= row_t[2] and row_t[1] <= y < row_t[3],
+        "row T gaps": lambda x, y: x >= west and row_t[1] <= y < row_t[3],
         "CB": lambda x, y: x >= west and row_t[3] <= y < row_b[1],
         "row B gaps and east": lambda x, y: x >= west and row_b[1] <= y < row_b[3],
         "C3": lambda x, y: x >= west and y >= row_b[3],
     }
+    return (x0, y0, x1, y1), macros, regions
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Summarize a global-route congestion map by floorplan band")
+    parser.add_argument("--reports", type=Path, required=True, help="folder with floorplan.json and 2_place_layout.json")
+    parser.add_argument("--map", type=Path, required=True, help="congestion map CSV from flow/scripts/congestion.tcl")
+    args = parser.parse_args()
+
+    (x0, y0, x1, y1), macros, regions = band_regions(args.reports)
 
     # Skip the grid cells over macros, where signals have no tracks
     def over_macro(x, y):

@@ -10,6 +10,9 @@ set ::clock(trunk_spacing) 1000.0
 set ::clock(trunk_shift) 0.0
 set ::clock(root_offset) {0.0 0.0}
 
+# Root buffers within 100 um in x and 20 um in y of the root, along channel CA
+set ::clock(root_spread) {100.0 20.0}
+
 # Split the last trunk inverter in two, each driving half of the 66 root buffers. With one inverter driving all of
 # them and 1,125 um of trunk (0.5 pF of inputs alone), that stage took 0.62 ns at ss and its slow edge slowed every
 # root buffer; two take 0.29 ns off the insertion on the estimate (trials c18 and c22).

@@ -97,3 +97,31 @@ proc check_supply_pins {} {
   }
   puts "check supply: $pins supply pins connected"
 }
+
+# Decap cells with their capacitance in fF, that of the gate oxide at 8.4 fF/um2
+set ::decap_cells_ff {
+  sky130_fd_sc_hd__decap_12 56.4 sky130_fd_sc_hd__decap_8 34.5 sky130_fd_sc_hd__decap_6 23.5
+  sky130_fd_sc_hd__decap_4 12.5 sky130_fd_sc_hd__decap_3 7.0
+}
+
+# Write every decap cell's place and capacitance, for the decap report by floorplan band
+proc write_decap_list {file label} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set stream [open $file w]
+  puts $stream "name,master,x,y,ff"
+  set count 0
+  set total 0.0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::decap_cells_ff $master]} continue
+    set box [$inst getBBox]
+    set ff [dict get $::decap_cells_ff $master]
+    puts $stream [format "%s,%s,%.3f,%.3f,%s" [$inst getName] $master \
+      [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}] $ff]
+    incr count
+    set total [expr {$total + $ff}]
+  }
+  close $stream
+  puts [format "decap: %s: %d cells, %.1f pF, list in %s" $label $count [expr {$total / 1000.0}] $file]
+}

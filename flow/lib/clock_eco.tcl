@@ -510,7 +510,7 @@ proc clock_eco_route {net_pins moved trunk_names} {
 
   # Route, then repair antennas the new wires break
   set route_args [list -output_drc $reports/6_eco_clock_drc.rpt -output_maze $build/logs/6_eco_clock_maze.log -verbose 1]
-  detailed_route {*}$route_args
+  route_detail "clock eco route" {*}$route_args
   set antennas [count_antennas $reports/6_eco_clock_antenna.rpt]
   for {set round 1} {$antennas > 0 && $round <= $::eco(antenna_rounds)} {incr round} {
     if {$round > 2} {
@@ -518,7 +518,7 @@ proc clock_eco_route {net_pins moved trunk_names} {
     }
     clear_decaps_at_antenna_pins $reports/6_eco_clock_antenna.rpt 5
     repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
-    detailed_route {*}$route_args
+    route_detail "clock eco route" {*}$route_args
     set antennas [count_antennas $reports/6_eco_clock_antenna.rpt]
   }
 

@@ -80,3 +80,76 @@ proc clock_guard_check {label} {
   }
   puts "clock guard: $label, no repair cell on the clock nets ([dict size $::clock_guard_before] clock cells as noted)"
 }
+
+# Move every clock net's global-route runs on the layers below the clock layers up to the clock layer of the same
+# direction, keeping a via stack at each end of a moved run. The router gives the clock layer range to nets that
+# reach no register clock pin only, and even those it puts on met1 and met2 where met3 and met4 are full, so
+# leaves, gated leaves and parts of the root nets ran on met1 and met2. Call before each detailed route.
+proc lift_clock_guides {label} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  set pitch [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set low [[$tech findLayer $::tech(min_clock_layer)] getRoutingLevel]
+  set high [[$tech findLayer $::tech(max_clock_layer)] getRoutingLevel]
+  for {set level 1} {$level < $low} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    for {set up $low} {$up <= $high} {incr up} {
+      set upper [$tech findRoutingLayer $up]
+      if {[$upper getDirection] eq [$layer getDirection]} {
+        set target($level) $up
+        break
+      }
+    }
+  }
+
+  set nets 0
+  set runs 0
+  set length 0.0
+  foreach name [clock_network_nets] {
+    set net [$block findNet $name]
+    set moved 0
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set via [$guide getViaLayer]
+      if {[$guide isJumper] || $via eq "NULL" || $via ne $layer} continue
+      set level [$layer getRoutingLevel]
+      if {![info exists target($level)]} continue
+      set box [$guide getBox]
+      set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+      if {max($x1 - $x0, $y1 - $y0) <= $pitch} continue
+
+      # Keep a stack from the old layer to the new one at both ends of the run
+      if {$x1 - $x0 > $y1 - $y0} {
+        set ends [list [list $x0 $y0 [expr {$x0 + $pitch}] $y1] [list [expr {$x1 - $pitch}] $y0 $x1 $y1]]
+      } else {
+        set ends [list [list $x0 $y0 $x1 [expr {$y0 + $pitch}]] [list $x0 [expr {$y1 - $pitch}] $x1 $y1]]
+      }
+      odb::dbGuide_destroy $guide
+      set upper [$tech findRoutingLayer $target($level)]
+      set rect [odb::Rect]
+      $rect init $x0 $y0 $x1 $y1
+      odb::dbGuide_create $net $upper $upper $rect 0
+      foreach end $ends {
+        for {set stack $level} {$stack < $target($level)} {incr stack} {
+          set end_rect [odb::Rect]
+          $end_rect init {*}$end
+          odb::dbGuide_create $net [$tech findRoutingLayer $stack] [$tech findRoutingLayer [expr {$stack + 1}]] $end_rect 0
+        }
+      }
+      incr runs
+      set length [expr {$length + max($x1 - $x0, $y1 - $y0) / double($dbu)}]
+      set moved 1
+    }
+    incr nets $moved
+  }
+  puts [format "clock layers: %s, %d runs of %.0f um on %d clock nets moved up to %s and %s" $label $runs $length $nets \
+    $::tech(min_clock_layer) $::tech(max_clock_layer)]
+}
+
+# Detailed route with every clock net's guides on the clock layers
+proc route_detail {label args} {
+  lift_clock_guides $label
+  detailed_route {*}$args
+}

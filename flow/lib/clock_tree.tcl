@@ -79,7 +79,7 @@ proc split_cluster {items limit span {anchor {}}} {
 
 # Give each cluster of items a buffer at its centre, or at a given point, move the items onto the buffer's
 # output, and return the buffers' inputs as the items of the next level
-proc buffer_clusters {items master limit span prefix {point {}}} {
+proc buffer_clusters {items master limit span prefix {point {}} {spread {0 0}}} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   set inputs {}
@@ -87,7 +87,10 @@ proc buffer_clusters {items master limit span prefix {point {}}} {
     set x [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / [llength $cluster]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / [llength $cluster]}]
     if {[llength $point] == 2} {
-      lassign $point x y
+      lassign $point point_x point_y
+      lassign $spread spread_x spread_y
+      set x [expr {$point_x + max(-$spread_x, min($spread_x, $x - $point_x))}]
+      set y [expr {$point_y + max(-$spread_y, min($spread_y, $y - $point_y))}]
     }
     lassign [free_point $x $y] x y
     set index [incr ::clock_buffers($prefix)]
@@ -266,7 +269,10 @@ foreach level $branch_levels {
   set items [buffer_clusters $items $branch_buffer $fanout_of($level) $span_of($level) clock_$level]
   lappend counts $level [llength $items]
 }
-set items [buffer_clusters [concat $items $gate_inputs] $branch_buffer $fanout_of(root) $span_of(root) clock_root $root]
+# Spread the root buffers from the root towards their loads, by at most root_spread in x and y. Stacked at one
+# point, their nets leaving the cluster filled met3 and met4 there.
+set root_spread [lmap value [expr {[info exists ::clock(root_spread)] ? $::clock(root_spread) : {0 0}}] {expr {int($value * $dbu)}}]
+set items [buffer_clusters [concat $items $gate_inputs] $branch_buffer $fanout_of(root) $span_of(root) clock_root $root $root_spread]
 lappend counts root [llength $items]
 set index 0
 foreach item $items {

@@ -376,7 +376,7 @@ proc join_open_nets {names route_args label} {
     }
     global_route -end_incremental
     puts "check nets: $label, [llength $open] open nets unrouted and routed again"
-    detailed_route {*}$route_args
+    route_detail "open nets" {*}$route_args
   }
 }
 

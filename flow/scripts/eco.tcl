@@ -233,12 +233,12 @@ if {$step eq "slew"} {
 
   # Route the changed nets, repair the antennas that their new wires break, and check every net
   set route_args [list -output_drc $reports/6_eco_drc.rpt -output_maze $build/logs/6_eco_slew_maze.log -verbose 1]
-  detailed_route {*}$route_args
+  route_detail "eco route" {*}$route_args
   set antennas [count_antennas $reports/6_eco_antenna.rpt]
   for {set repair 1} {$antennas > 0 && $repair <= $::eco(antenna_rounds)} {incr repair} {
     clear_decaps_at_antenna_pins $reports/6_eco_antenna.rpt 5
     repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
-    detailed_route {*}$route_args
+    route_detail "eco route" {*}$route_args
     set antennas [count_antennas $reports/6_eco_antenna.rpt]
   }
   set open [open_nets [signal_net_names]]
@@ -475,7 +475,7 @@ if {$step eq "repair"} {
   } else {
     # Route the changed nets, then repair antennas the new wires break
     set route_args [list -output_drc $reports/6_eco_drc.rpt -output_maze $build/logs/6_eco_maze.log -verbose 1]
-    detailed_route {*}$route_args
+    route_detail "eco route" {*}$route_args
     set antennas [count_antennas $reports/6_eco_antenna.rpt]
     for {set round 1} {$antennas > 0 && $round <= $::eco(antenna_rounds)} {incr round} {
       if {$round > 2} {
@@ -483,7 +483,7 @@ if {$step eq "repair"} {
       }
       clear_decaps_at_antenna_pins $reports/6_eco_antenna.rpt 5
       repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
-      detailed_route {*}$route_args
+      route_detail "eco route" {*}$route_args
       set antennas [count_antennas $reports/6_eco_antenna.rpt]
     }
     # A detailed route in a session that did not route the block first left nets open without a marker: both

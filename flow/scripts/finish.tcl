@@ -12,8 +12,11 @@ if {$from ni {5_route 6_eco}} {
 puts "finish: from $from.odb"
 open_stage $build/$from.odb 1
 
-# Fill the remaining gaps in the rows
-filler_placement $::tech(fill_cells)
+# Fill the free sites with decap again, since the antenna rounds and the ECO repairs remove decap where they put
+# diodes and buffers, and the gaps narrower than a decap with fill. Decap has only its rails on met1.
+write_decap_list $reports/final_decap_before.csv "before the refill"
+filler_placement [concat [dict keys $::decap_cells_ff] $::tech(fill_cells)]
+write_decap_list $reports/final_decap.csv "final, after the refill"
 global_connect
 
 # Check placement, macros and supplies

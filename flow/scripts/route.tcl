@@ -179,6 +179,7 @@ if {$step eq "global"} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   count_antennas $reports/4_grt_antenna.rpt
   clock_guard_check "global route, after repair"
+  lift_clock_guides "global route"
 
   global_connect
   check_supply_pins
@@ -194,17 +195,15 @@ if {$step eq "detail"} {
   set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
 
   # Insert decap where the static drop is worst. Placed before routing, it cannot break spacing to wires.
-  # Capacitances in fF are those of the cells' gate oxide, 8.4 fF/um2.
   analyze_power_grid -net VDD -corner typical
   set decap_target_ff 1000000
-  insert_decap -target_cap $decap_target_ff -cells {
-    sky130_fd_sc_hd__decap_12 56.4 sky130_fd_sc_hd__decap_8 34.5 sky130_fd_sc_hd__decap_6 23.5
-    sky130_fd_sc_hd__decap_4 12.5 sky130_fd_sc_hd__decap_3 7.0
-  }
+  insert_decap -target_cap $decap_target_ff -cells $::decap_cells_ff
   global_connect
   check_placement -verbose
+  write_decap_list $reports/5_route_decap_fill.csv "route stage fill"
 
   set route_args [list -output_drc $reports/5_route_drc.rpt -output_maze $build/logs/5_route_maze.log -verbose 1]
+  lift_clock_guides "detailed route"
   detailed_route {*}$route_args
 
   # Repair what antennas the routed wires still break. A diode that the router joins through a higher layer
@@ -217,6 +216,7 @@ if {$step eq "detail"} {
     }
     clear_decaps_at_antenna_pins $reports/5_route_antenna.rpt 5
     repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
+    lift_clock_guides "antenna round $round"
     detailed_route {*}$route_args
     set antennas [count_antennas $reports/5_route_antenna.rpt]
   }
@@ -258,6 +258,7 @@ if {$step eq "detail"} {
   }
   puts "route: renamed $renamed nets that shared an instance's name"
   clock_guard_check "detailed route, after antenna repair"
+  write_decap_list $reports/5_route_decap_antenna.csv "after the antenna rounds"
 
   global_connect
   check_placement -verbose
