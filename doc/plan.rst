@@ -267,6 +267,45 @@ r18 ``ctm`` met both targets after the slew step without a round (3.374/0.437 ns
 and ``ctm8`` after two rounds (3.385/0.422 and 3.188/0.404 ns). Sign-off's parasitics read ``ctm``'s tree at
 3.375/0.440 and 3.191/0.409 ns at ss.
 
+Clock nets on their layers
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every clock net is routed on met3 and met4, the clock layers, beyond its pins' access. The global router does not
+do this by itself. It gives the clock layer range only to a clock net that reaches no register clock pin, so every
+leaf and gated leaf is routed as a signal on met1 to met4, and a clock gate's clock pin does not count as a
+register clock pin there. Where met3 and met4 are full, it also puts the runs of range-limited nets on met1 and met2.
+A global route of r18's ``ctm8`` tree database shows both, net by net:
+
+=============================== ===== ============ ========================= ==========================================
+Clock nets                      Nets  With runs on Guides on met1 and met2   Cause
+                                      met1, met2
+=============================== ===== ============ ========================= ==========================================
+leaves and gated leaves         926   905          297 mm, 10,709 pins       reach register clock pins, routed as signals
+root nets                       66    56           21 mm, 116 pins           met3 and met4 full at the root in CA
+trunk, middle, gate nets        164   12           18 mm, 1,038 pins         limited to the clock layers
+balance padding                 398   190          7 mm, 398 pins            short nets beside their loads
+=============================== ===== ============ ========================= ==========================================
+
+The root nets reaching a clock gate behave like the others (12 of 12 and 44 of 54 with runs on met1 and met2).
+Routed alone with met3 and met4 as the only layers, the clock nets fit with no overflow. Before every detailed route, ``lift_clock_guides`` therefore moves each
+clock net's global-route runs on met1 and met2 to met3 and met4, the layer of the same direction, and keeps a via
+stack at both ends of each moved run. On r18's tree database it moved 12,617 runs (243 mm) on 988 nets.
+
+The root buffers of ``ctm8`` stood in a cluster of 92 by 49 um at the root in channel CA, where met3 was already
+crowded. They now stand up to 100 um from the root in x and 20 um in y, towards their loads, which spreads them
+over 249 by 41 um. In a global route with the lift, the 290 by 70 um around the root then held 6.8 met3 wires a
+gcell on average where r18's cluster held 7.9, and 58 gcells over 9 met3 wires and 13 over 6 met4 wires where it
+held 96 and 40. The router's global route has no overflow either way, and the detailed router takes the excess.
+The tree stage read 3.064/0.428 ns rising and 2.834/0.358 ns falling at ss on the estimate, against r18's
+3.094/0.407 and 2.884/0.381 ns. ``ctm``'s root lies outside the channels, with 0.4 met3 wires a gcell around it, and
+keeps its cluster.
+
+The targets hold on the route stage's own extraction at ss, each edge, before the ECO stage: no clock net with more
+than 10 um of met1 and met2 wire per pin it connects, and no clock net over the ECO stage's clock slew step of
+0.70 ns (``make clock-layers``). On r18's ``ctm8`` route, 660 clock nets were over 10 um a pin (worst
+``clock_root_58_net``, 563 um a pin) and the worst clock slew read 1.158 ns. The routed skew at ss is recorded
+beside the tree stage's estimate and must stay within 0.6 ns.
+
 Floorplan
 ---------
 

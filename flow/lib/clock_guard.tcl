@@ -106,6 +106,7 @@ proc lift_clock_guides {label} {
 
   set nets 0
   set runs 0
+  set trimmed 0
   set length 0.0
   foreach name [clock_network_nets] {
     set net [$block findNet $name]
@@ -143,9 +144,60 @@ proc lift_clock_guides {label} {
       set moved 1
     }
     incr nets $moved
+    incr trimmed [trim_clock_access $net $low $pitch [expr {int($::clock_access_margin * $dbu)}]]
   }
-  puts [format "clock layers: %s, %d runs of %.0f um on %d clock nets moved up to %s and %s" $label $runs $length $nets \
-    $::tech(min_clock_layer) $::tech(max_clock_layer)]
+  puts [format "clock layers: %s, %d runs of %.0f um on %d clock nets moved up to %s and %s, %d access guides trimmed" \
+    $label $runs $length $nets $::tech(min_clock_layer) $::tech(max_clock_layer) $trimmed]
+}
+
+# Keep a clock net's guides below the clock layers only where they reach a pin: removed in gcells without a pin of
+# the net, and cut to the pins' boxes widened by the margin where there is one. In trial t-l1 the detailed router
+# joined neighbouring registers on met1 and met2 through the whole-gcell access guides, up to 15 um a pin.
+set ::clock_access_margin 2.0
+proc trim_clock_access {net low pitch margin} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pins [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set trimmed 0
+  foreach guide [$net getGuides] {
+    if {[$guide isJumper] || [[$guide getLayer] getRoutingLevel] >= $low} continue
+    set box [$guide getBox]
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    if {max($x1 - $x0, $y1 - $y0) > $pitch} continue
+    set layer [$guide getLayer]
+    set via [$guide getViaLayer]
+    set cuts {}
+    set inside 0
+    foreach pin $pins {
+      lassign $pin p0 q0 p1 q1
+      if {$x0 >= $p0 && $y0 >= $q0 && $x1 <= $p1 && $y1 <= $q1} {
+        set inside 1
+        break
+      }
+      set c0 [expr {max($x0, $p0)}]; set d0 [expr {max($y0, $q0)}]
+      set c1 [expr {min($x1, $p1)}]; set d1 [expr {min($y1, $q1)}]
+      if {$c0 < $c1 && $d0 < $d1} {
+        lappend cuts [list $c0 $d0 $c1 $d1]
+      }
+    }
+    if {$inside} continue
+    odb::dbGuide_destroy $guide
+    incr trimmed
+    foreach cut $cuts {
+      set rect [odb::Rect]
+      $rect init {*}$cut
+      odb::dbGuide_create $net $layer $via $rect 0
+    }
+  }
+  return $trimmed
 }
 
 # Detailed route with every clock net's guides on the clock layers

@@ -203,8 +203,7 @@ if {$step eq "detail"} {
   write_decap_list $reports/5_route_decap_fill.csv "route stage fill"
 
   set route_args [list -output_drc $reports/5_route_drc.rpt -output_maze $build/logs/5_route_maze.log -verbose 1]
-  lift_clock_guides "detailed route"
-  detailed_route {*}$route_args
+  route_detail "detailed route" {*}$route_args
 
   # Repair what antennas the routed wires still break. A diode that the router joins through a higher layer
   # protects nothing, so after two rounds of diodes the remaining signal nets are split by a buffer.
@@ -216,8 +215,7 @@ if {$step eq "detail"} {
     }
     clear_decaps_at_antenna_pins $reports/5_route_antenna.rpt 5
     repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
-    lift_clock_guides "antenna round $round"
-    detailed_route {*}$route_args
+    route_detail "antenna round $round" {*}$route_args
     set antennas [count_antennas $reports/5_route_antenna.rpt]
   }
 
