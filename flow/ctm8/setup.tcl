@@ -68,6 +68,13 @@ set ::settings(fanout_limit) 64
 set ::settings(fanout_cluster) 24
 set ::settings(sequential_cells) {sky130_fd_sc_hd__*df* sky130_fd_sc_hd__*dl[rx]* sky130_fd_sc_hd__*lclkp*}
 
+# Spare clusters on a square grid centred on the core, the origin counted from its south-west corner; every
+# register must lie within the reach of one
+set ::settings(spare_pitch) 190.0
+set ::settings(spare_origin) {110.7 92.9}
+set ::settings(spare_reach) 150.0
+set ::settings(spare_clock_port) clk
+
 # Routing
 set ::settings(route_adjustments) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 

@@ -67,6 +67,8 @@ proc read_mode_sdc {tree_built} {
 
 proc open_stage {odb tree_built} {
   read_db $odb
+  # Silence global_connect's note on each held spare cell; check_supply_pins still fails on any open supply
+  suppress_message ODB 383
   read_corners
   apply_tech_settings
   read_mode_sdc $tree_built
@@ -298,6 +300,16 @@ proc write_layout_report {file} {
   puts $stream "  \"blockages\": \[\n    [join $blockages ",\n    "]\n  \]"
   puts $stream "}"
   close $stream
+}
+
+# Keep tie cells a site away from their neighbours before legalization. A spare cluster's tie cell stands fixed
+# between its two flip-flops, which its padding would report as a violation, so it gets none.
+proc pad_tie_cells {} {
+  set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
+  set spare_ties [get_cells -quiet spare_*_conb_0]
+  if {[llength $spare_ties]} {
+    set_placement_padding -instances $spare_ties -left 0 -right 0
+  }
 }
 
 # Setup margin a stage's repair keeps: the sum of the margins of the stage pairs still to come

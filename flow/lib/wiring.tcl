@@ -366,10 +366,17 @@ proc join_open_nets {names route_args label} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      # Lift a spare cell's or tie net's hold for the reconnection, which the database refuses on held objects
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
+          set inst [$iterm getInst]
+          set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+          $net setDoNotTouch 0
+          $inst setDoNotTouch 0
           $iterm disconnect
           $iterm connect $net
+          $net setDoNotTouch [lindex $held 0]
+          $inst setDoNotTouch [lindex $held 1]
           break
         }
       }

@@ -74,7 +74,7 @@ set flops {}
 foreach iterm [$scan_en_net getITerms] {
   if {[[$iterm getMTerm] getName] ne "SCE" || [$iterm getInst] eq "NULL"} continue
   set inst [$iterm getInst]
-  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} { stitch_fail "[$inst getName] is not placed" }
   lappend flops $inst
 }

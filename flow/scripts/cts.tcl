@@ -3,13 +3,16 @@
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/clock_guard.tcl
+source flow/lib/spares.tcl
 
 open_stage [flow_env BUILD]/2_place.odb 0
 set_routing_layers -signal $::tech(min_signal_layer)-$::tech(max_signal_layer) -clock $::tech(min_clock_layer)-$::tech(max_clock_layer)
 
-# Trunk and tree
+# Trunk and tree. The spare cells are freed while the tree moves their clock pins onto its leaves.
+spares_hold 0
 source [flow_env BLOCK_CLOCK]
-set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
+spares_hold
+pad_tie_cells
 detailed_placement
 
 # Time against the built tree: port budgets follow it

@@ -115,7 +115,7 @@ proc count_markers {file {router 1}} {
 proc set_route_layers {} {
   set_routing_layers -signal $::tech(min_signal_layer)-$::tech(max_signal_layer) \
     -clock $::tech(min_clock_layer)-$::tech(max_clock_layer)
-  set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
+  pad_tie_cells
 }
 
 # Extract a routed database in a session that saves nothing

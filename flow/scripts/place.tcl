@@ -3,6 +3,7 @@
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/fanout.tcl
+source flow/lib/spares.tcl
 
 open_stage [flow_env BUILD]/1_floorplan.odb 0
 set_routing_layers -signal $::tech(min_signal_layer)-$::tech(max_signal_layer) -clock $::tech(min_clock_layer)-$::tech(max_clock_layer)
@@ -15,6 +16,11 @@ set_dont_use $sequential
 # Place for timing at a low density; routability-driven inflation overfills the SRAM channels
 global_placement -timing_driven -density $::settings(place_density) -pad_left 1 -pad_right 1
 source [flow_env SCAN_STITCH]
+
+# Lay the spare clusters, fixed, with their flip-flops on the clock port, so that the tree takes them as ungated
+# sinks into nearby leaves. They come before the design repair: laid after it, the timer in the same session saw
+# their tied flip-flop inputs as unconstrained endpoints.
+place_spare_clusters $::settings(spare_clock_port)
 
 # Build placed trees under the wide nets and the spread input ports, at most 300 um across a net
 set trunk_buffer [regsub {_\d+$} $::tech(port_buffer) _8]
@@ -40,7 +46,7 @@ unset_dont_use $sequential
 set_dont_use $::tech(dont_use)
 
 # Legalize, keeping tie cells a site away from their neighbours
-set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
+pad_tie_cells
 detailed_placement
 optimize_mirroring
 
@@ -50,6 +56,7 @@ buffer_macro_outputs 40 $::tech(port_buffer)
 detailed_placement
 check_placement -verbose
 check_macro_output_reach 40
+check_spare_reach $::settings(spare_reach)
 
 estimate_parasitics -placement
 global_connect

@@ -104,7 +104,7 @@ if {$step eq "balance"} {
   foreach {layer adjustment} $::settings(route_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
+  pad_tie_cells
   set overflow [route_globally -congestion_iterations 100 -congestion_report_file $reports/4_grt_congestion_balance.rpt -verbose]
   check_overflow $overflow "global route for the clock balance"
   source $balance
@@ -124,7 +124,7 @@ if {$step eq "global"} {
   foreach {layer adjustment} $::settings(route_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
+  pad_tie_cells
 
   # Find the macros whose obstruction reaches a sliver into their pin row. The floorplan puts macro edges on
   # the gcell pitch of macro_top_pitch.
@@ -191,7 +191,7 @@ if {$step eq "detail"} {
   clock_guard_note "detailed route, before antenna repair"
   set_routing_layers -signal $::tech(min_signal_layer)-$::tech(max_signal_layer) \
     -clock $::tech(min_clock_layer)-$::tech(max_clock_layer)
-  set_placement_padding -masters $::tech(tie_cell) -left 1 -right 1
+  pad_tie_cells
 
   # Insert decap where the static drop is worst. Placed before routing, it cannot break spacing to wires.
   # Capacitances in fF are those of the cells' gate oxide, 8.4 fF/um2.
