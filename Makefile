@@ -135,10 +135,35 @@ congestion: $(BUILD)/2_place.odb
 -include flow/route.mk
 
 # Project checks that the sign-off command does not make
-.PHONY: scan-shift-sim reset-xsim rc-paths rc-fit rc-check stage-margins function early ci signoff
+.PHONY: scan-shift-sim reset-xsim rc-paths rc-fit rc-check stage-margins check-spares check-spares-self-test function early ci signoff
 
 scan-shift-sim: $(BUILD)/2_place.odb
 	$(PYTHON) scripts/scan_shift_sim.py --build $(BUILD) --design $(DESIGN) --threads 4
+
+# Spare clusters held to their rule on the final database, or on SPARES_ODB when it is given
+SPARES_ODB ?= $(BUILD)/final.odb
+check-spares: $(if $(filter file,$(origin SPARES_ODB)),$(BUILD)/final.odb)
+	@mkdir -p $(BUILD)/reports
+	ODB=$(SPARES_ODB) $(OPENROAD) -no_init -threads 1 -exit scripts/check_spares.tcl 2>&1 | tee $(BUILD)/reports/check_spares.txt
+
+# The spare check run on two doctored copies of the same database, a spare input disconnected and a cluster
+# removed; each must fail with its own fault
+SPARES_SELF_TEST := $(BUILD)/spares_self_test
+check-spares-self-test: $(if $(filter file,$(origin SPARES_ODB)),$(BUILD)/final.odb)
+	@mkdir -p $(SPARES_SELF_TEST)
+	ODB=$(SPARES_ODB) OUT=$(SPARES_SELF_TEST) $(OPENROAD) -no_init -threads 1 -exit scripts/spares_doctor.tcl 2>&1 \
+	  | tee $(SPARES_SELF_TEST)/doctor.log
+	@for case in input cluster; do \
+	  expected=$$(sed -n "s/^doctor: $$case expects: //p" $(SPARES_SELF_TEST)/doctor.log); \
+	  if [ -z "$$expected" ]; then echo "spare self-test: the doctor wrote no $$case copy"; exit 1; fi; \
+	  status=0; ODB=$(SPARES_SELF_TEST)/$$case.odb $(OPENROAD) -no_init -threads 1 -exit scripts/check_spares.tcl \
+	    > $(SPARES_SELF_TEST)/$$case.log 2>&1 || status=$$?; \
+	  grep "^check spares\|^SPARE FAULT" $(SPARES_SELF_TEST)/$$case.log; \
+	  if [ $$status -ne 1 ]; then echo "spare self-test: $$case copy ended with status $$status, expected 1"; exit 1; fi; \
+	  if ! grep -q "^SPARE FAULT: .*$$expected" $(SPARES_SELF_TEST)/$$case.log; then \
+	    echo "spare self-test: $$case copy failed without the fault '$$expected'"; exit 1; fi; \
+	  echo "spare self-test: $$case copy failed as expected"; \
+	done
 
 reset-xsim: $(NETLIST)
 	$(PYTHON) scripts/reset_xsim.py --netlist $(NETLIST) --design $(DESIGN) --work $(BUILD)/reset_xsim
@@ -207,7 +232,7 @@ else
 signoff: $(BUILD)/final.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	for check in clock-report sram-paths scan-shift-sim reset-xsim stage-margins rc-check check-floorplan; do \
+	for check in clock-report sram-paths scan-shift-sim reset-xsim stage-margins rc-check check-floorplan check-spares; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff $(BLOCK): failed:$$failed"; exit 1; fi; \

@@ -313,13 +313,17 @@ def main():
         if not re.search(rf"^\s*module\s+{re.escape(top)}\b", netlist.read_text(), re.M):
             raise CheckError(f"the netlist of {odb} has no module {top}")
 
-        # Count the scan flip-flops, since a flop left out of every chain would not show in the flush
-        scan_flops = len(re.findall(r"^\s*sky130_fd_sc_hd__sdf\w+\s", netlist.read_text(), re.M))
+        # Count the scan flip-flops, since a flop left out of every chain would not show in the flush. Spare
+        # flip-flops stay out of the chains, so a spare in a chain makes the chains longer than the count.
+        names = re.findall(r"^\s*sky130_fd_sc_hd__sdf\w+\s+\\?(\S+)", netlist.read_text(), re.M)
+        spares = sum(1 for name in names if name.startswith("spare_"))
+        scan_flops = len(names) - spares
         count_fault = {}
         if scan_flops != sum(lengths.values()):
-            count_fault["count"] = f"netlist holds {scan_flops} scan flip-flops, the chains {sum(lengths.values())}"
+            count_fault["count"] = f"netlist holds {scan_flops} scan flip-flops besides {spares} spares, " \
+                                   f"the chains {sum(lengths.values())}"
         else:
-            log(f"{scan_flops} scan flip-flops, as many as the chains hold")
+            log(f"{scan_flops} scan flip-flops besides {spares} spares, as many as the chains hold")
 
         # Draw an own random bit stream for each chain
         cycles = max(lengths.values()) + EXTRA_CYCLES
