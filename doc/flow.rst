@@ -42,6 +42,8 @@ Target                   What it does
 ``clock-report-tree``    insertion delay and skew of each clock on the placement estimate of the built tree
 ``clock-report``         insertion delay and skew of the final database on sign-off's SPEF, one corner a session
 ``check-floorplan``      the placed block against the floorplan and scan targets
+``check-spares``         the spare clusters against their rule on the final database, or on ``SPARES_ODB``;
+                         ``check-spares-self-test`` shows it failing on two doctored copies
 ``rc-paths`` ``rc-fit``  estimated against extracted delay of the 200 worst paths, and a new fitted RC table
 ``rc-check``             the fitted table scored with the global-route estimate on the run's own 200 worst
                          paths and held to 5%
@@ -309,6 +311,28 @@ electrical violators                797                   14
 Apart from the r05 slew, both columns were measured on r06's floorplan, where setup WNS after placement was
 +0.427 ns with the trees.
 
+Spare cells
+~~~~~~~~~~~
+
+Right after global placement and scan stitching, ``place_spare_clusters`` in ``flow/lib/spares.tcl`` lays
+clusters of spare cells on a square grid over the rows and fixes them. They must come before the design repair:
+laid after it, the timer of the same session took the flip-flops' tied inputs as unconstrained endpoints, and
+``check_constraints`` stopped the stage. Each grid point takes the free place
+nearest to it within half a pitch, clear of macros, their halos, taps and blockages. A point without one, or with a
+cluster already that near, is left out. The stage then fails if a register lies farther than the reach from a
+cluster (``check_spare_reach``). The specification gives the cluster's cells, ties, names and the figures of both
+blocks (section Spare cells).
+
+The spare cells and their tie nets are dont_touch, which OpenDB keeps in the database. Note that OpenDB then
+refuses to connect a pin of a spare cell, and ``global_connect`` passes over it, so the supplies are connected
+before the hold. The tree stage lifts the hold on the spare cells while it moves their clock pins onto leaves, and
+``pad_tie_cells`` in the stage library gives the spare tie cells no padding, since each stands fixed between its
+two flip-flops and ``check_placement`` would report the padding as a violation.
+
+You set ``spare_pitch`` and ``spare_origin`` per block. Centre the grid on the core and check the worst distance
+that the stage prints: at 190 um an open grid reaches 134 um, but a grid point that falls on a macro moves or
+drops out, and on ``ctm8`` one origin 40 um off the centre left a register 192 um from its nearest cluster.
+
 Fitted RC table
 ~~~~~~~~~~~~~~~
 
@@ -558,6 +582,8 @@ Setting                         CTM            When you change it
 ``met4_pitch``, ``met5_pitch``  54.4 um        with the block's current and the chip's grid
 ``place_density``               0.5            if placement overflows
 ``fanout_limit``, cluster       64, 24         rarely
+``spare_pitch``, origin         190 um,        with the outline, so that every register stays within ``spare_reach``
+                                centred        (150 um) of a cluster
 ``route_adjustments``           met1 0.45,     with congestion. The CTM routed with no overflow at 19% use (r05).
                                 met2 0.35,
                                 met3 0.1,

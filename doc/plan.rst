@@ -310,6 +310,67 @@ east        98      ``cand_*``
 north       0
 =========== ======= ===========================================================
 
+Spare cells
+~~~~~~~~~~~
+
+Both blocks carry clusters of spare cells, so that a late logic fix can be made in the metal layers alone. A
+cluster holds 16 ordinary library cells of 131.4 um2 in all, with every input tied to the cluster's own tie cell:
+
+========== ================================ ===== ==================================
+Kind       Cell                             Count Inputs
+========== ================================ ===== ==================================
+``sdfrtp`` ``sky130_fd_sc_hd__sdfrtp_1``    2     D, SCD and SCE low, RESET_B high
+``conb``   ``sky130_fd_sc_hd__conb_1``      1     the tie cell, HI and LO used
+``mux2``   ``sky130_fd_sc_hd__mux2_1``      1     low
+``nand2``  ``sky130_fd_sc_hd__nand2_1``     2     high
+``nor2``   ``sky130_fd_sc_hd__nor2_1``      2     low
+``inv``    ``sky130_fd_sc_hd__inv_1``       2     high
+``a21oi``  ``sky130_fd_sc_hd__a21oi_1``     1     high
+``o21ai``  ``sky130_fd_sc_hd__o21ai_1``     1     high
+``xor2``   ``sky130_fd_sc_hd__xor2_1``      1     low
+``buf``    ``sky130_fd_sc_hd__buf_4``       1     low
+``diode``  ``sky130_fd_sc_hd__diode_2``     2     unconnected
+========== ================================ ===== ==================================
+
+``o21ai_0`` and the kit's ``macro_sparecell`` stay on the don't-use list. Each cell is named
+``spare_<cluster>_<kind>_<n>`` with n from 0 (``spare_17_nand2_1``, ``spare_17_conb_0``), and the tie nets are
+``spare_<cluster>_lo`` and ``spare_<cluster>_hi``. Clusters are numbered from 0, row by row from the south-west.
+A metal-only change finds its cells by these names.
+
+The two flip-flops stand in one row with the tie cell between them, abutting both, and the gates abut in the row
+beside. No other cell can then abut the tie cell. The flow pads ``conb_1`` by a site on each side before every
+legalization, because it breaks the npc.2 rule beside some cells (``o21ai_0``, ``and3_1``), but a fixed cell keeps
+no padding. Outputs are left open. The flip-flops' clock pins are on ``clk`` before the tree, so the tree takes
+them as ungated sinks into nearby leaves, and using one changes no clock net. They belong to no scan chain. The
+cells and their tie nets are dont_touch, so no later repair buffers or sizes them.
+
+After global placement and scan stitching the clusters are laid on a square grid of 190 um pitch centred on the
+core and fixed. Each grid point takes the nearest free place within half a pitch, in rows clear of the macros and
+their halos. A point without one, or with a cluster already that near, is left out. Every register must lie within
+150 um of a complete cluster, counted from its cell centre to the mean of the cluster's cell centres. An open grid
+of 190 um reaches 134 um. The figures below are from the placement stage, where the share is of the placed
+standard-cell area and the utilization is counted as the flow counts it (all instances over the core).
+
+========== =============== ======== ====== ========== ======= ============== ====================
+Block      Grid origin     Clusters Cells  Area       Share   Worst register Utilization without
+                                                                             and with spares
+========== =============== ======== ====== ========== ======= ============== ====================
+``ctm``    74.2, 99.5 um   105      1,680  13,795 um2 2.48%   137.3 um       48.33%, 48.64%
+``ctm8``   110.7, 92.9 um  120      1,920  15,765 um2 2.51%   135.3 um       48.09%, 48.37%
+========== =============== ======== ====== ========== ======= ============== ====================
+
+``make check-spares`` holds the final database to these rules and is one of the project checks of
+``make signoff``. It fails on an incomplete cluster, a spare input not on its tie nets, a spare ``Q`` that reaches
+a scan input, a spare flip-flop's clock on anything but the ``clk`` port before the tree or an ungated
+``clock_leaf`` net after it, or a register beyond the reach. ``make check-spares-self-test`` shows it failing on
+two doctored copies of a database, one with a spare input disconnected and one with a cluster removed.
+
+On the tree stage, ``ctm``'s 210 spare flip-flops hang on 128 ungated leaf nets and ``ctm8``'s 240 on 144, on
+average 34 and 32 um from their leaf buffer and at most 125 and 135 um. The extra sinks add about 59 leaves to
+each tree and cost insertion on the estimate at ss. Against the same floorplan built without spares, ``ctm``'s
+latest rising sink moved from 3.141 to 3.228 ns, over the 3.2 ns that the estimate must keep, and ``ctm8``'s
+rising edge from 3.094 ns and 0.407 ns of skew to 3.105 ns and 0.454 ns, over its tree stage's 0.43 ns.
+
 Power grid
 ----------
 

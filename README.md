@@ -183,6 +183,7 @@ Every target takes the block as `BLOCK=ctm` (the default) or `BLOCK=ctm8`; the b
 | `make stage-margins` | every endpoint's setup loss between stages, in both modes, against `flow/BLOCK/margins.json` |
 | `make rc-check` | the fitted RC table scored on the run's own 200 worst setup paths |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-spares` | holds the spare clusters to their rule on the final database, or on `SPARES_ODB`; `make check-spares-self-test` shows it failing on two doctored copies |
 
 Every stage writes its database, a report of the 200 worst setup paths and the slack of every endpoint in both
 modes into `build/BLOCK/`, and reruns only when the content of its inputs or the thread count changes. Give every
