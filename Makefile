@@ -163,7 +163,8 @@ check-spares-self-test: $(if $(filter file,$(origin SPARES_ODB)),$(BUILD)/final.
 	  if ! grep -q "^SPARE FAULT: .*$$expected" $(SPARES_SELF_TEST)/$$case.log; then \
 	    echo "spare self-test: $$case copy failed without the fault '$$expected'"; exit 1; fi; \
 	  echo "spare self-test: $$case copy failed as expected"; \
-	done
+	done; \
+	echo "spare self-test: passed, both doctored copies failed"
 
 reset-xsim: $(NETLIST)
 	$(PYTHON) scripts/reset_xsim.py --netlist $(NETLIST) --design $(DESIGN) --work $(BUILD)/reset_xsim

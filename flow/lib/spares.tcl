@@ -1,7 +1,6 @@
 # Spare cell clusters
 
-# Kinds of a cluster: name part, master and count. The flip-flops and the tie cell come first, since they are
-# placed together in one row with the tie cell between the flip-flops.
+# Kinds of a cluster: name part, master and count
 set ::spare_kinds {
   sdfrtp sky130_fd_sc_hd__sdfrtp_1  2
   conb   sky130_fd_sc_hd__conb_1    1
