@@ -2,9 +2,8 @@ Trials for release 1.4: spare cell clusters
 ===========================================
 
 These trials ran the floorplan, placement and tree stages of both blocks with the flow of b2d9271 and the checks
-of 64c874e, ``THREADS=4``, each block in its own build folder. ``ctm8``'s placement ran one change earlier, whose
-stage check measured a register's distance to the tie cell rather than to the cluster's centre (139.9 um printed),
-and the check's figure below is the centre's. The stages read the synthesized netlists of the release 1.3 flow
+of 64c874e, ``THREADS=4``, each block in its own build folder. At 8a49f7f, which changes a comment of the flow,
+``ctm8``'s three stages and ``ctm``'s floorplan and placement ran again with the same figures. The stages read the synthesized netlists of the release 1.3 flow
 (their synthesis stamps unchanged, so synthesis did not run). They show the spare clusters in place, the check passing on them and failing
 on doctored copies, and what the spares cost the clock trees.
 
