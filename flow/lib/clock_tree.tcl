@@ -133,7 +133,15 @@ proc clock_sinks {net} {
 # The mean falls on a macro near the die's centre, so the root moves to the nearest free row site.
 set clock_port [$block findBTerm $::clock(port)]
 set clock_net [$clock_port getNet]
-set sinks [clock_sinks $clock_net]
+set sinks {}
+set spare_sinks {}
+foreach sink [clock_sinks $clock_net] {
+  if {[string match spare_* [[[lindex $sink 0] getInst] getName]]} {
+    lappend spare_sinks $sink
+  } else {
+    lappend sinks $sink
+  }
+}
 set sum_x 0.0
 set sum_y 0.0
 set reached 0
@@ -264,6 +272,21 @@ foreach gate $gates {
 # gate and its driver take two stages where an ungated branch takes one.
 set items [buffer_clusters $free_sinks $leaf_buffer $fanout_of(leaf) $span_of(leaf) clock_leaf]
 set counts [list leaf [llength $items]]
+
+# Hang each spare flip-flop on the nearest ungated leaf. As sinks of the tree, their 240 flip-flops spread over the
+# die took 59 leaves of their own and moved ctm8's root 173 um west.
+foreach sink $spare_sinks {
+  lassign $sink iterm x y
+  set nearest ""
+  foreach item $items {
+    set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest [lindex $item 0]
+      set best $distance
+    }
+  }
+  hang_on [list $sink] [[[$nearest getInst] findITerm X] getNet]
+}
 set branch_levels [lmap {level fanout span} $levels {if {$level in {leaf gated_leaf root}} continue; set level}]
 foreach level $branch_levels {
   set items [buffer_clusters $items $branch_buffer $fanout_of($level) $span_of($level) clock_$level]
