@@ -133,6 +133,7 @@ congestion: $(BUILD)/2_place.odb
 
 # Routing, finishing and streaming
 -include flow/route.mk
+-include flow/metal_eco.mk
 
 # Project checks that the sign-off command does not make
 .PHONY: scan-shift-sim reset-xsim rc-paths rc-fit rc-check stage-margins function early ci signoff
