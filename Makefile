@@ -152,10 +152,12 @@ rc-fit: rc-paths
 	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths.json --table flow/tech/rc_fitted.tcl --run $(RUN) \
 	  --resistance-rules $(RCX_RULES)
 
-# Time the routed paths again with the fitted table and hold them to the 5% criterion
+# Time the routed paths again with the fitted table and hold them to the 5% criterion. RC_LOCAL_GCELLS = 1 times
+# the nets within one gcell from their pin positions (trial t-rc6); the flow's stages do not estimate them so yet.
+RC_LOCAL_GCELLS ?= 0
 rc-check: $(BUILD)/5_route.odb
 	ODB=$< OUT=$(BUILD)/reports/rc_paths_check.json RC_TABLE=flow/tech/rc_fitted.tcl STEP=0 ESTIMATE=global_routing \
-	  SPEF=$(BUILD)/5_route_slow.spef $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
+	  LOCAL_GCELLS=$(RC_LOCAL_GCELLS) SPEF=$(BUILD)/5_route_slow.spef $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
 	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths_check.json --check flow/tech/rc_fitted.tcl \
 	  --stamps $(STAMPS)/place.sha256 $(STAMPS)/cts.sha256 $(STAMPS)/grt.sha256
 
