@@ -29,9 +29,6 @@ set rc_table [env_or RC_TABLE ""]
 set spef [env_or SPEF ""]
 set parasitic_estimate [env_or ESTIMATE global_routing]
 if {$parasitic_estimate ni {placement global_routing}} { fail "ESTIMATE is '$parasitic_estimate', expected placement or global_routing" }
-set local_gcells [env_or LOCAL_GCELLS 0]
-if {![string is digit -strict $local_gcells]} { fail "LOCAL_GCELLS is '$local_gcells', expected a whole number of gcells" }
-if {$local_gcells > 0 && $parasitic_estimate ne "global_routing"} { fail "LOCAL_GCELLS applies to the global-route estimate only" }
 set rules [env_or RCX_RULES [env_or PDK_ROOT /opt/pdk]/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre]
 set work [env_or WORK [file dirname $out]]
 set corner slow
@@ -235,43 +232,12 @@ if {$rc_table ne ""} {
 }
 set base [layer_rc_table]
 
-# Signal nets whose pins lie within LOCAL_GCELLS gcells each way. The global-route estimate wires each pin to its
-# gcell's centre, which puts 13 to 19 um of met1 on a net of 1 to 2 um between neighbouring cells.
-proc local_nets {} {
-  set block [ord::get_db_block]
-  set columns [[$block getGCellGrid] getGridX]
-  set pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
-  set limit [expr {$::local_gcells * $pitch}]
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set terms [concat [$net getITerms] [$net getBTerms]]
-    if {[llength $terms] < 2} continue
-    set xs {}
-    set ys {}
-    foreach term $terms {
-      set box [$term getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $limit &&
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $limit} {
-      lappend names [$net getName]
-    }
-  }
-  puts "rc_paths: [llength $names] signal nets within $::local_gcells gcells of [format %.2f [expr {$pitch / double([$block getDbUnitsPerMicron])}]] um"
-  return $names
-}
-if {$local_gcells > 0} { set local_names [local_nets] }
-
+# The global-route estimate is the flow's own, as the global-route stage times with it
 proc estimate_all {} {
-  estimate_parasitics -$::parasitic_estimate
-
-  # Estimate the local nets again from their pin positions with the signal wire RC
-  if {$::local_gcells > 0} {
-    est::set_parasitics_src placement
-    foreach name $::local_names { est::estimate_parasitic_net [get_nets $name] }
-    est::set_parasitics_src global_routing
+  if {$::parasitic_estimate eq "global_routing"} {
+    estimate_global_route_parasitics
+  } else {
+    estimate_parasitics -placement
   }
   set ::rerouted 0
   set checks [lmap path $::paths { time_same_path $path }]
@@ -364,9 +330,8 @@ puts $stream "  \"generator\": \"scripts/rc_paths.tcl\","
 puts $stream "  \"database\": [json_string $odb],"
 puts $stream "  \"corner\": \"$corner\","
 puts $stream "  \"extracted\": [json_string $source],"
-set estimate "estimate_parasitics -$parasitic_estimate with $table_name"
-if {$local_gcells > 0} { append estimate ", nets within $local_gcells gcells from their pins" }
-puts $stream "  \"estimated\": [json_string $estimate],"
+set estimate [expr {$parasitic_estimate eq "global_routing" ? "estimate_global_route_parasitics" : "estimate_parasitics -placement"}]
+puts $stream "  \"estimated\": [json_string "$estimate with $table_name"],"
 puts $stream "  \"delay\": \"data path delay in ns: endpoint arrival minus the launching register's clock pin arrival, or minus the input port's arrival\","
 puts $stream "  \"units\": {\"resistance\": \"kohm/um, via kohm\", \"capacitance\": \"pF/um\"},"
 puts $stream "  \"step\": $step,"

@@ -57,6 +57,46 @@ proc apply_tech_settings {} {
   }
 }
 
+# Global-route estimate, with the nets whose pins lie within one gcell each way estimated from their pins. The
+# router wires every pin to its gcell's centre, which adds about 9 um of met1 to each net and more than doubles
+# the load of a net between neighbouring cells. The source is set back to the global route afterwards, so the
+# resizer estimates the nets it changes from their guides.
+proc estimate_global_route_parasitics {} {
+  estimate_parasitics -global_routing
+
+  # Find the local signal nets
+  set block [ord::get_db_block]
+  set columns [[$block getGCellGrid] getGridX]
+  set rows [[$block getGCellGrid] getGridY]
+  set width [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set height [expr {[lindex $rows 1] - [lindex $rows 0]}]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set terms [concat [$net getITerms] [$net getBTerms]]
+    if {[llength $terms] < 2} continue
+    set xs {}
+    set ys {}
+    foreach term $terms {
+      set box [$term getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $width &&
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $height} {
+      lappend names [$net getName]
+    }
+  }
+
+  # Estimate them again from their pin positions with the signal wire RC
+  est::set_parasitics_src placement
+  foreach name $names {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  est::set_parasitics_src global_routing
+  puts "estimate: global route, [llength $names] signal nets within one gcell estimated from their pins"
+}
+
 proc read_mode_sdc {tree_built} {
   set ::clock_tree_built $tree_built
   set mode [flow_env MODE func]
@@ -333,7 +373,7 @@ if {[info exists ::env(ENDPOINT_STAGE)] && [info exists ::env(ENDPOINT_PARASITIC
   switch $::env(ENDPOINT_PARASITICS) {
     none {}
     placement { estimate_parasitics -placement }
-    global_routing { estimate_parasitics -global_routing }
+    global_routing { estimate_global_route_parasitics }
     spef {
       # Read the SDC again in between, since its port budgets follow the clock arrivals
       foreach pass {1 2} {
