@@ -143,21 +143,23 @@ scan-shift-sim: $(BUILD)/2_place.odb
 reset-xsim: $(NETLIST)
 	$(PYTHON) scripts/reset_xsim.py --netlist $(NETLIST) --design $(DESIGN) --work $(BUILD)/reset_xsim
 
+# Paths of the block's routed run, timed on the route stage's own slow extraction
 rc-paths: $(BUILD)/5_route.odb
-	ODB=$< OUT=$(BUILD)/reports/rc_paths.json $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
+	ODB=$< OUT=$(BUILD)/reports/rc_paths.json SPEF=$(BUILD)/5_route_slow.spef \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
 
-# Wire R comes from the route stage's extraction rules, which the path delays hardly constrain
+# One table is fitted on both blocks' samples, so take them first with make rc-paths BLOCK=ctm and BLOCK=ctm8.
+# Wire R comes from the route stage's extraction rules, which the path delays hardly constrain.
 RCX_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-rc-fit: rc-paths
-	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths.json --table flow/tech/rc_fitted.tcl --run $(RUN) \
-	  --resistance-rules $(RCX_RULES)
+rc-fit:
+	@test -n "$(RUN)" || { echo "rc-fit: RUN must name the run the samples come from (RUN=rNN)"; exit 1; }
+	$(PYTHON) scripts/rc_fit.py $(foreach block,$(BLOCKS),build/$(block)/reports/rc_paths.json) \
+	  --table flow/tech/rc_fitted.tcl --run $(foreach block,$(BLOCKS),"$(RUN) $(block)") --resistance-rules $(RCX_RULES)
 
-# Time the routed paths again with the fitted table and hold them to the 5% criterion. RC_LOCAL_GCELLS = 1 times
-# the nets within one gcell from their pin positions (trial t-rc6); the flow's stages do not estimate them so yet.
-RC_LOCAL_GCELLS ?= 0
+# Time the routed paths again with the fitted table and hold them to the 5% criterion
 rc-check: $(BUILD)/5_route.odb
 	ODB=$< OUT=$(BUILD)/reports/rc_paths_check.json RC_TABLE=flow/tech/rc_fitted.tcl STEP=0 ESTIMATE=global_routing \
-	  LOCAL_GCELLS=$(RC_LOCAL_GCELLS) SPEF=$(BUILD)/5_route_slow.spef $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
+	  SPEF=$(BUILD)/5_route_slow.spef $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
 	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths_check.json --check flow/tech/rc_fitted.tcl \
 	  --stamps $(STAMPS)/place.sha256 $(STAMPS)/cts.sha256 $(STAMPS)/grt.sha256
 

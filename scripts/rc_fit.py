@@ -29,6 +29,10 @@ def load_paths(path):
             fail(f"{path}: no '{key}' field, not written by scripts/rc_paths.tcl")
     if not data["paths"]:
         fail(f"{path}: empty path set")
+    # The flow estimates the nets within one gcell from their pins, so a sample timed on the router's wiring
+    # alone fits or scores another estimate
+    if data["estimated"].startswith("estimate_parasitics -global_routing"):
+        fail(f"{path} was timed with '{data['estimated']}', not the flow's estimate_global_route_parasitics")
     for index, item in enumerate(data["paths"]):
         for key in ("endpoint", "estimated_delay_ns", "extracted_delay_ns", "perturbed_delay_ns"):
             if key not in item:
