@@ -313,20 +313,24 @@ Fitted RC table
 ~~~~~~~~~~~~~~~
 
 The per-layer RC that the placer, the tree and the repairs estimate with is set by ``flow/tech/rc_fitted.tcl``,
-which ``apply_tech_settings`` reads when it exists. ``scripts/rc_fit.py`` wrote the present table from run r11's
-200 worst setup paths of the func mode at ss, timed on the routed database with the global-route estimate and on
-the route stage's own slow extraction. The wire R of met1 to met4 is not fitted. It is taken from the extraction
-rules that the route stage uses (``--resistance-rules``), because the path delays hardly depend on it. The
-capacitance and via R are still those fitted on r05.
+which ``apply_tech_settings`` reads when it exists. The routing stages and ``make rc-check`` estimate the wires
+with ``estimate_global_route_parasitics`` from the stage library. It runs ``estimate_parasitics -global_routing``
+and then estimates every signal net whose pins lie within one gcell each way from its pin positions, because the
+router wires each pin to its gcell's centre and adds about 9 um of met1 to every net. ``scripts/rc_fit.py`` wrote
+the present table from the 200 worst setup paths of the func mode at ss of both blocks in run r18, timed on the
+routed database with that estimate and on the route stage's own slow extraction. The wire R of met1 to met4 is
+not fitted. It is taken from the extraction rules that the route stage uses (``--resistance-rules``), because the
+path delays hardly depend on it. The table before it was fitted on r11 with the router's wiring alone, and its
+layer R is given below.
 
-====== ====================== ====================== =================
-Layer  R before (kohm/um, ss) R now (kohm/um, ss)    C (pF/um, ss)
-====== ====================== ====================== =================
-met1   8.367e-04              1.665e-03              1.442e-04
-met2   8.044e-04              1.665e-03              1.202e-04
-met3   1.135e-04              2.322e-04              2.247e-04
-met4   1.141e-04              2.322e-04              1.450e-04
-====== ====================== ====================== =================
+====== ====================== ====================== ================= =================
+Layer  R before (kohm/um, ss) R now (kohm/um, ss)    C r11 (pF/um, ss) C r18 (pF/um, ss)
+====== ====================== ====================== ================= =================
+met1   8.367e-04              1.665e-03              1.442e-04         1.640e-04
+met2   8.044e-04              1.665e-03              1.202e-04         1.101e-04
+met3   1.135e-04              2.322e-04              2.247e-04         2.303e-04
+met4   1.141e-04              2.322e-04              1.450e-04         1.562e-04
+====== ====================== ====================== ================= =================
 
 The technology set-up takes each layer's R from the resistance column of the rules' capacitance tables, which is
 half the wire resistance that the extractor applies at every corner. On r11 the estimate therefore read long nets
@@ -350,8 +354,11 @@ route's length on met1 and the fit lowers met1 C to make up for it (``scripts/rc
 and prints the spread by layer). The record of r14 gives the figures. On r18 the same table read 4.44% worst on
 ``ctm``'s paths (none beyond 5%) and 9.20% on ``ctm8``'s, where seven 2.3 ns paths from the ``cand_ready`` input
 read up to 0.21 ns long on the estimate: a score on 200 paths moves with which paths the run's slack puts in the
-sample, and a short path turns a small absolute error into a large relative one. Refit the table with
-``make rc-fit RUN=rNN``, and score it on a later run.
+sample, and a short path turns a small absolute error into a large relative one. Take the samples with
+``make rc-paths BLOCK=ctm`` and ``make rc-paths BLOCK=ctm8``, fit one table on both with ``make rc-fit RUN=rNN``, and
+score it on a later run. On r18 itself the refit table reads 7.84% worst on ``ctm`` and 5.38% on ``ctm8``, one
+``cand_ready`` path beyond 5% in each. ``ctm``'s is an edge mismatch of the check, since that path reads within 2%
+when the estimate is timed on the extracted path's own edges.
 
 Stage margins
 ~~~~~~~~~~~~~
