@@ -110,15 +110,34 @@ proc same_pins {check path} {
   return [expr {$pins eq [dict get $path pins]}]
 }
 
+# Edge at the endpoint of a path selected on extraction. The estimate is timed to the same edge, because the worst
+# path through the same pins can take the other edge when the two slacks are close: in r18, ctm's path from
+# cand_ready set up a rising D on extraction and a falling D, with a longer setup time, on the estimate.
+proc endpoint_edge {check} {
+  set end [dict get [lindex [dict get $check source_path] end] pin]
+  set edges {}
+  foreach edge {rise fall} {
+    set found [report_path -${edge}_to $end -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $found] == 1 && [dict get [lindex $found 0] slack] == [dict get $check slack] &&
+        [same_pins [lindex $found 0] [dict create pins [lmap point [dict get $check source_path] { dict get $point pin }]]]} {
+      lappend edges $edge
+    }
+  }
+  if {![llength $edges]} { fail "path to [dict get $check endpoint] found on neither edge at its endpoint" }
+  if {[llength $edges] > 1} { puts "rc_paths: path to [dict get $check endpoint] has equal slack on both edges, timed rising" }
+  return [lindex $edges 0]
+}
+
 set rerouted 0
 proc time_same_path {path} {
   set end [lindex [dict get $path pins] end]
-  set checks [report_path -to $end -group_path_count 1 -endpoint_path_count 1]
+  set to -[dict get $path edge]_to
+  set checks [report_path $to $end -group_path_count 1 -endpoint_path_count 1]
   if {[llength $checks] == 1 && [same_pins [lindex $checks 0] $path]} { return [lindex $checks 0] }
   incr ::rerouted
   set through {}
   foreach pin [lrange [dict get $path pins] 0 end-1] { lappend through -through $pin }
-  set checks [report_path -from [dict get $path launch] {*}$through -to $end]
+  set checks [report_path -from [dict get $path launch] {*}$through $to $end]
   if {[llength $checks] != 1} { fail "path to [dict get $path endpoint] not found again ([llength $checks] paths)" }
   if {![same_pins [lindex $checks 0] $path]} { fail "path to [dict get $path endpoint] runs through other pins than selected" }
   return [lindex $checks 0]
@@ -216,7 +235,7 @@ foreach item $checks {
   lassign [path_stages $check] arrivals nets
   lappend paths [dict create startpoint [dict get $check startpoint] endpoint [dict get $check endpoint] \
     launch [dict get $launch pin] pins [lmap point $data { dict get $point pin }] slack [dict get $check slack] \
-    extracted [path_delay $check] extracted_arrivals $arrivals extracted_nets $nets]
+    edge [endpoint_edge $check] extracted [path_delay $check] extracted_arrivals $arrivals extracted_nets $nets]
 }
 
 # Estimate from the placement or the global route with the layer table
@@ -253,10 +272,38 @@ set sensitivity {}
 if {$step > 0 && $parasitic_estimate ne "global_routing"} {
   fail "sensitivities need the global-route estimate, which reads the layer RC; give STEP=0 with ESTIMATE=$parasitic_estimate"
 }
+# The table sets the placement estimate's wire RC from the layers, signal from met1 and met2 and clock from met3 and
+# met4, and the nets within one gcell are estimated with it. A perturbed layer therefore carries the wire RC along.
+proc set_wire_rc_from_layers {values} {
+  foreach {kind horizontal vertical} {signal met1 met2 clock met3 met4} {
+    lassign [dict get $values $horizontal] h_resistance h_capacitance
+    lassign [dict get $values $vertical] v_resistance v_capacitance
+    set_wire_rc -corner $::corner -$kind -h_resistance $h_resistance -h_capacitance $h_capacitance \
+      -v_resistance $v_resistance -v_capacitance $v_capacitance
+  }
+}
+
+proc check_wire_rc_from_layers {values} {
+  set scene [sta::find_scene $::corner]
+  set metre [sta::distance_ui_sta 1.0]
+  foreach {kind horizontal vertical} {signal met1 met2 clk met3 met4} {
+    set timed [list [sta::resistance_sta_ui [expr {[est::wire_${kind}_resistance $scene] * $metre}]] \
+      [sta::capacitance_sta_ui [expr {[est::wire_${kind}_capacitance $scene] * $metre}]]]
+    foreach index {0 1} {
+      set mean [expr {([lindex [dict get $values $horizontal] $index] + [lindex [dict get $values $vertical] $index]) / 2}]
+      if {abs([lindex $timed $index] - $mean) > 1e-3 * $mean} {
+        fail "the $kind wire RC ($timed) is not the mean of $horizontal and $vertical, so perturbed layers cannot set it"
+      }
+    }
+  }
+}
+
 if {$step > 0} {
+  check_wire_rc_from_layers [dict get $base $corner]
   foreach parameter $perturbed {
     lassign [split $parameter .] name kind
     set group [expr {$name eq "via" ? $vias : [list $name]}]
+    set values [dict get $base $corner]
     foreach layer $group {
       lassign [dict get $base $corner $layer] resistance capacitance
       if {$kind eq "r"} { set resistance [expr {$resistance * (1 + $step)}] }
@@ -265,8 +312,10 @@ if {$step > 0} {
         set_layer_rc -via $layer -resistance $resistance -corner $corner
       } else {
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance -corner $corner
+        dict set values $layer [list $resistance $capacitance]
       }
     }
+    set_wire_rc_from_layers $values
     dict set sensitivity $parameter [lmap check [estimate_all] { path_delay $check }]
     foreach layer $group {
       lassign [dict get $base $corner $layer] resistance capacitance
@@ -276,6 +325,7 @@ if {$step > 0} {
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance -corner $corner
       }
     }
+    set_wire_rc_from_layers [dict get $base $corner]
     puts "rc_paths: sensitivity to $parameter done"
   }
 }
@@ -311,7 +361,8 @@ foreach path $paths check $estimated index [lsearch -all $paths *] {
     lappend changes $parameter [ns [lindex [dict get $sensitivity $parameter] $index]]
   }
   lappend items [json_object [list startpoint [json_string [dict get $path startpoint]] \
-    endpoint [json_string [dict get $path endpoint]] launch [json_string [dict get $path launch]] \
+    endpoint [json_string [dict get $path endpoint]] endpoint_edge [json_string [dict get $path edge]] \
+    launch [json_string [dict get $path launch]] \
     extracted_slack_ns [ns [dict get $path slack]] estimated_delay_ns [ns [path_delay $check]] \
     extracted_delay_ns [ns [dict get $path extracted]] perturbed_delay_ns [json_object $changes] \
     stages "\[\n      [join $stages ",\n      "]\n    \]" nets "\[\n      [join $net_items ",\n      "]\n    \]"]]
