@@ -326,10 +326,10 @@ layer R is given below.
 ====== ====================== ====================== ================= =================
 Layer  R before (kohm/um, ss) R now (kohm/um, ss)    C r11 (pF/um, ss) C r18 (pF/um, ss)
 ====== ====================== ====================== ================= =================
-met1   8.367e-04              1.665e-03              1.442e-04         1.640e-04
-met2   8.044e-04              1.665e-03              1.202e-04         1.101e-04
-met3   1.135e-04              2.322e-04              2.247e-04         2.303e-04
-met4   1.141e-04              2.322e-04              1.450e-04         1.562e-04
+met1   8.367e-04              1.665e-03              1.442e-04         1.685e-04
+met2   8.044e-04              1.665e-03              1.202e-04         1.029e-04
+met3   1.135e-04              2.322e-04              2.247e-04         2.272e-04
+met4   1.141e-04              2.322e-04              1.450e-04         1.644e-04
 ====== ====================== ====================== ================= =================
 
 The technology set-up takes each layer's R from the resistance column of the rules' capacitance tables, which is
@@ -356,9 +356,9 @@ and prints the spread by layer). The record of r14 gives the figures. On r18 the
 read up to 0.21 ns long on the estimate: a score on 200 paths moves with which paths the run's slack puts in the
 sample, and a short path turns a small absolute error into a large relative one. Take the samples with
 ``make rc-paths BLOCK=ctm`` and ``make rc-paths BLOCK=ctm8``, fit one table on both with ``make rc-fit RUN=rNN``, and
-score it on a later run. On r18 itself the refit table reads 7.84% worst on ``ctm`` and 5.38% on ``ctm8``, one
-``cand_ready`` path beyond 5% in each. ``ctm``'s is an edge mismatch of the check, since that path reads within 2%
-when the estimate is timed on the extracted path's own edges.
+score it on a later run. The check times the estimate through the extracted path's pins and to its
+own edge at the endpoint. On r18 itself the present table reads 3.94% worst on ``ctm`` (none beyond 5%) and 5.25%
+on ``ctm8``, where the ``cand_ready`` path to ``u_ctm.u_output_queue.cand_data[7]`` is the one beyond 5%.
 
 Stage margins
 ~~~~~~~~~~~~~
