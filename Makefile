@@ -185,14 +185,18 @@ check-spares-self-test: $(if $(filter file,$(origin SPARES_ODB)),$(BUILD)/final.
 reset-xsim: $(NETLIST)
 	$(PYTHON) scripts/reset_xsim.py --netlist $(NETLIST) --design $(DESIGN) --work $(BUILD)/reset_xsim
 
+# Paths of the block's routed run, timed on the route stage's own slow extraction
 rc-paths: $(BUILD)/5_route.odb
-	ODB=$< OUT=$(BUILD)/reports/rc_paths.json $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
+	ODB=$< OUT=$(BUILD)/reports/rc_paths.json SPEF=$(BUILD)/5_route_slow.spef \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/rc_paths.tcl
 
-# Wire R comes from the route stage's extraction rules, which the path delays hardly constrain
+# One table is fitted on both blocks' samples, so take them first with make rc-paths BLOCK=ctm and BLOCK=ctm8.
+# Wire R comes from the route stage's extraction rules, which the path delays hardly constrain.
 RCX_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-rc-fit: rc-paths
-	$(PYTHON) scripts/rc_fit.py $(BUILD)/reports/rc_paths.json --table flow/tech/rc_fitted.tcl --run $(RUN) \
-	  --resistance-rules $(RCX_RULES)
+rc-fit:
+	@test -n "$(RUN)" || { echo "rc-fit: RUN must name the run the samples come from (RUN=rNN)"; exit 1; }
+	$(PYTHON) scripts/rc_fit.py $(foreach block,$(BLOCKS),build/$(block)/reports/rc_paths.json) \
+	  --table flow/tech/rc_fitted.tcl --run $(foreach block,$(BLOCKS),"$(RUN) $(block)") --resistance-rules $(RCX_RULES)
 
 # Time the routed paths again with the fitted table and hold them to the 5% criterion
 rc-check: $(BUILD)/5_route.odb
