@@ -135,7 +135,7 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set ::balance_sinks [balance_sink_pins]
 file delete [flow_env BUILD]/reports/4_grt_clock_balance.txt
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 balance_measure "as built by the tree stage" arrivals
 
 global_route -start_incremental
@@ -147,7 +147,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 check_overflow [route_globally -end_incremental -verbose] "global route of the clock without padding"
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 balance_measure "without the tree stage's $removed padding buffers" arrivals
 
 # From the top level down, pad every branch whose latest sink is early by more than the padding stage's delay
@@ -175,7 +175,7 @@ foreach {level master step} $passes {
   }
   detailed_placement
   check_overflow [route_globally -end_incremental -verbose] "global route of the clock after the $level pass"
-  estimate_parasitics -global_routing
+  estimate_global_route_parasitics
   puts "clock balance: $level pass, $master, $padded branches padded"
 }
 balance_measure "balanced" arrivals

@@ -141,7 +141,7 @@ if {$step eq "global"} {
   check_overflow $overflow "global route"
   check_macro_output_guides "global route"
 
-  estimate_parasitics -global_routing
+  estimate_global_route_parasitics
   report_corners "global route, before repair:"
 
   # Repair slew and capacitance, then protect gates with jumpers and diodes, with a margin for the SRAM
@@ -157,7 +157,7 @@ if {$step eq "global"} {
     -congestion_report_file $reports/4_grt_congestion_antenna.rpt -verbose]
   check_overflow $overflow "global route after antenna repair"
   check_macro_output_guides "global route after antenna repair"
-  estimate_parasitics -global_routing
+  estimate_global_route_parasitics
   report_corners "global route, after antenna repair:"
 
   # Repair slew and capacitance again on the final wires and diodes, with the block's margins for what the
@@ -173,7 +173,7 @@ if {$step eq "global"} {
   set overflow [route_globally -end_incremental -congestion_report_file $reports/4_grt_congestion_final.rpt -verbose]
   check_overflow $overflow "global route after timing repair"
   check_placement -verbose
-  estimate_parasitics -global_routing
+  estimate_global_route_parasitics
   report_corners "global route, final:"
   puts [format "route electrical: global route, final: %d slew and %d capacitance violations on the estimate" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
