@@ -135,6 +135,11 @@ decap-bands: $(BUILD)/final.odb
 	  "antenna rounds=$(BUILD)/reports/5_route_decap_antenna.csv" "before refill=$(BUILD)/reports/final_decap_before.csv" \
 	  "final=$(BUILD)/reports/final_decap.csv" | tee $(BUILD)/reports/decap_bands.txt
 
+# Spare map of the final database for the integration guide (doc/spares_BLOCK.rst), with the run named by RUN
+spare-map: $(BUILD)/final.odb
+	@test -n "$(RUN)" || { echo "spare map: RUN must name the run that built $(BUILD)/final.odb"; exit 1; }
+	ODB=$< OUT=doc/spares_$(BLOCK).rst RUN=$(RUN) $(OPENROAD) -no_init -exit scripts/spare_map.tcl
+
 # Small picture of the placed block
 image: $(BUILD)/2_place.odb
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BUILD) ODB=$< IMAGE=$(BUILD)/reports/2_place.png \
@@ -151,7 +156,7 @@ congestion: $(BUILD)/2_place.odb
 -include flow/metal_eco.mk
 
 # Project checks that the sign-off command does not make
-.PHONY: scan-shift-sim reset-xsim rc-paths rc-fit rc-check stage-margins decap-bands check-spares check-spares-self-test function early ci signoff
+.PHONY: scan-shift-sim reset-xsim rc-paths rc-fit rc-check stage-margins decap-bands spare-map check-spares check-spares-self-test function early ci signoff
 
 scan-shift-sim: $(BUILD)/2_place.odb
 	$(PYTHON) scripts/scan_shift_sim.py --build $(BUILD) --design $(DESIGN) --threads 4

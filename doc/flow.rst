@@ -36,11 +36,20 @@ Target                   What it does
 ``eco``                  clock slew step and clock balance, then electrical, setup and, last, hold repair on
                          the extracted routing, incremental route of the changed nets, antenna repair,
                          clock-net and signal-net checks, extraction again
-``finish`` ``gds``       filler, DEF, netlist and database from ``$(FINISH_FROM).odb`` (``6_eco`` by default,
-                         ``5_route`` to finish without the ECO stage), then the GDS streamed by KLayout
+``finish`` ``gds``       decap refill, filler, DEF, netlist and database from ``$(FINISH_FROM).odb``
+                         (``6_eco`` by default, ``5_route`` to finish without the ECO stage), then the GDS
+                         streamed by KLayout
 ``views``                hand-off views, one corner a session
 ``clock-report-tree``    insertion delay and skew of each clock on the placement estimate of the built tree
 ``clock-report``         insertion delay and skew of the final database on sign-off's SPEF, one corner a session
+``clock-layers``         met1 and met2 wire per pin, clock slew and skew of the clock nets on the route stage's
+                         own extraction at ss, before the ECO stage
+``decap-bands``          decap count and capacitance by floorplan band at the route stage's fill, after its
+                         antenna rounds, and before and after the finishing stage's refill
+``eco-source``           the metal-only change of ``eco/$(ECO)`` applied to a copy of the sources, its
+``eco-synth``            synthesis, the design and bench checks of the copy, and the metal-only ECO stage on
+``eco-bench``            the final database with its GDS (``build/$(BLOCK)_eco``)
+``metal-eco``
 ``check-floorplan``      the placed block against the floorplan and scan targets
 ``check-spares``         the spare clusters against their rule on the final database, or on ``SPARES_ODB``;
                          ``check-spares-self-test`` shows it failing on two doctored copies
@@ -197,6 +206,28 @@ with ``GUARD_STEP=note`` on the earlier one and ``GUARD_STEP=check`` on the late
 ``GUARD_LIST`` set. On r17's ``ctm8`` it read 1,786 clock cells on the balanced database and failed on
 ``6_eco.odb`` with the 8 slew buffers that the data repair had put on root nets.
 
+Clock nets on the clock layers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``set_routing_layers -clock`` does not keep a clock net on the clock layers. The global router applies the range
+only to clock nets that reach no register clock pin, so every leaf is routed as a signal, and where met3 and met4
+are full it puts the runs of the other clock nets on met1 and met2 as well. The rule of this flow is that every
+clock net runs on met3 and met4 beyond its pins' access. ``route_detail`` in ``flow/lib/clock_guard.tcl`` stands
+in for ``detailed_route`` in the route stage, the ECO stage and the open-net repair, and first calls
+``lift_clock_guides``. That procedure moves each clock net's global-route runs on met1 and met2 to the clock layer
+of the same direction, with a via stack at both ends of each moved run, and then trims the guides below the
+clock layers to the net's pins, widened by 2 um. It leaves none in a gcell where the net has no pin. Without the
+trim, the detailed router joined neighbouring registers on met1 and met2 through the whole-gcell access guides.
+Note that the detailed router still leaves its guides where met3 is crowded, so check the result with ``make
+clock-layers``, which reads met1 and met2 wire per pin and the clock slew on the route stage's own extraction and
+prints the skew there on each edge.
+
+On r18's ``ctm8`` global-route database (trials t-l1 and t-l2 in run record r21), the lift took the clock nets'
+met1 and met2 wire from 175 to 93 mm and the trim to 65 mm, the nets over 10 um a pin from 660 to 78 and 18, and
+the worst clock slew at ss from 1.158 to 0.846 and 0.710 ns. The router finished with no marker in both trials,
+but with the trim the clock nets reach their pins straight from met3, and three antenna rounds were needed where
+r18 and t-l1 took two.
+
 A trial on r10's databases (recorded with run r11) showed that such opens close when routed again in the session
 that left them. The full check found 3 of 48,802 signal nets open on r10's ``5_route.odb`` in 76 s, the same
 three that sign-off found. Routed again in a new session, the three joined with no marker and no antenna
@@ -323,9 +354,12 @@ cluster already that near, is left out. The stage then fails if a register lies 
 cluster (``check_spare_reach``). The specification gives the cluster's cells, ties, names and the figures of both
 blocks (section Spare cells).
 
-The spare cells and their tie nets are dont_touch, which OpenDB keeps in the database. Note that OpenDB then
-refuses to connect a pin of a spare cell, and ``global_connect`` passes over it, so the supplies are connected
-before the hold. The tree stage lifts the hold on the spare cells while it moves their clock pins onto leaves, and
+The spare gates and the tie nets are dont_touch, which OpenDB keeps in the database. Note that OpenDB then
+refuses to connect a pin of a held cell, and ``global_connect`` passes over it, so the supplies are connected
+before the hold. The spare flip-flops are not held, since the ECO stage's clock steps may move them with the
+other loads of a leaf net. The tree library leaves them out of the root and the clustering and hangs each on the
+nearest ungated leaf buffer once the leaves stand, because as sinks of their own they added some 59 leaves to each
+tree and moved ``ctm8``'s root 173 um. The tree stage lifts the hold on the spare cells while the tree is built, and
 ``pad_tie_cells`` in the stage library gives the spare tie cells no padding, since each stands fixed between its
 two flip-flops and ``check_placement`` would report the padding as a violation.
 

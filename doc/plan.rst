@@ -379,9 +379,11 @@ A metal-only change finds its cells by these names.
 The two flip-flops stand in one row with the tie cell between them, abutting both, and the gates abut in the row
 beside. No other cell can then abut the tie cell. The flow pads ``conb_1`` by a site on each side before every
 legalization, because it breaks the npc.2 rule beside some cells (``o21ai_0``, ``and3_1``), but a fixed cell keeps
-no padding. Outputs are left open. The flip-flops' clock pins are on ``clk`` before the tree, so the tree takes
-them as ungated sinks into nearby leaves, and using one changes no clock net. They belong to no scan chain. The
-cells and their tie nets are dont_touch, so no later repair buffers or sizes them.
+no padding. Outputs are left open. The flip-flops' clock pins are on ``clk`` before the tree, and the tree hangs
+each on the nearest ungated leaf once the leaves are built, so using one changes no clock net. They belong to no
+scan chain. The gates and the tie nets are dont_touch, so no later repair buffers or sizes them. The flip-flops are
+not, because the ECO stage's clock steps move loads of leaf nets onto new buffers, which the database refuses for
+a held cell.
 
 After global placement and scan stitching the clusters are laid on a square grid of 190 um pitch centred on the
 core and fixed. Each grid point takes the nearest free place within half a pitch, in rows clear of the macros and
@@ -404,11 +406,14 @@ a scan input, a spare flip-flop's clock on anything but the ``clk`` port before 
 ``clock_leaf`` net after it, or a register beyond the reach. ``make check-spares-self-test`` shows it failing on
 two doctored copies of a database, one with a spare input disconnected and one with a cluster removed.
 
-On the tree stage, ``ctm``'s 210 spare flip-flops hang on 128 ungated leaf nets and ``ctm8``'s 240 on 144, on
-average 34 and 32 um from their leaf buffer and at most 125 and 135 um. The extra sinks add about 59 leaves to
-each tree and cost insertion on the estimate at ss. Against the same floorplan built without spares, ``ctm``'s
-latest rising sink moved from 3.141 to 3.228 ns, over the 3.2 ns that the estimate must keep, and ``ctm8``'s
-rising edge from 3.094 ns and 0.407 ns of skew to 3.105 ns and 0.454 ns, over its tree stage's 0.43 ns.
+Taken as sinks of the tree, the spare flip-flops cost insertion on the estimate at ss. They formed about 59 leaves
+of their own in each tree, spread over the die, and their share of the register mean moved ``ctm8``'s root 173 um
+west. ``ctm``'s latest rising sink moved from 3.141 to 3.228 ns, over the 3.2 ns that the estimate must keep, and
+``ctm8``'s rising skew from 0.407 to 0.454 ns, over its tree stage's 0.43 ns (placement and tree trials on r18's
+floorplans). The tree therefore leaves them out of the root and the clustering and hangs each on the nearest leaf
+buffer afterwards. ``ctm8``'s tree then keeps r18's root and reads 3.133/0.427 ns rising and 2.872/0.345 ns
+falling at ss on the estimate, with its 240 spare flip-flops on 122 leaf nets. They lie 82 um from their leaf
+buffer on average and at most 560 um, in the clusters at the die's corners, which no register is near.
 
 Power grid
 ----------

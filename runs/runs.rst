@@ -31,8 +31,8 @@ r17   release 1.2, ctm8            GDS          +1.644   0      +0.101 0        
 t-*   clock edges, trees, ECO      ECO          +1.678   0      +0.052 .        0     .           r18_trials
 r18   release 1.3, ctm             GDS          +1.967   0      +0.050 0        0     859,084     r18_release
 r18   release 1.3, ctm8            GDS          +1.249   0      +0.048 0        0     942,697     r18_release
-t-*   spare cells, ctm             clock tree   +2.845   0      .      .        .     591,888     spare_trials
-t-*   spare cells, ctm8            clock tree   +2.587   0      .      .        .     662,062     spare_trials
+t-*   spare cells, ctm             clock tree   +2.845   0      .      .        .     591,888     r21_spare_trials
+t-*   spare cells, ctm8            clock tree   +2.587   0      .      .        .     662,062     r21_spare_trials
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna

@@ -66,6 +66,14 @@ root back at its earlier place (a root offset of 170 um to the south) made it wo
 a spare flip-flop (``spare_35_sdfrtp_0``) as the latest sink, so that offset was not kept. Neither tree was
 balanced again for the spares.
 
+The tree library was then changed to leave the spare flip-flops out of the root's mean and the clustering and
+to hang each on the nearest ungated leaf buffer once the leaves stand, and the spare flip-flops lost their
+dont_touch. Trial t-sp1 ran placement and the tree stage of ``ctm8`` on r18's floorplan with that flow (41751a8's
+library, 4 threads). The root stayed at r18's point (1585.4, 740.9 um), the tree had r18's 617 leaves, and the clock
+report on the estimate at ss read 3.133 ns with 0.427 ns of skew rising and 2.872 ns with 0.345 ns falling, within
+the tree stage's 3.2 and 0.43 ns. The 240 spare flip-flops hang on 122 leaf nets, 82 um from their leaf buffer on
+average and at most 560 um, in the corner clusters, which no register is near (``make check-spares`` passed).
+
 Self-test
 ---------
 
