@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work began, by working concrete cases through it: pin and area counts against
 the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards. A second round on the plan and the requirements added cases C1 to C6, and a review of the eight-slot
-derivative ``ctm8`` added D1 to D3. Release 1.3's traces of ``ctm8``'s clock and hold repair added E1 to E4. The
-table keeps each fault that held,
-with the fix now in the specification and the test or run that covers it. A finding stays open until that test or
+derivative ``ctm8`` added D1 to D3. Release 1.3's traces of ``ctm8``'s clock and hold repair added E1 to E4, and
+the review of release 1.4's spare cells, clock layers, decap and RC table added F1 to F5. The table keeps each
+fault that held, with the fix now in the specification and the test or run that covers it. A finding stays open until that test or
 run exists and passes. The README's table of targets and ``signoff/pending`` give the state of each.
 
 Findings
@@ -206,3 +206,37 @@ Findings
        balances once more.
      - trial t-eco3 and r18's ECO stage of ``ctm8`` (3 root nets buffered after its first round); the electrical
        group of r18's sign-off.
+   * - F1
+     - A metal-only change cannot mend an antenna without breaking the base layers: a ``sdfrtp`` D input takes
+       about 36 um of floating met3 and a ``nand2_1`` input about 62 um, while a spare lies 75 to 150 um from the
+       register it serves, and every antenna fix of the flow adds or moves cells.
+     - high
+     - Each cluster holds two unconnected ``diode_2``. The metal-only ECO stage mends antennas only by layer jumps
+       and the cluster diodes, and stops otherwise.
+     - the rehearsal's sign-off run on ``ctm8`` with ``frozen``, ``antenna`` and ``equiv`` (run record r21).
+   * - F2
+     - Clock root nets forced onto met3 and met4 may overflow at ``ctm8``'s root cluster in channel CA, where 66
+       root buffers stand in about 8 by 8 gcells at 77% mean use.
+     - medium
+     - ``ctm8``'s root buffers stand up to 100 um from the root along CA, towards their loads.
+     - trial t-c1 (met3 and met4 use at the root, ``runs/r21_trials.rst``) and r21's global route with no overflow.
+   * - F3
+     - A 0.50 ns skew target at the route stage leaves routing 0.07 ns, since the tree stage may reach 0.43 ns on
+       its estimate and routing has added 0.08 to 0.32 ns.
+     - medium
+     - The layer fix is judged by 10 um of met1 and met2 a pin and the 0.70 ns slew step. The routed skew at ss is
+       recorded beside the estimate and held to 0.6 ns, and the ECO balance keeps 0.50 ns.
+     - ``make clock-layers`` on the route stage's extraction of r21, each edge, both blocks.
+   * - F4
+     - Fixed spare tie cells lose their npc.2 padding, so a later legalization can put an ``o21ai_0`` or
+       ``and3_1`` beside one, seen only at sign-off's DRC.
+     - medium
+     - Each spare tie cell stands between its cluster's two flip-flops, and the cluster uses ``o21ai_1``.
+     - sign-off's DRC on both blocks of r21.
+   * - F5
+     - A table refitted on ``ctm8`` alone re-scores ``ctm``, whose met1 nets extract up to 1.56 times the
+       estimate's C while ``ctm8``'s worst net extracts less than it.
+     - medium
+     - The error was traced to the global-route estimate, which wires each pin to its gcell's centre. Short nets
+       are now estimated from their pins, and one table is fitted on both blocks' r18 samples and scored on r21.
+     - ``make rc-check`` on both blocks of r21.

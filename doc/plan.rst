@@ -423,6 +423,15 @@ including the macros, with vias down to the macros' met4 supply pins (``vccd1`` 
 and ``VSS``). A met4 and met5 core ring carries the block's supply pins. Signals use met1 to met4 only. The static
 drop limit is 3% of 1.80 V (54 mV) on each of ``VDD`` and ``VSS``, estimated with each SRAM at 4 mW.
 
+The route stage inserts 1 nF of decap where the static drop is worst before it routes, so on r18 decap stood only
+in the central bands (878 pF left in ``ctm8``'s ECO database, none in the west column, C0, C3 or rows A and B).
+The antenna rounds and the ECO stage's repairs take decap out where they place diodes and buffers. The finishing
+stage therefore fills every free site with decap again before the filler, with fill cells only in gaps narrower
+than the smallest decap (3 sites). On r18's ``ctm8`` ECO database the refill gave 214,498 decap cells and 9.1 nF
+in all bands (trial t-d1). ``make decap-bands`` gives count and capacitance per band at the route stage's fill,
+after its antenna rounds and in the final database. Dynamic drop is not analysed, because no installed tool
+computes it on this flow's databases, so the decap is sized by the free area and not by a transient target.
+
 Budgets
 -------
 
@@ -550,7 +559,13 @@ the 200 worst setup paths of a routed run, times them with the global-route esti
 that the table was fitted on and that the global-route stage repairs with, and compares each path's data delay
 with the delay on extracted parasitics. It reports the worst error and the 95th percentile and fails when the
 worst error exceeds 5%. It also fails when the run's stage stamps do not list the table with its present content,
-because only a run made with the table can judge it. The placement estimate is not scored against 5%: on r06's
+because only a run made with the table can judge it. The global router wires each pin to its gcell's centre, which
+adds about 9 um of met1 to every net and more than doubles the load of a net between neighbouring cells (r18's
+``ctm8`` port paths from ``cand_ready`` read 9.20% long on two weak gates driving 1 to 2 um nets estimated at
+18 um). The flow's estimate (``estimate_global_route_parasitics``) therefore times every signal net whose pins lie
+within one gcell each way from its pin positions, and the table is fitted on both blocks' paths together, since
+their remaining errors pull opposite ways. The check times each path to the extracted path's own edge at its
+endpoint. The placement estimate is not scored against 5%: on r06's
 paths it reads 24.3% worst (11.3% at the 95th percentile), mostly nets that detour around the SRAMs, and that loss
 is carried by the tree stage's margin.
 

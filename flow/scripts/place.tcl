@@ -50,10 +50,14 @@ pad_tie_cells
 detailed_placement
 optimize_mirroring
 
-# Buffer the SRAM outputs whose loads legalization moved out of reach, then legalize the new buffers. In run
-# r11 two read-data registers ended 40.5 and 40.9 um from their pins after passing the 40 um test before repair.
-buffer_macro_outputs 40 $::tech(port_buffer)
-detailed_placement
+# Buffer the SRAM outputs whose loads legalization moved out of reach, then legalize the new buffers, until each
+# output has a load within reach. In run r11 two read-data registers ended 40.5 and 40.9 um from their pins after
+# passing the 40 um test before repair, and in r21 that second legalization moved one to 41.0 um.
+for {set round 1} {$round <= 3} {incr round} {
+  buffer_macro_outputs 40 $::tech(port_buffer)
+  detailed_placement
+  if {[lindex [macro_output_reach] 0 0] <= 40} break
+}
 check_placement -verbose
 check_macro_output_reach 40
 check_spare_reach $::settings(spare_reach)
