@@ -274,7 +274,11 @@ set items [buffer_clusters $free_sinks $leaf_buffer $fanout_of(leaf) $span_of(le
 set counts [list leaf [llength $items]]
 
 # Hang each spare flip-flop on the nearest ungated leaf. As sinks of the tree, their 240 flip-flops spread over the
-# die took 59 leaves of their own and moved ctm8's root 173 um west.
+# die took 59 leaves of their own and moved ctm8's root 173 um west. A spare flip-flop further than a leaf's span
+# from every leaf (in the corner clusters, which no register is near) gets a leaf of its own instead: hung on a
+# leaf 560 um away, it was ctm's latest sink on the tree stage's estimate (r21). Its leaf joins the levels above
+# like any other, and the root's mean still leaves the spares out.
+set remote_spares {}
 foreach sink $spare_sinks {
   lassign $sink iterm x y
   set nearest ""
@@ -285,8 +289,18 @@ foreach sink $spare_sinks {
       set best $distance
     }
   }
-  hang_on [list $sink] [[[$nearest getInst] findITerm X] getNet]
+  if {$best > $span_of(leaf)} {
+    lappend remote_spares $sink
+  } else {
+    hang_on [list $sink] [[[$nearest getInst] findITerm X] getNet]
+  }
 }
+if {[llength $remote_spares] > 0} {
+  set spare_leaves [buffer_clusters $remote_spares $leaf_buffer $fanout_of(leaf) $span_of(leaf) clock_leaf]
+  set items [concat $items $spare_leaves]
+  lappend counts spare_leaf [llength $spare_leaves]
+}
+puts [format "clock tree: %d spare flip-flops, %d on leaves of their own" [llength $spare_sinks] [llength $remote_spares]]
 set branch_levels [lmap {level fanout span} $levels {if {$level in {leaf gated_leaf root}} continue; set level}]
 foreach level $branch_levels {
   set items [buffer_clusters $items $branch_buffer $fanout_of($level) $span_of($level) clock_$level]
