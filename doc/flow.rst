@@ -359,13 +359,55 @@ refuses to connect a pin of a held cell, and ``global_connect`` passes over it, 
 before the hold. The spare flip-flops are not held, since the ECO stage's clock steps may move them with the
 other loads of a leaf net. The tree library leaves them out of the root and the clustering and hangs each on the
 nearest ungated leaf buffer once the leaves stand, because as sinks of their own they added some 59 leaves to each
-tree and moved ``ctm8``'s root 173 um. The tree stage lifts the hold on the spare cells while the tree is built, and
+tree and moved ``ctm8``'s root 173 um. A spare flip-flop that lies farther than a leaf's span (200 um) from every
+leaf buffer, as in the corner clusters that no register is near, gets a leaf of its own, which joins the levels
+above like any other: hung on a leaf up to 560 um away, one was ``ctm``'s latest sink on the tree stage's estimate
+in run r21 (3.287 ns at ss, over the stage's 3.2 ns). The tree stage lifts the hold on the spare cells while the tree is built, and
 ``pad_tie_cells`` in the stage library gives the spare tie cells no padding, since each stands fixed between its
 two flip-flops and ``check_placement`` would report the padding as a violation.
 
 You set ``spare_pitch`` and ``spare_origin`` per block. Centre the grid on the core and check the worst distance
 that the stage prints: at 190 um an open grid reaches 134 um, but a grid point that falls on a macro moves or
 drops out, and on ``ctm8`` one origin 40 um off the centre left a register 192 um from its nearest cluster.
+
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+A late change that fits the spare cells is made on a copy of a released database without touching its base
+layers (``flow/metal_eco.mk``, ``flow/scripts/metal_eco.tcl``, ``flow/lib/metal_eco.tcl``). The change lives
+under ``eco/NAME/``: ``change.patch`` against the released RTL, model, case generator and bench, and
+``change.tcl``, the same change as gates on spare kinds. The released sources and scripts stay as they are, so
+that make still rebuilds the released database.
+
+======================== =================================================================================
+Target                   What it does
+======================== =================================================================================
+``eco-source``           copies ``rtl``, ``tb``, ``model`` and ``tests`` to ``build/eco/NAME/src``, applies the
+                         patch and generates the cases again from the patched model
+``eco-synth``            synthesizes the patched RTL to ``build/BLOCK_eco/synth.v``, the reference of the
+                         equivalence check
+``eco-bench``            runs sign-off's design and bench groups on the patched sources
+``metal-eco``            the stage: reads ``ECO_START`` (default ``build/BLOCK/final.odb``) and writes
+                         ``build/BLOCK_eco/``
+======================== =================================================================================
+
+The stage copies the start database to ``start.odb`` (the reference of sign-off's frozen check), times it on its
+own extraction, and maps each gate of the change onto a free spare of its kind in the cluster nearest to the
+existing pins that the change connects to, then the next cluster. A spare is free while its inputs sit on its
+cluster's tie nets and its output drives nothing. A spare flip-flop keeps its clock leaf. The stage then connects
+the gates, moves the named existing pins, removes the wiring of every touched net (the new nets, the sources and
+the tie nets that lost a pin) and routes them incrementally. It mends antennas by layer jumps first
+(``repair_antennas -jumper_only``) and stops if that adds a cell; then it connects a free spare ``diode_2`` of the
+nearest cluster to each net still in violation. It stops on a router marker, an antenna violation, an open touched
+net, and on any cell added, removed, moved, resized or turned, compared cell by cell with the start. It writes
+``final.odb``, ``final.def`` and ``final.v``, and times the result on its own extraction, with the paths through
+the new nets in ``reports/metal_eco_paths.txt``. ``reports/metal_eco.txt`` lists the spares used, the nets routed
+again and setup and hold before and after.
+
+The block's ECO configuration (``signoff/ctm8_eco.toml``) includes the block's limits, takes the patched sources as
+its design and ``build/ctm8_eco/synth.v`` as the reference of the equivalence check, and keeps ``base_layers``,
+``pins`` and ``outline`` and the met5 and via4 layers (the power straps) frozen against ``start.odb``. The
+rehearsed change, ``eco/sync-lost`` (a sticky sync-loss flag in STATUS), is described in its own README.
 
 Fitted RC table
 ~~~~~~~~~~~~~~~

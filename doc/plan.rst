@@ -412,8 +412,12 @@ west. ``ctm``'s latest rising sink moved from 3.141 to 3.228 ns, over the 3.2 ns
 ``ctm8``'s rising skew from 0.407 to 0.454 ns, over its tree stage's 0.43 ns (placement and tree trials on r18's
 floorplans). The tree therefore leaves them out of the root and the clustering and hangs each on the nearest leaf
 buffer afterwards. ``ctm8``'s tree then keeps r18's root and reads 3.133/0.427 ns rising and 2.872/0.345 ns
-falling at ss on the estimate, with its 240 spare flip-flops on 122 leaf nets. They lie 82 um from their leaf
-buffer on average and at most 560 um, in the clusters at the die's corners, which no register is near.
+falling at ss on the estimate, with its 240 spare flip-flops on 122 leaf nets. They lay 82 um from their leaf
+buffer on average and at most 560 um, in the clusters at the die's corners, which no register is near, and in run
+r21 such a spare flip-flop was ``ctm``'s latest rising sink on the tree stage's estimate (3.287 ns at ss). A spare
+flip-flop farther than a leaf's span (200 um) from every leaf buffer therefore gets a leaf buffer of its own, shared
+with the other remote spares within a leaf's span and fanout, and that leaf joins the levels above like any other.
+The root's mean still leaves the spares out.
 
 Power grid
 ----------

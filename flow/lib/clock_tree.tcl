@@ -276,8 +276,9 @@ set counts [list leaf [llength $items]]
 # Hang each spare flip-flop on the nearest ungated leaf. As sinks of the tree, their 240 flip-flops spread over the
 # die took 59 leaves of their own and moved ctm8's root 173 um west. A spare flip-flop further than a leaf's span
 # from every leaf (in the corner clusters, which no register is near) gets a leaf of its own instead: hung on a
-# leaf 560 um away, it was ctm's latest sink on the tree stage's estimate (r21). Its leaf joins the levels above
-# like any other, and the root's mean still leaves the spares out.
+# leaf 560 um away, it was ctm's latest sink on the tree stage's estimate (r21). Those leaves hang on the nearest
+# buffer of the level above once that level stands, so that they take no part in its clustering: clustered with
+# the others in r22, they stretched middle nets into the corners and made ctm's latest sink 3.320 ns at ss.
 set remote_spares {}
 foreach sink $spare_sinks {
   lassign $sink iterm x y
@@ -295,16 +296,35 @@ foreach sink $spare_sinks {
     hang_on [list $sink] [[[$nearest getInst] findITerm X] getNet]
   }
 }
+set spare_leaves {}
 if {[llength $remote_spares] > 0} {
   set spare_leaves [buffer_clusters $remote_spares $leaf_buffer $fanout_of(leaf) $span_of(leaf) clock_leaf]
-  set items [concat $items $spare_leaves]
   lappend counts spare_leaf [llength $spare_leaves]
 }
-puts [format "clock tree: %d spare flip-flops, %d on leaves of their own" [llength $spare_sinks] [llength $remote_spares]]
+puts [format "clock tree: %d spare flip-flops, %d on %d leaves of their own" [llength $spare_sinks] \
+  [llength $remote_spares] [llength $spare_leaves]]
 set branch_levels [lmap {level fanout span} $levels {if {$level in {leaf gated_leaf root}} continue; set level}]
 foreach level $branch_levels {
   set items [buffer_clusters $items $branch_buffer $fanout_of($level) $span_of($level) clock_$level]
   lappend counts $level [llength $items]
+  foreach leaf $spare_leaves {
+    lassign $leaf iterm x y
+    set nearest ""
+    foreach item $items {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest [lindex $item 0]
+        set best $distance
+      }
+    }
+    hang_on [list $leaf] [[[$nearest getInst] findITerm X] getNet]
+    puts [format "clock tree: spare leaf %s on %s, %.0f um" [[$iterm getInst] getName] [[$nearest getInst] getName] \
+      [expr {$best / double($dbu)}]]
+  }
+  set spare_leaves {}
+}
+if {[llength $spare_leaves]} {
+  utl::error FLW 41 "no branch level above the leaves to hang [llength $spare_leaves] spare leaves on"
 }
 # Spread the root buffers from the root towards their loads, by at most root_spread in x and y. Stacked at one
 # point, their nets leaving the cluster filled met3 and met4 there.
