@@ -212,6 +212,21 @@ the dynamic drop was not analysed.
 The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 107.2 mW (r18), of which sign-off
 counts 57.9 mW in the eight SRAMs and 21.6 mW in the clock tree's buffers, inverters and gates.
 
+Spare cells
+-----------
+
+The block carries clusters of spare cells for a metal-only change (specification, section Spare cells): two
+``sdfrtp_1`` scan flip-flops with a ``conb_1`` tie cell between them, a ``mux2_1``, two each of ``nand2_1``,
+``nor2_1`` and ``inv_1``, an ``a21oi_1``, an ``o21ai_1``, an ``xor2_1``, a ``buf_4`` and two unconnected
+``diode_2``. Every input is on the cluster's tie nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``, the
+outputs are open, and the flip-flops are clocked by ``clk`` through an ungated leaf of the tree and belong to no
+scan chain, so they hold their reset state in every mode and the views need no constraint for them. Cells are
+named ``spare_<cluster>_<kind>_<n>``. The map gives each cluster's centre (the mean of its cells' centres, in the
+block's coordinates) and the clock net of its flip-flops; it is written by ``make spare-map`` from the final
+database.
+
+.. include:: spares_ctm.rst
+
 The eight-slot block ``ctm8``
 -----------------------------
 
@@ -262,6 +277,11 @@ Power and ground follow the same grid rules as ``ctm_top``: a met4 and met5 core
 on a 54.4 um pitch, met5 over the whole core; take the coordinates from the LEF. Sign-off read a static drop of
 1.557% (28.0 mV) on VDD and 1.540% (27.7 mV) on VSS, and the workload run draws 131.2 mW at tt, of which 72.1 mW
 in the ten SRAMs and 27.1 mW in the clock tree's buffers, inverters and gates (r18).
+
+
+``ctm8``'s spare clusters follow the same rules:
+
+.. include:: spares_ctm8.rst
 
 
 Estimates

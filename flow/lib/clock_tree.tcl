@@ -276,9 +276,11 @@ set counts [list leaf [llength $items]]
 # Hang each spare flip-flop on the nearest ungated leaf. As sinks of the tree, their 240 flip-flops spread over the
 # die took 59 leaves of their own and moved ctm8's root 173 um west. A spare flip-flop further than a leaf's span
 # from every leaf (in the corner clusters, which no register is near) gets a leaf of its own instead: hung on a
-# leaf 560 um away, it was ctm's latest sink on the tree stage's estimate (r21). Those leaves hang on the nearest
-# buffer of the level above once that level stands, so that they take no part in its clustering: clustered with
-# the others in r22, they stretched middle nets into the corners and made ctm's latest sink 3.320 ns at ss.
+# leaf 560 um away, it was ctm's latest sink on the tree stage's estimate (r21). Such a leaf buffer stands beside
+# the nearest buffer of the level above, once that level stands, and drives the long wire to its spares itself, so
+# that no net of the ordinary tree gets longer. Clustered with the other leaves in r22, the spare leaves stretched
+# middle nets into the corners (ctm's latest sink 3.320 ns at ss on the estimate); hung at their spares on the
+# nearest middle buffer, they put up to 756 um more wire on a middle net (3.406 ns).
 set remote_spares {}
 foreach sink $spare_sinks {
   lassign $sink iterm x y
@@ -317,9 +319,11 @@ foreach level $branch_levels {
         set best $distance
       }
     }
+    set spare_leaf [$iterm getInst]
+    $spare_leaf setLocation {*}[free_point {*}[[$nearest getInst] getLocation]]
     hang_on [list $leaf] [[[$nearest getInst] findITerm X] getNet]
-    puts [format "clock tree: spare leaf %s on %s, %.0f um" [[$iterm getInst] getName] [[$nearest getInst] getName] \
-      [expr {$best / double($dbu)}]]
+    puts [format "clock tree: spare leaf %s beside %s, %.0f um from its spares" [$spare_leaf getName] \
+      [[$nearest getInst] getName] [expr {$best / double($dbu)}]]
   }
   set spare_leaves {}
 }
