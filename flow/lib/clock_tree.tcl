@@ -277,10 +277,13 @@ set counts [list leaf [llength $items]]
 # die took 59 leaves of their own and moved ctm8's root 173 um west. A spare flip-flop further than a leaf's span
 # from every leaf (in the corner clusters, which no register is near) gets a leaf of its own instead: hung on a
 # leaf 560 um away, it was ctm's latest sink on the tree stage's estimate (r21). Such a leaf buffer stands beside
-# the nearest buffer of the level above, once that level stands, and drives the long wire to its spares itself, so
-# that no net of the ordinary tree gets longer. Clustered with the other leaves in r22, the spare leaves stretched
-# middle nets into the corners (ctm's latest sink 3.320 ns at ss on the estimate); hung at their spares on the
-# nearest middle buffer, they put up to 756 um more wire on a middle net (3.406 ns).
+# the nearest buffer of a level above and drives the long wire to its spares itself, so that no net of the
+# ordinary tree gets longer. Clustered with the other leaves in r22, the spare leaves stretched middle nets into
+# the corners (ctm's latest sink 3.320 ns at ss on the estimate); hung at their spares on the nearest middle
+# buffer, they put up to 756 um more wire on a middle net (3.406 ns); beside it, their own wire still made them
+# ctm's latest sinks (3.314 ns), which no balance can make earlier. Where the tree has two branch levels below the
+# root, they therefore hang beside the nearest buffer of the second, skipping a stage, so that they arrive early
+# and the balance pads them like any early branch.
 set remote_spares {}
 foreach sink $spare_sinks {
   lassign $sink iterm x y
@@ -306,9 +309,11 @@ if {[llength $remote_spares] > 0} {
 puts [format "clock tree: %d spare flip-flops, %d on %d leaves of their own" [llength $spare_sinks] \
   [llength $remote_spares] [llength $spare_leaves]]
 set branch_levels [lmap {level fanout span} $levels {if {$level in {leaf gated_leaf root}} continue; set level}]
+set spare_level [lindex $branch_levels [expr {min(1, [llength $branch_levels] - 1)}]]
 foreach level $branch_levels {
   set items [buffer_clusters $items $branch_buffer $fanout_of($level) $span_of($level) clock_$level]
   lappend counts $level [llength $items]
+  if {$level ne $spare_level} continue
   foreach leaf $spare_leaves {
     lassign $leaf iterm x y
     set nearest ""
