@@ -360,9 +360,12 @@ before the hold. The spare flip-flops are not held, since the ECO stage's clock 
 other loads of a leaf net. The tree library leaves them out of the root and the clustering and hangs each on the
 nearest ungated leaf buffer once the leaves stand, because as sinks of their own they added some 59 leaves to each
 tree and moved ``ctm8``'s root 173 um. A spare flip-flop that lies farther than a leaf's span (200 um) from every
-leaf buffer, as in the corner clusters that no register is near, gets a leaf of its own, which joins the levels
-above like any other: hung on a leaf up to 560 um away, one was ``ctm``'s latest sink on the tree stage's estimate
-in run r21 (3.287 ns at ss, over the stage's 3.2 ns). The tree stage lifts the hold on the spare cells while the tree is built, and
+leaf buffer, as in the corner clusters that no register is near, gets a leaf buffer of its own (``clock_leaf_N``
+like the others), which stands beside the nearest buffer two levels above the leaves (``ctm``'s large buffers) or,
+in a tree with one branch level below the root (``ctm8``), beside the nearest middle buffer, and drives the wire to
+its spares itself. Such a branch skips a stage and arrives early, and the balance pads it. The run record r22
+gives the three placements tried on ``ctm``'s tree: hung on a leaf up to 560 um away (r21) or clustered with the
+other leaves, the spare flip-flops set the tree's latest sink, which no balance can make earlier. The tree stage lifts the hold on the spare cells while the tree is built, and
 ``pad_tie_cells`` in the stage library gives the spare tie cells no padding, since each stands fixed between its
 two flip-flops and ``check_placement`` would report the padding as a violation.
 

@@ -416,8 +416,11 @@ falling at ss on the estimate, with its 240 spare flip-flops on 122 leaf nets. T
 buffer on average and at most 560 um, in the clusters at the die's corners, which no register is near, and in run
 r21 such a spare flip-flop was ``ctm``'s latest rising sink on the tree stage's estimate (3.287 ns at ss). A spare
 flip-flop farther than a leaf's span (200 um) from every leaf buffer therefore gets a leaf buffer of its own, shared
-with the other remote spares within a leaf's span and fanout, and that leaf joins the levels above like any other.
-The root's mean still leaves the spares out.
+with the other remote spares within a leaf's span and fanout. That buffer stands beside the nearest buffer two
+levels above the leaves (``ctm``'s large buffers), or beside the nearest middle buffer where the tree has one
+branch level below its root (``ctm8``), and drives the wire to its spares itself. The branch skips a stage, arrives
+early and is padded by the balance like any early branch, and no net of the ordinary tree gets longer. The root's
+mean still leaves the spares out.
 
 Power grid
 ----------
