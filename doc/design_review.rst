@@ -213,30 +213,30 @@ Findings
      - high
      - Each cluster holds two unconnected ``diode_2``. The metal-only ECO stage mends antennas only by layer jumps
        and the cluster diodes, and stops otherwise.
-     - the rehearsal's sign-off run on ``ctm8`` with ``frozen``, ``antenna`` and ``equiv`` (run record r21).
+     - the rehearsal's sign-off run on ``ctm8`` with ``frozen``, ``antenna`` and ``equiv`` (run record r22).
    * - F2
      - Clock root nets forced onto met3 and met4 may overflow at ``ctm8``'s root cluster in channel CA, where 66
        root buffers stand in about 8 by 8 gcells at 77% mean use.
      - medium
      - ``ctm8``'s root buffers stand up to 100 um from the root along CA, towards their loads.
-     - trial t-c1 (met3 and met4 use at the root, ``runs/r21_trials.rst``) and r21's global route with no overflow.
+     - trial t-c1 (met3 and met4 use at the root, ``runs/r21_trials.rst``) and r22's global route with no overflow.
    * - F3
      - A 0.50 ns skew target at the route stage leaves routing 0.07 ns, since the tree stage may reach 0.43 ns on
        its estimate and routing has added 0.08 to 0.32 ns.
      - medium
      - The layer fix is judged by 10 um of met1 and met2 a pin and the 0.70 ns slew step. The routed skew at ss is
        recorded beside the estimate and held to 0.6 ns, and the ECO balance keeps 0.50 ns.
-     - ``make clock-layers`` on the route stage's extraction of r21, each edge, both blocks.
+     - ``make clock-layers`` on the route stage's extraction of r22, each edge, both blocks.
    * - F4
      - Fixed spare tie cells lose their npc.2 padding, so a later legalization can put an ``o21ai_0`` or
        ``and3_1`` beside one, seen only at sign-off's DRC.
      - medium
      - Each spare tie cell stands between its cluster's two flip-flops, and the cluster uses ``o21ai_1``.
-     - sign-off's DRC on both blocks of r21.
+     - sign-off's DRC on both blocks of r22.
    * - F5
      - A table refitted on ``ctm8`` alone re-scores ``ctm``, whose met1 nets extract up to 1.56 times the
        estimate's C while ``ctm8``'s worst net extracts less than it.
      - medium
      - The error was traced to the global-route estimate, which wires each pin to its gcell's centre. Short nets
-       are now estimated from their pins, and one table is fitted on both blocks' r18 samples and scored on r21.
-     - ``make rc-check`` on both blocks of r21.
+       are now estimated from their pins, and one table is fitted on both blocks' r18 samples and scored on r22.
+     - ``make rc-check`` on both blocks of r22.

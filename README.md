@@ -184,6 +184,10 @@ Every target takes the block as `BLOCK=ctm` (the default) or `BLOCK=ctm8`; the b
 | `make rc-check` | the fitted RC table scored on the run's own 200 worst setup paths |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-spares` | holds the spare clusters to their rule on the final database, or on `SPARES_ODB`; `make check-spares-self-test` shows it failing on two doctored copies |
+| `make clock-layers` | each clock net's met1 and met2 wire per pin and the clock slew on the route stage's own extraction, and the routed clock's skew there |
+| `make decap-bands` | decap count and capacitance per floorplan band at the route stage's fill, after its antenna rounds and in the final database |
+| `make spare-map RUN=rNN` | writes the spare map of the final database to `doc/spares_BLOCK.rst` (generated; the integration guide includes it) |
+| `make eco-source eco-synth eco-bench metal-eco BLOCK=ctm8` | the metal-only ECO of `eco/ECO` (default `sync-lost`) on a copy of the final database, into `build/ctm8_eco`; `signoff run signoff/ctm8_eco.toml` signs it off |
 
 Every stage writes its database, a report of the 200 worst setup paths and the slack of every endpoint in both
 modes into `build/BLOCK/`, and reruns only when the content of its inputs or the thread count changes. Give every
@@ -207,4 +211,5 @@ The specification is `doc/plan.rst`, the port and register behaviour `doc/interf
 | `flow/ctm/`, `flow/ctm8/`, `flow/scan/`, `flow/synth/` | each block's setup, floorplan pins, clock settings, ECO settings and stage margins; scan insertion; synthesis |
 | `scripts/` | the project's own checks and correlation scripts |
 | `signoff/` | sign-off configuration, locked limits and the open items |
+| `eco/` | metal-only changes on the spare cells, each a patch with its gate mapping and README |
 | `doc/`, `runs/` | specification, guides and run records |
