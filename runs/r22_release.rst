@@ -43,3 +43,65 @@ Start    Commit       Spare flip-flops beyond a leaf's span (200 um) from every 
 ======== ============ ========================================================================================
 
 ``ctm8``'s tree is the same in starts 3 and 4; it ran again only because the library's content changed.
+
+Stages
+------
+
+Setup at ss and hold at ff from each stage's own timer; the route stage's figures are on its own extraction.
+
+=============================== ================ ================ ================================================
+Stage                           ``ctm``          ``ctm8``         Note
+=============================== ================ ================ ================================================
+placement                       +0.512 / +0.051  +0.014 / +0.051  81,394 and 94,785 instances, spares included
+clock tree                      +2.762 / -0.088  +1.986 / -0.074  setup repair only
+global route                    +1.287 / -0.183  +1.004 / -0.130  no overflow; 1,471 and 1,437 s
+detailed route, extracted       +1.407 / -0.138  +0.793 / -0.075  0 router markers, 0 antenna violations after
+                                                                  4 and 3 rounds; 5,661 and 6,150 s
+=============================== ================ ================ ================================================
+
+Clock tree on the estimate and routed
+-------------------------------------
+
+Insertion and skew of ``clk`` at ss in ns, from ``scripts/clock_report.tcl``: on the tree stage's placement
+estimate, and on the route stage's own extraction (``5_route_slow.spef``) before the ECO stage.
+
+=========== ======================== ======================== =============================================
+Block, edge Tree stage, estimate     Route stage, extracted   Latest and earliest sink when routed
+=========== ======================== ======================== =============================================
+ctm rise    3.285, 0.385             3.651, **0.639**         ``u_config.seed_threshold[7]``, 9 stages with
+                                                              three padding cells; ``spare_14_sdfrtp_1``
+ctm fall    3.120, 0.392             3.507, **0.619**         the same two
+ctm8 rise   3.161, 0.446             3.268, **0.671**         ``spare_112_sdfrtp_1``; ``port_word[18]``
+ctm8 fall   2.898, 0.349             2.980, **0.624**         the same two
+=========== ======================== ======================== =============================================
+
+The routed skew misses the 0.6 ns of the release's clock target on both blocks and both edges, and in both the
+spare flip-flops' own leaves stand at an end of the window. ``ctm``'s spare leaves, beside the large buffers,
+are its earliest sinks once routed (3.012 ns rising); ``ctm8``'s, beside its middle buffers, are its latest
+(3.268 ns), as ``ctm``'s were on the estimate with that placement in start 3. The ECO stage's balance is left to
+pad the early ones and cannot make the late ones earlier.
+
+Clock nets on their layers
+--------------------------
+
+``make clock-layers``' script on the route stage's database and extraction:
+
+=============================== =========================== ===========================
+Figure                          ``ctm``                     ``ctm8``
+=============================== =========================== ===========================
+clock nets, wire                1,511 nets, 331.7 mm        1,631 nets, 352.4 mm
+of it on met1 and met2          61.4 mm                     66.2 mm
+nets over 10 um a pin           **24** (worst               **17** (worst
+                                ``clock_root_10_net``,      ``clock_root_48_net``,
+                                26.5 um a pin)              28.9 um a pin)
+worst clock slew at ss          **0.757 ns** at            **0.714 ns** at
+                                ``clock_delay_19/A``        ``clock_middle_25/A``
+=============================== =========================== ===========================
+
+Both blocks miss both targets. The nets over 10 um a pin are root nets of two to five pins and 1.2 to 1.9 mm,
+with 40 to 133 um on met1 and met2, and leaf and gated-leaf nets of 4 to 16 pins with 55 to 190 um there. r18's
+``ctm8`` route had 660 such nets (worst 563 um a pin) and 1.158 ns of slew; the trials t-l1 and t-l2 on r18's tree
+reached 78 and 18 nets, and r21's ``ctm`` route 18 nets (worst 38.1 um a pin) and 0.726 ns. Where the remaining
+met1 and met2 wire lies on the root nets was not traced in this run. The lift moved 1,429 runs of 48.2 mm on 121
+``ctm`` clock nets in its last antenna round and 1,699 runs of 48.9 mm on 124 ``ctm8`` nets, so the antenna
+rounds' incremental global routes put clock runs back on met1 and met2 each round.

@@ -15,32 +15,28 @@ The same frozen RTL is built as two hard blocks by one flow library:
 
 ![ctm8, closure run r18, final database, placement density](runs/r18_ctm8_final.png)
 
-**Release 1.3** closes the two project checks of `ctm8` that release 1.2 left open, the falling edge's clock skew
-and one stage margin, and keeps both blocks at SIGNOFF PASS. `ctm8`'s RC check, which passed in 1.2, now misses
-on seven short port paths and is listed. Both come from the closure run r18 (`runs/r18_release.rst`): a fresh clone of 225697d with `build/`
-a link to an empty cache folder and `make signoff THREADS=7`, both blocks side by side. Both ECO stages were
-stopped partway (`ctm`'s in its repair, `ctm8`'s in its first clock step) and run again in that clone at 4e7623e, after two ECO trials found a stop in the data
-slew repair and clock nets over the slew target after the balance; every earlier stage ran once. For each block
-the whole sign-off ended `SIGNOFF PASS BLOCK: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
-and the release run on the same result `SIGNOFF PASS BLOCK: 30 passed; not applicable: frozen, rebuilt, levels,
-faults`. Figures come from that run, and the documents from the commit that records it.
+**Release 1.4** readies both blocks' base layers for a metal-only change and routes the clock on its own layers.
+Each block now holds clusters of spare cells on a 190 um grid, every clock net is routed on met3 and met4 beyond
+its pins' access, decap is put back after the last repair, and the global-route estimate times short nets from
+their pins with one RC table fitted on both blocks. One metal-only change, a sticky sync-loss flag in STATUS, was
+rehearsed on a copy of `ctm8`'s final database. The figures come from the closure run r22 (`runs/r22_release.rst`),
+a fresh clone with `build/` a link to an empty cache folder and `make signoff THREADS=7`, both blocks side by side,
+whose four starts in that clone are listed there; the one that ran through is at {{COMMIT}}. {{VERDICTS}}
 
-What changed, at the causes found in `runs/r18_trials.rst`:
+What changed, at the causes found in `runs/r21_trials.rst`, `runs/r21_spare_trials.rst` and `runs/r22_release.rst`:
 
-- The falling edge ran early on branches of long, heavily loaded nets and late on branches of lightly loaded
-  buffers, because a loaded clock buffer's rising edge is slower than its falling one and a lightly loaded one
-  falls late. `ctm8`'s tree now pads with `clkbuf_2`, sizes its 95 lightly loaded buffers to `clkbuf_4` and
-  balances on both edges, and the ECO stage's balance judges every sink on both edges in both blocks.
-- No data repair touches a clock net after the tree stage. The ECO stage buffers clock nets over the slew
-  target as a clock step before its balance, and again after a balance round, and every stage after the tree
-  stops when a repair put or sized a cell on a clock net. `hold_after_slew` is gone.
-- Hold is repaired once, last, in the ECO stage. The global-route stage's hold repair to a 0.2 ns margin had put
-  some 5,300 delay cells on `ctm8` (4,700 on `ctm`) and cost one endpoint 2.487 ns of setup.
-
-`ctm` is rebuilt, since the library's changes reach its stages. Its tree is its own and unchanged; without the
-global-route hold cells its setup slack at ss grew from +1.397 to +1.967 ns and its hold slack at ff is +0.050 ns
-(r14: +0.086 ns), and the RC table now passes on its paths. `runs/signoff.csv`'s `ctm` rows are renewed with the
-cause of each change (the file had held only `ctm`'s bench rows since f2225b4).
+- The global router gives the clock layer range only to clock nets that reach no register clock pin, and puts
+  range-limited nets on met1 and met2 where met3 and met4 are full. Before every detailed route the flow moves each
+  clock net's met1 and met2 runs to met3 and met4 and trims its lower guides to its pins (`flow/lib/clock_guard.tcl`),
+  and `ctm8`'s root buffers spread along channel CA.
+- Spare clusters (two `sdfrtp_1`, a tie cell between them, `mux2`, two each of `nand2`, `nor2` and `inv`, `a21oi`,
+  `o21ai_1`, `xor2`, `buf_4` and two `diode_2`) are laid after placement and held to their rule by
+  `make check-spares`; the spare flip-flops hang on the nearest ungated leaf, or, far from every leaf, on a leaf
+  of their own that skips a stage and is padded by the balance.
+- The finishing stage fills every free site with decap again before the filler.
+- The global-route estimate wired each pin to its gcell's centre, some 9 um more wire on every net than the detailed
+  route; nets within one gcell are now estimated from their pins, and the table is fitted on both blocks' r18 paths.
+- The metal-only ECO stage (`flow/metal_eco.mk`) maps a change onto the nearest spares and edits only metal and vias.
 
 ## Targets and results
 
