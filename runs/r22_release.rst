@@ -105,3 +105,30 @@ reached 78 and 18 nets, and r21's ``ctm`` route 18 nets (worst 38.1 um a pin) an
 met1 and met2 wire lies on the root nets was not traced in this run. The lift moved 1,429 runs of 48.2 mm on 121
 ``ctm`` clock nets in its last antenna round and 1,699 runs of 48.9 mm on 124 ``ctm8`` nets, so the antenna
 rounds' incremental global routes put clock runs back on met1 and met2 each round.
+
+ECO stage
+---------
+
+Figures of the ECO stage's own log, at ss on its extraction for the clock:
+
+=================================== ================================== ==================================
+Step                                ``ctm``                            ``ctm8``
+=================================== ================================== ==================================
+clock slew step before the balance  2 clock nets, 2 buffers (8 nets    1 clock net, 1 buffer (6 nets over
+                                    over 0.70 ns, 6 of them data)      0.70 ns, 5 of them data)
+routed, before the balance          3.605/0.586 rising,                3.358/0.672 rising,
+                                    3.434/0.539 falling                3.072/0.620 falling
+after balance round 1               3.472/0.453, 3.251/0.356:          3.317/0.472, 3.030/0.347:
+                                    **insertion target 3.40 ns         targets met
+                                    missed**
+clock slew step after the balance   none                               1 clock net, 1 buffer; then
+                                                                       3.319/0.473, 3.034/0.349
+repair, on the estimate             +1.349 ns setup, +0.050 ns hold    +0.678 ns setup, +0.050 ns hold
+                                    at ff; 242 cells added             at ff; 253 cells added
+=================================== ================================== ==================================
+
+The clock slew step was to add nothing once the clock ran on its layers. It added two buffers in ``ctm`` and two in
+``ctm8``, on the nets that ``make clock-layers`` lists over 0.70 ns. ``ctm``'s balance removed padding until
+the latest unpadded branch (3.469 ns predicted) set the insertion, 0.072 ns over the stage's 3.40 ns target and
+0.028 ns inside sign-off's 3.5 ns. Its routed tree read 3.605 ns where r18's ECO stage started from a tree that
+ended at 3.374 ns.

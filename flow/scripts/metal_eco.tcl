@@ -3,6 +3,7 @@
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/wiring.tcl
+source flow/lib/clock_guard.tcl
 source flow/lib/metal_eco.tcl
 
 set build [flow_env BUILD]
@@ -174,6 +175,11 @@ if {$step eq "edit"} {
     set dont_touch([$net getName]) [$net isDoNotTouch]
   }
 
+  # The global router follows the edits from here, so that its incremental route sees every changed net. Begun
+  # after them, it routed none of the seven touched nets of the first rehearsal (r22), which the detailed route
+  # then left open.
+  global_route -start_incremental
+
   # Give each gate its output net
   foreach {name kind inputs} $metal_eco_gates {
     set inst [dict get $mapping $name]
@@ -225,7 +231,6 @@ if {$step eq "edit"} {
 
   # Route the touched nets again
   set touched [lsort -unique $touched]
-  global_route -start_incremental
   foreach net $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -89,6 +89,18 @@ Clock figures are on sign-off's extracted parasitics, per edge, insertion and sk
 The figures of the SRAM read paths and the SRAM share of power rest on the kit's typical-only SRAM views and are
 estimates. SRAM read capture at ss: `ctm` +4.368 ns, `ctm8` +3.917 ns of slack.
 
+## Release 1.4
+
+| Change | Where | Figure |
+|---|---|---|
+| Clock runs lifted to met3 and met4, access guides trimmed to the pins, before every detailed route | `flow/lib/clock_guard.tcl` | clock wire on met1 and met2: `ctm8` r18 175.4 mm, r22 66.2 mm; nets over 10 um a pin 660 and 17 |
+| `ctm8`'s root buffers spread along channel CA | `flow/ctm8/clock.tcl`, `flow/lib/clock_tree.tcl` | met3 at the root 6.8 against 7.9 wires a gcell (trial t-c1); no overflow in r22 |
+| Spare clusters on a 190 um grid, held by `make check-spares` | `flow/lib/spares.tcl`, `scripts/check_spares.tcl` | `ctm` 105 clusters, `ctm8` 120, every register within 137.3 and 135.3 um (placement, r21 trials) |
+| Spare flip-flops far from every leaf on leaves of their own, one stage higher where the tree allows | `flow/lib/clock_tree.tcl` | `ctm` tree estimate 3.285 ns against 3.320, 3.406 and 3.314 ns for the other placements (r22 starts) |
+| Decap refill before the filler | `flow/scripts/finish.tcl`, `scripts/decap_bands.py` | trial t-d1 on r18's `ctm8`: 878 pF to 9,142 pF |
+| Global-route estimate of local nets from their pins, table fitted on both blocks | `flow/lib/stage.tcl`, `flow/tech/rc_fitted.tcl` | `ctm8`'s r18 paths in-sample 5.25% against 9.20% |
+| Metal-only ECO stage and the `sync-lost` rehearsal | `flow/metal_eco.mk`, `flow/lib/metal_eco.tcl`, `eco/sync-lost/` | see Status |
+
 ## Release 1.3
 
 | Change | Where | Figure |
