@@ -823,3 +823,11 @@ Release 1.2 (r17) added ``ctm8`` at SIGNOFF PASS with two project checks open: t
 and moved all hold repair into the ECO stage, for both blocks. Both blocks ended SIGNOFF PASS in the whole
 sign-off and the release run. ``ctm``'s RC table now passes on its own paths (4.44%), and ``ctm8``'s misses on
 seven short paths from the ``cand_ready`` input (9.20%), which ``signoff/pending`` keeps with its cause.
+
+Release 1.4 (closure run r22) adds spare cells to both blocks, routes the clock nets on met3 and met4 beyond their
+pins' access (section Clock nets on their layers), refills decap after the last repair and estimates short nets
+from their pins with one RC table for both blocks. At the hand-in of this revision r22 had routed both blocks with
+no overflow, router marker or antenna violation, and the clock targets on the route stage's extraction were missed
+in both: 24 and 17 clock nets keep more than 10 um of met1 and met2 a pin, the worst clock slew reads 0.757 and
+0.714 ns, and the routed skew 0.639 and 0.671 ns. Sign-off of release 1.4 had not run; release 1.3 stays the
+signed-off state, and ``signoff/pending`` lists the misses.

@@ -132,3 +132,21 @@ The clock slew step was to add nothing once the clock ran on its layers. It adde
 the latest unpadded branch (3.469 ns predicted) set the insertion, 0.072 ns over the stage's 3.40 ns target and
 0.028 ns inside sign-off's 3.5 ns. Its routed tree read 3.605 ns where r18's ECO stage started from a tree that
 ended at 3.374 ns.
+
+RC table and metal-only rehearsal
+---------------------------------
+
+``scripts/rc_paths.tcl`` and ``scripts/rc_fit.py --check``, the scripts of ``make rc-check``, on each block's
+route stage: ``ctm`` 3.12% worst, 2.81% at the 95th percentile, none beyond 5% (pass); ``ctm8`` 5.81% worst, 3.05%,
+8 of 200 beyond 5% (fail, listed). The table was fitted on r18's paths, so r22 scores it out of sample.
+
+The metal-only ECO stage ran in a separate clone on a copy of r22's ``ctm8`` route database, since the final
+database was not ready before the hand-in. Its first try mapped the change onto cluster 38 but left the seven
+touched nets open and stopped in the open-net repair (24dcd46 fixes both causes). The second try, 1,626 s at 3
+threads: spares ``spare_38_sdfrtp_0``, ``nor2_0``, ``nor2_1``, ``nand2_0``, ``inv_0``, ``inv_1``, ``a21oi_0``; 15 nets
+routed again, no marker, no antenna violation, none open; 125,594 cells, none added, removed, moved, resized or
+turned. On its own extraction, setup at ss +0.793 to +0.623 ns and hold at ff -0.075 to -0.095 ns (the route
+database has no hold repair yet). Its sign-off run was not made.
+
+At hand-in ``ctm8`` had finished its ECO stage, finishing stage and GDS; ``ctm`` was in its ECO stage's last route.
+Sign-off, the project checks and the release runs of r22 were not run.

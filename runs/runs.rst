@@ -33,6 +33,10 @@ r18   release 1.3, ctm             GDS          +1.967   0      +0.050 0        
 r18   release 1.3, ctm8            GDS          +1.249   0      +0.048 0        0     942,697     r18_release
 t-*   spare cells, ctm             clock tree   +2.845   0      .      .        .     591,888     r21_spare_trials
 t-*   spare cells, ctm8            clock tree   +2.587   0      .      .        .     662,062     r21_spare_trials
+t-*   clock layers, decap, RC      route        +1.408   0      .      0        0     .           r21_trials
+r21   release 1.4, lost            route        +1.419   0      .      0        0     .           r22_release
+r22   release 1.4, ctm, open       route        +1.407   0      -0.138 0        0     876,257     r22_release
+r22   release 1.4, ctm8, open      route        +0.793   0      -0.075 0        0     954,652     r22_release
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -88,3 +92,12 @@ its routing; the row gives t-eco3, the ECO stage's repair and route after t-eco2
 (``r18_trials``). r18 is the closure run of release 1.3, both blocks from a fresh clone, with both ECO stages
 started again partway in the clone at a later commit; both whole sign-offs passed (29 passed) and both
 release runs (30 passed). Its cell area is the ECO stage's and counts the decap cells (``r18_release``).
+
+The trials of release 1.4 ran on r18's ``ctm8`` databases: the clock nets' layers traced net by net, the lift of
+their runs to met3 and met4 with and without trimmed access guides, the root buffers spread along CA, the decap
+refill and the RC table's estimate of local nets; the row gives t-l2, the route with the lift and the trim, on its
+own extraction (``r21_trials``). The spare-cell trials ran the placement and tree stages with the spares on r18's
+floorplans (``r21_spare_trials``). r21, the first closure run of release 1.4, was lost with its machine while
+``ctm`` was in its ECO stage; its row gives ``ctm``'s route stage. r22 repeated it from a fresh clone, started four
+times for the spare flip-flops' leaves; at hand-in both blocks had passed their route stages, whose figures the
+rows give on their own extraction, and were in the last route of their ECO stages (``r22_release``).

@@ -21,7 +21,10 @@ its pins' access, decap is put back after the last repair, and the global-route 
 their pins with one RC table fitted on both blocks. One metal-only change, a sticky sync-loss flag in STATUS, was
 rehearsed on a copy of `ctm8`'s final database. The figures come from the closure run r22 (`runs/r22_release.rst`),
 a fresh clone with `build/` a link to an empty cache folder and `make signoff THREADS=7`, both blocks side by side,
-whose four starts in that clone are listed there; the one that ran through is at {{COMMIT}}. {{VERDICTS}}
+whose four starts in that clone are listed there; the fourth, at 3e41e32, runs through. **Release 1.4 is not signed
+off yet**: at hand-in r22 had taken both blocks through the route stage and into the last route of their ECO stages,
+and its finishing, GDS, sign-off and project checks had not run. Release 1.3 (r18) stays the signed-off release,
+and its figures stand in the targets tables below beside r22's figures for the new targets.
 
 What changed, at the causes found in `runs/r21_trials.rst`, `runs/r21_spare_trials.rst` and `runs/r22_release.rst`:
 
@@ -89,6 +92,24 @@ Clock figures are on sign-off's extracted parasitics, per edge, insertion and sk
 The figures of the SRAM read paths and the SRAM share of power rest on the kit's typical-only SRAM views and are
 estimates. SRAM read capture at ss: `ctm` +4.368 ns, `ctm8` +3.917 ns of slack.
 
+### Release 1.4 targets (r22, before sign-off)
+
+Figures at ss in ns; the route stage's figures are on its own extraction, before the ECO stage.
+
+| Target | Required | `ctm` | `ctm8` |
+|---|---|---|---|
+| Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin | **24 nets over** (worst 26.5 um a pin) | **17 nets over** (worst 28.9 um a pin) |
+| Clock slew before the ECO stage | no clock net over 0.70 ns | **0.757 ns** | **0.714 ns** |
+| Routed skew, each edge | within 0.6 ns, beside the estimate | **0.639** rising, **0.619** falling (estimate 0.385, 0.392) | **0.671**, **0.624** (estimate 0.446, 0.349) |
+| ECO clock slew step | adds nothing | **2 buffers** | **2 buffers** |
+| ECO balance | 3.40 ns and 0.50 ns on its extraction | **3.472**/0.453 rising, 3.251/0.356 falling | 3.319/0.473, 3.034/0.349 |
+| Tree stage, estimate | 3.20 ns and 0.43 ns | **3.285**/0.385, 3.120/0.392 | 3.161/**0.446**, 2.898/0.349 |
+| Spare clusters | every register within 150 um of a complete cluster | 105 clusters, 1,680 cells, 13,795 um2; worst register 134.9 um (placement stage) | 120 clusters, 1,920 cells, 15,765 um2; 135.9 um |
+| Decap after the antenna rounds | refilled before the filler | 22,871 cells, 860.6 pF (refill not reached) | 23,186 cells, 884.6 pF |
+| Route | no marker, no antenna violation | 0 and 0 after 4 antenna rounds | 0 and 0 after 3 rounds |
+| RC table | within 5% on the release run | 3.12% worst, 0 beyond 5% | **5.81%**, 8 beyond 5% |
+| Metal-only rehearsal | signed off with `frozen` and `equiv` | . | see Status |
+
 ## Release 1.4
 
 | Change | Where | Figure |
@@ -100,6 +121,32 @@ estimates. SRAM read capture at ss: `ctm` +4.368 ns, `ctm8` +3.917 ns of slack.
 | Decap refill before the filler | `flow/scripts/finish.tcl`, `scripts/decap_bands.py` | trial t-d1 on r18's `ctm8`: 878 pF to 9,142 pF |
 | Global-route estimate of local nets from their pins, table fitted on both blocks | `flow/lib/stage.tcl`, `flow/tech/rc_fitted.tcl` | `ctm8`'s r18 paths in-sample 5.25% against 9.20% |
 | Metal-only ECO stage and the `sync-lost` rehearsal | `flow/metal_eco.mk`, `flow/lib/metal_eco.tcl`, `eco/sync-lost/` | see Status |
+
+## Status of release 1.4
+
+Release 1.4 is open. r22 ran both blocks from a fresh clone through the route stage with no overflow, no router
+marker and no antenna violation, and into the last route of their ECO stages, before the hand-in stopped it; its
+stages are saved in its cache folder, so the run can go on from the ECO stage. Item by item, from r22:
+
+- Clock layers: the lift and trim brought `ctm8`'s clock wire on met1 and met2 from r18's 175 mm to 66 mm and the
+  nets over 10 um a pin from 660 to 17, but both blocks miss the target (`ctm` 24 nets, `ctm8` 17), the 0.70 ns
+  slew (0.757 and 0.714 ns) and the 0.6 ns routed skew (0.639 and 0.671 ns rising), and each ECO clock slew step
+  added two buffers. Listed in `signoff/pending` (`*_clock_layers`, `*_clock_route_skew`).
+- Spare cells: laid and held to their rule in both blocks' placement (every register within 135.9 um); the spare
+  flip-flops far from every leaf took three placements before their leaves stopped setting `ctm`'s latest sink
+  (`runs/r22_release.rst`). `make check-spares` on the final databases and the spare maps wait for the finishing
+  stage; `doc/spares_ctm.rst` and `doc/spares_ctm8.rst`, which the integration guide includes, are not yet written.
+- `ctm`'s ECO balance missed its 3.40 ns insertion target (3.472 ns rising), 0.028 ns inside sign-off's 3.5 ns.
+- Decap: counted per band after the antenna rounds (860.6 and 884.6 pF); the refill and the final count wait for
+  the finishing stage.
+- RC table: the table fitted on both blocks' r18 paths is in the flow; scored by `make rc-check`'s scripts on r22's route stage, `ctm` passes (3.12% worst, none beyond
+  5%) and `ctm8` misses (5.81% worst, 8 of 200 beyond 5%, 95th percentile 3.05%; r18: 9.20%, 7 paths); listed.
+- Metal-only rehearsal: run on a copy of r22's `ctm8` route database (the final one was not ready), not on the
+  final database as intended. The change `eco/sync-lost` went onto cluster 38 (one `sdfrtp`, two `nor2`, `nand2`,
+  two `inv`, `a21oi`); 15 nets were routed again with no marker, no antenna violation and no open net, and no
+  cell was added, moved or resized. Setup at ss went from +0.793 to +0.623 ns and hold at ff from -0.075 to
+  -0.095 ns (a route database, before the ECO stage's hold repair). Its `signoff run signoff/ctm8_eco.toml` was
+  not run. The first try found two faults in the stage, which 24dcd46 fixes.
 
 ## Release 1.3
 
