@@ -225,7 +225,7 @@ named ``spare_<cluster>_<kind>_<n>``. The map gives each cluster's centre (the m
 block's coordinates) and the clock net of its flip-flops; it is written by ``make spare-map`` from the final
 database.
 
-.. include:: spares_ctm.rst
+The map of ``ctm`` is written to ``doc/spares_ctm.rst`` by ``make spare-map``; it has not yet been generated from a final database of release 1.4.
 
 The eight-slot block ``ctm8``
 -----------------------------
@@ -281,7 +281,7 @@ in the ten SRAMs and 27.1 mW in the clock tree's buffers, inverters and gates (r
 
 ``ctm8``'s spare clusters follow the same rules:
 
-.. include:: spares_ctm8.rst
+Its map goes to ``doc/spares_ctm8.rst`` the same way, not yet generated.
 
 
 Estimates
