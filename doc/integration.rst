@@ -225,7 +225,9 @@ named ``spare_<cluster>_<kind>_<n>``. The map gives each cluster's centre (the m
 block's coordinates) and the clock net of its flip-flops; it is written by ``make spare-map`` from the final
 database.
 
-The map of ``ctm`` is written to ``doc/spares_ctm.rst`` by ``make spare-map``; it has not yet been generated from a final database of release 1.4.
+The map of ``ctm`` from run r22's final database:
+
+.. include:: spares_ctm.rst
 
 The eight-slot block ``ctm8``
 -----------------------------
@@ -279,9 +281,9 @@ on a 54.4 um pitch, met5 over the whole core; take the coordinates from the LEF.
 in the ten SRAMs and 27.1 mW in the clock tree's buffers, inverters and gates (r18).
 
 
-``ctm8``'s spare clusters follow the same rules:
+``ctm8``'s spare clusters follow the same rules. Its map from run r22's final database:
 
-Its map goes to ``doc/spares_ctm8.rst`` the same way, not yet generated.
+.. include:: spares_ctm8.rst
 
 
 Estimates
