@@ -15,7 +15,7 @@ from its logs before then; nothing else of it remains.
 Restarts
 --------
 
-r22 was started four times in the same clone, each time after a pull, because the tree stage's estimate of
+r22 was started four times from the floorplan in the same clone, each time after a pull, because the tree stage's estimate of
 ``ctm``'s tree showed the spare flip-flops' clocking at fault. Each change was to ``flow/lib/clock_tree.tcl``,
 which every stage reads, so each start ran the floorplan, placement and tree stages again. Synthesis and the
 technology set-up ran once. The floorplan and placement of each start were identical (``ctm`` 81,394 instances,
@@ -44,6 +44,23 @@ Start    Commit       Spare flip-flops beyond a leaf's span (200 um) from every 
 
 ``ctm8``'s tree is the same in starts 3 and 4; it ran again only because the library's content changed.
 
+The fourth start ran both blocks to their GDS and through sign-off, which passed for both (29 passed). Its
+``make check-spares`` failed on both final databases: 22 spare flip-flops of ``ctm`` and 16 of ``ctm8`` were
+PLACED, not fixed. They had not moved. Each stood on a spare leaf's long net, and OpenROAD's antenna repair had
+put a diode beside its clock pin in the global-route or route stage (``ANTENNA_4179`` beside
+``spare_118_sdfrtp_0`` in ``ctm8``'s global route, the first of them) and then set the cells around the diode back to
+PLACED after its legalization, fixed ones too. Every later legalization of the flow locks the placed cells, so the
+flip-flops stayed where the spare placement put them (their places in the tree, route and ECO databases equal
+those of the placement).
+
+A fifth start at f372ada went on from the finishing stage, which now fixes the spare flip-flops again after
+checking that each stands beside its cluster's tie cell, and stops otherwise (``refix_spare_flops`` in
+``flow/scripts/finish.tcl``). ``scripts/refix_spares_probe.tcl`` ran it on a copy of ``ctm8``'s ECO database: 16
+flip-flops fixed again, and with ``spare_13_sdfrtp_0`` moved one site west it stopped with FLW-0010 on that cell.
+The start then ran the finishing stage (57 and 64 s), the GDS, the whole sign-off with ``--record`` and every
+project check of both blocks. All figures below come from this fifth start; the stages before the finishing
+stage are those of the fourth.
+
 Stages
 ------
 
@@ -57,6 +74,9 @@ clock tree                      +2.762 / -0.088  +1.986 / -0.074  setup repair o
 global route                    +1.287 / -0.183  +1.004 / -0.130  no overflow; 1,471 and 1,437 s
 detailed route, extracted       +1.407 / -0.138  +0.793 / -0.075  0 router markers, 0 antenna violations after
                                                                   4 and 3 rounds; 5,661 and 6,150 s
+ECO, extracted                  +1.349 / +0.045  +0.678 / +0.044  242 and 253 cells added; 111,717 and 125,485
+                                                                  instances, 875,458 and 951,630 um2 with decap
+sign-off, extracted             +1.349 / +0.045  +0.678 / +0.044  the same figures on sign-off's parasitics
 =============================== ================ ================ ================================================
 
 Clock tree on the estimate and routed
@@ -133,20 +153,151 @@ the latest unpadded branch (3.469 ns predicted) set the insertion, 0.072 ns over
 0.028 ns inside sign-off's 3.5 ns. Its routed tree read 3.605 ns where r18's ECO stage started from a tree that
 ended at 3.374 ns.
 
-RC table and metal-only rehearsal
----------------------------------
 
-``scripts/rc_paths.tcl`` and ``scripts/rc_fit.py --check``, the scripts of ``make rc-check``, on each block's
-route stage: ``ctm`` 3.12% worst, 2.81% at the 95th percentile, none beyond 5% (pass); ``ctm8`` 5.81% worst, 3.05%,
-8 of 200 beyond 5% (fail, listed). The table was fitted on r18's paths, so r22 scores it out of sample.
+Sign-off and project checks
+---------------------------
 
-The metal-only ECO stage ran in a separate clone on a copy of r22's ``ctm8`` route database, since the final
-database was not ready before the hand-in. Its first try mapped the change onto cluster 38 but left the seven
-touched nets open and stopped in the open-net repair (24dcd46 fixes both causes). The second try, 1,626 s at 3
-threads: spares ``spare_38_sdfrtp_0``, ``nor2_0``, ``nor2_1``, ``nand2_0``, ``inv_0``, ``inv_1``, ``a21oi_0``; 15 nets
-routed again, no marker, no antenna violation, none open; 125,594 cells, none added, removed, moved, resized or
-turned. On its own extraction, setup at ss +0.793 to +0.623 ns and hold at ff -0.075 to -0.095 ns (the route
-database has no hold repair yet). Its sign-off run was not made.
+``signoff run --record`` of each block on the fifth start:
 
-At hand-in ``ctm8`` had finished its ECO stage, finishing stage and GDS; ``ctm`` was in its ECO stage's last route.
-Sign-off, the project checks and the release runs of r22 were not run.
+.. code-block:: text
+
+   SIGNOFF PASS ctm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ctm8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Clock figures of ``make clock-report`` on sign-off's parasitics, insertion and skew in ns:
+
+============= ============================ ============================
+Corner, edge  ``ctm``                      ``ctm8``
+============= ============================ ============================
+ss rise       3.452, 0.452                 3.319, 0.467
+ss fall       3.236, 0.358                 3.033, 0.353
+tt rise       1.970, 0.263                 1.890, 0.255
+tt fall       1.884, 0.217                 1.767, 0.212
+ff rise       1.313, 0.168                 1.250, 0.168
+ff fall       1.288, 0.141                 1.197, 0.146
+============= ============================ ============================
+
+The worst register clock slew at tt is 141.5 ps (``ctm``, ``spare_102_sdfrtp_1``) and 147.3 ps (``ctm8``,
+``spare_14_sdfrtp_1``), both on spare flip-flops at the end of a spare leaf's long wire, within 150 ps.
+
+The project checks of ``make signoff``:
+
+=================== ============================================ ============================================
+Check               ``ctm``                                      ``ctm8``
+=================== ============================================ ============================================
+clock-report        pass, all three corners                      pass, all three corners
+clock-layers        **fail**: 24 nets, 0.757 ns                  **fail**: 17 nets, 0.714 ns
+sram-paths          pass, +4.293 ns (estimate)                   pass, +3.941 ns (estimate)
+scan-shift-sim      pass, 8 of 8 chains flush                    pass, 8 of 8 chains flush
+reset-xsim          pass                                         pass
+stage-margins       **fail**: 3_cts to 4_grt, 17 endpoints,      **fail**: 1_floorplan to 2_place, 10
+                    worst 2.095 ns against 1.8 ns                endpoints, 6.397 against 5.6 ns; 4_grt to
+                                                                 5_route, 6 endpoints, 1.499 against 1.3 ns
+rc-check            pass, 3.12% worst                            **fail**: 5.81% worst, 8 paths beyond 5%
+check-floorplan     pass                                         pass
+decap-bands         written                                      written
+check-spares        pass, worst register 134.9 um                pass, worst register 135.9 um
+spares self-test    both doctored copies fail                    both doctored copies fail
+=================== ============================================ ============================================
+
+Decap
+-----
+
+``make decap-bands``, count and capacitance over the whole block at each point (the per-band table is in each
+block's ``reports/decap_bands.txt``, ``ctm``'s below):
+
+=============================== ===================== =====================
+Point                           ``ctm``               ``ctm8``
+=============================== ===================== =====================
+route stage's fill              26,497, 1,000.0 pF    26,178, 1,000.0 pF
+after the antenna rounds        22,871, 860.6 pF      23,186, 884.6 pF
+before the finishing refill     22,622, 850.4 pF      22,594, 861.8 pF
+final, after the refill         175,069, 7,398.2 pF   213,654, 9,092.7 pF
+=============================== ===================== =====================
+
+.. code-block:: text
+
+   band                    route fill cells  pF   antenna rounds cells  pF   before refill cells  pF   final cells  pF
+   west column                       51     1.9             47     1.7             47     1.7    49903  2103.8
+   CA                              9842   360.7           8505   310.4           8422   307.1    16633   653.4
+   row T east of the tables        6327   237.2           4868   180.3           4799   177.6    20061   767.0
+   CB                              8388   322.1           7671   294.2           7578   290.2    19725   815.6
+   row B gaps and east                0     0.0              0     0.0              0     0.0    36942  1650.7
+
+Dynamic drop was not analysed: the sign-off command's ``ir`` check is static, and the project has no vectored
+drop analysis. Static drop on sign-off's ``ir`` check: ``ctm`` VDD 2.34%, VSS 1.19%; ``ctm8`` VDD 1.53%, VSS 1.48%.
+
+Figures against the record
+--------------------------
+
+The record step compares with ``runs/signoff.csv`` of release 1.3 (r18). Figures that moved beyond 2%, and why:
+
+=========================== ============== ============== ====================================================
+Figure                      r18            r22            Cause
+=========================== ============== ============== ====================================================
+``ctm`` cell area           565,881 um2    586,685 um2    +3.7%: the spare clusters' 13,795 um2; the other
+                                                          7,009 um2 (tree, spare leaves, repairs) not split
+``ctm8`` cell area          637,862 um2    650,946 um2    +2.1%: the spare clusters' 15,765 um2; the other
+                                                          cells sum to 2,681 um2 less, not split
+``ctm`` setup at ss         +1.967 ns      +1.349 ns      The worst path is new: ``u_cluster_finder.col_seed[7]``
+                                                          to ``lane[3][41]``, ending in four wire repeaters.
+                                                          The repairs stop at their stage targets (1.3 ns at
+                                                          the global route), so the margin above them is not
+                                                          held from run to run
+``ctm8`` setup at ss        +1.249 ns      +0.678 ns      The worst path runs from ``u_match_array.yt[2]`` to
+                                                          slot 6's ``ay[5]`` across long met2 nets, which the
+                                                          global-route estimate reads 11 to 38% low in C (see
+                                                          RC table), so the global-route repair left it short
+``ctm`` hold at ff          +0.050 ns      +0.045 ns      The ECO stage repairs hold to 0.05 ns on its own
+``ctm8`` hold at ff         +0.048 ns      +0.044 ns      extraction; sign-off reads 5 ps less on both
+``ctm`` power at tt         107.2 mW       110.7 mW       +3.2%: 210 spare flip-flops on the clock (0.79 mW in
+                                                          the spare cells) and the spare leaves; clock power
+                                                          24.1 mW. r18's per-cell power is not kept, so the
+                                                          rest was not split
+``ctm`` wire length         2.796 m        2.868 m        +2.6%: spare tie nets and leaves, and clock runs
+                                                          lifted to met3 and met4
+=========================== ============== ============== ====================================================
+
+The other recorded figures moved less than 2%. ``runs/signoff.csv`` was renewed from this record.
+
+Stage margins
+-------------
+
+The three misses were timed again segment by segment on r22's stage databases, with the parasitics of each stage.
+
+``ctm``, tree stage to global route (1.8 ns): on slot 4's ``y_square_sum[8]`` (func, 7.058 to 4.964 ns) the net
+``net13794`` runs 522 um straight across the extrapolator's table macro on the placement estimate. Its global route
+goes round the table on 3,762 um of guides over five nets, and the stage's repair buffers the detour, so that
+segment grows from 0.539 to 2.031 ns (2.005 ns once routed). Slot 3's ``ay[*]`` nets detour the same way. Why the
+router takes these detours was not found. Neither the spares nor the clock layer rule is on these nets.
+
+``ctm8``, floorplan to placement (5.6 ns): the loss on slot 7's ``addr1[7]`` (10.653 to 4.256 ns) lies in the
+twelve-buffer chain that placement builds on ``buf_rd_addr[7]``. At 3.76 mm it equals the Manhattan distance
+from the register to the pin, so it is not a detour. It runs at 1.84 ns a mm, with ``buf_2`` cells driving 579 and
+663 um and two pairs of buffers back to back. The margin was derived from the whole address tree's wire. The RC
+table is not the cause (r18's table reads 4.285 ns), and whether the spare clusters beside five of the chain's
+buffers weakened it was not found.
+
+``ctm8``, global route to route (1.3 ns): the 4_grt figure is wrong. The shift mode's slacks at the global-route
+stage come from a second session that estimates from the saved guides, after the clock layer rule has lifted the
+clock runs and trimmed their access guides. That session reads far too little wire on some clock nets
+(``clock_root_4_net`` 0.002 pF against 0.216 pF extracted) and logs 1,000 EST-0026 warnings. The launch clock of
+slot 5's ``addr0[3]`` was 1.243 ns early. In func mode, timed in the stage's own session, the same endpoint loses
+0.685 ns. The same fault adds about 0.42 ns to ``ctm``'s shift misses.
+
+No margin was changed: each figure needs the flow fixed at its cause first, and a change to the margins or the
+library reruns every stage.
+
+RC table
+--------
+
+``make rc-check`` on each block's route stage: ``ctm`` 3.12% worst, 2.81% at the 95th percentile, none beyond 5%;
+``ctm8`` 5.81% worst, 3.05%, 8 of 200 beyond 5%. The table was fitted on r18's paths, so r22 scores it out of
+sample. ``ctm8``'s eight paths are one cone, from ``u_match_array.yt[0]`` to slot 4's ``ay[*]``, and the estimate
+reads them low (9.963 against 10.577 ns on ``ay[6]``). 94 to 101% of each path's error sits on five or six long met2
+nets of 450 to 580 um, in their drivers, wires and receivers. On them the global route has the detailed route's
+length and layers, but the table's met2 C (0.103 fF a um) reads 11 to 38% low against the extraction's 0.152 to
+0.195 fF a um, two thirds of it coupling. With met2 C at 0.165 fF a um the worst path reads +0.06%. ``ctm`` has the
+same shortfall on such nets, but none of its paths crosses more than about 1 mm of them, against 3.06 mm in
+``ctm8``'s cone. The r18 paths that the table was fitted on read high on short nets, which pulled met2 C down;
+that was not shown again on r18's samples, which are not kept. Listed as ``ctm8_rc_fit``.
