@@ -369,6 +369,12 @@ other leaves, the spare flip-flops set the tree's latest sink, which no balance 
 ``pad_tie_cells`` in the stage library gives the spare tie cells no padding, since each stands fixed between its
 two flip-flops and ``check_placement`` would report the padding as a violation.
 
+OpenROAD's antenna repair unfixes spare flip-flops. When it puts a diode beside a pin, it sets the cells around the
+diode back to PLACED after its legalization, fixed ones too, and the long nets of the spare leaves draw such diodes
+(r22: 22 spare flip-flops of ``ctm`` and 16 of ``ctm8``). The flow's later legalizations lock every placed cell, so
+the flip-flops do not move, and the finishing stage fixes them again after checking that each still abuts its
+cluster's tie cell (``refix_spare_flops`` in ``flow/scripts/finish.tcl``). It stops the stage if one has moved.
+
 You set ``spare_pitch`` and ``spare_origin`` per block. Centre the grid on the core and check the worst distance
 that the stage prints: at 190 um an open grid reaches 134 um, but a grid point that falls on a macro moves or
 drops out, and on ``ctm8`` one origin 40 um off the centre left a register 192 um from its nearest cluster.

@@ -826,8 +826,11 @@ seven short paths from the ``cand_ready`` input (9.20%), which ``signoff/pending
 
 Release 1.4 (closure run r22) adds spare cells to both blocks, routes the clock nets on met3 and met4 beyond their
 pins' access (section Clock nets on their layers), refills decap after the last repair and estimates short nets
-from their pins with one RC table for both blocks. At the hand-in of this revision r22 had routed both blocks with
-no overflow, router marker or antenna violation, and the clock targets on the route stage's extraction were missed
-in both: 24 and 17 clock nets keep more than 10 um of met1 and met2 a pin, the worst clock slew reads 0.757 and
-0.714 ns, and the routed skew 0.639 and 0.671 ns. Sign-off of release 1.4 had not run; release 1.3 stays the
-signed-off state, and ``signoff/pending`` lists the misses.
+from their pins with one RC table for both blocks. r22 built both blocks from a fresh clone to GDS, and both ended
+SIGNOFF PASS in the whole sign-off and the release run, with setup at +1.349 and +0.678 ns at ss and hold at
++0.045 and +0.044 ns at ff. Release 1.4 is not signed off, because three project checks miss. The clock layer
+targets on the route stage's extraction are missed in both blocks (24 and 17 clock nets keep more than 10 um of
+met1 and met2 a pin, the worst clock slew reads 0.757 and 0.714 ns, the routed skew 0.639 and 0.671 ns). The stage
+margins are exceeded in both blocks, on global-route detours in ``ctm`` and on an address repeater chain and a
+shift-mode clock estimate in ``ctm8``. ``ctm8``'s RC check reads 5.81%, on long met2 nets whose C the table reads
+low. ``signoff/pending`` lists each with its cause.
