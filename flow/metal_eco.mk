@@ -52,7 +52,9 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/stamps/metal_eco.sha256
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
 
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(TECH_SETUP) scripts/stream_gds.py
+# The GDS follows the database, which the stage's recipe writes with the DEF: a rule without a recipe keeps the
+# DEF's old date in make, so that a second ECO run once left the first run's GDS in place
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(TECH_SETUP) scripts/stream_gds.py
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/gds
 	@echo "stage metal_eco gds: klayout, log in $(ECO_BUILD)/logs/gds.log"
 	$(KLAYOUT) -b -r scripts/stream_gds.py -rd design_def=$(ECO_BUILD)/final.def -rd gds_out=$(ECO_BUILD)/final.gds.tmp \

@@ -47,6 +47,7 @@ proc report_slack {label} {
       [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
   }
+  append line [format "  slew %d cap %d" [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   eco_log $line
 }
 
@@ -97,7 +98,19 @@ if {$step eq "report"} {
       puts $stream [report_checks -path_delay $delay -corner $corner -through [get_nets $nets] \
         -fields {slew capacitance net}]
     }
+    puts $stream [report_check_types -max_slew -max_capacitance -violators]
     close $stream
+  }
+
+  # The changed block may have no slew or capacitance violation, since only a new cell could repair one
+  if {[flow_env METAL_ECO_ELECTRICAL none] eq "hold"} {
+    set slew_over [sta::max_slew_violation_count]
+    set cap_over [sta::max_capacitance_violation_count]
+    if {$slew_over || $cap_over} {
+      flow_fail "the changed block has $slew_over slew and $cap_over capacitance violations, listed in\
+        [flow_env METAL_ECO_PATHS none]"
+    }
+    puts "metal eco: no slew or capacitance violation"
   }
 }
 
@@ -248,6 +261,21 @@ if {$step eq "edit"} {
     flow_fail "touched nets stay open after a second route"
   }
 
+  # The detailed route of a saved database can leave untouched nets open without a marker (the three clock trunk
+  # nets of ctm8 in the rehearsal on r22's final database). Check every signal net and route the open ones again;
+  # this changes their wires only.
+  set untouched_open [lmap item [open_nets [signal_net_names]] {lindex $item 0}]
+  if {[llength $untouched_open]} {
+    foreach name $untouched_open {
+      eco_log "left open by the router, routed again: $name"
+    }
+    if {[join_open_nets $untouched_open $route_args "metal ECO route, untouched nets"]} {
+      write_db $build/metal_eco_failed.odb
+      flow_fail "untouched nets stay open after a second route"
+    }
+    lappend touched_names {*}$untouched_open
+  }
+
   # Mend antennas by layer jumps first, then by the clusters' diodes; never by a new cell
   set antennas [count_antennas $reports/metal_eco_antenna.rpt]
   if {$antennas > 0} {
@@ -278,13 +306,13 @@ if {$step eq "edit"} {
     set antennas [count_antennas $reports/metal_eco_antenna.rpt]
     eco_log "antenna: spare diodes leave $antennas nets in violation"
   }
-  set open [open_nets [lsort -unique $touched_names]]
+  set open [open_nets [signal_net_names]]
   set markers [count_markers $reports/metal_eco_drc.rpt]
   if {$markers > 0 || $antennas > 0 || [llength $open]} {
     write_db $build/metal_eco_failed.odb
     flow_fail "metal ECO route leaves $markers DRC markers, $antennas antenna violations and [llength $open] open nets"
   }
-  eco_log "route: [llength [lsort -unique $touched_names]] nets routed again, no marker, no antenna violation, none open"
+  eco_log "route: [llength [lsort -unique $touched_names]] nets routed again, no marker, no antenna violation, no signal net open"
 
   # Prove that no cell was added, removed, moved, resized or turned
   set faults [compare_cells $before [cell_snapshot]]
@@ -306,10 +334,10 @@ if {$step eq "edit"} {
   write_db $build/final.odb.tmp
   write_def $build/final.def
   write_verilog -remove_cells [concat $::tech(fill_cells) $::tech(decap_cells)] $build/final.v
-  file rename -force $build/final.odb.tmp $build/final.odb
-  run_child extract_final [list METAL_ECO_STEP extract METAL_ECO_INPUT $build/final.odb METAL_ECO_SPEF $build/final]
-  run_child report_final [list METAL_ECO_STEP report METAL_ECO_INPUT $build/final.odb METAL_ECO_SPEF $build/final \
-    METAL_ECO_LABEL "after ECO:" METAL_ECO_NETS $names METAL_ECO_PATHS $reports/metal_eco_paths.txt]
+  run_child extract_final [list METAL_ECO_STEP extract METAL_ECO_INPUT $build/final.odb.tmp METAL_ECO_SPEF $build/final]
+  run_child report_final [list METAL_ECO_STEP report METAL_ECO_INPUT $build/final.odb.tmp METAL_ECO_SPEF $build/final \
+    METAL_ECO_LABEL "after ECO:" METAL_ECO_NETS $names METAL_ECO_PATHS $reports/metal_eco_paths.txt \
+    METAL_ECO_ELECTRICAL hold]
   set stream [open [flow_env BUILD]/logs/metal_eco_report_final.log]
   set found [regexp -line {^metal eco: (after ECO:.*)$} [read $stream] -> line]
   close $stream
@@ -317,5 +345,6 @@ if {$step eq "edit"} {
     flow_fail "no slack line in the timing session's log"
   }
   puts "metal eco: $line"
+  file rename -force $build/final.odb.tmp $build/final.odb
   eco_log [format "done in %d s" [expr {[clock seconds] - $start}]]
 }

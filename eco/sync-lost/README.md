@@ -32,7 +32,7 @@ The change needs one flip-flop and six gates, all of them in one spare cluster:
 | `eco_sync_hold` | `nor2_1` | NOR of the flag and `u_ctm.ev_sync_loss` |
 | `eco_sync_next` | `nor2_1` | NOR of that and the counter clear (`_13222_`), the flag's next state |
 | `u_ctm.u_config.sync_lost` | `sdfrtp_1` | the flag, on the spare's own `clk` leaf, reset by the core reset leaf of `u_ctm.u_config.run` |
-| `eco_status_select_n` | `nand2_1` | NAND of the two halves of the STATUS address decode (`_12974_`, `_12991_`) |
+| `eco_status_select_n` | `nand2_1` | NAND of the two halves of the STATUS address decode, from their placement buffers' outputs (`net13944`, `net13088`) |
 | `eco_status_select` | `inv_1` | the STATUS address decode |
 | `eco_status_bit_n` | `a21oi_1` | NOR of the flag AND the decode with the existing read terms of bit 2 (`_13177_`) |
 | `eco_status_bit` | `inv_1` | the read terms of bit 2 with the flag added, moved onto `_41486_/A2` |
@@ -42,7 +42,11 @@ The flag's next state and the address decode exist in the released netlist: the 
 the new term through the pin that carries the other read terms of that bit, so the read enable, the table path
 and the echo of write data stay as they are.
 
-The net and instance names are those of the released synthesis, which the spare clusters do not change. If a
+The decode halves are read after the placement buffers that the flow put on `_12974_` and `_12991_`, whose outputs
+run beside cluster 38. Taken from the gates' own nets, the extra wire to the cluster gave the `nor2b_1` driving
+`_12974_` 0.816 ns of slew at ss, over the 0.75 ns limit (rehearsal on r22's final database), and a metal-only
+change cannot resize a driver or add a buffer. The other net and instance names are those of the released
+synthesis, which the spare clusters do not change. If a
 later netlist renames one, the stage stops on the missing name; a name that survives with another function is
 caught only by sign-off's equivalence check against `build/ctm8_eco/synth.v`.
 
