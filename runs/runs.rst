@@ -35,8 +35,8 @@ t-*   spare cells, ctm             clock tree   +2.845   0      .      .        
 t-*   spare cells, ctm8            clock tree   +2.587   0      .      .        .     662,062     r21_spare_trials
 t-*   clock layers, decap, RC      route        +1.408   0      .      0        0     .           r21_trials
 r21   release 1.4, lost            route        +1.419   0      .      0        0     .           r22_release
-r22   release 1.4, ctm, open       route        +1.407   0      -0.138 0        0     876,257     r22_release
-r22   release 1.4, ctm8, open      route        +0.793   0      -0.075 0        0     954,652     r22_release
+r22   release 1.4, ctm             GDS          +1.349   0      +0.045 0        0     875,458     r22_release
+r22   release 1.4, ctm8            GDS          +0.678   0      +0.044 0        0     951,630     r22_release
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -99,5 +99,6 @@ refill and the RC table's estimate of local nets; the row gives t-l2, the route 
 own extraction (``r21_trials``). The spare-cell trials ran the placement and tree stages with the spares on r18's
 floorplans (``r21_spare_trials``). r21, the first closure run of release 1.4, was lost with its machine while
 ``ctm`` was in its ECO stage; its row gives ``ctm``'s route stage. r22 repeated it from a fresh clone, started four
-times for the spare flip-flops' leaves; at hand-in both blocks had passed their route stages, whose figures the
-rows give on their own extraction, and were in the last route of their ECO stages (``r22_release``).
+times from the floorplan for the spare flip-flops' leaves and a fifth time from the finishing stage for their
+placement status. Both blocks reached GDS and ``SIGNOFF PASS``; the rows give the ECO stage's extracted figures,
+which sign-off repeats, and its cell area with decap (``r22_release``).
