@@ -200,6 +200,23 @@ check-spares        pass, worst register 134.9 um                pass, worst reg
 spares self-test    both doctored copies fail                    both doctored copies fail
 =================== ============================================ ============================================
 
+Release runs and views
+----------------------
+
+``signoff run signoff/BLOCK.toml --release -j 5 --out build/release/BLOCK`` in the same clone, on the same
+results, after the record had renewed the clone's ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ctm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ctm8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make views BLOCK=ctm THREADS=7`` and the same for ``ctm8`` then wrote each block's GDS, LEF, netlists, the SDC
+of both modes, and Liberty and SPEF for each corner, one corner a session. No stage ran again. The fast Liberty
+gives ``ctm8``'s ``cand_valid`` 1.634 ns of clock-to-output at the smallest load, against 4.500 ns in the slow one.
+
 Decap
 -----
 
@@ -301,3 +318,68 @@ length and layers, but the table's met2 C (0.103 fF a um) reads 11 to 38% low ag
 same shortfall on such nets, but none of its paths crosses more than about 1 mm of them, against 3.06 mm in
 ``ctm8``'s cone. The r18 paths that the table was fitted on read high on short nets, which pulled met2 C down;
 that was not shown again on r18's samples, which are not kept. Listed as ``ctm8_rc_fit``.
+
+Metal-only rehearsal
+--------------------
+
+The rehearsal ran in a separate clone (e317efc), on a copy of r22's final ``ctm8`` database
+(``make metal-eco BLOCK=ctm8 THREADS=4 ECO_START=<the copy>``), then ``signoff run signoff/ctm8_eco.toml
+--record``. The change ``eco/sync-lost`` adds a sticky sync-loss flag to STATUS: one flip-flop and six gates.
+
+A first try on the final database (at f372ada) routed its 15 nets with no marker and no antenna violation, and its
+sign-off run failed on four groups, each at a fault of the stage:
+
+=============== ================================================================== ===============================
+Group           What sign-off saw                                                  Cause and fix (e317efc)
+=============== ================================================================== ===============================
+routing,        ``clock_trunk_0_net``, ``clock_trunk_1_net`` and                   The stage's detailed route of a
+parasitics      ``clock_trunk_end_1_net`` open at their drivers, two met4           saved database left the three
+                Min_Area markers on the first                                       trunk nets open without a marker,
+                                                                                    as the ECO stage once did; the
+                                                                                    stage checked only its own nets.
+                                                                                    It now checks every signal net
+                                                                                    and routes the open ones again
+electrical      4 pins over 0.75 ns at ss, worst ``spare_38_nand2_0/A`` and         The decode half ``_12974_``, on a
+                ``_41254_/Y`` 0.816 ns                                              ``nor2b_1``, took 60 um more wire.
+                                                                                    The change now reads both halves
+                                                                                    after their placement buffers, and
+                                                                                    the stage stops on any slew or
+                                                                                    capacitance violation
+lvs, drc        219,285 cells differ between the GDS and the database               The GDS was the previous
+                                                                                    rehearsal's: the GDS rule followed
+                                                                                    the DEF, a target without a recipe
+                                                                                    whose old date make kept. It now
+                                                                                    follows the database
+=============== ================================================================== ===============================
+
+The stage's new slew check was run on that first database with the report step alone and stopped with
+``FLW-0010: the changed block has 4 slew and 0 capacitance violations``.
+
+The second try, 2,544 s at 4 threads:
+
+======================================= ==============================================================
+Figure                                  Value
+======================================= ==============================================================
+spares used, all in cluster 38          ``sdfrtp_0`` (the flag), ``nor2_0``, ``nor2_1``, ``nand2_0``,
+                                        ``inv_0``, ``inv_1``, ``a21oi_0``
+nets routed again                       15 of the change, and the three clock trunk nets that the
+                                        router left open
+route                                   0 markers, 0 antenna violations, no signal net open
+cells                                   344,703, none added, removed, moved, resized or turned
+setup at ss, own extraction             +0.678 ns before, +0.689 ns after
+hold at ff, own extraction              +0.044 ns before, +0.049 ns after
+slew and capacitance violations         0 before, 0 after
+======================================= ==============================================================
+
+Its sign-off run:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 246 s
+   PASS  frozen       5 of 5 items passed, 512 s
+   PASS  drc          3 of 3 items passed, 2875 s
+   SIGNOFF PASS ctm8_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ``frozen`` group compares with ``start.odb``, the stage's copy of the release database: the base layers (the
+same cells in the same places, fill too), the wires, vias and fill on met5 and via4 (the power straps), the pins
+and the outline. The 15 figures of ``ctm8_eco`` that ``--record`` wrote were added to ``runs/signoff.csv``.

@@ -29,3 +29,18 @@ ctm8,setup_slack_ns,0.677668
 ctm8,synth_cells,40343
 ctm8,timed_endpoints,44414
 ctm8,wire_length_um,3.1631e+06
+ctm8_eco,bench_cycles_per_frame,8
+ctm8_eco,bench_latency_cycles,30
+ctm8_eco,cell_area_um2,650946
+ctm8_eco,core_area_um2,5.46275e+06
+ctm8_eco,die_area_um2,5.77134e+06
+ctm8_eco,excepted_endpoints,2224
+ctm8_eco,exceptions,12
+ctm8_eco,hold_slack_ns,0.049005
+ctm8_eco,max_delays_ns,12.5
+ctm8_eco,period_ns,12.5
+ctm8_eco,power_mw,132.686
+ctm8_eco,setup_slack_ns,0.689136
+ctm8_eco,synth_cells,40485
+ctm8_eco,timed_endpoints,44418
+ctm8_eco,wire_length_um,3.16353e+06

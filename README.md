@@ -13,18 +13,22 @@ The same frozen RTL is built as two hard blocks by one flow library:
 | `ctm` | `ctm_top` | 6 | 8 | 35,547 | 2679.105 x 1786.070 um |
 | `ctm8` | `ctm8_top` | 8 | 10 | 40,343 | 2942.280 x 1961.520 um |
 
-![ctm8, closure run r18, final database, placement density](runs/r18_ctm8_final.png)
+![ctm8, closure run r22, final database, placement density](runs/r22_ctm8_final.png)
 
 **Release 1.4** readies both blocks' base layers for a metal-only change and routes the clock on its own layers.
-Each block now holds clusters of spare cells on a 190 um grid, every clock net is routed on met3 and met4 beyond
-its pins' access, decap is put back after the last repair, and the global-route estimate times short nets from
-their pins with one RC table fitted on both blocks. One metal-only change, a sticky sync-loss flag in STATUS, was
-rehearsed on a copy of `ctm8`'s final database. The figures come from the closure run r22 (`runs/r22_release.rst`),
-a fresh clone with `build/` a link to an empty cache folder and `make signoff THREADS=7`, both blocks side by side,
-whose four starts in that clone are listed there; the fourth, at 3e41e32, runs through. **Release 1.4 is not signed
-off yet**: at hand-in r22 had taken both blocks through the route stage and into the last route of their ECO stages,
-and its finishing, GDS, sign-off and project checks had not run. Release 1.3 (r18) stays the signed-off release,
-and its figures stand in the targets tables below beside r22's figures for the new targets.
+Each block now holds clusters of spare cells on a 190 um grid, every clock net's global route is lifted to met3
+and met4 beyond its pins' access, decap is put back after the last repair, and the global-route estimate times
+short nets from their pins with one RC table fitted on both blocks. The figures come from the closure run r22
+(`runs/r22_release.rst`), a fresh clone with `build/` a link to an empty cache folder and `make signoff
+THREADS=7`, both blocks side by side. Its stages up to the ECO stage ran at 3e41e32 (the fourth start from the
+floorplan in that clone), and the finishing stage, GDS, sign-off, project checks, release runs and views at
+f372ada, which fixes the spare flip-flops again after OpenROAD's antenna repair had unfixed them.
+
+Both blocks end `SIGNOFF PASS` in the whole sign-off (29 passed) and in the release run (30 passed, its record group 17 of 17 against the renewed `runs/signoff.csv`).
+**Release 1.4 is not signed off**, because three of the project's checks miss on one block or both: the clock
+layer targets on the route stage's extraction (both), the stage margins (both) and `ctm8`'s RC check. Each is in
+`signoff/pending` with its figure, cause and attempts, and in the status below. The hand-off views of both blocks
+come from r22.
 
 What changed, at the causes found in `runs/r21_trials.rst`, `runs/r21_spare_trials.rst` and `runs/r22_release.rst`:
 
@@ -35,7 +39,8 @@ What changed, at the causes found in `runs/r21_trials.rst`, `runs/r21_spare_tria
 - Spare clusters (two `sdfrtp_1`, a tie cell between them, `mux2`, two each of `nand2`, `nor2` and `inv`, `a21oi`,
   `o21ai_1`, `xor2`, `buf_4` and two `diode_2`) are laid after placement and held to their rule by
   `make check-spares`; the spare flip-flops hang on the nearest ungated leaf, or, far from every leaf, on a leaf
-  of their own that skips a stage and is padded by the balance.
+  of their own that skips a stage and is padded by the balance. The finishing stage fixes them again where the
+  antenna repair unfixed them.
 - The finishing stage fills every free site with decap again before the filler.
 - The global-route estimate wired each pin to its gcell's centre, some 9 um more wire on every net than the detailed
   route; nets within one gcell are now estimated from their pins, and the table is fitted on both blocks' r18 paths.
@@ -43,72 +48,72 @@ What changed, at the causes found in `runs/r21_trials.rst`, `runs/r21_spare_tria
 
 ## Targets and results
 
-Clock figures are on sign-off's extracted parasitics, per edge, insertion and skew in ns.
+Figures are from r22's final databases on sign-off's extracted parasitics unless a row says otherwise. Clock
+insertion and skew are per edge, in ns.
 
-### ctm (release 1.3, r18)
+### ctm (release 1.4, r22)
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.967 ns on sign-off's extraction | r18 |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.050 ns | r18 |
-| Throughput | 8 cycles per frame, no dead time | 8.00 | bench `test=workload`, r18 sign-off |
-| Latency, first track to last candidate | at most 32 cycles | 30 | bench `test=workload`, r18 sign-off |
-| Size | about 35,000 cells, NSLOT 6 to 8 | 35,547 cells at NSLOT 6, 8 SRAMs | r18 |
-| Clock insertion delay | at most 3.5 ns | rising 3.375 (ss), 1.902 (tt), 1.269 (ff); falling 3.191, 1.855, 1.270 | r18 |
-| Clock skew | at most 0.6 ns | rising 0.440 (ss), 0.215 (tt), 0.143 (ff); falling 0.409, 0.231, 0.157 | r18 |
-| Clock slew | at most 150 ps at tt | 109.4 ps worst register clock pin | r18 |
-| Slew and capacitance | 0.75 ns; Liberty capacitance | 0 pins over at any corner (worst 0.667 ns at ss); no capacitance miss | r18 |
-| Outline | 3:2, 46% starting utilization | 2679.105 x 1786.070 um, 46.14% | r18 |
-| Routing | signals met1 to met4, grid met4 and met5; no opens | 0 router markers, 0 DRC, 0 antenna, no open net | r18 |
-| Static IR drop | at most 3% per rail | VDD 2.12%, VSS 1.15% (SRAMs at 4 mW, estimate) | r18 |
-| Power | reported | 107.2 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) | r18 |
-| RC fit | estimate within 5% of extraction, 200 worst paths | 4.44% worst, 3.36% at the 95th percentile, none beyond 5% | r18 |
-| Stage margins | no endpoint loses more than its stage's margin | worst 4.878, 1.475, 1.296 and 0.791 ns against 5.0, 1.8, 1.8 and 1.3 ns, both modes | r18 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off (29 passed) and the release run (30 passed) | r18 |
+| Target | Required | Measured |
+|---|---|---|
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.349 ns |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.045 ns |
+| Throughput | 8 cycles per frame, no dead time | 8.00 (bench `test=workload`) |
+| Latency, first track to last candidate | at most 32 cycles | 30 (bench `test=workload`) |
+| Size | about 35,000 cells, NSLOT 6 to 8 | 35,547 cells at NSLOT 6, 8 SRAMs |
+| Clock insertion delay | at most 3.5 ns | rising 3.452 (ss), 1.970 (tt), 1.313 (ff); falling 3.236, 1.884, 1.288 |
+| Clock skew | at most 0.6 ns | rising 0.452 (ss), 0.263 (tt), 0.168 (ff); falling 0.358, 0.217, 0.141 |
+| Clock slew | at most 150 ps at tt | 141.5 ps worst register clock pin (`spare_102_sdfrtp_1`) |
+| Slew and capacitance | 0.75 ns; Liberty capacitance | 0 pins over at any corner (worst 0.558 ns at ss); no capacitance miss |
+| Outline | 3:2, 46% starting utilization | 2679.105 x 1786.070 um, 46.14% at floorplan |
+| Routing | signals met1 to met4, grid met4 and met5; no opens | 0 router markers, 0 DRC, 0 antenna, no open net |
+| Static IR drop | at most 3% per rail | VDD 2.34%, VSS 1.19% (SRAMs at 4 mW, estimate) |
+| Power | reported | 110.7 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) |
+| Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **24 nets over** (worst `clock_root_10_net`, 26.5 um a pin) |
+| Clock slew before the ECO stage | no clock net over 0.70 ns, route stage | **0.757 ns** at `clock_delay_19/A` |
+| Routed skew at ss, route stage | within 0.6 ns, beside the tree's estimate | **0.639** rising, **0.619** falling (estimate 0.385, 0.392) |
+| Tree stage, estimate at ss | 3.20 ns and 0.43 ns | **3.285**/0.385 rising, 3.120/0.392 falling |
+| ECO clock slew step | adds nothing | **2 buffers** |
+| ECO balance, own extraction | 3.40 ns and 0.50 ns | **3.472**/0.453 rising, 3.251/0.356 falling |
+| Spare clusters | every register within 150 um of a complete cluster, 2 to 3% of the cell area | 105 clusters, 1,680 cells, 13,795 um2 (2.18%); worst register 134.9 um; utilization 50.32% with spares, 50.01% without |
+| Decap | refilled after the last repair | 22,871 cells (860.6 pF) after the antenna rounds, 175,069 (7,398 pF) final |
+| RC fit | estimate within 5% of extraction, 200 worst paths of the route stage | 3.12% worst, 2.81% at the 95th percentile, none beyond 5% |
+| Stage margins | no endpoint loses more than its stage's margin | **17 endpoints over** from the tree stage to global route (worst 2.095 ns against 1.8 ns) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off (29 passed) and the release run (30 passed) |
 
-### ctm8 (release 1.3, r18)
+### ctm8 (release 1.4, r22)
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.249 ns on sign-off's extraction | r18 |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.048 ns | r18 |
-| Throughput | 8 cycles per frame, no dead time | 8.00 | bench `test=workload` on `ctm8_top` |
-| Latency, first track to last candidate | at most 32 cycles | 30 | bench `test=workload` on `ctm8_top` |
-| Size | 10 SRAMs, NSLOT 8; at most 80,000 cells | 40,343 cells, 10 SRAMs | r18 |
-| Clock insertion delay | at most 3.5 ns | rising 3.393 (ss), 1.956 (tt), 1.304 (ff); falling 3.195, 1.884, 1.296 | r18 |
-| Clock skew | at most 0.6 ns | rising 0.430 (ss), 0.277 (tt), 0.190 (ff); falling 0.411, 0.271, 0.201 | r18 |
-| Clock slew | at most 150 ps at tt | 117.8 ps worst register clock pin | r18 |
-| Slew and capacitance | 0.75 ns; Liberty capacitance | 0 pins over at any corner (worst 0.677 ns at ss); no capacitance miss | r18 |
-| Outline | 3:2, 46% starting utilization, 5.70 to 5.83 mm2 | 2942.280 x 1961.520 um, 5.771 mm2, 46.01% | r18 |
-| Routing | met1 to met4 signals; no opens | 0 router markers, 0 DRC, 0 antenna | r18 |
-| Static IR drop | at most 3% per rail | VDD 1.56%, VSS 1.54% (SRAMs at 4 mW, estimate) | r18 |
-| Power | reported | 131.2 mW on the workload at tt, 72.1 mW of it in the SRAMs (estimate) | r18 |
-| RC fit | within 5%, 200 worst paths | **9.20% worst (over)**, 4.32% at the 95th percentile, 7 of 200 beyond 5% (listed) | r18 |
-| Stage margins | no endpoint over its stage's margin | 5.048, 1.519, 1.586 and 0.772 ns against 5.6, 1.8, 2.3 and 1.3 ns, both modes | r18 |
-| Clock tree before routing | at most 3.20 ns and 0.43 ns at ss on the estimate, each edge | rising 3.094 and 0.407 ns, falling 2.884 and 0.381 ns | r18 |
-| Clock after the ECO balance | at most 3.40 ns and 0.50 ns at ss on its extraction, each edge | rising 3.385 and 0.422 ns, falling 3.188 and 0.404 ns | r18 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off (29 passed) and the release run (30 passed) | r18 |
+| Target | Required | Measured |
+|---|---|---|
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +0.678 ns |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.044 ns |
+| Throughput | 8 cycles per frame, no dead time | 8.00 (bench `test=workload` on `ctm8_top`) |
+| Latency, first track to last candidate | at most 32 cycles | 30 (bench `test=workload` on `ctm8_top`) |
+| Size | 10 SRAMs, NSLOT 8; at most 80,000 cells | 40,343 cells, 10 SRAMs |
+| Clock insertion delay | at most 3.5 ns | rising 3.319 (ss), 1.890 (tt), 1.250 (ff); falling 3.033, 1.767, 1.197 |
+| Clock skew | at most 0.6 ns | rising 0.467 (ss), 0.255 (tt), 0.168 (ff); falling 0.353, 0.212, 0.146 |
+| Clock slew | at most 150 ps at tt | 147.3 ps worst register clock pin (`spare_14_sdfrtp_1`) |
+| Slew and capacitance | 0.75 ns; Liberty capacitance | 0 pins over at any corner (worst 0.603 ns at ss); no capacitance miss |
+| Outline | 3:2, 46% starting utilization, 5.70 to 5.83 mm2 | 2942.280 x 1961.520 um, 5.771 mm2, 46.01% at floorplan |
+| Routing | met1 to met4 signals; no opens | 0 router markers, 0 DRC, 0 antenna, no open net |
+| Static IR drop | at most 3% per rail | VDD 1.53%, VSS 1.48% (SRAMs at 4 mW, estimate) |
+| Power | reported | 132.7 mW on the workload at tt, 72.1 mW of it in the SRAMs (estimate) |
+| Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **17 nets over** (worst `clock_root_48_net`, 28.9 um a pin); r18 had 660 |
+| Clock slew before the ECO stage | no clock net over 0.70 ns, route stage | **0.714 ns** at `clock_middle_25/A` (r18 1.158 ns) |
+| Routed skew at ss, route stage | within 0.6 ns, beside the tree's estimate | **0.671** rising, **0.624** falling (estimate 0.446, 0.349) |
+| Tree stage, estimate at ss | 3.20 ns and 0.43 ns | 3.161/**0.446** rising, 2.898/0.349 falling |
+| ECO clock slew step | adds nothing | **2 buffers** |
+| ECO balance, own extraction | 3.40 ns and 0.50 ns | 3.319/0.473 rising, 3.034/0.349 falling |
+| Spare clusters | every register within 150 um of a complete cluster, 2 to 3% of the cell area | 120 clusters, 1,920 cells, 15,765 um2 (2.23%); worst register 135.9 um; utilization 49.79% with spares, 49.50% without |
+| Decap | refilled after the last repair | 23,186 cells (884.6 pF) after the antenna rounds, 213,654 (9,093 pF) final |
+| RC fit | within 5%, 200 worst paths of the route stage | **5.81% worst (over)**, 3.05% at the 95th percentile, 8 of 200 beyond 5% |
+| Stage margins | no endpoint over its stage's margin | **10 endpoints over** from floorplan to placement (6.397 ns against 5.6 ns), **6** from global route to route (1.499 against 1.3 ns) |
+| Metal-only rehearsal | signed off with `frozen` and `equiv` | SIGNOFF PASS ctm8_eco, 30 passed, `frozen` 5 of 5 and `equiv` 6 of 6; 7 spares of cluster 38, 18 nets routed again |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off (29 passed) and the release run (30 passed) |
 
 The figures of the SRAM read paths and the SRAM share of power rest on the kit's typical-only SRAM views and are
-estimates. SRAM read capture at ss: `ctm` +4.368 ns, `ctm8` +3.917 ns of slack.
-
-### Release 1.4 targets (r22, before sign-off)
-
-Figures at ss in ns; the route stage's figures are on its own extraction, before the ECO stage.
-
-| Target | Required | `ctm` | `ctm8` |
-|---|---|---|---|
-| Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin | **24 nets over** (worst 26.5 um a pin) | **17 nets over** (worst 28.9 um a pin) |
-| Clock slew before the ECO stage | no clock net over 0.70 ns | **0.757 ns** | **0.714 ns** |
-| Routed skew, each edge | within 0.6 ns, beside the estimate | **0.639** rising, **0.619** falling (estimate 0.385, 0.392) | **0.671**, **0.624** (estimate 0.446, 0.349) |
-| ECO clock slew step | adds nothing | **2 buffers** | **2 buffers** |
-| ECO balance | 3.40 ns and 0.50 ns on its extraction | **3.472**/0.453 rising, 3.251/0.356 falling | 3.319/0.473, 3.034/0.349 |
-| Tree stage, estimate | 3.20 ns and 0.43 ns | **3.285**/0.385, 3.120/0.392 | 3.161/**0.446**, 2.898/0.349 |
-| Spare clusters | every register within 150 um of a complete cluster | 105 clusters, 1,680 cells, 13,795 um2; worst register 134.9 um (placement stage) | 120 clusters, 1,920 cells, 15,765 um2; 135.9 um |
-| Decap after the antenna rounds | refilled before the filler | 22,871 cells, 860.6 pF (refill not reached) | 23,186 cells, 884.6 pF |
-| Route | no marker, no antenna violation | 0 and 0 after 4 antenna rounds | 0 and 0 after 3 rounds |
-| RC table | within 5% on the release run | 3.12% worst, 0 beyond 5% | **5.81%**, 8 beyond 5% |
-| Metal-only rehearsal | signed off with `frozen` and `equiv` | . | see Status |
+estimates. SRAM read capture at ss: `ctm` +4.293 ns, `ctm8` +3.941 ns of slack. The route-stage clock rows are on
+the route stage's own extraction, before the ECO stage; sign-off's clock figures stand within 3.5 ns and 0.6 ns at
+every corner in both blocks.
 
 ## Release 1.4
 
@@ -116,37 +121,59 @@ Figures at ss in ns; the route stage's figures are on its own extraction, before
 |---|---|---|
 | Clock runs lifted to met3 and met4, access guides trimmed to the pins, before every detailed route | `flow/lib/clock_guard.tcl` | clock wire on met1 and met2: `ctm8` r18 175.4 mm, r22 66.2 mm; nets over 10 um a pin 660 and 17 |
 | `ctm8`'s root buffers spread along channel CA | `flow/ctm8/clock.tcl`, `flow/lib/clock_tree.tcl` | met3 at the root 6.8 against 7.9 wires a gcell (trial t-c1); no overflow in r22 |
-| Spare clusters on a 190 um grid, held by `make check-spares` | `flow/lib/spares.tcl`, `scripts/check_spares.tcl` | `ctm` 105 clusters, `ctm8` 120, every register within 137.3 and 135.3 um (placement, r21 trials) |
+| Spare clusters on a 190 um grid, held by `make check-spares` | `flow/lib/spares.tcl`, `scripts/check_spares.tcl` | `ctm` 105 clusters, `ctm8` 120, every register within 134.9 and 135.9 um (r22) |
 | Spare flip-flops far from every leaf on leaves of their own, one stage higher where the tree allows | `flow/lib/clock_tree.tcl` | `ctm` tree estimate 3.285 ns against 3.320, 3.406 and 3.314 ns for the other placements (r22 starts) |
-| Decap refill before the filler | `flow/scripts/finish.tcl`, `scripts/decap_bands.py` | trial t-d1 on r18's `ctm8`: 878 pF to 9,142 pF |
-| Global-route estimate of local nets from their pins, table fitted on both blocks | `flow/lib/stage.tcl`, `flow/tech/rc_fitted.tcl` | `ctm8`'s r18 paths in-sample 5.25% against 9.20% |
-| Metal-only ECO stage and the `sync-lost` rehearsal | `flow/metal_eco.mk`, `flow/lib/metal_eco.tcl`, `eco/sync-lost/` | see Status |
+| Spare flip-flops fixed again after the antenna repair | `flow/scripts/finish.tcl` | 22 and 16 flip-flops, none moved (r22) |
+| Decap refill before the filler | `flow/scripts/finish.tcl`, `scripts/decap_bands.py` | `ctm8` 861.8 pF before, 9,092.7 pF after (r22) |
+| Global-route estimate of local nets from their pins, table fitted on both blocks | `flow/lib/stage.tcl`, `flow/tech/rc_fitted.tcl` | `ctm8`'s r18 paths in-sample 5.25% against 9.20%; r22 3.12% and 5.81% |
+| Metal-only ECO stage and the `sync-lost` rehearsal | `flow/metal_eco.mk`, `flow/scripts/metal_eco.tcl`, `flow/lib/metal_eco.tcl`, `eco/sync-lost/` | see Status |
 
 ## Status of release 1.4
 
-Release 1.4 is open. r22 ran both blocks from a fresh clone through the route stage with no overflow, no router
-marker and no antenna violation, and into the last route of their ECO stages, before the hand-in stopped it; its
-stages are saved in its cache folder, so the run can go on from the ECO stage. Item by item, from r22:
+Both blocks are built, signed off by the command and handed off from r22. The project checks that pass on both
+blocks are the clock report at every corner, the SRAM read paths, the scan shift through all eight chains, the
+reset simulation, the floorplan check, the decap bands and the spare check with its self-test. `ctm`'s RC check
+passes as well.
 
-- Clock layers: the lift and trim brought `ctm8`'s clock wire on met1 and met2 from r18's 175 mm to 66 mm and the
-  nets over 10 um a pin from 660 to 17, but both blocks miss the target (`ctm` 24 nets, `ctm8` 17), the 0.70 ns
-  slew (0.757 and 0.714 ns) and the 0.6 ns routed skew (0.639 and 0.671 ns rising), and each ECO clock slew step
-  added two buffers. Listed in `signoff/pending` (`*_clock_layers`, `*_clock_route_skew`).
-- Spare cells: laid and held to their rule in both blocks' placement (every register within 135.9 um); the spare
-  flip-flops far from every leaf took three placements before their leaves stopped setting `ctm`'s latest sink
-  (`runs/r22_release.rst`). `make check-spares` on the final databases and the spare maps wait for the finishing
-  stage; `doc/spares_ctm.rst` and `doc/spares_ctm8.rst`, which the integration guide includes, are not yet written.
-- `ctm`'s ECO balance missed its 3.40 ns insertion target (3.472 ns rising), 0.028 ns inside sign-off's 3.5 ns.
-- Decap: counted per band after the antenna rounds (860.6 and 884.6 pF); the refill and the final count wait for
-  the finishing stage.
-- RC table: the table fitted on both blocks' r18 paths is in the flow; scored by `make rc-check`'s scripts on r22's route stage, `ctm` passes (3.12% worst, none beyond
-  5%) and `ctm8` misses (5.81% worst, 8 of 200 beyond 5%, 95th percentile 3.05%; r18: 9.20%, 7 paths); listed.
-- Metal-only rehearsal: run on a copy of r22's `ctm8` route database (the final one was not ready), not on the
-  final database as intended. The change `eco/sync-lost` went onto cluster 38 (one `sdfrtp`, two `nor2`, `nand2`,
-  two `inv`, `a21oi`); 15 nets were routed again with no marker, no antenna violation and no open net, and no
-  cell was added, moved or resized. Setup at ss went from +0.793 to +0.623 ns and hold at ff from -0.075 to
-  -0.095 ns (a route database, before the ECO stage's hold repair). Its `signoff run signoff/ctm8_eco.toml` was
-  not run. The first try found two faults in the stage, which 24dcd46 fixes.
+Open, in `signoff/pending` with figure, cause and attempts:
+
+- Clock layers, both blocks: the lift and trim brought `ctm8`'s clock wire on met1 and met2 from r18's 175 mm to
+  66 mm and the nets over 10 um a pin from 660 to 17, but both blocks miss the target (`ctm` 24 nets, `ctm8` 17),
+  the 0.70 ns slew (0.757 and 0.714 ns) and the 0.6 ns routed skew (0.639 and 0.671 ns rising), and each ECO clock
+  slew step added two buffers. Each antenna round's incremental global route puts clock runs back on met1 and
+  met2. The spare flip-flops' own leaves stand at an end of the routed clock window in both blocks.
+- `ctm`'s tree estimate (3.285 ns against 3.20 ns) and ECO balance (3.472 ns against 3.40 ns) miss their stage
+  targets, inside sign-off's 3.5 ns; `ctm8`'s tree estimate skew reads 0.446 ns against 0.43 ns.
+- Stage margins, both blocks: in `ctm` global-route detours around the extrapolator's table and the SRAM rows
+  (one slot 4 net from 522 um on the placement estimate to 3,762 um of guides); in `ctm8` slot 7's address
+  repeater chain of twelve buffers (1.84 ns a mm), and a shift-mode figure at the global route timed on the lifted
+  and trimmed clock guides, which reads a launch clock 1.24 ns early.
+- `ctm8`'s RC check: 5.81%, eight paths of one cone from `u_match_array.yt[0]` to slot 4, whose long met2 nets the
+  table reads 11 to 38% low in C (0.103 against 0.152 to 0.195 fF a um extracted, two thirds coupling).
+
+Closed: the metal-only rehearsal. On a copy of r22's final `ctm8` database, the change `eco/sync-lost` (one
+flip-flop, six gates) went onto seven spares of cluster 38, and the stage routed its 15 nets and the three clock
+trunk nets that the router left open again, with no marker, no antenna violation, no open net, no slew or
+capacitance violation, and no cell added, moved or resized. Setup at ss went from +0.678 to +0.689 ns and hold at
+ff from +0.044 to +0.049 ns on the stage's extraction. `signoff run signoff/ctm8_eco.toml --record` ended
+`SIGNOFF PASS ctm8_eco: 30 passed`, with `frozen` (the same cells in the same places, met5 and via4, pins and outline against the copied release database)
+and `equiv` against the patched RTL's synthesis. Its first try on the final database failed sign-off on three
+faults of the stage, all fixed (`runs/r22_release.rst`). The rehearsal changes nothing that release 1.4 ships.
+
+Weaknesses seen and not yet fixed:
+
+- The shift mode's endpoint slacks at the global-route stage are timed in a second session on the saved guides,
+  after the clock lift has trimmed them; that session reads some clock nets with almost no wire (EST-0026) and so
+  misstates the shift figures of that stage.
+- OpenROAD's antenna repair sets fixed cells beside a new diode back to PLACED; the finishing stage fixes the
+  spare flip-flops again, but the databases of the stages before it carry them PLACED.
+- Setup slack at ss fell from r18's +1.967 and +1.249 ns to +1.349 and +0.678 ns, since the repairs stop at their
+  stage targets; `ctm8`'s worst path crosses the long met2 nets that the RC table reads low.
+- Hold at ff is +0.045 and +0.044 ns against 0.05 ns of repair margin on the ECO stage's extraction.
+- From earlier releases: `cand_ready` reaches flip-flops through two and three gates against the one-gate input
+  rule; the router leaves an antenna split's input and a clock net open without a marker, which the stages'
+  checks route again; dynamic drop was not analysed; `make views` with another `THREADS` than the build's rebuilds
+  every stage; mutant survivors within the bars (specification, Verification).
 
 ## Release 1.3
 
