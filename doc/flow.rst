@@ -407,10 +407,15 @@ cluster's tie nets and its output drives nothing. A spare flip-flop keeps its cl
 the gates, moves the named existing pins, removes the wiring of every touched net (the new nets, the sources and
 the tie nets that lost a pin) and routes them incrementally. It mends antennas by layer jumps first
 (``repair_antennas -jumper_only``) and stops if that adds a cell; then it connects a free spare ``diode_2`` of the
-nearest cluster to each net still in violation. It stops on a router marker, an antenna violation, an open touched
+nearest cluster to each net still in violation. The detailed route of a saved database can leave nets that nobody
+touched open without a marker (the three clock trunk nets of ``ctm8`` in r22's rehearsal), so the stage then
+checks every signal net and routes the open ones again. It stops on a router marker, an antenna violation, an open
 net, and on any cell added, removed, moved, resized or turned, compared cell by cell with the start. It writes
 ``final.odb``, ``final.def`` and ``final.v``, and times the result on its own extraction, with the paths through
-the new nets in ``reports/metal_eco_paths.txt``. ``reports/metal_eco.txt`` lists the spares used, the nets routed
+the new nets in ``reports/metal_eco_paths.txt``. It stops, before ``final.odb`` takes its name, on any slew or
+capacitance violation, since only a new cell could mend one. Take a change's inputs from nets that can carry
+the extra wire to the cluster, such as the output of a placement buffer, rather than from a weak gate (the
+rehearsal's first try put 0.816 ns of slew on a ``nor2b_1``). The GDS follows ``final.odb``. ``reports/metal_eco.txt`` lists the spares used, the nets routed
 again and setup and hold before and after.
 
 The block's ECO configuration (``signoff/ctm8_eco.toml``) includes the block's limits, takes the patched sources as
