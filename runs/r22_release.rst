@@ -114,7 +114,7 @@ of it on met1 and met2          61.4 mm                     66.2 mm
 nets over 10 um a pin           **24** (worst               **17** (worst
                                 ``clock_root_10_net``,      ``clock_root_48_net``,
                                 26.5 um a pin)              28.9 um a pin)
-worst clock slew at ss          **0.757 ns** at            **0.714 ns** at
+worst clock slew at ss          **0.757 ns** at             **0.714 ns** at
                                 ``clock_delay_19/A``        ``clock_middle_25/A``
 =============================== =========================== ===========================
 
@@ -220,26 +220,42 @@ gives ``ctm8``'s ``cand_valid`` 1.634 ns of clock-to-output at the smallest load
 Decap
 -----
 
-``make decap-bands``, count and capacitance over the whole block at each point (the per-band table is in each
-block's ``reports/decap_bands.txt``, ``ctm``'s below):
+``make decap-bands``: decap cells and their capacitance in pF per floorplan band, at the route stage's fill, after
+its antenna rounds, before the finishing stage's refill and in the final database.
 
-=============================== ===================== =====================
-Point                           ``ctm``               ``ctm8``
-=============================== ===================== =====================
-route stage's fill              26,497, 1,000.0 pF    26,178, 1,000.0 pF
-after the antenna rounds        22,871, 860.6 pF      23,186, 884.6 pF
-before the finishing refill     22,622, 850.4 pF      22,594, 861.8 pF
-final, after the refill         175,069, 7,398.2 pF   213,654, 9,092.7 pF
-=============================== ===================== =====================
+``ctm``:
 
-.. code-block:: text
+========================= ================ ================ ================ ================
+Band                      Route fill       Antenna rounds   Before refill    Final
+========================= ================ ================ ================ ================
+west column               51, 1.9          47, 1.7          47, 1.7          49,903, 2,103.8
+C0                        0, 0.0           0, 0.0           0, 0.0           11,305, 493.3
+row A gaps and east       211, 9.9         211, 9.9         211, 9.9         5,453, 253.5
+CA                        9,842, 360.7     8,505, 310.4     8,422, 307.1     16,633, 653.4
+row T east of the tables  6,327, 237.2     4,868, 180.3     4,799, 177.6     20,061, 767.0
+row T gaps                1,678, 68.3      1,569, 64.2      1,565, 64.0      2,218, 96.0
+CB                        8,388, 322.1     7,671, 294.2     7,578, 290.2     19,725, 815.6
+row B gaps and east       0, 0.0           0, 0.0           0, 0.0           36,942, 1,650.7
+C3                        0, 0.0           0, 0.0           0, 0.0           12,829, 564.8
+total                     26,497, 1,000.0  22,871, 860.6    22,622, 850.4    175,069, 7,398.2
+========================= ================ ================ ================ ================
 
-   band                    route fill cells  pF   antenna rounds cells  pF   before refill cells  pF   final cells  pF
-   west column                       51     1.9             47     1.7             47     1.7    49903  2103.8
-   CA                              9842   360.7           8505   310.4           8422   307.1    16633   653.4
-   row T east of the tables        6327   237.2           4868   180.3           4799   177.6    20061   767.0
-   CB                              8388   322.1           7671   294.2           7578   290.2    19725   815.6
-   row B gaps and east                0     0.0              0     0.0              0     0.0    36942  1650.7
+``ctm8``:
+
+========================= ================ ================ ================ ================
+Band                      Route fill       Antenna rounds   Before refill    Final
+========================= ================ ================ ================ ================
+west column               0, 0.0           0, 0.0           0, 0.0           83,813, 3,610.6
+C0                        0, 0.0           0, 0.0           0, 0.0           18,151, 797.8
+row A gaps and east       0, 0.0           0, 0.0           0, 0.0           7,694, 355.3
+CA                        11,526, 425.6    9,912, 364.6     9,679, 355.8     23,033, 906.4
+row T east of the tables  3,825, 144.3     3,486, 130.9     3,478, 130.6     24,126, 966.6
+row T gaps                1,263, 52.5      1,229, 51.0      1,219, 50.6      2,051, 88.6
+CB                        9,564, 377.6     8,559, 338.1     8,218, 324.8     29,299, 1,230.4
+row B gaps and east       0, 0.0           0, 0.0           0, 0.0           7,719, 356.6
+C3                        0, 0.0           0, 0.0           0, 0.0           17,768, 780.5
+total                     26,178, 1,000.0  23,186, 884.6    22,594, 861.8    213,654, 9,092.7
+========================= ================ ================ ================ ================
 
 Dynamic drop was not analysed: the sign-off command's ``ir`` check is static, and the project has no vectored
 drop analysis. Static drop on sign-off's ``ir`` check: ``ctm`` VDD 2.34%, VSS 1.19%; ``ctm8`` VDD 1.53%, VSS 1.48%.
