@@ -24,7 +24,8 @@ THREADS=7`, both blocks side by side. Its stages up to the ECO stage ran at 3e41
 floorplan in that clone), and the finishing stage, GDS, sign-off, project checks, release runs and views at
 f372ada, which fixes the spare flip-flops again after OpenROAD's antenna repair had unfixed them.
 
-Both blocks end `SIGNOFF PASS` in the whole sign-off (29 passed) and in the release run (30 passed, its record group 17 of 17 against the renewed `runs/signoff.csv`).
+Both blocks end `SIGNOFF PASS` in the whole sign-off (29 passed) and in the release run (30 passed, its record
+group 17 of 17 against the renewed `runs/signoff.csv`).
 **Release 1.4 is not signed off**, because three of the project's checks miss on one block or both: the clock
 layer targets on the route stage's extraction (both), the stage margins (both) and `ctm8`'s RC check. Each is in
 `signoff/pending` with its figure, cause and attempts, and in the status below. The hand-off views of both blocks
@@ -130,7 +131,7 @@ every corner in both blocks.
 
 ## Status of release 1.4
 
-Both blocks are built, signed off by the command and handed off from r22. The project checks that pass on both
+Both blocks are built, pass the sign-off command in both of r22's runs and are handed off from r22. The project checks that pass on both
 blocks are the clock report at every corner, the SRAM read paths, the scan shift through all eight chains, the
 reset simulation, the floorplan check, the decap bands and the spare check with its self-test. `ctm`'s RC check
 passes as well.
@@ -156,8 +157,8 @@ flip-flop, six gates) went onto seven spares of cluster 38, and the stage routed
 trunk nets that the router left open again, with no marker, no antenna violation, no open net, no slew or
 capacitance violation, and no cell added, moved or resized. Setup at ss went from +0.678 to +0.689 ns and hold at
 ff from +0.044 to +0.049 ns on the stage's extraction. `signoff run signoff/ctm8_eco.toml --record` ended
-`SIGNOFF PASS ctm8_eco: 30 passed`, with `frozen` (the same cells in the same places, met5 and via4, pins and outline against the copied release database)
-and `equiv` against the patched RTL's synthesis. Its first try on the final database failed sign-off on three
+`SIGNOFF PASS ctm8_eco: 30 passed`, with `frozen` (the same cells in the same places, met5 and via4, pins and
+outline against the copied release database) and `equiv` against the patched RTL's synthesis. Its first try on the final database failed sign-off on three
 faults of the stage, all fixed (`runs/r22_release.rst`). The rehearsal changes nothing that release 1.4 ships.
 
 Weaknesses seen and not yet fixed:
