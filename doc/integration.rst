@@ -8,10 +8,11 @@ Calorimeter-track matcher interface describes. This guide gives what you need to
 the block in the chip.
 
 Figures carry the run that produced them in parentheses. The clock, drop and power figures come from release
-1.3, the closure run r18, one ``make signoff`` from a fresh clone that signed off both blocks (SIGNOFF PASS from
-the whole sign-off and the release run; see the README), and its views were written from its final databases with
-``flow/scripts/views.tcl``, one corner a session. Figures marked r15 are release 1.1's, whose pins, outline and
-grid r18 keeps; earlier runs' figures are marked as such.
+1.4, the closure run r22, one ``make signoff`` from a fresh clone in which both blocks ended SIGNOFF PASS in the
+whole sign-off and the release run. Release 1.4 is not signed off, since three of the project's own checks miss
+(see the README); none of them touches the views. Its views were written from its final databases with
+``flow/scripts/views.tcl``, one corner a session. Figures marked r18 or r15 are of releases 1.3 and 1.1, whose
+pins, outline and grid r22 keeps; earlier runs' figures are marked as such.
 
 Views
 -----
@@ -101,7 +102,7 @@ and no driver. The clock report measures insertion and skew over every register 
 (about 0.25 ns on ``clk`` at ss, where that ``buf_4`` drives the pin's 0.046 pF). Sign-off's mean arrival at the
 port registers is the point from which the port budgets below count.
 
-The routed tree of r18 (release 1.3), by ``scripts/clock_report.tcl`` on sign-off's parasitics, on both edges,
+The routed tree of r22 (release 1.4), by ``scripts/clock_report.tcl`` on sign-off's parasitics, on both edges,
 the block's limits being 3.5 ns of insertion and 0.6 ns of skew on each edge. The falling edge counts from the
 clock's falling edge at the pin.
 
@@ -109,17 +110,19 @@ clock's falling edge at the pin.
 Corner    clk rising edge:   clk falling edge:  clk mean     clk tree path,    ring_clk      ring_clk tree
           insertion, skew    insertion, skew    arrival      Liberty, rise     mean arrival  path, Liberty
 ========= ================== ================== ============ ================= ============= =================
-slow      3.375, 0.440 ns    3.191, 0.409 ns    3.143 ns     2.68 to 3.12 ns   1.363 ns      1.19 to 1.29 ns
-typical   1.902, 0.215 ns    1.855, 0.231 ns    1.797 ns     1.55 to 1.76 ns   0.782 ns      0.68 to 0.75 ns
-fast      1.269, 0.143 ns    1.270, 0.157 ns    1.201 ns     1.03 to 1.17 ns   0.523 ns      0.45 to 0.50 ns
+slow      3.452, 0.452 ns    3.236, 0.358 ns    3.253 ns     2.75 to 3.20 ns   1.400 ns      0.99 to 1.35 ns
+typical   1.970, 0.263 ns    1.884, 0.217 ns    1.856 ns     1.57 to 1.83 ns   0.802 ns      0.57 to 0.78 ns
+fast      1.313, 0.168 ns    1.288, 0.141 ns    1.237 ns     1.05 to 1.22 ns   0.535 ns      0.38 to 0.52 ns
 ========= ================== ================== ============ ================= ============= =================
 
 The mean arrivals are sign-off's, over the port registers (300 on ``clk``, 19 on ``ring_clk``), and the tree
-paths are the minimum and maximum of the Liberty views on the rising edge (falling: 2.63 to 3.04 ns at ss).
-``ring_clk``'s insertion is 1.384 ns at ss rising with 0.104 ns of skew, 1.285 ns falling with 0.085 ns. Sign-off's
-port skew, the spread of the port registers' arrivals about their mean, is 0.197 ns at ss on ``clk`` and
-0.083 ns on ``ring_clk``. Release 1.1 (r15) read 3.415 ns and 0.432 ns rising and 3.195 ns and 0.395 ns falling at
-ss, and release 1.0 (r11) 3.499 ns and 0.655 ns rising.
+paths are the minimum and maximum of the Liberty views on the rising edge (falling: 2.72 to 3.08 ns at ss).
+``ring_clk``'s insertion is 1.441 ns at ss rising with 0.358 ns of skew, 1.325 ns falling with 0.269 ns. Sign-off's
+port skew, the spread of the port registers' arrivals about their mean, is 0.194 ns at ss on ``clk`` and
+0.317 ns on ``ring_clk``. Release 1.3 (r18) read 3.375 ns and 0.440 ns rising and 3.191 ns and 0.409 ns falling
+at ss, release 1.1 (r15) 3.415 ns and 0.432 ns rising, and release 1.0 (r11) 3.499 ns and 0.655 ns rising. The
+latest and earliest registers of release 1.4 at tt and ff include spare flip-flops, whose clock pins are the
+worst at tt (141.5 ps of slew); they hold their reset state and no path of yours reaches them.
 
 Port budgets
 ------------
@@ -203,14 +206,14 @@ and met5 between them is free. Bring your grid in on met5, either along the same
 onto the ends of the straps and the ring from outside. The met4 supply pins lie under the met4 obstruction and
 are reached only through the block's own met5.
 
-Sign-off fed each rail only at its two met5 ring sides and found a static drop of 2.120% (38.2 mV) on VDD and
-1.148% (20.7 mV) on VSS, both at ``clock_root_1`` in the block's centre (r18; r15 read 2.111% and 1.152%). The
-limit is 3% of 1.80 V, so your grid may drop at most 0.880% (15.8 mV) on VDD and 1.852% (33.3 mV) on VSS up to
-those ring sides. The analysis is static and does not count the block's decap cells;
+Sign-off fed each rail only at its two met5 ring sides and found a static drop of 2.339% (42.1 mV) on VDD at
+``clock_root_1`` and 1.189% (21.4 mV) on VSS at ``clock_root_16``, both in the block's centre (r22; r18 read
+2.120% and 1.148%). The limit is 3% of 1.80 V, so your grid may drop at most 0.661% (11.9 mV) on VDD and 1.811%
+(32.6 mV) on VSS up to those ring sides. The analysis is static and does not count the block's decap cells;
 the dynamic drop was not analysed.
 
-The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 107.2 mW (r18), of which sign-off
-counts 57.9 mW in the eight SRAMs and 21.6 mW in the clock tree's buffers, inverters and gates.
+The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 110.7 mW (r22), of which sign-off
+counts 57.9 mW in the eight SRAMs and 24.1 mW in the clock network.
 
 Spare cells
 -----------
@@ -233,7 +236,7 @@ The eight-slot block ``ctm8``
 -----------------------------
 
 ``ctm8_top`` is the same matcher with eight buffer slots and ten SRAMs, a hardened block of 2942.280 by
-1961.520 um (5.771 mm2), whose figures here come from the closure run r18. Its ports, their behaviour, the clocks, modes, port budgets,
+1961.520 um (5.771 mm2), whose figures here come from the closure run r22. Its ports, their behaviour, the clocks, modes, port budgets,
 resets and the register ring are those of ``ctm_top`` above; only the slot count read back over the ring (8)
 differs. ``make views BLOCK=ctm8`` writes its views into ``build/ctm8/views`` under the cell name ``ctm8_top``
 (``ctm8_top.gds``, ``ctm8_top.lef``, ``ctm8_top_<corner>.lib`` and ``.spef``, ``ctm8_top.v``,
@@ -265,20 +268,20 @@ edges, with the limits of 3.5 ns and 0.6 ns on each:
 Corner    clk rising edge:   clk falling edge:  clk mean     clk tree path,    ring_clk rising:   ring_clk falling:
           insertion, skew    insertion, skew    arrival      Liberty, rise     insertion, skew    insertion, skew
 ========= ================== ================== ============ ================= ================== ==================
-slow      3.393, 0.430 ns    3.195, 0.411 ns    3.148 ns     2.71 to 3.14 ns   1.399, 0.279 ns    1.301, 0.222 ns
-typical   1.956, 0.277 ns    1.884, 0.271 ns    1.806 ns     1.54 to 1.82 ns   0.805, 0.173 ns    0.751, 0.140 ns
-fast      1.304, 0.190 ns    1.296, 0.201 ns    1.203 ns     1.02 to 1.21 ns   0.538, 0.119 ns    0.512, 0.097 ns
+slow      3.319, 0.467 ns    3.033, 0.353 ns    3.028 ns     2.60 to 3.07 ns   1.496, 0.310 ns    1.366, 0.245 ns
+typical   1.890, 0.255 ns    1.767, 0.212 ns    1.738 ns     1.50 to 1.75 ns   0.856, 0.192 ns    0.788, 0.154 ns
+fast      1.250, 0.168 ns    1.197, 0.146 ns    1.155 ns     0.99 to 1.16 ns   0.571, 0.131 ns    0.535, 0.106 ns
 ========= ================== ================== ============ ================= ================== ==================
 
-The mean arrivals are sign-off's over the 299 ``clk`` port registers, and sign-off's port skew is 0.187 ns at ss
-on ``clk`` and 0.228 ns on ``ring_clk``. Release 1.2 (r17) read 0.732 ns of falling-edge skew at ss, over the
+The mean arrivals are sign-off's over the 299 ``clk`` port registers, and sign-off's port skew is 0.179 ns at ss
+on ``clk`` and 0.233 ns on ``ring_clk`` (r22). Release 1.2 (r17) read 0.732 ns of falling-edge skew at ss, over the
 limit; both edges are now within it at every corner, so the SRAMs' falling-edge launch and any use of ``clk``'s
 falling edge see the same tree as the rising edge does.
 
 Power and ground follow the same grid rules as ``ctm_top``: a met4 and met5 core ring 5 um wide and 1.6 um straps
 on a 54.4 um pitch, met5 over the whole core; take the coordinates from the LEF. Sign-off read a static drop of
-1.557% (28.0 mV) on VDD and 1.540% (27.7 mV) on VSS, and the workload run draws 131.2 mW at tt, of which 72.1 mW
-in the ten SRAMs and 27.1 mW in the clock tree's buffers, inverters and gates (r18).
+1.530% (27.5 mV) on VDD and 1.484% (26.7 mV) on VSS, and the workload run draws 132.7 mW at tt, of which 72.1 mW
+in the ten SRAMs and 27.7 mW in the clock network (r22).
 
 
 ``ctm8``'s spare clusters follow the same rules. Its map from run r22's final database:
