@@ -37,6 +37,7 @@ t-*   clock layers, decap, RC      route        +1.408   0      .      0        
 r21   release 1.4, lost            route        +1.419   0      .      0        0     .           r22_release
 r22   release 1.4, ctm             GDS          +1.349   0      +0.045 0        0     875,458     r22_release
 r22   release 1.4, ctm8            GDS          +0.678   0      +0.044 0        0     951,630     r22_release
+r22   metal-only rehearsal, ctm8   metal ECO    +0.689   0      +0.049 .        0     951,630     r22_release
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -101,4 +102,5 @@ floorplans (``r21_spare_trials``). r21, the first closure run of release 1.4, wa
 ``ctm`` was in its ECO stage; its row gives ``ctm``'s route stage. r22 repeated it from a fresh clone, started four
 times from the floorplan for the spare flip-flops' leaves and a fifth time from the finishing stage for their
 placement status. Both blocks reached GDS and ``SIGNOFF PASS``; the rows give the ECO stage's extracted figures,
-which sign-off repeats, and its cell area with decap (``r22_release``).
+which sign-off repeats, and its cell area with decap. The rehearsal row is the metal-only ECO stage on a copy of
+``ctm8``'s final database, on its own extraction, signed off as ``ctm8_eco`` (``r22_release``).
