@@ -761,32 +761,59 @@ Run                    Covers
                        node's load edge, checking the stale-request rule at both ends of its range
 ``test=thresholds``    threshold writes at all eight phases of a frame; more seeds than slots; plateaus of 255;
                        ties
+``test=precision``     extra run: low-energy clusters off centre in all eight slots, each read to one unit of X
+                       through a heavy X weight; a lone cluster per slot at AY 182 to 221 against cuts of
+                       0xFFFF, CHI2 + 0x8000 and CHI2 + 1
 ``test=random``        two seeds of random traffic with frame gaps, ready patterns, ages and group sizes
 ====================== ========================================================================================
 
-The mutants check runs on both blocks, each with its own draw. ``ctm`` catches 29 of the 30 general mutants (3
-proved equivalent and replaced) and 19 of the 20 in control logic; ``ctm8`` catches 28 and 19. Two checks were
-added for release 1.2: a ring access offered while the node's reset is still held must not be forwarded, and
-tracks answered NOT_RUNNING carry momentum bit 11 to the output, which the cases never set. The survivors, with
-the reasoning or the test they would need:
+Sign-off accepts at most twelve runs in the design description, which holds twelve. The ``settle`` and
+``precision`` runs therefore stand in the extra bench of both sign-off configurations, where they count for
+coverage and mutants but not at a release, when the design's own bench alone binds.
 
-* ``ctm``, ``write_empty`` stuck at 0 for slot 5 in ``ctm_cluster_buffer``: a broken frame would keep the previous
-  frame's slot-5 word. It needs a six-cluster frame, then a broken frame, then a track that reads slot 5 of the
-  broken frame, which the cases do not hold.
-* ``ctm``, ``queue_left != 0`` stuck at 1 in the finder: the wrapped count reaches an existing slot 8 cycles after
-  the last real one, and with frames back to back the stale words never reach the RAM. It needs a frame whose
-  buffer write comes after that late overwrite.
-* ``ctm8``, bit 22 of slot 5's weight tree stuck at 1 in ``ctm_match_array``: it adds 0x8000 to that engine's
-  internal CHI2, which the candidate shows only through the cut. It needs a track matched to slot 5 with a large
-  weighted residual and a cut within 0x8000 above its CHI2.
-* ``ctm8``, bit 24 of the finder's word for slot 5 stuck at 1 (bit 2 of the x moment): it needs a frame with at
-  least six seeds whose sixth cluster is off centre with low energy, matched by a track.
-* ``ctm8``, ``node_ready`` inverted in ``ctm_ring_node``: a request pending while the core is in reset is dropped
-  instead of held, so the next access is answered a few ring cycles sooner. The ``ring``, ``resets`` and both
-  ``settle`` runs give the same port results with it; only a lower bound on the reply time would show it, and the
-  interface sets none.
+The mutants check runs on both blocks, each with its own draw. The figures are from the function groups
+(``signoff run signoff/BLOCK.toml --only lock,design,bench,coverage,mutants``) at commit 568b273, whose reports are
+in ``build/fn_ctm`` and ``build/fn_ctm8``. Both ended SIGNOFF PARTIAL with lock, design, bench, coverage and
+mutants passed.
 
-The first four need new cases from ``model/gen_cases.py``; the last is reasoning, not a proof.
+======== ========================== ======================== ==================================
+Block    General mutants caught     Control mutants caught   Design's own bench alone (release)
+======== ========================== ======================== ==================================
+``ctm``  29 of 30 (3 proved         18 of 20 (1 set aside    29 of 30 and 18 of 20
+         equivalent and replaced)   by rule and redrawn)
+``ctm8`` 30 of 30                   19 of 20                 28 of 30 and 18 of 20
+======== ========================== ======================== ==================================
+
+Two checks were added for release 1.2: a ring access offered while the node's reset is still held must not be
+forwarded, and tracks answered NOT_RUNNING carry momentum bit 11 to the output, which the cases never set. The
+``precision`` run catches two mutants of ``ctm8``'s draw that the other runs miss. One is bit 22 of slot 5's
+weight-tree carry in ``ctm_match_array`` stuck at 1, which adds 0x8000 to that engine's CHI2 when AY is 182 to
+221 with WY = 219, whereas the cut sweep of ``test=run_tables`` keeps AY below 144. The other is bit 24 of the
+finder's queue word for slot 5 stuck at 1 (bit 2 of the X moment), which moves a light cluster's X by one or two
+units. The design's own bench alone, which does not run ``precision``, still misses both.
+
+The survivors cannot be caught at the ports, for these reasons:
+
+* ``ctm``, ``write_empty`` stuck at 0 in bit 0 of slot 5's mask in ``ctm_cluster_buffer``. A broken frame then
+  keeps bit 0 of the finder's held slot-5 word in the buffer, which is NCELLS bit 0, while VALID stays 0. No unit
+  reads NCELLS. The case that reaches the mask (a frame of eight clusters, the same frame cut after row 3, and
+  tracks to every slot of the cut frame) is already in ``test=sync``, which fails when the whole slot-5 mask is
+  stuck at 0.
+* ``ctm``, ``queue_left != 0`` stuck at 1 in ``ctm_cluster_finder``. The count wraps, and the divider writes the
+  last queue entry into the result registers after the buffer has captured the frame's own words. Every later
+  frame that completes rewrites all results before its write, and a broken frame is written with every slot
+  empty, so the stale words never reach the buffer. ``test=sync`` holds a broken frame right after a full one.
+* ``ctm``, ``word_active`` stuck at 1 in the finder's result write. Outside a queue pass the slot number in the
+  divider pipeline is ``NSLOT`` (6), which no result register has. It differs only in the cycles after a core
+  reset, whose cut frame is not written, and the next complete frame rewrites the results.
+* ``ctm8``, ``node_ready`` inverted in ``ctm_ring_node``. A request pending while the core is in reset is dropped
+  instead of held. The interface's rule for such a request is that a request already high when the core leaves
+  reset is acknowledged without being executed and answered RESET. The node has answered RESET by the time it
+  drops the request, so the access is not executed either way, and the next access is executed, a few ring cycles
+  sooner. The interface gives the reply time only as about 6 ring cycles and sets no lower bound.
+
+Each survivor was made by hand in a copy of the RTL, and every run of the bench and of the extra bench passes on
+it. The last one is reasoning about the interface, not a proof.
 
 The project's own scripts cover what the sign-off command does not measure: a scan shift simulation through every
 chain, a four-state reset simulation in Icarus, the clock insertion and skew script, the floorplan check, the RC
