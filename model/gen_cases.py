@@ -878,7 +878,7 @@ def run_toggle():
 
 
 def run_run_tables():
-    """RUN changes in traffic, table loads and read-back, refusals, the REFUSALS counter and the cut in every engine"""
+    """RUN changes in traffic, table loads and read-back, refusals, REFUSALS, the cut and cluster X in every engine"""
     rng = random.Random(71)
     sc = m.Scenario("run_tables", 0)
     pool = [sc.pattern(random_frame(rng, showers=(2, 5))) for _ in range(16)]
@@ -977,7 +977,8 @@ def run_run_tables():
     # end the running stream (the entry after its sync frame) so the cut sweep's frames follow with known numbers
     stop = (tt - start) // 8 + 1
     sc.frames[1].repeat = stop - 1
-    tt = cut_sweep(sc, tt + 60, stop, edges[stop - 1] + 8, rng)
+    tt, number, frames_from = cut_sweep(sc, tt + 60, stop, edges[stop - 1] + 8, rng)
+    tt = precision_sweep(sc, tt + 60, number, frames_from, rng)
     sc.end = tt + 300
     sc.frames = [f for f in sc.frames if f.start < sc.end - 100]
     return sc
@@ -1048,6 +1049,109 @@ def cut_sweep(sc, t, number, frames_from, rng):
             for slot, (low, high) in enumerate(ranges):
                 xt, yt = placed_track(slot_clusters[slot], slot, low, high, wx, wy)
                 word = m.encode_track(number + slot, 1, slot & 1, momentum_for(CUT_ENTRY, rng), xt, yt, 0, 0)
+                tt = add_group(sc, tt, [word]) + 2
+        number += len(patterns)
+        t = tt + 60
+        ops = [write(t, 0x00, 0, "stop")]
+    return tt, number, frames_from
+
+
+def offcentre_frame():
+    """Eight low-energy seeds, one per row, each with one grown neighbour to the right (positive) or left"""
+    grid = blank_rows()
+    seeds = [(1, 0x22, 9), (6, 0x24, -13), (11, 0x21, 10), (2, 0x26, 18), (7, 0x23, -13), (12, 0x25, 9),
+             (3, 0x28, -14), (8, 0x22, 11)]
+    for r, (c, energy, neighbour) in enumerate(seeds):
+        grid[r][c] = energy
+        grid[r][c + (1 if neighbour > 0 else -1)] = abs(neighbour)
+    return pack_rows(grid)
+
+
+def sharp_x(clusters, target, wx, wy):
+    """Track X at which the target's CHI2 changes with every unit of its X, and every other cluster is farther"""
+    c = clusters[target]
+    for d in sorted(range(-24, 25), key=lambda v: (abs(v), v)):
+        if abs(d) < 5:
+            continue
+        xt = c["x"] + d
+        near = [m.chi2_of(dict(c, x=c["x"] + k), xt, c["y"], wx, wy) for k in (-2, -1, 0, 1, 2)]
+        others = [m.chi2_of(o, xt, c["y"], wx, wy) for i, o in enumerate(clusters) if i != target]
+        if len(set(near)) == len(near) and (not others or min(others) > max(near) + 40):
+            return xt
+    raise ValueError("no track X resolves slot %d to one unit" % target)
+
+
+def corner_seed_frame(slot):
+    """Seeds for the lower slots along row 0, and the given slot's seed alone at the end of row 0"""
+    grid = blank_rows()
+    for k in range(slot):
+        grid[0][2 * k] = 0x60
+    grid[0][15] = 0x50
+    return pack_rows(grid)
+
+
+def precision_sweep(sc, t, number, frames_from, rng):
+    """Cluster X to one unit in every slot, and large Y residuals against cuts just above their CHI2"""
+    offcentre = sc.pattern(offcentre_frame())
+    clusters = clusters_of(sc.patterns[offcentre])
+    if len(clusters) != 8:
+        raise ValueError("off-centre frame gives %d clusters" % len(clusters))
+    patterns = [sc.pattern(corner_seed_frame(slot)) for slot in range(max(NSLOTS))]
+    target = None
+    for slot, p in enumerate(patterns):
+        found = clusters_of(sc.patterns[p])
+        if len(found) != slot + 1 or (found[-1]["x"], found[-1]["y"]) != (240, 0):
+            raise ValueError("corner seed frame %d does not give its lone cluster in slot %d" % (slot, slot))
+        target = found[-1]
+
+    # read the X of low-energy clusters off centre through tracks with a heavy X weight
+    ops = [write(t, 0x00, 0, "stop"), write(ASAP, 0x05, 0xFFFF, "widest cut"), write(ASAP, 0x00, 1, "run")]
+    sc.ring.extend(ops)
+    tt = chain_end(t, len(ops)) + 10
+    edges = stream(sc, max(frames_from, tt - 8 * 3 - 40), [offcentre] * 3, sync_first=False)
+    _, wx, wy = EXT_ENTRIES[2]
+    tt = max(tt, edges[-1] + 40)
+    for frame in (number + 1, number + 2):
+        words = []
+        for i, c in enumerate(clusters):
+            xt = sharp_x(clusters, i, wx, wy)
+            words.append(m.encode_track(frame, int(i == 7), i & 1, momentum_for(2, rng), xt, c["y"], 0, 0))
+        tt = add_group(sc, tt, words) + 2
+    number += len(edges)
+    frames_from = edges[-1] + 8
+
+    # Send AY from 182 to 221, where the top radix-4 digit of AY squared is 2 and twice WY (438) sets bit 8 of
+    # that digit's weighted row. The cut sweep's residuals stay below 144 and never set that bit of the weight tree.
+    # Only the cut is written, because the cut sweep has left its heavy weights in the table.
+    wx, wy = CUT_WEIGHTS
+
+    def chi2(ay):
+        return m.chi2_of(target, 240, ay, wx, wy)
+
+    phases = [
+        (0xFFFF, "widest cut", (200, 221)),
+        (chi2(182) + 0x8000, "cut 0x8000 above CHI2", (182,)),
+        (chi2(190) + 1, "cut just above CHI2", (190,)),
+    ]
+    t = tt + 60
+    ops = [write(t, 0x00, 0, "stop")]
+    for cut, note, residuals in phases:
+        ops += [write(ASAP, 0x05, cut, note), write(ASAP, 0x00, 1, "run")]
+        sc.ring.extend(ops)
+        tt = chain_end(t, len(ops)) + 10
+
+        # send the frames just before the tracks, one per slot
+        fs = max(frames_from, tt - 8 * len(patterns) - 40)
+        for p in patterns:
+            sc.frames.append(m.FrameEntry(fs, p))
+            fs += 8
+        frames_from = fs
+        tt = max(tt, fs + 40)
+
+        # send one track per group, the slots in turn
+        for ay in residuals:
+            for slot in range(len(patterns)):
+                word = m.encode_track(number + slot, 1, slot & 1, momentum_for(CUT_ENTRY, rng), 240, ay, 0, 0)
                 tt = add_group(sc, tt, [word]) + 2
         number += len(patterns)
         t = tt + 60
@@ -1175,40 +1279,6 @@ def run_thresholds():
     sc.ring.append(read(tt + 200, 0x10, "SLOT_OVERFLOWS"))
     sc.end = chain_end(tt + 200, 1) + 50
     return sc
-
-
-def offcentre_frame():
-    """Eight low-energy seeds, one per row, each with one grown neighbour to the right (positive) or left"""
-    grid = blank_rows()
-    seeds = [(1, 0x22, 9), (6, 0x24, -13), (11, 0x21, 10), (2, 0x26, 18), (7, 0x23, -13), (12, 0x25, 9),
-             (3, 0x28, -14), (8, 0x22, 11)]
-    for r, (c, energy, neighbour) in enumerate(seeds):
-        grid[r][c] = energy
-        grid[r][c + (1 if neighbour > 0 else -1)] = abs(neighbour)
-    return pack_rows(grid)
-
-
-def sharp_x(clusters, target, wx, wy):
-    """Track X at which the target's CHI2 changes with every unit of its X, and every other cluster is farther"""
-    c = clusters[target]
-    for d in sorted(range(-24, 25), key=lambda v: (abs(v), v)):
-        if abs(d) < 5:
-            continue
-        xt = c["x"] + d
-        near = [m.chi2_of(dict(c, x=c["x"] + k), xt, c["y"], wx, wy) for k in (-2, -1, 0, 1, 2)]
-        others = [m.chi2_of(o, xt, c["y"], wx, wy) for i, o in enumerate(clusters) if i != target]
-        if len(set(near)) == len(near) and (not others or min(others) > max(near) + 40):
-            return xt
-    raise ValueError("no track X resolves slot %d to one unit" % target)
-
-
-def corner_seed_frame(slot):
-    """Seeds for the lower slots along row 0, and the given slot's seed alone at the end of row 0"""
-    grid = blank_rows()
-    for k in range(slot):
-        grid[0][2 * k] = 0x60
-    grid[0][15] = 0x50
-    return pack_rows(grid)
 
 
 def run_precision():
