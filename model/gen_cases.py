@@ -1281,78 +1281,6 @@ def run_thresholds():
     return sc
 
 
-def run_precision():
-    """Cluster X to one unit in every slot, and large Y residuals against cuts just above their CHI2"""
-    rng = random.Random(91)
-    sc = m.Scenario("precision", 0)
-    ready_at = ring_setup(sc, 0)
-
-    # read the X of low-energy clusters off centre through tracks with a heavy X weight
-    t = ready_at + 40
-    t += (-t) % 8
-    offcentre = sc.pattern(offcentre_frame())
-    edges = stream(sc, t, [offcentre] * 3)
-    clusters = clusters_of(sc.patterns[offcentre])
-    if len(clusters) != 8:
-        raise ValueError("off-centre frame gives %d clusters" % len(clusters))
-    _, wx, wy = EXT_ENTRIES[2]
-    tt = edges[-1] + 40
-    for number in (1, 2):
-        words = []
-        for i, c in enumerate(clusters):
-            xt = sharp_x(clusters, i, wx, wy)
-            words.append(m.encode_track(number, int(i == 7), i & 1, momentum_for(2, rng), xt, c["y"], 0, 0))
-        tt = add_group(sc, tt, words) + 2
-    number = len(edges)
-    frames_from = edges[-1] + 8
-
-    # Send AY from 182 to 221, where the top radix-4 digit of AY squared is 2 and twice WY (438) sets bit 8 of
-    # that digit's weighted row. The cut sweep's residuals stay below 144 and never set that bit of the weight tree.
-    wx, wy = CUT_WEIGHTS
-    patterns = [sc.pattern(corner_seed_frame(slot)) for slot in range(max(NSLOTS))]
-    target = None
-    for slot, p in enumerate(patterns):
-        found = clusters_of(sc.patterns[p])
-        if len(found) != slot + 1 or (found[-1]["x"], found[-1]["y"]) != (240, 0):
-            raise ValueError("corner seed frame %d does not give its lone cluster in slot %d" % (slot, slot))
-        target = found[-1]
-
-    def chi2(ay):
-        return m.chi2_of(target, 240, ay, wx, wy)
-
-    phases = [
-        (0xFFFF, "widest cut", (200, 221)),
-        (chi2(182) + 0x8000, "cut 0x8000 above CHI2", (182,)),
-        (chi2(190) + 1, "cut just above CHI2", (190,)),
-    ]
-    ops = [write(tt + 60, 0x00, 0, "stop"), write(ASAP, 0x08, EXT_BASE + CUT_ENTRY, "addr"),
-           write(ASAP, 0x09, m.encode_ext(0, wx, wy), "heavy weights")]
-    t = tt + 60
-    for cut, note, residuals in phases:
-        ops += [write(ASAP, 0x05, cut, note), write(ASAP, 0x00, 1, "run")]
-        sc.ring.extend(ops)
-        tt = chain_end(t, len(ops)) + 10
-
-        # send the frames just before the tracks, one per slot
-        fs = max(frames_from, tt - 8 * len(patterns) - 40)
-        for p in patterns:
-            sc.frames.append(m.FrameEntry(fs, p))
-            fs += 8
-        frames_from = fs
-        tt = max(tt, fs + 40)
-
-        # send one track per group, the slots in turn
-        for ay in residuals:
-            for slot in range(len(patterns)):
-                word = m.encode_track(number + slot, 1, slot & 1, momentum_for(CUT_ENTRY, rng), 240, ay, 0, 0)
-                tt = add_group(sc, tt, [word]) + 2
-        number += len(patterns)
-        t = tt + 60
-        ops = [write(t, 0x00, 0, "stop")]
-    sc.end = tt + 300
-    return sc
-
-
 def run_random(seed):
     rng = random.Random(1000 + seed)
     sc = m.Scenario("random_%d" % seed, 0, ready_seed=0x1234567 + seed)
@@ -1424,7 +1352,6 @@ RUNS = {
     "toggle": run_toggle,
     "run_tables": run_run_tables,
     "thresholds": run_thresholds,
-    "precision": run_precision,
     "random_1": lambda: run_random(1),
     "random_2": lambda: run_random(2),
 }

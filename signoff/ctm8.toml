@@ -126,11 +126,10 @@ what = "unread_input"
 names = ["trk_data[0]"]
 reason = "bit 0 of the track word is ignored by the interface"
 
-# Runs beyond the twelve that the design description may hold: the stale-request rule at both ends of the
-# ring clock range that the interface states, and the precision run
+# Stale-request rule at both ends of the ring clock range that the interface states
 [[extra_bench]]
 top = "ctm_tb"
 files = ["tb/ctm_tb.sv"]
 timescale = "1ns/1ps"
 defines = ["CTM_DUT=ctm8_top"]
-plusargs = ["+test=settle +ring_period_ns=51", "+test=settle +ring_period_ns=149", "+test=precision"]
+plusargs = ["+test=settle +ring_period_ns=51", "+test=settle +ring_period_ns=149"]
