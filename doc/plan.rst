@@ -756,24 +756,24 @@ Run                    Covers
 ``test=toggle``        ``cand_ready`` toggling every cycle, then random, with mixed group sizes
 ``test=run_tables``    both tables loaded with RUN clear while tracks keep coming; read-back and wrap; RUN
                        set and cleared mid-traffic; refusals; extreme cut and lever values; one far cluster
-                       per slot with CHI2 from 0x7FFE to 0xFFFE against cuts of 0xFFFF, 0x8001 and 0x7FFF
+                       per slot with CHI2 from 0x7FFE to 0xFFFE against cuts of 0xFFFF, 0x8001 and 0x7FFF;
+                       low-energy clusters off centre in all eight slots, each read to one unit of X through a
+                       heavy X weight; a lone cluster per slot at AY 182 to 221 against cuts of 0xFFFF,
+                       CHI2 + 0x8000 and CHI2 + 1
 ``test=settle``        extra run at ring periods of 51 ns and 149 ns: a short core reset swept around the
                        node's load edge, checking the stale-request rule at both ends of its range
 ``test=thresholds``    threshold writes at all eight phases of a frame; more seeds than slots; plateaus of 255;
                        ties
-``test=precision``     extra run: low-energy clusters off centre in all eight slots, each read to one unit of X
-                       through a heavy X weight; a lone cluster per slot at AY 182 to 221 against cuts of
-                       0xFFFF, CHI2 + 0x8000 and CHI2 + 1
 ``test=random``        two seeds of random traffic with frame gaps, ready patterns, ages and group sizes
 ====================== ========================================================================================
 
-Sign-off accepts at most twelve runs in the design description, which holds twelve. The ``settle`` and
-``precision`` runs therefore stand in the extra bench of both sign-off configurations, where they count for
-coverage and mutants but not at a release, when the design's own bench alone binds.
+Sign-off accepts at most twelve runs in the design description, which holds twelve. The two ``settle`` runs
+therefore stand in the extra bench of both sign-off configurations, where they count for coverage and mutants but
+not at a release, when the design's own bench alone binds.
 
 The mutants check runs on both blocks, each with its own draw. The figures are from the function groups
-(``signoff run signoff/BLOCK.toml --only lock,design,bench,coverage,mutants``) at commit 568b273, whose reports are
-in ``build/fn_ctm`` and ``build/fn_ctm8``. Both ended SIGNOFF PARTIAL with lock, design, bench, coverage and
+(``signoff run signoff/BLOCK.toml --only lock,design,bench,coverage,mutants``) at commit f30fd5a, whose reports are
+in ``build/fn2_ctm`` and ``build/fn2_ctm8``. Both ended SIGNOFF PARTIAL with lock, design, bench, coverage and
 mutants passed.
 
 ======== ========================== ======================== ==================================
@@ -781,16 +781,18 @@ Block    General mutants caught     Control mutants caught   Design's own bench 
 ======== ========================== ======================== ==================================
 ``ctm``  29 of 30 (3 proved         18 of 20 (1 set aside    29 of 30 and 18 of 20
          equivalent and replaced)   by rule and redrawn)
-``ctm8`` 30 of 30                   19 of 20                 28 of 30 and 18 of 20
+``ctm8`` 30 of 30                   19 of 20                 30 of 30 and 18 of 20
 ======== ========================== ======================== ==================================
 
 Two checks were added for release 1.2: a ring access offered while the node's reset is still held must not be
 forwarded, and tracks answered NOT_RUNNING carry momentum bit 11 to the output, which the cases never set. The
-``precision`` run catches two mutants of ``ctm8``'s draw that the other runs miss. One is bit 22 of slot 5's
-weight-tree carry in ``ctm_match_array`` stuck at 1, which adds 0x8000 to that engine's CHI2 when AY is 182 to
-221 with WY = 219, whereas the cut sweep of ``test=run_tables`` keeps AY below 144. The other is bit 24 of the
-finder's queue word for slot 5 stuck at 1 (bit 2 of the X moment), which moves a light cluster's X by one or two
-units. The design's own bench alone, which does not run ``precision``, still misses both.
+last part of ``test=run_tables``, after its cut sweep, catches two mutants of ``ctm8``'s draw that the other runs
+miss. One is bit 22 of slot 5's weight-tree carry in ``ctm_match_array`` stuck at 1, which adds 0x8000 to that
+engine's CHI2 when AY is 182 to 221 with WY = 219, whereas the cut sweep keeps AY below 144. The other is bit 24
+of the finder's queue word for slot 5 stuck at 1 (bit 2 of the X moment), which moves a light cluster's X by one
+or two units. Both count at a release, because ``test=run_tables`` is in the design's own bench. The one mutant of
+either draw that the design's own bench misses and the extra bench catches is ``ctm8``'s control mutant
+``state == LOADED`` stuck at 0 in the RESET answer of ``ctm_ring_node``, which ``test=settle`` shows.
 
 The survivors cannot be caught at the ports, for these reasons:
 
