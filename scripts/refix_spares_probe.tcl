@@ -1,9 +1,7 @@
 # Probe of the finishing stage's spare re-fix: reads ODB, moves MOVE one site west when given, and runs
-# refix_spare_flops as flow/scripts/finish.tcl defines it; with MOVE it must stop with FLW-0010
+# refix_spare_flops of the flow library; with MOVE it must stop with FLW-0010
 source flow/lib/checks.tcl
-set text [read [open flow/scripts/finish.tcl]]
-regexp {proc refix_spare_flops \{\} \{.*?\n\}\n} $text procdef
-eval $procdef
+source flow/lib/spares.tcl
 read_db $::env(ODB)
 if {[info exists ::env(MOVE)]} {
   set inst [[ord::get_db_block] findInst $::env(MOVE)]

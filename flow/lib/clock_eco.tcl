@@ -517,7 +517,7 @@ proc clock_eco_route {net_pins moved trunk_names} {
       split_antenna_nets $reports/6_eco_clock_antenna.rpt eco_clock_antenna_split
     }
     clear_decaps_at_antenna_pins $reports/6_eco_clock_antenna.rpt 5
-    repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
+    repair_antennas_keep_spares [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
     route_detail "clock eco route" {*}$route_args
     set antennas [count_antennas $reports/6_eco_clock_antenna.rpt]
   }

@@ -302,3 +302,45 @@ proc check_spare_reach {reach_um} {
     flow_fail [format "spares: %s is %.1f um from the nearest cluster, over %.1f um" $worst_name $worst $reach_um]
   }
 }
+
+# Fix the spare flip-flops again. OpenROAD's antenna repair, when it puts a diode beside a pin, sets the cells
+# around the diode back to PLACED after its legalization, fixed ones too: in run r22 that left 22 spare
+# flip-flops of ctm and 16 of ctm8 PLACED on the spare leaves' long nets. Every later legalization locks the
+# placed cells, so they stay where the spare placement put them; this holds each to its place beside its
+# cluster's tie cell (flip-flop 0 ends where the tie cell begins, flip-flop 1 begins where it ends, same row and
+# orientation) and stops if one stands elsewhere.
+proc refix_spare_flops {} {
+  set block [ord::get_db_block]
+  set refixed 0
+  set faults {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_(\d+)_sdfrtp_([01])$} $name -> cluster index]} continue
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    set tie [$block findInst spare_${cluster}_conb_0]
+    if {$tie eq "NULL"} {
+      lappend faults "$name has no tie cell spare_${cluster}_conb_0"
+      continue
+    }
+    set box [$inst getBBox]
+    set tie_box [$tie getBBox]
+    set abuts [expr {$index == 0 ? [$box xMax] == [$tie_box xMin] : [$box xMin] == [$tie_box xMax]}]
+    if {!$abuts || [$box yMin] != [$tie_box yMin] || [$inst getOrient] ne [$tie getOrient]} {
+      lappend faults "$name is [$inst getPlacementStatus] at [$inst getLocation] [$inst getOrient],\
+        off its place beside [$tie getName] at [$tie getLocation] [$tie getOrient]"
+      continue
+    }
+    $inst setPlacementStatus FIRM
+    incr refixed
+  }
+  if {[llength $faults]} {
+    flow_fail "spares: [llength $faults] spare flip-flops moved off their places: [join $faults {; }]"
+  }
+  puts "spares: $refixed spare flip-flops fixed again at their places beside their tie cells"
+}
+
+# Repair antennas, then fix the spare flip-flops that the repair set back to PLACED
+proc repair_antennas_keep_spares {args} {
+  repair_antennas {*}$args
+  refix_spare_flops
+}

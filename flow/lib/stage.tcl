@@ -115,11 +115,23 @@ proc open_stage {odb tree_built} {
   source [flow_env BLOCK_SETUP]
 }
 
-# Write the database, the setup paths and the stage figures
-proc save_stage {stage} {
+# Write the database, the setup paths and the stage figures. The other modes are timed on timing_odb where the
+# stage gives one.
+proc save_stage {stage {timing_odb ""}} {
   set build [flow_env BUILD]
   set reports $build/reports
   file mkdir $reports
+
+  # Stop on a spare cell that is not fixed
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      lappend loose "[$inst getName] [$inst getPlacementStatus]"
+    }
+  }
+  if {[llength $loose]} {
+    flow_fail "$stage: [llength $loose] spare cells are not fixed, first [lindex $loose 0]"
+  }
   write_db $build/$stage.odb.tmp
   set ::saving_stage 1
   report_setup_paths $reports/${stage}_setup.rpt
@@ -129,7 +141,7 @@ proc save_stage {stage} {
   file rename -force $build/$stage.odb.tmp $build/$stage.odb
 
   # Time the other modes on the saved database
-  if {[catch {write_other_modes $stage} message]} {
+  if {[catch {write_other_modes $stage $timing_odb} message]} {
     file delete $build/$stage.odb
     flow_fail "endpoint slack of the other modes failed, $stage.odb removed: $message"
   }
@@ -175,16 +187,19 @@ proc write_endpoint_slacks {file} {
 }
 
 # Time each other mode in a session of its own on the saved database, with the stage's parasitics
-proc write_other_modes {stage} {
+proc write_other_modes {stage {timing_odb ""}} {
   set build [flow_env BUILD]
-  set odb $build/$stage.odb
+  set odb [expr {$timing_odb eq "" ? "$build/$stage.odb" : $timing_odb}]
+  if {![file exists $odb]} {
+    flow_fail "no database $odb to time the other modes of $stage on"
+  }
   set parasitics [stage_parasitics $stage]
   file mkdir $build/logs
   foreach mode {func shift} {
     if {$mode eq [flow_env MODE func]} continue
     set start [clock seconds]
     set log $build/logs/${stage}_endpoints_$mode.log
-    if {[catch {exec env MODE=$mode ENDPOINT_STAGE=$stage ENDPOINT_PARASITICS=$parasitics \
+    if {[catch {exec env MODE=$mode ENDPOINT_STAGE=$stage ENDPOINT_ODB=$odb ENDPOINT_PARASITICS=$parasitics \
         [info nameofexecutable] -no_init -threads [flow_env THREADS 2] -exit $::stage_library > $log 2>@1} message]} {
       flow_fail "timing $stage in mode $mode failed, see $log: [lindex [split $message \n] end]"
     }
@@ -381,11 +396,14 @@ if {[info exists ::env(ENDPOINT_STAGE)] && [info exists ::env(ENDPOINT_PARASITIC
   source [file dirname $::stage_library]/checks.tcl
   set stage $::env(ENDPOINT_STAGE)
   set prefix [flow_env BUILD]/$stage
-  open_stage $prefix.odb [expr {[scan $stage %d] >= 3}]
+  open_stage [flow_env ENDPOINT_ODB $prefix.odb] [expr {[scan $stage %d] >= 3}]
   switch $::env(ENDPOINT_PARASITICS) {
     none {}
     placement { estimate_parasitics -placement }
-    global_routing { estimate_global_route_parasitics }
+    global_routing {
+      estimate_global_route_parasitics
+      read_mode_sdc 1
+    }
     spef {
       # Read the SDC again in between, since its port budgets follow the clock arrivals
       foreach pass {1 2} {

@@ -545,3 +545,45 @@ proc clear_decaps_at_antenna_pins {report margin} {
   puts "antenna pins: $removed decap cells removed beside [llength [lsort -unique $insts]] cells of $report"
   return $removed
 }
+
+# Global route and return the total overflow from the router's final congestion table
+proc route_globally {args} {
+  tee -variable log [list global_route {*}$args]
+  set overflow ""
+  foreach line [split $log \n] {
+    if {[regexp {^Total\s+.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    flow_fail "global_route printed no congestion table"
+  }
+  return $overflow
+}
+
+# Global route from scratch with the macros moved by their pin-edge slivers, and put them back. The router takes a
+# vertical track as blocked across a whole gcell row if an obstruction touches it, so the SRAM obstruction that
+# ends 0.18 um inside the pin row left about one met4 track a pin to leave it, and in r11 read-data nets of 11 um
+# ran along the row on met3 for up to 420 um to find one.
+proc route_clear_of_slivers {slivers args} {
+  shift_macros $slivers 1
+  set failed [catch {route_globally {*}$args} result options]
+  shift_macros $slivers -1
+  if {$failed} {
+    return -options $options $result
+  }
+
+  # Check that the router's rows are those the slivers were measured on
+  set rows [[[ord::get_db_block] getGCellGrid] getGridY]
+  if {[lindex $rows 0] != 0 || [lindex $rows 1] - [lindex $rows 0] != $::gcell_pitch} {
+    flow_fail "gcell rows start at [lindex $rows 0] with pitch [expr {[lindex $rows 1] - [lindex $rows 0]}], the sliver shifts assume 0 and $::gcell_pitch DBU"
+  }
+  return $result
+}
+
+proc check_overflow {overflow stage} {
+  if {$overflow > 0} {
+    flow_fail "$stage: global routing leaves $overflow overflowing edges, see the congestion report"
+  }
+  puts "check overflow: $stage has no global-route overflow"
+}

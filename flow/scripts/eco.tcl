@@ -2,6 +2,7 @@
 
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 source flow/lib/wiring.tcl
 source flow/lib/slew_eco.tcl
 source flow/lib/fanout.tcl
@@ -237,7 +238,7 @@ if {$step eq "slew"} {
   set antennas [count_antennas $reports/6_eco_antenna.rpt]
   for {set repair 1} {$antennas > 0 && $repair <= $::eco(antenna_rounds)} {incr repair} {
     clear_decaps_at_antenna_pins $reports/6_eco_antenna.rpt 5
-    repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
+    repair_antennas_keep_spares [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
     route_detail "eco route" {*}$route_args
     set antennas [count_antennas $reports/6_eco_antenna.rpt]
   }
@@ -482,7 +483,7 @@ if {$step eq "repair"} {
         split_antenna_nets $reports/6_eco_antenna.rpt eco_antenna_split
       }
       clear_decaps_at_antenna_pins $reports/6_eco_antenna.rpt 5
-      repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
+      repair_antennas_keep_spares [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
       route_detail "eco route" {*}$route_args
       set antennas [count_antennas $reports/6_eco_antenna.rpt]
     }

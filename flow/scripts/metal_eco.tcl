@@ -2,6 +2,7 @@
 
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 source flow/lib/wiring.tcl
 source flow/lib/clock_guard.tcl
 source flow/lib/metal_eco.tcl
@@ -280,7 +281,7 @@ if {$step eq "edit"} {
   set antennas [count_antennas $reports/metal_eco_antenna.rpt]
   if {$antennas > 0} {
     set cells [llength [$block getInsts]]
-    repair_antennas [lindex $::tech(diode) 0] -jumper_only -iterations 3
+    repair_antennas_keep_spares [lindex $::tech(diode) 0] -jumper_only -iterations 3
     if {[llength [$block getInsts]] != $cells} {
       write_db $build/metal_eco_failed.odb
       flow_fail "the layer-jump repair added cells"

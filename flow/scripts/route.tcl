@@ -2,6 +2,7 @@
 
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 source flow/lib/wiring.tcl
 source flow/lib/clock_guard.tcl
 
@@ -24,48 +25,6 @@ proc report_corners {label} {
   set stream [open [flow_env BUILD]/reports/route_timing.txt a]
   puts $stream $line
   close $stream
-}
-
-# Global route and return the total overflow from the router's final congestion table
-proc route_globally {args} {
-  tee -variable log [list global_route {*}$args]
-  set overflow ""
-  foreach line [split $log \n] {
-    if {[regexp {^Total\s+.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical total]} {
-      set overflow $total
-    }
-  }
-  if {$overflow eq ""} {
-    flow_fail "global_route printed no congestion table"
-  }
-  return $overflow
-}
-
-# Global route from scratch with the macros moved by their pin-edge slivers, and put them back. The router takes a
-# vertical track as blocked across a whole gcell row if an obstruction touches it, so the SRAM obstruction that
-# ends 0.18 um inside the pin row left about one met4 track a pin to leave it, and in r11 read-data nets of 11 um
-# ran along the row on met3 for up to 420 um to find one.
-proc route_clear_of_slivers {slivers args} {
-  shift_macros $slivers 1
-  set failed [catch {route_globally {*}$args} result options]
-  shift_macros $slivers -1
-  if {$failed} {
-    return -options $options $result
-  }
-
-  # Check that the router's rows are those the slivers were measured on
-  set rows [[[ord::get_db_block] getGCellGrid] getGridY]
-  if {[lindex $rows 0] != 0 || [lindex $rows 1] - [lindex $rows 0] != $::gcell_pitch} {
-    flow_fail "gcell rows start at [lindex $rows 0] with pitch [expr {[lindex $rows 1] - [lindex $rows 0]}], the sliver shifts assume 0 and $::gcell_pitch DBU"
-  }
-  return $result
-}
-
-proc check_overflow {overflow stage} {
-  if {$overflow > 0} {
-    flow_fail "$stage: global routing leaves $overflow overflowing edges, see the congestion report"
-  }
-  puts "check overflow: $stage has no global-route overflow"
 }
 
 # Extract both corners to SPEF. Extraction drops the router's patches from the session, so the database
@@ -150,7 +109,7 @@ if {$step eq "global"} {
   repair_design
   detailed_placement
   global_route -end_incremental
-  repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 30
+  repair_antennas_keep_spares [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 30
 
   # Route again from scratch: timing repair right after the antenna repair stops with EST-0104
   set overflow [route_clear_of_slivers $slivers -congestion_iterations 100 \
@@ -179,11 +138,19 @@ if {$step eq "global"} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   count_antennas $reports/4_grt_antenna.rpt
   clock_guard_check "global route, after repair"
+
+  # Keep the routed guides for timing the other modes, with the port budgets read again on the final estimate of
+  # the tree (in trial t-g0 they had followed the tree stage's database, 16 ps off on ctm8's ports). The lifted clock guides reach down only at the pins, so an
+  # estimate made on them leaves the clock nets almost without load: in r22 clock_root_4_net read 0.002 pF
+  # against 0.216 pF extracted, and shift mode's launch clock came 1.243 ns early.
+  global_connect
+  read_mode_sdc 1
+  write_db $build/4_grt_timing.odb
   lift_clock_guides "global route"
 
   global_connect
   check_supply_pins
-  save_stage 4_grt
+  save_stage 4_grt $build/4_grt_timing.odb
 }
 
 # Detailed route from the global route's guides, which the database keeps
@@ -214,7 +181,7 @@ if {$step eq "detail"} {
       lappend split_nets {*}[split_antenna_nets $reports/5_route_antenna.rpt antenna_split]
     }
     clear_decaps_at_antenna_pins $reports/5_route_antenna.rpt 5
-    repair_antennas [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
+    repair_antennas_keep_spares [lindex $::tech(diode) 0] -iterations 5 -ratio_margin 10
     route_detail "antenna round $round" {*}$route_args
     set antennas [count_antennas $reports/5_route_antenna.rpt]
   }
