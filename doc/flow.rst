@@ -371,9 +371,11 @@ two flip-flops and ``check_placement`` would report the padding as a violation.
 
 OpenROAD's antenna repair unfixes spare flip-flops. When it puts a diode beside a pin, it sets the cells around the
 diode back to PLACED after its legalization, fixed ones too, and the long nets of the spare leaves draw such diodes
-(r22: 22 spare flip-flops of ``ctm`` and 16 of ``ctm8``). The flow's later legalizations lock every placed cell, so
-the flip-flops do not move, and the finishing stage fixes them again after checking that each still abuts its
-cluster's tie cell (``refix_spare_flops`` in ``flow/scripts/finish.tcl``). It stops the stage if one has moved.
+(r22: 22 spare flip-flops of ``ctm`` and 16 of ``ctm8``). Every antenna repair of the flow therefore runs through
+``repair_antennas_keep_spares`` in ``flow/lib/spares.tcl``, which fixes them again right after the repair once it
+has checked that each still abuts its cluster's tie cell (``refix_spare_flops``), and stops if one has moved.
+``save_stage`` stops on any spare cell that is not fixed, so no stage's database carries one PLACED. On r23's
+global-route database of ``ctm``, rebuilt with the earlier flow, it stopped on ``spare_104_sdfrtp_1``.
 
 You set ``spare_pitch`` and ``spare_origin`` per block. Centre the grid on the core and check the worst distance
 that the stage prints: at 190 um an open grid reaches 134 um, but a grid point that falls on a macro moves or
@@ -478,7 +480,13 @@ Stage margins
 ~~~~~~~~~~~~~
 
 Every stage writes the setup slack of every constrained endpoint, worst over the corners, in both modes, to
-``reports/STAGE_endpoints_MODE.csv``. The other mode is timed in a session of its own on the saved database.
+``reports/STAGE_endpoints_MODE.csv``. The other mode is timed in a session of its own on the saved database, with
+the same parasitics. The global-route stage is the exception: it lifts the clock guides to met3 and met4 and trims
+their access pieces to the pins before it saves, and an estimate made on those guides leaves the clock nets almost
+without load (r22: a launch clock 1.243 ns early in shift mode). So it writes ``4_grt_timing.odb`` before the lift,
+and the other mode is timed on that, with the SDC read again on the estimate in both sessions because the port
+budgets follow the tree. A func session on it matches the stage's own figures within 0.9 ps on ``ctm``
+(``runs/r23_trials.rst``).
 ``flow/BLOCK/margins.json`` gives the most slack any endpoint may lose from each stage's database to the next. Each
 margin is set from the cause of the stage's loss on r11, over every endpoint of both modes, and the causes that are
 removed before their stage are left out. Scan pins count in the shift mode only, and only from placement on,
