@@ -65,6 +65,11 @@ set ::settings(met5_pitch) 54.4
 set ::settings(place_density) 0.5
 set ::settings(fanout_limit) 64
 set ::settings(fanout_cluster) 24
+
+# Buffers on nets longer than this get the long-wire master at placement
+set ::settings(long_wire_span) 250.0
+set ::settings(long_wire_buffer) sky130_fd_sc_hd__buf_8
+
 set ::settings(sequential_cells) {sky130_fd_sc_hd__*df* sky130_fd_sc_hd__*dl[rx]* sky130_fd_sc_hd__*lclkp*}
 
 # Spare clusters on a square grid centred on the core, the origin counted from its south-west corner; every

@@ -255,3 +255,50 @@ proc check_macro_output_reach {reach_um} {
   puts [format "macro output reach: %d pins, nearest load at most %.1f um, within %s um" [llength $pins] \
     [lindex $pins 0 0] $reach_um]
 }
+
+# Give every buffer that drives a long net a strong master. repair_design spaces its repeaters for slew and keeps
+# the weak masters that meet it: in r22 a buf_2 drove 663 um of ctm8's read address in 0.76 ns on the placement
+# estimate, and slot 7's chain of twelve buffers lost 6.397 ns. A weak buffer that feeds a strong one across a
+# short branch costs as much (0.45 to 0.58 ns each in trial t-s1), so it is sized too.
+proc size_long_wire_buffers {span_um cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { flow_fail "size buffers: no master $cell" }
+  set strength [regsub {.*_} $cell ""]
+  set span [expr {$span_um * [$block getDbUnitsPerMicron]}]
+  set weak {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || ![regexp {^sky130_fd_sc_hd__buf_(\d+)$} [[$inst getMaster] getName] -> size]} continue
+    if {$size >= $strength} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lappend weak [list $inst $net]
+  }
+
+  # Size the long-wire buffers, then the weak buffers that drive one of them
+  set long {}
+  foreach item $weak {
+    lassign $item inst net
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > $span} {
+      lappend long $inst
+      set is_long([$inst getName]) 1
+    }
+  }
+  set feeding {}
+  foreach item $weak {
+    lassign $item inst net
+    if {[info exists is_long([$inst getName])]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [info exists is_long([[$iterm getInst] getName])]} {
+        lappend feeding $inst
+        break
+      }
+    }
+  }
+  foreach inst [concat $long $feeding] {
+    $inst swapMaster $master
+  }
+  puts "size buffers: [llength $long] buffers driving more than $span_um um and [llength $feeding] buffers driving them\
+    given $cell"
+}

@@ -42,6 +42,7 @@ if {[llength $held_ports] != 2} { flow_fail "place: port $held_names missing" }
 unset_case_analysis $held_ports
 repair_design
 set_case_analysis [expr {[flow_env MODE func] eq "shift" ? 1 : 0}] $held_ports
+size_long_wire_buffers $::settings(long_wire_span) $::settings(long_wire_buffer)
 unset_dont_use $sequential
 set_dont_use $::tech(dont_use)
 
