@@ -5,7 +5,8 @@ The plan was reviewed before design work began, by working concrete cases throug
 the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards. A second round on the plan and the requirements added cases C1 to C6, and a review of the eight-slot
 derivative ``ctm8`` added D1 to D3. Release 1.3's traces of ``ctm8``'s clock and hold repair added E1 to E4, and
-the review of release 1.4's spare cells, clock layers, decap and RC table added F1 to F5. The table keeps each
+the review of release 1.4's spare cells, clock layers, decap and RC table added F1 to F5. The traces on the
+rebuilt r22 databases (r23) toward release 1.5 added G1 to G4. The table keeps each
 fault that held, with the fix now in the specification and the test or run that covers it. A finding stays open until that test or
 run exists and passes. The README's table of targets and ``signoff/pending`` give the state of each.
 
@@ -240,3 +241,34 @@ Findings
      - The error was traced to the global-route estimate, which wires each pin to its gcell's centre. Short nets
        are now estimated from their pins, and one table is fitted on both blocks' r18 samples and scored on r22.
      - ``make rc-check`` on both blocks of r22.
+   * - G1
+     - The global-route stage timed its other mode on guides that the clock lift had trimmed to the pins, so the
+       estimate saw clock nets almost without load and shift mode read a launch clock 1.243 ns early.
+     - high
+     - The stage writes ``4_grt_timing.odb`` before the lift and times the other mode on it, with the SDC read
+       again on the estimate in both sessions.
+     - trial t-g0 on r23's tree databases: a func session on it matches the stage within 0.9 ps on ``ctm``
+       (``runs/r23_trials.rst``); the release run's stage margins, not yet run.
+   * - G2
+     - OpenROAD's antenna repair sets the spare flip-flops beside its diodes back to PLACED, so every stage
+       database from the global route to the ECO stage carried some unfixed.
+     - medium
+     - Every antenna repair runs through ``repair_antennas_keep_spares``, and ``save_stage`` stops on an unfixed
+       spare cell.
+     - the check stopping on r23's ``ctm`` global-route database; trial t-g0's global-route stage (one flip-flop
+       fixed again in each block).
+   * - G3
+     - ``repair_design`` keeps weak repeaters on long nets, so ``ctm8``'s read address lost 6.397 ns from the
+       floorplan to placement against its 5.6 ns margin.
+     - medium
+     - Buffers on nets over 250 um, and the weak buffers feeding them, get ``buf_8`` at placement.
+     - trial t-s3 on r23's floorplans (3.767 ns on ``ctm8``, 3.428 ns on ``ctm``); the release run's stage
+       margins, not yet run.
+   * - G4
+     - The placement estimate runs a net straight over an SRAM that the router must go round, and round the
+       extrapolator's table both short ways are full (92.2% and 90.0% mean use), so ``ctm``'s ``net13794`` is
+       routed the long way and the path loses 2.095 ns from the tree to the global route.
+     - medium
+     - Open. Timing the placement and tree stages on a global route (trial t-g1) moved the loss to the pair
+       from placement to the tree (37 endpoints over 1.8 ns on ``ctm``).
+     - ``make stage-margins`` on the release run; listed as ``ctm_stage_margins`` until it passes.

@@ -342,6 +342,14 @@ electrical violators                797                   14
 Apart from the r05 slew, both columns were measured on r06's floorplan, where setup WNS after placement was
 +0.427 ns with the trees.
 
+``repair_design`` spaces its long-wire repeaters for slew and keeps the weak masters that meet it, so a chain
+across the die ran at 1.84 ns a mm on ``ctm8`` (r22, slot 7's read address, ``buf_2`` cells driving 579 and 663 um).
+After it, ``size_long_wire_buffers`` in ``flow/lib/fanout.tcl`` gives every buffer whose net spans more than
+``long_wire_span`` (250 um) the ``long_wire_buffer`` master (``buf_8``), and so every weak buffer that drives one of
+them. On r23's floorplans (trial t-s3) it sized 2,053 buffers on ``ctm`` and 2,447 on ``ctm8`` for 3.1% and 3.2%
+more cell area, and the worst loss from the floorplan to placement fell from 4.471 to 3.428 ns and from 6.397 to
+3.767 ns.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -510,7 +518,8 @@ and the stage's ``repair_timing`` keeps that much setup slack.
 ============== ================================== =========================================
 Stage          Repair                             Setup margin kept on the CTM
 ============== ================================== =========================================
-place          ``repair_design`` only             none
+place          ``repair_design``, long-wire       none
+               buffers sized
 cts            ``repair_timing``                  3.1 ns, the sum still to come
 grt            ``repair_timing``                  1.3 ns, the detailed route's own margin
 eco            ``repair_timing``                  0.05 ns on extracted parasitics
@@ -687,6 +696,8 @@ Setting                         CTM            When you change it
 ``met4_pitch``, ``met5_pitch``  54.4 um        with the block's current and the chip's grid
 ``place_density``               0.5            if placement overflows
 ``fanout_limit``, cluster       64, 24         rarely
+``long_wire_span``, buffer      250 um,        if long chains still lose more than the floorplan margin
+                                ``buf_8``
 ``spare_pitch``, origin         190 um,        with the outline, so that every register stays within ``spare_reach``
                                 centred        (150 um) of a cluster
 ``route_adjustments``           met1 0.45,     with congestion. The CTM routed with no overflow at 19% use (r05).
