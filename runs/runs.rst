@@ -38,6 +38,10 @@ r21   release 1.4, lost            route        +1.419   0      .      0        
 r22   release 1.4, ctm             GDS          +1.349   0      +0.045 0        0     875,458     r22_release
 r22   release 1.4, ctm8            GDS          +0.678   0      +0.044 0        0     951,630     r22_release
 r22   metal-only rehearsal, ctm8   metal ECO    +0.689   0      +0.049 .        0     951,630     r22_release
+r23   r22 rebuilt, ctm             route        +1.407   0      .      0        0     .           r23_trials
+r23   r22 rebuilt, ctm8            route        +0.793   0      .      0        0     .           r23_trials
+t-*   margins, sizing, ctm         global route +1.660   0      .      0        .     .           r23_trials
+t-*   margins, sizing, ctm8        global route +1.202   0      .      0        .     .           r23_trials
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna

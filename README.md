@@ -47,6 +47,30 @@ What changed, at the causes found in `runs/r21_trials.rst`, `runs/r21_spare_tria
   route; nets within one gcell are now estimated from their pins, and the table is fitted on both blocks' r18 paths.
 - The metal-only ECO stage (`flow/metal_eco.mk`) maps a change onto the nearest spares and edits only metal and vias.
 
+## Toward release 1.5
+
+Release 1.5 must bring both measured results back on both blocks: every endpoint within its stage's margin, and
+the RC table within 5% on the 200 worst setup paths. It is not built yet, and the released figures below are still
+release 1.4's. r22's databases were lost with a flow machine and rebuilt as r23 (7279cef, the same figures up to
+the route stage); the traces and trials on them are in `runs/r23_trials.rst`. Changes since release 1.4:
+
+- The global-route stage times its other mode on its guides before the clock lift (f8bb9ee). r22's shift figures
+  there were estimated on trimmed guides, a launch clock 1.243 ns early. `ctm8`'s loss from the global route to the
+  route stage then reads 0.778 ns against 1.3 ns (r22 1.499 ns).
+- Every antenna repair fixes the spare flip-flops again, and a stage stops on an unfixed spare cell (f8bb9ee).
+- Placement gives `buf_8` to buffers on nets over 250 um and to the weak buffers feeding them (ea1b610): the worst
+  loss from the floorplan to placement is 3.767 ns on `ctm8` (r22 6.397 ns, margin 5.6) and 3.428 ns on `ctm`.
+- The RC table is fitted again on both blocks' r23 paths (6c0946b), the second attempt at `ctm8`'s cause. It is not
+  scored yet.
+- `run_tables` carries a precision sweep that catches two of `ctm8`'s mutant survivors (30 of 30 general
+  mutants); the specification gives the other survivors with their reasons.
+
+Still open: `ctm`'s loss from the tree to the global route (2.095 ns against 1.8 ns) on a net that the router takes
+the long way round the extrapolator's table, because both short ways are full (finding G4). Timing placement and
+the tree on a global route cured that pair in trial t-g1 but moved losses to the pair before it. The clock-layer
+trace found the remaining met1 and met2 clock wire in the detailed router's pin access, with no cause in the
+flow's guides, so those rows stay listed.
+
 ## Targets and results
 
 Figures are from r22's final databases on sign-off's extracted parasitics unless a row says otherwise. Clock
