@@ -175,3 +175,29 @@ pair then passed (1.252 ns worst, 99th percentile 0.418 ns), but the losses move
 from the floorplan to placement (12 endpoints over 5.0 ns, the read addresses) and 2.788 ns from placement to the
 tree (37 endpoints over 1.8 ns, read addresses and ``buf_wr_words``), since the two global routes differ once the
 tree takes its tracks. t-g1 had no long-wire sizing.
+
+t-g2 put t-g1's global-route timing on top of the long-wire sizing, to see whether the strong buffers make the
+pairs before the tree robust to the detours. It was stopped: with the sized placement, ``repair_timing`` on the
+global route made no progress in 34 minutes at ``ctm``'s placement (1,795 endpoints under its 4.9 ns target, no
+iteration printed after the first) and in 14 minutes at ``ctm8``'s tree stage (1,402 endpoints). No figure of it
+is used.
+
+RC table, attempt 2
+-------------------
+
+``make rc-paths`` took each block's 200 worst setup paths on r23's route stage, and ``make rc-fit RUN=r23`` fitted
+one table on both (6c0946b). r23's samples already carry the local-net estimate, which r18's did not, and r23 reads
+as r22 did with the previous table (``make rc-check``: ``ctm`` 3.12%, ``ctm8`` 5.81% with 8 paths beyond 5%, FAIL).
+
+=========== =========== =========== ===========================================
+Parameter   Previous    Attempt 2   Multiplier
+=========== =========== =========== ===========================================
+met1 C      0.1685      0.1460      0.866 (fF/um at ss)
+met2 C      0.1029      0.1246      1.210
+met3 C      0.2272      0.2585      1.138
+met4 C      0.1644      0.1870      1.137
+via R       .           .           0.944
+=========== =========== =========== ===========================================
+
+Its first-order prediction on the same paths, 3.02% on ``ctm`` and 3.69% on ``ctm8``, is not a score. The table is
+scored only on a run made with it.

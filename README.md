@@ -67,7 +67,9 @@ the route stage); the traces and trials on them are in `runs/r23_trials.rst`. Ch
 
 Still open: `ctm`'s loss from the tree to the global route (2.095 ns against 1.8 ns) on a net that the router takes
 the long way round the extrapolator's table, because both short ways are full (finding G4). Timing placement and
-the tree on a global route cured that pair in trial t-g1 but moved losses to the pair before it. The clock-layer
+the tree on a global route cured that pair in trial t-g1 but moved losses to the pairs before it, and with the
+long-wire sizing its repair made no progress (t-g2, stopped). With the sizing alone (t-s3) `ctm8` holds every pair
+up to the global route, and `ctm` misses the tree-to-route pair at 3.045 ns on another net across the same table. The clock-layer
 trace found the remaining met1 and met2 clock wire in the detailed router's pin access, with no cause in the
 flow's guides, so those rows stay listed.
 
