@@ -77,6 +77,7 @@ set ::settings(sequential_cells) {sky130_fd_sc_hd__*df* sky130_fd_sc_hd__*dl[rx]
 set ::settings(spare_pitch) 190.0
 set ::settings(spare_origin) {74.2 99.5}
 set ::settings(spare_reach) 150.0
+set ::settings(spare_fill_reach) 140.0
 set ::settings(spare_clock_port) clk
 
 # Routing

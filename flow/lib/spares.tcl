@@ -32,7 +32,7 @@ proc spare_insts {} {
 
 # Free intervals of every row, by row origin y: row segments less fixed cells, macros with their halo and
 # placement blockages
-proc spare_free_rows {} {
+proc spare_free_rows {{soft_blocked 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set halo [expr {int($::settings(macro_halo) * $dbu)}]
@@ -50,6 +50,7 @@ proc spare_free_rows {} {
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
   foreach blockage [$block getBlockages] {
+    if {!$soft_blocked && [$blockage isSoft]} continue
     set box [$blockage getBBox]
     lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -242,6 +243,36 @@ proc place_spare_clusters {clock_port} {
   }
   if {![llength $clusters]} { flow_fail "spares: no cluster placed" }
 
+  # Add a cluster beside each register that the grid leaves beyond spare_fill_reach, in the channels' soft
+  # blockages too. A grid point that falls on a macro moves or drops out, and with the r23 table ctm's
+  # u_combiner.p0_addr[9] was placed in the 60 um gap between the table and the gain RAM, 166.4 um from the
+  # nearest cluster once legalized.
+  set limit [expr {$::settings(spare_fill_reach) * $dbu}]
+  set filled 0
+  spare_free_rows 0
+  foreach inst [$block getInsts] {
+    if {![string match *__*df* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest [tcl::mathfunc::min {*}[lmap other $clusters {expr {hypot([lindex $other 1] - $x, [lindex $other 2] - $y)}}]]
+    if {$nearest <= $limit} continue
+    set site [spare_site $x $y $limit $flop_width $gate_width]
+    if {![llength $site]} {
+      flow_fail [format "spares: no free place for a cluster within %.1f um of %s at %.1f, %.1f um" \
+        $::settings(spare_fill_reach) [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    lassign $site flop_y flop_x flop_orient gate_y gate_x gate_orient
+    set cluster [llength $clusters]
+    spare_row $cluster $flop_items $flop_y $flop_x $flop_orient
+    spare_row $cluster $gate_items $gate_y $gate_x $gate_orient
+    spare_connect $cluster $clock_net
+    lappend clusters [list $cluster [expr {$flop_x + $flop_width / 2}] [expr {$flop_y + $::spare_height / 2}]]
+    puts [format "spares: cluster %d added beside %s, %.1f um from the grid's nearest" $cluster [$inst getName] \
+      [expr {$nearest / double($dbu)}]]
+    incr filled
+  }
+
   # Connect the supplies before the hold, since global_connect passes over held cells
   global_connect
   spares_hold
@@ -261,8 +292,8 @@ proc place_spare_clusters {clock_port} {
   }
   close $stream
   set ::spare_clusters $clusters
-  puts [format "spares: %d clusters at %.1f um pitch, %d cells, %.1f um2" [llength $clusters] $::settings(spare_pitch) \
-    [llength [spare_insts]] $area]
+  puts [format "spares: %d clusters at %.1f um pitch, %d of them added, %d cells, %.1f um2" [llength $clusters] \
+    $::settings(spare_pitch) $filled [llength [spare_insts]] $area]
 }
 
 # Every flip-flop other than a spare within reach of a cluster's centre, the mean of its cells' centres, after
