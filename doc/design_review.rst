@@ -6,7 +6,7 @@ the floorplan, timing budgets across boundaries and corners, the clock and power
 hazards. A second round on the plan and the requirements added cases C1 to C6, and a review of the eight-slot
 derivative ``ctm8`` added D1 to D3. Release 1.3's traces of ``ctm8``'s clock and hold repair added E1 to E4, and
 the review of release 1.4's spare cells, clock layers, decap and RC table added F1 to F5. The traces on the
-rebuilt r22 databases (r23) toward release 1.5 added G1 to G4. The table keeps each
+rebuilt r22 databases (r23) toward release 1.5 added G1 to G5. The table keeps each
 fault that held, with the fix now in the specification and the test or run that covers it. A finding stays open until that test or
 run exists and passes. The README's table of targets and ``signoff/pending`` give the state of each.
 
@@ -272,3 +272,9 @@ Findings
      - Open. Timing the placement and tree stages on a global route (trial t-g1) moved the loss to the pair
        from placement to the tree (37 endpoints over 1.8 ns on ``ctm``).
      - ``make stage-margins`` on the release run; listed as ``ctm_stage_margins`` until it passes.
+   * - G5
+     - A spare grid whose points fall on macros or in soft-blocked channels leaves holes, so a placement that
+       moves registers into a macro gap breaks the 150 um reach (``ctm`` with the r23 table: 166.4 um).
+     - medium
+     - After the grid, a cluster is added beside each register beyond 140 um, in soft-blocked channels too.
+     - the placement stage's reach check on ``ctm`` with the r23 table (one cluster added, worst 137.0 um).

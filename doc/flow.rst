@@ -385,6 +385,11 @@ has checked that each still abuts its cluster's tie cell (``refix_spare_flops``)
 ``save_stage`` stops on any spare cell that is not fixed, so no stage's database carries one PLACED. On r23's
 global-route database of ``ctm``, rebuilt with the earlier flow, it stopped on ``spare_104_sdfrtp_1``.
 
+After the grid, ``place_spare_clusters`` adds a cluster at the free site nearest each register that no cluster
+reaches within ``spare_fill_reach`` (140 um), searching the channels' soft blockages too, and stops if there is
+none within that distance. The grid alone failed once the RC table of release 1.5 moved ``ctm``'s placement: a
+register placed in the 60 um gap between the table and the gain RAM ended 166.4 um from the nearest cluster.
+
 You set ``spare_pitch`` and ``spare_origin`` per block. Centre the grid on the core and check the worst distance
 that the stage prints: at 190 um an open grid reaches 134 um, but a grid point that falls on a macro moves or
 drops out, and on ``ctm8`` one origin 40 um off the centre left a register 192 um from its nearest cluster.

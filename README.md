@@ -60,8 +60,9 @@ the route stage); the traces and trials on them are in `runs/r23_trials.rst`. Ch
 - Every antenna repair fixes the spare flip-flops again, and a stage stops on an unfixed spare cell (f8bb9ee).
 - Placement gives `buf_8` to buffers on nets over 250 um and to the weak buffers feeding them (ea1b610): the worst
   loss from the floorplan to placement is 3.767 ns on `ctm8` (r22 6.397 ns, margin 5.6) and 3.428 ns on `ctm`.
-- The RC table is fitted again on both blocks' r23 paths (6c0946b), the second attempt at `ctm8`'s cause. It is not
-  scored yet.
+- The RC table is fitted again on both blocks' r23 paths (6c0946b), the second attempt at `ctm8`'s cause.
+- A spare cluster is added beside any register that the grid leaves beyond 140 um (d884588), since the new table's
+  placement put one of `ctm`'s registers 166.4 um from the grid in the gap between two macros.
 - `run_tables` carries a precision sweep that catches two of `ctm8`'s mutant survivors (30 of 30 general
   mutants); the specification gives the other survivors with their reasons.
 
