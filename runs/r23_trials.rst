@@ -154,6 +154,12 @@ table) drives 662.7 um north to ``place12559`` at 880.0, 1194.1 um on the tree s
 global-route stage it drives ten repeaters west round the table, up the west column to 1,713 um, east above slot 4
 and down the gap at x 977 um. Finding G4, on another net.
 
+.. figure:: r23_ctm_place.png
+
+   ``ctm`` after placement in t-s3, placement density. The extrapolator's table is the wide macro left of centre
+   and the gain RAM the one beside it; logic lies both south and north of the table, and the nets between them
+   must go round it.
+
 Placement and the tree on a global route (t-g1)
 -----------------------------------------------
 
