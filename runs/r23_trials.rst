@@ -207,3 +207,12 @@ via R       .           .           0.944
 
 Its first-order prediction on the same paths, 3.02% on ``ctm`` and 3.69% on ``ctm8``, is not a score. The table is
 scored only on a run made with it.
+
+Trial route with the new table (t-r1)
+-------------------------------------
+
+t-r1 ran ``ctm8`` from r23's floorplan with the long-wire sizing and the attempt-2 table (6c0946b), 8 threads, to
+score the table on a route made with it. Up to the global route every pair holds: floorplan to placement 3.888 ns
+(margin 5.6), placement to tree 1.597 ns (1.8), tree to global route 2.107 ns (2.3, on slot 0's ``ay[7]``), with
+setup +0.654 ns after the global route. Its route stage was in its third antenna round when this record was
+written, so the table has no score yet and ``ctm`` has no run with it.
