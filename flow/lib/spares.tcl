@@ -372,6 +372,18 @@ proc refix_spare_flops {} {
 
 # Repair antennas, then fix the spare flip-flops that the repair set back to PLACED
 proc repair_antennas_keep_spares {args} {
-  repair_antennas {*}$args
+  # The spare clusters' tie nets are held against the design repairs, and repair_antennas stops on a held net
+  # (ODB-0373) when it gives one a diode: in trial t-g3 spare_104_hi, a cluster in the gap between the tables.
+  # A diode on a tie net leaves the cluster as it is, so the nets are freed for the repair and held again.
+  set held [lmap net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] || ![string match spare_* [$net getName]]} continue
+    set net
+  }]
+  foreach net $held { $net setDoNotTouch 0 }
+  set failed [catch {repair_antennas {*}$args} result options]
+  foreach net $held { $net setDoNotTouch 1 }
+  if {$failed} {
+    return -options $options $result
+  }
   refix_spare_flops
 }

@@ -173,10 +173,12 @@ if {$step eq "detail"} {
   route_detail "detailed route" {*}$route_args
 
   # Repair what antennas the routed wires still break. A diode that the router joins through a higher layer
-  # protects nothing, so after two rounds of diodes the remaining signal nets are split by a buffer.
+  # protects nothing, so after two rounds of diodes the remaining signal nets are split by a buffer. Each round's
+  # incremental route can push a neighbour over: in trial t-r1 (ctm8) round 4 split fanout_net_941 and its route
+  # left fanout_net_945 7% over its side-area ratio, so the split rounds go on to the sixth.
   set antennas [count_antennas $reports/5_route_antenna.rpt]
   set split_nets {}
-  for {set round 1} {$antennas > 0 && $round <= 4} {incr round} {
+  for {set round 1} {$antennas > 0 && $round <= 6} {incr round} {
     if {$round > 2} {
       lappend split_nets {*}[split_antenna_nets $reports/5_route_antenna.rpt antenna_split]
     }
