@@ -70,6 +70,12 @@ set ::settings(fanout_cluster) 24
 set ::settings(long_wire_span) 250.0
 set ::settings(long_wire_buffer) sky130_fd_sc_hd__buf_8
 
+# Nets across a macro get a buffer in a gap at its end, at most this many for each um of the gap's width
+# (flow/lib/macro_crossings.tcl). In trial t-g7 the extrapolation table's chains stopped missing the tree stage's
+# margin (the pair's worst 3.045 ns in t-s3 without them, 2.358 ns with them, on other paths) and setup after the
+# global route read +1.754 ns (t-s3 +1.660 ns).
+set ::settings(crossing_room) 1.0
+
 set ::settings(sequential_cells) {sky130_fd_sc_hd__*df* sky130_fd_sc_hd__*dl[rx]* sky130_fd_sc_hd__*lclkp*}
 
 # Spare clusters on a square grid centred on the core, the origin counted from its south-west corner; every

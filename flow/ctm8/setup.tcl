@@ -71,6 +71,12 @@ set ::settings(fanout_cluster) 24
 set ::settings(long_wire_span) 250.0
 set ::settings(long_wire_buffer) sky130_fd_sc_hd__buf_8
 
+# No buffers at the macros' ends (flow/lib/macro_crossings.tcl): in trial t-g7b one net per um filled the gap
+# between the tables, whose mouths hold slot 4's engine logic, and its weight path went round the gain RAM's east
+# end (3.030 ns lost from the tree to the global route against 2.3 ns, setup -0.635 ns). Without them every pair
+# up to the global route held (t-s3 and t-r1).
+set ::settings(crossing_room) 0
+
 set ::settings(sequential_cells) {sky130_fd_sc_hd__*df* sky130_fd_sc_hd__*dl[rx]* sky130_fd_sc_hd__*lclkp*}
 
 # Spare clusters on a square grid centred on the core, the origin counted from its south-west corner; every

@@ -4,6 +4,7 @@ source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/fanout.tcl
 source flow/lib/spares.tcl
+source flow/lib/macro_crossings.tcl
 
 open_stage [flow_env BUILD]/1_floorplan.odb 0
 set_routing_layers -signal $::tech(min_signal_layer)-$::tech(max_signal_layer) -clock $::tech(min_clock_layer)-$::tech(max_clock_layer)
@@ -29,6 +30,13 @@ buffer_fanout $::settings(fanout_limit) $::settings(fanout_cluster) $::tech(port
 # Buffer each SRAM output beside its pin unless every load is within 40 um. The estimate saw 11 fF on a read-data
 # net with its load 55 um away, where the routed net had 111 fF against the pin's limit of 27.6 fF.
 buffer_macro_outputs 40 $::tech(port_buffer)
+
+# Send each net that crosses a macro through a buffer in a gap at the macro's end (flow/lib/macro_crossings.tcl),
+# so that the estimate reads the way round that the router takes. A gap takes crossing_room nets for each um of
+# its width; a block whose gaps overfill with them sets 0 and keeps the straight estimate.
+if {$::settings(crossing_room) > 0} {
+  buffer_macro_crossings 64 $::settings(crossing_room) $::settings(long_wire_buffer)
+}
 
 # Buffer the other ports, then repair slew, capacitance and fanout
 estimate_parasitics -placement
