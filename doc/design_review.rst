@@ -6,7 +6,7 @@ the floorplan, timing budgets across boundaries and corners, the clock and power
 hazards. A second round on the plan and the requirements added cases C1 to C6, and a review of the eight-slot
 derivative ``ctm8`` added D1 to D3. Release 1.3's traces of ``ctm8``'s clock and hold repair added E1 to E4, and
 the review of release 1.4's spare cells, clock layers, decap and RC table added F1 to F5. The traces on the
-rebuilt r22 databases (r23) toward release 1.5 added G1 to G5. The table keeps each
+rebuilt r22 databases (r23) and the r24 trials toward release 1.5 added G1 to G7. The table keeps each
 fault that held, with the fix now in the specification and the test or run that covers it. A finding stays open until that test or
 run exists and passes. The README's table of targets and ``signoff/pending`` give the state of each.
 
@@ -269,8 +269,13 @@ Findings
        extrapolator's table both short ways are full (92.2% and 90.0% mean use), so ``ctm``'s ``net13794`` is
        routed the long way and the path loses 2.095 ns from the tree to the global route.
      - medium
-     - Open. Timing the placement and tree stages on a global route (trial t-g1) moved the loss to the pair
-       from placement to the tree (37 endpoints over 1.8 ns on ``ctm``).
+     - Open after four attempts. Timing the placement and tree stages on a global route (trial t-g1) moved the
+       loss to the pair from placement to the tree (37 endpoints over 1.8 ns on ``ctm``). A 180 um gap between
+       the tables (t-g3, 2.700 ns) and a partition that moved logic to one side of each macro (t-g4, 2.517 ns;
+       harmful on ``ctm8``) did not cure it. A buffer at the macro's end for every net across it
+       (``flow/lib/macro_crossings.tcl``, on for ``ctm``) ends the table's misses (t-g7: 2.358 ns, 15
+       endpoints over, on row B's SRAM inputs); on ``ctm8`` it overfilled the gap between the tables, so
+       ``ctm8`` keeps the straight estimate.
      - ``make stage-margins`` on the release run; listed as ``ctm_stage_margins`` until it passes.
    * - G5
      - A spare grid whose points fall on macros or in soft-blocked channels leaves holes, so a placement that
@@ -278,3 +283,15 @@ Findings
      - medium
      - After the grid, a cluster is added beside each register beyond 140 um, in soft-blocked channels too.
      - the placement stage's reach check on ``ctm`` with the r23 table (one cluster added, worst 137.0 um).
+   * - G6
+     - The spare clusters' tie nets are held against repair, and ``repair_antennas`` stops with ODB-0373 when it
+       gives a held net a diode, which ends the global-route stage (``spare_104_hi`` in trial t-g3).
+     - medium
+     - ``repair_antennas_keep_spares`` frees the held spare nets around the repair and holds them again.
+     - trial t-g3's global-route stage run again with the fix, which passed its antenna repair; the release run.
+   * - G7
+     - Each antenna round's incremental route can push a neighbour net over its ratio, and the route stage
+       stopped after four rounds with one violation (``ctm8``, trial t-r1, ``fanout_net_945``).
+     - medium
+     - The split rounds go on to the sixth.
+     - trial t-r2's route stage (``ctm``: 335, 19, 4, 1, 0 violations in its rounds); the release run.

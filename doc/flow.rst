@@ -88,8 +88,10 @@ obstruction ends on the gcell edge, and then puts it back. After each route from
 output net's guides span more than twice its pins' span plus 40 um. On r11's tree database (trial t-detour5) the
 worst read-data guide span fell from 248 to 28 um, and no net of 244 was over the limit, against 5 before.
 
-The route stage places decap, routes in detail and repairs antennas in up to four rounds; from the third round a
-net still in violation is split by a buffer beside its driver. The decap fills the free rows, so before each
+The route stage places decap, routes in detail and repairs antennas in up to six rounds; from the third round a
+net still in violation is split by a buffer beside its driver. Each round's incremental route can push a
+neighbour over: in trial t-r1 (``ctm8``) the fourth round split ``fanout_net_941`` and its route left
+``fanout_net_945`` 7% over its met3 side-area ratio, where the stage had stopped after four. The decap fills the free rows, so before each
 diode round the stage removes the decap within 5 um of every violating pin, and the diodes find sites there. A
 net that a split buffer drives is never split again: on r13 the fourth round split one such net a second time,
 and the router stopped on its own connectivity check (DRT-0206). The split buffers' nets are then checked and, if
@@ -350,6 +352,22 @@ them. On r23's floorplans (trial t-s3) it sized 2,053 buffers on ``ctm`` and 2,4
 more cell area, and the worst loss from the floorplan to placement fell from 4.471 to 3.428 ns and from 6.397 to
 3.767 ns.
 
+An SRAM blocks met1 to met4 over its whole area, so a net with its driver on one side of a macro and sinks on the
+other must go round one of its ends, while the placement estimate, and every repair before the global route, runs
+it straight over the macro. On ``ctm`` about 110 nets cross the extrapolation table between channels CA and CB;
+with the short ways round it full, the router takes them 2 to 4 mm round (``scripts/route_detours.tcl`` lists
+them), and the paths through them lost up to 3.045 ns from the tree stage to the global route (trial t-s3, margin
+1.8 ns). Where a block's ``crossing_room`` is above 0, ``buffer_macro_crossings`` in
+``flow/lib/macro_crossings.tcl`` gives every such net, before ``repair_design``, a buffer in the gap at the macro's
+end that adds the least wire, at most ``crossing_room`` nets for each um of the gap's width, spread over a grid
+beside the edge. The estimate then reads the way round, and the router follows the buffer. On ``ctm`` (t-g7, 237
+nets) no chain across the table misses any more, and the worst loss to the global route is 2.358 ns on row B's SRAM
+inputs, a cause not yet traced; setup after the global route reads +1.754 ns. On ``ctm8`` (t-g7b) one net per um
+filled the gap between the tables, whose mouths hold slot 4's engine, and a path went round the gain RAM's far end
+(3.030 ns against 2.3 ns), so ``ctm8`` sets 0. The room of a gap does not yet count the logic in and beside it.
+Widening that gap to 180 um (t-g3) and moving logic to one side of the macro before legalization (t-g4, t-g5) did
+not help; the figures are in ``runs/r24_trials.rst``.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -384,6 +402,9 @@ diode back to PLACED after its legalization, fixed ones too, and the long nets o
 has checked that each still abuts its cluster's tie cell (``refix_spare_flops``), and stops if one has moved.
 ``save_stage`` stops on any spare cell that is not fixed, so no stage's database carries one PLACED. On r23's
 global-route database of ``ctm``, rebuilt with the earlier flow, it stopped on ``spare_104_sdfrtp_1``.
+The spare clusters' tie nets are held against the design repairs, and ``repair_antennas`` stops on a held net
+when it gives it a diode (``ODB-0373`` on ``spare_104_hi`` in trial t-g3, a cluster between the tables), so the
+same procedure frees the held spare nets for the repair and holds them again after it.
 
 After the grid, ``place_spare_clusters`` adds a cluster at the free site nearest each register that no cluster
 reaches within ``spare_fill_reach`` (140 um), searching the channels' soft blockages too, and stops if there is
@@ -446,8 +467,9 @@ which ``apply_tech_settings`` reads when it exists. The routing stages and ``mak
 with ``estimate_global_route_parasitics`` from the stage library. It runs ``estimate_parasitics -global_routing``
 and then estimates every signal net whose pins lie within one gcell each way from its pin positions, because the
 router wires each pin to its gcell's centre and adds about 9 um of met1 to every net. ``scripts/rc_fit.py`` wrote
-the present table from the 200 worst setup paths of the func mode at ss of both blocks in run r18, timed on the
-routed database with that estimate and on the route stage's own slow extraction. The wire R of met1 to met4 is
+the present table (attempt 2, 6c0946b) from the 200 worst setup paths of the func mode at ss of both blocks in
+run r23, timed on the routed database with that estimate and on the route stage's own slow extraction; the table
+before it was fitted the same way on r18. The wire R of met1 to met4 is
 not fitted. It is taken from the extraction rules that the route stage uses (``--resistance-rules``), because the
 path delays hardly depend on it. The table before it was fitted on r11 with the router's wiring alone, and its
 layer R is given below.
@@ -486,8 +508,17 @@ read up to 0.21 ns long on the estimate: a score on 200 paths moves with which p
 sample, and a short path turns a small absolute error into a large relative one. Take the samples with
 ``make rc-paths BLOCK=ctm`` and ``make rc-paths BLOCK=ctm8``, fit one table on both with ``make rc-fit RUN=rNN``, and
 score it on a later run. The check times the estimate through the extracted path's pins and to its
-own edge at the endpoint. On r18 itself the present table reads 3.94% worst on ``ctm`` (none beyond 5%) and 5.25%
+own edge at the endpoint. On r18 itself the r18 table read 3.94% worst on ``ctm`` (none beyond 5%) and 5.25%
 on ``ctm8``, where the ``cand_ready`` path to ``u_ctm.u_output_queue.cand_data[7]`` is the one beyond 5%.
+
+Attempts at ``ctm8``'s miss. On r22 the r18 table read 5.81% on ``ctm8`` (8 paths beyond 5%) and 3.12% on
+``ctm``: 94 to 101% of each ``ctm8`` path's error sat on five or six met2 nets of 450 to 580 um, read at 0.103 fF
+a um against 0.152 to 0.195 fF extracted. Attempt 2 refitted one table on both blocks' r23 paths, which raised met2
+C to 0.125 fF a um and lowered met1 C from 0.169 to 0.146 fF a um. On trial routes made with it, ``ctm8`` reads
+4.05% (t-r1, none beyond 5%) and ``ctm`` 5.15% (t-r2, one path): ``ctm``'s worst path carries 0.175 ns of its
+0.516 ns on one met1-heavy fanout net of 3.4 mm whose wire C the table now reads 12% short
+(``runs/r24_trials.rst``). One per-layer table does not hold both blocks' paths. Attempt 3 acts on the routing
+side, keeping long nets off met2 through the global route's layer assignment; it has not been made.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -703,6 +734,8 @@ Setting                         CTM            When you change it
 ``fanout_limit``, cluster       64, 24         rarely
 ``long_wire_span``, buffer      250 um,        if long chains still lose more than the floorplan margin
                                 ``buf_8``
+``crossing_room``               1.0 (ctm),     if the nets across a macro lose more than the tree stage's margin at
+                                0 (ctm8)       the global route, and the gaps at the macro's ends have room
 ``spare_pitch``, origin         190 um,        with the outline, so that every register stays within ``spare_reach``
                                 centred        (150 um) of a cluster
 ``route_adjustments``           met1 0.45,     with congestion. The CTM routed with no overflow at 19% use (r05).

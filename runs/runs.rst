@@ -42,6 +42,9 @@ r23   r22 rebuilt, ctm             route        +1.407   0      .      0        
 r23   r22 rebuilt, ctm8            route        +0.793   0      .      0        0     .           r23_trials
 t-*   margins, sizing, ctm         global route +1.660   0      .      0        .     .           r23_trials
 t-*   margins, sizing, ctm8        global route +1.202   0      .      0        .     .           r23_trials
+t-*   nets across macros, ctm      global route +1.754   0      .      0        .     .           r24_trials
+t-*   nets across macros, ctm8     global route -0.635   -2.40  .      0        .     .           r24_trials
+t-*   RC table route t-r2, ctm     route        +0.424   0      .      0        0     .           r24_trials
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -108,3 +111,9 @@ times from the floorplan for the spare flip-flops' leaves and a fifth time from 
 placement status. Both blocks reached GDS and ``SIGNOFF PASS``; the rows give the ECO stage's extracted figures,
 which sign-off repeats, and its cell area with decap. The rehearsal row is the metal-only ECO stage on a copy of
 ``ctm8``'s final database, on its own extraction, signed off as ``ctm8_eco`` (``r22_release``).
+
+r23 rebuilt r22's stages up to the route stage after r22's build folder went with its machine, and the trials on
+it traced the stage margins' causes (``r23_trials``). The r24 trials carry that on from r23's floorplans: the rows
+give t-g7 and t-g7b, the placement stage with a buffer at a macro's end for each net across it, to the global
+route, and t-r2, ``ctm``'s route stage with the attempt-2 RC table on t-g4's global route, on its own extraction
+(``r24_trials``).

@@ -52,27 +52,36 @@ What changed, at the causes found in `runs/r21_trials.rst`, `runs/r21_spare_tria
 Release 1.5 must bring both measured results back on both blocks: every endpoint within its stage's margin, and
 the RC table within 5% on the 200 worst setup paths. It is not built yet, and the released figures below are still
 release 1.4's. r22's databases were lost with a flow machine and rebuilt as r23 (7279cef, the same figures up to
-the route stage); the traces and trials on them are in `runs/r23_trials.rst`. Changes since release 1.4:
+the route stage); the traces and trials on them are in `runs/r23_trials.rst` and `runs/r24_trials.rst`. Changes
+since release 1.4:
 
 - The global-route stage times its other mode on its guides before the clock lift (f8bb9ee). r22's shift figures
   there were estimated on trimmed guides, a launch clock 1.243 ns early. `ctm8`'s loss from the global route to the
   route stage then reads 0.778 ns against 1.3 ns (r22 1.499 ns).
-- Every antenna repair fixes the spare flip-flops again, and a stage stops on an unfixed spare cell (f8bb9ee).
+- Every antenna repair fixes the spare flip-flops again, and a stage stops on an unfixed spare cell (f8bb9ee); the
+  spare tie nets are freed for the repair, which stopped on one (57be6b7).
+- The route stage's antenna rounds go on to the sixth (57be6b7): trial t-r1 had stopped after four with one
+  violation left.
 - Placement gives `buf_8` to buffers on nets over 250 um and to the weak buffers feeding them (ea1b610): the worst
   loss from the floorplan to placement is 3.767 ns on `ctm8` (r22 6.397 ns, margin 5.6) and 3.428 ns on `ctm`.
-- The RC table is fitted again on both blocks' r23 paths (6c0946b), the second attempt at `ctm8`'s cause.
+- On `ctm`, each net across a macro gets a buffer in a gap at the macro's end (1b3d2bd, setting `crossing_room`),
+  so the estimate reads the way round the macro that the router takes. In trial t-g7 no path across the
+  extrapolation table misses any more, and setup after the global route reads +1.754 ns.
+- The RC table is fitted again on both blocks' r23 paths (6c0946b), the second attempt at `ctm8`'s cause. On trial
+  route t-r1 it reads 4.05% worst on `ctm8` (r22 5.81%), but on trial route t-r2 5.15% on `ctm` (one path
+  beyond 5%, r22 3.12%): a per-layer C that suits both blocks' paths was not found, and attempt 3 is still to come.
 - A spare cluster is added beside any register that the grid leaves beyond 140 um (d884588), since the new table's
   placement put one of `ctm`'s registers 166.4 um from the grid in the gap between two macros.
 - `run_tables` carries a precision sweep that catches two of `ctm8`'s mutant survivors (30 of 30 general
   mutants); the specification gives the other survivors with their reasons.
 
-Still open: `ctm`'s loss from the tree to the global route (2.095 ns against 1.8 ns) on a net that the router takes
-the long way round the extrapolator's table, because both short ways are full (finding G4). Timing placement and
-the tree on a global route cured that pair in trial t-g1 but moved losses to the pairs before it, and with the
-long-wire sizing its repair made no progress (t-g2, stopped). With the sizing alone (t-s3) `ctm8` holds every pair
-up to the global route, and `ctm` misses the tree-to-route pair at 3.045 ns on another net across the same table. The clock-layer
-trace found the remaining met1 and met2 clock wire in the detailed router's pin access, with no cause in the
-flow's guides, so those rows stay listed.
+Still open: the RC table's score on `ctm` with attempt 2 (above), and `ctm`'s loss from the tree to the global
+route, after four attempts at its cause (finding G4). With
+the crossing buffers it reads 2.358 ns against 1.8 ns (trial t-g7, 15 endpoints), on row B's SRAM address and
+data inputs, a cause not yet traced; on `ctm8` the same buffers overfilled the gap between the tables, so
+`ctm8` is built without them, and in trials t-s3 and t-r1 it held every pair up to the global route. The
+clock-layer trace found the remaining met1 and met2 clock wire in the detailed router's pin access, with no cause
+in the flow's guides, so those rows stay listed.
 
 ## Targets and results
 
