@@ -106,8 +106,12 @@ setup after the global route    +1.754 ns                    **-0.635 ns** (t-s3
 
 On ``ctm`` no chain across the table misses any more, and the setup after the global route is the best of all
 trials; the pair now misses on row B's SRAM inputs (slots 4 and 5's ``addr1[2]`` 2.36 and 2.31 ns, ``din0``
-1.85 to 1.90 ns), ``u_track_input.track_momentum[4]`` (2.21 ns) and the table's ``addr1[1]`` (2.10 ns), a cause not
-yet traced. On ``ctm8`` the 60 um gap between the tables took its room of 59 nets (52 from the gain RAM, 7 from the
+1.85 to 1.90 ns), ``u_track_input.track_momentum[4]`` (2.21 ns) and the table's ``addr1[1]`` (2.10 ns). Slot 5's
+read address (``scripts/path_drivers.tcl`` on t-g7's tree and global-route databases) now crosses the table by its
+crossing buffer ``fanout_buffer_1119`` at the west end (465, 895 um), and the router takes the next net, 609 um to
+``place12597`` in channel CB (969, 1232 um), not east along CB but up the west column past slot 4, over row B and
+down east of slot 5 (about 2.4 mm, three repeaters): the crossing traffic now loads CB's west part. The west end's
+room (459 nets for its 459 um) counts the column, not the channels that the nets enter. On ``ctm8`` the 60 um gap between the tables took its room of 59 nets (52 from the gain RAM, 7 from the
 table), and with the logic beside its mouths it overfilled: slot 4's weight path, whose cells lie at the gap's
 south mouth, went round the gain RAM's east end on ``or2_4 _51914_`` and ``place11923`` (about 1.5 mm each way at
 the global route), and four endpoints lost up to 3.030 ns. The room of a gap needs the logic in and beside it
