@@ -111,7 +111,21 @@ read address (``scripts/path_drivers.tcl`` on t-g7's tree and global-route datab
 crossing buffer ``fanout_buffer_1119`` at the west end (465, 895 um), and the router takes the next net, 609 um to
 ``place12597`` in channel CB (969, 1232 um), not east along CB but up the west column past slot 4, over row B and
 down east of slot 5 (about 2.4 mm, three repeaters): the crossing traffic now loads CB's west part. The west end's
-room (459 nets for its 459 um) counts the column, not the channels that the nets enter. On ``ctm8`` the 60 um gap between the tables took its room of 59 nets (52 from the gain RAM, 7 from the
+room (459 nets for its 459 um) counts the column, not the channels that the nets enter. A global route of each
+tree database (``flow/scripts/congestion.tcl``, ``scripts/congestion_boxes.py``) shows where the use went:
+
+=================================== ======================= =======================
+Box (grid cells), mean use          t-s3, no buffers        t-g7, crossing buffers
+=================================== ======================= =======================
+gap between the tables (480)        91.7%, 46 at 100%       89.2%, 3 at 100%
+channel CA under the table (2,058)  90.0%, 89 at 100%       90.0%, 39 at 100%
+channel CB over the table (2,548)   76.3%, 65 at 100%       77.5%, 19 at 100%
+west column beside row T (7,085)    73.1%, 97 at 100%       73.6%, 31 at 100%
+gap between slots 4 and 5 (456)     70.6%, none at 100%     82.2%, none at 100%
+=================================== ======================= =======================
+
+Channel CA under the table stays the fullest box at 90%: the buffers take the detours out of the router's hands,
+but the channels round the table carry the same traffic. On ``ctm8`` the 60 um gap between the tables took its room of 59 nets (52 from the gain RAM, 7 from the
 table), and with the logic beside its mouths it overfilled: slot 4's weight path, whose cells lie at the gap's
 south mouth, went round the gain RAM's east end on ``or2_4 _51914_`` and ``place11923`` (about 1.5 mm each way at
 the global route), and four endpoints lost up to 3.030 ns. The room of a gap needs the logic in and beside it
