@@ -161,3 +161,6 @@ Of the worst path's 0.516 ns, 0.175 ns of wire delay lies on one net, ``net12905
 C the table reads at 0.509 pF against 0.581 pF extracted. Attempt 2 lowered met1 C by 13% for ``ctm8``'s paths,
 and ``ctm``'s dense met1 nets now read short. The RC check stays listed (``ctm8_rc_fit``, and ``ctm`` with it);
 attempt 3, at the routing side (long nets kept off met2 by the global route's layer assignment), was not started.
+It would act where the error now lies: on the 200 paths of t-r2 the 15 nets with more than 300 um of met2 in their
+guides carry 14.97 ns of the paths' 35.15 ns summed error (all five worst paths run through the ``wy_multiple``
+fanout nets of slot 1), while on t-r1 the 8 such nets of ``ctm8`` carry 0.97 of 20.55 ns.
