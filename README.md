@@ -277,7 +277,7 @@ The test command, run by CI, is
 
 It runs the sign-off checks that need only the sources (lock, design, bench, coverage, mutants) for both blocks,
 and for `ctm` the flow from synthesis through placement with the floorplan check and `signoff run --early` on the
-placed database. It ends with a line `ci: N passed, N failed` and took 21 minutes at `THREADS=2` beside other runs (`.ci/run` on a fresh clone at d884588). It leaves to
+placed database. It ends with a line `ci: N passed, N failed` and took 21.5 minutes at `THREADS=2` beside other runs (`.ci/run` on a fresh clone at 1b3d2bd, with an empty HOME). It leaves to
 `make signoff` everything past `ctm`'s placement: `ctm8`'s flow, both blocks' tree, routing and ECO stages, the
 whole sign-off with its layout, timing and power groups, and the project checks.
 
