@@ -164,3 +164,24 @@ attempt 3, at the routing side (long nets kept off met2 by the global route's la
 It would act where the error now lies: on the 200 paths of t-r2 the 15 nets with more than 300 um of met2 in their
 guides carry 14.97 ns of the paths' 35.15 ns summed error (all five worst paths run through the ``wy_multiple``
 fanout nets of slot 1), while on t-r1 the 8 such nets of ``ctm8`` carry 0.97 of 20.55 ns.
+
+Met3 beside the clock pins
+--------------------------
+
+``scripts/clock_layer_trace.tcl`` now also sums the met3 wire of the traced clock nets by its distance from the
+nearest pin. On r23's route databases (the same 24 and 17 nets as in ``runs/r23_trials.rst``):
+
+=========================================== ==================== ====================
+Wire of the traced clock nets               ``ctm``              ``ctm8``
+=========================================== ==================== ====================
+met1 and met2 within 15 um of a pin         1,867.2 um           1,387.8 um
+met3 within 15 um of a pin                  1,833.2 um           672.1 um
+met3 farther                                4,802.3 um           2,728.6 um
+=========================================== ==================== ====================
+
+The nets do reach their pins on met3 as well: beside the pins ``ctm``'s lay as much met3 as met1 and met2, and
+the short leaves (``clock_gated_leaf_202_net`` 89.0 um of met3 near its pins, ``ctm8``'s
+``clock_gated_leaf_119_net`` 95.1 um) carry met3 right to their pins' neighbourhood. met3 beside the pins is not
+closed to them, so the remaining met1 and met2 stays the detailed router's own pin access and jogs, and the
+clock-layer rows stay listed without a fourth attempt.
+

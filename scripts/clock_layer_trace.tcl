@@ -76,6 +76,8 @@ foreach name [clock_network_nets] {
   set near 0.0
   set away 0.0
   set longest 0.0
+  set met3_near 0.0
+  set met3_away 0.0
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set shape_item [odb::dbWirePathShape]
@@ -83,7 +85,7 @@ foreach name [clock_network_nets] {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $shape_item]} {
       set shape [odb::dbWirePathShape_shape_get $shape_item]
-      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {met1 met2}} continue
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {met1 met2 met3}} continue
       set length [expr {max([$shape getDX], [$shape getDY]) / $dbu}]
       set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
       set distance 1e12
@@ -94,6 +96,15 @@ foreach name [clock_network_nets] {
         set distance [expr {min($distance, $dx + $dy)}]
       }
       set distance [expr {$distance / $dbu}]
+      # Met3 beside the pins, where the clock layers begin: does the net reach its pins on it
+      if {[[$shape getTechLayer] getName] eq "met3"} {
+        if {$distance <= $near_um} {
+          set met3_near [expr {$met3_near + $length}]
+        } else {
+          set met3_away [expr {$met3_away + $length}]
+        }
+        continue
+      }
       if {$distance <= $access_um && $length <= 2 * $access_um + 1.0} {
         set access [expr {$access + $length}]
       } elseif {$distance <= $near_um} {
@@ -107,7 +118,7 @@ foreach name [clock_network_nets] {
   set low [expr {$access + $near + $away}]
   if {$low / $pins > $limit} {
     lappend nets $name
-    lappend rows [list $name $pins $diodes $access $near $away $longest]
+    lappend rows [list $name $pins $diodes $access $near $away $longest $met3_near $met3_away]
   }
 }
 set route_runs [low_guide_runs $nets $block]
@@ -118,13 +129,18 @@ odb::read_db $grt_db $grt_odb
 set grt_runs [low_guide_runs $nets [[$grt_db getChip] getBlock]]
 
 puts [format "clock layer trace: %d clock nets over %.0f um of met1 and met2 a pin" [llength $rows] $limit]
-puts [format "  %-28s %5s %6s %9s %9s %9s %8s %11s %11s" net pins diodes "access" "near pin" "away" longest "grt runs" "route runs"]
+puts [format "  %-28s %5s %6s %9s %9s %9s %8s %11s %11s %10s %10s" net pins diodes "access" "near pin" "away" longest \
+  "grt runs" "route runs" "met3 near" "met3 away"]
 set totals {0.0 0.0 0.0}
+set met3_totals {0.0 0.0}
 foreach row [lsort -real -decreasing -index 5 $rows] {
-  lassign $row name pins diodes access near away longest
-  puts [format "  %-28s %5d %6d %9.1f %9.1f %9.1f %8.1f %11.1f %11.1f" $name $pins $diodes $access $near $away $longest \
-    [dict get $grt_runs $name] [dict get $route_runs $name]]
+  lassign $row name pins diodes access near away longest met3_near met3_away
+  puts [format "  %-28s %5d %6d %9.1f %9.1f %9.1f %8.1f %11.1f %11.1f %10.1f %10.1f" $name $pins $diodes $access $near $away \
+    $longest [dict get $grt_runs $name] [dict get $route_runs $name] $met3_near $met3_away]
   set totals [list [expr {[lindex $totals 0] + $access}] [expr {[lindex $totals 1] + $near}] [expr {[lindex $totals 2] + $away}]]
+  set met3_totals [list [expr {[lindex $met3_totals 0] + $met3_near}] [expr {[lindex $met3_totals 1] + $met3_away}]]
 }
+puts [format "clock layer trace: met3 wire of these nets within %.0f um of a pin %.1f um, farther %.1f um" \
+  $near_um [lindex $met3_totals 0] [lindex $met3_totals 1]]
 puts [format "clock layer trace: met1 and met2 wire within %.0f um of a pin (access) %.1f um, within %.0f um %.1f um, farther %.1f um" \
   $access_um [lindex $totals 0] $near_um [lindex $totals 1] [lindex $totals 2]]
