@@ -64,10 +64,10 @@ module ctm_config #(
   localparam logic [7:0] ADDR_COUNTER_CLEAR = 8'h1F;
 
   localparam int COUNTERS = 7;
-  localparam logic [3:0] SETTLE_CYCLES = 4'd14;
+  localparam logic [4:0] SETTLE_CYCLES = 5'd28;
 
   logic        req_sync;
-  logic [3:0]  settle_count;
+  logic [4:0]  settle_count;
   logic        settled;
   logic        armed;
   logic        table_busy;
@@ -216,24 +216,23 @@ module ctm_config #(
   assign table_done = table_busy && (xt_tab_done || gn_tab_done);
 
   // Run the handshake
-  // A request is judged only 14 cycles after the core leaves reset. The ring node sees core_ready two ring cycles
-  // late, so a request raised on a stale core_ready may already have been answered RESET there. Such a request
-  // rises within one ring cycle after the core leaves reset and is acknowledged as stale, while one raised on a
-  // fresh core_ready rises two ring cycles after it. The 175 ns lie between the two at 10 MHz.
+  // core_ready stays low for 28 cycles after the reset, so that the ring node's synchronizer sees even the shortest
+  // core reset at every allowed ring clock period. A request that the node raised before it saw the reset reaches the
+  // request synchronizer inside that window and is acknowledged as stale, and a fresh one can only rise after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
-      settle_count <= 4'd0;
+      settle_count <= 5'd0;
       armed <= 1'b0;
       ack <= 1'b0;
       table_busy <= 1'b0;
       tab_req <= 1'b0;
       tab_write <= 1'b0;
     end else begin
-      core_ready <= 1'b1;
+      core_ready <= settled;
       tab_req <= table_access;
       if (!settled) begin
-        settle_count <= settle_count + 4'd1;
+        settle_count <= settle_count + 5'd1;
       end
       if (!req_sync) begin
         armed <= settled;
