@@ -202,10 +202,11 @@ module ctm_tb;
 
   // watchdog
   bit directed = 1'b0;
+  int trial_edge = 0;
 
   always @(posedge clk) begin
     if (!finished && ((started && edge_count - base > end_cycle + 20000)
-        || (!started && !directed && edge_count > 60000) || (directed && edge_count > 400000))) begin
+        || (!started && !directed && edge_count > 60000) || (directed && edge_count - trial_edge > 40000))) begin
       fatal($sformatf("watchdog expired at cycle %0d", edge_count - base));
     end
   end
@@ -852,57 +853,179 @@ module ctm_tb;
   endfunction
 
   // settle window of the core after a reset
+  localparam int SETTLE_EDGES = 28;
+  localparam real FALL_LEAD_NS = 3.75;
+  localparam logic [9:0] SETTLE_ENTRY = 10'h2C3;
+  localparam logic [7:0] SETTLE_DATA = 8'h5A;
+  localparam logic [7:0] GAIN_FILL = 8'hA5;
+  localparam logic [31:0] ENTRY_ZERO = 32'h3C96_0F00;
+
   int settle_trials;
   int settle_ok;
   int settle_reset;
-  int settle_slow_reset;
+  int settle_taken;
+  int settle_failed;
 
-  // A SEED write meets a core reset whose e3 falls e3_from_load ns after the node's load edge for the packet. A write
-  // answered RESET must not be executed. After a long reset, a slow RESET reply comes from the core, which then took a
-  // request raised after the node saw it ready for a stale one.
-  task automatic settle_trial(input logic [7:0] value, input real e3_from_load, input bit long_reset);
-    logic [7:0] bytes [6];
+  function automatic string also(string list, string item);
+    return list == "" ? item : {list, ", ", item};
+  endfunction
+
+  // a register access that the settled core must answer OK
+  task automatic settled_access(input logic [7:0] header, input logic [7:0] addr, input logic [31:0] data,
+                                output logic [31:0] value, output bit ok);
     logic [7:0] reply [6];
-    logic [7:0] back [6];
-    int sent [6];
-    int latency;
-    bit ok;
-    real fall_at;
-    real load_at;
-    real release_at;
-    real shift;
-    bytes[0] = 8'h40;
-    bytes[1] = 8'h02;
-    bytes[2] = 8'h00;
-    bytes[3] = 8'h00;
-    bytes[4] = 8'h00;
-    bytes[5] = value;
+    ring_access(header, addr, data, reply, ok);
+    value = {reply[2], reply[3], reply[4], reply[5]};
+    if (ok && (reply[0] !== (header | 8'h80) || reply[1] !== addr)) begin
+      fail($sformatf("settle trial %0d: %s of %02h answered %02h %02h %08h", settle_trials,
+                     header[6] ? "write" : "read", addr, reply[0], reply[1], value));
+      ok = 1'b0;
+    end
+    ring_wait(1);
+  endtask
 
-    // Stretch one low phase of ring_clk so that e3 lands on a clk edge. The packet starts two falling edges on,
-    // and the node loads it at the seventh rising edge after that.
-    if (long_reset) rst_n = 1'b0;
+  // Stretch one low phase of ring_clk so that the time offset_ns after the edge that samples the packet's last
+  // byte lies FALL_LEAD_NS before a clk edge, for a packet that starts gap falling edges on.
+  task automatic place_packet(input int gap, input real offset_ns, output real sample_at);
+    real shift;
     ring_tick();
-    fall_at = $realtime - 1.0;
-    load_at = fall_at + 8.5 * ring_period_ns;
-    shift = period_ns / 2.0 - (load_at + e3_from_load);
+    sample_at = $realtime - 1.0 + (real'(gap) + 5.5) * ring_period_ns;
+    shift = period_ns / 2.0 - FALL_LEAD_NS - (sample_at + offset_ns);
     shift = shift - period_ns * $floor(shift / period_ns);
     ring_shift_ns = shift;
-    load_at = load_at + shift;
-    release_at = load_at + e3_from_load - 2.5 * period_ns;
-    if (release_at - 4.0 * period_ns < $realtime + 2.0 * ring_period_ns)
-      fatal($sformatf("settle trial %0d: ring clock period %0.3f ns too short to place the reset", settle_trials,
-                      ring_period_ns));
-    ring_wait(2);
+    sample_at = sample_at + shift;
+  endtask
+
+  task automatic send_packet(input int gap, input logic [7:0] bytes [6], output int sent [6]);
+    ring_wait(gap);
+    if (rx_data.size() != 0) fail($sformatf("settle trial %0d: stray ring output %02h", settle_trials + 1, rx_data[0]));
     ring_flush();
+    ring_send(bytes, 6, sent);
+  endtask
+
+  // A TABLE_DATA write to gain entry SETTLE_ENTRY meets a core reset of the given length, whose rst_n falls
+  // fall_ns after the ring edge that samples the last byte.
+  task automatic table_trial(input real fall_ns, input int cycles);
+    logic [7:0] bytes [6];
+    logic [7:0] reply [6];
+    int sent [6];
+    int gap;
+    bit ok;
+    bit replied;
+    real sample_at;
+    real fall_at;
+    real settled_at;
+    logic [31:0] echo;
+    logic [31:0] table_addr;
+    logic [31:0] entry_zero;
+    logic [31:0] gain;
+    string faults;
+    int errors_before;
+    trial_edge = edge_count;
+    errors_before = errors;
+    bytes = '{8'h40, 8'h09, 8'h00, 8'h00, 8'h00, SETTLE_DATA};
+
+    // address the gain entry
+    settled_access(8'h40, 8'h08, 32'h400 | 32'(SETTLE_ENTRY), echo, ok);
 
     // drive the write and the core reset
+    gap = 2;
+    place_packet(gap, fall_ns, sample_at);
+    fall_at = sample_at + fall_ns;
+    settled_at = fall_at + FALL_LEAD_NS + real'(cycles + SETTLE_EDGES + 2) * period_ns;
+
+    // The node must not see the core ready again before it takes the packet, or the write may run after the reset
+    if (settled_at <= sample_at + ring_period_ns)
+      fatal($sformatf("settle trial %0d: e31 %0.2f ns after the last byte's sample edge is too early",
+                      settle_trials + 1, settled_at - sample_at));
     fork
-      ring_send(bytes, 6, sent);
+      send_packet(gap, bytes, sent);
       begin
-        if (!long_reset) begin
-          #(release_at - 4.0 * period_ns - $realtime);
-          rst_n = 1'b0;
-        end
+        #(fall_at - $realtime);
+        rst_n = 1'b0;
+        #(real'(cycles) * period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    ring_receive(sent[5], reply, replied);
+    settle_trials++;
+
+    // read back once the node has seen the core settled
+    while ($realtime < settled_at) @(posedge clk);
+    ring_wait(4);
+    if (rx_data.size() != 0) begin
+      fail($sformatf("settle trial %0d: ring output %02h after the reply", settle_trials, rx_data[0]));
+      ring_flush();
+    end
+    settled_access(8'h00, 8'h08, 32'h0, table_addr, ok);
+    if (table_addr !== 32'h0) settled_access(8'h40, 8'h08, 32'h0, echo, ok);
+    settled_access(8'h00, 8'h09, 32'h0, entry_zero, ok);
+    settled_access(8'h40, 8'h08, 32'h400 | 32'(SETTLE_ENTRY), echo, ok);
+    settled_access(8'h00, 8'h09, 32'h0, gain, ok);
+
+    // judge the reply by what the tables hold
+    echo = {reply[2], reply[3], reply[4], reply[5]};
+    faults = "";
+    if (!replied) faults = "no reply";
+    else if ((reply[0] !== 8'hC0 && reply[0] !== 8'hD0) || reply[1] !== 8'h09 || echo !== 32'(SETTLE_DATA))
+      faults = "malformed reply";
+    if (table_addr !== 32'h0) faults = also(faults, "TABLE_ADDR advanced after the reset");
+    if (entry_zero !== ENTRY_ZERO) faults = also(faults, "extrapolation entry 0 written");
+    if (replied && reply[0] === 8'hC0 && gain !== 32'(SETTLE_DATA))
+      faults = also(faults, "OK without the gain write");
+    if (gain !== 32'(SETTLE_DATA) && gain !== 32'(GAIN_FILL)) faults = also(faults, "gain entry corrupted");
+    if (replied && reply[0] === 8'hC0) begin
+      settle_ok++;
+    end else if (replied && reply[0] === 8'hD0) begin
+      settle_reset++;
+      if (gain === 32'(SETTLE_DATA)) settle_taken++;
+    end
+    if (faults != "")
+      fail($sformatf({"settle trial %0d: %s; %0d-cycle reset falling %0.2f ns (%0.3f ring cycle) after the last ",
+                      "byte's sample edge: reply %02h %02h %08h, TABLE_ADDR %03h, extrapolation entry 0 %08h, ",
+                      "gain entry %03h %02h"}, settle_trials, faults, cycles, fall_ns, fall_ns / ring_period_ns,
+                     reply[0], reply[1], echo, table_addr, entry_zero, SETTLE_ENTRY, gain));
+
+    // restore what the write changed
+    if (entry_zero !== ENTRY_ZERO) begin
+      settled_access(8'h40, 8'h08, 32'h0, echo, ok);
+      settled_access(8'h40, 8'h09, ENTRY_ZERO, echo, ok);
+    end
+    if (gain !== 32'(GAIN_FILL)) begin
+      settled_access(8'h40, 8'h08, 32'h400 | 32'(SETTLE_ENTRY), echo, ok);
+      settled_access(8'h40, 8'h09, 32'(GAIN_FILL), echo, ok);
+    end
+    if (errors != errors_before) settle_failed++;
+  endtask
+
+  // A SEED write arrives as the core leaves a long reset, with e31 ready_ns before the ring edge that samples the
+  // last byte. The node raises the request only after it has seen the core ready, so the core must not answer it
+  // RESET, and a write answered RESET by the node is lost.
+  task automatic fresh_trial(input logic [7:0] value, input real ready_ns);
+    logic [7:0] bytes [6];
+    logic [7:0] reply [6];
+    int sent [6];
+    int latency;
+    int gap;
+    bit ok;
+    real sample_at;
+    real release_at;
+    real offset;
+    logic [31:0] seed;
+    int errors_before;
+    trial_edge = edge_count;
+    errors_before = errors;
+    bytes = '{8'h40, 8'h02, 8'h00, 8'h00, 8'h00, value};
+
+    // release rst_n just before e1, 30 edges ahead of e31
+    rst_n = 1'b0;
+    offset = -ready_ns - FALL_LEAD_NS - real'(SETTLE_EDGES + 2) * period_ns;
+    gap = 2 + int'($ceil((8.0 * period_ns - offset) / ring_period_ns));
+    place_packet(gap, offset, sample_at);
+    release_at = sample_at + offset;
+    fork
+      send_packet(gap, bytes, sent);
+      begin
         #(release_at - $realtime);
         rst_n = 1'b1;
       end
@@ -913,57 +1036,113 @@ module ctm_tb;
     latency = rx_cycle.size() > 0 ? rx_cycle[0] - sent[5] : -1;
     ring_receive(sent[5], reply, ok);
     settle_trials++;
-    if (!ok) return;
+    if (!ok) begin
+      settle_failed++;
+      return;
+    end
     if (reply[0] == 8'hC0) settle_ok++;
     else if (reply[0] == 8'hD0) settle_reset++;
     if ((reply[0] !== 8'hC0 && reply[0] !== 8'hD0) || reply[1] !== 8'h02
         || {reply[2], reply[3], reply[4], reply[5]} !== {24'd0, value})
       fail($sformatf("settle trial %0d: reply %02h %02h %02h%02h%02h%02h to SEED write %02h", settle_trials,
                      reply[0], reply[1], reply[2], reply[3], reply[4], reply[5], value));
-    if (long_reset && reply[0] == 8'hD0 && latency > 3) begin
-      settle_slow_reset++;
-      fail($sformatf("settle trial %0d: RESET from the core %0d ring cycles after the last byte, e3 %0.2f ns %s",
-                     settle_trials, latency, -e3_from_load, "before the load edge"));
-    end
+    // The node's own RESET leaves at most five ring cycles after the last byte, one that needs the core's
+    // acknowledge at least six.
+    if (reply[0] == 8'hD0 && latency > 5)
+      fail($sformatf("settle trial %0d: RESET from the core %0d ring cycles after the last byte, e31 %0.2f ns %s",
+                     settle_trials, latency, ready_ns, "before its sample edge"));
 
-    // read SEED once the core has settled
-    repeat (40) @(posedge clk);
+    // a last byte sampled four ring edges after e31 or later
+    if (ready_ns > 3.0 * ring_period_ns && reply[0] !== 8'hC0)
+      fail($sformatf("settle trial %0d: SEED write answered %02h, e31 %0.2f ns before the last byte's sample edge",
+                     settle_trials, reply[0], ready_ns));
+
+    // read SEED
     ring_wait(1);
-    ring_access(8'h00, 8'h02, 32'h0, back, ok);
-    if (!ok) return;
-    if (back[0] !== 8'h80 || {back[2], back[3], back[4]} !== 24'd0)
-      fail($sformatf("settle trial %0d: SEED read answered %02h %02h %02h%02h%02h%02h", settle_trials, back[0],
-                     back[1], back[2], back[3], back[4], back[5]));
-    else if (reply[0] == 8'hD0 && back[5] !== 8'h20)
-      fail($sformatf("settle trial %0d: SEED write %02h answered RESET but executed, e3 %0.2f ns after the load edge",
-                     settle_trials, value, e3_from_load));
-    else if (back[5] !== 8'h20 && back[5] !== value)
-      fail($sformatf("settle trial %0d: SEED reads %02h after a write of %02h", settle_trials, back[5], value));
+    settled_access(8'h00, 8'h02, 32'h0, seed, ok);
+    if (!ok) begin
+      settle_failed++;
+      return;
+    end
+    if (reply[0] == 8'hD0 && seed !== 32'h20)
+      fail($sformatf("settle trial %0d: SEED write %02h answered RESET but SEED reads %02h, e31 %0.2f ns %s",
+                     settle_trials, value, seed, ready_ns, "before the last byte's sample edge"));
+    else if (reply[0] == 8'hC0 && seed !== 32'(value))
+      fail($sformatf("settle trial %0d: SEED reads %02h after a write of %02h answered OK", settle_trials, seed,
+                     value));
+    if (errors != errors_before) settle_failed++;
+  endtask
+
+  // Trials with rst_n falling from `from` to `to` ring cycles after the last byte's sample edge
+  task automatic table_sweep(input int cycles, input real from, input real to, input int count);
+    int trials;
+    int ok_count;
+    int reset_count;
+    int failed;
+    trials = settle_trials;
+    ok_count = settle_ok;
+    reset_count = settle_reset;
+    failed = settle_failed;
+    for (int m = 0; m < count; m++) begin
+      table_trial(ring_period_ns * (from + (to - from) * (real'(m) + 0.5) / real'(count)), cycles);
+      if (m % 16 == 15)
+        $display("progress: settle %0d-cycle resets, %0d trials, %0d OK, %0d RESET, %0d failed", cycles,
+                 settle_trials, settle_ok, settle_reset, settle_failed);
+    end
+    $display("%0d-cycle resets from %0.2f to %0.2f ring cycle: %0d trials, %0d OK, %0d RESET, %0d failed", cycles,
+             from, to, settle_trials - trials, settle_ok - ok_count, settle_reset - reset_count,
+             settle_failed - failed);
   endtask
 
   task automatic settle_test();
+    int lengths [3] = '{5, 8, 12};
+    int trials;
+    int ok_count;
+    int reset_count;
+    int failed;
+    logic [31:0] echo;
+    bit ok;
     settle_trials = 0;
     settle_ok = 0;
     settle_reset = 0;
-    settle_slow_reset = 0;
+    settle_taken = 0;
+    settle_failed = 0;
+    trial_edge = edge_count;
 
-    // Sweep a short reset from 6 clk cycles before the load edge to 2 after, in steps of 1/16 cycle. A stale
-    // request rises at the edge after the load edge, so e3 just after the load edge is the hard case.
-    for (int m = 0; m < 128; m++) begin
-      settle_trial(8'h40 + 8'(m % 64), (real'(m) + 0.5 - 96.0) * period_ns / 16.0, 1'b0);
-      if (m % 16 == 15)
-        $display("progress: settle short resets, %0d trials, %0d OK, %0d RESET", m + 1, settle_ok, settle_reset);
-    end
+    // known contents where the write could land
+    settled_access(8'h40, 8'h08, 32'h0, echo, ok);
+    settled_access(8'h40, 8'h09, ENTRY_ZERO, echo, ok);
+    settled_access(8'h40, 8'h08, 32'h400 | 32'(SETTLE_ENTRY), echo, ok);
+    settled_access(8'h40, 8'h09, 32'(GAIN_FILL), echo, ok);
+    if (errors != 0) fatal("table set-up for the settle test failed");
 
-    // Sweep a long reset over the ring cycle in which the node first sees the core ready, so that the packet
-    // completes on the first edge that can load it. That request rises earliest after e3.
-    for (int m = 0; m < 32; m++) begin
-      settle_trial(8'h80 + 8'(m), -2.0 * ring_period_ns - (real'(m) + 0.5) * ring_period_ns / 32.0, 1'b1);
+    // The node can take the packet before it sees the reset when rst_n falls from 0.3 ring cycle before the last
+    // byte's sample edge to 0.5 after it, so a 3-cycle reset crosses that range in steps of 1/120 ring cycle.
+    // Coarse steps before it cover a reset during the packet, and after it the execution of the write.
+    table_sweep(3, -1.5, -0.3, 12);
+    table_sweep(3, -0.3, 0.5, 96);
+    table_sweep(3, 0.5, 3.5, 24);
+    foreach (lengths[l]) table_sweep(lengths[l], -1.5, 0.5, 40);
+
+    // Sweep e31 of a long reset from one ring cycle after the last byte's sample edge to two before it, where the
+    // node first sees the core ready and the packet can complete on the first edge that loads it. Then over the
+    // fourth ring cycle after e31.
+    trials = settle_trials;
+    ok_count = settle_ok;
+    reset_count = settle_reset;
+    failed = settle_failed;
+    for (int m = 0; m < 56; m++) begin
+      if (m < 48) fresh_trial(8'h80 + 8'(m), ring_period_ns * ((real'(m) + 0.5) / 16.0 - 1.0));
+      else fresh_trial(8'h80 + 8'(m), ring_period_ns * (3.0 + (real'(m - 48) + 0.5) / 8.0));
       if (m % 8 == 7)
-        $display("progress: settle long resets, %0d trials, %0d OK, %0d RESET", m + 1, settle_ok, settle_reset);
+        $display("progress: settle long resets, %0d trials, %0d OK, %0d RESET", settle_trials, settle_ok,
+                 settle_reset);
     end
-    $display("%0d settle trials, %0d answered OK, %0d answered RESET, %0d RESET from the core after a long reset",
-             settle_trials, settle_ok, settle_reset, settle_slow_reset);
+    $display("long resets, e31 from -1 to 2 and 3 to 4 ring cycles before the last byte's sample edge: %s",
+             $sformatf("%0d trials, %0d OK, %0d RESET, %0d failed", settle_trials - trials, settle_ok - ok_count,
+                       settle_reset - reset_count, settle_failed - failed));
+    $display("%0d settle trials, %0d answered OK, %0d answered RESET (%0d of them %s), %0d failed", settle_trials,
+             settle_ok, settle_reset, settle_taken, "written before the reset", settle_failed);
   endtask
 
   // schedule processes
