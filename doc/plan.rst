@@ -760,8 +760,10 @@ Run                    Covers
                        low-energy clusters off centre in all eight slots, each read to one unit of X through a
                        heavy X weight; a lone cluster per slot at AY 182 to 221 against cuts of 0xFFFF,
                        CHI2 + 0x8000 and CHI2 + 1
-``test=settle``        extra run at ring periods of 51 ns and 149 ns: a short core reset swept around the
-                       node's load edge, checking the stale-request rule at both ends of its range
+``test=settle``        extra runs at ring periods of 51, 103 and 149 ns: a ``TABLE_DATA`` write met by core
+                       resets of 3 to 12 cycles around the edge that samples its last byte, with
+                       ``TABLE_ADDR``, extrapolation entry 0 and the gain entry read back; a register write
+                       as the core settles from a long reset
 ``test=thresholds``    threshold writes at all eight phases of a frame; more seeds than slots; plateaus of 255;
                        ties
 ``test=random``        two seeds of random traffic with frame gaps, ready patterns, ages and group sizes

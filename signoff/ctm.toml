@@ -131,4 +131,4 @@ reason = "bit 0 of the track word is ignored by the interface"
 top = "ctm_tb"
 files = ["tb/ctm_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=settle +ring_period_ns=51", "+test=settle +ring_period_ns=149"]
+plusargs = ["+test=settle +ring_period_ns=51", "+test=settle +ring_period_ns=103", "+test=settle +ring_period_ns=149"]

@@ -132,4 +132,4 @@ top = "ctm_tb"
 files = ["tb/ctm_tb.sv"]
 timescale = "1ns/1ps"
 defines = ["CTM_DUT=ctm8_top"]
-plusargs = ["+test=settle +ring_period_ns=51", "+test=settle +ring_period_ns=149"]
+plusargs = ["+test=settle +ring_period_ns=51", "+test=settle +ring_period_ns=103", "+test=settle +ring_period_ns=149"]
