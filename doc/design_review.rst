@@ -113,9 +113,12 @@ Findings
        the ring hangs; a short core reset during an access ends the same way.
      - high
      - The core acknowledges a request that is already high when it leaves reset without executing it, status
-       RESET, so every reset leaves a usable ring; its synchronizer has no reset, so no false edge appears.
-     - bench run ``test=resets`` (core reset during an access) and the four-state reset simulation (request
-       flip-flop at X and at 1 at power-up).
+       RESET, so every reset leaves a usable ring; its synchronizer has no reset, so no false edge appears. Its
+       ready level stays low for 28 cycles after the reset, so the ring node sees even a 3-cycle core reset at the
+       slowest ring clock, and a request that the node raised before seeing it is always taken as stale.
+     - bench run ``test=resets`` (core reset during an access), the ``settle`` runs at ring clock periods of 51,
+       103 and 149 ns (a short core reset swept around a table write's last byte), and the four-state reset
+       simulation (request flip-flop at X and at 1 at power-up).
    * - C2
      - An asynchronous core reset clears the flip-flops that drive an SRAM port between clock edges, so a write in
        progress can land at a wrong address.

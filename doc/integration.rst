@@ -168,11 +168,13 @@ The block has two reset domains. ``rst_n`` resets the core on ``clk``, and ``rin
 that clock. Keep each clock running while its reset is low, and hold each reset low for at least 3 cycles of its
 clock. ``test_mode`` bypasses both synchronizers.
 
-No order of release is required, because the ring node answers RESET while the core is in reset and the core
-executes no request that was already pending when it left reset. After power-up, start both clocks, release
-``ring_rst_n`` and ``rst_n``, and then load both tables over the ring before setting RUN, since table contents
-are undefined after power-up. A ring access whose last byte arrives in the fourth ring cycle after the core
-leaves reset, or later, is executed, and earlier ones are answered RESET and must be repeated. The first cell row
+No order of release is required, because the ring node answers RESET while the core is in reset or in its settle
+window, and the core executes no request that was already pending when it left reset. After power-up, start both
+clocks, release ``ring_rst_n`` and ``rst_n``, and then load both tables over the ring before setting RUN, since
+table contents are undefined after power-up. The settle window ends at the 31st edge that samples ``rst_n`` high,
+362.5 ns after the core leaves reset. A ring access whose last byte arrives in the fourth ring cycle after that
+edge, or later, is executed. Earlier ones may be answered RESET and are then repeated, a table access after a new
+write of ``TABLE_ADDR``. This holds for every ring clock period between 50 and 150 ns. The first cell row
 is taken at the third edge that samples ``rst_n`` high, and the first track word at the fourth. The full rules
 are in the Calorimeter-track matcher interface, section Resets.
 

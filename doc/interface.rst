@@ -73,8 +73,10 @@ The track finder numbers frames from the same marker, so both sides agree withou
 Rows 1 to 7 must follow row 0 on the next seven edges with ``cell_valid`` high and ``cell_first`` low. A frame in
 which ``cell_valid`` is low, or ``cell_first`` is high, on one of those edges is broken. A broken frame is written
 to the cluster buffer with every slot empty, at the time its row 7 would have been written, and ``FRAME_ERRORS``
-counts it. A ``cell_first`` row that breaks a frame starts the next frame as usual. A row with ``cell_valid``
-high and ``cell_first`` low outside a frame is ignored and counted in ``FRAME_ERRORS``.
+counts it. A frame ends at the edge that breaks it. A ``cell_first`` row that breaks a frame starts the next frame
+as usual. A row with ``cell_valid`` high and ``cell_first`` low outside a frame is ignored and counted in
+``FRAME_ERRORS``, and so is each such row that follows a break by ``cell_valid`` low within the broken frame's eight
+edges.
 
 Clusters
 --------
@@ -104,7 +106,8 @@ Y            16r + sgn(Sy) floor(16 abs(Sy) / S), in 1/16 of a cell, 0 to 112
 ============ ===================================================================================
 
 Seeds take cluster slots 0, 1, 2 and so on in scan order. A frame has ``NSLOT`` slots (see the specification
-for its value). Seeds beyond the last slot are dropped, and ``SLOT_OVERFLOWS`` counts each one.
+for its value). Seeds beyond the last slot are dropped, and ``SLOT_OVERFLOWS`` counts each one, except in a broken
+frame, whose dropped seeds are not counted.
 
 Cluster word (32 bits, one per slot and frame):
 
@@ -132,7 +135,8 @@ A track transferred at edge et is judged by these quantities:
 
 * W, the number of the latest frame written at or before edge et,
 * D, the number of frames written from the latest sync frame on, that frame included, counting only frames written
-  at or before edge et and saturating at 256. A core reset and every ``cell_sync`` row set D to 0,
+  at or before edge et and saturating at 256. A core reset and every ``cell_sync`` row set D to 0, and a core reset
+  sets W to 0,
 * d = (W - FRAME) mod 4096, the track's age in frames.
 
 So a frame whose row 7 was sampled at e7 counts as written for a track transferred at edge et exactly when
@@ -199,9 +203,11 @@ Code   Name              Rule
 
 Only tracks that reach rule 1 are matched. ``STALE_TRACKS`` counts the tracks with codes 4, 5 and 6.
 
-The block is synchronized from a ``cell_sync`` row on. A core reset clears the synchronized state. So does a stall
-in which ``trk_ready`` stays low while 3,840 frames start, because the frame numbers of tracks held that long can
-wrap; ``SYNC_LOSSES`` counts those. In both cases matching resumes at the next ``cell_sync``. The system must
+The block is synchronized from a ``cell_sync`` row on, and a track transferred at the edge that samples that row
+counts as synchronized (D is then 0, so its reason is NOT_WRITTEN). A core reset clears the synchronized state. So
+does a stall in which ``trk_ready`` stays low while 3,840 frames start, because the frame numbers of tracks held that
+long can wrap; ``SYNC_LOSSES`` counts those. A frame counts towards the stall when ``trk_ready`` is sampled low at
+the edge after the one that samples its row 0. In both cases matching resumes at the next ``cell_sync``. The system must
 therefore keep every track's total delay, from its frame to its transfer, below 3,840 frames (384 us) in
 operation; the block detects a longer stall of its own output, but not a delay inside the track finder.
 
@@ -271,7 +277,8 @@ and never share a word.
 With ``cand_ready`` high and tracks arriving at most eight per frame, ``trk_ready`` stays high and the last
 candidate of a group with LAST leaves at most 32 cycles after its first track was transferred. While ``cand_ready``
 is low, the block keeps taking tracks until it holds 32 whose candidates have not left the combiner, and then drops
-``trk_ready``. No candidate is ever lost.
+``trk_ready``. Up to six candidate words wait behind the combiner, the offered word included, so the block holds at
+most 44 tracks in all. No candidate is ever lost.
 
 Register ring
 -------------
@@ -289,7 +296,7 @@ Byte   Content
 
 A request (REPLY 0) with HOPS 0 is for this node. The node takes it off the ring, executes it and later sends a
 reply in its place. Any other packet is forwarded with two ring cycles of delay (a byte sampled at one ring edge
-leaves on ``ring_out_data`` after the next), a request with HOPS decremented and a reply unchanged. A reply carries HOPS 0, the request's WRITE and address, the read data (for a write, the data written)
+leaves on ``ring_out_data`` after the next), a request with HOPS decremented and a reply unchanged. A reply carries HOPS 0, the request's WRITE and address, the read data (for a write, the data as sent)
 and one of these status codes:
 
 ======= ============ ====================================================================
@@ -337,14 +344,16 @@ Address Name                  Access Reset    Function
 0x14    EXTRA_TRACKS          RO     0        extra tracks
 0x15    REFUSALS              RO     0        accesses answered REFUSED
 0x16    SYNC_LOSSES           RO     0        synchronization lost by a long stall
-0x1F    COUNTER_CLEAR         WO     .        any write clears the counters
+0x1F    COUNTER_CLEAR         WO     .        any write clears the counters, and a read is answered OK with 0
 ======= ===================== ====== ======== ===================================================================
 
 Registers marked RW* are refused (status REFUSED, counted in ``REFUSALS``, nothing changed) while RUN is set or
 while any track accepted with RUN set has not yet passed its gain lookup (STATUS bit 1). Tracks accepted with RUN
 clear read no table and do not count, so tables can be loaded while the track finder keeps sending. A refused
 TABLE_DATA access does not advance TABLE_ADDR. An extrapolation entry is 32 bits; a gain entry is bits 7:0 and
-reads back with bits 31:8 zero. The entry field of TABLE_ADDR wraps at the table's size (512 or 1024).
+reads back with bits 31:8 zero. The entry field of TABLE_ADDR wraps at the table's size (512 or 1024). With the
+extrapolation table selected, an entry of 512 or more reads back as written, but the access and the advance take it
+modulo 512, so the advance clears bit 9 (0x205 reaches entry 5 and advances to 6).
 
 Table contents are not reset. They are undefined after power-up and must be loaded before RUN is set.
 
@@ -385,43 +394,46 @@ rise after e3, so the first track can be transferred at e4. A frame cut by the r
 
 A ring reset (``ring_rst_n`` low) clears the ring node only. The core keeps running with its settings. An access
 that already reached the core completes there with the address and data that were sent, and its reply is
-discarded. Bytes are taken again from the third rising edge of ``ring_clk`` after ``ring_rst_n`` is sampled high.
+discarded. Call r1 the first rising edge of ``ring_clk`` that samples ``ring_rst_n`` high. The node leaves reset at
+r2, the next edge, and takes bytes sampled at r3 or later.
 
-A RESET reply means that a register write was lost in the reset. A table write answered RESET may or may not have
-taken effect, so software repeats it. The node answers RESET at once, without a request to the core, while it sees
-the core in reset. It sees the core leave reset within three ring cycles, so an access whose last byte arrives in the
-fourth ring cycle after the core leaves reset, or later, is executed.
+A RESET reply means that a register write was lost in the reset. A table access answered RESET may or may not have
+taken effect before the reset. A core reset sets ``TABLE_ADDR`` to 0, and after a ring reset that discarded a reply
+``TABLE_ADDR`` may or may not have advanced, so software writes ``TABLE_ADDR`` again before it repeats a table access.
+The node answers RESET at once, without a request to the core, while it sees the core in reset or in its settle
+window, which ends at e31 (below). It sees the window end within three ring cycles, so an access whose last byte
+arrives in the fourth ring cycle after e31, or later, is executed, and one whose last byte arrives earlier may be
+answered RESET.
 
 The core executes an access only on a request that rises after the core left reset. A request that is already high
 when the core leaves reset, for example after power-up or after a core reset during an access, is acknowledged
 without being executed and answered RESET. So after any reset, or any combination of them, the ring works again
 without help from software.
 
-The core tells the two kinds of request apart by time alone. It ignores requests on its first 14 edges out of reset
-(e3 to e16), and its request synchronizer has two flip-flops. A request first sampled high at e15 or earlier is
-treated as stale and acknowledged at e17, while one first sampled at e16 or later is executed. Edge e15 lies 12
-cycles after e3, where the core's ready level rises.
+The core tells the two kinds of request apart by time. After a core reset its ready level, which the node samples
+through a two-flop synchronizer, stays low until e31, and the core ignores requests until then (a settle window of
+28 edges, e3 to e30). Its request synchronizer has two flip-flops. A request first sampled high at e29 or earlier is
+treated as stale and acknowledged at e31, while one first sampled at e30 or later is executed.
 
-The node can raise a stale request after the core has left reset. This happens when it loads a packet just before
-its synchronizer shows a short core reset, and such a request rises at most one ring cycle after e3. A request that
-the node loads after it has seen the core leave reset rises at least three ring cycles after e3, because the ready
-level takes two ring edges to pass the synchronizer and the request is loaded and raised on the next two edges. Both
-kinds land on the right side of e15 for every phase between the clocks only if the ring clock period lies between
-4 and 12 cycles of ``clk``:
+The ready level stays low for at least 32 cycles (400 ns) from the edge at which the core enters reset, so the node
+sees every core reset, however short. Until it does, it can still load a packet that has just arrived and raise its
+request. Such a request rises at most two ring cycles after the core entered reset, and is first sampled well before
+e29, so it is treated as stale. A request that the node loads after it has seen the ready level rise again rises at
+least three ring cycles after e31, because the level takes two ring edges to pass the synchronizer and the request is
+loaded and raised on the next two edges, so it is always executed. For the shortest core reset and every phase
+between the clocks:
 
-=================== ============ ============
-Ring clock          Period       Frequency
-=================== ============ ============
-Shortest            above 50 ns  below 20 MHz
-Nominal             100 ns       10 MHz
-Longest             below 150 ns above 6.7 MHz
-=================== ============ ============
+============ ============ ============= ================= ============================
+Ring clock   Period       Frequency     Ready level low   Latest stale request sampled
+============ ============ ============= ================= ============================
+Shortest     above 50 ns  below 20 MHz  8 ring cycles     at e8
+Nominal      100 ns       10 MHz        4 ring cycles     at e16
+Longest      below 150 ns above 6.7 MHz 2.7 ring cycles   at e24
+============ ============ ============= ================= ============================
 
-Both limits are excluded, because a synchronizer can take a change that meets its edge at that edge or at the next one.
-Outside the range the ring still answers every access, but not always correctly. With a period of 150 ns or more, a
-write answered RESET can be executed once the core leaves reset, so a ``TABLE_DATA`` write that software repeats is
-written to two entries. With a period of 50 ns or less, an access sent after the node has seen the core leave reset can
-be answered RESET and has to be repeated.
+The ring clock period must lie between 50 and 150 ns, both excluded, which is the range that the testbench covers.
+The rule itself needs no shorter limit, and it holds up to a period of 180 ns, where the latest stale request can
+first be sampled at e29.
 
 Scan
 ----

@@ -128,10 +128,13 @@ Each reset enters through ``ctm_reset_sync``, two flip-flops that sample it, so 
 the clock. ``test_mode`` bypasses them in scan. The interface document gives what each reset alone does and the
 first usable cycle after it.
 
-The core tells a stale ring request from a fresh one by time alone, so the ring clock period must lie above 4 and
-below 12 cycles of ``clk`` (50 ns to 150 ns, both excluded). The nominal 100 ns sits in the middle of that range.
-The interface document derives the limits in its section on resets, and the testbench checks both ends with the
-``settle`` test.
+The core tells a stale ring request from a fresh one by time. ``core_ready`` stays low for 28 cycles after a core
+reset ends, so it is low for at least 400 ns, and the ring node's synchronizer sees even the shortest core reset at
+every ring clock period up to 150 ns. A request that the node raised before it saw the reset is first sampled by the
+core at least five edges before the settle window ends, and a fresh one can rise only after it. The ring clock period
+must lie between 50 and 150 ns, both excluded, with the nominal 100 ns in the middle. The interface document derives
+the figures in its section on resets, and the testbench checks both ends and the nominal period with the ``settle``
+test.
 
 Full scan uses eight chains. Chains 0 to 6 hold the core flip-flops and chain 7 the ring flip-flops, so no chain
 crosses a clock. Every clock gate is a ``sky130_fd_sc_hd__sdlclkp`` behind ``ctm_clock_gate``, whose test enable is
@@ -769,7 +772,7 @@ Run                    Covers
 ``test=random``        two seeds of random traffic with frame gaps, ready patterns, ages and group sizes
 ====================== ========================================================================================
 
-Sign-off accepts at most twelve runs in the design description, which holds twelve. The two ``settle`` runs
+Sign-off accepts at most twelve runs in the design description, which holds twelve. The three ``settle`` runs
 therefore stand in the extra bench of both sign-off configurations, where they count for coverage and mutants but
 not at a release, when the design's own bench alone binds.
 

@@ -126,7 +126,7 @@ what = "unread_input"
 names = ["trk_data[0]"]
 reason = "bit 0 of the track word is ignored by the interface"
 
-# Stale-request rule at both ends of the ring clock range that the interface states
+# Stale-request rule at both ends and the middle of the ring clock range that the interface states
 [[extra_bench]]
 top = "ctm_tb"
 files = ["tb/ctm_tb.sv"]
