@@ -399,11 +399,15 @@ r2, the next edge, and takes bytes sampled at r3 or later.
 
 A RESET reply means that a register write was lost in the reset. A table access answered RESET may or may not have
 taken effect before the reset. A core reset sets ``TABLE_ADDR`` to 0, and after a ring reset that discarded a reply
-``TABLE_ADDR`` may or may not have advanced, so software writes ``TABLE_ADDR`` again before it repeats a table access.
-The node answers RESET at once, without a request to the core, while it sees the core in reset or in its settle
-window, which ends at e31 (below). It sees the window end within three ring cycles, so an access whose last byte
-arrives in the fourth ring cycle after e31, or later, is executed, and one whose last byte arrives earlier may be
-answered RESET.
+``TABLE_ADDR`` may or may not have advanced, so software writes ``TABLE_ADDR`` again before it repeats a table
+access. The node answers RESET at once, without a request to the core, while it sees the core in reset or in its
+settle window, which ends at e31 (below). The core's ready level falls at the second edge that samples ``rst_n``
+low, where the core enters reset, and rises at e31. The node sees it from the second ring edge after the first ring
+edge that samples it. Call s the ring edge that samples an access's last byte, and n the ring edge from which the
+node sees the ready level low. When the node answers RESET itself, the reply's header leaves after ring edge s + 3
+if n is s + 2 or earlier, and after ring edge n + 1 otherwise. The node sees the window end within three ring
+cycles, so an access whose last byte arrives in the fourth ring cycle after e31, or later, is executed, and one
+whose last byte arrives earlier may be answered RESET.
 
 The core executes an access only on a request that rises after the core left reset. A request that is already high
 when the core leaves reset, for example after power-up or after a core reset during an access, is acknowledged
