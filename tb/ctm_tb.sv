@@ -200,6 +200,11 @@ module ctm_tb;
   always @(posedge clk) edge_count <= edge_count + 1;
   always @(negedge ring_clk) ring_cycle <= ring_cycle + 1;
 
+  // times of the recent rising ring edges, by the ring cycle counted at the falling edge before
+  real ring_rise_at [64];
+
+  always @(posedge ring_clk) ring_rise_at[ring_cycle % 64] = $realtime;
+
   // watchdog
   bit directed = 1'b0;
   int trial_edge = 0;
@@ -865,6 +870,9 @@ module ctm_tb;
   int settle_reset;
   int settle_taken;
   int settle_failed;
+  int timing_checked;
+  int timing_loaded;
+  int timing_ambiguous;
 
   function automatic string also(string list, string item);
     return list == "" ? item : {list, ", ", item};
@@ -896,6 +904,59 @@ module ctm_tb;
     sample_at = sample_at + shift;
   endtask
 
+  // Ring edge after which a reply header leaves, counted from edge s that samples the last byte. Edge s is the
+  // rising edge after the falling edge that counted sent_last, and the receiver logs a byte that leaves after edge
+  // s + k at the next falling edge, as ring cycle sent_last + k + 1.
+  task automatic reply_edge(input int sent_last, output int header_edge);
+    while (rx_data.size() == 0 && ring_cycle <= sent_last + 1 + REPLY_LIMIT) ring_tick();
+    header_edge = rx_cycle.size() > 0 ? rx_cycle[0] - sent_last - 1 : -1;
+  endtask
+
+  // The node acts on the core's ready level from edge n, two ring edges after the first one that samples it low,
+  // and sends its own RESET after edge s + 3, or after n + 1 once n is past s + 2. A core RESET needs the
+  // acknowledge at e31 to cross the same synchronizer, so it leaves two ring edges after e31 at the earliest.
+  // A ready fall within 1 ns of a ring edge may be taken at that edge or the next, so either reply edge is allowed.
+  function automatic void check_reset_edge(real sample_at, real fall_at, real settled_at, int cycles,
+                                           logic [7:0] header, int header_edge);
+    real enter_at;
+    real position;
+    real nearest;
+    int first_low;
+    int node_edge;
+    int core_edge;
+    bit ambiguous;
+    string phase;
+    enter_at = fall_at + FALL_LEAD_NS + period_ns;
+    position = (enter_at - sample_at) / ring_period_ns;
+    nearest = $floor(position + 0.5);
+    ambiguous = (position - nearest) * ring_period_ns < 1.0 && (nearest - position) * ring_period_ns < 1.0;
+    first_low = ambiguous ? int'(nearest) : int'($ceil(position));
+    node_edge = first_low + 3 > 3 ? first_low + 3 : 3;
+    core_edge = int'($floor((settled_at - 1.0 - sample_at) / ring_period_ns)) + 3;
+    // Build the text in parts: a concatenated format string comes out garbled in the simulator
+    phase = $sformatf("%0d-cycle reset entered %0.2f ns (%0.3f ring cycle) from edge s, ", cycles,
+                      enter_at - sample_at, position);
+    phase = {phase, $sformatf("n = s + %0d%s, e31 %0.2f ns from edge s", first_low + 2,
+                              ambiguous ? $sformatf(" or s + %0d", first_low + 3) : "", settled_at - sample_at)};
+    if (ambiguous) timing_ambiguous++;
+
+    // no request reaches the core once the node has seen the reset before edge s + 3
+    if (first_low + (ambiguous ? 3 : 2) <= 2 && header !== 8'hD0)
+      fail($sformatf("settle trial %0d: reply %02h, not the node's own RESET; %s", settle_trials, header, phase));
+    if (header !== 8'hD0 || header_edge >= core_edge) return;
+    if (ambiguous) begin
+      if (header_edge != node_edge && header_edge != (first_low + 4 > 3 ? first_low + 4 : 3))
+        fail($sformatf("settle trial %0d: the node's RESET left after edge s + %0d; %s", settle_trials,
+                       header_edge, phase));
+      return;
+    end
+    timing_checked++;
+    if (first_low == 0) timing_loaded++;
+    if (header_edge != node_edge)
+      fail($sformatf("settle trial %0d: the node's RESET left after edge s + %0d, not s + %0d; %s", settle_trials,
+                     header_edge, node_edge, phase));
+  endfunction
+
   task automatic send_packet(input int gap, input logic [7:0] bytes [6], output int sent [6]);
     ring_wait(gap);
     if (rx_data.size() != 0) fail($sformatf("settle trial %0d: stray ring output %02h", settle_trials + 1, rx_data[0]));
@@ -910,6 +971,7 @@ module ctm_tb;
     logic [7:0] reply [6];
     int sent [6];
     int gap;
+    int header_edge;
     bit ok;
     bit replied;
     real sample_at;
@@ -947,8 +1009,13 @@ module ctm_tb;
         rst_n = 1'b1;
       end
     join
+    if (ring_rise_at[sent[5] % 64] - sample_at > 0.01 || sample_at - ring_rise_at[sent[5] % 64] > 0.01)
+      fatal($sformatf("settle trial %0d: the last byte was sampled at %0.3f ns, not at %0.3f ns", settle_trials + 1,
+                      ring_rise_at[sent[5] % 64], sample_at));
+    reply_edge(sent[5], header_edge);
     ring_receive(sent[5], reply, replied);
     settle_trials++;
+    if (replied) check_reset_edge(sample_at, fall_at, settled_at, cycles, reply[0], header_edge);
 
     // read back once the node has seen the core settled
     while ($realtime < settled_at) @(posedge clk);
@@ -1005,7 +1072,7 @@ module ctm_tb;
     logic [7:0] bytes [6];
     logic [7:0] reply [6];
     int sent [6];
-    int latency;
+    int header_edge;
     int gap;
     bit ok;
     real sample_at;
@@ -1032,8 +1099,7 @@ module ctm_tb;
     join
 
     // take the reply and note how long the node took
-    while (rx_data.size() == 0 && ring_cycle <= sent[5] + 1 + REPLY_LIMIT) ring_tick();
-    latency = rx_cycle.size() > 0 ? rx_cycle[0] - sent[5] : -1;
+    reply_edge(sent[5], header_edge);
     ring_receive(sent[5], reply, ok);
     settle_trials++;
     if (!ok) begin
@@ -1046,11 +1112,11 @@ module ctm_tb;
         || {reply[2], reply[3], reply[4], reply[5]} !== {24'd0, value})
       fail($sformatf("settle trial %0d: reply %02h %02h %02h%02h%02h%02h to SEED write %02h", settle_trials,
                      reply[0], reply[1], reply[2], reply[3], reply[4], reply[5], value));
-    // The node's own RESET leaves at most five ring cycles after the last byte, one that needs the core's
-    // acknowledge at least six.
-    if (reply[0] == 8'hD0 && latency > 5)
-      fail($sformatf("settle trial %0d: RESET from the core %0d ring cycles after the last byte, e31 %0.2f ns %s",
-                     settle_trials, latency, ready_ns, "before its sample edge"));
+    // The node has seen the reset long before the packet, so its own RESET leaves after edge s + 3. One from the
+    // core would need its acknowledge, at edge s + 5 or later.
+    if (reply[0] == 8'hD0 && header_edge != 3)
+      fail($sformatf("settle trial %0d: RESET left after edge s + %0d, not s + 3, e31 %0.2f ns %s", settle_trials,
+                     header_edge, ready_ns, "before the last byte's sample edge"));
 
     // a last byte sampled four ring edges after e31 or later
     if (ready_ns > 3.0 * ring_period_ns && reply[0] !== 8'hC0)
@@ -1107,6 +1173,9 @@ module ctm_tb;
     settle_reset = 0;
     settle_taken = 0;
     settle_failed = 0;
+    timing_checked = 0;
+    timing_loaded = 0;
+    timing_ambiguous = 0;
     trial_edge = edge_count;
 
     // known contents where the write could land
@@ -1123,6 +1192,9 @@ module ctm_tb;
     table_sweep(3, -0.3, 0.5, 96);
     table_sweep(3, 0.5, 3.5, 24);
     foreach (lengths[l]) table_sweep(lengths[l], -1.5, 0.5, 40);
+    $display("%0d RESET replies of the node on time, %0d of them with n = s + 2; %0d trials with n %s",
+             timing_checked, timing_loaded, timing_ambiguous, "one of two edges, not timed exactly");
+    if (timing_loaded == 0) fail("no settle trial put n at s + 2");
 
     // Sweep e31 of a long reset from one ring cycle after the last byte's sample edge to two before it, where the
     // node first sees the core ready and the packet can complete on the first edge that loads it. Then over the
