@@ -1048,10 +1048,11 @@ module ctm_tb;
       if (gain === 32'(SETTLE_DATA)) settle_taken++;
     end
     if (faults != "")
-      fail($sformatf({"settle trial %0d: %s; %0d-cycle reset falling %0.2f ns (%0.3f ring cycle) after the last ",
-                      "byte's sample edge: reply %02h %02h %08h, TABLE_ADDR %03h, extrapolation entry 0 %08h, ",
-                      "gain entry %03h %02h"}, settle_trials, faults, cycles, fall_ns, fall_ns / ring_period_ns,
-                     reply[0], reply[1], echo, table_addr, entry_zero, SETTLE_ENTRY, gain));
+      fail({$sformatf("settle trial %0d: %s; %0d-cycle reset falling %0.2f ns (%0.3f ring cycle) after the last ",
+                      settle_trials, faults, cycles, fall_ns, fall_ns / ring_period_ns),
+            $sformatf("byte's sample edge: reply %02h %02h %08h, TABLE_ADDR %03h, extrapolation entry 0 %08h, ",
+                      reply[0], reply[1], echo, table_addr, entry_zero),
+            $sformatf("gain entry %03h %02h", SETTLE_ENTRY, gain)});
 
     // restore what the write changed
     if (entry_zero !== ENTRY_ZERO) begin
