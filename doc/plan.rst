@@ -797,7 +797,9 @@ engine's CHI2 when AY is 182 to 221 with WY = 219, whereas the cut sweep keeps A
 of the finder's queue word for slot 5 stuck at 1 (bit 2 of the X moment), which moves a light cluster's X by one
 or two units. Both count at a release, because ``test=run_tables`` is in the design's own bench. The one mutant of
 either draw that the design's own bench misses and the extra bench catches is ``ctm8``'s control mutant
-``state == LOADED`` stuck at 0 in the RESET answer of ``ctm_ring_node``, which ``test=settle`` shows.
+``state == LOADED`` stuck at 0 in the RESET answer of ``ctm_ring_node``: ``test=settle`` times the node's own RESET
+replies, and the mutant sends one a ring cycle late when the node sees the core's reset just after loading the
+request.
 
 The survivors cannot be caught at the ports, for these reasons:
 
