@@ -777,9 +777,8 @@ therefore stand in the extra bench of both sign-off configurations, where they c
 not at a release, when the design's own bench alone binds.
 
 The mutants check runs on both blocks, each with its own draw. The figures are from the function groups
-(``signoff run signoff/BLOCK.toml --only lock,design,bench,coverage,mutants``) at commit f30fd5a, whose reports are
-in ``build/fn2_ctm`` and ``build/fn2_ctm8``. Both ended SIGNOFF PARTIAL with lock, design, bench, coverage and
-mutants passed.
+(``signoff run signoff/BLOCK.toml --only lock,design,bench,coverage,mutants``, as ``make ci`` runs them) at commit
+55428c9. Both ended SIGNOFF PARTIAL with design, bench, coverage and mutants passed.
 
 ======== ========================== ======================== ==================================
 Block    General mutants caught     Control mutants caught   Design's own bench alone (release)
