@@ -7,12 +7,15 @@ route over it on met5 between its supply straps. Its ports and registers behave 
 Calorimeter-track matcher interface describes. This guide gives what you need to place, power, clock and time
 the block in the chip.
 
-Figures carry the run that produced them in parentheses. The clock, drop and power figures come from release
-1.4, the closure run r22, one ``make signoff`` from a fresh clone in which both blocks ended SIGNOFF PASS in the
-whole sign-off and the release run. Release 1.4 is not signed off, since three of the project's own checks miss
-(see the README); none of them touches the views. Its views were written from its final databases with
-``flow/scripts/views.tcl``, one corner a session. Figures marked r18 or r15 are of releases 1.3 and 1.1, whose
-pins, outline and grid r22 keeps; earlier runs' figures are marked as such.
+Figures carry the run that produced them in parentheses. The clock, drop and power figures come from release 1.4,
+the closure run r22, one ``make signoff`` from a fresh clone in which both blocks ended SIGNOFF PASS in the whole
+sign-off and the release run. Release 1.4 is not signed off, since three of the project's own checks miss (see the
+README); none of them touches the views. Its views were written from its final databases with
+``flow/scripts/views.tcl``, one corner a session. Release 1.4's layouts were made from the RTL before the core's
+ready level was held low through the settle window (interface, section Resets), so its netlists and views do not
+match the present RTL. The ports, pins, outline, grid and constraints are unchanged by that change, and the block's
+figures here are release 1.4's until views of the new layouts replace them. Figures marked r18 or r15 are of
+releases 1.3 and 1.1, whose pins, outline and grid r22 keeps; earlier runs' figures are marked as such.
 
 Views
 -----
