@@ -45,6 +45,8 @@ t-*   margins, sizing, ctm8        global route +1.202   0      .      0        
 t-*   nets across macros, ctm      global route +1.754   0      .      0        .     .           r24_trials
 t-*   nets across macros, ctm8     global route -0.635   -2.40  .      0        .     .           r24_trials
 t-*   RC table route t-r2, ctm     route        +0.424   0      .      0        0     .           r24_trials
+r25   ready level mend, ctm        route        +1.579   0      -0.174 0        0     894,791     r25_release
+r25   ready level mend, ctm8       GDS          +0.959   0      +0.049 0        0     971,785     r25_release
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -117,3 +119,8 @@ it traced the stage margins' causes (``r23_trials``). The r24 trials carry that 
 give t-g7 and t-g7b, the placement stage with a buffer at a macro's end for each net across it, to the global
 route, and t-r2, ``ctm``'s route stage with the attempt-2 RC table on t-g4's global route, on its own extraction
 (``r24_trials``).
+
+r25 is the first run of the RTL that holds the core's ready level low through the settle window, from a fresh
+clone. ``ctm8`` reached its GDS and ``SIGNOFF PASS`` with every stage margin held and the RC check passing; its row
+gives sign-off's slack and the ECO stage's cell area with decap. ``ctm``'s ECO stage crashed twice in OpenROAD's
+incremental global route, so its row gives the route stage on its own extraction (``r25_release``).

@@ -6,87 +6,89 @@ a buffer of SRAMs, extrapolates the track finder's tracks to the crystal face, t
 cluster of its frame in one cycle, resolves clusters claimed by two tracks, and sends out one combined candidate
 per track, two per cycle. Registers and tables are loaded over a byte-wide register ring on its own 10 MHz clock.
 
-The same frozen RTL is built as two hard blocks by one flow library:
+The same RTL is built as two hard blocks by one flow library:
 
 | Block | Top and cell | Slots | SRAMs | Cells | Die |
 |---|---|---|---|---|---|
-| `ctm` | `ctm_top` | 6 | 8 | 35,547 | 2679.105 x 1786.070 um |
-| `ctm8` | `ctm8_top` | 8 | 10 | 40,343 | 2942.280 x 1961.520 um |
+| `ctm` | `ctm_top` | 6 | 8 | 35,440 | 2679.105 x 1786.070 um |
+| `ctm8` | `ctm8_top` | 8 | 10 | 40,303 | 2942.280 x 1961.520 um |
 
-![ctm8, closure run r22, final database, placement density](runs/r22_ctm8_final.png)
+![ctm8, closure run r25, final database, placement density](runs/r25_ctm8_final.png)
 
-**Release 1.4** readies both blocks' base layers for a metal-only change and routes the clock on its own layers.
-Each block now holds clusters of spare cells on a 190 um grid, every clock net's global route is lifted to met3
-and met4 beyond its pins' access, decap is put back after the last repair, and the global-route estimate times
-short nets from their pins with one RC table fitted on both blocks. The figures come from the closure run r22
-(`runs/r22_release.rst`), a fresh clone with `build/` a link to an empty cache folder and `make signoff
-THREADS=7`, both blocks side by side. Its stages up to the ECO stage ran at 3e41e32 (the fourth start from the
-floorplan in that clone), and the finishing stage, GDS, sign-off, project checks, release runs and views at
-f372ada, which fixes the spare flip-flops again after OpenROAD's antenna repair had unfixed them.
+## Release 1.5, in progress
 
-Both blocks end `SIGNOFF PASS` in the whole sign-off (29 passed) and in the release run (30 passed, its record
-group 17 of 17 against the renewed `runs/signoff.csv`).
-**Release 1.4 is not signed off**, because three of the project's checks miss on one block or both: the clock
-layer targets on the route stage's extraction (both), the stage margins (both) and `ctm8`'s RC check. Each is in
-`signoff/pending` with its figure, cause and attempts, and in the status below. The hand-off views of both blocks
-come from r22.
+After a core reset the core's ready level now stays low until its settle window ends, at e31, 28 cycles after the
+core leaves reset (ce29a0c). The ring node therefore sees even the shortest core reset at every allowed ring clock
+period, and a request that it loaded before it saw the reset is never executed after it (interface, section
+Resets). Before this change a short core reset could let a ring access run after the reset, on the reset state,
+and be answered OK, at ring clock periods above 100 ns. The first access after a core reset is now executed once
+its last byte arrives in the fourth ring cycle after e31, where it was e3 before.
 
-What changed, at the causes found in `runs/r21_trials.rst`, `runs/r21_spare_trials.rst` and `runs/r22_release.rst`:
+The RTL change needs a new layout of both blocks, so release 1.4's layouts (r22) do not match the RTL and are not
+handed off with it. The closure run r25 (`runs/r25_release.rst`) is a fresh clone of ce29a0c with `build/` a link
+to an empty cache folder and `make signoff THREADS=7`, both blocks side by side, pulled to 55428c9 before the
+sign-off step (testbench, extra bench and documents only):
 
-- The global router gives the clock layer range only to clock nets that reach no register clock pin, and puts
-  range-limited nets on met1 and met2 where met3 and met4 are full. Before every detailed route the flow moves each
-  clock net's met1 and met2 runs to met3 and met4 and trims its lower guides to its pins (`flow/lib/clock_guard.tcl`),
-  and `ctm8`'s root buffers spread along channel CA.
-- Spare clusters (two `sdfrtp_1`, a tie cell between them, `mux2`, two each of `nand2`, `nor2` and `inv`, `a21oi`,
-  `o21ai_1`, `xor2`, `buf_4` and two `diode_2`) are laid after placement and held to their rule by
-  `make check-spares`; the spare flip-flops hang on the nearest ungated leaf, or, far from every leaf, on a leaf
-  of their own that skips a stage and is padded by the balance. The finishing stage fixes them again where the
-  antenna repair unfixed them.
-- The finishing stage fills every free site with decap again before the filler.
-- The global-route estimate wired each pin to its gcell's centre, some 9 um more wire on every net than the detailed
-  route; nets within one gcell are now estimated from their pins, and the table is fitted on both blocks' r18 paths.
-- The metal-only ECO stage (`flow/metal_eco.mk`) maps a change onto the nearest spares and edits only metal and vias.
+- `ctm8` reached its GDS and the whole sign-off; its figures are below.
+- `ctm` stopped in its ECO stage: OpenROAD crashed (segmentation fault) in `global_route -end_incremental` after the
+  first clock balance round had taken out 388 padding cells and added 75, with 156 clock nets to route again. A
+  second start of the stage from the same route database crashed at the same point. `ctm` has no layout of this
+  RTL past the route stage, which reads setup +1.579 ns at ss on its extraction, 0 router markers and 0 antenna
+  violations. Its loss from the tree stage to the global route reads 4.490 ns on 10 endpoints against 1.8 ns: a
+  93 um net at the extrapolation table's north-west corner is routed some 3.5 mm round slot 4's SRAM (finding G4,
+  still open). A session opened on the ECO stage's own checkpoint after its clock slew step passed the step that
+  crashed, which points at a fix for the next start.
 
-## Toward release 1.5
+`ctm8`'s whole sign-off on r25 ended `SIGNOFF PASS ctm8: 28 passed`, with setup +0.959 ns at ss and hold
++0.049 ns at ff, and every stage held its margin. Release 1.5 is not made: `ctm` has no layout of the present RTL,
+`signoff run --release` was not run on either block, and the hand-off views are still release 1.4's.
 
-Release 1.5 must bring both measured results back on both blocks: every endpoint within its stage's margin, and
-the RC table within 5% on the 200 worst setup paths. It is not built yet, and the released figures below are still
-release 1.4's. r22's databases were lost with a flow machine and rebuilt as r23 (7279cef, the same figures up to
-the route stage); the traces and trials on them are in `runs/r23_trials.rst` and `runs/r24_trials.rst`. Changes
-since release 1.4:
+What changed since release 1.4, besides the RTL:
 
-- The global-route stage times its other mode on its guides before the clock lift (f8bb9ee). r22's shift figures
-  there were estimated on trimmed guides, a launch clock 1.243 ns early. `ctm8`'s loss from the global route to the
-  route stage then reads 0.778 ns against 1.3 ns (r22 1.499 ns).
-- Every antenna repair fixes the spare flip-flops again, and a stage stops on an unfixed spare cell (f8bb9ee); the
-  spare tie nets are freed for the repair, which stopped on one (57be6b7).
-- The route stage's antenna rounds go on to the sixth (57be6b7): trial t-r1 had stopped after four with one
-  violation left.
-- Placement gives `buf_8` to buffers on nets over 250 um and to the weak buffers feeding them (ea1b610): the worst
-  loss from the floorplan to placement is 3.767 ns on `ctm8` (r22 6.397 ns, margin 5.6) and 3.428 ns on `ctm`.
-- On `ctm`, each net across a macro gets a buffer in a gap at the macro's end (1b3d2bd, setting `crossing_room`),
-  so the estimate reads the way round the macro that the router takes. In trial t-g7 no path across the
-  extrapolation table misses any more, and setup after the global route reads +1.754 ns.
-- The RC table is fitted again on both blocks' r23 paths (6c0946b), the second attempt at `ctm8`'s cause. On trial
-  route t-r1 it reads 4.05% worst on `ctm8` (r22 5.81%), but on trial route t-r2 5.15% on `ctm` (one path
-  beyond 5%, r22 3.12%): a per-layer C that suits both blocks' paths was not found, and attempt 3 is still to come.
-- A spare cluster is added beside any register that the grid leaves beyond 140 um (d884588), since the new table's
-  placement put one of `ctm`'s registers 166.4 um from the grid in the gap between two macros.
-- `run_tables` carries a precision sweep that catches two of `ctm8`'s mutant survivors (30 of 30 general
-  mutants); the specification gives the other survivors with their reasons.
-
-Still open: the RC table's score on `ctm` with attempt 2 (above), and `ctm`'s loss from the tree to the global
-route, after four attempts at its cause (finding G4). With
-the crossing buffers it reads 2.358 ns against 1.8 ns (trial t-g7, 15 endpoints), on row B's SRAM address and
-data inputs, a cause not yet traced; on `ctm8` the same buffers overfilled the gap between the tables, so
-`ctm8` is built without them, and in trials t-s3 and t-r1 it held every pair up to the global route. The
-clock-layer trace found the remaining met1 and met2 clock wire in the detailed router's pin access, with no cause
-in the flow's guides, so those rows stay listed.
+- The testbench's `settle` runs, at ring clock periods of 51, 103 and 149 ns, sweep a `TABLE_DATA` write against
+  core resets of 3 to 12 cycles around its last byte, read back `TABLE_ADDR`, extrapolation entry 0 and the gain
+  entry addressed, and time the node's own RESET replies. On the RTL before the change they fail in 2, 33 and 136
+  of 308 trials.
+- The global-route stage times its other mode on its guides before the clock lift (f8bb9ee). Release 1.4's shift
+  figures there were estimated on trimmed guides, a launch clock 1.243 ns early.
+- Every antenna repair fixes the spare flip-flops again and a stage stops on an unfixed spare cell (f8bb9ee), the
+  spare tie nets are freed for the repair (57be6b7), and the route stage's antenna rounds go on to the sixth.
+- Placement gives `buf_8` to buffers on nets over 250 um and to the weak buffers feeding them (ea1b610).
+- On `ctm`, each net across a macro gets a buffer in a gap at the macro's end (1b3d2bd, setting `crossing_room`).
+- The RC table is fitted again on both blocks' r23 paths (6c0946b).
+- A spare cluster is added beside any register that the grid leaves beyond 140 um (d884588).
+- `run_tables` carries a precision sweep that catches two of `ctm8`'s mutant survivors.
 
 ## Targets and results
 
-Figures are from r22's final databases on sign-off's extracted parasitics unless a row says otherwise. Clock
-insertion and skew are per edge, in ns.
+### ctm8, r25 (the present RTL)
+
+Figures from r25's final `ctm8` database on sign-off's extracted parasitics, unless a row names a stage.
+
+| Target | Required | Measured |
+|---|---|---|
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +0.959 ns (shift mode +4.539 ns) |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.049 ns |
+| Throughput and latency | 8 cycles per frame; at most 32 cycles | 8.00 and 30 (bench `test=workload` on `ctm8_top`) |
+| Size | 10 SRAMs, NSLOT 8; at most 80,000 cells | 40,303 cells, 10 SRAMs |
+| Stage margins | no endpoint over its stage's margin | every pair held: 3.847 (5.6), 1.618 (1.8), 1.329 (2.3), 0.407 (1.3) ns |
+| Routing | no opens, no markers | 0 router markers, 0 antenna violations, every net joined (route stage) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (28 passed; lock, frozen, rebuilt, levels, faults and record not applicable); the release run not made |
+
+Project checks on r25's `ctm8` (`make signoff` runs them after the sign-off): the clock report is within 3.5 ns
+and 0.6 ns at every corner (ss rising 3.261/0.455 ns, falling 3.015/0.382 ns), the SRAM read paths hold +4.270 ns
+at ss, all eight scan chains flush, the reset simulation passes, every stage pair is within its margin, the RC
+check passes (200 route-stage paths: worst 4.55%, 95th percentile 2.11%, mean +0.26%, none beyond 5%; release
+1.4 read 5.81%), the floorplan check passes, decap is refilled (23,476 cells and 912.8 pF before the refill,
+212,897 and 9,075.9 pF after) and the spare check passes (every register within 138.8 um of a complete cluster).
+The clock layer check misses: 31 clock nets carry over 10 um of met1 and met2 a pin (release 1.4: 17), while the
+worst clock slew before the ECO stage is 0.654 ns, within 0.70 ns. The routed skew at ss before the ECO stage's
+balance reads 0.673 ns rising and 0.601 ns falling against 0.6 ns. The spare check's self-test passes (both doctored copies fail). On `ctm`'s r25 route stage the RC
+check passes as well (worst 3.93%, 95th percentile 2.17%, none beyond 5%), so one table now holds both blocks.
+
+The tables below are release 1.4's (r22), made from the RTL before the ready-level change. Figures are from
+r22's final databases on sign-off's extracted parasitics unless a row says otherwise. Clock insertion and skew are
+per edge, in ns.
 
 ### ctm (release 1.4, r22)
 
@@ -277,7 +279,7 @@ The test command, run by CI, is
 
 It runs the sign-off checks that need only the sources (lock, design, bench, coverage, mutants) for both blocks,
 and for `ctm` the flow from synthesis through placement with the floorplan check and `signoff run --early` on the
-placed database. It ends with a line `ci: N passed, N failed` and took 21.5 minutes at `THREADS=2` beside other runs (`.ci/run` on a fresh clone at 1b3d2bd, with an empty HOME). It leaves to
+placed database. It ends with a line `ci: N passed, N failed` and took 30.4 minutes at `THREADS=2` beside a layout run of both blocks (`.ci/run` on a fresh clone at 55428c9, with an empty HOME). It leaves to
 `make signoff` everything past `ctm`'s placement: `ctm8`'s flow, both blocks' tree, routing and ECO stages, the
 whole sign-off with its layout, timing and power groups, and the project checks.
 
@@ -306,7 +308,7 @@ Every target takes the block as `BLOCK=ctm` (the default) or `BLOCK=ctm8`; the b
 | `make clock-layers` | each clock net's met1 and met2 wire per pin and the clock slew on the route stage's own extraction, and the routed clock's skew there |
 | `make decap-bands` | decap count and capacitance per floorplan band at the route stage's fill, after its antenna rounds and in the final database |
 | `make spare-map RUN=rNN` | writes the spare map of the final database to `doc/spares_BLOCK.rst` (generated; the integration guide includes it) |
-| `make eco-source eco-synth eco-bench metal-eco BLOCK=ctm8` | the metal-only ECO of `eco/ECO` (default `sync-lost`) on a copy of the final database, into `build/ctm8_eco`; `signoff run signoff/ctm8_eco.toml` signs it off |
+| `make eco-source eco-synth eco-bench metal-eco BLOCK=ctm8` | the metal-only ECO of `eco/ECO` (default `sync-lost`) on a copy of the final database, into `build/ctm8_eco`; `signoff run signoff/ctm8_eco.toml` signs it off. `eco/sync-lost` runs at e317efc on r22's final `ctm8` database, whose nets its gate mapping names; the present layout does not need it, and neither `make signoff` nor CI runs it |
 
 Every stage writes its database, a report of the 200 worst setup paths and the slack of every endpoint in both
 modes into `build/BLOCK/`, and reruns only when the content of its inputs or the thread count changes. Give every
