@@ -92,7 +92,9 @@ database with the same settings, crashed at the same step. ``build/ctm/logs/eco_
 A session opened on the stage's own checkpoint after its clock slew step (``6_eco_clock_slew.odb`` with its SPEF),
 which then ran only the balance (``clock_eco_balance``) with 4 threads, passed the same incremental route:
 it went on through the detailed route of those nets and the antenna repair of the new wires (``check antennas: 3 nets
-violate the antenna rules`` after the second mend round) without a fault. So the fault follows the session's
+violate the antenna rules`` after the second mend round) without a fault. It then stopped at its extraction
+child (ORD-0047), because the probe script, not ``flow/scripts/eco.tcl``, was run again as the child; the round's
+figures were therefore not read. So the fault follows the session's
 history of incremental routes, not the database. Running the balance in a session of its own, opened on that
 checkpoint, is the next start's candidate; it changes ``flow/scripts/eco.tcl`` and so reruns ``ctm8``'s ECO stage
 too, which was not done here.
