@@ -11,8 +11,8 @@ source flow/lib/clock_guard.tcl
 set build [flow_env BUILD]
 set reports $build/reports
 set step [flow_env ECO_STEP repair]
-if {$step ni {repair slew extract report check}} {
-  flow_fail "ECO_STEP is '$step', expected repair, slew, extract, report or check"
+if {$step ni {repair clock slew extract report check}} {
+  flow_fail "ECO_STEP is '$step', expected repair, clock, slew, extract, report or check"
 }
 
 proc eco_log {line} {
@@ -269,48 +269,129 @@ if {$step eq "slew"} {
   slew_result $round [llength $new_cells] [sta::max_slew_violation_count]
 }
 
-if {$step eq "repair"} {
-  set start [clock seconds]
-  set input $build/5_route.odb
-  file mkdir $reports
-  file delete $reports/6_eco_timing.txt $reports/6_eco_clock_drc.rpt {*}[glob -nocomplain $reports/6_eco_slew_*]
+# Write a clock step's result for the session that started it: the database and SPEF prefix it leaves, the
+# route stage's SPEF prefix and the number of cells it added or edits it made
+proc clock_step_result {label db spef route_spef edits} {
+  set stream [open [flow_env BUILD]/reports/6_eco_clock_$label.result w]
+  puts $stream [list db $db spef $spef route_spef $route_spef edits $edits]
+  close $stream
+}
+
+proc read_clock_step_result {label} {
+  set file [flow_env BUILD]/reports/6_eco_clock_$label.result
+  if {![file readable $file]} {
+    flow_fail "clock step $label left no result in $file"
+  }
+  set stream [open $file]
+  set result [string trim [read $stream]]
+  close $stream
+  if {[catch {dict size $result}] || [lsort [dict keys $result]] ne {db edits route_spef spef}} {
+    flow_fail "$file: unreadable result '$result'"
+  }
+  return $result
+}
+
+# One clock step in a session of its own, on the database and SPEF it is given: buffer the clock nets over the
+# slew target (ECO_CLOCK slew), or balance the tree (ECO_CLOCK balance). Each step routes incrementally; on r25's
+# ctm routing, the balance's first incremental global route crashed OpenROAD twice in the session that had
+# routed the slew buffers, and passed in a session opened on the saved slew database.
+if {$step eq "clock"} {
+  set part [flow_env ECO_CLOCK]
+  set label [flow_env ECO_LABEL]
+  set input [flow_env ECO_INPUT]
+  # ECO_SPEF names the SPEF prefix of the input, or is "route" for the route stage's own extraction
+  set prefix [flow_env ECO_SPEF]
+  if {$part ni {slew balance}} {
+    flow_fail "ECO_CLOCK is '$part', expected slew or balance"
+  }
   source [flow_env BLOCK_ECO]
   open_stage $input 1
   set_route_layers
 
-  # Read the route stage's SPEF if its net names hold, else extract the routed database again with the
-  # names changed as here, in a session that saves nothing
-  set prefix [file rootname $input]
-  if {[rename_shared_nets]} {
-    set prefix ${prefix}_renamed
-  }
-  set current 1
-  foreach corner {slow fast} {
-    if {![file exists ${prefix}_$corner.spef] || [file mtime ${prefix}_$corner.spef] < [file mtime $input]} {
-      set current 0
+  # The route stage's SPEF is read when its net names hold, else the routed database is extracted again with
+  # the names changed as here, in a session that saves nothing
+  set renamed [rename_shared_nets]
+  set route_spef $prefix
+  if {$prefix eq "route"} {
+    set prefix [file rootname $input]
+    if {$renamed} {
+      set prefix ${prefix}_renamed
     }
-  }
-  if {!$current} {
-    run_child extract_5_route [list ECO_STEP extract ECO_INPUT $input ECO_SPEF $prefix]
+    set current 1
+    foreach corner {slow fast} {
+      if {![file exists ${prefix}_$corner.spef] || [file mtime ${prefix}_$corner.spef] < [file mtime $input]} {
+        set current 0
+      }
+    }
+    if {!$current} {
+      run_child extract_5_route [list ECO_STEP extract ECO_INPUT $input ECO_SPEF $prefix]
+    }
+    set route_spef $prefix
   }
   read_corner_spef $prefix
-  report_corners "routed, before ECO:"
+  if {$label eq "slew_1"} {
+    report_corners "routed, before ECO:"
+  }
 
-  # Buffer the clock nets over the slew target, then balance the tree on the extraction, before the repair holds it
+  # Note the last database that the step writes: the clock slew buffers, each balance round and an undone
+  # round save their database before extracting it to a SPEF of the same name
   source flow/lib/clock_eco.tcl
-  file delete $reports/6_eco_clock_balance.txt
-  clock_eco_slew
-  clock_eco_balance
-
-  # Buffer and balance once more when the balance's own route left a clock net over the slew target: on r17's
-  # routing (trial t-eco3) the padded root nets came back partly on met1 and one read 0.994 ns
-  if {[info exists ::clock_eco_edits]} {
+  set ::clock_eco_prefix {}
+  trace add execution write_db enter {apply {{command operation} {
+    set ::clock_eco_prefix [file rootname [lindex $command 1]]
+  }}}
+  if {$part eq "slew"} {
     set buffers [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clock_eslew_*]]
     clock_eco_slew
-    if {[llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clock_eslew_*]] > $buffers} {
-      clock_eco_balance
+    set edits [expr {[llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] \
+      clock_eslew_*]] - $buffers}]
+  } else {
+    clock_eco_balance
+    set edits [array size ::clock_eco_edits]
+  }
+  if {$::clock_eco_prefix ne ""} {
+    clock_step_result $label $::clock_eco_prefix.odb $::clock_eco_prefix [flow_env ECO_ROUTE_SPEF $route_spef] $edits
+  } else {
+    clock_step_result $label $input $prefix [flow_env ECO_ROUTE_SPEF $route_spef] $edits
+  }
+}
+
+if {$step eq "repair"} {
+  set start [clock seconds]
+  set input $build/5_route.odb
+  file mkdir $reports
+  file delete $reports/6_eco_timing.txt $reports/6_eco_clock_drc.rpt $reports/6_eco_clock_balance.txt \
+    {*}[glob -nocomplain $reports/6_eco_slew_* $reports/6_eco_clock_*.result]
+
+  # Buffer the clock nets over the slew target, then balance the tree on the extraction, before the repair holds
+  # it, each in a session of its own. Buffer and balance once more when the balance's own route left a clock net
+  # over the slew target: on r17's routing (trial t-eco3) the padded root nets came back partly on met1 and one
+  # read 0.994 ns.
+  run_child clock_slew_1 [list ECO_STEP clock ECO_CLOCK slew ECO_LABEL slew_1 ECO_INPUT $input ECO_SPEF route]
+  set result [read_clock_step_result slew_1]
+  set prefix [dict get $result route_spef]
+  set clock_args [list ECO_STEP clock ECO_ROUTE_SPEF $prefix]
+  run_child clock_balance_1 [list {*}$clock_args ECO_CLOCK balance ECO_LABEL balance_1 \
+    ECO_INPUT [dict get $result db] ECO_SPEF [dict get $result spef]]
+  set result [read_clock_step_result balance_1]
+  if {[dict get $result edits] > 0} {
+    run_child clock_slew_2 [list {*}$clock_args ECO_CLOCK slew ECO_LABEL slew_2 \
+      ECO_INPUT [dict get $result db] ECO_SPEF [dict get $result spef]]
+    set result [read_clock_step_result slew_2]
+    if {[dict get $result edits] > 0} {
+      run_child clock_balance_2 [list {*}$clock_args ECO_CLOCK balance ECO_LABEL balance_2 \
+        ECO_INPUT [dict get $result db] ECO_SPEF [dict get $result spef]]
+      set result [read_clock_step_result balance_2]
     }
   }
+  unset clock_args
+
+  # Open the database that the clock steps left, with its extraction
+  source [flow_env BLOCK_ECO]
+  open_stage [dict get $result db] 1
+  set_route_layers
+  rename_shared_nets
+  read_corner_spef [dict get $result spef]
   report_corners "clock balanced:"
   clock_guard_note "ECO, after the clock stages"
 
