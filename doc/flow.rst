@@ -105,14 +105,19 @@ parasitics groups passed on r11.
 ECO stage
 ~~~~~~~~~
 
-The ECO stage (``make eco``) opens ``5_route.odb`` and times it on extracted parasitics at the slow and fast
-corners. Its clock steps come first. It buffers every clock net whose pins read over ``slew_target`` on that
-extraction with a ``clkbuf_16`` (``clock_eslew_*``), routes and extracts, and then balances the core clock on the
-new extraction (``flow/lib/clock_eco.tcl``, described in the Calorimeter-track matcher specification, section
+The ECO stage (``make eco``) starts with its clock steps, each in a session of its own (``ECO_STEP=clock``)
+that opens the database the step before saved, with its extraction. The first opens ``5_route.odb``, times it on
+extracted parasitics at the slow and fast corners, buffers every clock net whose pins read over ``slew_target``
+on that extraction with a ``clkbuf_16`` (``clock_eslew_*``), routes, saves ``6_eco_clock_slew.odb`` and
+extracts it. The second balances the core clock on that extraction (``flow/lib/clock_eco.tcl``, described in the Calorimeter-track matcher specification, section
 Balance on the routed tree). The balance judges every sink on both edges. Each balance round routes the changed
 clock nets, checks them, saves ``6_eco_clock_N.odb``, extracts it in a session of its own and reads the arrivals
-again, and ``reports/6_eco_clock_balance.txt`` lists every edit with both edges. The settings are the ``clock_*``
-keys of ``flow/ctm/eco.tcl``. The stage then repairs slew and capacitance and setup at the slow corner, then the
+again, and ``reports/6_eco_clock_balance.txt`` lists every edit with both edges. When a balance round ran, a
+further slew step and, if it added a buffer, a further balance follow, each again in a session of its own. Each
+step leaves ``reports/6_eco_clock_*.result``, naming the database it saved last, and the stage opens that
+database for the repair. On r25's ``ctm`` routing, the first balance round's incremental global route crashed
+OpenROAD twice in the session that had routed the slew buffers, and passed in a session opened on the saved slew
+database. The settings are the ``clock_*`` keys of ``flow/ctm/eco.tcl``. The stage then repairs slew and capacitance and setup at the slow corner, then the
 slew of data nets on the extraction (below), and last hold at the fast corner, each to the 0.05 ns margins in
 ``flow/ctm/eco.tcl``. Repaired nets are timed on estimated wires until the stage extracts
 again, and sign-off extracts on its own, so the margins cover that difference. Only new and resized cells are
