@@ -7,15 +7,16 @@ route over it on met5 between its supply straps. Its ports and registers behave 
 Calorimeter-track matcher interface describes. This guide gives what you need to place, power, clock and time
 the block in the chip.
 
-Figures carry the run that produced them in parentheses. The clock, drop and power figures come from release 1.4,
-the closure run r22, one ``make signoff`` from a fresh clone in which both blocks ended SIGNOFF PASS in the whole
-sign-off and the release run. Release 1.4 is not signed off, since three of the project's own checks miss (see the
-README); none of them touches the views. Its views were written from its final databases with
-``flow/scripts/views.tcl``, one corner a session. Release 1.4's layouts were made from the RTL before the core's
-ready level was held low through the settle window (interface, section Resets), so its netlists and views do not
-match the present RTL. The ports, pins, outline, grid and constraints are unchanged by that change, and the block's
-figures here are release 1.4's until views of the new layouts replace them. Figures marked r18 or r15 are of
-releases 1.3 and 1.1, whose pins, outline and grid r22 keeps; earlier runs' figures are marked as such.
+Figures carry the run that produced them in parentheses. The layouts of the present RTL come from the closure run
+r25. ``ctm8`` is signed off on r25 (SIGNOFF PASS in the whole sign-off and in the release run) and its views were
+written from r25's final database with ``flow/scripts/views.tcl``, one corner a session; its figures below are
+r25's. ``ctm`` was laid out to its GDS on r25 but is not signed off: sign-off's clock check reads 150.98 ps of
+clock slew at tt against 150 ps on three spare flip-flops, and the project's clock report reads 3.653 ns of
+insertion at ss against 3.5 ns (see the README). No views of ``ctm`` were written from r25. The ``ctm`` figures
+here are release 1.4's (r22), whose layout was made from the RTL before the core's ready level was held low
+through the settle window (interface, section Resets), so its netlists and views do not match the present RTL. The
+ports, pins, outline, grid and constraints are the same in both. Figures marked r18 or r15 are of releases 1.3 and
+1.1, whose pins, outline and grid r22 and r25 keep; earlier runs' figures are marked as such.
 
 Views
 -----
@@ -241,7 +242,7 @@ The eight-slot block ``ctm8``
 -----------------------------
 
 ``ctm8_top`` is the same matcher with eight buffer slots and ten SRAMs, a hardened block of 2942.280 by
-1961.520 um (5.771 mm2), whose figures here come from the closure run r22. Its ports, their behaviour, the clocks, modes, port budgets,
+1961.520 um (5.771 mm2), whose figures here come from the closure run r25. Its ports, their behaviour, the clocks, modes, port budgets,
 resets and the register ring are those of ``ctm_top`` above; only the slot count read back over the ring (8)
 differs. ``make views BLOCK=ctm8`` writes its views into ``build/ctm8/views`` under the cell name ``ctm8_top``
 (``ctm8_top.gds``, ``ctm8_top.lef``, ``ctm8_top_<corner>.lib`` and ``.spef``, ``ctm8_top.v``,
@@ -273,23 +274,23 @@ edges, with the limits of 3.5 ns and 0.6 ns on each:
 Corner    clk rising edge:   clk falling edge:  clk mean     clk tree path,    ring_clk rising:   ring_clk falling:
           insertion, skew    insertion, skew    arrival      Liberty, rise     insertion, skew    insertion, skew
 ========= ================== ================== ============ ================= ================== ==================
-slow      3.319, 0.467 ns    3.033, 0.353 ns    3.028 ns     2.60 to 3.07 ns   1.496, 0.310 ns    1.366, 0.245 ns
-typical   1.890, 0.255 ns    1.767, 0.212 ns    1.738 ns     1.50 to 1.75 ns   0.856, 0.192 ns    0.788, 0.154 ns
-fast      1.250, 0.168 ns    1.197, 0.146 ns    1.155 ns     0.99 to 1.16 ns   0.571, 0.131 ns    0.535, 0.106 ns
+slow      3.236, 0.475 ns    2.988, 0.399 ns    2.984 ns     2.51 to 2.98 ns   1.522, 0.427 ns    1.392, 0.335 ns
+typical   1.842, 0.260 ns    1.723, 0.231 ns    1.698 ns     1.44 to 1.70 ns   0.870, 0.254 ns    0.796, 0.199 ns
+fast      1.227, 0.183 ns    1.172, 0.155 ns    1.128 ns     0.95 to 1.13 ns   0.577, 0.167 ns    0.540, 0.136 ns
 ========= ================== ================== ============ ================= ================== ==================
 
-The mean arrivals are sign-off's over the 299 ``clk`` port registers, and sign-off's port skew is 0.179 ns at ss
-on ``clk`` and 0.233 ns on ``ring_clk`` (r22). Release 1.2 (r17) read 0.732 ns of falling-edge skew at ss, over the
+The mean arrivals are sign-off's over the ``clk`` port registers, and sign-off's port skew is 0.252 ns at ss
+(r25). Release 1.2 (r17) read 0.732 ns of falling-edge skew at ss, over the
 limit; both edges are now within it at every corner, so the SRAMs' falling-edge launch and any use of ``clk``'s
 falling edge see the same tree as the rising edge does.
 
 Power and ground follow the same grid rules as ``ctm_top``: a met4 and met5 core ring 5 um wide and 1.6 um straps
 on a 54.4 um pitch, met5 over the whole core; take the coordinates from the LEF. Sign-off read a static drop of
-1.530% (27.5 mV) on VDD and 1.484% (26.7 mV) on VSS, and the workload run draws 132.7 mW at tt, of which 72.1 mW
-in the ten SRAMs and 27.7 mW in the clock network (r22).
+1.52% (27.4 mV) on VDD and 1.49% (26.8 mV) on VSS, and the workload run draws 132.6 mW at tt, of which 72.1 mW
+in the ten SRAMs and 27.5 mW in the clock network (r25).
 
 
-``ctm8``'s spare clusters follow the same rules. Its map from run r22's final database:
+``ctm8``'s spare clusters follow the same rules. Its map from run r25's final database:
 
 .. include:: spares_ctm8.rst
 
