@@ -7,6 +7,11 @@ to its GDS with its ECO stage, its whole sign-off with ``--record`` and its proj
 55428c9 before the sign-off step, which changed only the testbench, the sign-off configurations' extra bench and
 the documents; no stage input changed, so no stage ran twice.
 
+In that first start ``ctm``'s ECO stage crashed (section ECO stage of ``ctm``). The second start, in the same
+clone pulled to 1895781, ran both blocks again from their ECO stage, with the stage's clock steps each in a session
+of its own, to the GDS, the whole sign-off with ``--record`` and the project checks, and then the release run and
+the views of ``ctm8`` (section Second start from the ECO stage). The sections up to that one give the first start.
+
 Why the RTL changed
 -------------------
 
@@ -149,3 +154,110 @@ worst 3.93%, 95th percentile 2.17%, 0 beyond 5%, PASS. With ``ctm8``'s 4.55%, th
 Not done in this run: ``signoff run --release`` on either block, the hand-off views and any ``ctm`` stage after
 the route stage. The metal-only rehearsal ``eco/sync-lost`` runs at e317efc on r22's final ``ctm8`` database; its
 gate mapping names that netlist's nets, so it does not apply to r25 and was not run on it.
+
+Second start from the ECO stage
+-------------------------------
+
+Change (1895781): the ECO stage runs its clock slew step and each clock balance in a session of its own, each
+opened on the database that the step before saved, and reads back the last database through
+``reports/6_eco_clock_*.result`` (flow guide, section ECO stage).
+
+The first commit of the change (26f6365) also touched ``flow/lib/clock_eco.tcl``, which every stage's stamp
+hashes, so ``make signoff`` ran the floorplan stage of both blocks again and began placement; it was stopped
+within two minutes, before any placement database was written. The change was then made in
+``flow/scripts/eco.tcl`` alone (1895781), which only the ECO stage's stamp hashes. The floorplan stage ran again on
+both blocks and wrote databases byte-identical to those of the stopped start (sha256 ``2cc1c9a4...`` for ``ctm``,
+``dca4f6ba...`` for ``ctm8``), so the stage repeats exactly on these inputs and the first start's placement ran from
+the same content. The placement stamps were written again by ``make BLOCK=... build/BLOCK/stamps/place.sha256``
+and dated back by hand to before the placement databases, so that make kept placement and the stages after it.
+Every later stamp matched its inputs by content, and only the ECO stage and the stages after it ran.
+
+ECO stage, from each block's own log and ``reports/6_eco_clock_balance.txt``:
+
+=================================== ========================================= =========================================
+Step                                ``ctm``                                   ``ctm8``
+=================================== ========================================= =========================================
+routed, before ECO (setup ss / ff   +1.579 / -0.174 ns                        +1.500 / -0.076 ns
+hold)
+clock slew step                     1 ``clkbuf_16`` on ``clock_root_6_net``   nothing to buffer
+                                    (10 pins over 0.70 ns on 3 nets), 1,573 s
+clock balance, round 1              388 padding cells out, 75 ``clkbuf_2``    0 out, 74 in (71 ``clkbuf_2``, 3
+                                    in, 156 nets routed again, 2,429 s        ``clkdlybuf4s18_2``), 136 nets, 2,181 s
+balance at ss, own extraction       **3.610/0.596** rising, 3.360/**0.528**   3.261/0.455 rising, 3.015/0.381 falling;
+                                    falling; **targets 3.40/0.50 missed**     targets met
+second clock slew step              nothing to buffer                         nothing to buffer
+ECO, extracted (setup ss / ff hold) +1.359 / +0.046 ns                        +0.941 / +0.046 ns
+slew rounds on the saved routing    1 ``buf_8`` in round 1, then none over    none over
+cells added; stage time             363; 9,486 s                              255; 5,998 s
+=================================== ========================================= =========================================
+
+The balance round that had crashed twice in the first start passed in its own session on ``ctm``. Finishing took
+83 and 110 s, the GDS 22 and 29 s.
+
+``ctm``: sign-off and project checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ctm.toml --record`` (as ``make signoff`` runs it) ended ``SIGNOFF FAIL ctm (not signed off):
+27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record``:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 431 s
+           fail slew/func/tt_025C_1v80: 150.98 ps (at most 150), spare_102_sdfrtp_0/CLK; 3 of 9806 pins over
+           fail slew/shift/tt_025C_1v80: 150.98 ps (at most 150), spare_102_sdfrtp_0/CLK; 3 of 9806 pins over
+
+Its other figures: setup +1.348 ns at ss (shift +4.337 ns), hold +0.046 ns at ff, static drop 2.33% on VDD and
+1.19% on VSS, 110.3 mW on the workload at tt (57.9 mW in the SRAMs, 23.5 mW in the clock network); drc 2,987 s,
+lvs 1,640 s. ``ctm``'s rows of ``runs/signoff.csv`` were not renewed from this failed run; they stay release
+1.4's.
+
+The project's clock report on the final database misses at ss: rising insertion **3.653 ns** against 3.5 ns
+(latest ``u_cluster_finder.pick[4][4]``), skew 0.596 ns rising and 0.528 ns falling (falling insertion 3.402 ns);
+typical 2.107/0.334 and 1.981/0.296 ns and fast 1.408/0.236 and 1.360/0.198 ns are within the limits. The clock
+layer check misses with 22 nets over 10 um of met1 and met2 a pin and 0.713 ns of clock slew at
+``clock_large_4/A`` (limit 0.70 ns). SRAM read paths hold +4.272 ns at ss. The stage margins and the RC check read
+the stages up to the route stage, which did not run again, so their first-start figures stand (tree to global
+route 4.490 ns against 1.8 ns; RC check worst 3.93%).
+
+Causes, read on the databases of this start:
+
+- Clock slew at tt. ``clock_leaf_523`` (``clkbuf_16`` at 2016.2, 848.6 um) drives only three spare flip-flops, of
+  clusters 101 and 102 at y 1651.0 um (x 1989.5 to 2182.2 um), some 800 um north of it, and three antenna diodes.
+  The pins read 151 ps at tt and 0.248 ns at ss. The tree stage gives a spare flip-flop far from every leaf a leaf
+  of its own, one stage higher where the tree allows, and places that leaf at its driver, not at its spares. On
+  r22 the worst pin read 141.5 ps (``spare_102_sdfrtp_1``).
+- Insertion at ss. The latest branch runs from the trunk through ``clock_root_6`` (1213.0, 845.9 um) to
+  ``clock_large_4`` (311.0, 1093.4 um), 1,149 um apart: on the route stage's extraction that net loads the root
+  buffer with 0.428 pF, its delay is 0.856 ns and its slew 0.713 ns at ``clock_large_4/A`` (OpenSTA with the
+  sign-off derates, ``report_checks -format full_clock_expanded``). The clock slew step put ``clock_eslew_117106``
+  on it, which took ``clock_middle_17``'s output from 3.448 to 3.300 ns on those derated figures. The balance only
+  removes or adds padding, and the latest branch carries none, so it could not bring the branch to 3.40 ns; the
+  round took the earliest branches up and left the skew at 0.596 ns. Release 1.4 read 3.452 ns.
+
+Both causes are where the tree stage places buffers: a root buffer 1.1 mm from the large buffer it drives, and a
+spare leaf 0.8 mm from its spares. The mend therefore reruns ``ctm`` from the tree stage; it was not started in
+this session, since that run takes some five hours.
+
+``ctm8``: sign-off, project checks, release run and views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off with ``--record`` ended ``SIGNOFF PASS ctm8: 28 passed; not applicable: lock, frozen, rebuilt,
+levels, faults, record`` (drc 4,032 s, lvs 2,131 s), and renewed ``ctm8``'s rows of ``runs/signoff.csv``: setup
++0.941 ns at ss (shift +4.562 ns), hold +0.046 ns at ff, clock slew 124.4 ps at tt, static drop 1.52% on VDD and
+1.49% on VSS, 132.6 mW on the workload at tt (72.1 mW in the SRAMs, 27.5 mW in the clock network), cell area
+657,566 um2. In the first start they read +0.959 ns, +0.049 ns and 657,561 um2.
+
+Project checks: the clock report is within 3.5 and 0.6 ns at every corner (ss 3.236/0.475 rising, 2.988/0.399 ns
+falling; tt 1.842/0.260 and 1.723/0.231; ff 1.227/0.183 and 1.172/0.155), SRAM read paths +4.244 ns at ss (the
+access may grow 10.54 times), scan flush 8 of 8 chains, reset simulation passed, stage margins PASS, RC check PASS
+(worst 4.55%), floorplan check passed, decap 912.8 pF before the refill and 9,075.9 pF after, spare check passed
+(120 clusters, 2.21% of the standard-cell area, worst register 138.8 um), spare self-test passed; the clock layer
+check misses as in the first start (31 nets, 0.654 ns), since it reads the route stage. ``make signoff`` for
+``ctm8`` ended ``signoff ctm8: failed: clock-layers``.
+
+``make spare-map BLOCK=ctm8 RUN=r25`` wrote ``doc/spares_ctm8.rst``, and ``make views BLOCK=ctm8 THREADS=7`` the
+views, one corner a session: the Liberty clock tree path of ``clk`` reads 2.51 to 2.98 ns slow, 1.44 to 1.70 ns
+typical and 0.95 to 1.13 ns fast.
+
+Pictures of the final databases of the second start, placement density by ``flow/scripts/image.tcl``:
+``runs/r25_ctm_final.png`` and ``runs/r25_ctm8_final.png``.

@@ -46,7 +46,9 @@ t-*   nets across macros, ctm      global route +1.754   0      .      0        
 t-*   nets across macros, ctm8     global route -0.635   -2.40  .      0        .     .           r24_trials
 t-*   RC table route t-r2, ctm     route        +0.424   0      .      0        0     .           r24_trials
 r25   ready level mend, ctm        route        +1.579   0      -0.174 0        0     894,791     r25_release
+r25   second start from ECO, ctm   GDS          +1.348   0      +0.046 0        0     882,254     r25_release
 r25   ready level mend, ctm8       GDS          +0.959   0      +0.049 0        0     971,785     r25_release
+r25   second start from ECO, ctm8  GDS          +0.941   0      +0.046 0        0     971,790     r25_release
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -124,3 +126,7 @@ r25 is the first run of the RTL that holds the core's ready level low through th
 clone. ``ctm8`` reached its GDS and ``SIGNOFF PASS`` with every stage margin held and the RC check passing; its row
 gives sign-off's slack and the ECO stage's cell area with decap. ``ctm``'s ECO stage crashed twice in OpenROAD's
 incremental global route, so its row gives the route stage on its own extraction (``r25_release``).
+Its second start ran both blocks again from the ECO stage, with the stage's clock steps each in a session of their
+own (1895781): ``ctm`` reached its GDS, but its sign-off fails on 150.98 ps of clock slew at tt on three
+spare flip-flops, and its clock insertion at ss reads 3.653 ns; ``ctm8`` passed the whole sign-off and the release
+run. Its rows give sign-off's slack and the ECO stage's cell area with decap.

@@ -26,22 +26,22 @@ its last byte arrives in the fourth ring cycle after e31, where it was e3 before
 
 The RTL change needs a new layout of both blocks, so release 1.4's layouts (r22) do not match the RTL and are not
 handed off with it. The closure run r25 (`runs/r25_release.rst`) is a fresh clone of ce29a0c with `build/` a link
-to an empty cache folder and `make signoff THREADS=7`, both blocks side by side, pulled to 55428c9 before the
-sign-off step (testbench, extra bench and documents only):
+to an empty cache folder and `make signoff THREADS=7`, both blocks side by side. Its first start stopped in
+`ctm`'s ECO stage, where OpenROAD crashed twice in the clock balance's incremental global route. The ECO stage now
+runs its clock slew step and each balance in a session of its own (1895781), and the second start ran both blocks
+again from the ECO stage, in the same clone, to the GDS, the whole sign-off and the project checks:
 
-- `ctm8` reached its GDS and the whole sign-off; its figures are below.
-- `ctm` stopped in its ECO stage: OpenROAD crashed (segmentation fault) in `global_route -end_incremental` after the
-  first clock balance round had taken out 388 padding cells and added 75, with 156 clock nets to route again. A
-  second start of the stage from the same route database crashed at the same point. `ctm` has no layout of this
-  RTL past the route stage, which reads setup +1.579 ns at ss on its extraction, 0 router markers and 0 antenna
-  violations. Its loss from the tree stage to the global route reads 4.490 ns on 10 endpoints against 1.8 ns: a
-  93 um net at the extrapolation table's north-west corner is routed some 3.5 mm round slot 4's SRAM (finding G4,
-  still open). A session opened on the ECO stage's own checkpoint after its clock slew step passed the step that
-  crashed, which points at a fix for the next start.
+- `ctm8` is signed off on the present RTL: `SIGNOFF PASS ctm8: 28 passed` in the whole sign-off, and the release
+  run passed as well (figures below). Its views were written by `make views`, one corner a session.
+- `ctm` reached its GDS, but it is not signed off: sign-off's clock check fails on 150.98 ps of clock slew at tt
+  against 150 ps, on three spare flip-flops that one leaf buffer drives from some 800 um away, and the project's
+  clock report reads 3.653 ns of insertion at ss against 3.5 ns, on a branch whose root net runs 1.1 mm to its
+  large buffer. Both causes lie in the tree stage's placement of buffers, so the mend reruns `ctm` from the tree
+  stage; that was not done. Its loss from the tree stage to the global route also stays 4.490 ns on 10 endpoints
+  against 1.8 ns (finding G4).
 
-`ctm8`'s whole sign-off on r25 ended `SIGNOFF PASS ctm8: 28 passed`, with setup +0.959 ns at ss and hold
-+0.049 ns at ff, and every stage held its margin. Release 1.5 is not made: `ctm` has no layout of the present RTL,
-`signoff run --release` was not run on either block, and the hand-off views are still release 1.4's.
+Release 1.5 is therefore not made: `ctm` has no signed-off layout of the present RTL, and its views are still
+release 1.4's, which predate the RTL change.
 
 What changed since release 1.4, besides the RTL:
 
@@ -58,33 +58,63 @@ What changed since release 1.4, besides the RTL:
 - The RC table is fitted again on both blocks' r23 paths (6c0946b).
 - A spare cluster is added beside any register that the grid leaves beyond 140 um (d884588).
 - `run_tables` carries a precision sweep that catches two of `ctm8`'s mutant survivors.
+- The ECO stage runs its clock slew step and each clock balance in a session of its own (1895781).
 
 ## Targets and results
 
-### ctm8, r25 (the present RTL)
+### ctm8, r25 (the present RTL, signed off)
 
-Figures from r25's final `ctm8` database on sign-off's extracted parasitics, unless a row names a stage.
+Figures from r25's final `ctm8` database (second start) on sign-off's extracted parasitics, unless a row names a
+stage. Clock insertion and skew are per edge, in ns.
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +0.959 ns (shift mode +4.539 ns) |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.049 ns |
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +0.941 ns (shift mode +4.562 ns) |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.046 ns |
 | Throughput and latency | 8 cycles per frame; at most 32 cycles | 8.00 and 30 (bench `test=workload` on `ctm8_top`) |
 | Size | 10 SRAMs, NSLOT 8; at most 80,000 cells | 40,303 cells, 10 SRAMs |
+| Clock insertion delay | at most 3.5 ns | rising 3.236 (ss), 1.842 (tt), 1.227 (ff); falling 2.988, 1.723, 1.172 |
+| Clock skew | at most 0.6 ns | rising 0.475 (ss), 0.260 (tt), 0.183 (ff); falling 0.399, 0.231, 0.155 |
+| Clock slew | at most 150 ps at tt | 124.4 ps |
+| Static IR drop | at most 3% per rail | VDD 1.52%, VSS 1.49% (SRAMs at 4 mW, estimate) |
+| Power | reported | 132.6 mW on the workload at tt, 72.1 mW of it in the SRAMs (estimate) |
 | Stage margins | no endpoint over its stage's margin | every pair held: 3.847 (5.6), 1.618 (1.8), 1.329 (2.3), 0.407 (1.3) ns |
-| Routing | no opens, no markers | 0 router markers, 0 antenna violations, every net joined (route stage) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (28 passed; lock, frozen, rebuilt, levels, faults and record not applicable); the release run not made |
+| RC fit | within 5%, 200 worst paths of the route stage | 4.55% worst, 2.11% at the 95th percentile, none beyond 5% |
+| Routing | no opens, no markers | 0 router markers, 0 DRC, 0 antenna violations, every net joined |
+| Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **31 nets over** (worst `clock_delay_30_net`, 24.4 um a pin); worst clock slew 0.654 ns within 0.70 ns |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (28 passed; lock, frozen, rebuilt, levels, faults and record not applicable) and from the release run |
 
 Project checks on r25's `ctm8` (`make signoff` runs them after the sign-off): the clock report is within 3.5 ns
-and 0.6 ns at every corner (ss rising 3.261/0.455 ns, falling 3.015/0.382 ns), the SRAM read paths hold +4.270 ns
-at ss, all eight scan chains flush, the reset simulation passes, every stage pair is within its margin, the RC
-check passes (200 route-stage paths: worst 4.55%, 95th percentile 2.11%, mean +0.26%, none beyond 5%; release
-1.4 read 5.81%), the floorplan check passes, decap is refilled (23,476 cells and 912.8 pF before the refill,
-212,897 and 9,075.9 pF after) and the spare check passes (every register within 138.8 um of a complete cluster).
-The clock layer check misses: 31 clock nets carry over 10 um of met1 and met2 a pin (release 1.4: 17), while the
-worst clock slew before the ECO stage is 0.654 ns, within 0.70 ns. The routed skew at ss before the ECO stage's
-balance reads 0.673 ns rising and 0.601 ns falling against 0.6 ns. The spare check's self-test passes (both doctored copies fail). On `ctm`'s r25 route stage the RC
-check passes as well (worst 3.93%, 95th percentile 2.17%, none beyond 5%), so one table now holds both blocks.
+and 0.6 ns at every corner, the SRAM read paths hold +4.244 ns at ss, all eight scan chains flush, the reset
+simulation passes, every stage pair is within its margin, the RC check passes, the floorplan check passes, decap is
+refilled (23,476 cells and 912.8 pF before the refill, 212,898 and 9,075.9 pF after) and the spare check passes
+(120 clusters, every register within 138.8 um of a complete cluster), with its self-test. The clock layer check
+misses (31 nets, release 1.4: 17). The routed skew at ss before the ECO stage's balance reads 0.673 ns rising and
+0.601 ns falling against 0.6 ns.
+
+### ctm, r25 (the present RTL, not signed off)
+
+Figures from r25's final `ctm` database (second start) on sign-off's extracted parasitics, unless a row names a
+stage.
+
+| Target | Required | Measured |
+|---|---|---|
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.348 ns (shift mode +4.337 ns) |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.046 ns |
+| Throughput and latency | 8 cycles per frame; at most 32 cycles | 8.00 and 30 (bench `test=workload`) |
+| Size | about 35,000 cells, NSLOT 6 to 8 | 35,440 cells at NSLOT 6, 8 SRAMs |
+| Clock insertion delay | at most 3.5 ns | rising **3.653** (ss), 2.107 (tt), 1.408 (ff); falling 3.402, 1.981, 1.360 |
+| Clock skew | at most 0.6 ns | rising 0.596 (ss), 0.334 (tt), 0.236 (ff); falling 0.528, 0.296, 0.198 |
+| Clock slew | at most 150 ps at tt | **150.98 ps** at `spare_102_sdfrtp_0/CLK` (3 pins over) |
+| Static IR drop | at most 3% per rail | VDD 2.33%, VSS 1.19% (SRAMs at 4 mW, estimate) |
+| Power | reported | 110.3 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) |
+| Stage margins | no endpoint over its stage's margin | **10 endpoints over** from the tree stage to global route (4.490 ns against 1.8 ns); the other pairs held |
+| RC fit | within 5%, 200 worst paths of the route stage | 3.93% worst, 2.17% at the 95th percentile, none beyond 5% |
+| Routing | no opens, no markers | 0 router markers, 0 DRC, 0 antenna violations, every net joined |
+| Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **22 nets over**; worst clock slew **0.713 ns** at `clock_large_4/A` against 0.70 ns |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** from the whole sign-off with `--record`: 27 passed, `clocks` failed (the clock slew row); release run not made |
+
+![ctm, closure run r25, final database, placement density](runs/r25_ctm_final.png)
 
 The tables below are release 1.4's (r22), made from the RTL before the ready-level change. Figures are from
 r22's final databases on sign-off's extracted parasitics unless a row says otherwise. Clock insertion and skew are
