@@ -217,7 +217,11 @@ typical 2.107/0.334 and 1.981/0.296 ns and fast 1.408/0.236 and 1.360/0.198 ns a
 layer check misses with 22 nets over 10 um of met1 and met2 a pin and 0.713 ns of clock slew at
 ``clock_large_4/A`` (limit 0.70 ns). SRAM read paths hold +4.272 ns at ss. The stage margins and the RC check read
 the stages up to the route stage, which did not run again, so their first-start figures stand (tree to global
-route 4.490 ns against 1.8 ns; RC check worst 3.93%).
+route 4.490 ns against 1.8 ns, the other pairs held; RC check PASS, worst 3.93%, 95th percentile 2.17%). Scan
+flush 8 of 8 chains, reset simulation passed, floorplan check passed, decap 841.8 pF before the refill and 7,366.7
+pF after, spare check passed (106 clusters, 2.17% of the standard-cell area, worst register 135.6 um) and its
+self-test passed. ``make signoff`` for ``ctm`` ended ``signoff ctm: failed: signoff clock-report clock-layers
+stage-margins``.
 
 Causes, read on the databases of this start:
 
@@ -254,6 +258,20 @@ access may grow 10.54 times), scan flush 8 of 8 chains, reset simulation passed,
 (120 clusters, 2.21% of the standard-cell area, worst register 138.8 um), spare self-test passed; the clock layer
 check misses as in the first start (31 nets, 0.654 ns), since it reads the route stage. ``make signoff`` for
 ``ctm8`` ended ``signoff ctm8: failed: clock-layers``.
+
+``signoff run signoff/ctm8.toml --release -j 4 --out build/release/ctm8``, on the same results from a second
+clone of the same commit whose ``build/`` links to the same folder (so that the lock is compared), after the record
+had renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ctm8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It listed the control mutants ``node_ready`` inverted and ``state == LOADED`` stuck at 0 in
+``answer_reset`` as survivors of the design's own bench, which binds at a release; the second is caught only by the
+extra ``settle`` bench at 51, 103 and 149 ns (section Why the RTL changed).
 
 ``make spare-map BLOCK=ctm8 RUN=r25`` wrote ``doc/spares_ctm8.rst``, and ``make views BLOCK=ctm8 THREADS=7`` the
 views, one corner a session: the Liberty clock tree path of ``clk`` reads 2.51 to 2.98 ns slow, 1.44 to 1.70 ns

@@ -82,7 +82,7 @@ stage. Clock insertion and skew are per edge, in ns.
 | RC fit | within 5%, 200 worst paths of the route stage | 4.55% worst, 2.11% at the 95th percentile, none beyond 5% |
 | Routing | no opens, no markers | 0 router markers, 0 DRC, 0 antenna violations, every net joined |
 | Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **31 nets over** (worst `clock_delay_30_net`, 24.4 um a pin); worst clock slew 0.654 ns within 0.70 ns |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (28 passed; lock, frozen, rebuilt, levels, faults and record not applicable) and from the release run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (28 passed; lock, frozen, rebuilt, levels, faults and record not applicable) and from the release run (30 passed, record 17 of 17) |
 
 Project checks on r25's `ctm8` (`make signoff` runs them after the sign-off): the clock report is within 3.5 ns
 and 0.6 ns at every corner, the SRAM read paths hold +4.244 ns at ss, all eight scan chains flush, the reset
@@ -113,6 +113,13 @@ stage.
 | Routing | no opens, no markers | 0 router markers, 0 DRC, 0 antenna violations, every net joined |
 | Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **22 nets over**; worst clock slew **0.713 ns** at `clock_large_4/A` against 0.70 ns |
 | Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** from the whole sign-off with `--record`: 27 passed, `clocks` failed (the clock slew row); release run not made |
+
+Project checks on r25's `ctm`: the clock report misses at ss (the insertion row), the clock layer check and the
+stage margins miss (rows above); the SRAM read paths hold +4.272 ns at ss, all eight scan chains flush, the reset
+simulation passes, the RC check passes, the floorplan check passes, decap is refilled (841.8 pF before the refill,
+7,366.7 pF after) and the spare check passes (106 clusters, every register within 135.6 um), with its self-test.
+`signoff/pending` holds the misses with figure, cause and attempts (`ctm_clock_slew_tt`, `ctm_clock_insertion`,
+`ctm_clock_layers`, `ctm_clock_route_skew`, `ctm_stage_margins`).
 
 ![ctm, closure run r25, final database, placement density](runs/r25_ctm_final.png)
 
