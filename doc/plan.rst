@@ -869,3 +869,12 @@ met1 and met2 a pin, the worst clock slew reads 0.757 and 0.714 ns, the routed s
 margins are exceeded in both blocks, on global-route detours in ``ctm`` and on an address repeater chain and a
 shift-mode clock estimate in ``ctm8``. ``ctm8``'s RC check reads 5.81%, on long met2 nets whose C the table reads
 low. ``signoff/pending`` lists each with its cause.
+
+Release 1.5 (closure run r25) lays out the RTL that holds the core's ready level low through the settle window
+(section Clocks, resets and scan). ``ctm8`` ended SIGNOFF PASS in the whole sign-off and the release run, with setup
+at +0.941 ns at ss and hold at +0.046 ns at ff, every stage margin held and its RC check at 4.55%; its clock layer
+target on the route stage stays missed (31 nets). ``ctm`` reached its GDS but is not signed off: sign-off's clock
+check reads 150.98 ps of clock slew at tt against 150 ps on three spare flip-flops whose leaf buffer stands some
+800 um from them, and the clock report reads 3.653 ns of insertion at ss against 3.5 ns on a branch whose root net
+runs 1.1 mm to its large buffer. Both causes are the tree stage's placement of buffers, and ``signoff/pending``
+lists them with the clock layer, routed skew and stage margin misses of ``ctm``.
