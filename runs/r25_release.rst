@@ -162,7 +162,7 @@ Change (1895781): the ECO stage runs its clock slew step and each clock balance 
 opened on the database that the step before saved, and reads back the last database through
 ``reports/6_eco_clock_*.result`` (flow guide, section ECO stage).
 
-The first commit of the change (26f6365) also touched ``flow/lib/clock_eco.tcl``, which every stage's stamp
+A first version of the change (commit 26f6365, amended into 1895781 before it landed) also touched ``flow/lib/clock_eco.tcl``, which every stage's stamp
 hashes, so ``make signoff`` ran the floorplan stage of both blocks again and began placement; it was stopped
 within two minutes, before any placement database was written. The change was then made in
 ``flow/scripts/eco.tcl`` alone (1895781), which only the ECO stage's stamp hashes. The floorplan stage ran again on
