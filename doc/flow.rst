@@ -392,9 +392,9 @@ other loads of a leaf net. The tree library leaves them out of the root and the 
 nearest ungated leaf buffer once the leaves stand, because as sinks of their own they added some 59 leaves to each
 tree and moved ``ctm8``'s root 173 um. A spare flip-flop that lies farther than a leaf's span (200 um) from every
 leaf buffer, as in the corner clusters that no register is near, gets a leaf buffer of its own (``clock_leaf_N``
-like the others), which stands beside the nearest buffer two levels above the leaves (``ctm``'s large buffers) or,
-in a tree with one branch level below the root (``ctm8``), beside the nearest middle buffer, and drives the wire to
-its spares itself. Such a branch skips a stage and arrives early, and the balance pads it. The run record r22
+like the others), which stands beside the nearest buffer two levels above the leaves where the tree has such a
+level or, in a tree with one branch level below the root as both blocks' trees now are, beside the nearest middle
+buffer, and drives the wire to its spares itself. Such a branch skips a stage and arrives early, and the balance pads it. The run record r22
 gives the three placements tried on ``ctm``'s tree: hung on a leaf up to 560 um away (r21) or clustered with the
 other leaves, the spare flip-flops set the tree's latest sink, which no balance can make earlier. The tree stage lifts the hold on the spare cells while the tree is built, and
 ``pad_tie_cells`` in the stage library gives the spare tie cells no padding, since each stands fixed between its
@@ -645,8 +645,7 @@ root, ``clkbuf_16`` stages fan out as follows.
 ============== ============================================ ==========
 Level          Drives                                       Span
 ============== ============================================ ==========
-root           up to 4 large buffers or clock gates         900 um
-large          up to 4 middle buffers                       900 um
+root           up to 8 middle buffers or clock gates        1,200 um
 middle         up to 12 leaves                              700 um
 leaf           up to 16 registers or SRAM clock pins        200 um
 gated leaf     up to 12 registers below a clock gate        250 um
@@ -659,23 +658,34 @@ recorded with run r11). The placement estimate reads no register clock pin near 
 a routed run judges the change. On r11 the worst register clock pin read 117.8 ps at tt on sign-off's extraction,
 and the clocks group passed.
 
-Each clock gate is moved to the centre of its registers, sized to ``sdlclkp_4`` and given one ``clkbuf_16``
-beside it that drives its own leaves. The gates hang on the root buffers, so gated and ungated registers both sit
-four stages below the trunk. The trunk nets and the root buffers' output nets take the ``clock_trunk`` rule at
-double width and spacing.
+Each clock gate is moved to the centre of its registers and sized to ``sdlclkp_4``. A gate whose registers fit
+one leaf drives that leaf itself; every other gate gets one ``clkbuf_16`` beside it that drives its own leaves.
+The gates hang on the root buffers, so an ungated register sits three stages below the trunk (root, middle and
+leaf buffer) and a gated one three or four (root buffer, gate, the gate's driver, gated leaf). The root buffers
+stand within 100 um in x and 20 um in y of the root (``root_spread``), and parallel last trunk inverters
+(``trunk_ends``) share them: three in ``ctm``, two in ``ctm8``. The trunk nets and the root buffers' output nets
+take the ``clock_trunk`` rule at double width and spacing.
 
-These are the CTM's settings in ``flow/ctm/clock.tcl``. The library takes the levels, cells, spans, the number
-of parallel last trunk inverters (``trunk_ends``), a root offset and the largest number of leaves a gate drives
-without a driver of its own from the block's ``::clock`` array. ``ctm8`` drops the large level and doubles the last
-trunk inverter, because its 66 root buffers loaded one inverter with 0.5 pF of inputs (the specification's
-section on ``ctm8`` gives the trials). Check a new tree's register clock slew at tt on the estimate before
-routing: at 0.207 ns there, ``ctm8``'s first closure tree would have failed the 150 ps limit.
+These are the CTM's settings in ``flow/ctm/clock.tcl``; ``ctm8``'s file holds the same levels and cells with
+two last trunk inverters. The library takes the levels, cells, spans, the number of parallel last trunk inverters,
+a root offset and spread and the largest number of leaves a gate drives without a driver of its own from the
+block's ``::clock`` array. ``ctm8`` took this tree first, because its 66 root buffers loaded one inverter with
+0.5 pF of inputs (the specification's section on ``ctm8`` gives the trials). ``ctm`` kept a large level below root
+buffers of four children and one last trunk inverter up to run r25, whose tree read 3.512 ns of rising insertion
+at ss on the tree stage's estimate and 3.653 ns on sign-off's extraction of the final database, over the 3.5 ns
+limit. On the same placement, with two last trunk inverters and then with three, the present tree read 3.305 and
+3.322 ns on the estimate, and 3.490 ns (skew 0.886 ns) and 3.429 ns (0.752 ns) on the route stage's extraction
+(run r26, tree trials t1 and t2); ``ctm`` keeps three. Check a new tree's register clock slew at tt on the
+estimate before routing: at 0.207 ns there, ``ctm8``'s first closure tree would have failed the 150 ps limit. The
+estimate reads spare flip-flops' long leaf wires high: r25's ``ctm`` tree read 0.239 ns there and 150.98 ps on
+sign-off's extraction.
 
-Balancing runs from the root level down. A branch whose latest sink is more than 0.42 ns early gets a
-``clkbuf_8`` in front, about 0.4 ns at ss, and a last pass gives every leaf more than 0.28 ns early a
-``clkbuf_2`` of about 0.25 ns. ``balance_edges`` names the edges that the balance judges; with both, a branch is
-padded only where it is early by a step on both edges. ``ctm8`` balances on both edges with ``clkbuf_2`` steps
-throughout and gives every tree buffer under 25 fF of estimated load a ``clkbuf_4`` (``light_cell``). A lightly
+Balancing runs from the root level down. A branch whose latest sink is more than a step early
+(``stage_delay``) gets a padding cell (``delay_cell``) in front, and a last pass gives every leaf more than
+``fine_delay`` early a ``fine_cell``. ``balance_edges`` names the edges that the balance judges; with both, a branch is
+padded only where it is early by a step on both edges. Both blocks balance on both edges with ``clkbuf_2``
+steps throughout (0.37 ns above the leaves, 0.28 ns at them) and give every tree buffer under 25 fF of estimated
+load a ``clkbuf_4`` (``light_cell``). A lightly
 loaded ``clkbuf_8`` or ``clkbuf_16`` falls 0.05 to 0.07 ns later than it rises at ss behind a slow input edge,
 and a loaded one about as fast as it rises, so branches of lightly loaded cells end with a fall/rise offset of
 their own (the specification's section on ``ctm8`` gives the cell-by-cell trace). Every tree net is named after the instance that drives it with ``_net`` appended

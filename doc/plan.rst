@@ -184,18 +184,24 @@ nearest free row site. A trunk of two clkinv_16 about 1 mm apart runs from the s
 column and east to the root on double-width, double-spaced wire (rule ``clock_trunk``). An
 inverter is one stage where a clock buffer is two, and the even count keeps the polarity. The root nets keep the
 default rule, because with the wide rule global routing kept overflowing at the root's cluster in the central
-logic and disabled it net by net (GRT-0273). At the root stand 28
-clkbuf_16 on r11's placement, each driving large buffers or clock gates (up to 4 children within 1,200 um of the
-root). The root buffers all stand at the root, so their span is measured from the root to the farthest load. With
-900 um counted over the loads alone, r11's root nets ran up to 1,601 um, and the one of 1,474 um read 0.857 ns of
-slew at ss on sign-off's extraction. A gate or large buffer beyond the span gets a root buffer of its own. Below come middle buffers
-(up to 12, 700 um) and leaf clkbuf_16 (up to 16 sinks within 200 um), and the SRAM clock pins join the leaves of
-nearby flip-flops. Each clock gate is moved to the centre of its flip-flops, sized to sdlclkp_4 and given one
-clkbuf_16 beside it that drives its own leaves, so gated and ungated registers both sit four stages below the trunk.
+logic and disabled it net by net (GRT-0273). The root buffers, 50 clkbuf_16 on r25's placement, stand within
+100 um in x and 20 um in y of the root, each driving middle buffers or clock gates (up to 8 children within
+1,200 um of the root), and three last trunk inverters stand side by side, each driving a third of them. A gate or
+middle buffer beyond the span gets a root buffer of its own. Below come middle buffers (up to 12, 700 um) and leaf
+clkbuf_16 (up to 16 sinks within 200 um), and the SRAM clock pins join the leaves of nearby flip-flops. Each clock
+gate is moved to the centre of its flip-flops and sized to sdlclkp_4; a gate whose flip-flops fit one gated leaf
+(12 within 250 um) drives it itself, and every other gate gets one clkbuf_16 beside it that drives its own leaves.
+Ungated registers thus sit three stages below the trunk, gated ones three or four. Tree buffers under 25 fF of
+estimated load are clkbuf_4. This is ``ctm8``'s tree (section Clock tree of ``ctm8``) with a third last trunk
+inverter. Up to run r25 the CTM's tree had a large level between root and middle buffers, root buffers of up to
+four children all at the root, and one last trunk inverter; on r25 it read 3.512 ns of rising insertion at ss on
+the tree stage's estimate and 3.653 ns on sign-off's extraction of the final database, over the limit. On the
+same placement the present tree reads 3.322 ns on the estimate and 3.429 ns on the route stage's extraction, and
+with two last trunk inverters, as in ``ctm8``, 3.305 and 3.490 ns (run r26, tree trials t2 and t1).
 
-The tree is balanced at ss from the top level down. A branch whose latest sink is more than 0.42 ns early gets a
-clkbuf_8 in front, which costs about 0.4 ns, and a last pass gives every leaf more than 0.28 ns early a clkbuf_2
-of about 0.25 ns. Tree nets are named apart from their buffers (``clock_leaf_3`` drives ``clock_leaf_3_net``),
+The tree is balanced at ss from the top level down, on both edges. A branch whose latest sink is more than
+0.37 ns early on both edges gets a clkbuf_2 in front, and a last pass gives every leaf more than 0.28 ns early
+another. Tree nets are named apart from their buffers (``clock_leaf_3`` drives ``clock_leaf_3_net``),
 because a Verilog netlist holds instances and nets in one scope.
 
 Clock insertion budget
@@ -204,25 +210,30 @@ Clock insertion budget
 The tree is built and balanced on the placement estimate with the fitted layer RC table. Routing and extraction
 add delay that the estimate does not see. Read on the fitted estimate, the r05 tree gives 3.676 ns of insertion
 and 0.509 ns of skew at ss against 3.964 ns and 0.676 ns extracted, so 0.29 ns and 0.17 ns are kept as margin,
-and the estimate must stay at or below 3.2 ns and 0.43 ns. The budget of the worst branch at ss on the estimate
-is as follows. Each figure includes the wire that the stage drives.
+and the estimate must stay at or below 3.2 ns and 0.43 ns. The worst branch at ss on the estimate of the present
+tree (run r26, tree trial t2, ``scripts/clock_report.tcl``) is a gated one, as follows. Each figure includes the
+wire that the stage drives.
 
 ======================================= ================================================================ ===========
-Stage                                   Drives                                                           Budget, ss
+Stage                                   Drives                                                           ss
 ======================================= ================================================================ ===========
-clock pin and first trunk inverter      the port's buf_4 model, then about 1 mm of trunk                 0.45 ns
-second trunk inverter                   about 1 mm of trunk to the root and the root inputs              0.40 ns
-root buffer                             up to four large buffers or clock gates within 1,200 um          0.65 ns
-large buffer or clock gate              up to 4 middle buffers, or the gate's own driver                 0.55 ns
-middle buffer or gate driver            up to 12 leaves within 700 um, or the gate's leaves              0.55 ns
-leaf, with its balancing buffer         up to 16 flip-flops or SRAM clock pins within 200 um             0.45 ns
-total, worst branch                                                                                      3.05 ns
+clock pin and first trunk inverter      the port's buf_4 model, then about 1 mm of trunk to three        0.51 ns
+                                        inverters
+last trunk inverter (one of three)      about 17 root buffers beside the root                            0.44 ns
+root buffer                             middle buffers or clock gates within 1,200 um, here a gate       0.69 ns
+                                        1,040 um east
+clock gate                              the gate's driver beside it                                      0.56 ns
+gate driver                             the gate's leaves                                                0.62 ns
+gated leaf (clkbuf_4)                   its registers within 250 um                                      0.50 ns
+total, worst branch                                                                                      3.32 ns
 ======================================= ================================================================ ===========
 
-On the r06 placement the tree so built gives 3.052 ns of insertion and 0.317 ns of skew at ss on the estimate,
-with seven stages on the latest branch, where the r06 tree gave 3.676 ns and 0.509 ns. A clkbuf_16 stage costs
-0.29 ns intrinsic at ss and about 1 ns for every picofarad it drives, so the depth sets the insertion, and a level
-can be removed only where the loads of the level below stay under about 0.25 pF.
+The first tree of this kind, on the r06 placement, had a large level and gave 3.052 ns of insertion and 0.317 ns
+of skew at ss on the estimate, with seven stages on the latest branch, where the r06 tree gave 3.676 ns and
+0.509 ns. On r25's placement, which run r26 keeps, the present tree reads 3.322 ns and 0.506 ns, over the
+estimate's 3.2 ns and 0.43 ns; its routed figures are in the run record. A clkbuf_16 stage costs 0.29 ns
+intrinsic at ss and about 1 ns for every picofarad it drives, so the depth sets the insertion, and a level can be
+removed only where the loads of the level below stay under about 0.25 pF.
 
 SRAM read data is captured half a cycle after the macro's clock edge, so ``scripts/clock_report.tcl`` gives for
 each SRAM clock pin its arrival and the arrivals at the registers that capture that port's read data. A capture
@@ -240,8 +251,9 @@ A branch's delay moves by up to 0.4 ns from one route to the next, so padding ch
 what becomes the latest branch. In r11 the latest branch at ss carried two padding buffers of about 0.65 ns
 together. The ECO stage therefore balances the core clock again on its own extraction, before its repair
 (``flow/lib/clock_eco.tcl``). At ss, with derates at 1.0, it takes padding off the branches whose latest sink is
-late, deepest first, and then pads the early branches from the large level down with clkbuf_2 (0.29 ns at ss) or
-clkdlybuf4s18_2, 4s25_2 or 4s50_2 (0.43, 0.58 and 0.98 ns), each step chosen from its delay at ss. New cells take
+late, deepest first, and then pads the early branches below the root buffers, from the top level down, with
+clkbuf_2 (0.29 ns at ss) or clkdlybuf4s18_2, 4s25_2 or 4s50_2 (0.43, 0.58 and 0.98 ns), each step chosen from its
+delay at ss. New cells take
 the sites of decap cells beside the pin they drive, and only the changed clock nets are routed again, extracted and
 measured. The CTM runs one round (``clock_rounds`` in ``flow/ctm/eco.tcl``): on r14 a second round removed one
 padding cell from a branch that was not the latest, predicted no change to the latest or earliest sink, and stopped
@@ -621,19 +633,20 @@ slew at tt on the estimate, against the 150 ps limit at register clock pins. Wit
 branches take at most 1.497 ns from the gate's clock pin to the latest register at ss, against 1.527 ns in the
 CTM, so the time comes from the trunk's last stage rather than from the gated branches.
 
-The budget of the worst branch at ss on the estimate, beside the CTM's, is as follows. The ``ctm8`` figures are
-the tree stage of the closure run r17, whose latest branch is a gated one.
+The worst branch at ss on the estimate, beside the CTM's, is as follows. The ``ctm8`` figures are the tree stage
+of the closure run r17, the ``ctm`` figures tree trial t2 of run r26 (the CTM's present tree, with three last
+trunk inverters); both latest branches are gated ones.
 
 =============================== ====================================== ============ ====================================== ============
 Stage                           ``ctm`` drives                         ``ctm``      ``ctm8`` drives                        ``ctm8``
 =============================== ====================================== ============ ====================================== ============
-first trunk inverter            about 1 mm of trunk                    0.45 ns      1,125 um of trunk, two inverters       0.48 ns
-second trunk inverter           trunk to the root, 30 root buffers     0.40 ns      trunk to the root, 33 root buffers     0.49 ns
-root buffer                     large buffers or gates, 1,200 um       0.65 ns      middle buffers or gates, 1,200 um      0.68 ns
-large buffer or clock gate      middle buffers or the gate's driver    0.55 ns      (gate) the gate's driver               0.49 ns
-middle buffer or gate driver    leaves within 700 um                   0.55 ns      (gate driver) the gate's leaves         0.57 ns
-leaf                            16 registers within 200 um             0.45 ns      12 registers within 250 um             0.47 ns
-total, worst branch                                                    3.05 ns                                             3.19 ns
+first trunk inverter            about 1 mm of trunk, three inverters   0.51 ns      1,125 um of trunk, two inverters       0.48 ns
+last trunk inverter             trunk to the root, 17 root buffers     0.44 ns      trunk to the root, 33 root buffers     0.49 ns
+root buffer                     middle buffers or gates, 1,200 um      0.69 ns      middle buffers or gates, 1,200 um      0.68 ns
+clock gate                      the gate's driver                      0.56 ns      the gate's driver                      0.49 ns
+gate driver                     the gate's leaves                      0.62 ns      the gate's leaves                      0.57 ns
+gated leaf                      12 registers within 250 um             0.50 ns      12 registers within 250 um             0.47 ns
+total, worst branch                                                    3.32 ns                                             3.19 ns
 =============================== ====================================== ============ ====================================== ============
 
 Release 1.2's tree (r17) balanced the rising edge only. Its tree stage read 3.188 ns and 0.414 ns at ss for the
