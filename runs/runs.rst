@@ -49,6 +49,9 @@ r25   ready level mend, ctm        route        +1.579   0      -0.174 0        
 r25   second start from ECO, ctm   GDS          +1.348   0      +0.046 0        0     882,254     r25_release
 r25   ready level mend, ctm8       GDS          +0.959   0      +0.049 0        0     971,785     r25_release
 r25   second start from ECO, ctm8  GDS          +0.941   0      +0.046 0        0     971,790     r25_release
+r26   tree trial t1, ctm           route        +1.552   0      -0.167 0        0     894,218     r26_trials
+r26   tree trial t2, ctm           route        +1.694   0      -0.189 0        0     891,890     r26_trials
+r26   tree trial t3, ctm           route        +1.583   0      -0.211 0        0     894,836     r26_trials
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -130,3 +133,10 @@ Its second start ran both blocks again from the ECO stage, with the stage's cloc
 own (1895781): ``ctm`` reached its GDS, but its sign-off fails on 150.98 ps of clock slew at tt on three
 spare flip-flops, and its clock insertion at ss reads 3.653 ns; ``ctm8`` passed the whole sign-off and the release
 run. Its rows give sign-off's slack and the ECO stage's cell area with decap.
+
+r26 ran ``ctm`` again from the tree stage on r25's placement with ``ctm8``'s tree (no large level) and variants of
+its trunk's end and root spread, to the route stage. t2, with three last trunk inverters, read 3.429 ns rising
+insertion at ss on its own extraction and was committed (3c32a96); its ECO stage's clock slew step took that to
+3.736 ns, partly through a trunk net that the step's open-net repair rerouted with 2.2 mm more wire, and was
+stopped. Spreading the root buffers (t3) took the root nets' slew down and the trunk's up to 1.324 ns. The rows
+give the route stage on its own extraction (``r26_trials``).

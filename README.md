@@ -36,11 +36,20 @@ again from the ECO stage, in the same clone, to the GDS, the whole sign-off and 
 - `ctm` reached its GDS, but it is not signed off: sign-off's clock check fails on 150.98 ps of clock slew at tt
   against 150 ps, on three spare flip-flops that one leaf buffer drives from some 800 um away, and the project's
   clock report reads 3.653 ns of insertion at ss against 3.5 ns, on a branch whose root net runs 1.1 mm to its
-  large buffer. Both causes lie in the tree stage's placement of buffers, so the mend reruns `ctm` from the tree
-  stage; that was not done. Its loss from the tree stage to the global route also stays 4.490 ns on 10 endpoints
-  against 1.8 ns (finding G4).
+  large buffer. Its loss from the tree stage to the global route also stays 4.490 ns on 10 endpoints against
+  1.8 ns (finding G4).
 
-Release 1.5 is therefore not made: `ctm` has no signed-off layout of the present RTL, and its views are still
+The trials of run r26 (`runs/r26_trials.rst`) ran `ctm` again from the tree stage on r25's placement, to the route
+stage. `ctm` now builds `ctm8`'s tree, without the large level, with three last trunk inverters (3c32a96): on its
+own extraction the route stage reads 3.429 ns of rising insertion at ss (skew 0.752 ns, for the ECO stage's
+balance), where r25's tree read 3.653 ns at sign-off, and the tree to global route loss falls to 2.266 ns (still
+over 1.8 ns). Its ECO stage was stopped: the stage's clock slew step took the insertion to 3.736 ns, because its
+open-net repair rerouted one of the trunk's nets with 2.2 mm more wire and its buffer on a long root net added a
+stage to the latest branch. Spreading the root buffers towards their far loads, tried to spare the root nets that
+step, put 1.324 ns of slew on the trunk's nets once routed. The ECO stage's clock steps are to be mended next, on
+this route database. The figures of `ctm` below are therefore still r25's.
+
+Release 1.5 is not made: `ctm` has no signed-off layout of the present RTL, and its views are still
 release 1.4's, which predate the RTL change.
 
 What changed since release 1.4, besides the RTL:
@@ -59,6 +68,7 @@ What changed since release 1.4, besides the RTL:
 - A spare cluster is added beside any register that the grid leaves beyond 140 um (d884588).
 - `run_tables` carries a precision sweep that catches two of `ctm8`'s mutant survivors.
 - The ECO stage runs its clock slew step and each clock balance in a session of its own (1895781).
+- `ctm`'s clock tree is `ctm8`'s, without the large level, with three last trunk inverters (3c32a96).
 
 ## Targets and results
 
