@@ -127,13 +127,17 @@ The clock slew step took the latest branch from 3.429 to 3.736 ns, with no paddi
 remove, so the stage could not have met the 3.5 ns limit; it was stopped. Traced on the step's database and
 extraction against the route stage's (probe of every sink's chain, arrivals at ss, derates at 1.0):
 
-- The route stage's open-net check after the step's route found ``clock_trunk_0_net`` off its driver pin and
-  routed it again (``join_open_nets``, incremental global and detailed route). In that repair the net of the
-  second last trunk inverter, ``clock_trunk_end_2_net``, which no edit touched, was routed again as well: 1,607 um
-  of wire before (1,011.5 um on met3, 472.6 on met4), 3,820 um after (1,885.1 and 1,570.9 um), 0.281 pF before and
-  0.489 pF after on the slow extraction. Its wire delay to each of its root buffers grew from 0.097 to 0.364 ns,
-  so every branch below a third of the root buffers arrives 0.27 ns later (``clock_root_42`` from 3.196 to
-  3.649 ns, ``clock_root_45`` from 3.182 to 3.639 ns).
+- The step's first detailed route left the trunk nets with less wire than the route stage had given them:
+  ``clock_trunk_0_net`` 742.5 um against 1,018 um, open at its driver, ``clock_trunk_end_1_net`` 1,622 um against
+  1,927 um and ``clock_trunk_end_2_net`` 1,484 um against 1,607 um. Its antenna round (diodes on two nets, then a
+  detailed route again) then routed ``clock_trunk_end_2_net`` to 3,820 um (met3 1,885.1 um and met4 1,570.9 um,
+  against 1,011.5 and 472.6 um), 0.489 pF against 0.281 pF on the slow extraction; the open-net repair after it
+  restored ``clock_trunk_0_net`` (1,018 um) and left the others. No edit touched a trunk net. The wire delay from
+  that inverter to each of its root buffers grew from 0.097 to 0.364 ns, so every branch below a third of the
+  root buffers arrives 0.27 ns later (``clock_root_42`` from 3.196 to 3.649 ns, ``clock_root_45`` from 3.182 to
+  3.639 ns). The lengths between the routes come from a probe: the step run alone on a copy of t2's route
+  database, with the trunk nets' routed lengths printed after each route (not committed); it gave the same
+  3,819.6 um as the stage.
 - The slew buffer on ``clock_root_48_net`` stands 675 um along the net and drives the gate's remaining 664 um:
   the root buffer, the new buffer and the gate now take 1.69 ns where the root buffer and the gate took 1.35 ns.
   The buffer on ``clock_root_10_net`` made its branch 0.09 ns earlier, the one on ``clock_root_15_net`` 0.31 ns
@@ -147,12 +151,13 @@ What the trials leave
 - t2 (3c32a96) is the best tree routed: 3.429 ns and 0.752 ns rising at ss on the route stage's extraction,
   against r25's tree, which the same ECO stage took to 3.653 ns at sign-off. Its skew is for the ECO stage's
   balance, which on t2's routing planned to pad the earliest branches up to 3.059 ns.
-- Two things keep it from the 3.5 ns limit, both in the ECO stage's clock slew step: the open-net repair after its
-  route reroutes a last trunk inverter's net with a detour, and its buffer on a long root net to a single far
+- Two things keep it from the 3.5 ns limit, both in the ECO stage's clock slew step: its detailed route and
+  antenna round reroute a last trunk inverter's net with a detour, and its buffer on a long root net to a single far
   load adds a stage to what is often the latest branch. The root nets over 0.70 ns (0.811 ns the worst, five
   nets over 0.68 ns) are those to single loads 1.0 to 1.3 mm from the root.
 - Next, on t2's route database: keep the trunk nets' wiring through the ECO stage's clock steps (check each
-  trunk net's length and capacitance against the route stage's, and route an open trunk net alone), and repair
+  trunk net's length and capacitance against the route stage's after every route, and keep the detailed route
+  from cutting them), and repair
   the far root nets without an extra stage on the latest branch, then the ECO stage, sign-off and the release
   run. A change in ``flow/lib`` reruns every stage of both blocks, one in ``flow/scripts/eco.tcl`` both blocks'
   ECO stages, since each stage's stamp hashes them.

@@ -137,6 +137,6 @@ run. Its rows give sign-off's slack and the ECO stage's cell area with decap.
 r26 ran ``ctm`` again from the tree stage on r25's placement with ``ctm8``'s tree (no large level) and variants of
 its trunk's end and root spread, to the route stage. t2, with three last trunk inverters, read 3.429 ns rising
 insertion at ss on its own extraction and was committed (3c32a96); its ECO stage's clock slew step took that to
-3.736 ns, partly through a trunk net that the step's open-net repair rerouted with 2.2 mm more wire, and was
+3.736 ns, partly through a trunk net that the step's route and antenna round rerouted with 2.2 mm more wire, and was
 stopped. Spreading the root buffers (t3) took the root nets' slew down and the trunk's up to 1.324 ns. The rows
 give the route stage on its own extraction (``r26_trials``).

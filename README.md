@@ -43,8 +43,8 @@ The trials of run r26 (`runs/r26_trials.rst`) ran `ctm` again from the tree stag
 stage. `ctm` now builds `ctm8`'s tree, without the large level, with three last trunk inverters (3c32a96): on its
 own extraction the route stage reads 3.429 ns of rising insertion at ss (skew 0.752 ns, for the ECO stage's
 balance), where r25's tree read 3.653 ns at sign-off, and the tree to global route loss falls to 2.266 ns (still
-over 1.8 ns). Its ECO stage was stopped: the stage's clock slew step took the insertion to 3.736 ns, because its
-open-net repair rerouted one of the trunk's nets with 2.2 mm more wire and its buffer on a long root net added a
+over 1.8 ns). Its ECO stage was stopped: the stage's clock slew step took the insertion to 3.736 ns, because its route and
+antenna round rerouted one of the trunk's nets with 2.2 mm more wire and its buffer on a long root net added a
 stage to the latest branch. Spreading the root buffers towards their far loads, tried to spare the root nets that
 step, put 1.324 ns of slew on the trunk's nets once routed. The ECO stage's clock steps are to be mended next, on
 this route database. The figures of `ctm` below are therefore still r25's.
