@@ -61,8 +61,8 @@ set ::eco(max_displacement) 50
 # With the decap left in place, trial r12's legalization moved cells up to 246 um.
 set ::eco(decap_clearance) 10
 
-# Trunk shield. Every detailed route of this stage runs first with the clock trunk held out of the router's
-# reach: each routed trunk net gives up its pins, its guides and its wiring for the route, and routing
+# Trunk shield. Every detailed route and antenna repair of this stage runs first with the clock trunk held out of
+# the router's reach: each routed trunk net gives up its pins, its guides and its wiring for the route, and routing
 # obstructions take the place of its wires and vias, so that the router routes round them and can neither rip
 # nor reroute the trunk. Without it, on r26's routing (tree trial t2), the clock slew step's first route ripped
 # up the four trunk nets where the slew buffers' new root nets crossed them, left clock_trunk_0_net open at its
@@ -204,6 +204,30 @@ proc trunk_shield_off {} {
   }
   puts "trunk shield: [llength $::trunk_shield] trunk nets given back their pins and wiring"
   set ::trunk_shield {}
+}
+
+# The antenna repair is held the same way. Its incremental global route after the diodes went on rerouted the
+# trunk nets whose pins the shield had given back after the route before, and left three of them without wiring
+# (r27, first start).
+if {[info commands repair_antennas_unshielded] eq "" && [info commands repair_antennas_keep_spares] ne ""} {
+  rename repair_antennas_keep_spares repair_antennas_unshielded
+}
+if {[info commands repair_antennas_unshielded] ne ""} {
+  proc repair_antennas_keep_spares {args} {
+    set before [trunk_lengths]
+    trunk_shield_on
+    set failed [catch {repair_antennas_unshielded {*}$args} message options]
+    trunk_shield_off
+    if {$failed} {
+      return -options $options $message
+    }
+    dict for {name length} [trunk_lengths] {
+      if {$length != [dict get $before $name]} {
+        flow_fail [format "trunk shield: the antenna repair changed %s from %.1f to %.1f um" $name [dict get $before $name] \
+          $length]
+      }
+    }
+  }
 }
 
 # The stage's sessions define route_detail before they source this file; a session that routes nothing may not
