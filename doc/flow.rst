@@ -155,6 +155,23 @@ in the same session, inside ``global_route -start_incremental`` and ``-end_incre
 (``join_open_nets``). The stage fails on a net still open, a lost rule, a router marker, an antenna violation or
 a line of the router's report that it cannot read, and a failed run leaves ``6_eco_failed.odb`` for inspection.
 
+``ctm``'s ECO settings (``flow/ctm/eco.tcl``) hold the clock trunk out of every detailed route and every antenna
+repair of the stage, the clock steps' included (trunk shield). Before each route the clock guides are lifted as
+usual; then each routed trunk net gives up its pins, its guides and its wiring for the route, and routing
+obstructions stand in place of its wires and vias, so the router routes round the trunk and can neither rip it
+up nor route it again. After the route every trunk net gets its pins, guides and wiring back, and the stage fails
+if one was wired meanwhile or its wiring changed. The antenna repair is held the same way, since its incremental
+global route rerouted trunk nets whose pins the shield had given back and left them without wiring (r27), and
+the stage fails if the repair changed a trunk net's length. Markers that the route leaves with the trunk held are routed
+once more with the trunk given back, and the stage fails when a trunk net's routed length grows by more than
+``trunk_length_tolerance`` (2%). Without the shield, on r26's routing, the clock slew step's first route ripped
+up all four trunk nets where the new root nets crossed them, left ``clock_trunk_0_net`` open at its driver and
+put an antenna violation on ``clock_trunk_end_2_net``, whose repair routed it again with 2.2 mm more wire (run
+record r26); with the shield, the step left the rising insertion at ss at 3.424 ns against 3.736 ns. Holding the
+trunk as special wiring instead made the router abort after its route (run record r27). ``tests/flow/trunk_shield.tcl`` exercises the shield on a routed database with the router replaced by
+stubs: a route that leaves the trunk alone must give it back unchanged, and a router that wires a held trunk net
+and a second route that lengthens a trunk net must stop the stage.
+
 Like the route stage, the ECO stage renames every net that shares an instance's name before it extracts. SPEF
 writes the inner nodes of such a net as ``NET:N``, which the reader takes for pin ``N`` of the instance
 (STA-1652), so the net loses its parasitics. On r06, 1,014 nets were affected, every clock-tree net among them.
@@ -823,6 +840,9 @@ Traps met on the CTM
    * - The ECO stage's incremental route rerouted both clock trunk nets, untouched by the repair, and left them open at their drivers
      - the stage checks every net after its route and routes the open ones again in the same session; in r11 and r14 the trunk net joined so, with its rule
      - r10, r11, r14
+   * - The ECO clock slew step's detailed route ripped up ``ctm``'s four trunk nets where its new root nets crossed them, left one open at its driver, and its antenna round routed another with 2.2 mm more wire: 3.429 to 3.736 ns of rising insertion at ss
+     - ``ctm``'s ECO settings hold the trunk out of every detailed route and antenna repair of the stage behind routing obstructions (trunk shield, above), and the stage fails when a trunk net grows by over 2%: 3.424 ns after the step in r27
+     - r26, r27
    * - The ECO stage's ``repair_design`` times every net on its own wire estimate, and left five diode-laden nets that its extraction read at up to 0.86 ns
      - the global route's margins in the ECO repair moved resized registers up to 246 um and broke setup by 4.2 ns (trial r12), and were taken out again; the ECO stage now repairs the pins over 0.70 ns on its own extraction, one buffer a net on decap sites with no other cell moved: 10 buffers on r14, furthest 10.4 um, and no pin over the limit at sign-off
      - r11, r12, r14

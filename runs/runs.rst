@@ -140,3 +140,7 @@ insertion at ss on its own extraction and was committed (3c32a96); its ECO stage
 3.736 ns, partly through a trunk net that the step's route and antenna round rerouted with 2.2 mm more wire, and was
 stopped. Spreading the root buffers (t3) took the root nets' slew down and the trunk's up to 1.324 ns. The rows
 give the route stage on its own extraction (``r26_trials``).
+
+r27 took t2's route database through ``ctm``'s ECO stage with the clock trunk held out of its detailed routes and
+antenna repairs behind routing obstructions (56e146a, ca12a61). The clock slew step then left the rising insertion
+at ss at 3.424 ns on the stage's extraction, against 3.736 ns without the hold (``r27_release``).

@@ -46,8 +46,14 @@ balance), where r25's tree read 3.653 ns at sign-off, and the tree to global rou
 over 1.8 ns). Its ECO stage was stopped: the stage's clock slew step took the insertion to 3.736 ns, because its route and
 antenna round rerouted one of the trunk's nets with 2.2 mm more wire and its buffer on a long root net added a
 stage to the latest branch. Spreading the root buffers towards their far loads, tried to spare the root nets that
-step, put 1.324 ns of slew on the trunk's nets once routed. The ECO stage's clock steps are to be mended next, on
-this route database. The figures of `ctm` below are therefore still r25's.
+step, put 1.324 ns of slew on the trunk's nets once routed.
+
+Run r27 (`runs/r27_release.rst`) takes t2's route database through an ECO stage that holds `ctm`'s clock trunk
+out of every detailed route and antenna repair (56e146a, ca12a61; flow guide, section ECO stage): behind routing
+obstructions, with its pins, guides and wiring given back after each, and a stop if a trunk net grows by over 2%.
+With the trunk held, the clock slew step leaves the rising insertion at 3.424 ns at ss on the stage's extraction
+(3.736 ns before), and the first balance round 3.425 ns with 0.566 ns of skew. Sign-off of that layout is in
+progress; until it passes, the figures of `ctm` below are still r25's.
 
 Release 1.5 is not made: `ctm` has no signed-off layout of the present RTL, and its views are still
 release 1.4's, which predate the RTL change.
@@ -69,6 +75,7 @@ What changed since release 1.4, besides the RTL:
 - `run_tables` carries a precision sweep that catches two of `ctm8`'s mutant survivors.
 - The ECO stage runs its clock slew step and each clock balance in a session of its own (1895781).
 - `ctm`'s clock tree is `ctm8`'s, without the large level, with three last trunk inverters (3c32a96).
+- `ctm`'s ECO stage holds the clock trunk out of its detailed routes and antenna repairs (56e146a, ca12a61).
 
 ## Targets and results
 
