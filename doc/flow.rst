@@ -692,7 +692,8 @@ buffers of four children and one last trunk inverter up to run r25, whose tree r
 at ss on the tree stage's estimate and 3.653 ns on sign-off's extraction of the final database, over the 3.5 ns
 limit. On the same placement, with two last trunk inverters and then with three, the present tree read 3.305 and
 3.322 ns on the estimate, and 3.490 ns (skew 0.886 ns) and 3.429 ns (0.752 ns) on the route stage's extraction
-(run r26, tree trials t1 and t2); ``ctm`` keeps three. Check a new tree's register clock slew at tt on the
+(run r26, tree trials t1 and t2); ``ctm`` keeps three. Through the ECO stage with the trunk held (run r27) that
+tree read 3.426 ns rising at ss on sign-off's extraction of the final database, and 141.3 ps of clock slew at tt. Check a new tree's register clock slew at tt on the
 estimate before routing: at 0.207 ns there, ``ctm8``'s first closure tree would have failed the 150 ps limit. The
 estimate reads spare flip-flops' long leaf wires high: r25's ``ctm`` tree read 0.239 ns there and 150.98 ps on
 sign-off's extraction.

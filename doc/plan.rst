@@ -197,7 +197,8 @@ inverter. Up to run r25 the CTM's tree had a large level between root and middle
 four children all at the root, and one last trunk inverter; on r25 it read 3.512 ns of rising insertion at ss on
 the tree stage's estimate and 3.653 ns on sign-off's extraction of the final database, over the limit. On the
 same placement the present tree reads 3.322 ns on the estimate and 3.429 ns on the route stage's extraction, and
-with two last trunk inverters, as in ``ctm8``, 3.305 and 3.490 ns (run r26, tree trials t2 and t1).
+with two last trunk inverters, as in ``ctm8``, 3.305 and 3.490 ns (run r26, tree trials t2 and t1). Through the
+ECO stage, which holds the trunk out of its routes, it reads 3.426 ns on sign-off's extraction (run r27).
 
 The tree is balanced at ss from the top level down, on both edges. A branch whose latest sink is more than
 0.37 ns early on both edges gets a clkbuf_2 in front, and a last pass gives every leaf more than 0.28 ns early
@@ -886,8 +887,11 @@ low. ``signoff/pending`` lists each with its cause.
 Release 1.5 (closure run r25) lays out the RTL that holds the core's ready level low through the settle window
 (section Clocks, resets and scan). ``ctm8`` ended SIGNOFF PASS in the whole sign-off and the release run, with setup
 at +0.941 ns at ss and hold at +0.046 ns at ff, every stage margin held and its RC check at 4.55%; its clock layer
-target on the route stage stays missed (31 nets). ``ctm`` reached its GDS but is not signed off: sign-off's clock
-check reads 150.98 ps of clock slew at tt against 150 ps on three spare flip-flops whose leaf buffer stands some
-800 um from them, and the clock report reads 3.653 ns of insertion at ss against 3.5 ns on a branch whose root net
-runs 1.1 mm to its large buffer. Both causes are the tree stage's placement of buffers, and ``signoff/pending``
-lists them with the clock layer, routed skew and stage margin misses of ``ctm``.
+target on the route stage stays missed (31 nets). ``ctm`` reached its GDS on r25 but was not signed off: sign-off's
+clock check read 150.98 ps of clock slew at tt against 150 ps on three spare flip-flops whose leaf buffer stood some
+800 um from them, and the clock report read 3.653 ns of insertion at ss against 3.5 ns on a branch whose root net
+ran 1.1 mm to its large buffer. Both causes were the tree stage's placement of buffers. With the present tree
+(run r26) and an ECO stage that holds the clock trunk out of its routes (run r27), ``ctm`` ended SIGNOFF PASS in
+the whole sign-off, with setup at +1.694 ns at ss, hold at +0.040 ns at ff, 141.3 ps of clock slew at tt and
+3.426 ns of rising insertion at ss; ``signoff/pending`` lists its clock layer, routed skew and stage margin
+misses.

@@ -91,7 +91,51 @@ after round 1                       3.425 / 3.141 insertion, 0.566 / 0.469 skew:
 clock slew step 2                   2 ``clkbuf_16`` on ``clock_root_13_net`` and ``clock_root_28_net`` (17
                                     pins over 0.70 ns on 6 nets); 1,158 s
 routed, before balance 2            3.427 / 3.164 insertion, 0.564 / 0.489 skew
+clock balance, round 2              0 padding cells out, 32 ``clkbuf_2`` in, 45 nets routed again
+after round 2                       3.427 / 3.164 insertion, 0.530 / 0.427 skew: targets 3.40 / 0.50 missed
+                                    by 0.027 and 0.030 ns
+ECO, extracted (setup ss / hold ff) +1.694 / +0.040 ns; every trunk route and antenna repair held, every
+                                    trunk net's length as before after each; no pin over 0.70 ns after the
+                                    slew rounds
+cells added; stage time             338 added, 2 resized or moved; 6,728 s
 =================================== ===========================================================================
 
 The latest rising sink stays ``u_arbiter.g_entry[21].entry[41]``, on a gated branch through ``clock_root_38``
-and an arbiter gate 1,010 um east of the root, which carries no padding for the balance to remove.
+and an arbiter gate 1,010 um east of the root, which carries no padding for the balance to remove; the balance
+therefore misses its 3.40 ns target, which sits 0.1 ns inside sign-off's limit, by 0.027 ns. The second clock slew
+step buffered two root nets that the first balance round had pushed over 0.70 ns by padding their far ends; the
+second round padded the branches that these buffers had left early. Finishing took 56 s and the GDS 14 s.
+
+Sign-off and project checks
+---------------------------
+
+``signoff run signoff/ctm.toml --record`` (as ``make signoff`` runs it) ended ``SIGNOFF PASS ctm: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`` (drc 1,985 s, lvs 1,097 s) and renewed ``ctm``'s rows of
+``runs/signoff.csv``. Its figures: setup +1.694 ns at ss (shift +4.624 ns), hold +0.040 ns at ff, clock slew
+141.3 ps at tt (r25: 150.98 ps), static drop 3.00% on VDD (2.9978% against at most 3%, 54 mV at
+``clock_root_25`` beside the root) and 1.24% on VSS, 111.7 mW on the workload at tt (57.9 mW in the SRAMs,
+24.8 mW in the clock network), cell area 596,129 um2. The mutants check passed, listing the survivors it listed
+on r25 (12 of the whole sample, 97 and 103 of the control ones).
+
+Project checks (``make signoff``): the clock report is within 3.5 ns and 0.6 ns at every corner: ss 3.426/0.530
+rising and 3.168/0.431 ns falling (latest ``u_arbiter.g_entry[21].entry[41]``, earliest ``spare_98_sdfrtp_1``;
+r25: 3.653/0.596), tt 1.930/0.274 and 1.830/0.250 ns, ff 1.285/0.192 and 1.246/0.169 ns. SRAM read paths hold
++4.212 ns at ss (the access may grow 10.19 times). Reset simulation passed. RC check passed (worst 3.78%, 95th
+percentile 2.32%, none beyond 5%). Decap 878.5 pF before the refill and 7,365.8 pF after. Spare check passed (106
+clusters, 2.17% of the standard-cell area, worst register 135.6 um), and its self-test. Misses, as listed in
+``signoff/pending``: the clock layer check (23 clock nets over 10 um of met1 and met2 a pin, 0.811 ns at
+``clock_middle_12/A``; it reads the route stage, which did not run again) and the stage margins (tree to global
+route 2.266 ns against 1.8 ns on 46 endpoint and mode pairs, r26's figure; the other pairs held: 3.701, 1.618 and
+0.596 ns).
+
+``scan-shift-sim`` and ``check-floorplan`` first failed with ``build/ctm/reports/scan_chains.txt is missing``:
+r26's trial folders had been seeded with r25's placement databases and stamps but not with the placement stage's
+reports ``scan_chains.txt`` and ``spares.txt``. Both files were copied from r25's folder, whose
+``2_place.odb`` is byte-identical to this run's (sha256 ``b777ea61...``), and both checks then passed: 8 of 8
+scan chains flush, floorplan, pins, layers and scan chains hold. The technology folder was seeded the same way,
+so its ``setup.tcl`` names r25's run-time SRAM views, written by the same generator from the same kit files.
+
+``make spare-map BLOCK=ctm RUN=r27`` wrote ``doc/spares_ctm.rst``, and ``make views BLOCK=ctm THREADS=7`` the
+views, one corner a session.
+
+Picture: ``runs/r27_ctm_final.png``, the final database, placement density by ``flow/scripts/image.tcl``.

@@ -52,6 +52,7 @@ r25   second start from ECO, ctm8  GDS          +0.941   0      +0.046 0        
 r26   tree trial t1, ctm           route        +1.552   0      -0.167 0        0     894,218     r26_trials
 r26   tree trial t2, ctm           route        +1.694   0      -0.189 0        0     891,890     r26_trials
 r26   tree trial t3, ctm           route        +1.583   0      -0.211 0        0     894,836     r26_trials
+r27   ECO with the trunk held, ctm GDS          +1.694   0      +0.040 0        0     892,749     r27_release
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -143,4 +144,6 @@ give the route stage on its own extraction (``r26_trials``).
 
 r27 took t2's route database through ``ctm``'s ECO stage with the clock trunk held out of its detailed routes and
 antenna repairs behind routing obstructions (56e146a, ca12a61). The clock slew step then left the rising insertion
-at ss at 3.424 ns on the stage's extraction, against 3.736 ns without the hold (``r27_release``).
+at ss at 3.424 ns on the stage's extraction, against 3.736 ns without the hold, and ``ctm`` passed the whole
+sign-off (29 passed) with the clock report within its limits (3.426 ns rising insertion at ss, clock slew 141.3 ps
+at tt). Its row gives sign-off's slack and the ECO stage's cell area with decap (``r27_release``).

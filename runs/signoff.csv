@@ -1,19 +1,19 @@
 name,figure,value
 ctm,bench_cycles_per_frame,8
 ctm,bench_latency_cycles,30
-ctm,cell_area_um2,586685
+ctm,cell_area_um2,596129
 ctm,core_area_um2,4.501e+06
 ctm,die_area_um2,4.78507e+06
-ctm,excepted_endpoints,2212
+ctm,excepted_endpoints,2188
 ctm,exceptions,12
-ctm,hold_slack_ns,0.044801
+ctm,hold_slack_ns,0.039988
 ctm,max_delays_ns,12.5
 ctm,period_ns,12.5
-ctm,power_mw,110.661
-ctm,setup_slack_ns,1.3492
-ctm,synth_cells,35547
-ctm,timed_endpoints,39949
-ctm,wire_length_um,2.86842e+06
+ctm,power_mw,111.688
+ctm,setup_slack_ns,1.69429
+ctm,synth_cells,35432
+ctm,timed_endpoints,39944
+ctm,wire_length_um,2.96819e+06
 ctm8,bench_cycles_per_frame,8
 ctm8,bench_latency_cycles,30
 ctm8,cell_area_um2,657566

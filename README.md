@@ -25,38 +25,22 @@ and be answered OK, at ring clock periods above 100 ns. The first access after a
 its last byte arrives in the fourth ring cycle after e31, where it was e3 before.
 
 The RTL change needs a new layout of both blocks, so release 1.4's layouts (r22) do not match the RTL and are not
-handed off with it. The closure run r25 (`runs/r25_release.rst`) is a fresh clone of ce29a0c with `build/` a link
-to an empty cache folder and `make signoff THREADS=7`, both blocks side by side. Its first start stopped in
-`ctm`'s ECO stage, where OpenROAD crashed twice in the clock balance's incremental global route. The ECO stage now
-runs its clock slew step and each balance in a session of its own (1895781), and the second start ran both blocks
-again from the ECO stage, in the same clone, to the GDS, the whole sign-off and the project checks:
+handed off with it. Both blocks are now signed off on the present RTL:
 
-- `ctm8` is signed off on the present RTL: `SIGNOFF PASS ctm8: 28 passed` in the whole sign-off, and the release
-  run passed as well (figures below). Its views were written by `make views`, one corner a session.
-- `ctm` reached its GDS, but it is not signed off: sign-off's clock check fails on 150.98 ps of clock slew at tt
-  against 150 ps, on three spare flip-flops that one leaf buffer drives from some 800 um away, and the project's
-  clock report reads 3.653 ns of insertion at ss against 3.5 ns, on a branch whose root net runs 1.1 mm to its
-  large buffer. Its loss from the tree stage to the global route also stays 4.490 ns on 10 endpoints against
-  1.8 ns (finding G4).
+- `ctm8` from the closure run r25 (`runs/r25_release.rst`), a fresh clone of ce29a0c, second start from the ECO
+  stage: `SIGNOFF PASS ctm8: 28 passed` in the whole sign-off, and the release run passed (figures below).
+- `ctm` from run r27 (`runs/r27_release.rst`): r25's floorplan and placement, the clock tree of 3c32a96 (`ctm8`'s
+  tree without the large level, three last trunk inverters; run r26, `runs/r26_trials.rst`), and an ECO stage that
+  holds the clock trunk out of its detailed routes and antenna repairs (56e146a, ca12a61). `SIGNOFF PASS ctm: 29
+  passed` in the whole sign-off with `--record`, and the project's clock report is within its limits at every
+  corner (3.426 ns rising insertion at ss). Every stage's stamp matched the committed inputs by content, so make
+  ran only the ECO stage and the stages after it on the earlier runs' databases.
 
-The trials of run r26 (`runs/r26_trials.rst`) ran `ctm` again from the tree stage on r25's placement, to the route
-stage. `ctm` now builds `ctm8`'s tree, without the large level, with three last trunk inverters (3c32a96): on its
-own extraction the route stage reads 3.429 ns of rising insertion at ss (skew 0.752 ns, for the ECO stage's
-balance), where r25's tree read 3.653 ns at sign-off, and the tree to global route loss falls to 2.266 ns (still
-over 1.8 ns). Its ECO stage was stopped: the stage's clock slew step took the insertion to 3.736 ns, because its route and
-antenna round rerouted one of the trunk's nets with 2.2 mm more wire and its buffer on a long root net added a
-stage to the latest branch. Spreading the root buffers towards their far loads, tried to spare the root nets that
-step, put 1.324 ns of slew on the trunk's nets once routed.
+r25's `ctm` had reached its GDS but failed sign-off on 150.98 ps of clock slew at tt and the clock report on
+3.653 ns of insertion at ss. r26's tree took both away at the route stage, but its ECO stage's clock slew step
+rerouted the trunk (3.736 ns); held out of the router, the trunk keeps its wiring and the step leaves 3.424 ns.
 
-Run r27 (`runs/r27_release.rst`) takes t2's route database through an ECO stage that holds `ctm`'s clock trunk
-out of every detailed route and antenna repair (56e146a, ca12a61; flow guide, section ECO stage): behind routing
-obstructions, with its pins, guides and wiring given back after each, and a stop if a trunk net grows by over 2%.
-With the trunk held, the clock slew step leaves the rising insertion at 3.424 ns at ss on the stage's extraction
-(3.736 ns before), and the first balance round 3.425 ns with 0.566 ns of skew. Sign-off of that layout is in
-progress; until it passes, the figures of `ctm` below are still r25's.
-
-Release 1.5 is not made: `ctm` has no signed-off layout of the present RTL, and its views are still
-release 1.4's, which predate the RTL change.
+Release 1.5 is not made yet: `ctm`'s release run (`signoff run --release`) on r27's results has not run.
 
 What changed since release 1.4, besides the RTL:
 
@@ -109,36 +93,38 @@ refilled (23,476 cells and 912.8 pF before the refill, 212,898 and 9,075.9 pF af
 misses (31 nets, release 1.4: 17). The routed skew at ss before the ECO stage's balance reads 0.673 ns rising and
 0.601 ns falling against 0.6 ns.
 
-### ctm, r25 (the present RTL, not signed off)
+### ctm, r27 (the present RTL, signed off)
 
-Figures from r25's final `ctm` database (second start) on sign-off's extracted parasitics, unless a row names a
-stage.
+Figures from r27's final `ctm` database on sign-off's extracted parasitics, unless a row names a stage. Clock
+insertion and skew are per edge, in ns.
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.348 ns (shift mode +4.337 ns) |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.046 ns |
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.694 ns (shift mode +4.624 ns) |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.040 ns |
 | Throughput and latency | 8 cycles per frame; at most 32 cycles | 8.00 and 30 (bench `test=workload`) |
 | Size | about 35,000 cells, NSLOT 6 to 8 | 35,440 cells at NSLOT 6, 8 SRAMs |
-| Clock insertion delay | at most 3.5 ns | rising **3.653** (ss), 2.107 (tt), 1.408 (ff); falling 3.402, 1.981, 1.360 |
-| Clock skew | at most 0.6 ns | rising 0.596 (ss), 0.334 (tt), 0.236 (ff); falling 0.528, 0.296, 0.198 |
-| Clock slew | at most 150 ps at tt | **150.98 ps** at `spare_102_sdfrtp_0/CLK` (3 pins over) |
-| Static IR drop | at most 3% per rail | VDD 2.33%, VSS 1.19% (SRAMs at 4 mW, estimate) |
-| Power | reported | 110.3 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) |
-| Stage margins | no endpoint over its stage's margin | **10 endpoints over** from the tree stage to global route (4.490 ns against 1.8 ns); the other pairs held |
-| RC fit | within 5%, 200 worst paths of the route stage | 3.93% worst, 2.17% at the 95th percentile, none beyond 5% |
+| Clock insertion delay | at most 3.5 ns | rising 3.426 (ss), 1.930 (tt), 1.285 (ff); falling 3.168, 1.830, 1.246 |
+| Clock skew | at most 0.6 ns | rising 0.530 (ss), 0.274 (tt), 0.192 (ff); falling 0.431, 0.250, 0.169 |
+| Clock slew | at most 150 ps at tt | 141.3 ps |
+| Static IR drop | at most 3% per rail | VDD 2.998% (54 mV at `clock_root_25`, beside the root), VSS 1.24% (SRAMs at 4 mW, estimate) |
+| Power | reported | 111.7 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) |
+| Stage margins | no endpoint over its stage's margin | **46 endpoint and mode pairs over** from the tree stage to global route (2.266 ns against 1.8 ns); the other pairs held |
+| RC fit | within 5%, 200 worst paths of the route stage | 3.78% worst, 2.32% at the 95th percentile, none beyond 5% |
 | Routing | no opens, no markers | 0 router markers, 0 DRC, 0 antenna violations, every net joined |
-| Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **22 nets over**; worst clock slew **0.713 ns** at `clock_large_4/A` against 0.70 ns |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** from the whole sign-off with `--record`: 27 passed, `clocks` failed (the clock slew row); release run not made |
+| Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **23 nets over**; worst clock slew **0.811 ns** at `clock_middle_12/A` against 0.70 ns (the ECO stage's slew step buffers that net) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (29 passed; frozen, rebuilt, levels, faults and record not applicable); release run not yet made |
 
-Project checks on r25's `ctm`: the clock report misses at ss (the insertion row), the clock layer check and the
-stage margins miss (rows above); the SRAM read paths hold +4.272 ns at ss, all eight scan chains flush, the reset
-simulation passes, the RC check passes, the floorplan check passes, decap is refilled (841.8 pF before the refill,
-7,366.7 pF after) and the spare check passes (106 clusters, every register within 135.6 um), with its self-test.
-`signoff/pending` holds the misses with figure, cause and attempts (`ctm_clock_slew_tt`, `ctm_clock_insertion`,
-`ctm_clock_layers`, `ctm_clock_route_skew`, `ctm_stage_margins`).
+Project checks on r27's `ctm`: the clock report is within 3.5 ns and 0.6 ns at every corner, the SRAM read paths
+hold +4.212 ns at ss, all eight scan chains flush, the reset simulation passes, the RC check passes, the floorplan
+check passes, decap is refilled (878.5 pF before the refill, 7,365.8 pF after) and the spare check passes (106
+clusters, every register within 135.6 um), with its self-test. The clock layer check and the stage margins miss
+(rows above; `signoff/pending` holds them with figure, cause and attempts, `ctm_clock_layers` and
+`ctm_stage_margins`). The static drop on VDD passes with 0.002% to spare, at the root buffers, where the ECO stage
+put its slew buffers and padding; r25 read 2.33%. The scan chain and floorplan checks read the placement stage's
+reports, which r27's folder took from r25's, whose placement database is byte-identical (`runs/r27_release.rst`).
 
-![ctm, closure run r25, final database, placement density](runs/r25_ctm_final.png)
+![ctm, run r27, final database, placement density](runs/r27_ctm_final.png)
 
 The tables below are release 1.4's (r22), made from the RTL before the ready-level change. Figures are from
 r22's final databases on sign-off's extracted parasitics unless a row says otherwise. Clock insertion and skew are
