@@ -8,15 +8,14 @@ Calorimeter-track matcher interface describes. This guide gives what you need to
 the block in the chip.
 
 Figures carry the run that produced them in parentheses. The layouts of the present RTL come from the closure run
-r25. ``ctm8`` is signed off on r25 (SIGNOFF PASS in the whole sign-off and in the release run) and its views were
-written from r25's final database with ``flow/scripts/views.tcl``, one corner a session; its figures below are
-r25's. ``ctm`` was laid out to its GDS on r25 but is not signed off: sign-off's clock check reads 150.98 ps of
-clock slew at tt against 150 ps on three spare flip-flops, and the project's clock report reads 3.653 ns of
-insertion at ss against 3.5 ns (see the README). No views of ``ctm`` were written from r25. The ``ctm`` figures
-here are release 1.4's (r22), whose layout was made from the RTL before the core's ready level was held low
-through the settle window (interface, section Resets), so its netlists and views do not match the present RTL. The
-ports, pins, outline, grid and constraints are the same in both. Figures marked r18 or r15 are of releases 1.3 and
-1.1, whose pins, outline and grid r22 and r25 keep; earlier runs' figures are marked as such.
+r25 (``ctm8``) and run r27 (``ctm``). ``ctm8`` is signed off on r25 (SIGNOFF PASS in the whole sign-off and in the
+release run) and its views were written from r25's final database with ``flow/scripts/views.tcl``, one corner a
+session; its figures below are r25's. ``ctm`` is signed off on r27 (SIGNOFF PASS in the whole sign-off with
+``--record``; r27 keeps r25's floorplan and placement and routes the clock tree of run r26), and its views were
+written from r27's final database the same way; its figures below are r27's where marked so. Figures marked r22,
+r18 or r15 are of releases 1.4, 1.3 and 1.1, made from the RTL before the core's ready level was held low through
+the settle window (interface, section Resets), whose pins, outline and grid r25 and r27 keep; earlier runs'
+figures are marked as such.
 
 Views
 -----
@@ -92,9 +91,10 @@ The west edge holds 133 pins, the south edge 104 and the east edge 98.
 Clocks
 ------
 
-``clk`` enters at the southwest corner, on the west edge 37.7 um above the bottom. A trunk of clkbuf_16 repeaters
-on double-width wire runs from there to the die's centre, and a tree of five buffer stages below it reaches
-every register and SRAM clock pin. ``ring_clk`` enters on the south edge at x 40.25 um and drives a small tree
+``clk`` enters at the southwest corner, on the west edge 37.7 um above the bottom. A trunk of clkinv_16 inverters
+on double-width wire runs from there to the die's centre, where three parallel last inverters drive root buffers
+within 100 by 20 um of the centre; root, middle and leaf buffers below them reach every ungated register, and
+gated registers sit behind a clock gate and, for most gates, a gated driver (r27). ``ring_clk`` enters on the south edge at x 40.25 um and drives a small tree
 for the ring node. Drive both pins from a strong buffer near them. The ``clk`` pin loads its driver with
 0.046 pF at ss and the ``ring_clk`` pin, which release 1.1 drives inside through one clkbuf_16 beside it,
 0.013 pF (r15, Liberty views; r05's ``ring_clk`` pin read 0.20 pF).
@@ -106,27 +106,27 @@ and no driver. The clock report measures insertion and skew over every register 
 (about 0.25 ns on ``clk`` at ss, where that ``buf_4`` drives the pin's 0.046 pF). Sign-off's mean arrival at the
 port registers is the point from which the port budgets below count.
 
-The routed tree of r22 (release 1.4), by ``scripts/clock_report.tcl`` on sign-off's parasitics, on both edges,
-the block's limits being 3.5 ns of insertion and 0.6 ns of skew on each edge. The falling edge counts from the
-clock's falling edge at the pin.
+The routed tree of r27, by ``scripts/clock_report.tcl`` on sign-off's parasitics, on both edges, the block's
+limits being 3.5 ns of insertion and 0.6 ns of skew on each edge. The falling edge counts from the clock's falling
+edge at the pin.
 
 ========= ================== ================== ============ ================= ============= =================
 Corner    clk rising edge:   clk falling edge:  clk mean     clk tree path,    ring_clk      ring_clk tree
           insertion, skew    insertion, skew    arrival      Liberty, rise     mean arrival  path, Liberty
 ========= ================== ================== ============ ================= ============= =================
-slow      3.452, 0.452 ns    3.236, 0.358 ns    3.253 ns     2.75 to 3.20 ns   1.400 ns      0.99 to 1.35 ns
-typical   1.970, 0.263 ns    1.884, 0.217 ns    1.856 ns     1.57 to 1.83 ns   0.802 ns      0.57 to 0.78 ns
-fast      1.313, 0.168 ns    1.288, 0.141 ns    1.237 ns     1.05 to 1.22 ns   0.535 ns      0.38 to 0.52 ns
+slow      3.426, 0.530 ns    3.168, 0.431 ns    3.124 ns     2.65 to 3.18 ns   1.422 ns      1.12 to 1.37 ns
+typical   1.930, 0.274 ns    1.830, 0.250 ns    1.777 ns     1.51 to 1.79 ns   0.815 ns      0.64 to 0.79 ns
+fast      1.285, 0.192 ns    1.246, 0.169 ns    1.183 ns     0.99 to 1.19 ns   0.543 ns      0.42 to 0.53 ns
 ========= ================== ================== ============ ================= ============= =================
 
-The mean arrivals are sign-off's, over the port registers (300 on ``clk``, 19 on ``ring_clk``), and the tree
-paths are the minimum and maximum of the Liberty views on the rising edge (falling: 2.72 to 3.08 ns at ss).
-``ring_clk``'s insertion is 1.441 ns at ss rising with 0.358 ns of skew, 1.325 ns falling with 0.269 ns. Sign-off's
-port skew, the spread of the port registers' arrivals about their mean, is 0.194 ns at ss on ``clk`` and
-0.317 ns on ``ring_clk``. Release 1.3 (r18) read 3.375 ns and 0.440 ns rising and 3.191 ns and 0.409 ns falling
-at ss, release 1.1 (r15) 3.415 ns and 0.432 ns rising, and release 1.0 (r11) 3.499 ns and 0.655 ns rising. The
-latest and earliest registers of release 1.4 at tt and ff include spare flip-flops, whose clock pins are the
-worst at tt (141.5 ps of slew); they hold their reset state and no path of yours reaches them.
+The mean arrivals are sign-off's, over the port registers (299 on ``clk``, 19 on ``ring_clk``), and the tree
+paths are the minimum and maximum of the Liberty views on the rising edge (falling: 2.58 to 3.01 ns at ss).
+``ring_clk``'s insertion is 1.462 ns at ss rising with 0.253 ns of skew, 1.341 ns falling with 0.194 ns. Sign-off's
+port skew, the spread of the port registers' arrivals about their mean, is 0.198 ns at ss on ``clk`` and
+0.213 ns on ``ring_clk``. Release 1.4 (r22) read 3.452 ns and 0.452 ns rising and 3.236 ns and 0.358 ns falling
+at ss, release 1.3 (r18) 3.375 ns and 0.440 ns rising, release 1.1 (r15) 3.415 ns and 0.432 ns rising, and
+release 1.0 (r11) 3.499 ns and 0.655 ns rising. The worst clock pin at tt is a spare flip-flop's (141.3 ps of
+slew, ``spare_98_sdfrtp_0``); the spare flip-flops hold their reset state and no path of yours reaches them.
 
 Port budgets
 ------------
@@ -212,14 +212,16 @@ and met5 between them is free. Bring your grid in on met5, either along the same
 onto the ends of the straps and the ring from outside. The met4 supply pins lie under the met4 obstruction and
 are reached only through the block's own met5.
 
-Sign-off fed each rail only at its two met5 ring sides and found a static drop of 2.339% (42.1 mV) on VDD at
-``clock_root_1`` and 1.189% (21.4 mV) on VSS at ``clock_root_16``, both in the block's centre (r22; r18 read
-2.120% and 1.148%). The limit is 3% of 1.80 V, so your grid may drop at most 0.661% (11.9 mV) on VDD and 1.811%
-(32.6 mV) on VSS up to those ring sides. The analysis is static and does not count the block's decap cells;
+Sign-off fed each rail only at its two met5 ring sides and found a static drop of 2.998% (54.0 mV) on VDD at
+``clock_root_25`` and 1.241% (22.3 mV) on VSS at ``clock_root_19``, both among the root buffers in the block's
+centre (r27; r22 read 2.339% and 1.189%). The limit is 3% of 1.80 V,
+so on VDD the block leaves your grid no more than 0.002% (0.04 mV) up to those ring sides, and on VSS 1.759%
+(31.7 mV). Feed VDD on more of the met5 straps than the ring sides, or budget the block's VDD drop against your
+own limit. The analysis is static and does not count the block's decap cells;
 the dynamic drop was not analysed.
 
-The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 110.7 mW (r22), of which sign-off
-counts 57.9 mW in the eight SRAMs and 24.1 mW in the clock network.
+The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 111.7 mW (r27), of which sign-off
+counts 57.9 mW in the eight SRAMs and 24.8 mW in the clock network.
 
 Spare cells
 -----------
@@ -234,7 +236,7 @@ named ``spare_<cluster>_<kind>_<n>``. The map gives each cluster's centre (the m
 block's coordinates) and the clock net of its flip-flops; it is written by ``make spare-map`` from the final
 database.
 
-The map of ``ctm`` from run r22's final database:
+The map of ``ctm`` from run r27's final database:
 
 .. include:: spares_ctm.rst
 
