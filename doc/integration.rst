@@ -11,7 +11,7 @@ Figures carry the run that produced them in parentheses. The layouts of the pres
 r25 (``ctm8``) and run r27 (``ctm``). ``ctm8`` is signed off on r25 (SIGNOFF PASS in the whole sign-off and in the
 release run) and its views were written from r25's final database with ``flow/scripts/views.tcl``, one corner a
 session; its figures below are r25's. ``ctm`` is signed off on r27 (SIGNOFF PASS in the whole sign-off with
-``--record``; r27 keeps r25's floorplan and placement and routes the clock tree of run r26), and its views were
+``--record`` and in the release run; r27 keeps r25's floorplan and placement and routes the clock tree of run r26), and its views were
 written from r27's final database the same way; its figures below are r27's where marked so. Figures marked r22,
 r18 or r15 are of releases 1.4, 1.3 and 1.1, made from the RTL before the core's ready level was held low through
 the settle window (interface, section Resets), whose pins, outline and grid r25 and r27 keep; earlier runs'

@@ -892,6 +892,6 @@ clock check read 150.98 ps of clock slew at tt against 150 ps on three spare fli
 800 um from them, and the clock report read 3.653 ns of insertion at ss against 3.5 ns on a branch whose root net
 ran 1.1 mm to its large buffer. Both causes were the tree stage's placement of buffers. With the present tree
 (run r26) and an ECO stage that holds the clock trunk out of its routes (run r27), ``ctm`` ended SIGNOFF PASS in
-the whole sign-off, with setup at +1.694 ns at ss, hold at +0.040 ns at ff, 141.3 ps of clock slew at tt and
+the whole sign-off and the release run, with setup at +1.694 ns at ss, hold at +0.040 ns at ff, 141.3 ps of clock slew at tt and
 3.426 ns of rising insertion at ss; ``signoff/pending`` lists its clock layer, routed skew and stage margin
 misses.

@@ -138,4 +138,22 @@ so its ``setup.tcl`` names r25's run-time SRAM views, written by the same genera
 ``make spare-map BLOCK=ctm RUN=r27`` wrote ``doc/spares_ctm.rst``, and ``make views BLOCK=ctm THREADS=7`` the
 views, one corner a session.
 
+Release run
+-----------
+
+``signoff run signoff/ctm.toml --release -j 4 --out build/release/ctm``, on the same results from a second clone
+of 5de1b96 (which holds the renewed rows of ``runs/signoff.csv``) whose ``build/`` links to the same folder, so
+that the lock is compared:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2453 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ctm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It listed the same mutant survivors as the whole sign-off. ``signoff run signoff/ctm8.toml --release -j 4`` was
+started beside it on r25's ``ctm8`` results from a clone of the same commit; it had passed every check up to
+``mutants`` and was still in ``drc`` at hand-in, so r25's release run of ``ctm8`` (30 passed) stands.
+
 Picture: ``runs/r27_ctm_final.png``, the final database, placement density by ``flow/scripts/image.tcl``.

@@ -15,7 +15,7 @@ The same RTL is built as two hard blocks by one flow library:
 
 ![ctm8, closure run r25, final database, placement density](runs/r25_ctm8_final.png)
 
-## Release 1.5, in progress
+## Release 1.5
 
 After a core reset the core's ready level now stays low until its settle window ends, at e31, 28 cycles after the
 core leaves reset (ce29a0c). The ring node therefore sees even the shortest core reset at every allowed ring clock
@@ -40,7 +40,10 @@ r25's `ctm` had reached its GDS but failed sign-off on 150.98 ps of clock slew a
 3.653 ns of insertion at ss. r26's tree took both away at the route stage, but its ECO stage's clock slew step
 rerouted the trunk (3.736 ns); held out of the router, the trunk keeps its wiring and the step leaves 3.424 ns.
 
-Release 1.5 is not made yet: `ctm`'s release run (`signoff run --release`) on r27's results has not run.
+Release 1.5 is `ctm` from r27 and `ctm8` from r25. `ctm`'s release run, `signoff run signoff/ctm.toml --release
+-j 4` from a second clone of 5de1b96 whose `build/` links to r27's folder, ended `SIGNOFF PASS ctm: 30 passed`
+(lock 2 of 2, record 17 of 17). `ctm8`'s release run passed on r25's results (30 passed); a second one on the same
+results from a clone of 5de1b96 had not finished at hand-in.
 
 What changed since release 1.4, besides the RTL:
 
@@ -113,7 +116,7 @@ insertion and skew are per edge, in ns.
 | RC fit | within 5%, 200 worst paths of the route stage | 3.78% worst, 2.32% at the 95th percentile, none beyond 5% |
 | Routing | no opens, no markers | 0 router markers, 0 DRC, 0 antenna violations, every net joined |
 | Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **23 nets over**; worst clock slew **0.811 ns** at `clock_middle_12/A` against 0.70 ns (the ECO stage's slew step buffers that net) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (29 passed; frozen, rebuilt, levels, faults and record not applicable); release run not yet made |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (29 passed; frozen, rebuilt, levels, faults and record not applicable) and from the release run (30 passed, record 17 of 17) |
 
 Project checks on r27's `ctm`: the clock report is within 3.5 ns and 0.6 ns at every corner, the SRAM read paths
 hold +4.212 ns at ss, all eight scan chains flush, the reset simulation passes, the RC check passes, the floorplan
