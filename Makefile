@@ -156,7 +156,7 @@ congestion: $(BUILD)/2_place.odb
 -include flow/metal_eco.mk
 
 # Project checks that the sign-off command does not make
-.PHONY: scan-shift-sim reset-xsim rc-paths rc-fit rc-check stage-margins decap-bands spare-map check-spares check-spares-self-test function early ci signoff
+.PHONY: antenna-gds antenna-self-test scan-shift-sim reset-xsim rc-paths rc-fit rc-check stage-margins decap-bands spare-map check-spares check-spares-self-test function early ci signoff
 
 scan-shift-sim: $(BUILD)/2_place.odb
 	$(PYTHON) scripts/scan_shift_sim.py --build $(BUILD) --design $(DESIGN) --threads 4
@@ -186,6 +186,43 @@ check-spares-self-test: $(if $(filter file,$(origin SPARES_ODB)),$(BUILD)/final.
 	  echo "spare self-test: $$case copy failed as expected"; \
 	done; \
 	echo "spare self-test: passed, both doctored copies failed"
+
+# Antennas on the final GDS, with the metal and gates inside the cells and SRAMs (scripts/antenna_gds.py)
+antenna-gds: $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/reports
+	$(KLAYOUT) -b -r scripts/antenna_gds.py -rd gds=$(BUILD)/final.gds -rd netlist=$(BUILD)/final.v \
+	  -rd tech_lef=$$(sed -n 's/^ *tech_lef //p' $(TECH_SETUP)) -rd report=$(BUILD)/reports/antenna_gds.rpt \
+	  2>&1 | tee $(BUILD)/logs/antenna_gds.log
+
+# The antenna check and the flow's antenna model on two small layouts (tests/antenna): an inverter input with a
+# diode beside it and 600 um of met3 must fail both, and the same with 150 um must pass both. check_antennas on
+# the kit's cell LEF, whose diode has a gate area, must pass the first: that is the fault the flow's LEF mends.
+ANTENNA_SELF_TEST := build/ci/antenna
+antenna-self-test: $(TECH_SETUP)
+	@mkdir -p $(ANTENNA_SELF_TEST)
+	@tech_lef=$$(sed -n 's/^ *tech_lef //p' $(TECH_SETUP)); cell_lef=$$(sed -n 's/^ *cell_lef //p' $(TECH_SETUP)); \
+	kit_lef=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef; \
+	test -n "$$tech_lef" -a -n "$$cell_lef" || { echo "antenna self-test: no LEF in $(TECH_SETUP)"; exit 1; }; \
+	for case in bad:1:1:0 good:0:0:0; do \
+	  IFS=: read name expected flow kit <<< "$$case"; \
+	  $(KLAYOUT) -b -r scripts/stream_gds.py -rd design_def=tests/antenna/$$name.def \
+	    -rd gds_out=$(ANTENNA_SELF_TEST)/$$name.gds -rd work_dir=$(ANTENNA_SELF_TEST)/gds -rd tech_setup=$(TECH_SETUP) \
+	    > $(ANTENNA_SELF_TEST)/$$name.stream.log 2>&1 || { echo "antenna self-test: $$name: streaming failed"; exit 1; }; \
+	  status=0; $(KLAYOUT) -b -r scripts/antenna_gds.py -rd gds=$(ANTENNA_SELF_TEST)/$$name.gds \
+	    -rd netlist=tests/antenna/antenna.v -rd tech_lef=$$tech_lef -rd report=$(ANTENNA_SELF_TEST)/$$name.rpt \
+	    > $(ANTENNA_SELF_TEST)/$$name.log 2>&1 || status=$$?; \
+	  tail -n 1 $(ANTENNA_SELF_TEST)/$$name.rpt; \
+	  if [ $$status -ne $$expected ]; then echo "antenna self-test: $$name: check ended $$status, expected $$expected"; exit 1; fi; \
+	  for model in flow:$$cell_lef:$$flow kit:$$kit_lef:$$kit; do \
+	    IFS=: read label lef count <<< "$$model"; \
+	    found=$$(TECH_LEF=$$tech_lef CELL_LEF=$$lef DEF=tests/antenna/$$name.def $(OPENROAD) -no_init -exit \
+	      tests/antenna/check_antennas.tcl 2>&1 | sed -n 's/^antenna nets: //p'); \
+	    if [ "$$found" != "$$count" ]; then \
+	      echo "antenna self-test: $$name: check_antennas on the $$label LEF found '$$found' nets, expected $$count"; exit 1; fi; \
+	    echo "antenna self-test: $$name: check_antennas on the $$label LEF, $$found nets, as expected"; \
+	  done; \
+	done; \
+	echo "antenna self-test: passed"
 
 reset-xsim: $(NETLIST)
 	$(PYTHON) scripts/reset_xsim.py --netlist $(NETLIST) --design $(DESIGN) --work $(BUILD)/reset_xsim
@@ -227,7 +264,7 @@ early: $(BUILD)/2_place.odb
 CI_CTM8_GROUPS ?= lock,design,bench,coverage,mutants
 ci:
 	@passed=0; failed=0; \
-	for step in "function BLOCK=ctm" "function BLOCK=ctm8 FUNCTION_GROUPS=$(CI_CTM8_GROUPS)" "ci-flow BLOCK=ctm" "early BLOCK=ctm"; do \
+	for step in "function BLOCK=ctm" "function BLOCK=ctm8 FUNCTION_GROUPS=$(CI_CTM8_GROUPS)" "antenna-self-test" "ci-flow BLOCK=ctm" "early BLOCK=ctm"; do \
 	  echo "== ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== ci: $$step FAILED"; fi; \
 	done; \
@@ -258,7 +295,7 @@ else
 signoff: $(BUILD)/final.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
-	for check in clock-report clock-layers sram-paths scan-shift-sim reset-xsim stage-margins rc-check check-floorplan decap-bands check-spares check-spares-self-test; do \
+	for check in clock-report clock-layers sram-paths scan-shift-sim reset-xsim stage-margins rc-check check-floorplan decap-bands check-spares check-spares-self-test antenna-gds; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff $(BLOCK): failed:$$failed"; exit 1; fi; \

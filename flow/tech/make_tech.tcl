@@ -47,6 +47,24 @@ foreach key [array names tech] {
     }
 }
 
+# Cell LEF whose diode pin has no gate area. The kit's LEF gives sky130_fd_sc_hd__diode_2's DIODE pin an
+# ANTENNAGATEAREA equal to its diffusion area, though the cell has no gate: check_antennas and repair_antennas
+# then divide a wire's side area by that area too, so that each diode lowers the ratio as well as raising the
+# limit, and a net that breaks the rule in the GDS passes. The copy keeps the pin's ANTENNADIFFAREA.
+set text [read_file $tech(cell_lef)]
+set start [string first "\nMACRO sky130_fd_sc_hd__diode_2\n" $text]
+set end [string first "\nEND sky130_fd_sc_hd__diode_2\n" $text]
+if {$start < 0 || $end < $start} { fail "no macro sky130_fd_sc_hd__diode_2 in $tech(cell_lef)" }
+set macro [string range $text $start $end]
+set count [regsub -all -line {^\s*ANTENNAGATEAREA 0\.434700 ;\n} $macro "" fixed]
+if {$count != 1 || [string first ANTENNADIFFAREA $fixed] < 0} {
+    fail "sky130_fd_sc_hd__diode_2: expected one ANTENNAGATEAREA 0.434700 and a diffusion area, found $count"
+}
+file mkdir $out/cells
+set tech(cell_lef) $out/cells/sky130_fd_sc_hd.lef
+write_file $tech(cell_lef) "[string range $text 0 [expr {$start - 1}]]$fixed[string range $text [expr {$end + 1}] end]"
+puts "make_tech: cell LEF without the diode pin's gate area"
+
 # SRAM Liberty without the 0.04 ns limit on address and mask pins
 set tech(sram_macros) [list sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8 \
     sky130_sram_1kbyte_1rw1r_8x1024_8]
