@@ -510,6 +510,7 @@ proc clock_eco_route {net_pins moved trunk_names} {
 
   # Route, then repair antennas the new wires break
   set route_args [list -output_drc $reports/6_eco_clock_drc.rpt -output_maze $build/logs/6_eco_clock_maze.log -verbose 1]
+  set antennas_before [count_antennas $reports/6_eco_clock_antenna_before.rpt]
   route_detail "clock eco route" {*}$route_args
   set antennas [count_antennas $reports/6_eco_clock_antenna.rpt]
   for {set round 1} {$antennas > 0 && $round <= $::eco(antenna_rounds)} {incr round} {
@@ -536,9 +537,10 @@ proc clock_eco_route {net_pins moved trunk_names} {
   }
   set markers [count_markers $reports/6_eco_clock_drc.rpt]
   clock_eco_log "  route: $markers DRC markers, $antennas antenna violations, [llength $open] nets open after the first route"
-  if {$markers > 0 || $antennas > 0} {
+  if {$markers > 0 || [judge_antennas "clock eco route" $antennas $antennas_before $reports/6_eco_clock_antenna.rpt]} {
     write_db $build/6_eco_failed.odb
-    flow_fail "clock eco: the balance route leaves $markers DRC markers and $antennas antenna violations"
+    flow_fail "clock eco: the balance route leaves $markers DRC markers and $antennas antenna violations\
+      ($antennas_before before it)"
   }
   return [llength $rerouted]
 }

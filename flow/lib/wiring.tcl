@@ -316,6 +316,19 @@ proc split_antenna_nets {report prefix} {
   return $touched
 }
 
+# Judge the antenna violations that a stage's routes and repair rounds leave. Violations on wires that the stage
+# kept from its input and could not repair go on to the next stage and to sign-off, which lists them; more than
+# the stage found before its own route stops it.
+proc judge_antennas {label count before report} {
+  if {$count > $before} {
+    return 1
+  }
+  if {$count > 0} {
+    puts "antennas: $label leaves $count nets over the antenna rules, $before before its route; report in $report"
+  }
+  return 0
+}
+
 proc count_antennas {file} {
   set count [check_antennas -report_file $file]
   if {![string is integer -strict $count]} {

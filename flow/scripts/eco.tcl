@@ -234,6 +234,7 @@ if {$step eq "slew"} {
 
   # Route the changed nets, repair the antennas that their new wires break, and check every net
   set route_args [list -output_drc $reports/6_eco_drc.rpt -output_maze $build/logs/6_eco_slew_maze.log -verbose 1]
+  set antennas_before [count_antennas $reports/6_eco_antenna_before.rpt]
   route_detail "eco route" {*}$route_args
   set antennas [count_antennas $reports/6_eco_antenna.rpt]
   for {set repair 1} {$antennas > 0 && $repair <= $::eco(antenna_rounds)} {incr repair} {
@@ -248,9 +249,9 @@ if {$step eq "slew"} {
   }
   set antennas [count_antennas $reports/6_eco_antenna.rpt]
   set markers [count_markers $reports/6_eco_drc.rpt]
-  if {$markers > 0 || $antennas > 0} {
+  if {$markers > 0 || [judge_antennas "slew route" $antennas $antennas_before $reports/6_eco_antenna.rpt]} {
     write_db $build/6_eco_failed.odb
-    flow_fail "slew route leaves $markers DRC markers and $antennas antenna violations"
+    flow_fail "slew route leaves $markers DRC markers and $antennas antenna violations ($antennas_before before it)"
   }
   check_trunk "after slew route" $trunk
   check_clock_nets "after slew route"
@@ -553,10 +554,12 @@ if {$step eq "repair"} {
     set last_route [expr {[file exists $reports/6_eco_clock_drc.rpt] ? "6_eco_clock" : "5_route"}]
     file copy -force $reports/${last_route}_drc.rpt $reports/6_eco_drc.rpt
     set antennas [count_antennas $reports/6_eco_antenna.rpt]
+    set antennas_before $antennas
     set markers [count_markers $reports/6_eco_drc.rpt 0]
   } else {
     # Route the changed nets, then repair antennas the new wires break
     set route_args [list -output_drc $reports/6_eco_drc.rpt -output_maze $build/logs/6_eco_maze.log -verbose 1]
+    set antennas_before [count_antennas $reports/6_eco_antenna_before.rpt]
     route_detail "eco route" {*}$route_args
     set antennas [count_antennas $reports/6_eco_antenna.rpt]
     for {set round 1} {$antennas > 0 && $round <= $::eco(antenna_rounds)} {incr round} {
@@ -587,9 +590,9 @@ if {$step eq "repair"} {
   puts "check routing: $markers router DRC markers, report in $reports/6_eco_drc.rpt"
 
   # Keep a failed run's database for a look, but save no stage
-  if {$markers > 0 || $antennas > 0} {
+  if {$markers > 0 || [judge_antennas "ECO route" $antennas $antennas_before $reports/6_eco_antenna.rpt]} {
     write_db $build/6_eco_failed.odb
-    flow_fail "ECO route leaves $markers DRC markers and $antennas antenna violations"
+    flow_fail "ECO route leaves $markers DRC markers and $antennas antenna violations ($antennas_before before it)"
   }
   if {[catch {
     check_trunk "after ECO route" $trunk

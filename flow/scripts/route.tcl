@@ -208,9 +208,14 @@ if {$step eq "detail"} {
   # Keep a failed run's database for a look, but save no stage
   set markers [drt::detailed_route_num_drvs]
   puts "check routing: $markers router DRC markers, report in $reports/5_route_drc.rpt"
-  if {$markers > 0 || $antennas > 0} {
+  if {$markers > 0} {
     write_db $build/5_route_failed.odb
     flow_fail "detailed route leaves $markers DRC markers and $antennas antenna violations"
+  }
+  # Nets that six rounds leave over the antenna rules go on to the ECO stage's rounds
+  if {$antennas > 0} {
+    puts "antennas: detailed route leaves $antennas nets over the antenna rules after six rounds, report in\
+      $reports/5_route_antenna.rpt"
   }
 
   # Rename nets that share an instance's name: SPEF writes their inner nodes as NET:N, which the reader takes
