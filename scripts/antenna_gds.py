@@ -111,6 +111,9 @@ def instance_names(layout, top):
     names = {}
     unnamed = 0
     for instance in top.each_inst():
+        # The DEF's vias are cells of their own, without a name
+        if instance.cell.name.startswith("VIA"):
+            continue
         name = None
         for key in (1, "name", "inst"):
             value = instance.property(key)
@@ -252,13 +255,8 @@ def main():
     for name in ["diff", "poly", "licon", "li1", "met1"]:
         if layout.find_layer(*GDS[name]) is None:
             fail(f"{gds} has no {name} layer {GDS[name]}")
-    # The DEF's vias are cells: put their shapes into the top, so that the extraction has one circuit a cell
-    vias = [instance for instance in top.each_inst() if instance.cell.name.startswith("VIA")]
-    for instance in vias:
-        instance.flatten()
     names, unnamed = instance_names(layout, top)
-    print(f"antenna_gds: {gds}, top {top.name}, {len(vias)} vias flattened, {len(names)} named instances, "
-          f"{unnamed} without a name", flush=True)
+    print(f"antenna_gds: {gds}, top {top.name}, {len(names)} named instances", flush=True)
     if unnamed:
         fail(f"{unnamed} placements in the top cell have no instance name")
 
