@@ -95,12 +95,47 @@ neighbour over: in trial t-r1 (``ctm8``) the fourth round split ``fanout_net_941
 diode round the stage removes the decap within 5 um of every violating pin, and the diodes find sites there. A
 net that a split buffer drives is never split again: on r13 the fourth round split one such net a second time,
 and the router stopped on its own connectivity check (DRT-0206). The split buffers' nets are then checked and, if
-open, routed again in the same session. Last, the stage checks the wiring of every signal net and fails, leaving
-``5_route_failed.odb``, if one is open. On r10's routing this check read 48,802 nets in 76 s and found the three
+open, routed again in the same session. Nets that the sixth round still leaves over the antenna rules
+go on to the ECO stage in the saved database, and the stage says how many. Each ECO route (the clock slew step,
+each clock balance and the ECO repair) counts the violations on the wires that it keeps before it routes, and
+stops only if its route and rounds leave more (``judge_antennas`` in ``flow/lib/wiring.tcl``); what is left at
+the end is listed by sign-off's antenna check and by ``make antenna-gds``. Last, the stage checks the wiring of
+every signal net and fails, leaving ``5_route_failed.odb``, if one is open. On r10's routing this check read 48,802 nets in 76 s and found the three
 nets that sign-off had found open. On r11 the fourth antenna round split ``net12348`` a second time, the router
 left the new buffer's input unjoined again, and the stage routed the net again in the same session: it joined,
 its antenna violation went with it, and the check of every net passed in 52 s. Sign-off's routing, LVS and
 parasitics groups passed on r11.
+
+Antennas
+~~~~~~~~
+
+The kit's cell LEF gives ``sky130_fd_sc_hd__diode_2``'s ``DIODE`` pin an ``ANTENNAGATEAREA`` of 0.4347 um2, equal
+to its diffusion area, though the cell has no gate. ``check_antennas`` and ``repair_antennas`` divide a piece's
+side area by every gate area on it, so with that LEF each diode lowered the ratio as well as raising the limit,
+and a repair by diodes alone passed its own check while the GDS broke the rule. The test layout
+``tests/antenna/bad.def`` shows it: an inverter input with one diode joined on met1 and 600 um of met3, its
+driver joined through met4 only, reads 1,409 against 2,774 in ``check_antennas`` on the kit's LEF and 3,883
+against 2,774 on its GDS. ``flow/tech/make_tech.tcl`` therefore writes a run-time copy of the cell LEF without
+that one line, and every stage reads it; the database carries the corrected master, so sign-off's
+``check_antennas`` on the final database counts a diode as diffusion only too. With a diode worth 174 of ratio on
+met1 to met4, a long piece needs a layer jump or a split rather than diodes: the repair's default inserts jumpers
+before diodes, and the route stage splits signal nets from its third round.
+
+``scripts/antenna_gds.py`` (``make antenna-gds``, one of the project's checks after sign-off) checks the rule on
+the final GDS itself, with the metal and gates inside the cells and SRAMs. For each metal it extracts the layout
+with the conductors up to that metal only, so that each net of the extraction is one piece as it stands when
+that metal is etched, and a driver or diode counts only once a metal at or below joins it. The ratio is the
+metal's merged perimeter times its thickness over the poly-over-diffusion area; the limit is the technology
+LEF's ``ANTENNADIFFSIDEAREARATIO`` at the piece's source and drain area. It names each piece by its gate pins and
+their nets in ``final.v``, and gives each metal's worst ratio against its limit. It checks met1 to met5 side
+areas only, not li1 (the cells' own) or the cut area ratios. ``make antenna-self-test`` (in ``make ci``) requires
+it and ``check_antennas`` on the flow's LEF to fail ``bad.def`` and pass ``good.def`` (150 um of met3), and
+``check_antennas`` on the kit's LEF to pass both.
+
+The SRAMs' own input wiring is short: extracted from the kit's GDS of ``sky130_sram_1kbyte_1rw1r_32x256_8``, an
+address pin joins about 110 um2 of met3 side area and 0.60 um2 of gate inside the macro, a ratio of 183. The
+flow's 0.06 um2 on each SRAM input is therefore stricter than the macro for any outside wire, and the check on
+the GDS, which reads the macro's real gates, is the judge.
 
 ECO stage
 ~~~~~~~~~
@@ -321,6 +356,8 @@ layer RC             each corner from the kit's OpenRCX rules, for a minimum-wid
                      track away on each side. Via resistance from the technology LEF.
 SRAM views           run-time copies. The Liberty loses the 0.04 ns transition limit of the address and mask
                      pins, and the LEF gets ``ANTENNAGATEAREA 0.06`` on every input.
+cell LEF             a run-time copy of the kit's, without the ``ANTENNAGATEAREA`` of ``diode_2``'s ``DIODE``
+                     pin (see Antennas below). Every other kit cell's input already has a gate area.
 ==================== =============================================================================================
 
 Synthesis

@@ -53,6 +53,9 @@ r26   tree trial t1, ctm           route        +1.552   0      -0.167 0        
 r26   tree trial t2, ctm           route        +1.694   0      -0.189 0        0     891,890     r26_trials
 r26   tree trial t3, ctm           route        +1.583   0      -0.211 0        0     894,836     r26_trials
 r27   ECO with the trunk held, ctm GDS          +1.694   0      +0.040 0        0     892,749     r27_release
+r28   diodes as diffusion, ctm     GDS          +1.816   0      +0.043 0        0     894,887     r28_antennas
+r28   diodes as diffusion, ctm8    GDS          +1.300   0      +0.044 0        0     968,413     r28_antennas
+r29   met4 straps 2.4 um, ctm      route        -0.946   -10.72 -0.117 0        .     .           r28_antennas
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -147,3 +150,10 @@ antenna repairs behind routing obstructions (56e146a, ca12a61). The clock slew s
 at ss at 3.424 ns on the stage's extraction, against 3.736 ns without the hold, and ``ctm`` passed the whole
 sign-off (29 passed) with the clock report within its limits (3.426 ns rising insertion at ss, clock slew 141.3 ps
 at tt). Its row gives sign-off's slack and the ECO stage's cell area with decap (``r27_release``).
+
+r28 built both blocks from a fresh clone with the flow's cell LEF, which counts a diode as diffusion only; release
+1.5's GDS had broken the antenna rules on nets that ``check_antennas`` passed. ``ctm8`` passed the whole sign-off
+(29 passed) and the GDS antenna check; ``ctm`` passed the GDS antenna check but failed sign-off on 3.057% of static
+drop on VDD, in the channel where the clock root buffers stand, whose one VDD strap is too narrow for a via to met5.
+r29 widened every grid strap to 2.4 um, which joined that strap to met5 but lost 2.8 ns of setup to the narrower
+met4 routing (``r28_antennas``).

@@ -16,19 +16,19 @@ ctm,timed_endpoints,39944
 ctm,wire_length_um,2.96819e+06
 ctm8,bench_cycles_per_frame,8
 ctm8,bench_latency_cycles,30
-ctm8,cell_area_um2,657566
+ctm8,cell_area_um2,661516
 ctm8,core_area_um2,5.46275e+06
 ctm8,die_area_um2,5.77134e+06
-ctm8,excepted_endpoints,2194
+ctm8,excepted_endpoints,2198
 ctm8,exceptions,12
-ctm8,hold_slack_ns,0.04557
+ctm8,hold_slack_ns,0.044036
 ctm8,max_delays_ns,12.5
 ctm8,period_ns,12.5
-ctm8,power_mw,132.573
-ctm8,setup_slack_ns,0.940596
+ctm8,power_mw,132.762
+ctm8,setup_slack_ns,1.30006
 ctm8,synth_cells,40303
-ctm8,timed_endpoints,44409
-ctm8,wire_length_um,3.14567e+06
+ctm8,timed_endpoints,44411
+ctm8,wire_length_um,3.145e+06
 ctm8_eco,bench_cycles_per_frame,8
 ctm8_eco,bench_latency_cycles,30
 ctm8_eco,cell_area_um2,650946

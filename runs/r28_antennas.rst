@@ -1,0 +1,159 @@
+r28 to r30: antennas counted on the GDS's terms
+================================================
+
+Release 1.5's GDS of both blocks breaks the kit's antenna rules on nets that ``check_antennas`` passed: on
+``ctm`` 10 nets, on ``ctm8`` 17, up to 9,578 against 5,785 on met4 and 7,203 against 5,225 on met3. Every such
+piece carries diodes, and every limit named is one that diodes raised (2,774 is one ``diode_2``'s worth, 5,785
+eighteen). These runs take the cause out of the flow and build both blocks again from a fresh clone.
+
+Cause
+-----
+
+The kit's cell LEF gives ``sky130_fd_sc_hd__diode_2``'s ``DIODE`` pin ``ANTENNAGATEAREA 0.434700`` as well as
+``ANTENNADIFFAREA 0.434700``; the cell has no gate. ``check_antennas`` divides a piece's side area by every gate
+area on it, so each diode lowered the ratio as well as raising the limit. The test layout ``tests/antenna/bad.def``
+(an inverter input, one diode joined on met1, 600 um of met3, the driver joined through met4 only) reads, in
+``check_antennas -verbose``:
+
+=============================== ======================= ===============================
+LEF                             met3 partial side ratio required
+=============================== ======================= ===============================
+the kit's cell LEF              1,408.87                2,773.88 (one diode)
+the flow's copy (c7acb9f)       3,883                   2,773.88 (one diode)
+=============================== ======================= ===============================
+
+and ``scripts/antenna_gds.py`` on its GDS reads 3,883 against 2,774 (gate 0.2475 um2, diffusion 0.4347 um2, side
+area 961.1 um2), as the flow's copy does. With the kit's LEF a repair by diodes alone therefore passed its own
+check while the GDS broke the rule.
+
+The SRAMs are not a cause: extracted from the kit's GDS of ``sky130_sram_1kbyte_1rw1r_32x256_8`` with the same
+extraction, an address pin joins 0.600 um2 of gate and about 110 um2 of met3 side area inside the macro (ratio
+183), against the flow's assumed 0.06 um2 and no metal, which reads any outside wire as ten times worse than it is.
+
+Changes
+-------
+
+- c7acb9f: ``flow/tech/make_tech.tcl`` writes a run-time copy of the cell LEF without that line; every stage reads
+  it and the database carries the corrected master, so sign-off's ``check_antennas`` on the final database reads
+  diodes as diffusion only. ``scripts/antenna_gds.py`` and ``make antenna-gds`` (a project check after sign-off),
+  ``make antenna-self-test`` in ``make ci``.
+- 0da6193: a stage's antenna rounds that leave violations no longer stop the flow; each ECO route fails only if
+  it leaves more than it found on the wires it kept (``judge_antennas``).
+- 1a2ed16, ef37548: the check leaves supply pieces out, gives each metal's worst ratio, and leaves the DEF's via
+  cells in place.
+
+The self-test, as ``make antenna-self-test`` printed it on this machine:
+
+.. code-block:: text
+
+   met3 ratio 3883 limit 2774 gate 0.2475 diff 0.4347 side 961.1 net n1 box 100.31 101.03 700.67 101.37 gates sink/A
+   antenna self-test: bad: check_antennas on the flow LEF, 1 nets, as expected
+   antenna self-test: bad: check_antennas on the kit LEF, 0 nets, as expected
+   violations: 0 pieces on 0 nets
+   antenna self-test: good: check_antennas on the flow LEF, 0 nets, as expected
+   antenna self-test: good: check_antennas on the kit LEF, 0 nets, as expected
+   antenna self-test: passed
+
+r28: both blocks from a fresh clone
+-----------------------------------
+
+A clone of 0da6193 (``ef37548`` for the checks after the GDS, which touch no stage's inputs), ``build/`` linked
+to an empty cache folder, ``make BLOCK=... THREADS=7 build/.../final.gds`` for both blocks side by side from a
+clean environment, then ``make signoff BLOCK=... THREADS=7`` for each. This machine is about 2.5 times faster
+than the one of r25 to r27 (placement 191 s where r25 took 488 s).
+
+Antenna repair, per stage (``check antennas`` counts nets, ``GRT-0302`` and ``GRT-0015`` the jumpers and diodes):
+
+=============================== ================================ ================================
+Stage                           ``ctm``                          ``ctm8``
+=============================== ================================ ================================
+global route, first repair      895 violations; 347 jumpers on   1,011; 455 jumpers on 413 nets,
+(ratio margin 30)               323 nets, 3,768 diodes in five   3,783 diodes
+                                iterations
+global route, final estimate    252 nets                         257 nets
+detailed route                  345 nets after the first route;  349; rounds 34, 3, 1, 0, then 1
+                                rounds left 31, 2, 0             after the split nets' second route,
+                                                                 saved and said (0da6193)
+ECO stage                       30 nets after its route, 0 after 1 from the route stage, repaired in
+                                one round; clock steps 5 and 2,  the first clock balance's rounds;
+                                0 after their rounds             0 at the end
+diodes in the final database    5,175 (212 of them spare) on     5,289 (240 spare) on 1,188 nets,
+                                1,121 nets, at most 55 on one,   at most 55 on one, 902 on clock
+                                776 on clock nets                nets
+=============================== ================================ ================================
+
+Stage times: ``ctm`` place 191 s, tree 159 s, global route 792 s, route 2,233 s, ECO 2,182 s; ``ctm8`` 215, 157,
+514, 2,768 and 4,530 s. Setup at ss and hold at ff, ns:
+
+=============================== ================ ================
+Stage                           ``ctm``          ``ctm8``
+=============================== ================ ================
+global route, final             +1.813 / -0.189  +1.456 / -0.098
+detailed route, extracted       +1.844 / -0.098  +1.355 / -0.062
+ECO, extracted                  +1.816 / +0.036  +1.300 / +0.044
+=============================== ================ ================
+
+Sign-off (``signoff run ... --record -j 8`` and ``-j 6``, as ``make signoff`` runs it):
+
+- ``ctm8``: ``SIGNOFF PASS ctm8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` (drc 1,507
+  s, lvs 816 s). Setup +1.300 ns at ss (shift +4.484), hold +0.044 ns at ff, clock slew 128.6 ps at tt, static
+  drop 1.52% on VDD and 1.49% on VSS, 132.8 mW on the workload at tt (72.1 mW in the SRAMs, 27.7 mW in the clock
+  network), cell area 661,516 um2. The antenna check passed.
+- ``ctm``: ``SIGNOFF FAIL ctm (not signed off): 28 passed; failed: ir`` (drc 1,233 s, lvs 721 s). The static drop
+  on VDD read 3.0569% against at most 3% (55 mV at ``clock_root_34``), VSS 1.26%. Everything else passed: setup
+  +1.816 ns (shift +4.445), hold +0.043 ns, clock slew 141.2 ps, 111.7 mW (57.9 mW in the SRAMs, 24.8 mW in the
+  clock network), as r27's 111.7 mW.
+
+``make antenna-gds`` on both final GDS files: no piece over its limit on met1 to met5. The worst ratio against its
+limit per metal:
+
+=========== ======================== ========================
+Metal       ``ctm``                  ``ctm8``
+=========== ======================== ========================
+met1        360 against 400          360 against 400
+met2        359 against 400          2,471 against 2,774
+met3        366 against 400          360 against 400
+met4        3,992 against 4,522      7,958 against 8,869
+=========== ======================== ========================
+
+(107,493, 50,958, 9,963 and 2,353 pieces with gates on ``ctm``; 121,501, 57,499, 10,991 and 2,552 on ``ctm8``; about
+7 minutes a block). Each worst piece sits at about nine tenths of its limit, the repair's ratio margin of 10%.
+
+Project checks on ``ctm8``: the clock report within 3.5 and 0.6 ns at every corner (ss 3.340 rising, 3.091 falling;
+tt 1.916 and 1.801; ff 1.279 and 1.226), SRAM read paths +4.310 ns at ss, 8 of 8 scan chains flush, reset
+simulation passed, every stage pair within its margin, RC check passed (worst 3.98%, 95th percentile 2.42%),
+floorplan check passed, decap 887.1 pF before the refill and 9,060.9 pF after, spare check passed (120 clusters,
+worst register 138.8 um) with its self-test, antenna check passed. The clock layer check misses as before (24 clock
+nets over 10 um of met1 and met2 a pin; worst clock slew 0.629 ns, within 0.70 ns).
+
+Project checks on ``ctm``: the clock report within its limits (ss 3.389/0.543 rising, 3.080/0.391 falling), SRAM
+read paths +4.294 ns, 8 of 8 scan chains flush, reset simulation passed, RC check passed (worst 3.66%, 95th
+percentile 2.36%), floorplan check passed, spare check passed (106 clusters, worst register 135.6 um) with its
+self-test, antenna check passed. Misses: the clock layer check (27 clock nets, worst clock slew 0.947 ns at the
+route stage against 0.70 ns) and the stage margins (tree to global route 2.796 ns against 1.8 ns on 40 endpoints;
+the other pairs held).
+
+Why ``ctm``'s VDD drop went over
+--------------------------------
+
+r27 had passed with 2.9978%. The drop is local: on 200 um tiles the core reads 16 to 19 mV almost everywhere, and
+45 to 55 mV only in the 60 um channel between the extrapolation table and the gain RAM (x 1,172.5 to 1,232.3 um,
+y 660 to 1,096 um), where the clock root buffers stand in a column (``clock_root_*`` at x 1,217 to 1,223 um). Along
+the channel the drop rises from 19 mV outside it to 39.7 mV at its south end, 55.0 mV in its middle, and 38.9 mV at
+its north end: the channel is fed only at its ends. Its one met4 strap, put there by the grid generator because
+the regular straps at x 1,169.6 and 1,224.0 um fall into the macros' 8 um halos, is 0.8 um wide (x 1,201.58 to
+1,202.38 um), too narrow for a via4 (0.8 um cut and 0.19 um of met4 enclosure need 1.18 um), so none of the eight
+met5 straps that cross the channel joins it. The root buffers' current then runs 220 um along a 0.8 um strap.
+VSS's strap there joins met5, and VSS reads 1.26%. The workload's power is r27's within 0.04 mW, so the clock tree's
+column on that strap, not the diodes, takes the drop to the limit; r27 passed it by 0.002%.
+
+Attempts at the drop
+--------------------
+
+1. r29 (trial, not committed): strap width 2.4 um instead of 1.6 on both grid layers. The channel strap became
+   2.4 um with 8 via4 to met5 (floorplan checked), but the wider met4 straps took routing room: setup at the global
+   route fell from +1.813 to -0.607 ns (10 endpoints, slot 5's and slot 3's ``ax`` registers of the match array)
+   and the route stage's extraction read -0.946 ns.
+2. r30: the met4 pitch from 54.4 to 54.3 um, width 1.6 um. The straps move by at most 2.7 um and keep their number;
+   the grid generator then puts a 1.6 um strap into the channel (x 1,201.18 to 1,202.78 um) with 8 via4 to the
+   met5 straps (floorplan checked).

@@ -15,6 +15,30 @@ The same RTL is built as two hard blocks by one flow library:
 
 ![ctm8, closure run r25, final database, placement density](runs/r25_ctm8_final.png)
 
+## Antennas on the GDS
+
+Release 1.5's GDS of both blocks breaks the kit's antenna rules, on 10 nets of `ctm` and 17 of `ctm8` (up to 9,578
+against 5,785 on met4), though `check_antennas` and sign-off's antenna check passed them. The kit's cell LEF gives
+`sky130_fd_sc_hd__diode_2`'s `DIODE` pin a gate area equal to its diffusion area, and `check_antennas` and
+`repair_antennas` divide a wire's side area by every gate area on the piece, so each diode that the repair added
+lowered the ratio as well as raising the limit. Release 1.5's layouts are therefore not to be handed off.
+
+The flow now reads a run-time copy of the cell LEF without that gate area (`flow/tech/make_tech.tcl`), so its
+checks and repairs, and sign-off's `check_antennas` on the final database, count a diode as diffusion only; the
+repair then inserts layer jumpers and enough diodes, and the route stage splits nets. `make antenna-gds` checks the
+rule on the final GDS itself, with the metal and gates inside the cells and SRAMs, one metal at a time, counting a
+driver or diode only once a metal at or below joins it (`scripts/antenna_gds.py`); `make antenna-self-test` (in
+`make ci`) shows it and the flow's LEF failing a small layout that the kit's LEF passes. The flow guide, section
+Antennas, and `runs/r28_antennas.rst` give the figures.
+
+- `ctm8` (r28, fresh clone of 0da6193): `SIGNOFF PASS ctm8: 29 passed` in the whole sign-off with `--record`, and
+  the GDS check finds no piece over its limit on met1 to met5.
+- `ctm` (r28, the same clone): the GDS check finds no piece over its limit, but sign-off failed on the static drop
+  on VDD, 3.0569% against at most 3% (r27: 2.9978%), in the channel between the extrapolation table and the gain
+  RAM where the clock root buffers stand: the grid's one met4 strap there is 0.8 um wide, too narrow for a via to
+  met5, and is fed only at its ends. `ctm` is not signed off on the present flow until a run with the grid mended
+  passes (`runs/r28_antennas.rst`, section Attempts at the drop).
+
 ## Release 1.5
 
 After a core reset the core's ready level now stays low until its settle window ends, at e31, 28 cycles after the
@@ -66,37 +90,37 @@ What changed since release 1.4, besides the RTL:
 
 ## Targets and results
 
-### ctm8, r25 (the present RTL, signed off)
+### ctm8, r28 (the present RTL and flow, signed off)
 
-Figures from r25's final `ctm8` database (second start) on sign-off's extracted parasitics, unless a row names a
-stage. Clock insertion and skew are per edge, in ns.
+Figures from r28's final `ctm8` database, built from a fresh clone of 0da6193, on sign-off's extracted parasitics,
+unless a row names a stage. Clock insertion and skew are per edge, in ns.
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +0.941 ns (shift mode +4.562 ns) |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.046 ns |
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.300 ns (shift mode +4.484 ns) |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.044 ns |
 | Throughput and latency | 8 cycles per frame; at most 32 cycles | 8.00 and 30 (bench `test=workload` on `ctm8_top`) |
 | Size | 10 SRAMs, NSLOT 8; at most 80,000 cells | 40,303 cells, 10 SRAMs |
-| Clock insertion delay | at most 3.5 ns | rising 3.236 (ss), 1.842 (tt), 1.227 (ff); falling 2.988, 1.723, 1.172 |
-| Clock skew | at most 0.6 ns | rising 0.475 (ss), 0.260 (tt), 0.183 (ff); falling 0.399, 0.231, 0.155 |
-| Clock slew | at most 150 ps at tt | 124.4 ps |
+| Clock insertion delay | at most 3.5 ns | rising 3.340 (ss), 1.916 (tt), 1.279 (ff); falling 3.091, 1.801, 1.226 |
+| Clock skew | at most 0.6 ns | rising 0.439 (ss), 0.265 (tt), 0.183 (ff); falling 0.383, 0.241, 0.168 |
+| Clock slew | at most 150 ps at tt | 128.6 ps |
 | Static IR drop | at most 3% per rail | VDD 1.52%, VSS 1.49% (SRAMs at 4 mW, estimate) |
-| Power | reported | 132.6 mW on the workload at tt, 72.1 mW of it in the SRAMs (estimate) |
-| Stage margins | no endpoint over its stage's margin | every pair held: 3.847 (5.6), 1.618 (1.8), 1.329 (2.3), 0.407 (1.3) ns |
-| RC fit | within 5%, 200 worst paths of the route stage | 4.55% worst, 2.11% at the 95th percentile, none beyond 5% |
-| Routing | no opens, no markers | 0 router markers, 0 DRC, 0 antenna violations, every net joined |
-| Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **31 nets over** (worst `clock_delay_30_net`, 24.4 um a pin); worst clock slew 0.654 ns within 0.70 ns |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (28 passed; lock, frozen, rebuilt, levels, faults and record not applicable) and from the release run (30 passed, record 17 of 17) |
+| Power | reported | 132.8 mW on the workload at tt, 72.1 mW of it in the SRAMs (estimate) |
+| Stage margins | no endpoint over its stage's margin | every pair held |
+| RC fit | within 5%, 200 worst paths of the route stage | 3.98% worst, 2.42% at the 95th percentile, none beyond 5% |
+| Routing | no opens, no markers | 0 router markers, 0 DRC, every net joined |
+| Antennas | the kit's rules on the GDS | `check_antennas` 0 (diodes as diffusion only); `make antenna-gds` 0 pieces over on met1 to met5, worst met4 7,958 against 8,869 |
+| Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **24 nets over**; worst clock slew 0.629 ns within 0.70 ns |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (29 passed; frozen, rebuilt, levels, faults and record not applicable); no release run yet |
 
-Project checks on r25's `ctm8` (`make signoff` runs them after the sign-off): the clock report is within 3.5 ns
-and 0.6 ns at every corner, the SRAM read paths hold +4.244 ns at ss, all eight scan chains flush, the reset
+Project checks on r28's `ctm8` (`make signoff` runs them after the sign-off): the clock report is within 3.5 ns
+and 0.6 ns at every corner, the SRAM read paths hold +4.310 ns at ss, all eight scan chains flush, the reset
 simulation passes, every stage pair is within its margin, the RC check passes, the floorplan check passes, decap is
-refilled (23,476 cells and 912.8 pF before the refill, 212,898 and 9,075.9 pF after) and the spare check passes
-(120 clusters, every register within 138.8 um of a complete cluster), with its self-test. The clock layer check
-misses (31 nets, release 1.4: 17). The routed skew at ss before the ECO stage's balance reads 0.673 ns rising and
-0.601 ns falling against 0.6 ns.
+refilled (887.1 pF before the refill, 9,060.9 pF after), the spare check passes (120 clusters, every register
+within 138.8 um of a complete cluster) with its self-test, and the antenna check on the GDS passes. The clock layer
+check misses (24 nets).
 
-### ctm, r27 (the present RTL, signed off)
+### ctm, r27 (release 1.5; its GDS breaks the antenna rules, see Antennas on the GDS)
 
 Figures from r27's final `ctm` database on sign-off's extracted parasitics, unless a row names a stage. Clock
 insertion and skew are per edge, in ns.
@@ -321,7 +345,7 @@ The test command, run by CI, is
     make ci
 
 It runs the sign-off checks that need only the sources (lock, design, bench, coverage, mutants) for both blocks,
-and for `ctm` the flow from synthesis through placement with the floorplan check and `signoff run --early` on the
+the antenna self-test (`make antenna-self-test`), and for `ctm` the flow from synthesis through placement with the floorplan check and `signoff run --early` on the
 placed database. It ends with a line `ci: N passed, N failed` and took 30.4 minutes at `THREADS=2` beside a layout run of both blocks (`.ci/run` on a fresh clone at 55428c9, with an empty HOME). It leaves to
 `make signoff` everything past `ctm`'s placement: `ctm8`'s flow, both blocks' tree, routing and ECO stages, the
 whole sign-off with its layout, timing and power groups, and the project checks.
@@ -348,6 +372,7 @@ Every target takes the block as `BLOCK=ctm` (the default) or `BLOCK=ctm8`; the b
 | `make rc-check` | the fitted RC table scored on the run's own 200 worst setup paths |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-spares` | holds the spare clusters to their rule on the final database, or on `SPARES_ODB`; `make check-spares-self-test` shows it failing on two doctored copies |
+| `make antenna-gds` | the antenna rule on the final GDS, one metal at a time, with the cells' and SRAMs' own metal and gates (`scripts/antenna_gds.py`); `make antenna-self-test` shows it, and `check_antennas` on the flow's cell LEF, failing `tests/antenna/bad.def` and passing `good.def` |
 | `make clock-layers` | each clock net's met1 and met2 wire per pin and the clock slew on the route stage's own extraction, and the routed clock's skew there |
 | `make decap-bands` | decap count and capacitance per floorplan band at the route stage's fill, after its antenna rounds and in the final database |
 | `make spare-map RUN=rNN` | writes the spare map of the final database to `doc/spares_BLOCK.rst` (generated; the integration guide includes it) |
