@@ -13,7 +13,7 @@ The same RTL is built as two hard blocks by one flow library:
 | `ctm` | `ctm_top` | 6 | 8 | 35,440 | 2679.105 x 1786.070 um |
 | `ctm8` | `ctm8_top` | 8 | 10 | 40,303 | 2942.280 x 1961.520 um |
 
-![ctm8, closure run r25, final database, placement density](runs/r25_ctm8_final.png)
+![ctm8, run r28, final database, placement density](runs/r28_ctm8_final.png)
 
 ## Antennas on the GDS
 
