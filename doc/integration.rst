@@ -7,12 +7,13 @@ route over it on met5 between its supply straps. Its ports and registers behave 
 Calorimeter-track matcher interface describes. This guide gives what you need to place, power, clock and time
 the block in the chip.
 
-Figures carry the run that produced them in parentheses. The layouts of the present RTL come from the closure run
-r25 (``ctm8``) and run r27 (``ctm``). ``ctm8`` is signed off on r25 (SIGNOFF PASS in the whole sign-off and in the
-release run) and its views were written from r25's final database with ``flow/scripts/views.tcl``, one corner a
-session; its figures below are r25's. ``ctm`` is signed off on r27 (SIGNOFF PASS in the whole sign-off with
-``--record`` and in the release run; r27 keeps r25's floorplan and placement and routes the clock tree of run r26), and its views were
-written from r27's final database the same way; its figures below are r27's where marked so. Figures marked r22,
+Figures carry the run that produced them in parentheses. Release 1.5's layouts (r25 of ``ctm8``, r27 of ``ctm``)
+break the kit's antenna rules in their GDS, though sign-off's antenna check passed them (README, section Antennas
+on the GDS); do not use their views. ``ctm8`` is signed off on run r28, built from a fresh clone with diodes
+counted as diffusion only (SIGNOFF PASS in the whole sign-off with ``--record``; no release run yet), and its
+views were written from r28's final database with ``flow/scripts/views.tcl``, one corner a session; its figures
+below are r28's. ``ctm``'s figures below are r27's where marked so: the layout that replaces it is not yet signed
+off (r28 failed sign-off on the static drop on VDD, ``runs/r28_antennas.rst``). Figures marked r22,
 r18 or r15 are of releases 1.4, 1.3 and 1.1, made from the RTL before the core's ready level was held low through
 the settle window (interface, section Resets), whose pins, outline and grid r25 and r27 keep; earlier runs'
 figures are marked as such.
@@ -45,10 +46,10 @@ block's clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` o
 
 ``write_abstract_lef`` writes neither antenna data nor the inner supply straps, so ``views.tcl`` adds both.
 Each signal pin carries ``ANTENNAGATEAREA``, the sum of the gate areas of the cells on its net inside the block,
-and ``ANTENNADIFFAREA``, the sum of their drain and diode diffusion, as the cell LEFs give them. In the views of
-r15, 215 of the 220 inputs reach one buffer (0.126 or 0.248 um2 of gate), and 129 of them also a diode, which
-the kit's LEF gives 0.435 um2 of both gate and diffusion (0.561 um2 of gate and 0.435 um2 of diffusion on the
-pin). ``clk`` reaches 4.608 um2 of gate (the trunk's first clkbuf_16), ``ring_clk`` 0.852 um2, ``scan_in[6]``
+and ``ANTENNADIFFAREA``, the sum of their drain and diode diffusion, as the flow's cell LEF gives them: a diode
+counts as 0.435 um2 of diffusion and no gate (the kit's LEF also gives it 0.435 um2 of gate, which the flow's
+run-time copy drops). In the views of r15, written with the kit's LEF, 215 of the 220 inputs reached one buffer
+(0.126 or 0.248 um2 of gate), and 129 of them also a diode, whose gate area was then added to the pin's. ``clk`` reaches 4.608 um2 of gate (the trunk's first clkbuf_16), ``ring_clk`` 0.852 um2, ``scan_in[6]``
 0.990 um2 and ``test_mode`` 0.426 um2; ``scan_en`` reaches one buffer (0.248 um2; 130.2 um2 in the views of r05).
 ``trk_data[0]`` reaches no cell and has neither. All 115 outputs, ``scan_out`` among them, have 0.891 um2 of
 diffusion from their ``buf_4`` drivers. The abstract
@@ -244,7 +245,7 @@ The eight-slot block ``ctm8``
 -----------------------------
 
 ``ctm8_top`` is the same matcher with eight buffer slots and ten SRAMs, a hardened block of 2942.280 by
-1961.520 um (5.771 mm2), whose figures here come from the closure run r25. Its ports, their behaviour, the clocks, modes, port budgets,
+1961.520 um (5.771 mm2), whose figures here come from run r28. Its ports, their behaviour, the clocks, modes, port budgets,
 resets and the register ring are those of ``ctm_top`` above; only the slot count read back over the ring (8)
 differs. ``make views BLOCK=ctm8`` writes its views into ``build/ctm8/views`` under the cell name ``ctm8_top``
 (``ctm8_top.gds``, ``ctm8_top.lef``, ``ctm8_top_<corner>.lib`` and ``.spef``, ``ctm8_top.v``,
@@ -276,23 +277,23 @@ edges, with the limits of 3.5 ns and 0.6 ns on each:
 Corner    clk rising edge:   clk falling edge:  clk mean     clk tree path,    ring_clk rising:   ring_clk falling:
           insertion, skew    insertion, skew    arrival      Liberty, rise     insertion, skew    insertion, skew
 ========= ================== ================== ============ ================= ================== ==================
-slow      3.236, 0.475 ns    2.988, 0.399 ns    2.984 ns     2.51 to 2.98 ns   1.522, 0.427 ns    1.392, 0.335 ns
-typical   1.842, 0.260 ns    1.723, 0.231 ns    1.698 ns     1.44 to 1.70 ns   0.870, 0.254 ns    0.796, 0.199 ns
-fast      1.227, 0.183 ns    1.172, 0.155 ns    1.128 ns     0.95 to 1.13 ns   0.577, 0.167 ns    0.540, 0.136 ns
+slow      3.340, 0.439 ns    3.091, 0.383 ns    3.070 ns     2.65 to 3.09 ns   1.522, 0.419 ns    1.391, 0.330 ns
+typical   1.916, 0.265 ns    1.801, 0.241 ns    1.759 ns     1.51 to 1.78 ns   0.874, 0.250 ns    0.799, 0.198 ns
+fast      1.279, 0.183 ns    1.226, 0.168 ns    1.170 ns     1.00 to 1.18 ns   0.579, 0.166 ns    0.542, 0.135 ns
 ========= ================== ================== ============ ================= ================== ==================
 
-The mean arrivals are sign-off's over the ``clk`` port registers, and sign-off's port skew is 0.252 ns at ss
-(r25). Release 1.2 (r17) read 0.732 ns of falling-edge skew at ss, over the
+The mean arrivals are sign-off's over the ``clk`` port registers, and sign-off's port skew is 0.250 ns at ss
+(r28). Release 1.2 (r17) read 0.732 ns of falling-edge skew at ss, over the
 limit; both edges are now within it at every corner, so the SRAMs' falling-edge launch and any use of ``clk``'s
 falling edge see the same tree as the rising edge does.
 
 Power and ground follow the same grid rules as ``ctm_top``: a met4 and met5 core ring 5 um wide and 1.6 um straps
 on a 54.4 um pitch, met5 over the whole core; take the coordinates from the LEF. Sign-off read a static drop of
-1.52% (27.4 mV) on VDD and 1.49% (26.8 mV) on VSS, and the workload run draws 132.6 mW at tt, of which 72.1 mW
-in the ten SRAMs and 27.5 mW in the clock network (r25).
+1.52% (27.4 mV) on VDD and 1.49% (26.8 mV) on VSS, and the workload run draws 132.8 mW at tt, of which 72.1 mW
+in the ten SRAMs and 27.7 mW in the clock network (r28).
 
 
-``ctm8``'s spare clusters follow the same rules. Its map from run r25's final database:
+``ctm8``'s spare clusters follow the same rules. Its map from run r28's final database:
 
 .. include:: spares_ctm8.rst
 
