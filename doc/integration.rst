@@ -10,7 +10,7 @@ the block in the chip.
 Figures carry the run that produced them in parentheses. Release 1.5's layouts (r25 of ``ctm8``, r27 of ``ctm``)
 break the kit's antenna rules in their GDS, though sign-off's antenna check passed them (README, section Antennas
 on the GDS); do not use their views. ``ctm8`` is signed off on run r28, built from a fresh clone with diodes
-counted as diffusion only (SIGNOFF PASS in the whole sign-off with ``--record``; no release run yet), and its
+counted as diffusion only (SIGNOFF PASS in the whole sign-off with ``--record`` and in the release run), and its
 views were written from r28's final database with ``flow/scripts/views.tcl``, one corner a session; its figures
 below are r28's. ``ctm``'s figures below are r27's where marked so: the layout that replaces it is not yet signed
 off (r28 failed sign-off on the static drop on VDD, ``runs/r28_antennas.rst``). Figures marked r22,

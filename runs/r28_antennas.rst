@@ -119,6 +119,10 @@ met4        3,992 against 4,522      7,958 against 8,869
 (107,493, 50,958, 9,963 and 2,353 pieces with gates on ``ctm``; 121,501, 57,499, 10,991 and 2,552 on ``ctm8``; about
 7 minutes a block). Each worst piece sits at about nine tenths of its limit, the repair's ratio margin of 10%.
 
+``ctm8``'s release run, ``signoff run signoff/ctm8.toml --release -j 4`` from a clone of 27f17df directly beside
+the lock folder, its ``build/`` linked to r28's folder, ended ``SIGNOFF PASS ctm8: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`` (lock 2 of 2, record 17 of 17, drc 1,546 s).
+
 Project checks on ``ctm8``: the clock report within 3.5 and 0.6 ns at every corner (ss 3.340 rising, 3.091 falling;
 tt 1.916 and 1.801; ff 1.279 and 1.226), SRAM read paths +4.310 ns at ss, 8 of 8 scan chains flush, reset
 simulation passed, every stage pair within its margin, RC check passed (worst 3.98%, 95th percentile 2.42%),

@@ -31,8 +31,10 @@ driver or diode only once a metal at or below joins it (`scripts/antenna_gds.py`
 `make ci`) shows it and the flow's LEF failing a small layout that the kit's LEF passes. The flow guide, section
 Antennas, and `runs/r28_antennas.rst` give the figures.
 
-- `ctm8` (r28, fresh clone of 0da6193): `SIGNOFF PASS ctm8: 29 passed` in the whole sign-off with `--record`, and
-  the GDS check finds no piece over its limit on met1 to met5.
+- `ctm8` (r28, fresh clone of 0da6193): `SIGNOFF PASS ctm8: 29 passed` in the whole sign-off with `--record`,
+  `SIGNOFF PASS ctm8: 30 passed` in the release run (`signoff run signoff/ctm8.toml --release` from a clone of
+  27f17df whose `build/` links to r28's folder; lock 2 of 2, record 17 of 17), and the GDS check finds no piece
+  over its limit on met1 to met5.
 - `ctm` (r28, the same clone): the GDS check finds no piece over its limit, but sign-off failed on the static drop
   on VDD, 3.0569% against at most 3% (r27: 2.9978%), in the channel between the extrapolation table and the gain
   RAM where the clock root buffers stand: the grid's one met4 strap there is 0.8 um wide, too narrow for a via to
@@ -111,7 +113,7 @@ unless a row names a stage. Clock insertion and skew are per edge, in ns.
 | Routing | no opens, no markers | 0 router markers, 0 DRC, every net joined |
 | Antennas | the kit's rules on the GDS | `check_antennas` 0 (diodes as diffusion only); `make antenna-gds` 0 pieces over on met1 to met5, worst met4 7,958 against 8,869 |
 | Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **24 nets over**; worst clock slew 0.629 ns within 0.70 ns |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (29 passed; frozen, rebuilt, levels, faults and record not applicable); no release run yet |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (29 passed; frozen, rebuilt, levels, faults and record not applicable) and from the release run (30 passed, record 17 of 17) |
 
 Project checks on r28's `ctm8` (`make signoff` runs them after the sign-off): the clock report is within 3.5 ns
 and 0.6 ns at every corner, the SRAM read paths hold +4.310 ns at ss, all eight scan chains flush, the reset
