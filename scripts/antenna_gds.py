@@ -144,7 +144,7 @@ def check_layer(layout, top, metal, rules, names, connections):
             regions[name] = regions[name] + pins
             l2n.register(regions[name], name + "_all")
     gate = regions["diff"] & regions["poly"]
-    source_drain = regions["diff"] - regions["poly"].sized(5)
+    source_drain = regions["diff"] - regions["poly"]
     l2n.register(gate, "gate")
     l2n.register(source_drain, "sd")
     labels = {}
