@@ -6,6 +6,33 @@ Release 1.5's GDS of both blocks breaks the kit's antenna rules on nets that ``c
 piece carries diodes, and every limit named is one that diodes raised (2,774 is one ``diode_2``'s worth, 5,785
 eighteen). These runs take the cause out of the flow and build both blocks again from a fresh clone.
 
+Release 1.5 rebuilt
+-------------------
+
+``ctm`` at 4615efc (release 1.5), rebuilt from a clean clone with ``make BLOCK=ctm THREADS=8 build/ctm/final.gds``
+(the Makefile's default thread count), read by ``scripts/antenna_gds.py`` at 3c69327: 20 pieces over their limits
+on 19 nets, 16 on met3 and 4 on met4, none on met1, met2 or met5. The ten most over, with ratio and limit:
+
+=============================================== ===================== ===== ===== =====
+Gate                                            Net                   Metal Ratio Limit
+=============================================== ===================== ===== ===== =====
+``u_track_input.track_momentum[8]$_DFF_P_/D``   ``net12488``          met3  4,976 2,774
+``clock_edelay_23/A``                           ``clock_root_36_net`` met3  4,835 3,122
+``clock_edelay_4/A``                            ``clock_root_2_net``  met4  5,726 4,046
+``u_extrapolator.extrap_reason[2]$_DFF_P_/D``   ``net14016``          met3  6,522 5,225
+``u_cluster_finder.lane[7][11]$_DFF_P_/D``      ``net10778``          met3  4,163 3,487
+``clock_delay_52/A``                            ``clock_root_26_net`` met4  6,857 5,785
+``u_match_array.yt[13]$_DFF_P_/D``              ``net14074``          met3  3,985 3,487
+``clock_delay_46/A``                            ``clock_root_23_net`` met4  6,582 5,785
+``u_cluster_finder.lane[7][13]$_DFF_P_/D``      ``net10566``          met3  3,894 3,487
+``u_cluster_buffer.buf_rd_words[47]$_DFF_P_/D`` ``fanout_net_788``    met3  4,985 4,513
+=============================================== ===================== ===== ===== =====
+
+The other ten are 3.6% to 9.7% over (``net10808`` at ``_36042_/A0`` 3,042 against 2,774 and so on). An earlier
+version of the check (ef37548) took 5 nm of diffusion off beside every gate and read the limits of pieces with
+transistor drivers up to 45 lower (4,001 for 4,046); 3c69327 counts the whole source and drain.
+``ctm8`` at 4615efc was not rebuilt.
+
 Cause
 -----
 
@@ -104,7 +131,7 @@ Sign-off (``signoff run ... --record -j 8`` and ``-j 6``, as ``make signoff`` ru
   +1.816 ns (shift +4.445), hold +0.043 ns, clock slew 141.2 ps, 111.7 mW (57.9 mW in the SRAMs, 24.8 mW in the
   clock network), as r27's 111.7 mW.
 
-``make antenna-gds`` on both final GDS files: no piece over its limit on met1 to met5. The worst ratio against its
+``make antenna-gds`` at 3c69327 on both final GDS files: no piece over its limit on met1 to met5. The worst ratio against its
 limit per metal:
 
 =========== ======================== ========================
@@ -113,7 +140,7 @@ Metal       ``ctm``                  ``ctm8``
 met1        360 against 400          360 against 400
 met2        359 against 400          2,471 against 2,774
 met3        366 against 400          360 against 400
-met4        3,992 against 4,522      7,958 against 8,869
+met4        3,992 against 4,568      7,958 against 8,915
 =========== ======================== ========================
 
 (107,493, 50,958, 9,963 and 2,353 pieces with gates on ``ctm``; 121,501, 57,499, 10,991 and 2,552 on ``ctm8``; about

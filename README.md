@@ -17,8 +17,10 @@ The same RTL is built as two hard blocks by one flow library:
 
 ## Antennas on the GDS
 
-Release 1.5's GDS of both blocks breaks the kit's antenna rules, on 10 nets of `ctm` and 17 of `ctm8` (up to 9,578
-against 5,785 on met4), though `check_antennas` and sign-off's antenna check passed them. The kit's cell LEF gives
+Release 1.5's GDS of both blocks breaks the kit's antenna rules, though `check_antennas` and sign-off's antenna
+check passed them: `make antenna-gds` on `ctm` rebuilt from a clean checkout of 4615efc finds 20 pieces on 19 nets
+over their limits (up to 6,857 against 5,785 on met4 and 4,976 against 2,774 on met3, ten of them more than 10%
+over), and `ctm8`'s GDS breaks them on 17 nets (up to 9,578 against 5,785 on met4; not rebuilt here). The kit's cell LEF gives
 `sky130_fd_sc_hd__diode_2`'s `DIODE` pin a gate area equal to its diffusion area, and `check_antennas` and
 `repair_antennas` divide a wire's side area by every gate area on the piece, so each diode that the repair added
 lowered the ratio as well as raising the limit. Release 1.5's layouts are therefore not to be handed off.
@@ -111,7 +113,7 @@ unless a row names a stage. Clock insertion and skew are per edge, in ns.
 | Stage margins | no endpoint over its stage's margin | every pair held |
 | RC fit | within 5%, 200 worst paths of the route stage | 3.98% worst, 2.42% at the 95th percentile, none beyond 5% |
 | Routing | no opens, no markers | 0 router markers, 0 DRC, every net joined |
-| Antennas | the kit's rules on the GDS | `check_antennas` 0 (diodes as diffusion only); `make antenna-gds` 0 pieces over on met1 to met5, worst met4 7,958 against 8,869 |
+| Antennas | the kit's rules on the GDS | `check_antennas` 0 (diodes as diffusion only); `make antenna-gds` 0 pieces over on met1 to met5, worst met4 7,958 against 8,915 |
 | Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **24 nets over**; worst clock slew 0.629 ns within 0.70 ns |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (29 passed; frozen, rebuilt, levels, faults and record not applicable) and from the release run (30 passed, record 17 of 17) |
 
