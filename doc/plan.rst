@@ -895,3 +895,12 @@ ran 1.1 mm to its large buffer. Both causes were the tree stage's placement of b
 the whole sign-off and the release run, with setup at +1.694 ns at ss, hold at +0.040 ns at ff, 141.3 ps of clock slew at tt and
 3.426 ns of rising insertion at ss; ``signoff/pending`` lists its clock layer, routed skew and stage margin
 misses.
+
+Release 1.5's GDS of both blocks breaks the kit's antenna rules on nets that ``check_antennas`` passed, because the
+kit's cell LEF gives the antenna diode a gate area, so that every diode the repair added lowered the ratio it was
+judged by. The flow now reads a run-time copy of the cell LEF without it, and ``make antenna-gds`` checks the rule
+on the GDS itself (run r28, ``runs/r28_antennas.rst``). ``ctm8``, built again from a fresh clone (r28), ended
+SIGNOFF PASS in the whole sign-off and the release run with setup at +1.300 ns at ss and hold at +0.044 ns at ff,
+and no piece of its GDS over an antenna limit. ``ctm`` (r28) has no piece over an antenna limit either, but failed
+sign-off on 3.057% of static drop on VDD, in the channel between its two tables where the clock root buffers stand
+and whose one VDD strap was too narrow to join met5.

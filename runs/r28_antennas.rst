@@ -184,7 +184,8 @@ Attempts at the drop
 1. r29 (trial, not committed): strap width 2.4 um instead of 1.6 on both grid layers. The channel strap became
    2.4 um with 8 via4 to met5 (floorplan checked), but the wider met4 straps took routing room: setup at the global
    route fell from +1.813 to -0.607 ns (10 endpoints, slot 5's and slot 3's ``ax`` registers of the match array)
-   and the route stage's extraction read -0.946 ns.
+   and the route stage's extraction read -0.946 ns (TNS -10.72 ns). Its ECO stage stopped in the setup repair with
+   RSZ-0074 (the global route of net ``_16387_`` reached one of its two pins). Stopped there.
 2. r30: the met4 pitch from 54.4 to 54.3 um, width 1.6 um. The straps move by at most 2.7 um and keep their number;
    the grid generator then puts a 1.6 um strap into the channel (x 1,201.18 to 1,202.78 um) with 8 via4 to the
    met5 straps (floorplan checked).
