@@ -799,7 +799,10 @@ Setting                         CTM            When you change it
 ``macro_top_pitch``, offset     6.9, 0.8 um    keep for sky130 SRAMs, whose pins the router then reaches
 ``macro_spacing``               60.0 um        with the routing demand between macros
 ``ring_width``, ``strap_width`` 5.0, 1.6 um    with the block's current
-``met4_pitch``, ``met5_pitch``  54.4 um        with the block's current and the chip's grid
+``met4_pitch``, ``met5_pitch``  54.3, 54.4 um  with the block's current and the chip's grid, and so that every
+                                (ctm); 54.4,   channel between macros gets a strap of full width, which alone takes a
+                                54.4 um (ctm8) via to met5 (ctm's met4 at 54.4 left a 0.8 um VDD strap between its
+                                               tables)
 ``place_density``               0.5            if placement overflows
 ``fanout_limit``, cluster       64, 24         rarely
 ``long_wire_span``, buffer      250 um,        if long chains still lose more than the floorplan margin

@@ -12,8 +12,10 @@ break the kit's antenna rules in their GDS, though sign-off's antenna check pass
 on the GDS); do not use their views. ``ctm8`` is signed off on run r28, built from a fresh clone with diodes
 counted as diffusion only (SIGNOFF PASS in the whole sign-off with ``--record`` and in the release run), and its
 views were written from r28's final database with ``flow/scripts/views.tcl``, one corner a session; its figures
-below are r28's. ``ctm``'s figures below are r27's where marked so: the layout that replaces it is not yet signed
-off (r28 failed sign-off on the static drop on VDD, ``runs/r28_antennas.rst``). Figures marked r22,
+below are r28's. ``ctm`` is signed off on run r30 (SIGNOFF PASS in the whole sign-off with ``--record``; no
+release run yet), whose grid has its met4 straps on a 54.3 um pitch; its power figures below are r30's, and its
+figures marked r27 are of release 1.5's layout, whose clock tree and placement r30 builds again with the same
+flow. ``ctm``'s views have not yet been written from r30's database. Figures marked r22,
 r18 or r15 are of releases 1.4, 1.3 and 1.1, made from the RTL before the core's ready level was held low through
 the settle window (interface, section Resets), whose pins, outline and grid r25 and r27 keep; earlier runs'
 figures are marked as such.
@@ -198,8 +200,8 @@ Power
 
 ``VDD`` and ``VSS`` supply the cells and the SRAMs (whose ``vccd1`` and ``vssd1`` are joined to them inside the
 block). Both are pins on met4 and met5. A core ring 5 um wide carries them on met4 along the west and east sides
-and on met5 along the south and north sides. Inside it, straps 1.6 um wide run on a 54.4 um pitch, vertical on
-met4 over the logic and horizontal on met5 over the whole core.
+and on met5 along the south and north sides. Inside it, straps 1.6 um wide run vertical on met4 over the logic on
+a 54.3 um pitch, and horizontal on met5 over the whole core on a 54.4 um pitch.
 
 ====== ================================== ====================================
 Net    met5 ring, y (um)                  met5 straps, y of the lower edge (um)
@@ -213,15 +215,14 @@ and met5 between them is free. Bring your grid in on met5, either along the same
 onto the ends of the straps and the ring from outside. The met4 supply pins lie under the met4 obstruction and
 are reached only through the block's own met5.
 
-Sign-off fed each rail only at its two met5 ring sides and found a static drop of 2.998% (54.0 mV) on VDD at
-``clock_root_25`` and 1.241% (22.3 mV) on VSS at ``clock_root_19``, both among the root buffers in the block's
-centre (r27; r22 read 2.339% and 1.189%). The limit is 3% of 1.80 V,
-so on VDD the block leaves your grid no more than 0.002% (0.04 mV) up to those ring sides, and on VSS 1.759%
-(31.7 mV). Feed VDD on more of the met5 straps than the ring sides, or budget the block's VDD drop against your
-own limit. The analysis is static and does not count the block's decap cells;
+Sign-off fed each rail only at its two met5 ring sides and found a static drop of 1.241% (22.3 mV) on VDD at
+``clock_root_19`` and 1.252% (22.5 mV) on VSS at ``clock_root_28``, both among the root buffers in the block's
+centre (r30). The limit is 3% of 1.80 V, so the block leaves your grid 1.76% (31.7 mV) on VDD and 1.75% (31.5 mV)
+on VSS up to those ring sides. r27's grid, with its met4 pitch of 54.4 um, read 2.998% on VDD, because its one VDD
+strap between the two tables, where the root buffers stand, was too narrow to join met5. The analysis is static and does not count the block's decap cells;
 the dynamic drop was not analysed.
 
-The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 111.7 mW (r27), of which sign-off
+The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 111.7 mW (r30), of which sign-off
 counts 57.9 mW in the eight SRAMs and 24.8 mW in the clock network.
 
 Spare cells

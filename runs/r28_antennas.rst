@@ -187,5 +187,45 @@ Attempts at the drop
    and the route stage's extraction read -0.946 ns (TNS -10.72 ns). Its ECO stage stopped in the setup repair with
    RSZ-0074 (the global route of net ``_16387_`` reached one of its two pins). Stopped there.
 2. r30: the met4 pitch from 54.4 to 54.3 um, width 1.6 um. The straps move by at most 2.7 um and keep their number;
-   the grid generator then puts a 1.6 um strap into the channel (x 1,201.18 to 1,202.78 um) with 8 via4 to the
+   the grid generator then puts a 1.6 um VDD strap into the channel (x 1,201.18 to 1,202.78 um) with 8 via4 to the
    met5 straps (floorplan checked).
+
+r30: ``ctm`` with the met4 pitch of 54.3 um
+-------------------------------------------
+
+A clone of ef37548 with the one-line change to ``flow/ctm/setup.tcl`` (committed as is, byte for byte, in the
+commit that adds this section), ``build/`` linked to an empty cache folder, ``make BLOCK=ctm THREADS=7
+build/ctm/final.gds``; the clone was brought to 3ad7319 (no stage input changed) before its checks. Stage times:
+place 235 s, tree 166 s, global route 1,110 s, route 2,055 s, ECO 2,862 s.
+
+- Antennas: global route 1 jumper round of 345 jumpers on 317 nets and 3,774 diodes over five iterations, 247 nets
+  on the final estimate; the route stage 342 nets after its first route, then 32, 7 and 0; the ECO stage 1 after
+  its route and 0 after one round; 5,073 diodes in the final database (212 spare) on 1,142 nets, at most 55 on one,
+  779 on clock nets.
+- Setup at ss and hold at ff: global route +1.324 / -0.363 ns, route stage +1.434 / -0.153 ns, ECO +1.304 /
+  +0.044 ns. The ECO stage's clock slew step buffered 7 root nets (54 pins over 0.70 ns on 13 nets); before its
+  balance 3.450 ns rising insertion and 0.719 ns skew at ss, after it 3.450 and 0.527 ns (targets 3.40 and 0.50
+  missed).
+- ``signoff run signoff/ctm.toml -j 10 --record``: ``SIGNOFF PASS ctm: 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record`` (lvs 638 s, drc 1,251 s). Setup +1.301 ns at ss (shift +4.552), hold +0.045
+  ns at ff, clock slew 134.7 ps at tt, static drop 1.24% (22.3 mV) on VDD and 1.25% (22.5 mV) on VSS, both at the
+  root buffers, 111.7 mW (57.9 mW in the SRAMs, 24.8 mW in the clock network), cell area 599,872 um2. It renewed
+  ``ctm``'s rows of ``runs/signoff.csv``.
+- Project checks, run beside the sign-off in one sequence (``antenna-gds``, ``scan-shift-sim``, ``reset-xsim``,
+  ``stage-margins``, ``rc-check``, ``check-floorplan``, ``decap-bands``, ``check-spares``,
+  ``check-spares-self-test``, ``clock-layers``), then ``clock-report`` and ``sram-paths`` on its parasitics, as
+  ``make signoff`` runs them after it: the clock report within its limits at every corner (ss 3.454/0.529 rising,
+  3.140/0.398 falling; tt 1.931/0.261, 1.824/0.241; ff 1.274/0.169, 1.243/0.169), SRAM read paths +4.347 ns, 8 of
+  8 scan chains flush, reset simulation passed, RC check passed (worst 3.91%, 95th percentile 2.64%), floorplan
+  check passed, decap 875.0 pF before the refill and 7,352.8 pF after, spare check passed (106 clusters, worst
+  register 135.6 um) with its self-test. The antenna check's first start in that sequence ran the script of
+  ef37548 and was stopped when the clone was brought forward; run again at 3c69327 it found no piece over its limit
+  (worst met1 360 against 400, met2 356 against 400, met3 366 against 400, met4 5,187 against 5,740). Misses: the
+  clock layer check (21 clock nets over 10 um of met1 and met2 a pin, worst clock slew 0.978 ns at
+  ``clock_middle_13/A`` on the route stage) and the stage margins: tree to global route 2.548 ns against 1.8 ns on
+  68 endpoint and mode pairs, and global route to route 1.461 ns against 1.3 ns on 4 (``buf_wr_words[77]`` and
+  ``[109]`` of the cluster finder in both modes, which keep 5.2 ns of slack; not traced).
+
+The IR fix costs the clock report 0.065 ns of rising insertion at ss against r28 (3.454 against 3.389 ns, 0.046 ns
+inside the limit), on a different placement: the pitch change moves every met4 strap and the placer's result with
+it.

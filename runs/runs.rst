@@ -56,6 +56,7 @@ r27   ECO with the trunk held, ctm GDS          +1.694   0      +0.040 0        
 r28   diodes as diffusion, ctm     GDS          +1.816   0      +0.043 0        0     894,887     r28_antennas
 r28   diodes as diffusion, ctm8    GDS          +1.300   0      +0.044 0        0     968,413     r28_antennas
 r29   met4 straps 2.4 um, ctm      route        -0.946   -10.72 -0.117 0        .     .           r28_antennas
+r30   met4 pitch 54.3 um, ctm      GDS          +1.301   0      +0.045 0        0     895,515     r28_antennas
 ===== ============================ ============ ======== ====== ====== ======== ===== =========== ==============
 
 r06 ran the route stage as now committed (global route with 0.3 ns setup margin, then detailed route, antenna
@@ -157,3 +158,5 @@ r28 built both blocks from a fresh clone with the flow's cell LEF, which counts 
 drop on VDD, in the channel where the clock root buffers stand, whose one VDD strap is too narrow for a via to met5.
 r29 widened every grid strap to 2.4 um, which joined that strap to met5 but lost 2.8 ns of setup to the narrower
 met4 routing (``r28_antennas``).
+r30 moved ``ctm``'s met4 grid to a 54.3 um pitch, which puts a 1.6 um VDD strap joined to met5 into that channel:
+the whole sign-off passed (29 passed) with 1.24% of drop on VDD, and the GDS antenna check found no piece over.

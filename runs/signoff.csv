@@ -1,19 +1,19 @@
 name,figure,value
 ctm,bench_cycles_per_frame,8
 ctm,bench_latency_cycles,30
-ctm,cell_area_um2,596129
+ctm,cell_area_um2,599872
 ctm,core_area_um2,4.501e+06
 ctm,die_area_um2,4.78507e+06
-ctm,excepted_endpoints,2188
+ctm,excepted_endpoints,2190
 ctm,exceptions,12
-ctm,hold_slack_ns,0.039988
+ctm,hold_slack_ns,0.044938
 ctm,max_delays_ns,12.5
 ctm,period_ns,12.5
-ctm,power_mw,111.688
-ctm,setup_slack_ns,1.69429
+ctm,power_mw,111.681
+ctm,setup_slack_ns,1.3012
 ctm,synth_cells,35432
-ctm,timed_endpoints,39944
-ctm,wire_length_um,2.96819e+06
+ctm,timed_endpoints,39945
+ctm,wire_length_um,2.97188e+06
 ctm8,bench_cycles_per_frame,8
 ctm8,bench_latency_cycles,30
 ctm8,cell_area_um2,661516

@@ -58,7 +58,7 @@ set ::settings(ring_spacing) 2.0
 set ::settings(ring_offset) 4.0
 set ::settings(rail_width) 0.48
 set ::settings(strap_width) 1.6
-set ::settings(met4_pitch) 54.4
+set ::settings(met4_pitch) 54.3
 set ::settings(met5_pitch) 54.4
 
 # Placement

@@ -37,11 +37,12 @@ Antennas, and `runs/r28_antennas.rst` give the figures.
   `SIGNOFF PASS ctm8: 30 passed` in the release run (`signoff run signoff/ctm8.toml --release` from a clone of
   27f17df whose `build/` links to r28's folder; lock 2 of 2, record 17 of 17), and the GDS check finds no piece
   over its limit on met1 to met5.
-- `ctm` (r28, the same clone): the GDS check finds no piece over its limit, but sign-off failed on the static drop
+- `ctm` (r28, the same clone): the GDS check found no piece over its limit, but sign-off failed on the static drop
   on VDD, 3.0569% against at most 3% (r27: 2.9978%), in the channel between the extrapolation table and the gain
-  RAM where the clock root buffers stand: the grid's one met4 strap there is 0.8 um wide, too narrow for a via to
-  met5, and is fed only at its ends. `ctm` is not signed off on the present flow until a run with the grid mended
-  passes (`runs/r28_antennas.rst`, section Attempts at the drop).
+  RAM where the clock root buffers stand: the grid's one met4 VDD strap there was 0.8 um wide, too narrow for a via
+  to met5, and was fed only at its ends. With the met4 pitch at 54.3 um instead of 54.4 (r30), that strap is 1.6 um
+  and joins the eight met5 straps above it: `SIGNOFF PASS ctm: 29 passed` in the whole sign-off with `--record`,
+  VDD 1.24%, and the GDS check finds no piece over its limit. `ctm` has had no release run on r30 yet.
 
 ## Release 1.5
 
@@ -124,38 +125,37 @@ refilled (887.1 pF before the refill, 9,060.9 pF after), the spare check passes 
 within 138.8 um of a complete cluster) with its self-test, and the antenna check on the GDS passes. The clock layer
 check misses (24 nets).
 
-### ctm, r27 (release 1.5; its GDS breaks the antenna rules, see Antennas on the GDS)
+### ctm, r30 (the present RTL and flow, signed off)
 
-Figures from r27's final `ctm` database on sign-off's extracted parasitics, unless a row names a stage. Clock
-insertion and skew are per edge, in ns.
+Figures from r30's final `ctm` database (a fresh build with the met4 grid pitch of 54.3 um) on sign-off's extracted
+parasitics, unless a row names a stage. Clock insertion and skew are per edge, in ns.
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.694 ns (shift mode +4.624 ns) |
-| Hold at ff_n40C_1v95 | slack >= 0 | +0.040 ns |
+| Core clock at ss_100C_1v60 | 12.5 ns, setup slack >= 0 | +1.301 ns (shift mode +4.552 ns) |
+| Hold at ff_n40C_1v95 | slack >= 0 | +0.045 ns |
 | Throughput and latency | 8 cycles per frame; at most 32 cycles | 8.00 and 30 (bench `test=workload`) |
 | Size | about 35,000 cells, NSLOT 6 to 8 | 35,440 cells at NSLOT 6, 8 SRAMs |
-| Clock insertion delay | at most 3.5 ns | rising 3.426 (ss), 1.930 (tt), 1.285 (ff); falling 3.168, 1.830, 1.246 |
-| Clock skew | at most 0.6 ns | rising 0.530 (ss), 0.274 (tt), 0.192 (ff); falling 0.431, 0.250, 0.169 |
-| Clock slew | at most 150 ps at tt | 141.3 ps |
-| Static IR drop | at most 3% per rail | VDD 2.998% (54 mV at `clock_root_25`, beside the root), VSS 1.24% (SRAMs at 4 mW, estimate) |
+| Clock insertion delay | at most 3.5 ns | rising 3.454 (ss), 1.931 (tt), 1.274 (ff); falling 3.140, 1.824, 1.243 |
+| Clock skew | at most 0.6 ns | rising 0.529 (ss), 0.261 (tt), 0.169 (ff); falling 0.398, 0.241, 0.169 |
+| Clock slew | at most 150 ps at tt | 134.7 ps |
+| Static IR drop | at most 3% per rail | VDD 1.24% (22.3 mV), VSS 1.25% (22.5 mV), both at the root buffers (SRAMs at 4 mW, estimate) |
 | Power | reported | 111.7 mW on the workload at tt, 57.9 mW of it in the SRAMs (estimate) |
-| Stage margins | no endpoint over its stage's margin | **46 endpoint and mode pairs over** from the tree stage to global route (2.266 ns against 1.8 ns); the other pairs held |
-| RC fit | within 5%, 200 worst paths of the route stage | 3.78% worst, 2.32% at the 95th percentile, none beyond 5% |
-| Routing | no opens, no markers | 0 router markers, 0 DRC, 0 antenna violations, every net joined |
-| Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **23 nets over**; worst clock slew **0.811 ns** at `clock_middle_12/A` against 0.70 ns (the ECO stage's slew step buffers that net) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (29 passed; frozen, rebuilt, levels, faults and record not applicable) and from the release run (30 passed, record 17 of 17) |
+| Stage margins | no endpoint over its stage's margin | **68 endpoint and mode pairs over** from the tree stage to global route (2.548 ns against 1.8 ns) and **4** from global route to route (1.461 ns against 1.3 ns); the other pairs held |
+| RC fit | within 5%, 200 worst paths of the route stage | 3.91% worst, 2.64% at the 95th percentile, none beyond 5% |
+| Routing | no opens, no markers | 0 router markers, 0 DRC, every net joined |
+| Antennas | the kit's rules on the GDS | `check_antennas` 0 (diodes as diffusion only); `make antenna-gds` 0 pieces over on met1 to met5, worst met4 5,187 against 5,740 |
+| Clock nets on met3 and met4 | no clock net over 10 um of met1 and met2 a pin, route stage | **21 nets over**; worst clock slew **0.978 ns** at `clock_middle_13/A` against 0.70 ns (the ECO stage's slew step buffers 7 root nets) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the whole sign-off with `--record` (29 passed; frozen, rebuilt, levels, faults and record not applicable); no release run yet |
 
-Project checks on r27's `ctm`: the clock report is within 3.5 ns and 0.6 ns at every corner, the SRAM read paths
-hold +4.212 ns at ss, all eight scan chains flush, the reset simulation passes, the RC check passes, the floorplan
-check passes, decap is refilled (878.5 pF before the refill, 7,365.8 pF after) and the spare check passes (106
-clusters, every register within 135.6 um), with its self-test. The clock layer check and the stage margins miss
-(rows above; `signoff/pending` holds them with figure, cause and attempts, `ctm_clock_layers` and
-`ctm_stage_margins`). The static drop on VDD passes with 0.002% to spare, at the root buffers, where the ECO stage
-put its slew buffers and padding; r25 read 2.33%. The scan chain and floorplan checks read the placement stage's
-reports, which r27's folder took from r25's, whose placement database is byte-identical (`runs/r27_release.rst`).
+Project checks on r30's `ctm`: the clock report is within 3.5 ns and 0.6 ns at every corner, the SRAM read paths
+hold +4.347 ns at ss, all eight scan chains flush, the reset simulation passes, the RC check passes, the floorplan
+check passes, decap is refilled (875.0 pF before the refill, 7,352.8 pF after), the spare check passes (106
+clusters, every register within 135.6 um) with its self-test, and the antenna check on the GDS passes. The clock
+layer check and the stage margins miss (rows above; `signoff/pending` holds them with figure, cause and attempts,
+`ctm_clock_layers` and `ctm_stage_margins`).
 
-![ctm, run r27, final database, placement density](runs/r27_ctm_final.png)
+![ctm, run r30, final database, placement density](runs/r30_ctm_final.png)
 
 The tables below are release 1.4's (r22), made from the RTL before the ready-level change. Figures are from
 r22's final databases on sign-off's extracted parasitics unless a row says otherwise. Clock insertion and skew are
