@@ -238,7 +238,7 @@ named ``spare_<cluster>_<kind>_<n>``. The map gives each cluster's centre (the m
 block's coordinates) and the clock net of its flip-flops; it is written by ``make spare-map`` from the final
 database.
 
-The map of ``ctm`` from run r27's final database:
+The map of ``ctm`` from run r30's final database:
 
 .. include:: spares_ctm.rst
 
