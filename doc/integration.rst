@@ -7,18 +7,17 @@ route over it on met5 between its supply straps. Its ports and registers behave 
 Calorimeter-track matcher interface describes. This guide gives what you need to place, power, clock and time
 the block in the chip.
 
-Figures carry the run that produced them in parentheses. Release 1.5's layouts (r25 of ``ctm8``, r27 of ``ctm``)
-break the kit's antenna rules in their GDS, though sign-off's antenna check passed them (README, section Antennas
-on the GDS); do not use their views. ``ctm8`` is signed off on run r28, built from a fresh clone with diodes
-counted as diffusion only (SIGNOFF PASS in the whole sign-off with ``--record`` and in the release run), and its
-views were written from r28's final database with ``flow/scripts/views.tcl``, one corner a session; its figures
-below are r28's. ``ctm`` is signed off on run r30 (SIGNOFF PASS in the whole sign-off with ``--record``; no
-release run yet), whose grid has its met4 straps on a 54.3 um pitch; its power figures below are r30's, and its
-figures marked r27 are of release 1.5's layout, whose clock tree and placement r30 builds again with the same
-flow. ``ctm``'s views have not yet been written from r30's database. Figures marked r22,
-r18 or r15 are of releases 1.4, 1.3 and 1.1, made from the RTL before the core's ready level was held low through
-the settle window (interface, section Resets), whose pins, outline and grid r25 and r27 keep; earlier runs'
-figures are marked as such.
+Figures carry the run that produced them in parentheses. The present layouts are ``ctm`` from run r30 and
+``ctm8`` from run r28 (release 1.6). Each block passes the sign-off command, in the whole sign-off with
+``--record`` and in the release run, and neither is signed off, because project checks miss: the clock layer check
+on both blocks (21 and 24 clock nets keep more than 10 um of met1 and met2 wire a pin at the route stage, and
+``ctm``'s worst clock slew there reads 0.978 ns against 0.70 ns) and, on ``ctm``, the stage margins (68 endpoint
+and mode pairs over 1.8 ns from the tree stage to global route and 4 over 1.3 ns from global route to route); the
+README, section Status, gives the figures. The views are written from these runs' final databases with
+``flow/scripts/views.tcl``, one corner a session, and the figures below are theirs unless another run is named.
+The views of earlier releases are superseded and not to be used: release 1.5's GDS breaks the kit's antenna rules,
+and releases 1.4 and before were made from the RTL before the core's ready level was held low through the settle
+window (interface, section Resets).
 
 Views
 -----
@@ -50,17 +49,18 @@ block's clock insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` o
 Each signal pin carries ``ANTENNAGATEAREA``, the sum of the gate areas of the cells on its net inside the block,
 and ``ANTENNADIFFAREA``, the sum of their drain and diode diffusion, as the flow's cell LEF gives them: a diode
 counts as 0.435 um2 of diffusion and no gate (the kit's LEF also gives it 0.435 um2 of gate, which the flow's
-run-time copy drops). In the views of r15, written with the kit's LEF, 215 of the 220 inputs reached one buffer
-(0.126 or 0.248 um2 of gate), and 129 of them also a diode, whose gate area was then added to the pin's. ``clk`` reaches 4.608 um2 of gate (the trunk's first clkbuf_16), ``ring_clk`` 0.852 um2, ``scan_in[6]``
-0.990 um2 and ``test_mode`` 0.426 um2; ``scan_en`` reaches one buffer (0.248 um2; 130.2 um2 in the views of r05).
-``trk_data[0]`` reaches no cell and has neither. All 115 outputs, ``scan_out`` among them, have 0.891 um2 of
-diffusion from their ``buf_4`` drivers. The abstract
+run-time copy drops). Of the 220 inputs, 187 reach 0.126 um2 of gate, 8 reach 0.248 um2 and 18 reach
+0.743 um2, and 83 of them also reach a diode (0.435 um2 of diffusion). ``clk`` reaches 4.608 um2 of gate (the
+trunk's first clkinv_16), ``ring_clk`` 0.852 um2 (the ``clkbuf_16`` beside the pin), ``scan_en`` 0.852 um2,
+``scan_in[6]`` and ``cand_ready`` 0.990 um2 and ``test_mode`` 0.426 um2. ``trk_data[0]`` reaches no cell and has
+neither. All 115 outputs, ``scan_out`` among them, have 0.891 um2 of diffusion from their ``buf_4`` drivers
+(r30's views). The abstract
 gives no partial metal areas, because the block's own wiring is checked for antennas inside the block.
 
 Pins
 ----
 
-The pins were placed by the floorplan script and are the same in r05, r06 and r15. West and east pins are met3
+The pins are placed by the floorplan script; the positions below are those of r30's LEF. West and east pins are met3
 rectangles 1.0 um deep and 0.3 um wide, south pins met2 rectangles 0.28 um wide and 1.0 um deep, all at the die
 edge. Positions are pin centres in um from the block's lower left corner. Bus bits run in index order, bit 0 at
 the lower or western end. Take exact coordinates from the LEF.
@@ -97,10 +97,10 @@ Clocks
 ``clk`` enters at the southwest corner, on the west edge 37.7 um above the bottom. A trunk of clkinv_16 inverters
 on double-width wire runs from there to the die's centre, where three parallel last inverters drive root buffers
 within 100 by 20 um of the centre; root, middle and leaf buffers below them reach every ungated register, and
-gated registers sit behind a clock gate and, for most gates, a gated driver (r27). ``ring_clk`` enters on the south edge at x 40.25 um and drives a small tree
-for the ring node. Drive both pins from a strong buffer near them. The ``clk`` pin loads its driver with
-0.046 pF at ss and the ``ring_clk`` pin, which release 1.1 drives inside through one clkbuf_16 beside it,
-0.013 pF (r15, Liberty views; r05's ``ring_clk`` pin read 0.20 pF).
+gated registers sit behind a clock gate and, for most gates, a gated driver. ``ring_clk`` enters on the south
+edge at x 40.25 um and drives, through one clkbuf_16 beside the pin, a small tree for the ring node. Drive both
+pins from a strong buffer near them. The ``clk`` pin loads its driver with 0.046 pF at ss and the ``ring_clk``
+pin 0.013 pF (r30, Liberty views).
 
 The block's tree is not balanced against anything outside it. Annotate its insertion delay on the clock pins
 when you build the chip's tree, or read it from the Liberty views, which give it from the pin with an ideal edge
@@ -109,7 +109,7 @@ and no driver. The clock report measures insertion and skew over every register 
 (about 0.25 ns on ``clk`` at ss, where that ``buf_4`` drives the pin's 0.046 pF). Sign-off's mean arrival at the
 port registers is the point from which the port budgets below count.
 
-The routed tree of r27, by ``scripts/clock_report.tcl`` on sign-off's parasitics, on both edges, the block's
+The routed tree of r30, by ``scripts/clock_report.tcl`` on sign-off's parasitics, on both edges, the block's
 limits being 3.5 ns of insertion and 0.6 ns of skew on each edge. The falling edge counts from the clock's falling
 edge at the pin.
 
@@ -117,19 +117,17 @@ edge at the pin.
 Corner    clk rising edge:   clk falling edge:  clk mean     clk tree path,    ring_clk      ring_clk tree
           insertion, skew    insertion, skew    arrival      Liberty, rise     mean arrival  path, Liberty
 ========= ================== ================== ============ ================= ============= =================
-slow      3.426, 0.530 ns    3.168, 0.431 ns    3.124 ns     2.65 to 3.18 ns   1.422 ns      1.12 to 1.37 ns
-typical   1.930, 0.274 ns    1.830, 0.250 ns    1.777 ns     1.51 to 1.79 ns   0.815 ns      0.64 to 0.79 ns
-fast      1.285, 0.192 ns    1.246, 0.169 ns    1.183 ns     0.99 to 1.19 ns   0.543 ns      0.42 to 0.53 ns
+slow      3.454, 0.529 ns    3.140, 0.398 ns    3.120 ns     2.67 to 3.20 ns   1.400 ns      1.10 to 1.35 ns
+typical   1.931, 0.261 ns    1.824, 0.241 ns    1.774 ns     1.53 to 1.79 ns   0.802 ns      0.63 to 0.78 ns
+fast      1.274, 0.169 ns    1.243, 0.169 ns    1.183 ns     1.01 to 1.18 ns   0.535 ns      0.42 to 0.52 ns
 ========= ================== ================== ============ ================= ============= =================
 
 The mean arrivals are sign-off's, over the port registers (299 on ``clk``, 19 on ``ring_clk``), and the tree
-paths are the minimum and maximum of the Liberty views on the rising edge (falling: 2.58 to 3.01 ns at ss).
-``ring_clk``'s insertion is 1.462 ns at ss rising with 0.253 ns of skew, 1.341 ns falling with 0.194 ns. Sign-off's
-port skew, the spread of the port registers' arrivals about their mean, is 0.198 ns at ss on ``clk`` and
-0.213 ns on ``ring_clk``. Release 1.4 (r22) read 3.452 ns and 0.452 ns rising and 3.236 ns and 0.358 ns falling
-at ss, release 1.3 (r18) 3.375 ns and 0.440 ns rising, release 1.1 (r15) 3.415 ns and 0.432 ns rising, and
-release 1.0 (r11) 3.499 ns and 0.655 ns rising. The worst clock pin at tt is a spare flip-flop's (141.3 ps of
-slew, ``spare_98_sdfrtp_0``); the spare flip-flops hold their reset state and no path of yours reaches them.
+paths are the minimum and maximum of the Liberty views on the rising edge (falling: 2.59 to 2.98 ns at ss).
+``ring_clk``'s insertion is 1.440 ns at ss rising with 0.249 ns of skew, 1.324 ns falling with 0.189 ns. Sign-off's
+port skew, the spread of the port registers' arrivals about their mean, is 0.163 ns at ss on ``clk`` and
+0.210 ns on ``ring_clk``. The worst clock pin at tt is a spare flip-flop's (134.7 ps of slew,
+``spare_103_sdfrtp_1``); the spare flip-flops hold their reset state and no path of yours reaches them.
 
 Port budgets
 ------------
@@ -218,8 +216,7 @@ are reached only through the block's own met5.
 Sign-off fed each rail only at its two met5 ring sides and found a static drop of 1.241% (22.3 mV) on VDD at
 ``clock_root_19`` and 1.252% (22.5 mV) on VSS at ``clock_root_28``, both among the root buffers in the block's
 centre (r30). The limit is 3% of 1.80 V, so the block leaves your grid 1.76% (31.7 mV) on VDD and 1.75% (31.5 mV)
-on VSS up to those ring sides. r27's grid, with its met4 pitch of 54.4 um, read 2.998% on VDD, because its one VDD
-strap between the two tables, where the root buffers stand, was too narrow to join met5. The analysis is static and does not count the block's decap cells;
+on VSS up to those ring sides. The analysis is static and does not count the block's decap cells;
 the dynamic drop was not analysed.
 
 The workload run (``test=workload``, functional mode, tt_025C_1v80) draws 111.7 mW (r30), of which sign-off
@@ -284,12 +281,12 @@ fast      1.279, 0.183 ns    1.226, 0.168 ns    1.170 ns     1.00 to 1.18 ns   0
 ========= ================== ================== ============ ================= ================== ==================
 
 The mean arrivals are sign-off's over the ``clk`` port registers, and sign-off's port skew is 0.250 ns at ss
-(r28). Release 1.2 (r17) read 0.732 ns of falling-edge skew at ss, over the
-limit; both edges are now within it at every corner, so the SRAMs' falling-edge launch and any use of ``clk``'s
-falling edge see the same tree as the rising edge does.
+(r28). Both edges are within the limits at every corner, so the SRAMs' falling-edge launch and any use of
+``clk``'s falling edge see the same tree as the rising edge does.
 
-Power and ground follow the same grid rules as ``ctm_top``: a met4 and met5 core ring 5 um wide and 1.6 um straps
-on a 54.4 um pitch, met5 over the whole core; take the coordinates from the LEF. Sign-off read a static drop of
+Power and ground follow the same grid rules as ``ctm_top``: a met4 and met5 core ring 5 um wide and 1.6 um straps,
+met5 over the whole core, here with the met4 straps as well as the met5 straps on a 54.4 um pitch; take the
+coordinates from the LEF. Sign-off read a static drop of
 1.52% (27.4 mV) on VDD and 1.49% (26.8 mV) on VSS, and the workload run draws 132.8 mW at tt, of which 72.1 mW
 in the ten SRAMs and 27.7 mW in the clock network (r28).
 

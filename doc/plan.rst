@@ -444,7 +444,11 @@ Power grid
 The grid has met1 rails, met4 vertical straps over the logic, and met5 horizontal straps over the whole core
 including the macros, with vias down to the macros' met4 supply pins (``vccd1`` and ``vssd1``, joined to ``VDD``
 and ``VSS``). A met4 and met5 core ring carries the block's supply pins. Signals use met1 to met4 only. The static
-drop limit is 3% of 1.80 V (54 mV) on each of ``VDD`` and ``VSS``, estimated with each SRAM at 4 mW.
+drop limit is 3% of 1.80 V (54 mV) on each of ``VDD`` and ``VSS``, estimated with each SRAM at 4 mW. The met5
+straps stand on a 54.4 um pitch in both blocks, the met4 straps on 54.3 um in ``ctm`` and 54.4 um in ``ctm8``: the
+pitch is set so that every channel between macros gets a strap of full width, joined to met5 by its vias. On
+``ctm``'s floorplan a pitch of 54.4 um leaves the channel between the extrapolation table and the gain RAM, where
+the clock root buffers stand, a VDD strap of 0.8 um, too narrow for a via to met5.
 
 The route stage inserts 1 nF of decap where the static drop is worst before it routes, so on r18 decap stood only
 in the central bands (878 pF left in ``ctm8``'s ECO database, none in the west column, C0, C3 or rows A and B).
@@ -845,62 +849,17 @@ Status
 ------
 
 The RTL is frozen at commit 4bd9883, the change that set ``NSLOT`` to 6. After freeze, an RTL change needs a reason
-from a report, a review or a failing test, written in its commit. One such change followed: the engines' copies of
-``CHI2_CUT`` (section Track pipeline), whose reason is the setup report of runs r05 and r06.
+from a report, a review or a failing test, written in its commit. Two such changes followed: the engines' copies of
+``CHI2_CUT`` (section Track pipeline), whose reason is the setup report of runs r05 and r06, and the core's ready
+level held low through the settle window (section Clocks, resets and scan), whose reason is the bench's ``settle``
+runs. ``ctm8_top`` wraps the frozen core at ``NSLOT`` 8 and changes nothing in it.
 
-The first routed run (r05) and its whole sign-off run ended SIGNOFF FAIL on setup and hold, electrical misses,
-two antenna nets, a clock tree over its insertion and skew limits once routed, and the register pairing of the RTL
-comparison. The engines' copies of the cut, the placed fanout trees, the synthesis naming, the rebuilt clock tree,
-the ECO stage and the stage margins answer those. The closure run r11, built in one pass from a fresh clone,
-routed the block with no open net, router marker, antenna or DRC violation, and sign-off passed setup (+0.876 ns
-at ss), hold (+0.131 ns at ff), routing, LVS, parasitics, clocks, antenna, the RTL comparison, IR drop and DRC. It
-ended SIGNOFF OPEN with one open group: slew on 55 pins at ss, on two clock nets that the ECO stage holds out of
-repair and five signal nets with antenna diodes. The routed tree reads 3.499 ns insertion, within 3.5 ns, and
-0.655 ns skew at ss, over 0.6 ns after four attempts (section Clock insertion budget).
-
-Release 1.1, the closure run r14, fixed those at their causes: a buffer beside the ``ring_clk`` pin and the root
-span counted from the root in the tree stage, a local slew repair and a clock balance on the ECO stage's own
-extraction (section Balance on the routed tree), and stage margins set from their causes (section Stage margins).
-Its release run ended SIGNOFF PASS, with setup at +1.397 ns at ss, hold at +0.086 ns at ff, no slew pin over the
-limit, and 3.415 ns of insertion and 0.432 ns of skew at ss on sign-off's parasitics. One project check is open:
-the fitted RC table reads r14's worst path 8.19% short, against 5%. The README keeps the targets against the
-measured figures, and ``signoff/pending`` the open item.
-
-Release 1.2 (r17) added ``ctm8`` at SIGNOFF PASS with two project checks open: the falling edge's skew at ss
-(0.732 ns) and one stage-margin endpoint (2.487 ns against 2.3 ns). Release 1.3 (r18) closed both at their causes
-(sections Fall and rise of the clock and Stage margins of ``ctm8``), kept every clock net out of the data repairs
-and moved all hold repair into the ECO stage, for both blocks. Both blocks ended SIGNOFF PASS in the whole
-sign-off and the release run. ``ctm``'s RC table now passes on its own paths (4.44%), and ``ctm8``'s misses on
-seven short paths from the ``cand_ready`` input (9.20%), which ``signoff/pending`` keeps with its cause.
-
-Release 1.4 (closure run r22) adds spare cells to both blocks, routes the clock nets on met3 and met4 beyond their
-pins' access (section Clock nets on their layers), refills decap after the last repair and estimates short nets
-from their pins with one RC table for both blocks. r22 built both blocks from a fresh clone to GDS, and both ended
-SIGNOFF PASS in the whole sign-off and the release run, with setup at +1.349 and +0.678 ns at ss and hold at
-+0.045 and +0.044 ns at ff. Release 1.4 is not signed off, because three project checks miss. The clock layer
-targets on the route stage's extraction are missed in both blocks (24 and 17 clock nets keep more than 10 um of
-met1 and met2 a pin, the worst clock slew reads 0.757 and 0.714 ns, the routed skew 0.639 and 0.671 ns). The stage
-margins are exceeded in both blocks, on global-route detours in ``ctm`` and on an address repeater chain and a
-shift-mode clock estimate in ``ctm8``. ``ctm8``'s RC check reads 5.81%, on long met2 nets whose C the table reads
-low. ``signoff/pending`` lists each with its cause.
-
-Release 1.5 (closure run r25) lays out the RTL that holds the core's ready level low through the settle window
-(section Clocks, resets and scan). ``ctm8`` ended SIGNOFF PASS in the whole sign-off and the release run, with setup
-at +0.941 ns at ss and hold at +0.046 ns at ff, every stage margin held and its RC check at 4.55%; its clock layer
-target on the route stage stays missed (31 nets). ``ctm`` reached its GDS on r25 but was not signed off: sign-off's
-clock check read 150.98 ps of clock slew at tt against 150 ps on three spare flip-flops whose leaf buffer stood some
-800 um from them, and the clock report read 3.653 ns of insertion at ss against 3.5 ns on a branch whose root net
-ran 1.1 mm to its large buffer. Both causes were the tree stage's placement of buffers. With the present tree
-(run r26) and an ECO stage that holds the clock trunk out of its routes (run r27), ``ctm`` ended SIGNOFF PASS in
-the whole sign-off and the release run, with setup at +1.694 ns at ss, hold at +0.040 ns at ff, 141.3 ps of clock slew at tt and
-3.426 ns of rising insertion at ss; ``signoff/pending`` lists its clock layer, routed skew and stage margin
-misses.
-
-Release 1.5's GDS of both blocks breaks the kit's antenna rules on nets that ``check_antennas`` passed, because the
-kit's cell LEF gives the antenna diode a gate area, so that every diode the repair added lowered the ratio it was
-judged by. The flow now reads a run-time copy of the cell LEF without it, and ``make antenna-gds`` checks the rule
-on the GDS itself (run r28, ``runs/r28_antennas.rst``). ``ctm8``, built again from a fresh clone (r28), ended
-SIGNOFF PASS in the whole sign-off and the release run with setup at +1.300 ns at ss and hold at +0.044 ns at ff,
-and no piece of its GDS over an antenna limit. ``ctm`` (r28) has no piece over an antenna limit either, but failed
-sign-off on 3.057% of static drop on VDD, in the channel between its two tables where the clock root buffers stand
-and whose one VDD strap was too narrow to join met5.
+The present layouts are ``ctm8`` from run r28 and ``ctm`` from run r30, whose met4 straps stand on a 54.3 um
+pitch (section Power grid). Both pass the sign-off command, in the whole sign-off and in the release run, with
+setup at +1.300 and +1.301 ns at ss, hold at +0.044 and +0.045 ns at ff, and no piece of their GDS over an
+antenna limit. Neither block is signed off, because project checks miss: the clock layer check on both blocks
+(24 and 21 clock nets keep more than 10 um of met1 and met2 a pin, and ``ctm``'s worst clock slew at the route
+stage reads 0.978 ns against 0.70 ns), and the stage margins on ``ctm`` (68 endpoint and mode pairs lose more than
+1.8 ns from the tree stage to global route, worst 2.548 ns, and 4 more than 1.3 ns from global route to route,
+1.461 ns). ``signoff/pending`` lists each with its cause and attempts, and the README gives the targets against
+the measured figures. The runs index and the run records give the earlier runs and releases.

@@ -227,5 +227,37 @@ place 235 s, tree 166 s, global route 1,110 s, route 2,055 s, ECO 2,862 s.
   ``[109]`` of the cluster finder in both modes, which keep 5.2 ns of slack; not traced).
 
 The IR fix costs the clock report 0.065 ns of rising insertion at ss against r28 (3.454 against 3.389 ns, 0.046 ns
-inside the limit), on a different placement: the pitch change moves every met4 strap and the placer's result with
-it.
+inside the limit). The placement and the tree are r28's: the placement and tree stages' logs give the same
+legalized wire length in both runs (2,230,419.5 and 2,454,561.7 um), and ``scripts/clock_report.tcl`` reads the
+same estimate on both tree databases (3.322/0.506 ns rising, 2.989/0.409 ns falling at ss), that of r26's trial t2
+on r25's placement; the databases differ in their grid. The difference lies in the routing around the moved met4
+straps and in the ECO stage's clock steps, which buffered 7 root nets here against 3 in r28; it was not traced
+further.
+
+Release run and views of ``ctm`` on r30
+---------------------------------------
+
+A clone of 416b62d directly beside the lock folder, its ``build/`` linked to r30's folder. Every stamp of
+``ctm``'s build (synthesis, technology set-up and all stages) matched the clone's inputs by content, so nothing
+was built again.
+
+- ``signoff run signoff/ctm.toml --release -j 8 --out build/signoff/ctm_release``: ``SIGNOFF PASS ctm: 30
+  passed; not applicable: frozen, rebuilt, levels, faults`` in 20 minutes (lock 2 of 2, record 17 of 17, lvs
+  636 s, drc 1,223 s). Its figures are those of the whole sign-off above (setup +1.3012 ns, hold +0.0449 ns,
+  111.68 mW, 35,432 cells). The mutants check left, by the design's own bench, the general mutant 12
+  (``write_empty`` stuck at 0 in bit 0 of slot 5's mask) and the control mutants 97 (``word_active`` stuck at 1)
+  and 103 (``queue_left != 0`` stuck at 1), the three survivors that the specification, section Verification,
+  explains.
+- ``make views BLOCK=ctm THREADS=7`` (2.5 minutes, one corner a session, no stage rerun) wrote the views into
+  ``build/ctm/views``. Liberty: the ``clk`` pin 0.0459 pF at ss, ``ring_clk`` 0.0133 pF; clock tree paths on the
+  rising edge 2.674 to 3.203 ns at ss (falling 2.587 to 2.985), 1.529 to 1.790 ns at tt and 1.007 to 1.176 ns at
+  ff on ``clk``, and 1.099 to 1.348, 0.628 to 0.778 and 0.418 to 0.521 ns on ``ring_clk``. LEF: antenna areas on
+  335 signal pins; of the 220 inputs 187 reach 0.126 um2 of gate, 8 reach 0.248 um2 and 18 reach 0.743 um2, 83
+  reach a diode, ``trk_data[0]`` reaches no cell; every pin stands where the integration guide's table puts it.
+- Sign-off's clock check on r30: mean arrival over the 299 ``clk`` port registers 3.120, 1.774 and 1.183 ns at
+  ss, tt and ff, over the 19 ``ring_clk`` ones 1.400, 0.802 and 0.535 ns; port skew 0.163 ns on ``clk`` and
+  0.210 ns on ``ring_clk`` at ss.
+- ``make clock-report-tree`` on the tree stage's databases of r30 (``ctm``) and r28 (``ctm8``), for the pending
+  rows of the tree stage's targets: ``ctm`` 3.322/0.506 ns rising and 2.989/0.409 ns falling at ss, ``ctm8``
+  3.323/0.436 and 3.045/0.380 ns, both latest on a gated branch of six stages through an arbiter clock gate;
+  against the stage's 3.20 and 0.43 ns.

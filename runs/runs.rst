@@ -160,3 +160,4 @@ r29 widened every grid strap to 2.4 um, which joined that strap to met5 but lost
 met4 routing (``r28_antennas``).
 r30 moved ``ctm``'s met4 grid to a 54.3 um pitch, which puts a 1.6 um VDD strap joined to met5 into that channel:
 the whole sign-off passed (29 passed) with 1.24% of drop on VDD, and the GDS antenna check found no piece over.
+Its release run passed (30 passed) and its views were written; with r28's ``ctm8`` it is release 1.6.
