@@ -36,8 +36,8 @@ File                       Contents
 ``ctm_top_<corner>.spef``  parasitics extracted with the kit's rules for that corner
 ``ctm_top.v``              netlist without supplies, fill and decap cells left out
 ``ctm_top_pg.v``           netlist with supplies and every cell, for LVS at the chip
-``ctm_top_func.sdc``       the functional mode's constraints as signed off, port budgets resolved against the
-                           block's own registers
+``ctm_top_func.sdc``       the functional mode's constraints as sign-off reads them, port budgets resolved against
+                           the block's own registers
 ``ctm_top_shift.sdc``      the same for the scan shift mode
 ========================== ===================================================================================
 

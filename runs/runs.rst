@@ -22,7 +22,7 @@ r11   fresh clone, whole sign-off  GDS          +0.876   0      +0.131 0        
 r12   ECO margins on r11 routing   ECO          -4.208   -121.9 +0.114 .        0     .           r12_eco_trial
 t-*   trials on r11 databases      ECO          +0.926   0      +0.097 .        0     .           r13_trials
 r13   closure run, release 1.1     global route +1.354   0      +0.103 0        .     655,056     r14_closure
-r14   release 1.1, signed off      GDS          +1.397   0      +0.086 0        0     913,230     r14_closure
+r14   release 1.1                  GDS          +1.397   0      +0.086 0        0     913,230     r14_closure
 r15   release 1.1 repeated         GDS          +1.397   0      +0.086 0        0     913,230     r15_repeat
 r16   ctm, two-block flow library  GDS          +1.397   0      +0.086 0        0     913,230     r16_trials
 t-*   ctm8 placement, trees, grt   global route +1.581   0      +0.145 0        .     .           r16_trials
@@ -122,7 +122,8 @@ floorplans (``r21_spare_trials``). r21, the first closure run of release 1.4, wa
 times from the floorplan for the spare flip-flops' leaves and a fifth time from the finishing stage for their
 placement status. Both blocks reached GDS and ``SIGNOFF PASS``; the rows give the ECO stage's extracted figures,
 which sign-off repeats, and its cell area with decap. The rehearsal row is the metal-only ECO stage on a copy of
-``ctm8``'s final database, on its own extraction, signed off as ``ctm8_eco`` (``r22_release``).
+``ctm8``'s final database, on its own extraction, which passed the sign-off command as ``ctm8_eco``
+(``r22_release``).
 
 r23 rebuilt r22's stages up to the route stage after r22's build folder went with its machine, and the trials on
 it traced the stage margins' causes (``r23_trials``). The r24 trials carry that on from r23's floorplans: the rows
