@@ -46,7 +46,7 @@ area on it, so each diode lowered the ratio as well as raising the limit. The te
 LEF                             met3 partial side ratio required
 =============================== ======================= ===============================
 the kit's cell LEF              1,408.87                2,773.88 (one diode)
-the flow's copy (c7acb9f)       3,883                   2,773.88 (one diode)
+the flow's copy (81f8443)       3,883                   2,773.88 (one diode)
 =============================== ======================= ===============================
 
 and ``scripts/antenna_gds.py`` on its GDS reads 3,883 against 2,774 (gate 0.2475 um2, diffusion 0.4347 um2, side
@@ -60,7 +60,7 @@ extraction, an address pin joins 0.600 um2 of gate and about 110 um2 of met3 sid
 Changes
 -------
 
-- c7acb9f: ``flow/tech/make_tech.tcl`` writes a run-time copy of the cell LEF without that line; every stage reads
+- 81f8443: ``flow/tech/make_tech.tcl`` writes a run-time copy of the cell LEF without that line; every stage reads
   it and the database carries the corrected master, so sign-off's ``check_antennas`` on the final database reads
   diodes as diffusion only. ``scripts/antenna_gds.py`` and ``make antenna-gds`` (a project check after sign-off),
   ``make antenna-self-test`` in ``make ci``.
